@@ -1,0 +1,15 @@
+# cmp_unit scan shift mode
+set mode_clock scan_clk
+
+# Scan shift clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 35 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Hold the clock mux on scan_clk, as the tester does while shifting
+set_case_analysis 1 [get_ports test_mode]
+# Shift through the chains and hold every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/interface.tcl
+source constraints/derates.tcl
