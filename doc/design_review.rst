@@ -1,0 +1,241 @@
+Design review
+=============
+
+The plan of ``cmp_unit`` was reviewed before any design work, against the
+requirements and the plan alone. Concrete cases were worked through it step by
+step, and only faults that could be shown with a failing case were kept. The
+plan was then fixed, and a second review of the fixed plan found six more
+cases, whose fixes became rules of the interface chapter.
+
+Each row below gives the failing case, its severity, the fix or the reason for
+none, and the testbench run, protocol model or layout check that covers it.
+Testbench runs are named by their ``+test`` argument. A row's status is
+planned until its check passes, and then gives the run recorded in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - ``rst_n`` is asserted while the root gate is closed, or at power-up
+       with no command offered. No gated flop sees the synchronous reset, the
+       tag clear never runs, and the first command meets stale tag valid bits
+       or waits for a clear that does not end.
+     - serious
+     - ``rst_n`` registers sit on the free branch, ``rst_n`` forces all
+       gates open, and the enable holds while reset or the tag clear runs.
+     - ``reset`` (reset with the gate closed, then an operation on a cold
+       cache), four-state simulation from X with the gate closed
+     - planned
+   * - 2
+     - Descriptor N+1 waits in the input stage while the record of N is held
+       by ``rsp_ready`` low. The gate closes when that record is taken and
+       nothing opens it again, or it closes in the middle of N+1.
+     - serious
+     - The gate enable is a level recomputed in each cycle over all sources
+       of pending work.
+     - ``stall`` (back-to-back descriptors with ``rsp_ready`` stalls),
+       ``review`` (a command in the cycle in which the gate would close)
+     - planned
+   * - 3
+     - Lanes 1 and 3 miss on entries 0x130 and 0x131 of one line, and lane
+       3 joins lane 1's miss. The return path carries one entry, so lane 3
+       does not get its entry and the operation hangs.
+     - serious
+     - Miss registers record each waiter with its bank, and the refill
+       broadcasts the whole line with the waiter mask.
+     - cache pipeline model, ``l2`` (cold-cache expansion with neighbouring
+       symbols on one line)
+     - planned
+   * - 4
+     - Symbol k misses and k+1 to k+3 hit. When k's refill arrives their
+       offsets follow at once and up to four writes land on the staging
+       macros in one cycle, so characters are lost.
+     - serious
+     - Offsets are given one per cycle in symbol order, a write arbiter
+       grants the oldest symbol first, and a lane holds until granted.
+     - cache pipeline model with the write stall, ``l2`` and ``round``
+       (cold-cache expansion checked byte for byte)
+     - planned
+   * - 5
+     - An error arrives for a line that only a symbol cancelled by a
+       target-full stop waited on. The operation reports L2_ERROR instead of
+       TARGET_FULL, or the error lands in the next operation, and a freed
+       miss register leaves its waiters asleep.
+     - serious
+     - Errors wake their waiters with a flag and count only before the stop
+       point, the earliest event in symbol order sets the status, records
+       wait for the misses of their operation, and a response with no live waiter is
+       dropped.
+     - L2 message model, ``l2`` (an error on a line shared by two lanes, an
+       error after a target-full stop)
+     - planned
+   * - 6
+     - The next descriptor is accepted while operation 1 runs. Operation 1
+       ends at target full after beat 2, and beats 3 to 6 become the source
+       of operation 2.
+     - serious
+     - ``ld_first`` marks the first beat of each operation, and after an
+       end the unit drops beats up to the next marked one.
+     - ``limits`` and ``interrupt`` (early end with the next descriptor
+       queued)
+     - planned
+   * - 7
+     - ``cmd_ready`` stays high for three cycles after ``rst_n`` is sampled
+       low. A descriptor taken then is wiped and the core waits for its
+       record forever.
+     - serious
+     - A transfer counts only while ``rst_n`` is high, and port ready and
+       valid flops clear at the first edge with ``rst_n`` low.
+     - ``reset`` (reset in mid-traffic on each port, an access in the first
+       cycle after reset)
+     - planned
+   * - 8
+     - An interrupted operation is reissued after ``int_req`` falls, but the
+       gated input register still holds 1 and stops it with no progress.
+     - minor
+     - An operation starts no earlier than the second edge after the gate
+       opens.
+     - ``interrupt`` (interrupt, idle with the gate closed, reissue)
+     - planned
+   * - 9
+     - ``ld_ready`` is frozen high while the tree is stopped. A descriptor
+       and its first beat arrive together and the beat is lost before the
+       port register sees an edge.
+     - serious
+     - Port ready and valid flops are driven low before the gate closes.
+     - ``review`` (a descriptor and its first beat in the same cycle on a
+       stopped unit)
+     - planned
+   * - 10
+     - Four lanes use the whole lookup port, so one refill in the window
+       reads below 0.25, and 12 and 13-bit dictionaries do not fit in the
+       cache.
+     - serious
+     - The rate is stated on cache hits, like the walker's, and measured over
+       whole rounds of four grants on a warm dictionary of at most 2,048
+       entries.
+     - ``workload`` (figure ``expand_symbols_per_lane_cycle``)
+     - planned
+   * - 11
+     - At FF a flop's clock to output (about 40 ps) is below the macro hold
+       of 50 ps plus 8 ps of uncertainty. Clocking the macros late raises
+       the need on about 970 macro inputs and takes time from cycle R.
+     - serious
+     - The macros are clocked 25 to 30 ps early at FF, and cycle A pays.
+     - routed timing at SS and FF in sign-off, hold buffer count in runs/
+     - planned
+   * - 12
+     - Three 42 um macros stacked are 126 um tall, while 54% and 3:2 give a
+       core of 124 to 129 um, and the top bump row falls off the die.
+     - serious
+     - Bank columns of two (84 um) with the tags between the pairs, and a
+       bump counts only with its pad on the die.
+     - floorplan check in CI (keep-outs, macros inside the core)
+     - planned
+   * - 13
+     - The command port registers on an unbalanced ungated branch are
+       clocked about 200 ps before the gated port registers, against 5% of
+       the period.
+     - serious
+     - Only the ``rst_n`` registers, a ``cmd_valid`` sampler and the gate
+       enable are ungated, on a branch balanced to the gated tree.
+     - port skew in sign-off at each corner
+     - planned
+   * - 14
+     - The way select in both bank channels puts the hit on 256 mux selects
+       up to 130 um away, about 1,090 ps of the cycle.
+     - minor
+     - Banks are selected by address bits inside the channels, one way
+       select sits beside the tag compare, and LVT and SLVT are used on this
+       loop.
+     - placed timing of cycle R at SS (early sign-off run)
+     - planned
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 15
+     - The core rewrites the dictionary between two operations. Cached
+       entries are never invalidated, so the second operation reads the old
+       entries and gives wrong output.
+     - serious
+     - All tags are cleared (256 cycles) before an operation unless its
+       descriptor sets ``keep``. The integration notes say when the core may
+       set it.
+     - ``review`` (dictionary changed between operations), L2 message model
+       (start with and without the clear)
+     - planned
+   * - 16
+     - A malformed dictionary loops, through a child or sibling that points
+       back up the tree or a parent chain that points back to itself. The
+       walk or the lane never ends, and an interrupt can't stop it because
+       no symbol boundary is reached.
+     - serious
+     - A symbol takes at most 255 tree steps, and each parent must meet the
+       span rule, so offsets fall strictly along a chain. Either failure
+       ends the operation with DICT_ERROR.
+     - ``limits`` (a looping tree and a looping parent chain, with and
+       without an interrupt)
+     - planned
+   * - 17
+     - An operation ends before its first load beat is accepted (an
+       interrupt at start, or a bad configuration). The marked beat arrives
+       later and is taken as the first beat of the next operation.
+     - serious
+     - A record is offered only after the operation's marked first beat has
+       been accepted, whatever its status.
+     - ``review`` (interrupt at start and bad configuration with the first
+       beat late), ``interrupt``
+     - planned
+   * - 18
+     - Store beats carry no operation boundary and no order against records.
+       The core can't tell whether a beat arriving after a record belongs to
+       the ended operation or to the next one.
+     - serious
+     - A record is offered only after the operation's last store beat has
+       been accepted, and no store beat of the next operation is offered
+       before the record has been accepted.
+     - ``stall`` (``st_ready`` and ``rsp_ready`` stalls across operation
+       ends), the order check in all runs
+     - planned
+   * - 19
+     - The channels between the macros are 12 um wide. With the row halos
+       their row segments are under 14 um, the tap inserter skips them, and
+       the cells there have no well taps.
+     - serious
+     - The channels are 16.42 um wide, so the rows between the halos are
+       14.26 um long and get taps. Elsewhere macros are flush or leave rows
+       of at least 14 um.
+     - tap rule of the early sign-off run, floorplan check in CI
+     - planned
+   * - 20
+     - The core splits an operand of more than 1 MB. The first piece ends
+       DONE and flushes its partial byte, and its last symbol is shorter than
+       it would be with the next bytes in view, so the output changes at the
+       split.
+     - serious
+     - The ``more`` bit marks all pieces but the last. Such a piece never
+       flushes, and ends PIECE_END before any symbol that might continue
+       past it.
+     - ``limits`` (an operand in pieces against the same operand whole)
+     - planned
