@@ -595,7 +595,8 @@ in order:
    set, the sibling descriptor is read next and the node stays. Either way
    the step count grows by one. If it would exceed 255, or the next index is
    2\ :sup:`symbol_size` or more, the operation ends DICT_ERROR before this
-   symbol.
+   symbol. Both checks come before the read, so that entry is never
+   requested and an L2 error on it can't be reported.
 #. With no winner and no sibling descriptor, the symbol is the node.
 
 When the walk has found the symbol, the unit checks that it fits. If

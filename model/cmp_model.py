@@ -280,18 +280,21 @@ def walk(read, source, start, more):
         if more and pending:
             raise _Stop(PIECE_END)
 
+        if win is None and not entry.more:
+            return node, consumed
+
+        # check the step limit before the read, so a looping table sends no more requests
+        steps += 1
+        if steps > MAX_STEPS:
+            raise _Stop(DICT_ERROR)
+
         # follow the winner or the sibling descriptor
         if win is not None:
             consumed += len(entry.children()[win])
             node = entry.first_child + win
             entry = CompEntry.decode(read(node))
-        elif entry.more:
-            entry = CompEntry.decode(read(entry.first_child + bin(entry.ends).count("1")))
         else:
-            return node, consumed
-        steps += 1
-        if steps > MAX_STEPS:
-            raise _Stop(DICT_ERROR)
+            entry = CompEntry.decode(read(entry.first_child + bin(entry.ends).count("1")))
 
 
 def compress(dictionary, op, stop_before=None, l2_errors=frozenset()):
