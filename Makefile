@@ -4,8 +4,11 @@ BUILD := build
 RTL_FILES = $(filter-out rtl/cmp_unit.sv,$(sort $(wildcard rtl/cmp_*.sv))) rtl/cmp_unit.sv
 MACRO_MODELS = $(sort $(wildcard rtl/macros/*.v))
 SIGNOFF_CONFIG := signoff/cmp_unit.toml
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS = $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4
 
-.PHONY: all synth lint bench model model-test ci signoff FORCE
+.PHONY: all synth lint bench model model-test unit ci signoff FORCE
 FORCE:
 
 all: synth
@@ -16,7 +19,7 @@ include tools/tools.mk
 # Check the RTL reads cleanly
 lint:
 	@echo "== lint"
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module cmp_unit $(MACRO_MODELS) $(RTL_FILES) $(KIT_CELL_MODELS)
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module cmp_unit $(MACRO_MODELS) $(RTL_FILES) $(KIT_CELL_MODELS)
 
 synth: $(BUILD)/synth/cmp_unit.v
 
@@ -31,3 +34,18 @@ model:
 # Check the reference model
 model-test:
 	python3 model/test_cmp_model.py
+
+# Run the unit testbenches
+unit:
+	@mkdir -p $(BUILD)/unit/walker $(BUILD)/unit/expand $(BUILD)/unit/control $(BUILD)/unit/cache
+	@echo "== unit: walker and packer"
+	$(VERILATOR_BENCH) --top-module walker_tb -Mdir $(BUILD)/unit/walker rtl/cmp_walker.sv rtl/cmp_packer.sv tests/unit/walker_tb.sv
+	$(BUILD)/unit/walker/Vwalker_tb +seed=1
+	@echo "== unit: expansion"
+	$(VERILATOR_BENCH) --top-module expand_tb -Mdir $(BUILD)/unit/expand tests/unit/expand_tb.sv rtl/cmp_unpacker.sv rtl/cmp_dispatch.sv rtl/cmp_lane.sv rtl/cmp_sram_staging.sv rtl/macros/fakeregfile_128x64.v
+	$(BUILD)/unit/expand/Vexpand_tb +seed=1
+	@echo "== unit: control"
+	$(VERILATOR_BENCH) --top-module control_tb -Mdir $(BUILD)/unit/control tests/unit/control_tb.sv rtl/cmp_clock_mux.sv rtl/cmp_clock_gate.sv rtl/cmp_command.sv rtl/cmp_source.sv rtl/cmp_target.sv $(KIT_CELL_MODELS)
+	$(BUILD)/unit/control/Vcontrol_tb
+	@echo "== unit: cache"
+	$(MAKE) -f tests/unit/cache.mk cache-test CACHE_BUILD=$(BUILD)/unit/cache
