@@ -1,6 +1,6 @@
 # cmp_unit synthesis
-# Usage: gatesyn tools/synth.tcl OUT_DIR SDC FILE_LIST
-lassign $argv out_dir sdc file_list
+# Usage: gatesyn tools/synth.tcl OUT_DIR SDC FILE_LIST [units]
+lassign $argv out_dir sdc file_list units
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 file mkdir $out_dir
@@ -24,6 +24,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL*
 set_register_policy keep
 set_keep_registers
 
+# Keep the units apart only for the count by unit
+if {$units eq "units"} {
+    set_keep_hierarchy -all
+}
+
 # Read the design with the macro models as boxes
 set sources [split [string trim [read [open $file_list]]] "\n"]
 read_rtl -top cmp_unit -blackbox {fakeram_256x64 fakeram7_256x34 fakeregfile_128x64} {*}$sources
@@ -33,4 +38,7 @@ synthesize -effort medium -stages $out_dir/stages
 report_results
 report_design_area
 report_cell_usage
+if {$units eq "units"} {
+    stat
+}
 write_netlist $out_dir/cmp_unit.v
