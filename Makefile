@@ -1,6 +1,7 @@
 # Mehsana-CMP block build
 
 BUILD := build
+comma := ,
 RTL_FILES = $(filter-out rtl/cmp_unit.sv,$(sort $(wildcard rtl/cmp_*.sv))) rtl/cmp_unit.sv
 MACRO_MODELS = $(sort $(wildcard rtl/macros/*.v))
 SIGNOFF_CONFIG := signoff/cmp_unit.toml
