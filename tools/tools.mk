@@ -53,3 +53,7 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth/cmp_unit.v
 	   echo "threads: 4"; \
 	   echo "budget_wall_s: 1200"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.txt 2>&1; status=$$?; tail -2 run.txt | cut -c1-400; exit $$status
+
+# Clock tree options of the layout tool: bound the skew that it may spend on timing,
+# and keep the unit clock gates single
+PNR_CTS_OPTIONS := -max_skew 25 -no_gate_clones
