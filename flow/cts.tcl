@@ -1,0 +1,239 @@
+# Clock tree
+
+source flow/setup.tcl
+load_stage 2_place
+read_sdc $flow_sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7
+set block [ord::get_db_block]
+
+# Price clock wires on M5, where the trunks run
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Take the macros off their clock nets
+# Left on the tree, the SRAMs would be balanced with the registers and clocked
+# late at their many inputs. They are hung on earlier taps below instead.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      lappend macro_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins set aside"
+
+# Keep the clock mux and gates as the RTL has them
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [string match *clock_mux* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# Build the register tree
+# The tool's own options for skew come from its make include (PNR_CTS_OPTIONS).
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tool_options {}
+if {[info exists ::env(PNR_CTS_OPTIONS)]} {
+  set tool_options $::env(PNR_CTS_OPTIONS)
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 {*}$tool_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Average the register clock arrival at the fast corner
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc early_arrival {iterm} {
+  get_property [sta_pin $iterm] arrival_min_rise
+}
+set sum 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set sum [expr {$sum + [early_arrival [$inst findITerm CLK]]}]
+    incr count
+  }
+}
+set register_mean [expr {$sum / $count}]
+puts [format "cts: mean register clock arrival %.1f ps over %d registers" $register_mean $count]
+
+# Walk the tree below a clock net through its buffers
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets {*}[tree_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Hang each macro on an earlier tap
+# At the fast corner a scan flop's clock-to-output is about 40 ps against the
+# SRAMs' 50 ps hold, so each macro is clocked 27 ps before the registers that
+# drive it. A buffer of its own just outside the clock pin is fed from a nearby
+# tap of the same branch, and the taps that could suit are tried in turn.
+proc place_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list $x $y
+}
+
+proc driving_registers {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      lappend inputs [sta_pin $iterm]
+    }
+  }
+  set pins {}
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc pin_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc add_macro_buffer {iterm index} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [place_xy $iterm] pin_x pin_y
+  set outside [expr {[[$iterm getInst] getOrient] eq "MY" ? 2 * $dbu : -4 * $dbu}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] macro_clock_buffer_$index]
+  $buffer setLocation [expr {$pin_x + $outside}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer findITerm A
+}
+
+proc choose_macro_tap {input iterm branch_net references lead} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [place_xy $iterm] pin_x pin_y
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+
+  # Find the nearest taps that arrive before the target
+  set target [expr {[pin_mean $references] - $lead}]
+  set candidates {}
+  foreach candidate [tree_nets $branch_net] {
+    set driver [net_driver $candidate]
+    if {$driver eq "NULL" || [early_arrival $driver] >= $target} {
+      continue
+    }
+    lassign [place_xy $driver] x y
+    lappend candidates [list $candidate [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+  }
+  set candidates [lrange [lsort -real -index 1 $candidates] 0 7]
+  if {[llength $candidates] == 0} {
+    set candidates [list [list $branch_net 0]]
+  }
+
+  # Keep the tap that lands nearest the target
+  # A tap high in the tree slows the registers too, so the lead is measured
+  # against their arrival after each trial.
+  set best $branch_net
+  set best_error 1e9
+  foreach candidate $candidates {
+    $input connect [lindex $candidate 0]
+    estimate_parasitics -placement
+    set error [expr {abs([pin_mean $references] - [early_arrival $iterm] - $lead)}]
+    if {$error < $best_error} {
+      set best [lindex $candidate 0]
+      set best_error $error
+    }
+    $input disconnect
+  }
+  $input connect $best
+}
+
+# Choose the taps twice
+# The second round sees the load that every macro buffer put on the tree.
+set macro_lead 27.0
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry iterm net
+  set references [driving_registers [$iterm getInst]]
+  if {[llength $references] == 0} {
+    set references [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock"]
+  }
+  set input [add_macro_buffer $iterm $index]
+  choose_macro_tap $input $iterm $net $references $macro_lead
+  lappend macro_buffers [list $input $iterm $net $references]
+  incr index
+}
+foreach entry $macro_buffers {
+  choose_macro_tap {*}$entry $macro_lead
+}
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry input iterm net references
+  puts [format "cts: %s/%s at %.1f ps, %.1f ps before its driving registers" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [early_arrival $iterm] [expr {[pin_mean $references] - [early_arrival $iterm]}]]
+}
+
+# Time the ports against the built tree
+# The interface constraints count port delays from the mean register arrival,
+# which they read once the tree is built.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold at the fast corner
+# SLVT is freed here so that repair takes it on the paths that need it. The
+# delay cells (HB*xp67) are freed for hold, where each replaces several buffers
+# on the port inputs, whose outside hold budget is 0.
+unset_dont_use *_ASAP7_75t_SL
+unset_dont_use HB*xp67_ASAP7_75t_*
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the tree and slack
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+save_stage 3_cts

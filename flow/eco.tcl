@@ -1,0 +1,72 @@
+# ECO round
+
+source flow/setup.tcl
+load_stage 4_route
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+set_dont_use [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# Read sign-off's parasitics or extract them
+if {[info exists ::env(ECO_SPEF_SS)] && [info exists ::env(ECO_SPEF_FF)]} {
+  read_spef -corner SS $::env(ECO_SPEF_SS)
+  read_spef -corner FF $::env(ECO_SPEF_FF)
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/5_eco_before.spef
+  read_spef $results/5_eco_before.spef
+}
+
+# Read the constraints again on these wires
+read_sdc $flow_sdc
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair with the fillers out
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 2
+
+# Let only new and resized cells move
+# Cells that the repair left alone are locked while the legalizer runs, then freed.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: $changed cells new or resized"
+
+# Reroute what changed
+global_route -end_incremental
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+detailed_route -output_drc $results/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+check_placement -verbose
+save_stage 5_eco
+
+# Report on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_eco.spef
+read_spef $results/5_eco.spef
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min

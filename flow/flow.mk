@@ -1,0 +1,106 @@
+# Layout stages
+
+FLOW := $(BUILD)/flow
+FLOW_NETLIST ?= $(BUILD)/synth/cmp_unit.v
+FLOW_SDC ?= constraints/flow.sdc
+FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/interface.tcl constraints/derates.tcl
+FLOW_ENV = FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)'
+FLOW_LIBRARY = flow/setup.tcl flow/scan.tcl
+
+.PHONY: floorplan place flow-report flow-picture flow-check flow-early cts route eco power-sources
+
+.SECONDARY: $(FLOW)/2_place_func.sum $(FLOW)/2_place_shift.sum
+
+# Stamp the inputs' contents
+# A stage's .sum file is rewritten only when the sums of its inputs or the tool
+# command change, so a stage is redone for new contents and never for new dates alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(PNR) $(PNR_CTS_OPTIONS)"; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+# Run a layout script and keep its log
+# $(1) script, $(2) log
+define run_layout
+	@echo "== $(notdir $(basename $(1)))"
+	@$(FLOW_ENV) $(PNR) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+floorplan: $(FLOW)/1_floorplan.odb
+place: $(FLOW)/2_place.odb
+cts: $(FLOW)/3_cts.odb
+route: $(FLOW)/4_route.odb
+eco: $(FLOW)/5_eco.odb
+
+# Floorplan, scan flops, taps, pins and power grid
+$(FLOW)/1_floorplan.sum: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/floorplan.tcl flow/pdn.tcl FORCE
+	$(content_stamp)
+
+$(FLOW)/1_floorplan.odb $(FLOW)/1_floorplan.def $(FLOW)/1_floorplan.v &: $(FLOW)/1_floorplan.sum
+	$(call run_layout,flow/floorplan.tcl,$(FLOW)/1_floorplan.log)
+
+# Global placement, scan chains, repair and legalization
+$(FLOW)/2_place.sum: $(FLOW)/1_floorplan.odb $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/place.tcl FORCE
+	$(content_stamp)
+
+$(FLOW)/2_place.odb $(FLOW)/2_place.def $(FLOW)/2_place.v $(FLOW)/scan_chains.txt &: $(FLOW)/2_place.sum
+	$(call run_layout,flow/place.tcl,$(FLOW)/2_place.log)
+
+# Clock tree and timing repair
+$(FLOW)/3_cts.sum: $(FLOW)/2_place.odb $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc $(FLOW_LIBRARY) flow/cts.tcl FORCE
+	$(content_stamp)
+
+$(FLOW)/3_cts.odb $(FLOW)/3_cts.def $(FLOW)/3_cts.v &: $(FLOW)/3_cts.sum
+	$(call run_layout,flow/cts.tcl,$(FLOW)/3_cts.log)
+
+# Global and detailed routing, fill
+$(FLOW)/4_route.sum: $(FLOW)/3_cts.odb $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl FORCE
+	$(content_stamp)
+
+$(FLOW)/4_route.odb $(FLOW)/4_route.def $(FLOW)/4_route.v &: $(FLOW)/4_route.sum
+	$(call run_layout,flow/route.tcl,$(FLOW)/4_route.log)
+
+$(FLOW)/final.def: $(FLOW)/4_route.def
+	cp $< $@
+
+# ECO round on the routed database
+$(FLOW)/5_eco.sum: $(FLOW)/4_route.odb $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl FORCE
+	$(content_stamp)
+
+$(FLOW)/5_eco.odb $(FLOW)/5_eco.def $(FLOW)/5_eco.v &: $(FLOW)/5_eco.sum
+	$(call run_layout,flow/eco.tcl,$(FLOW)/5_eco.log)
+
+# Placed timing in both modes at the slow corner, clocks ideal
+flow-report: $(FLOW)/2_place_func.rpt $(FLOW)/2_place_shift.rpt
+
+$(FLOW)/2_place_%.sum: $(FLOW)/2_place.odb constraints/%.sdc constraints/interface.tcl constraints/derates.tcl flow/setup.tcl flow/report.tcl FORCE
+	$(content_stamp)
+
+$(FLOW)/2_place_%.rpt: $(FLOW)/2_place_%.sum
+	@echo "== report $*"
+	@FLOW_STAGE=2_place FLOW_MODE=$* $(FLOW_ENV) $(PNR) flow/report.tcl > $(FLOW)/2_place_$*.log 2>&1 || { tail -20 $(FLOW)/2_place_$*.log; exit 1; }
+	@grep "^report:" $(FLOW)/2_place_$*.log
+
+# Picture of the placed block
+flow-picture: $(FLOW)/placed.png
+
+$(FLOW)/placed.png: $(FLOW)/2_place.def flow/picture.tcl
+	@echo "== picture"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
+
+# Floorplan and scan targets on the placed block
+flow-check: $(FLOW)/1_floorplan.def $(FLOW)/2_place.def
+	@echo "== floorplan check"
+	@CHECK_FLOORPLAN_DEF=$(FLOW)/1_floorplan.def CHECK_PLACED_DEF=$(FLOW)/2_place.def $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan.log 2>&1; \
+	  status=$$?; grep "^check:" $(FLOW)/check_floorplan.log; exit $$status
+
+# Constraints and taps of the placed block
+flow-early: $(FLOW)/2_place.def
+	signoff run signoff/cmp_unit.toml --early $(FLOW)/2_place.def --out $(BUILD)/signoff-early
+
+# Bump feed points for IR sign-off, from the floorplan's grid
+power-sources: $(FLOW)/1_floorplan.odb flow/power_sources.tcl
+	@POWER_SOURCES=signoff/cmp_unit.power.toml $(FLOW_ENV) $(PNR) flow/power_sources.tcl > $(FLOW)/power_sources.log 2>&1 || { tail -20 $(FLOW)/power_sources.log; exit 1; }
+	@grep "^power:" $(FLOW)/power_sources.log
