@@ -9,7 +9,7 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS = $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4
 
-.PHONY: all synth lint bench model model-test unit ci signoff FORCE
+.PHONY: all synth lint bench bench-ci model model-test unit ci signoff FORCE
 FORCE:
 
 all: synth
@@ -27,6 +27,23 @@ synth: $(BUILD)/synth/cmp_unit.v
 # Run the testbench and the design checks of the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# Run the testbench, its mutants and the design checks of the sign-off command
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff-ci
+
+# Run every check of continuous integration
+CI_CHECKS = model-test lint unit bench-ci synth place equiv flow-early flow-check flow-check-fails
+ci:
+	scripts/run_checks.sh $(CI_CHECKS)
+
+# Show that the floorplan check fails on a bad input: the unplaced floorplan, whose
+# flops are not stitched into chains, given as the placed block
+flow-check-fails: $(BUILD)/flow/1_floorplan.def
+	@echo "== floorplan check on a bad input"
+	@CHECK_FLOORPLAN_DEF=$(BUILD)/flow/1_floorplan.def CHECK_PLACED_DEF=$(BUILD)/flow/1_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/flow/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep "^check: FAIL" $(BUILD)/flow/check_floorplan_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "^check: FAIL  scan_chains" $(BUILD)/flow/check_floorplan_bad.log; then echo "the check failed, as it must"; else echo "the check passed a bad input"; exit 1; fi
 
 # Check the cache protocol models (outside CI)
 model:
