@@ -20,39 +20,57 @@ $(BUILD)/synth/inputs.sum: FORCE
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
-# Equivalence of a netlist against the RTL
-# The checker refuses paths through links and inputs in its own folder, so it runs in
-# the real build folder with its inputs one folder below.
+# Equivalence against the RTL
+# The RTL is proved equal to the synthesized netlist with the synthesis stages as hints,
+# then that netlist register by register to the layout's netlist, which makes the proof
+# of the layout's netlist against the RTL. The checker refuses paths through links and
+# inputs in its own folder, so it runs in the real build folder with its inputs one
+# folder below. scan_out is taken off both sides, since the RTL ties it low.
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(firstword $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) $(firstword $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))) $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeregfile_128x64,$(KIT_LIB_DIR)/$(macro).lib)
-EQUIV_NETLIST ?= $(BUILD)/synth/cmp_unit.v
-EQUIV_DIR = $(realpath $(BUILD))/equiv/$(notdir $(basename $(EQUIV_NETLIST)))
+EQUIV_LIB_LIST = [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
+EQUIV_NETLIST ?= $(BUILD)/flow/2_place.v
+EQUIV_ROOT = $(realpath $(BUILD))/equiv
+DROP_SCAN_OUT = sed -e 's/^\( *\)output \(.*\) scan_out;/\1wire \2 scan_out;/' -e '/module cmp_unit/,/;/s/ scan_out,//'
 
-equiv: $(EQUIV_NETLIST) $(BUILD)/synth/cmp_unit.v
-	@echo "== equivalence of $(EQUIV_NETLIST) against the RTL"
-	@rm -rf $(EQUIV_DIR)
-	@mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top cmp_unit $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox fakeram_256x64 --blackbox fakeram7_256x34 --blackbox fakeregfile_128x64 --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	sed -e 's/^\( *\)output \(.*\) scan_out;/\1wire \2 scan_out;/' -e '/module cmp_unit/,/;/s/ scan_out,//' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+define equiv_job
 	@{ echo "input_paths:"; \
-	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "  - $(1)"; \
+	   echo "  - $(2)"; \
 	   echo "verilog_design1_top: cmp_unit"; \
 	   echo "verilog_design2_top: cmp_unit"; \
-	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	   echo "liberty_files: $(EQUIV_LIB_LIST)"; \
 	   echo "clock: [clk, scan_clk]"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {test_mode: 0, scan_en: 0}"; \
-	   echo "mode: replace"; \
-	   echo "coarse_cells: true"; \
-	   echo "golden_x: free"; \
-	   echo "hints: ['in/stages']"; \
 	   echo "report_json: report.json"; \
 	   echo "log_file: equiv.log"; \
 	   echo "threads: 4"; \
-	   echo "budget_wall_s: 1200"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.txt 2>&1; status=$$?; tail -2 run.txt | cut -c1-400; exit $$status
+	   echo "budget_wall_s: 1200"; \
+	   $(3) } > $(4)/job.yaml
+	cd $(4) && $(EQUIV) --config job.yaml > run.txt 2>&1; status=$$?; tail -1 run.txt | cut -c1-300; exit $$status
+endef
+
+.PHONY: equiv equiv-rtl equiv-layout
+
+equiv: equiv-rtl equiv-layout
+
+equiv-rtl: $(BUILD)/synth/cmp_unit.v
+	@echo "== equivalence: RTL against the synthesized netlist"
+	@rm -rf $(EQUIV_ROOT)/rtl
+	@mkdir -p $(EQUIV_ROOT)/rtl/in
+	$(SYNTH) ref --top cmp_unit $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox fakeram_256x64 --blackbox fakeram7_256x34 --blackbox fakeregfile_128x64 --remove-port scan_out -o $(EQUIV_ROOT)/rtl/in/ref.v $(RTL_FILES) > $(EQUIV_ROOT)/rtl/ref.log 2>&1 || { tail -20 $(EQUIV_ROOT)/rtl/ref.log; exit 1; }
+	$(DROP_SCAN_OUT) $(BUILD)/synth/cmp_unit.v > $(EQUIV_ROOT)/rtl/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_ROOT)/rtl/in/stages
+	$(call equiv_job,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/net.v'$(comma) 'in/ref.v.boxes'],echo "mode: replace"; echo "coarse_cells: true"; echo "golden_x: free"; echo "hints: ['in/stages']";,$(EQUIV_ROOT)/rtl)
+
+equiv-layout: $(EQUIV_NETLIST) $(BUILD)/synth/cmp_unit.v
+	@echo "== equivalence: synthesized netlist against $(EQUIV_NETLIST)"
+	@rm -rf $(EQUIV_ROOT)/layout
+	@mkdir -p $(EQUIV_ROOT)/layout/in
+	$(DROP_SCAN_OUT) $(BUILD)/synth/cmp_unit.v > $(EQUIV_ROOT)/layout/in/synth.v
+	$(DROP_SCAN_OUT) $(EQUIV_NETLIST) > $(EQUIV_ROOT)/layout/in/layout.v
+	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/layout)
 
 # Clock tree options of the layout tool: bound the skew that it may spend on timing,
 # and keep the unit clock gates single
