@@ -104,3 +104,8 @@ flow-early: $(FLOW)/2_place.def
 power-sources: $(FLOW)/1_floorplan.odb flow/power_sources.tcl
 	@POWER_SOURCES=signoff/cmp_unit.power.toml $(FLOW_ENV) $(PNR) flow/power_sources.tcl > $(FLOW)/power_sources.log 2>&1 || { tail -20 $(FLOW)/power_sources.log; exit 1; }
 	@grep "^power:" $(FLOW)/power_sources.log
+
+# Worst paths of each cycle of the tree step
+tree-step: $(FLOW)/2_place.odb
+	@FLOW_STAGE=$${FLOW_STAGE:-2_place} $(FLOW_ENV) $(PNR) flow/tree_step.tcl > $(FLOW)/tree_step.log 2>&1 || { tail -20 $(FLOW)/tree_step.log; exit 1; }
+	@grep "^tree step" $(FLOW)/tree_step.log
