@@ -75,3 +75,11 @@ equiv-layout: $(EQUIV_NETLIST) $(BUILD)/synth/cmp_unit.v
 # Clock tree options of the layout tool: bound the skew that it may spend on timing,
 # and keep the unit clock gates single
 PNR_CTS_OPTIONS := -max_skew 25 -no_gate_clones
+
+# Count cells by unit, with every unit kept apart
+.PHONY: synth-units
+synth-units:
+	@mkdir -p $(BUILD)/synth-units
+	@printf '%s\n' $(RTL_FILES) > $(BUILD)/synth-units/files.txt
+	$(SYNTH) tools/synth.tcl $(BUILD)/synth-units constraints/func.sdc $(BUILD)/synth-units/files.txt units > $(BUILD)/synth-units/synth.log 2>&1 || { tail -20 $(BUILD)/synth-units/synth.log; exit 1; }
+	@awk '/^=== /{unit=$$2} /[0-9]+ +[0-9.]+ cells$$/{print unit, $$1, $$2}' $(BUILD)/synth-units/synth.log | sort -u -k1,1 | sort -k2 -n -r
