@@ -7,7 +7,8 @@ packets from the core, streams the source operand in over a 256-bit load
 channel, walks or reads a dictionary in memory through a private two-way cache,
 and streams the target operand out over a 256-bit store channel. It is built
 flat in ASAP7 as one level, for 900 MHz at SS (0.63 V, 100 C) with 5% OCV. The
-logic is about 50,000 standard cells around 12 SRAM macros.
+logic is about 23,000 standard cells around 12 SRAM macros (the first
+synthesis, in the Size section, corrected the earlier estimate of 50,000).
 
 This chapter is the specification of the block with its floorplan and
 clocking. What you see at the ports is specified in the interface chapter, and
@@ -329,8 +330,8 @@ Leakage
 ~~~~~~~
 
 At SS an SLVT inverter leaks 39 nW, an LVT one 6 nW and an RVT one 1 nW, and
-an SLVT flop 131 nW. SLVT on the allowed 35% of 50,000 cells, 17,500 cells at
-39 to 131 nW each, would cost about 2 mW for a usual mix of gates and flops.
+an SLVT flop 131 nW. SLVT on the allowed 35% of 23,000 cells, 8,000 cells at
+39 to 131 nW each, would cost about 1 mW for a usual mix of gates and flops.
 That is near a tenth of the estimated full-load standard-cell power of 20 mW,
 against an idle limit of 15% (3 mW). With the root gate closed, leakage is
 nearly all of the idle power, so synthesis uses RVT and LVT only, repair takes
@@ -363,18 +364,18 @@ rectangle, and the core sits 2.16 um inside it on each side.
    * - Macros
      - 6,930
      -
-   * - **Standard cells, first synthesis**
-     - **5,500 to 6,500 (estimate)**
-     - **replaced by the measured area**
+   * - Standard cells after scan replacement, with taps
+     - 3,420
+     - run 03 (trial placement)
    * - Core at 54%, (6,930 + cells) / 0.54
-     - 23,020 to 24,870
-     -
+     - 19,166
+     - run 03
    * - Die at 3:2
-     - 191.2 x 127.5 to 198.5 x 132.4 um
-     -
+     - 174.96 x 116.64 um
+     - run 03
    * - Core
-     - 186.9 x 123.2 to 194.2 x 128.0 um
-     -
+     - 170.64 x 112.32 um
+     - run 03
 
 The outline is fixed at RTL freeze from the measured area. The core may be
 as low as 123 um, too low for a column of three 42 um macros (126 um), so the
@@ -594,7 +595,10 @@ which no control output is unknown after reset, and the idle power check.
 Size
 ----
 
-The cell count by unit is filled in from the first synthesis.
+The first synthesis of the complete RTL (run 01 in runs/, commit 5ceafd1,
+``LANES`` = 4, every unit kept apart for the count) gave these figures at SS
+with RVT and LVT cells. Areas are the cells' Liberty areas before scan
+replacement.
 
 .. list-table::
    :header-rows: 1
@@ -603,33 +607,41 @@ The cell count by unit is filled in from the first synthesis.
    * - Unit
      - Cells
      - Area (um2)
-   * - ``cmp_command``
-     - pending first synthesis
-     - pending first synthesis
-   * - ``cmp_source``
-     - pending first synthesis
-     - pending first synthesis
-   * - ``cmp_target``
-     - pending first synthesis
-     - pending first synthesis
    * - ``cmp_cache``
-     - pending first synthesis
-     - pending first synthesis
-   * - ``cmp_walker``
-     - pending first synthesis
-     - pending first synthesis
-   * - ``cmp_packer``, ``cmp_unpacker``
-     - pending first synthesis
-     - pending first synthesis
+     - 6,220
+     - 861
+   * - ``cmp_target``
+     - 4,078
+     - 556
+   * - ``cmp_source``
+     - 3,878
+     - 544
    * - ``cmp_dispatch``
-     - pending first synthesis
-     - pending first synthesis
-   * - ``cmp_lane``, ``LANES`` copies
-     - pending first synthesis
-     - pending first synthesis
-   * - Total
-     - pending first synthesis
-     - pending first synthesis
+     - 3,173
+     - 432
+   * - ``cmp_lane``, 4 copies
+     - 1,718
+     - 240
+   * - ``cmp_walker``
+     - 1,373
+     - 181
+   * - ``cmp_command``
+     - 1,358
+     - 193
+   * - ``cmp_packer``, ``cmp_unpacker``
+     - 781
+     - 103
+   * - ``cmp_unit`` and wrappers
+     - 158
+     - 14
+   * - Total standard cells
+     - 22,749
+     - 3,123
+
+The requirements estimated about 50,000 cells. A lane costs about 430 cells,
+so no legal ``LANES`` comes near that figure, and the planned size is
+corrected to about 23,000 cells and 3,100 um2 of standard cells before scan
+replacement. No logic was added or cut to reach a number.
 
 ``LANES`` is 4, the largest count that keeps 0.25 symbols per lane and cycle,
 and the count at which the lookup port is fully used. Five lanes are not
