@@ -146,6 +146,7 @@ package cmp_tb_pkg;
     longint dict_base;
     byte unsigned src[$];
     int first_beat_delay;
+    int second_beat_delay;
 
     cmp_result expected;
     cmp_result alternate;

@@ -71,14 +71,16 @@ module cmp_unit_tb;
   );
 
   // Dictionary bases (address bits 45:16)
-  localparam longint BASE_D9_COMP = 64'h2a5_0010;
-  localparam longint BASE_D9_EXP = 64'h2a5_0011;
-  localparam longint BASE_D13_COMP = 64'h2a5_0012;
-  localparam longint BASE_D13_EXP = 64'h2a5_0013;
-  localparam longint BASE_D11_COMP = 64'h2a5_0014;
-  localparam longint BASE_D11_EXP = 64'h2a5_0015;
-  localparam longint BASE_SCRATCH = 64'h3ff_0020;
-  localparam longint BASE_SCRATCH_2 = 64'h3ff_0021;
+  // Every table sets bits in each part of the tag, so a tag bit that is
+  // lost turns warm hits into misses that the workload counts.
+  localparam longint BASE_D9_COMP = 64'h2a5_e610;
+  localparam longint BASE_D9_EXP = 64'h2a5_e611;
+  localparam longint BASE_D13_COMP = 64'h2a5_e612;
+  localparam longint BASE_D13_EXP = 64'h2a5_e613;
+  localparam longint BASE_D11_COMP = 64'h2a5_e614;
+  localparam longint BASE_D11_EXP = 64'h2a5_e615;
+  localparam longint BASE_SCRATCH = 64'h3ff_fe20;
+  localparam longint BASE_SCRATCH_2 = 64'h3ff_fe21;
 
   // Run settings
   real period_ns;
@@ -341,6 +343,7 @@ module cmp_unit_tb;
       else begin
         if (sample_ld_first) load_op.first_taken = 1'b1;
         load_beat++;
+        if (load_beat == 1) load_wait = load_op.second_beat_delay;
       end
     end
 
@@ -1006,6 +1009,14 @@ module cmp_unit_tb;
     run_op(op);
   endtask
 
+  // Check that a table read once stays in the cache
+  // A table of at most 2,048 entries fills exactly the two ways of every set,
+  // so a warm operation with keep set must not request a line.
+  function automatic void check_warm(string phase, int requests);
+    if (requests != 0) fail($sformatf("%s: %0d line requests on a warm table of 2,048 entries", phase, requests));
+    else note($sformatf("%s: no line requests on the warm table", phase));
+  endfunction
+
   // Throughput figures and the power windows
   function automatic void repeat_text(ref byte unsigned text[$], input byte unsigned block[$], int copies);
     text.delete();
@@ -1043,6 +1054,7 @@ module cmp_unit_tb;
     cmp_op long_op;
     longint short_cycles;
     longint long_cycles;
+    int requests;
     real idle_start;
     real walk;
     real rate;
@@ -1076,16 +1088,19 @@ module cmp_unit_tb;
     repeat_text(text, block, copies);
     repeat_text(longer, block, 2 * copies);
     run_op(text_op(text, 1'b0, 2 * text.size()));
+    requests = l2_requests;
     short_op = text_op(text, 1'b1, 2 * text.size());
     run_measured(short_op);
     long_op = text_op(longer, 1'b1, 2 * longer.size());
     run_measured(long_op);
+    check_warm("walk", l2_requests - requests);
     short_cycles = short_op.record_cycle - short_op.accept_cycle;
     long_cycles = long_op.record_cycle - long_op.accept_cycle;
     note($sformatf("walk: %0d steps in %0d cycles, %0d steps in %0d cycles", short_op.expected.steps, short_cycles,
                    long_op.expected.steps, long_cycles));
     walk = real'(long_cycles - short_cycles) / real'(long_op.expected.steps - short_op.expected.steps);
     $display("FIGURE walk_cycles_per_step %0.4f", walk);
+    if (walk > 3.0) fail($sformatf("walk: %0.4f cycles per step, at most 3.0 allowed", walk));
 
     // Build 256 single-entry symbols whose strings fill whole target beats
     note("expand: warm the d11w expansion table");
@@ -1105,16 +1120,19 @@ module cmp_unit_tb;
     end
 
     // Measure single-entry expansion over whole rounds of grants
+    requests = l2_requests;
     short_op = stream_op(block_codes, 11, BASE_D11_EXP, 1'b1, 0, 0);
     run_measured(short_op);
     codes = {block_codes, block_codes, block_codes};
     long_op = stream_op(codes, 11, BASE_D11_EXP, 1'b1, 0, 0);
     run_measured(long_op);
+    check_warm("expand", l2_requests - requests);
     short_cycles = short_op.record_cycle - short_op.accept_cycle;
     long_cycles = long_op.record_cycle - long_op.accept_cycle;
     note($sformatf("expand: 256 symbols in %0d cycles, 768 symbols in %0d cycles", short_cycles, long_cycles));
     rate = real'(768 - 256) / (real'(long_cycles - short_cycles) * LANES);
     $display("FIGURE expand_symbols_per_lane_cycle %0.4f", rate);
+    if (rate < 0.25) fail($sformatf("expand: %0.4f symbols per lane and cycle, at least 0.25 required", rate));
 
     // Keep every lane busy on multi-entry strings
     note("peak: multi-entry strings on a warm table");
@@ -1231,6 +1249,59 @@ module cmp_unit_tb;
       for (int k = 0; k < 4; k++) if (valid_code(9, BASE_D9_EXP, first + k)) codes.push_back(first + k);
     end
     run_op(stream_op(codes, 9, BASE_D9_EXP, 1'b0, 0, 4));
+
+    // Lanes that meet on one line at each short latency
+    note("l2: lanes joining one line, latency 1 to 6");
+    for (int latency = 1; latency <= 6; latency++) begin
+      l2_latency_min = latency;
+      l2_latency_max = latency;
+      credit_delay_min = 1;
+      credit_delay_max = 1;
+      codes.delete();
+      for (int group = 0; group < 10; group++) begin
+        int first = 4 * rng.range(0, 127);
+        for (int k = 0; k < 4; k++) begin
+          int code = first + (k + group) % 4;
+          if (valid_code(9, BASE_D9_EXP, code)) codes.push_back(code);
+        end
+        if (group % 3 == 0) codes.push_back(d9_codes[rng.range(0, d9_codes.size() - 1)]);
+      end
+      run_op(stream_op(codes, 9, BASE_D9_EXP, 1'b0, 0, 0));
+    end
+    l2_latency_min = 1;
+    l2_latency_max = 120;
+    credit_delay_min = 1;
+    credit_delay_max = 150;
+    codes.delete();
+
+    // Fourth miss while three are open and the lookup port is idle
+    // The first beat holds three codes and a part of the fourth, and the
+    // last beat comes after the tag clear and the three requests, so the
+    // fourth lane misses alone while the others wait for their lines.
+    note("l2: fourth miss behind three open ones");
+    l2_latency_min = 300;
+    l2_latency_max = 300;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    codes.delete();
+    while (codes.size() < 4) begin
+      int code = d9_codes[rng.range(0, d9_codes.size() - 1)];
+      bit fresh = 1'b1;
+      foreach (codes[i]) if (codes[i] / 4 == code / 4) fresh = 1'b0;
+      if (fresh) codes.push_back(code);
+    end
+    op = stream_op(codes, 9, BASE_D9_EXP, 1'b0, 0, 0);
+    op.src_offset = 28;
+    op.second_beat_delay = 400;
+    wait_idle();
+    l2_most_open = 0;
+    run_op(op);
+    note($sformatf("l2: %0d line requests open at most", l2_most_open));
+    if (l2_most_open < 4) fail($sformatf("only %0d of four miss registers in use under a long L2 latency", l2_most_open));
+    l2_latency_min = 1;
+    l2_latency_max = 120;
+    credit_delay_min = 1;
+    credit_delay_max = 150;
 
     // Random latency and credit stalls on both directions
     note("l2: operands under random latency and credit stalls");
@@ -1651,7 +1722,20 @@ module cmp_unit_tb;
     l2_most_open = 0;
     wait_op(op);
     note($sformatf("reset: %0d line requests open at most with credits from the first cycle", l2_most_open));
+    if (l2_most_open < 4) fail($sformatf("only %0d of four miss registers in use under a long L2 latency", l2_most_open));
     set_default_channels();
+
+    // Pulse rst_n low for two edges while idle, then compress and expand
+    note("reset: two-cycle pulse while idle");
+    wait_idle();
+    step(300);
+    reset_unit(1);
+    configure(9, BASE_D9_COMP);
+    make_text(text, 200, 9, BASE_D9_EXP, d9_codes, d9_long, 5);
+    run_op(text_op(text, 1'b0, 600));
+    configure(9, BASE_D9_EXP);
+    pick_codes(codes, d9_codes, 40);
+    run_op(stream_op(codes, 9, BASE_D9_EXP, 1'b0, 0, 0));
   endtask
 
   // Directed hazard cases
@@ -1740,6 +1824,12 @@ module cmp_unit_tb;
       if (status_of(op) != STATUS_DICT_ERROR) fail("looping sibling chain did not end with DICT_ERROR");
     end
 
+    // Walk error while the packer holds the symbol before it
+    review_walk_error_held();
+
+    // Chain failures in every tracker slot
+    review_chain_failures();
+
     // Operation that ends before its first load beat arrives
     note("review: stop before the marked beat, next operation queued");
     configure(9, BASE_D9_COMP);
@@ -1822,6 +1912,92 @@ module cmp_unit_tb;
     reset_unit(5);
     pick_codes(codes, d9_codes, 30);
     run_op(stream_op(codes, 9, 0, 1'b1, 0, 0));
+  endtask
+
+  // Dictionary error in a walk while the target holds every earlier symbol
+  // The store channel is held low from the start, so the walker stops with
+  // one symbol waiting at the packer. The error symbol is moved over the
+  // fill point by the length of a prefix of one-byte symbols. Root 0x7d
+  // points past the table and root 0x7e is the looping sibling chain above.
+  task automatic review_walk_error_held();
+    byte unsigned text[$];
+    cmp_op op;
+    int ended = 0;
+
+    note("review: walk error behind a symbol held by the packer");
+    for (int i = 0; i < 8; i++)
+      memory.write_entry(BASE_SCRATCH_2, 8'hf0 + i, {2'b01, 5'b0, 1'b0, 3'b0, 13'd0, 40'h0});
+    memory.write_entry(BASE_SCRATCH_2, 8'h7d, {2'b10, 5'b0, 1'b1, 3'b0, 13'd600, 40'h0});
+    configure(9, BASE_SCRATCH_2);
+    for (int prefix = 48; prefix < 76; prefix++) begin
+      text.delete();
+      repeat (prefix) text.push_back(8'hf0 + 8'(rng.range(0, 7)));
+      text.push_back(prefix % 4 == 3 ? 8'h7e : 8'h7d);
+      repeat (8) text.push_back(8'hf0 + 8'(rng.range(0, 7)));
+      op = make_op(1'b0, prefix > 48, 1'b0, text, 200, 0, 0, 0, 0);
+      hold_st_ready_low = 1'b1;
+      issue(op);
+      while (!op.first_taken) step(1);
+      step(prefix % 4 == 3 ? 900 : 300);
+      hold_st_ready_low = 1'b0;
+      wait_op(op);
+      if (status_of(op) != STATUS_DICT_ERROR)
+        fail($sformatf("walk error after %0d symbols ended %s", prefix, status_name(status_of(op))));
+      else ended++;
+    end
+    note($sformatf("review: %0d walk errors behind a held symbol", ended));
+  endtask
+
+  // Dictionary error on a parent entry, with the failing symbol in each slot
+  // Long strings ahead keep earlier symbols in flight when the chain fails,
+  // and the next operation is queued behind it.
+  task automatic review_chain_failures();
+    int codes[$];
+    int stream_codes[$];
+    int broken[$];
+    cmp_op op;
+    cmp_op next;
+
+    note("review: parent errors in every slot");
+    copy_table(BASE_D9_EXP, BASE_SCRATCH, 9);
+    foreach (d9_codes[i]) begin
+      bit [63:0] entry = memory.entry(BASE_SCRATCH, d9_codes[i]);
+      if (entry[60] && broken.size() < 2) broken.push_back(d9_codes[i]);
+    end
+    if (broken.size() < 2) begin
+      fail("no multi-entry strings for the parent errors");
+      return;
+    end
+
+    // Point one parent out of range and break the span of the other
+    begin
+      bit [63:0] entry = memory.entry(BASE_SCRATCH, broken[0]);
+      entry[59:47] = 13'd700;
+      memory.write_entry(BASE_SCRATCH, broken[0], entry);
+      entry = memory.entry(BASE_SCRATCH, broken[1]);
+      entry[46:40] = entry[46:40] + 7'd1;
+      memory.write_entry(BASE_SCRATCH, broken[1], entry);
+    end
+    configure(9, BASE_SCRATCH);
+    for (int trial = 0; trial < 32; trial++) begin
+
+      // Mix long strings with single-entry ones from the front of the list
+      codes.delete();
+      repeat (8 + trial % 16) codes.push_back(rng.chance(50) ? d9_long[rng.range(0, d9_long.size() - 1)]
+                                                              : d9_codes[rng.range(0, 63)]);
+      codes.push_back(broken[trial % 2]);
+      repeat (12) codes.push_back(d9_long[rng.range(0, d9_long.size() - 1)]);
+      op = stream_op(codes, 9, BASE_SCRATCH, trial > 0, 0, 0);
+      op.tgt_len = 4000;
+      issue(op);
+      pick_codes(stream_codes, d9_codes, 24);
+      next = stream_op(stream_codes, 9, BASE_SCRATCH, 1'b1, 0, 0);
+      next.tgt_len = 4000;
+      issue(next);
+      wait_op(next);
+      if (status_of(op) != STATUS_DICT_ERROR)
+        fail($sformatf("parent error at symbol %0d ended %s", 8 + trial % 16, status_name(status_of(op))));
+    end
   endtask
 
   // Golden cases of the Python model
