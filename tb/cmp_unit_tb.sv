@@ -1725,17 +1725,19 @@ module cmp_unit_tb;
     if (l2_most_open < 4) fail($sformatf("only %0d of four miss registers in use under a long L2 latency", l2_most_open));
     set_default_channels();
 
-    // Pulse rst_n low for two edges while idle, then compress and expand
-    note("reset: two-cycle pulse while idle");
-    wait_idle();
-    step(300);
-    reset_unit(1);
-    configure(9, BASE_D9_COMP);
-    make_text(text, 200, 9, BASE_D9_EXP, d9_codes, d9_long, 5);
-    run_op(text_op(text, 1'b0, 600));
-    configure(9, BASE_D9_EXP);
-    pick_codes(codes, d9_codes, 40);
-    run_op(stream_op(codes, 9, BASE_D9_EXP, 1'b0, 0, 0));
+    // Pulse rst_n low for two edges, then for one, while idle, then compress and expand
+    for (int low_edges = 2; low_edges >= 1; low_edges--) begin
+      note($sformatf("reset: %0d-cycle pulse while idle with the gate closed", low_edges));
+      wait_idle();
+      step(300);
+      reset_unit(low_edges - 1);
+      configure(9, BASE_D9_COMP);
+      make_text(text, 200, 9, BASE_D9_EXP, d9_codes, d9_long, 5);
+      run_op(text_op(text, 1'b0, 600));
+      configure(9, BASE_D9_EXP);
+      pick_codes(codes, d9_codes, 40);
+      run_op(stream_op(codes, 9, BASE_D9_EXP, 1'b0, 0, 0));
+    end
   endtask
 
   // Directed hazard cases
