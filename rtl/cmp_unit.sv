@@ -71,9 +71,12 @@ module cmp_unit #(
     .gated_clock(clk_free)
   );
 
+  // Open the root gate at the first edge with rst_n low. The enable register
+  // opens it one edge later, so a one-edge pulse on an idle unit would never
+  // reach the L2 credit count, which only rst_n clears.
   cmp_clock_gate u_root_gate (
     .clk(clk_root),
-    .enable(gate_enable),
+    .enable(gate_enable || !rst_n),
     .test_enable(scan_en),
     .gated_clock(clk_core)
   );
