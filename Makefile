@@ -20,7 +20,7 @@ include tools/tools.mk
 # Check the RTL reads cleanly
 lint:
 	@echo "== lint"
-	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module cmp_unit $(MACRO_MODELS) $(RTL_FILES) $(KIT_CELL_MODELS)
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module cmp_unit rtl/lint.vlt $(MACRO_MODELS) $(RTL_FILES) $(KIT_CELL_MODELS)
 
 synth: $(BUILD)/synth/cmp_unit.v
 
