@@ -610,6 +610,10 @@ module cmp_unit_tb;
         fail($sformatf("port active %0d cycles after reset: cmd_ready %b ld_ready %b l2_req_valid %b",
                        cycle - reset_rise_cycle, cmd_ready, ld_ready, l2_req_valid));
 
+      // No record while a line request is outstanding
+      if (rst_n && rsp_valid && l2_pending.size() > 0)
+        fail($sformatf("record offered with %0d line requests outstanding", l2_pending.size()));
+
       // Valid held with stable data until the transfer
       if (last_rsp_valid && !last_rsp_ready && !rst_seen_low && (!rsp_valid || rsp_data != last_rsp_data))
         fail("rsp_valid dropped or rsp_data changed before the transfer");
