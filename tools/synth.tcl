@@ -34,6 +34,9 @@ set sources [split [string trim [read [open $file_list]]] "\n"]
 read_rtl -top cmp_unit -blackbox {fakeram_256x64 fakeram7_256x34 fakeregfile_128x64} {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Keep the always-enabled gate of the free branch, which balances that branch to the gated tree
+set_dont_touch [get_cells u_free_gate.u_gate]
+
 synthesize -effort medium -stages $out_dir/stages
 report_results
 report_design_area
