@@ -479,6 +479,13 @@ module cmp_cache #(
   always_ff @(posedge clk) begin
     if (send) begin
       l2_req_addr <= miss_line[send_id];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q || !rst_n) begin
+      l2_req_tag <= '0;
+    end else if (send) begin
       l2_req_tag <= send_id;
     end
   end

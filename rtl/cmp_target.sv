@@ -157,7 +157,7 @@ module cmp_target (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_unit) begin
+    if (reset_unit || !rst_n) begin
       st_strb <= '0;
     end else if (st_free) begin
       if (spare_valid) begin
