@@ -16,6 +16,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/own_checks.mk
 
 # Check the RTL reads cleanly
 lint:
