@@ -2,3 +2,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 01_first_synthesis,2026-12-20,5ceafd1,synthesis,-1,,,,,2939,22647 cells and 4628 registers; slack is the synthesis estimate of the layout
 02_first_mutants,2026-12-20,bdd2347,bench,,,,,,,25 of 30 mutants and 13 of 20 in control caught against bars of 26 and 14
 03_trial_placement,2026-12-20,bf41608,placement,84.5,0,3.2,,,10648,die 174.96 x 116.64 um; 54.0% at the start of placement; ideal clocks; shift mode +8973.5 ps
+05_testbench,2026-12-20,80c4cf9,bench,,,,,,,ten runs pass; coverage 99.1% lines and 98.5% branches; mutants 27 of 30 and 16 of 20
