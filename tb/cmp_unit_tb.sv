@@ -1609,7 +1609,7 @@ module cmp_unit_tb;
     configure(8, BASE_D9_COMP);
     op = text_op(text, 1'b1, 400);
     op.bit_offset = 2;
-    op.partial = 3;
+    op.partial = 7'h5f;
     run_op(op);
     configure(14, BASE_D9_EXP);
     run_op(make_op(1'b1, 1'b0, 1'b0, stream, 400, 4, 0, 1, 2));
