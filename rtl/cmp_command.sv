@@ -260,7 +260,7 @@ module cmp_command (
       result_status <= STATUS_BAD_CONFIG;
       result_src_done <= '0;
       result_bit_offset <= op_bit_offset;
-      result_partial <= op_expand ? 7'd0 : op_partial;
+      result_partial <= op_expand ? 7'd0 : (op_partial & ~(7'h7f << op_bit_offset));
       result_symbols <= '0;
       engine_tgt_done <= '0;
     end else if (state == STATE_RUN) begin
