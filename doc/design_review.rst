@@ -9,15 +9,17 @@ cases, whose fixes became rules of the interface chapter.
 
 Each row below gives the failing case, its severity, the fix or the reason for
 none, and the testbench run, protocol model or layout check that covers it.
-Testbench runs are named by their ``+test`` argument. A row's status is
-planned until its check passes, and then gives the run recorded in runs/.
+Testbench runs are named by their ``+test`` argument, and a case in quotes is
+the step that the run prints. The status gives the result and the record in
+runs/ that holds it. The protocol models are run with ``make model`` and their
+results are in the cache chapter, and a check that has no record yet says so.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 28 22 8
+   :widths: 4 26 8 24 22 16
 
    * - No.
      - Failing case
@@ -33,9 +35,11 @@ First review
      - serious
      - ``rst_n`` registers sit on the free branch, ``rst_n`` forces all
        gates open, and the enable holds while reset or the tag clear runs.
-     - ``reset`` (reset with the gate closed, then an operation on a cold
-       cache), four-state simulation from X with the gate closed
-     - planned
+     - ``reset`` ("idle with the gate closed, table changed, reset", and
+       one and two-cycle pulses while idle), ``review`` ("reset with the
+       gate closed"), four-state simulation (``make xprop``)
+     - Testbench passes, run 05. The four-state simulation is not recorded
+       in runs/ yet
    * - 2
      - Descriptor N+1 waits in the input stage while the record of N is held
        by ``rsp_ready`` low. The gate closes when that record is taken and
@@ -43,9 +47,10 @@ First review
      - serious
      - The gate enable is a level recomputed in each cycle over all sources
        of pending work.
-     - ``stall`` (back-to-back descriptors with ``rsp_ready`` stalls),
-       ``review`` (a command in the cycle in which the gate would close)
-     - planned
+     - ``stall`` (back-to-back operations under back-pressure, "commands
+       arriving as the unit goes idle"), ``review`` ("next operation runs
+       while a record waits")
+     - Passes, run 05
    * - 3
      - Lanes 1 and 3 miss on entries 0x130 and 0x131 of one line, and lane
        3 joins lane 1's miss. The return path carries one entry, so lane 3
@@ -53,9 +58,9 @@ First review
      - serious
      - Miss registers record each waiter with its bank, and the refill
        broadcasts the whole line with the waiter mask.
-     - cache pipeline model, ``l2`` (cold-cache expansion with neighbouring
-       symbols on one line)
-     - planned
+     - cache pipeline model, ``l2`` ("cold cache, neighbouring symbols in
+       one line", "lanes joining one line")
+     - Model passes, testbench passes, run 05
    * - 4
      - Symbol k misses and k+1 to k+3 hit. When k's refill arrives their
        offsets follow at once and up to four writes land on the staging
@@ -65,7 +70,7 @@ First review
        grants the oldest symbol first, and a lane holds until granted.
      - cache pipeline model with the write stall, ``l2`` and ``round``
        (cold-cache expansion checked byte for byte)
-     - planned
+     - Model passes, testbench passes, run 05
    * - 5
      - An error arrives for a line that only a symbol cancelled by a
        target-full stop waited on. The operation reports L2_ERROR instead of
@@ -76,9 +81,9 @@ First review
        point, the earliest event in symbol order sets the status, records
        wait for the misses of their operation, and a response with no live waiter is
        dropped.
-     - L2 message model, ``l2`` (an error on a line shared by two lanes, an
-       error after a target-full stop)
-     - planned
+     - L2 message model, ``l2`` ("error on a line shared by two symbols",
+       "error behind a target-full stop")
+     - Model passes, testbench passes, run 05
    * - 6
      - The next descriptor is accepted while operation 1 runs. Operation 1
        ends at target full after beat 2, and beats 3 to 6 become the source
@@ -86,9 +91,9 @@ First review
      - serious
      - ``ld_first`` marks the first beat of each operation, and after an
        end the unit drops beats up to the next marked one.
-     - ``limits`` and ``interrupt`` (early end with the next descriptor
-       queued)
-     - planned
+     - ``review`` ("target full with beats left and the next descriptor
+       queued", in compression and expansion)
+     - Passes, run 05
    * - 7
      - ``cmd_ready`` stays high for three cycles after ``rst_n`` is sampled
        low. A descriptor taken then is wiped and the core waits for its
@@ -96,26 +101,27 @@ First review
      - serious
      - A transfer counts only while ``rst_n`` is high, and port ready and
        valid flops clear at the first edge with ``rst_n`` low.
-     - ``reset`` (reset in mid-traffic on each port, an access in the first
-       cycle after reset)
-     - planned
+     - ``reset`` (reset in mid-traffic on each port, a descriptor and its
+       first beat in the first cycle after reset), the testbench's check
+       that no port is active from the first edge of reset
+     - Passes, run 05
    * - 8
      - An interrupted operation is reissued after ``int_req`` falls, but the
        gated input register still holds 1 and stops it with no progress.
      - minor
      - An operation starts no earlier than the second edge after the gate
        opens.
-     - ``interrupt`` (interrupt, idle with the gate closed, reissue)
-     - planned
+     - ``interrupt`` ("stop in mid-operation, idle, reissue", "request high
+       at the start")
+     - Passes, run 05
    * - 9
      - ``ld_ready`` is frozen high while the tree is stopped. A descriptor
        and its first beat arrive together and the beat is lost before the
        port register sees an edge.
      - serious
      - Port ready and valid flops are driven low before the gate closes.
-     - ``review`` (a descriptor and its first beat in the same cycle on a
-       stopped unit)
-     - planned
+     - ``review`` ("descriptor and first beat in one cycle after idle")
+     - Passes, run 05
    * - 10
      - Four lanes use the whole lookup port, so one refill in the window
        reads below 0.25, and 12 and 13-bit dictionaries do not fit in the
@@ -124,24 +130,28 @@ First review
      - The rate is stated on cache hits, like the walker's, and measured over
        whole rounds of four grants on a warm dictionary of at most 2,048
        entries.
-     - ``workload`` (figure ``expand_symbols_per_lane_cycle``)
-     - planned
+     - ``workload`` (figure ``expand_symbols_per_lane_cycle``, at least
+       0.25)
+     - Passes at 0.25, run 05
    * - 11
      - At FF a flop's clock to output (about 40 ps) is below the macro hold
        of 50 ps plus 8 ps of uncertainty. Clocking the macros late raises
        the need on about 970 macro inputs and takes time from cycle R.
      - serious
      - The macros are clocked 25 to 30 ps early at FF, and cycle A pays.
-     - routed timing at SS and FF in sign-off, hold buffer count in runs/
-     - planned
+     - routed timing at SS and FF in sign-off, and the arrival of each
+       macro clock that the clock tree stage reports
+     - Passes, run 04 (hold +5.3 ps at FF). The hold buffer count is not
+       recorded in runs/ yet
    * - 12
      - Three 42 um macros stacked are 126 um tall, while 54% and 3:2 give a
        core of 124 to 129 um, and the top bump row falls off the die.
      - serious
      - Bank columns of two (84 um) with the tags between the pairs, and a
        bump counts only with its pad on the die.
-     - floorplan check in CI (keep-outs, macros inside the core)
-     - planned
+     - floorplan check in CI (outline, bank columns, macro positions,
+       halos), bumps counted only with the pad on the die (three a rail)
+     - Passes, run 03
    * - 13
      - The command port registers on an unbalanced ungated branch are
        clocked about 200 ps before the gated port registers, against 5% of
@@ -150,7 +160,7 @@ First review
      - Only the ``rst_n`` registers, a ``cmd_valid`` sampler and the gate
        enable are ungated, on a branch balanced to the gated tree.
      - port skew in sign-off at each corner
-     - planned
+     - Passes, run 04 (24.9 ps against 55.5 ps)
    * - 14
      - The way select in both bank channels puts the hit on 256 mux selects
        up to 130 um away, about 1,090 ps of the cycle.
@@ -158,15 +168,15 @@ First review
      - Banks are selected by address bits inside the channels, one way
        select sits beside the tag compare, and LVT and SLVT are used on this
        loop.
-     - placed timing of cycle R at SS (early sign-off run)
-     - planned
+     - placed timing of cycle R at SS (``make tree-step``)
+     - Passes, run 03 (cycle R +166.5 ps)
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 28 22 8
+   :widths: 4 26 8 24 22 16
 
    * - No.
      - Failing case
@@ -182,9 +192,9 @@ Second review
      - All tags are cleared (256 cycles) before an operation unless its
        descriptor sets ``keep``. The integration notes say when the core may
        set it.
-     - ``review`` (dictionary changed between operations), L2 message model
-       (start with and without the clear)
-     - planned
+     - ``review`` ("dictionary changed between operations", with ``keep``
+       clear and set), L2 message model (start with and without the clear)
+     - Fixed. Model passes, testbench passes, run 05
    * - 16
      - A malformed dictionary loops, through a child or sibling that points
        back up the tree or a parent chain that points back to itself. The
@@ -194,9 +204,10 @@ Second review
      - A symbol takes at most 255 tree steps, and each parent must meet the
        span rule, so offsets fall strictly along a chain. Either failure
        ends the operation with DICT_ERROR.
-     - ``limits`` (a looping tree and a looping parent chain, with and
-       without an interrupt)
-     - planned
+     - ``review`` ("looping parent chain" and "looping sibling chain", each
+       also with ``int_req`` high), golden cases ``c9_steps`` and
+       ``e9_dicterr`` in ``vectors``
+     - Fixed. Passes, run 05
    * - 17
      - An operation ends before its first load beat is accepted (an
        interrupt at start, or a bad configuration). The marked beat arrives
@@ -204,9 +215,9 @@ Second review
      - serious
      - A record is offered only after the operation's marked first beat has
        been accepted, whatever its status.
-     - ``review`` (interrupt at start and bad configuration with the first
-       beat late), ``interrupt``
-     - planned
+     - ``review`` ("stop before the marked beat, next operation queued"),
+       ``interrupt`` ("request high at the start")
+     - Fixed. Passes, run 05
    * - 18
      - Store beats carry no operation boundary and no order against records.
        The core can't tell whether a beat arriving after a record belongs to
@@ -215,9 +226,10 @@ Second review
      - A record is offered only after the operation's last store beat has
        been accepted, and no store beat of the next operation is offered
        before the record has been accepted.
-     - ``stall`` (``st_ready`` and ``rsp_ready`` stalls across operation
-       ends), the order check in all runs
-     - planned
+     - ``review`` ("next operation runs while a record waits"), ``stall``
+       (``st_ready`` and ``rsp_ready`` stalls across operation ends), the
+       testbench's port checks in every run
+     - Fixed. Passes, run 05
    * - 19
      - The channels between the macros are 12 um wide. With the row halos
        their row segments are under 14 um, the tap inserter skips them, and
@@ -226,8 +238,9 @@ Second review
      - The channels are 16.42 um wide, so the rows between the halos are
        14.26 um long and get taps. Elsewhere macros are flush or leave rows
        of at least 14 um.
-     - tap rule of the early sign-off run, floorplan check in CI
-     - planned
+     - floorplan check in CI (16.4 um channels, rows of 14.26 um, every row
+       with a tap), tap rule of the early sign-off run
+     - Fixed. Passes, run 03
    * - 20
      - The core splits an operand of more than 1 MB. The first piece ends
        DONE and flushes its partial byte, and its last symbol is shorter than
@@ -237,5 +250,6 @@ Second review
      - The ``more`` bit marks all pieces but the last. Such a piece never
        flushes, and ends PIECE_END before any symbol that might continue
        past it.
-     - ``limits`` (an operand in pieces against the same operand whole)
-     - planned
+     - ``limits`` ("compression in pieces"), ``review`` ("source split over
+       two pieces"), golden case ``c9_piece`` in ``vectors``
+     - Fixed. Passes, run 05

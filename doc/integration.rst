@@ -1,12 +1,13 @@
 Integration notes
 =================
 
-``cmp_unit`` is a hard block of about 190 x 127 um that sits in each core
-beside the core's load and store paths, with its core channels on the west
-edge and its L2 port on the north edge. It is fed by VDD and VSS bumps placed over it
-and runs on the core clock. These notes give what you need to place it in the
-core, connect it and drive it. The interface chapter specifies the ports,
-formats and rules in full, and the plan gives the floorplan and budgets.
+``cmp_unit`` is a hard block of 174.96 x 116.64 um (run 03) that sits in each
+core beside the core's load and store paths, with its core channels on the
+west edge and its L2 port on the north edge. It is fed by VDD and VSS bumps
+placed over it and runs on the core clock. These notes give what you need to
+place it in the core, connect it and drive it. The interface chapter specifies
+the ports, formats and rules in full, and the plan gives the floorplan and
+budgets.
 
 Hand-off views
 --------------
@@ -21,20 +22,22 @@ Hand-off views
    * - View
      - Contents
    * - GDS
-     - The merged layout of the block with its macros
+     - The merged layout of the block. The macros have no layout in the kit
+       and stay empty cells of their own names
    * - LEF abstract
-     - Outline, pins, blockages and the bump pads of each rail
+     - Outline, pins and blockages
    * - Liberty
-     - Timing models of the block at SS and FF, with the clock insertion
-       delay to the port registers
+     - Timing models of the block at SS, TT and FF
    * - Netlist
-     - The routed Verilog netlist with scan chains and macros
+     - The routed Verilog netlist with scan chains and macros, without taps,
+       fill and decaps
    * - SPEF
-     - Extracted parasitics at each corner
+     - Extracted parasitics at SS, TT and FF
    * - SDC
      - One constraint file for each mode, ``func`` and ``shift``
    * - Peak-load IR map
-     - Static drop on each rail over the peak window of the workload run
+     - Static drop on each rail over the peak window of the workload run, as
+       a table of points and a picture
 
 Figures that rest on the macro abstracts, which have typical timing only and
 no characterized power, are estimates.
@@ -70,8 +73,10 @@ Reset
 -----
 
 ``rst_n`` is active low and synchronous to ``clk``, and is timed like any
-other west input. Hold it low for at least one edge. A reset stops all
-transfers at once, abandons the running operation and any held command
+other west input. Hold it low for at least one edge. ``rst_n`` opens the
+block's root clock gate at the first edge at which it is low, so a reset
+reaches the block even while it is idle with its tree stopped. A reset stops
+all transfers at once, abandons the running operation and any held command
 without a record, and sets ``symbol_size`` to 9 and ``dict_base`` to 0. The
 unit then clears its tags in 256 cycles, during which all readies are low and
 nothing is requested. ``cmd_ready`` rises within 300 cycles after ``rst_n``
@@ -81,9 +86,11 @@ rises.
 While ``rst_n`` is low, the L2 side drops the requests of this unit that it
 holds and the responses and credits it still owes, so no response or credit
 from before a reset arrives after it. After ``rst_n`` rises, the L2 side
-grants exactly four credits, as four cycles of ``l2_req_credit``. It may start
-in the first cycle after ``rst_n`` rises. The core must likewise drop any
-source or target beats that it holds for the abandoned operation.
+grants exactly four credits, as four cycles of ``l2_req_credit``. The block's
+credit count is cleared by ``rst_n`` itself, so the credits may come from the
+first cycle after ``rst_n`` rises, while the block is still clearing its
+tags. The core must likewise drop any source or target beats that it holds
+for the abandoned operation.
 
 Scan
 ----
@@ -103,10 +110,11 @@ Scan
    * - ``scan_clk``
      - Shift clock, 100 MHz
 
-Each flop is on one of eight chains of balanced length, stitched by location.
-The kit's scan flop has only an inverted output, so each chain inverts once at
-each flop, and the chain order and lengths are in the netlist. The block
-needs no lockup latches. Only the functional and shift modes are signed off.
+Each of the 4,628 flops is on one of eight chains of 578 or 579 flops,
+stitched by location. The kit's scan flop has only an inverted output, so each
+chain inverts once at each flop. The netlist holds the chain order, and the
+layout flow also lists it in ``scan_chains.txt``. The block needs no lockup
+latches. Only the functional and shift modes are signed off.
 
 Rules for the core
 ------------------
@@ -196,21 +204,39 @@ corner, the free-running branch included.
 
 Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF, in
 both modes. Inputs go into flops and outputs come from flops, with no path
-through the block from an input to an output. The west edge carries the load beats on its lower third, the store beats on its upper
-third, and clock, reset, command, response, interrupt and scan in the middle.
+through the block from an input to an output. The west edge carries the load
+beats on its lower third, the store beats on its upper third, and clock,
+reset, command, response, interrupt and scan in the middle, all on M4. The L2
+port pins are on M5 along the north edge over the cache, from 38.8 um to
+172.8 um.
 
 Power
 -----
 
 The VDD and VSS bumps stand on a 50 um checkerboard from (25, 25), VDD first,
-and four bumps of each rail land on the block. Peak power, with every lane
-busy on multi-entry strings, is estimated at 41 mW, about 16.4 mA for each
-bump at 0.63 V.
+and a bump counts only if its 16 um pad lies wholly on the block. Three bumps
+of each rail land on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps (x, y in um from the block's lower-left corner)
+   * - VDD
+     - (25, 25), (125, 25), (75, 75)
+   * - VSS
+     - (75, 25), (25, 75), (125, 75)
+
+Peak power, with every lane busy on multi-entry strings, is about 29.7 mW:
+8.3 mW of standard cells measured on the first routed block (run 04) and
+21.4 mW of macros at the specification's figures. That is about 15.7 mA for
+each bump at 0.63 V. The total is an estimate, since the macros have no
+characterized power.
 
 The static drop on each rail may be 15.1 mV at peak power (3% at 1.25 times
 peak). The block takes 12 mV of it, from its bump pads to its cells, so the
-chip above must keep its drop to each bump pad of this block within
-3.0 mV at 16.4 mA per bump. The peak-load IR map shows the block's part.
+chip above must keep its drop to each bump pad of this block within 3.0 mV at
+about 15.7 mA per bump. The peak-load IR map shows the block's part.
 
 While idle the block stops its clock tree at the root gate, and its
 standard-cell power falls to at most 15% of its full-load figure, most of it

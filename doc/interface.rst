@@ -197,7 +197,7 @@ Source and target
      - out
      - 32
      - Bit i set when byte i of the beat is written
-     - undefined
+     - 0
 
 L2 port
 ~~~~~~~
@@ -229,7 +229,7 @@ L2 port
      - out
      - 2
      - Miss register number, returned with the response
-     - undefined
+     - 0
    * - ``l2_req_credit``
      - north
      - in
@@ -732,7 +732,9 @@ L2 requests and responses
 The L2 side grants exactly four request credits after each reset, as pulses of
 ``l2_req_credit``, and returns one credit for each request later. A credit
 counts in any cycle in which ``l2_req_credit`` and ``rst_n`` are high, the
-first cycle after reset included. The unit sends a request only while it
+first cycle after reset included. The unit's credit count is cleared by
+``rst_n`` itself, so credits that arrive while the unit is still in its reset
+pipeline or tag clear are kept. The unit sends a request only while it
 holds a credit, which keeps at most four requests outstanding. ``l2_req_tag`` is
 the number (0 to 3) of the miss register that sent the request, and no tag is
 reused before its response has arrived. The unit never has two outstanding
@@ -750,7 +752,8 @@ A record is offered only after all of the following:
 
 * the engine has ended,
 * all store beats of the operation have been accepted,
-* all L2 requests that the operation sent have been answered,
+* no L2 request is outstanding, so every request that the operation sent has
+  been answered,
 * the operation's marked load beat has been accepted, when ``src_len`` is
   not 0.
 
@@ -819,7 +822,9 @@ Reset
 ``rst_n`` is the only reset. The block has one clock domain in each mode,
 and ``rst_n`` resets all of it. The scan clock has no reset of its own, and
 scan shift needs none. ``rst_n`` is synchronous to ``clk`` and must be low
-for at least one edge. Its effect at each port is as follows.
+for at least one edge. The unit's root clock gate opens at the first edge at
+which ``rst_n`` is low, so a single low edge resets the unit even when it was
+idle with its clock stopped. Its effect at each port is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -830,8 +835,9 @@ for at least one edge. Its effect at each port is as follows.
    * - All channels
      - No transfer takes place at any edge at which ``rst_n`` is low, even
        with valid and ready high. The ready and valid flops (``cmd_ready``,
-       ``rsp_valid``, ``ld_ready``, ``st_valid``, ``l2_req_valid``) are 0
-       from the first edge at which ``rst_n`` is low
+       ``rsp_valid``, ``ld_ready``, ``st_valid``, ``l2_req_valid``),
+       ``st_strb`` and ``l2_req_tag`` are 0 from the first edge at which
+       ``rst_n`` is low
    * - ``cmd``
      - No command is accepted during reset or during the tag clear of 256
        cycles that follows it. With ``cmd_valid`` held high, ``cmd_ready``
@@ -851,7 +857,8 @@ for at least one edge. Its effect at each port is as follows.
      - No request is sent during reset or the tag clear. The L2 side drops
        its queue for this unit while ``rst_n`` is low, so no response or
        credit from before the reset arrives after it, and then grants four
-       new credits
+       new credits, which may start in the first cycle after ``rst_n``
+       rises
    * - Configuration
      - ``symbol_size`` returns to 9 and ``dict_base`` to 0. The cache is
        empty after the tag clear

@@ -7,14 +7,14 @@ packets from the core, streams the source operand in over a 256-bit load
 channel, walks or reads a dictionary in memory through a private two-way cache,
 and streams the target operand out over a 256-bit store channel. It is built
 flat in ASAP7 as one level, for 900 MHz at SS (0.63 V, 100 C) with 5% OCV. The
-logic is about 23,000 standard cells around 12 SRAM macros (the first
-synthesis, in the Size section, corrected the earlier estimate of 50,000).
+logic is about 23,000 standard cells (run 01) around 12 SRAM macros, on a die
+of 174.96 x 116.64 um (run 03).
 
 This chapter is the specification of the block with its floorplan and
 clocking. What you see at the ports is specified in the interface chapter, and
-the cache and its protocol models in the cache chapter. A figure here that
-no run has produced yet is marked as an estimate, and the first synthesis and
-trial placement replace it.
+the cache and its protocol models in the cache chapter. Each measured figure
+names the run in runs/ that produced it, and a figure that no run has produced
+is marked as an estimate.
 
 Units
 -----
@@ -177,7 +177,33 @@ during compression. ``scan_en`` drives the test enable of all gates.
 
 ``test_mode`` changes only while both clocks are stopped. Uncertainty is
 35 ps for setup and 8 ps for hold in both modes. Setup is signed off at SS,
-and hold at SS and FF.
+and hold at SS and FF. The layout itself is built with a third constraint set
+that holds the mux on ``clk`` but leaves ``scan_en`` free, so that hold repair
+also sees the scan paths at the core clock.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built after placement from LVT buffers (``BUFx4``, ``BUFx6f``,
+``BUFx8`` and ``BUFx12f``, with ``BUFx12f`` at the root), with clock wires
+priced on M5, where the trunks run, and routed on M4 to M7. Sinks are
+clustered 20 to a buffer within 40 um, and the skew target is 25 ps. The
+clock mux and the four gates are kept as the RTL has them, and no gate is
+cloned.
+
+The 14 macro clock pins (one for each bank and tag macro, and a read and a
+write clock for each staging macro) are taken off their nets before the tree
+is built, so that the tree does not balance them with the registers. Each
+then gets a ``BUFx4`` LVT buffer of its own just outside the pin, fed from a
+tap of its branch. The tap is chosen so that the macro clock arrives 27 ps
+before the mean arrival of the registers that drive its inputs at the fast
+corner, and the taps are chosen twice, so that the second round sees the load
+of every macro buffer. Setup is then repaired with a 10 ps margin and hold at
+the fast corner with a 5 ps margin.
+
+The first routed block (run 04) had 4,640 clock pins, 104.6 ps of skew and
+347 ps of latency at SS, and its port registers were clocked within 24.9 ps
+of the mean arrival, against the 55.5 ps allowed.
 
 Resets
 ------
@@ -187,12 +213,16 @@ no asynchronous reset. ``rst_n`` goes through two registers on the free branch
 in ``cmp_command``, which sends an active-high reset to the units, and each
 unit registers it once more before use, so the fanout is a replicated reset
 pipeline rather than one large net. While the pipeline is active, all clock
-gates are forced open, and reset reaches all flops even when the unit was idle
-with its tree stopped. Port ready and valid flops take ``rst_n`` directly and
-clear at the first edge at which it is low, so no port accepts a transfer
-while the logic behind it is in reset. The tags are then cleared in 256
-cycles, during which all readies stay low and nothing is requested. The
-interface chapter gives the effect at each port.
+gates are forced open. ``rst_n`` also drives the enable of the root gate
+directly, beside the enable register, so the gate opens at the first edge at
+which ``rst_n`` is low even when the unit was idle with its tree stopped. The
+port ready and valid flops, ``l2_req_tag`` and ``st_strb`` take ``rst_n``
+directly and clear at that edge, so no port accepts a transfer while the
+logic behind it is in reset. The L2 credit count is cleared by ``rst_n``
+alone and counts from the first edge with ``rst_n`` high, because the L2 side
+may return its credits before the unit's reset pipeline has ended. The tags
+are then cleared in 256 cycles, during which all readies stay low and nothing
+is requested. The interface chapter gives the effect at each port.
 
 Memories
 --------
@@ -237,24 +267,27 @@ Cycle
 ~~~~~
 
 At SS each cycle has 1,111 ps less 35 ps of uncertainty, 1,076 ps, and about
-5% of derate, 54 ps, which leaves about 1,020 ps for logic and wire. The
-figures below are estimates until trial placement shows each cycle of the
-loop with its margin, which it must before the RTL is frozen.
+5% of derate, 54 ps, which leaves about 1,020 ps for logic and wire. The used
+and spare times below are estimates. The last column gives the slack of the
+worst path of each cycle in the trial placement (run 03, ideal clocks, after
+repair at placement, reported by ``make tree-step``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 15 15
+   :widths: 10 54 12 12 12
 
    * - Cycle
      - Path
      - Used (ps)
      - Spare (ps)
+     - Placed slack (ps)
    * - A
      - Arbiter 150, address select 80, address to ten macros over about
        130 um 260, macro setup 55 (50 ps from the Liberty plus 10%), early
        macro clock 30
      - 575
      - 445
+     - +256.0
    * - R
      - Macro clock to output 240 (218 ps from the ``fakeram_256x64``
        Liberty plus 10%), tag compare 130, bank and way select 80, 60 to
@@ -262,17 +295,22 @@ loop with its margin, which it must before the RTL is frozen.
        early macro clock 30
      - 550
      - 470
+     - +166.5
    * - M
      - Child compare against the window 150, winner select 80, next index
        select 100, index and step checks 60, wire to the arbiter 100,
        register setup 30
      - 520
      - 500
+     - +119.6
+
+Every cycle of the loop keeps more than 100 ps of slack once placed, so the
+RTL needed no change for timing.
 
 Cycle R carries the part that placement can spoil, the wire from the tag
 channel to the walker and lanes. The way select therefore sits beside the tag
 compare and drives one 64-bit bus, instead of fanning the hit out to both bank
-channels. LVT and SLVT cells are used on this loop where it needs them.
+channels.
 
 Throughput
 ~~~~~~~~~~
@@ -309,9 +347,11 @@ Ports
 The west edge carries 703 pins and the north edge 305. West inputs and outputs
 have 400 ps outside the block, which leaves 676 ps inside after the 35 ps of
 uncertainty, less derate. North inputs have 600 ps outside and outputs 550 ps,
-which leaves 476 ps and 526 ps inside. Ports are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF. Port
-registers sit at the pins, and their clock must arrive within 5% of the period
-(55 ps) of the mean at each corner, the free branch included.
+which leaves 476 ps and 526 ps inside. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF. The budgets count from the mean
+clock arrival at the port registers. Port registers sit at the pins, and their
+clock must arrive within 5% of the period (55 ps) of the mean at each corner,
+the free branch included.
 
 Hold into the macros
 ~~~~~~~~~~~~~~~~~~~~
@@ -320,11 +360,13 @@ The macros need 50 ps of hold at each corner, 55 ps with the derate, and the
 hold uncertainty adds 8 ps, so a macro input must change no earlier than 63 ps
 after the macro's clock. At FF a scan flop's clock to output is only about
 40 ps. With the macros clocked at the mean arrival, all 968 macro
-inputs would need hold buffers. The macros are therefore clocked 25 to 30 ps
-early at FF, from an earlier tap of the register tree, which gives 2 to 7 ps
-of margin before any buffer. Cycle R gets the same time back, and cycle A
-pays for it. The channels keep room for a few hold buffers on each macro input
-all the same.
+inputs would need hold buffers. The macros are therefore clocked about 27 ps
+before the registers that drive them at FF, from an earlier tap of the tree,
+which gives an estimated 2 to 7 ps of margin before any buffer. Cycle R gets
+the same time back, and cycle A pays for it. The bank channels still leave room for hold
+buffers on the macro inputs, since their soft blockages keep out only the
+placer's logic. The first routed block (run 04) kept +5.3 ps of hold slack
+at FF in the functional mode.
 
 Leakage
 ~~~~~~~
@@ -332,11 +374,15 @@ Leakage
 At SS an SLVT inverter leaks 39 nW, an LVT one 6 nW and an RVT one 1 nW, and
 an SLVT flop 131 nW. SLVT on the allowed 35% of 23,000 cells, 8,000 cells at
 39 to 131 nW each, would cost about 1 mW for a usual mix of gates and flops.
-That is near a tenth of the estimated full-load standard-cell power of 20 mW,
-against an idle limit of 15% (3 mW). With the root gate closed, leakage is
-nearly all of the idle power, so synthesis uses RVT and LVT only, repair takes
-SLVT on critical paths alone, and leakage recovery swaps cells back to a
-higher Vt wherever slack allows.
+The first routed block drew 8.3 mW in its standard cells at peak (run 04), so
+1 mW of leakage would be 12% of the full-load figure, against an idle limit of
+15%. With the root
+gate closed, leakage is nearly all of the idle power, so synthesis and
+placement use RVT and LVT only. SLVT is allowed only in the timing repair
+after the clock tree and in the repair on routed wires, where it goes on the
+paths that need it. The flow has no leakage recovery step. The project's own
+checks measure the SLVT share of the routed block and its idle power ratio
+(see Verification), and no run has recorded either figure yet.
 
 Outline
 ~~~~~~~
@@ -377,13 +423,11 @@ rectangle, and the core sits 2.16 um inside it on each side.
      - 170.64 x 112.32 um
      - run 03
 
-The outline is fixed at RTL freeze from the measured area. The core may be
-as low as 123 um, too low for a column of three 42 um macros (126 um), so the
-bank columns are two macros (84 um) tall. That leaves a band of about 39 um
-above them for the lanes, the dispatcher and the L2 port. The staging macros
-stand in that band on the columns of channel 1, which makes those columns
-117.6 um tall. The figures below use a die of about 190 x 127 um, near the
-smallest estimate.
+The core is 112.32 um tall, too low for a column of three 42 um macros
+(126 um), so the bank columns are two macros tall, 84.48 um with the gap
+between them. That leaves a band of 27.8 um above the banks for the lanes,
+the dispatcher and the L2 port. The staging macros (33.6 um) don't fit in
+that band, so they stand on the tags.
 
 Floorplan
 ---------
@@ -391,42 +435,52 @@ Floorplan
 The west edge carries the core channels: the load beats on the lower third,
 the store beats on the upper third, and clock, reset, command, response,
 interrupt and scan in the middle. The L2 port is on the north edge over the
-cache. West pins are on M4 and north pins on M5, both at a 48 nm pitch, so
-703 pins on a 124 um edge use one track in four.
+cache. West pins are on M4 and north pins on M5, both at a 48 nm pitch, at
+least two tracks apart and 2 um clear of the corners. Each third of the
+116.64 um west edge has about 810 tracks, and the busiest third, the store
+beats, takes 290 pins, so about one track in three is used.
 
 .. code-block:: text
 
-                           north edge: L2 port pins over the cache
-   +--------------------+-----------------------------------------------+
-   | st_   target buffer|  s0 |   |  s1 | lanes, dispatch, L2 port,     |
-   | pins  packer       |     |   |     | miss registers, refill line   |
-   | cmd_  command      +-----+   +-----+   tag logic   +-----+   +-----+
-   | rsp_  clock root   |  w0 |   |  w1 |               |  w0 |   |  w1 |
-   | clk   unpacker     |  B1 |ch1|  B1 +-----+---+-----+  B3 |ch2|  B3 |
-   | ld_   source buffer|  w0 |   |  w1 | tag | t | tag |  w0 |   |  w1 |
-   | pins  aligner,     |  B0 |   |  B0 |  0  | c |  1  |  B2 |   |  B2 |
-   |       walker       |     |   |     |     | h |     |     |   |     |
-   +--------------------+-----+---+-----+-----+---+-----+-----+---+-----+
+                             north edge: L2 port pins over the cache
+   +-------------------+-------------------------------------------------+
+   | st_  target buffer| lanes, dispatch, L2 port registers,             |
+   | pins packer       | miss registers and refill line                  |
+   |                   +-----+---+-----+----+-------+----+-----+---+-----+
+   | cmd_ command      |  w0 |   |  w1 | s0 |       | s1 |  w0 |   |  w1 |
+   | rsp_ clock root   |  B1 |ch1|  B1 |    |  tag  |    |  B3 |ch2|  B3 |
+   | clk  unpacker     |     |   |     +----+channel+----+     |   |     |
+   |                   +-----+   +-----+ t0 |       | t1 +-----+   +-----+
+   | ld_  source buffer|  w0 |   |  w1 |    |       |    |  w0 |   |  w1 |
+   | pins aligner,     |  B0 |   |  B0 |    |       |    |  B2 |   |  B2 |
+   |      walker       |     |   |     |    |       |    |     |   |     |
+   +-------------------+-----+---+-----+----+-------+----+-----+---+-----+
 
-The bank macros stand in four columns of two, 84 um tall and flush with the
-south edge. Banks 0 and 1 of both ways face each other across channel 1, and
-banks 2 and 3 across channel 2. The tag macros stand between the two pairs and
-face each other across the tag channel, which holds the tag compare, the bank
-select by bit 4 and the way select. The macros have their pins on the west
-edge, so way 0 banks and tag 0 are flipped (MY) to turn their pins toward
-their channel, and the columns without pins toward each other stand back to
-back. Each channel is 16.42 um wide and carries the write data, the address
-buffers and the hold buffers of its macros, at no more than half density. The
-cache is placed from the east edge, and its row is 4 x 16.72 + 2 x 8.93 + 3 x
-16.42 = 134 um wide, which leaves 53 to 60 um of core at the west for the
-command, source and target buffers, the packer, unpacker and walker.
+The bank macros stand in four columns of two, flush with the south edge of
+the core, with 0.48 um (ten M4 tracks) between the two macros of a column.
+The lowest pins of a macro lie 0.048 um above its bottom edge, and a wire
+into one of them would break the M4 spacing to a macro that abutted it from
+below. Banks 0 and 1 of both ways face each other across channel 1, and banks
+2 and 3 across channel 2. The tag macros stand between the two pairs, flush
+with the south edge, and face each other across the tag channel, which holds
+the tag compare, the bank select by bit 4 and the way select. The macros have
+their pins on the west edge, so way 0 banks, tag 0 and staging 0 are flipped
+(MY) to turn their pins toward their channel, and the other macros stay R0.
+Columns without pins toward each other stand back to back.
 
-The band above the macros holds the lanes and the dispatcher, and the L2 port
-registers, miss registers and refill line under the north pins. The staging
-macros stand on the bank columns of channel 1, mirrored so that they face
-each other, and flush with the channel's walls, so the channel runs on
-between them without a notch of short rows. The walker and the arbiter lie
-west of channel 1, between the aligner and the cache.
+The cache is placed from the east edge of the core, and its row is 4 x 16.72
++ 2 x 8.93 + 3 x 16.42 = 134.0 um wide, which leaves 36.7 um of core at the
+west for the command, source and target buffers, the packer, unpacker and
+walker. The floorplan script stops if less than 30 um would be left.
+
+The staging macros stand on the tags, 0.48 um above them, each against the
+bank column beside it, so the tag channel runs on between them (17.5 um
+apart). Each is moved by less than one M5 track so that its pin column starts
+0.008 um past a track. The register file's pins lie 0.144 um apart between its
+M4 supply stripes, and a via dropped onto a pin from an M5 track at other
+offsets broke the spacing to the stripes. On a core tall enough for the
+staging macros above the banks, the script puts them on the bank columns of
+channel 1 instead, facing each other.
 
 Channels and taps
 ~~~~~~~~~~~~~~~~~
@@ -435,20 +489,31 @@ The tap inserter places no tap in a row segment shorter than 14 um, and a
 12 um channel would leave rows of under 10 um between the halos, with no well
 taps at all. The channels are therefore 16.42 um wide, so that the rows
 between the 1.08 um halos are 14.26 um long and get their taps. Everywhere
-else a macro is flush with the core edge or with another macro, or leaves rows
-of at least 14 um. The early sign-off run checks the taps, and the floorplan
-check in CI checks the keep-outs and macro orientations.
+else a macro is flush with the core edge or with another macro, or leaves
+rows of at least 14 um. Taps are placed every 25 um, and the floorplan script
+adds one to any row piece that the inserter left bare. In the trial placement
+(run 03) all 1,367 row pieces held a tap and none was shorter than 14 um.
+
+Every macro has a 1.08 um halo. The two bank channels carry the write data,
+the address buffers and the hold buffers of their macros, and a soft blockage
+over each keeps the placer's logic out of them, while the legalizer and the
+repairs may still put buffers there. The tag channel is left open for the tag
+compare and way select. The early sign-off run checks the taps, and the
+floorplan check in CI checks the keep-outs, macro positions and orientations,
+pin sides, chains and routing layers.
 
 Power grid
 ----------
 
 VDD and VSS bumps stand on a 50 um checkerboard from (25, 25), VDD first, and
 feed the grid only there. Each bump lands on a 16 um square pad (assumed,
-since only the pitch is given), and a bump counts only if its whole pad lies on
-the die. On a die of about 190 x 127 um the columns at x = 25, 75, 125 and
-175 um count (the last pad ends at 183 um) and the rows at y = 25 and 75 um
-count. The row at y = 125 um would need a die at least 133 um tall. That gives
-four bumps for each rail:
+since only the pitch is given), and a bump counts only if its whole pad lies
+on the die. On the die of 174.96 x 116.64 um the columns at x = 25, 75 and
+125 um count, since a pad at x = 175 um would end at 183 um. The rows at
+y = 25 and 75 um count, and a row at y = 125 um would need a die at least
+133 um tall. That gives three bumps for each rail. No pad reaches east of
+x = 133 um, where the bank columns of banks 2 and 3 draw much of the macro
+current:
 
 .. list-table::
    :header-rows: 1
@@ -456,22 +521,61 @@ four bumps for each rail:
    * - Rail
      - Bumps (x, y in um)
    * - VDD
-     - (25, 25), (125, 25), (75, 75), (175, 75)
+     - (25, 25), (125, 25), (75, 75)
    * - VSS
-     - (75, 25), (175, 25), (25, 75), (125, 75)
+     - (75, 25), (25, 75), (125, 75)
 
-The sources for IR analysis are the strap points of the bump's rail
-inside its pad, not the whole top layer. M1 and M2 carry the rails. M5
-straps cross the rails and the macros' M4 supply pins. M6 and M7 straps, which
-take signal tracks over the channels, carry current up to M8 and M9, whose
-straps, each a VDD and VSS pair, run under each bump row and column. Signals
-use M1 to M7 only.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
 
-Peak power is expansion with every lane busy on multi-entry strings. It is
-about 20 mW of standard cells (an estimate, measured from the workload window
-later) plus 21.4 mW of macros at the specification's figures (8 x 2.0 mW, 2 x
-1.2 mW and 2 x 1.5 mW), 41.4 mW in all. At 0.63 V that is 66 mA, or 16.4 mA
-for each bump of a rail, and 20.5 mA at 1.25 times peak power.
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - row
+     - Rails along the rows
+   * - M5
+     - 0.12
+     - 2.16
+     - A VDD and VSS pair 0.072 um apart, across the rails and over the
+       macros' M4 supply pins, 0.54 um inside each macro's edge
+   * - M6
+     - 0.288
+     - 4.32
+     - Pairs 0.096 um apart
+   * - M7
+     - 0.544
+     - 5.4
+     - Pairs 0.48 um apart
+   * - M8, M9
+     - 2.0
+     - 6.25
+     - Pairs 1.125 um apart, one centred on each bump row and column, to
+       the die edge
+
+The M8 and M9 rails alternate every 3.125 um at the widest strap that M8
+allows, so that the mesh carries the current of the east edge sideways to the
+bumps and two or three straps of each rail lie under every pad. The vias
+between M6 and M7 and between M8 and M9 use a wider cut pitch than the
+default arrays (0.078 and 0.114 um), as the deck's spacing rules need. M6 and
+M7 straps take signal tracks over the channels, and signals are routed on M2
+to M7.
+
+The sources for IR analysis are points 1 um apart along the M9 straps of the
+bump's rail inside its pad, not the whole top layer. They are generated from
+the floorplan's grid with ``make power-sources`` (96 points on VDD and 80 on
+VSS).
+
+Peak power is expansion with every lane busy on multi-entry strings. The
+standard cells drew 8.3 mW over the workload's peak window in the first
+routed block (run 04), and the macros are taken at the specification's
+figures (8 x 2.0 mW, 2 x 1.2 mW and 2 x 1.5 mW, 21.4 mW), which makes about
+29.7 mW in all. At 0.63 V that is 47 mA, or 15.7 mA for each of the three
+bumps of a rail, and 19.6 mA at 1.25 times peak power. These figures are
+estimates, since the macros have no characterized power.
 
 The specification allows 3% static drop on each rail at 1.25 times peak
 power. Drop scales with current, so that is 2.4% at peak power, 15.1 mV on
@@ -509,25 +613,43 @@ sign-off run measures that drop against the specification's 2.4%, and the run
 record compares it with the 12 mV share. The integration notes give the chip's
 share.
 
+The first routed block (run 04) read 5.2% on VDD and 6.3% on VSS, with one
+M8 and M9 pair every 12.5 um, M7 pairs every 10.8 um and the placeholder
+power of the kit's SRAM views added to the specification's figures. The grid
+above replaced it. A grid-only analysis of it (run 05, denser mesh) gives
+1.11% on VDD and 1.39% on VSS with each macro at the specification's figure,
+and sign-off now reads copies of the SRAM views without their placeholder
+power. The sign-off figure of the rebuilt block is in that run's record.
+
 Test
 ----
 
 All flops are replaced by scan flops after the floorplan. The kit's scan flop
 (SDFH) has only a QN output, so the chains invert at each flop, and scan
-patterns must allow for it. The flops are stitched by location into eight
-balanced chains after global placement, ``scan_in[k]`` to ``scan_out[k]``,
-which keeps the chain wiring short. ``scan_en`` drives the test enable of
-the clock gates and gets a separate buffer tree. No chain needs a lockup latch,
-since all flops share one clock in each mode. A scan shift simulation runs
-through every chain.
+patterns must allow for it. After global placement the 4,628 flops are
+stitched by location into eight chains of 578 or 579 flops, ``scan_in[k]`` to
+``scan_out[k]``. The core is cut into eight horizontal bands of equal flop
+count, and each chain runs east along the lower half of its band and back
+west along the upper half, so that it starts and ends near the west edge. The
+chain order is written to ``scan_chains.txt`` beside the layout.
+
+``scan_en`` drives the test enable of every scan flop and clock gate through
+a buffer tree of its own, two levels deep with 24 loads on each leaf buffer,
+and the placer is kept from buffering the net before that. No chain needs a
+lockup latch, since all flops share one clock in each mode.
 
 Verification
 ------------
 
 The specification and a reference model come before the RTL. The
 self-checking testbench ``cmp_unit_tb`` is written from the specification and
-compares each target byte and record with the reference model. Its
-runs are chosen with ``+test=NAME``:
+compares each target byte and record with the reference model. In every run
+it also checks at the ports that no ready or valid output is unknown, that no
+port is active from the first edge of reset or during the tag clear, that no
+record is offered while a line request is outstanding, that no line request
+is sent without a credit, and that ``rsp`` and ``st`` hold valid and data
+until the transfer. Its runs are chosen with ``+test=NAME``, and sign-off runs
+ten of them: ``round`` at symbol sizes 9 and 13 and each of the others once.
 
 .. list-table::
    :header-rows: 1
@@ -539,58 +661,128 @@ runs are chosen with ``+test=NAME``:
      - Sustained compression and expansion on a warm cache, the throughput
        figures and the power windows
    * - ``round``
-     - Compression then expansion giving the source back, at symbol sizes 9
-       and 13
+     - Compression then expansion giving the source back (``+size=9`` and
+       ``+size=13``)
    * - ``l2``
-     - Misses, shared lines, responses out of order, credits and L2 errors
+     - Misses, lanes joining one line, all four miss registers in use,
+       responses out of order under random latency and credit stalls, and L2
+       errors on a shared line, behind a target-full stop and in a walk
    * - ``stall``
-     - Back-pressure on each channel and gaps in the source beats
+     - Back-pressure on each channel, gaps in the source beats, and commands
+       arriving as the unit goes idle
    * - ``interrupt``
-     - Interrupts at each kind of boundary, reissue, and output identical to an
-       uninterrupted run
+     - Random interrupts in compression and expansion with reissue, a request
+       high at the start, and a stop followed by idle and a reissue
    * - ``limits``
-     - Target full, pieces and ``more``, zero lengths, bad configuration,
-       dictionary errors, the step limit and the span rule
+     - Target full and reissue, a source that ends inside a symbol, zero
+       lengths, symbol sizes 8 and 14, compression in pieces, and a
+       configuration packet behind a running operation
    * - ``reset``
-     - Reset alone in mid-traffic on each port, an access in the first
-       cycle after reset, reset with the gate closed
+     - Reset in mid-traffic on each port with a descriptor and its first beat
+       in the first cycle after it, reset with the gate closed and a changed
+       table, credits from the first cycle after reset, and one and two-cycle
+       pulses on an idle unit
    * - ``review``
      - The failing cases of the design review
    * - ``vectors``
-     - Fixed vectors from the project's test cases
+     - The golden cases in ``tests/cases``, from the reference model
 
-The ``workload`` run prints these figures:
+The ``workload`` run prints these figures, and sign-off reads them under the
+prefix ``bench_``. The testbench fails when a throughput figure misses its
+bound. The values are those of run 05 (testbench), which also gives the
+coverage and mutant results:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 46 20
+   :widths: 34 42 12 12
 
    * - Figure
      - Meaning
      - Bound
+     - Run 05
    * - ``walk_cycles_per_step``
      - Cycles over tree steps in a steady compression phase on a warm cache
      - at most 3.0
+     - 3.0
    * - ``expand_symbols_per_lane_cycle``
      - Symbols retired over whole rounds of single-entry strings on a warm
        cache, over cycles times ``LANES``
      - at least 0.25
+     - 0.25
    * - ``peak_start_ns``, ``peak_end_ns``
      - Every lane busy on multi-entry strings, the window for power and IR
+     -
      -
    * - ``idle_start_ns``, ``idle_end_ns``
      - Idle with the clock running, for the idle power check
      -
+     -
+   * - Lines covered
+     -
+     - at least 90%
+     - 99.1%
+   * - Branches covered
+     -
+     - at least 90%
+     - 98.5%
+   * - Mutants caught, all modules
+     -
+     - at least 26 of 30
+     - 27
+   * - Mutants caught, control logic
+     -
+     - at least 14 of 20
+     - 16
 
-The cache's miss and refill protocol is model-checked before its RTL is
-written, with ``make model``, as the cache chapter describes. Sign-off runs on
-the level ``cmp_unit`` with the modes ``func`` and ``shift``, configured in
-``signoff/cmp_unit.toml`` with the specification's limits. CI runs the
-testbench and design checks, the flow through global placement, the
-equivalence check of that netlist, the early sign-off run and the floorplan
-check. ``make signoff`` rebuilds the block from a clean checkout to GDS and
-runs the full sign-off, the scan shift simulation, a four-state simulation in
-which no control output is unknown after reset, and the idle power check.
+The seven mutants that survive change nothing that can be seen at the ports,
+and run 05 gives the reason for each.
+
+The cache's miss and refill protocol is model-checked with ``make model``,
+outside CI, as the cache chapter describes. Sign-off runs on the level
+``cmp_unit`` with the modes ``func`` and ``shift``, configured in
+``signoff/cmp_unit.toml`` with the specification's limits. CI (``make ci``)
+runs the reference model's self-test, lint, the unit testbenches, the
+testbench with its mutants and the design checks, synthesis, the flow through
+global placement, the equivalence check of that netlist against the RTL, the
+early sign-off run on the placed block, and the floorplan check with a bad
+input that it must fail. ``make signoff`` rebuilds the block from a clean
+checkout to GDS and the hand-off views, runs the full sign-off, writes the
+peak-load IR map and then runs the project's own checks.
+
+The project's own checks cover what the sign-off command does not measure.
+``make own-checks`` runs them all and writes each figure under its key, and
+``make own-checks-fails`` feeds each one a bad input that it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Target
+     - Figure keys
+     - Check and bound
+   * - ``scan-shift``
+     - ``scan_shift_chains``
+     - Gate-level simulation of the routed netlist that shifts a pattern
+       through each chain, all eight must pass
+   * - ``xprop``
+     - ``xprop_unknown_outputs``
+     - Four-state simulation of the RTL and the synthesized netlist from
+       unknown state, no control output unknown after reset
+   * - ``utilization``
+     - ``utilization_start_pct``
+     - Standard cells and macros over the core at the start of placement,
+       54% within one point
+   * - ``slvt-share``
+     - ``slvt_share_pct``
+     - SLVT share of the routed block's standard cells, taps, fill and
+       decaps left out, at most 35%
+   * - ``idle-power``
+     - ``peak_power_mw``, ``idle_power_mw``, ``idle_ratio_pct``
+     - Standard-cell power at SS over the workload's peak and idle windows,
+       from gate-level activity of the routed netlist, idle at most 15% of
+       peak
+
+No run has recorded these figures yet.
 
 Size
 ----
@@ -645,7 +837,6 @@ replacement. No logic was added or cut to reach a number.
 
 ``LANES`` is 4, the largest count that keeps 0.25 symbols per lane and cycle,
 and the count at which the lookup port is fully used. Five lanes are not
-allowed, since each would get only 0.2. If the first synthesis puts the block
-far from 50,000 cells, the planned size is corrected, and no logic is added or
-cut to reach a number. ``LANES`` drops to 3 or 2 only if four lanes can't meet
-the outline or the cycle budget, and the reason is then recorded in runs/.
+allowed, since each would get only 0.2. ``LANES`` drops to 3 or 2 only if four
+lanes can't meet the outline or the cycle budget, and the reason is then
+recorded in runs/.
