@@ -7,9 +7,19 @@ FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/interface.tcl constraints/derates.tcl
 FLOW_ENV = FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)'
 FLOW_LIBRARY = flow/setup.tcl flow/scan.tcl
 
-.PHONY: floorplan place flow-report flow-picture flow-check flow-early cts route eco power-sources
+.PHONY: floorplan place flow-report flow-picture flow-check flow-early cts route eco power-sources final gds views handoff ir-map
 
 .SECONDARY: $(FLOW)/2_place_func.sum $(FLOW)/2_place_shift.sum
+
+# SRAM timing views without power for sign-off
+# The kit's SRAM views carry placeholder power. Sign-off adds the specification's
+# figure for each macro to its Liberty power, so the copies leave the figure alone.
+KIT_VIEWS := $(BUILD)/kit
+SIGNOFF_MACRO_VIEWS = $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeregfile_128x64,$(KIT_VIEWS)/$(macro).lib)
+
+$(KIT_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/macro_power.py
+	@mkdir -p $(@D)
+	python3 flow/macro_power.py $< $@
 
 # Stamp the inputs' contents
 # A stage's .sum file is rewritten only when the sums of its inputs or the tool
@@ -62,9 +72,6 @@ $(FLOW)/4_route.sum: $(FLOW)/3_cts.odb $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/
 $(FLOW)/4_route.odb $(FLOW)/4_route.def $(FLOW)/4_route.v &: $(FLOW)/4_route.sum
 	$(call run_layout,flow/route.tcl,$(FLOW)/4_route.log)
 
-$(FLOW)/final.def: $(FLOW)/4_route.def
-	cp $< $@
-
 # ECO round on the routed database
 $(FLOW)/5_eco.sum: $(FLOW)/4_route.odb $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl FORCE
 	$(content_stamp)
@@ -97,7 +104,7 @@ flow-check: $(FLOW)/1_floorplan.def $(FLOW)/2_place.def
 	  status=$$?; grep "^check:" $(FLOW)/check_floorplan.log; exit $$status
 
 # Constraints and taps of the placed block
-flow-early: $(FLOW)/2_place.def
+flow-early: $(FLOW)/2_place.def $(SIGNOFF_MACRO_VIEWS)
 	signoff run signoff/cmp_unit.toml --early $(FLOW)/2_place.def --out $(BUILD)/signoff-early
 
 # Bump feed points for IR sign-off, from the floorplan's grid
@@ -109,3 +116,77 @@ power-sources: $(FLOW)/1_floorplan.odb flow/power_sources.tcl
 tree-step: $(FLOW)/2_place.odb
 	@FLOW_STAGE=$${FLOW_STAGE:-2_place} $(FLOW_ENV) $(PNR) flow/tree_step.tcl > $(FLOW)/tree_step.log 2>&1 || { tail -20 $(FLOW)/tree_step.log; exit 1; }
 	@grep "^tree step" $(FLOW)/tree_step.log
+
+# Final database, checked and written as DEF for sign-off
+final: $(FLOW)/final.odb
+
+$(FLOW)/final.sum: $(FLOW)/5_eco.odb flow/setup.tcl flow/final.tcl FORCE
+	$(content_stamp)
+
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(FLOW)/final.sum
+	$(call run_layout,flow/final.tcl,$(FLOW)/final.log)
+
+# GDS with the kit's cell layouts, macros as black boxes
+gds: $(FLOW)/cmp_unit.gds
+
+$(FLOW)/gds.sum: $(FLOW)/final.def flow/gds.py FORCE
+	$(content_stamp)
+
+$(FLOW)/cmp_unit.gds: $(FLOW)/gds.sum
+	@echo "== gds"
+	@klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/final.def -rd gds_file=$@ > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+	@grep "^gds: wrote" $(FLOW)/gds.log
+
+# Hand-off views: abstract, netlist, constraints by mode, timing and parasitics by corner
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := SS TT FF
+VIEW_FILES = $(HANDOFF)/cmp_unit.gds $(HANDOFF)/cmp_unit.lef $(HANDOFF)/cmp_unit.v \
+  $(HANDOFF)/cmp_unit_func.sdc $(HANDOFF)/cmp_unit_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/cmp_unit_$(corner).lib $(HANDOFF)/cmp_unit_$(corner).spef)
+
+views: $(VIEW_FILES)
+handoff: views ir-map
+
+$(FLOW)/views.sum: $(FLOW)/final.odb $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl FORCE
+	$(content_stamp)
+
+# Run one session of the views script
+# $(1) step: a mode, or a corner alone
+define run_views
+	@echo "== views $(1)"
+	@mkdir -p $(HANDOFF)
+	@VIEW_STEP=$(1) HANDOFF=$(HANDOFF) $(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW)/views_$(1).log 2>&1 || { tail -20 $(FLOW)/views_$(1).log; exit 1; }
+endef
+
+$(HANDOFF)/cmp_unit_func.sdc $(HANDOFF)/cmp_unit.v $(HANDOFF)/cmp_unit.lef &: $(FLOW)/views.sum
+	$(call run_views,func)
+
+$(HANDOFF)/cmp_unit_shift.sdc: $(FLOW)/views.sum
+	$(call run_views,shift)
+
+$(HANDOFF)/cmp_unit_%.lib $(HANDOFF)/cmp_unit_%.spef: $(FLOW)/views.sum $(HANDOFF)/cmp_unit_func.sdc
+	$(call run_views,$*)
+
+$(HANDOFF)/cmp_unit.gds: $(FLOW)/cmp_unit.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Peak-load IR map from the whole sign-off run
+SIGNOFF_OUT ?= $(BUILD)/signoff/cmp_unit
+
+ir-map:
+	@echo "== IR map"
+	@test -f $(SIGNOFF_OUT)/ir/VDD.voltage.csv || { echo "no IR results in $(SIGNOFF_OUT), run make signoff first"; exit 1; }
+	python3 flow/ir_map.py $(SIGNOFF_OUT)/ir $(HANDOFF)
+
+# Rebuild to GDS and views, run every sign-off check, then the project's own checks
+# Every step runs even when sign-off fails, so that one run shows all the misses.
+# No line names $(MAKE), because make -n would then start a whole sign-off run.
+signoff: gds views $(SIGNOFF_MACRO_VIEWS)
+	@rm -f $(BUILD)/signoff.failed
+	@echo "== sign-off"
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || touch $(BUILD)/signoff.failed
+	@echo "== IR map"
+	@python3 flow/ir_map.py $(SIGNOFF_OUT)/ir $(HANDOFF) || touch $(BUILD)/signoff.failed
+	$(if $(OWN_CHECKS),@scripts/run_checks.sh $(OWN_CHECKS) || touch $(BUILD)/signoff.failed)
+	@test ! -f $(BUILD)/signoff.failed || { echo "make signoff: a check failed"; exit 1; }

@@ -1,0 +1,106 @@
+# Hand-off views
+
+set design cmp_unit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results build/flow
+if {[info exists ::env(FLOW_RESULTS)]} {
+  set results $::env(FLOW_RESULTS)
+}
+set handoff build/handoff
+if {[info exists ::env(HANDOFF)]} {
+  set handoff $::env(HANDOFF)
+}
+file mkdir $handoff
+set step $::env(VIEW_STEP)
+
+# Read technology, cells and macros
+set macro_masters {fakeram_256x64 fakeram7_256x34 fakeregfile_128x64}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Read one corner for a timing view, the slow and fast ones for a mode
+# A timing view is written in a session with its own corner alone, because
+# with several corners loaded every view takes the slow clock-to-output.
+set lib_dir $platform/lib/NLDM
+set corners [expr {$step in {func shift} ? {SS FF} : [list $step]}]
+define_corners {*}$corners
+foreach name $corners {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_VT_C_nldm_211120.lib.gz INVBUF_VT_C_nldm_220122.lib.gz OA_VT_C_nldm_211120.lib.gz
+                   SIMPLE_VT_C_nldm_211120.lib.gz SEQ_VT_C_nldm_220123.lib} {
+      read_liberty -corner $name $lib_dir/asap7sc7p5t_[string map [list VT $vt C $name] $group]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $name $lib_dir/$macro.lib
+  }
+}
+read_db $results/final.odb
+source $platform/setRC.tcl
+
+# Extract the routed wires
+# The kit has one set of extraction rules, so every corner's SPEF holds the same values.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $handoff/${design}_$step.spef
+if {$step in {func shift}} {
+  set spef $results/views_$step.spef
+}
+write_spef $spef
+read_spef $spef
+set ::clock_tree_built 1
+
+# Write the mode's constraints
+# The port delays count from the register nearest the mean clock arrival at
+# both sign-off corners, so they are written with both corners loaded.
+if {$step in {func shift}} {
+  read_sdc constraints/$step.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc $handoff/${design}_$step.sdc
+  puts "views: wrote $handoff/${design}_$step.sdc"
+}
+
+# Write the netlist without fill, decap and taps, and the abstract
+if {$step eq "func"} {
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $handoff/$design.v
+  write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+  puts "views: wrote $handoff/$design.v and $design.lef"
+}
+if {$step in {func shift}} {
+  exit
+}
+
+# Drop the driving cells and the block-wide derates from the view's constraints
+# A driving cell at the clock port is counted into every arc of the model, and
+# the top applies its own derates to the model. The SRAM derates stay, because
+# they stand in for the corners that the macro views lack.
+set source [open $handoff/${design}_func.sdc]
+set lines {}
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^set_driving_cell} $line] || [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {
+    continue
+  }
+  lappend lines $line
+}
+close $source
+set view_sdc $results/views_$step.sdc
+set out [open $view_sdc w]
+puts $out [join $lines "\n"]
+close $out
+
+# Write the timing view of this corner
+read_sdc $view_sdc
+write_timing_model -library_name ${design}_$step $handoff/${design}_$step.lib
+puts "views: wrote $handoff/${design}_$step.lib and ${design}_$step.spef"
