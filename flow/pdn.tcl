@@ -27,20 +27,24 @@ puts "pdn: [llength $bumps] bumps on the die"
 # Define the core grid
 # M1 and M2 rails, M5 straps across them and over the macros, M6 and M7 straps
 # that leave most signal tracks free over the channels, and an M8 and M9 mesh
-# of VDD and VSS pairs. A pair runs under every bump row and column, with one
-# strap of each rail inside every pad, and three more pairs run between them.
+# of VDD and VSS pairs. A pair runs under every bump row and column, and seven
+# more pairs run between them.
 define_pdn_grid -name core -voltage_domains Core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.16
 
-# Centre the pairs on the bump lines, 4.8 um apart
-# The offset of a strap set places the centre of its first strap.
+# Centre the pairs on the bump lines
+# The east third of the die holds most of the macro current and no bump, so
+# the mesh carries it sideways. M8 straps may be at most 2 um wide, so the
+# rails alternate at the spacing rule's 1 um plus margin, which covers two
+# thirds of both layers and puts two or three straps of each rail under a pad. The offset of a strap
+# set places the centre of its first strap.
 set pair_width 2.0
-set pair_gap 2.8
-set pair_pitch [expr {$bump_pitch / 4}]
+set pair_gap 1.125
+set pair_pitch [expr {$bump_pitch / 8}]
 set pair_offset [expr {$bump_first - ($pair_gap + $pair_width) / 2}]
 add_pdn_stripe -grid core -layer M8 -width $pair_width -spacing $pair_gap -pitch $pair_pitch \
   -offset [expr {$pair_offset - $margin}] -starts_with POWER -extend_to_boundary
