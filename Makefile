@@ -29,9 +29,9 @@ synth: $(BUILD)/synth/cmp_unit.v
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-# Run the testbench, its mutants and the design checks of the sign-off command
+# Run the testbench, its coverage and mutants and the design checks of the sign-off command
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci
 
 # Run every check of continuous integration
 CI_CHECKS = model-test lint unit bench-ci synth place equiv flow-early flow-check flow-check-fails

@@ -60,7 +60,8 @@ Verdict                      FAIL                 PASS
 The netlist had changed between the two runs (reset of ``l2_req_tag`` and
 ``st_strb``, the always-enabled clock gate kept in synthesis, and the masked
 partial byte of a BAD_CONFIG record), and the run above is on commit
-0ad28f4 with the grid change. A run on the netlist before the last RTL
+0ad28f4 with the grid and sign-off configuration changes that were then
+committed as 180c114 and 08b2572, so commit 08b2572 rebuilds it. A run on the netlist before the last RTL
 change also passed, with +74.4 ps of setup and 133.1 ps of clock skew. Here
 the skew is 103.2 ps, and the port registers lie within 42.7 ps of the mean
 arrival at SS, against a limit of 55.5 ps. Global routing ends with one edge
