@@ -782,7 +782,10 @@ The project's own checks cover what the sign-off command does not measure.
        from gate-level activity of the routed netlist, idle at most 15% of
        peak
 
-No run has recorded these figures yet.
+On the signed-off layout (run 08) the chains all shift (8 of 8), no control
+output is unknown after reset, utilization at the start of placement is
+54.33%, 3.61% of the cells are SLVT, and idle standard-cell power is 5.23% of
+full load (0.439 mW against 8.393 mW at SS).
 
 Size
 ----
@@ -840,3 +843,12 @@ and the count at which the lookup port is fully used. Five lanes are not
 allowed, since each would get only 0.2. ``LANES`` drops to 3 or 2 only if four
 lanes can't meet the outline or the cycle budget, and the reason is then
 recorded in runs/.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 51adcc5, whose layout passed the whole sign-off
+run (run 07) and the project's own checks (run 08). The outline is fixed with
+it: die 174.96 x 116.64 um, core 170.64 x 112.32 um. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names that reason.
