@@ -70,3 +70,43 @@ converged to no violation. The worst drop of each rail lies at the way 1
 bank columns, 6.5 mV on VDD and 7.5 mV on VSS.
 With the placeholder power kept, the grid alone would leave VSS at about
 3 %, so the SRAM view copies decide this check.
+
+The sign-off report's summary lines of this run:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  grid         7 of 7 items passed, 68 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  structure    6 of 6 items passed, 88 s
+   PASS  bench        14 of 14 items passed, 219 s
+   PASS  parasitics   3 of 3 items passed, 220 s
+   PASS  equiv        6 of 6 items passed, 220 s
+   PASS  electrical   13 of 13 items passed, 221 s
+   PASS  macros       15 of 15 items passed, 227 s
+   PASS  slack        36 of 36 items passed, 234 s
+   PASS  corners      11 of 11 items passed, 241 s
+   PASS  coverage     3 of 3 items passed, 255 s
+   PASS  crossings    2 of 2 items passed, 299 s
+   PASS  lvs          7 of 7 items passed, 387 s
+   PASS  routing      5 of 5 items passed, 584 s
+   PASS  rtl          6 of 6 items passed, 603 s
+   PASS  power        4 of 4 items passed, 852 s
+   PASS  gatesim      20 of 20 items passed, 860 s
+   PASS  drc          3 of 3 items passed, 954 s
+   PASS  mutants      2 of 2 items passed, 985 s
+   PASS  ir           2 of 2 items passed, 997 s
+   PASS  exceptions   3 of 3 items passed, 1150 s
+   PASS  clocks       10 of 10 items passed, 1150 s
+   PASS  constrained  19 of 19 items passed, 1150 s
+   PASS  sdc          21 of 21 items passed, 1152 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cmp_unit: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
