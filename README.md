@@ -23,6 +23,8 @@ Every figure below comes from a recorded run in [runs/](runs/), named with the
 commit that rebuilds it. Run 07 is the whole sign-off run on the layout of the
 frozen RTL (commit 51adcc5): it gave **SIGNOFF PASS** (28 checks passed, 5 not
 applicable), and the project's own checks on the same layout passed (run 08).
+`make signoff` from a clean checkout rebuilt the same block and gave the same
+verdict and figures (run 09, commit c6fd373, 25 minutes).
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
