@@ -332,7 +332,7 @@ module cache_tb;
     end
   end
 
-  // Sequencing helpers
+  // Sequencing tasks
   task automatic cycles(int n);
     repeat (n) @(posedge clk);
   endtask

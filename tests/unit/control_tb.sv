@@ -740,7 +740,7 @@ module control_tb;
     end
   end
 
-  // Stimulus helpers
+  // Stimulus tasks
   function automatic logic [63:0] descriptor(input operation_t operation);
     logic [63:0] word;
     word = '0;
