@@ -38,8 +38,7 @@ First review
      - ``reset`` ("idle with the gate closed, table changed, reset", and
        one and two-cycle pulses while idle), ``review`` ("reset with the
        gate closed"), four-state simulation (``make xprop``)
-     - Testbench passes, run 05. The four-state simulation is not recorded
-       in runs/ yet
+     - Testbench passes, run 05. The four-state simulation passes, run 08
    * - 2
      - Descriptor N+1 waits in the input stage while the record of N is held
        by ``rsp_ready`` low. The gate closes when that record is taken and
@@ -141,8 +140,8 @@ First review
      - The macros are clocked 25 to 30 ps early at FF, and cycle A pays.
      - routed timing at SS and FF in sign-off, and the arrival of each
        macro clock that the clock tree stage reports
-     - Passes, run 04 (hold +5.3 ps at FF). The hold buffer count is not
-       recorded in runs/ yet
+     - Passes, run 07 (hold +10.3 ps at FF), with 2,034 hold buffers
+       (1,273 at the clock tree stage, 759 at routing, 2 in the ECO, run 09)
    * - 12
      - Three 42 um macros stacked are 126 um tall, while 54% and 3:2 give a
        core of 124 to 129 um, and the top bump row falls off the die.
@@ -160,7 +159,7 @@ First review
      - Only the ``rst_n`` registers, a ``cmd_valid`` sampler and the gate
        enable are ungated, on a branch balanced to the gated tree.
      - port skew in sign-off at each corner
-     - Passes, run 04 (24.9 ps against 55.5 ps)
+     - Passes, run 07 (42.7 ps against 55.5 ps)
    * - 14
      - The way select in both bank channels puts the hit on 256 mux selects
        up to 130 um away, about 1,090 ps of the cycle.

@@ -228,7 +228,7 @@ of each rail land on it:
      - (75, 25), (25, 75), (125, 75)
 
 Peak power, with every lane busy on multi-entry strings, is about 29.7 mW:
-8.3 mW of standard cells measured on the first routed block (run 04) and
+8.3 mW of standard cells measured on the first routed block (run 06) and
 21.4 mW of macros at the specification's figures. That is about 15.7 mA for
 each bump at 0.63 V. The total is an estimate, since the macros have no
 characterized power.

@@ -201,9 +201,11 @@ corner, and the taps are chosen twice, so that the second round sees the load
 of every macro buffer. Setup is then repaired with a 10 ps margin and hold at
 the fast corner with a 5 ps margin.
 
-The first routed block (run 04) had 4,640 clock pins, 104.6 ps of skew and
+The first routed block (run 06) had 4,640 clock pins, 104.6 ps of skew and
 347 ps of latency at SS, and its port registers were clocked within 24.9 ps
-of the mean arrival, against the 55.5 ps allowed.
+of the mean arrival, against the 55.5 ps allowed. The signed-off block (run
+07) has 103.2 ps of skew, 355 ps of latency at SS and 186 ps at FF, and its
+port registers lie within 42.7 ps of the mean arrival.
 
 Resets
 ------
@@ -365,8 +367,10 @@ before the registers that drive them at FF, from an earlier tap of the tree,
 which gives an estimated 2 to 7 ps of margin before any buffer. Cycle R gets
 the same time back, and cycle A pays for it. The bank channels still leave room for hold
 buffers on the macro inputs, since their soft blockages keep out only the
-placer's logic. The first routed block (run 04) kept +5.3 ps of hold slack
-at FF in the functional mode.
+placer's logic. The first routed block (run 06) kept +5.3 ps of hold slack
+at FF in the functional mode, and the signed-off block (run 07) +10.3 ps, with
+2,034 hold buffers (1,273 inserted at the clock tree stage, 759 at routing and
+2 in the ECO, run 09).
 
 Leakage
 ~~~~~~~
@@ -374,15 +378,15 @@ Leakage
 At SS an SLVT inverter leaks 39 nW, an LVT one 6 nW and an RVT one 1 nW, and
 an SLVT flop 131 nW. SLVT on the allowed 35% of 23,000 cells, 8,000 cells at
 39 to 131 nW each, would cost about 1 mW for a usual mix of gates and flops.
-The first routed block drew 8.3 mW in its standard cells at peak (run 04), so
+The first routed block drew 8.3 mW in its standard cells at peak (run 06), so
 1 mW of leakage would be 12% of the full-load figure, against an idle limit of
-15%. With the root
-gate closed, leakage is nearly all of the idle power, so synthesis and
+15%. With the root gate closed, leakage is nearly all of the idle power, so synthesis and
 placement use RVT and LVT only. SLVT is allowed only in the timing repair
 after the clock tree and in the repair on routed wires, where it goes on the
 paths that need it. The flow has no leakage recovery step. The project's own
 checks measure the SLVT share of the routed block and its idle power ratio
-(see Verification), and no run has recorded either figure yet.
+(see Verification): 3.61% SLVT and an idle ratio of 5.23% on the signed-off
+block (run 08), where leakage at SS was 0.11 mW (run 07).
 
 Outline
 ~~~~~~~
@@ -571,7 +575,7 @@ VSS).
 
 Peak power is expansion with every lane busy on multi-entry strings. The
 standard cells drew 8.3 mW over the workload's peak window in the first
-routed block (run 04), and the macros are taken at the specification's
+routed block (run 06), and the macros are taken at the specification's
 figures (8 x 2.0 mW, 2 x 1.2 mW and 2 x 1.5 mW, 21.4 mW), which makes about
 29.7 mW in all. At 0.63 V that is 47 mA, or 15.7 mA for each of the three
 bumps of a rail, and 19.6 mA at 1.25 times peak power. These figures are
@@ -613,13 +617,14 @@ sign-off run measures that drop against the specification's 2.4%, and the run
 record compares it with the 12 mV share. The integration notes give the chip's
 share.
 
-The first routed block (run 04) read 5.2% on VDD and 6.3% on VSS, with one
+The first routed block (run 06) read 5.2% on VDD and 6.3% on VSS, with one
 M8 and M9 pair every 12.5 um, M7 pairs every 10.8 um and the placeholder
 power of the kit's SRAM views added to the specification's figures. The grid
-above replaced it. A grid-only analysis of it (run 05, denser mesh) gives
-1.11% on VDD and 1.39% on VSS with each macro at the specification's figure,
-and sign-off now reads copies of the SRAM views without their placeholder
-power. The sign-off figure of the rebuilt block is in that run's record.
+above replaced it. A grid-only analysis of it (run 07) gives 1.11% on VDD
+and 1.39% on VSS with each macro at the specification's figure, and sign-off
+now reads copies of the SRAM views without their placeholder power. Sign-off
+of the rebuilt block read 1.03% on VDD (6.5 mV) and 1.19% on VSS (7.5 mV) at
+29.9 mW (run 07).
 
 Test
 ----

@@ -18,3 +18,6 @@ hold +10.3 ps at FF, IR drop 1.19%, 29.9 mW, 22,459 synthesized cells), and the
 The own checks gave the figures of run 08. The clone stood outside the
 project's folder, so the lock check had no locked files to compare there and
 printed N/A; it passes in the project's own checkout.
+
+The layout stages inserted 2,034 hold buffers: 1,273 at the clock tree stage,
+759 at routing and 2 in the ECO.
