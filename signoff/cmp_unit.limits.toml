@@ -1,7 +1,7 @@
 # cmp_unit: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 46000
 
 [limits]
 ir_drop_pct = 2.4
@@ -51,3 +51,7 @@ max = 3.0
 [[goal]]
 figure = "bench_expand_symbols_per_lane_cycle"
 min = 0.25
+
+[[goal]]
+figure = "die_area_um2"
+max = 20408.0
