@@ -393,7 +393,12 @@ Outline
 
 Utilization counts the scan-replaced standard cells and the macros over the
 core at the start of placement, and starts at 54%. The die is a 3:2
-rectangle, and the core sits 2.16 um inside it on each side.
+rectangle, and the core sits 2.16 um inside it on each side. The outline was
+derived once, as below, from the trial netlist, and is fixed from the RTL
+freeze on. The floorplan script sets the die and core as fixed figures, so a
+later netlist or an ECO moves neither the outline, nor the pins, nor the
+block's place under the bump grid. The floorplan check fails a placed block
+whose die or core margin differs from them by more than 0.01 um.
 
 .. list-table::
    :header-rows: 1

@@ -34,17 +34,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2" $cell_area $macro_area]
 
-# Size a 3:2 die for the starting utilization
-# The margin and the row height make a die height of 2*margin + 0.27*rows, and an
-# even number of rows keeps a width of 1.5 times that on the 0.054 um site grid.
-set utilization 0.54
+# Set the frozen outline
+# The die was sized once, at the RTL freeze, for 54% utilization at the start of
+# placement (the plan gives the derivation). It stays fixed from then on, so that
+# later netlists and ECOs move neither the outline nor the pins under the bumps.
+set die_width 174.96
+set die_height 116.64
 set margin 2.16
-set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin - 6.0 * (4.0 * $margin * $margin - $core_target))) / 3.0}]
-set rows [expr {2 * round(($die_height - 2 * $margin) / $row_height / 2)}]
-set die_height [expr {2 * $margin + $rows * $row_height}]
-set die_width [expr {1.5 * $die_height}]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

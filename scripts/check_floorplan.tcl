@@ -22,6 +22,9 @@ set least_halo 1.0
 set least_row 14.0
 set chain_count 8
 set top_signal_layer 7
+set frozen_width 174.96
+set frozen_height 116.64
+set frozen_margin 2.16
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -86,8 +89,17 @@ lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
-report_item outline [expr {abs($die_width / $die_height - 1.5) < 0.005}] \
-  [format "die %.2f x %.2f um, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+set core_margins [list [expr {$core_x0 - $die_x0}] [expr {$core_y0 - $die_y0}] [expr {$die_x1 - $core_x1}] [expr {$die_y1 - $core_y1}]]
+set margins_ok 1
+foreach core_margin $core_margins {
+  if {![near $core_margin $frozen_margin]} {
+    set margins_ok 0
+  }
+}
+report_item outline [expr {[near $die_x0 0] && [near $die_y0 0] && [near $die_width $frozen_width] && [near $die_height $frozen_height] && $margins_ok}] \
+  [format "die %.2f x %.2f um at (%.2f, %.2f), core margins %s um (frozen: %.2f x %.2f, margin %.2f)" \
+    $die_width $die_height $die_x0 $die_y0 [join [lmap value $core_margins {format %.2f $value}] " "] \
+    $frozen_width $frozen_height $frozen_margin]
 
 # Find the macros by name
 set banks {}
