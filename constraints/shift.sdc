@@ -8,8 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # Hold the clock mux on scan_clk, as the tester does while shifting
 set_case_analysis 1 [get_ports test_mode]
-# Shift through the chains and hold every clock gate open
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free, so that its tree to the scan enables and the gates' test
+# enables is timed as a west input, including the capture edge after its fall.
 
 source constraints/interface.tcl
 source constraints/derates.tcl
