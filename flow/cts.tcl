@@ -28,8 +28,15 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins set aside"
 
-# Keep the clock mux and gates as the RTL has them
+# Size up the clock gates and keep them and the clock mux as placed
+# Each gate drives the root of its branch, and the RTL's ICGx1 gave the expansion
+# branch an output slew near 280 ps once anything more hung on it. ICGx4 in LVT
+# has the same function and pins, so the gates stay as the RTL has them.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
   if {[string match ICG* [[$inst getMaster] getName]] || [string match *clock_mux* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
@@ -129,11 +136,7 @@ proc pin_mean {pins} {
 
 proc add_macro_buffer {iterm index} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  lassign [place_xy $iterm] pin_x pin_y
-  set outside [expr {[[$iterm getInst] getOrient] eq "MY" ? 2 * $dbu : -4 * $dbu}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] macro_clock_buffer_$index]
-  $buffer setLocation [expr {$pin_x + $outside}] $pin_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] macro_clock_buffer_$index]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
@@ -150,27 +153,35 @@ proc choose_macro_tap {input iterm branch_net references lead} {
   }
 
   # Find the nearest taps that arrive before the target
+  # Only tree buffers serve as taps. A gate's own output stays for its branch
+  # root alone, since a long wire there slows the whole branch behind it.
   set target [expr {[pin_mean $references] - $lead}]
   set candidates {}
   foreach candidate [tree_nets $branch_net] {
     set driver [net_driver $candidate]
-    if {$driver eq "NULL" || [early_arrival $driver] >= $target} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [early_arrival $driver] >= $target} {
       continue
     }
     lassign [place_xy $driver] x y
     lappend candidates [list $candidate [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
   }
-  set candidates [lrange [lsort -real -index 1 $candidates] 0 7]
+  set candidates [lrange [lsort -real -index 1 $candidates] 0 15]
   if {[llength $candidates] == 0} {
-    set candidates [list [list $branch_net 0]]
+    set candidates [list [list [lindex [tree_nets $branch_net] 1] 0]]
   }
 
   # Keep the tap that lands nearest the target
-  # A tap high in the tree slows the registers too, so the lead is measured
-  # against their arrival after each trial.
-  set best $branch_net
+  # The macro buffer stands beside the tap's driver and drives the long wire to
+  # the macro itself, so the tree net sees only a short stub. A tap high in the
+  # tree still slows the registers a little, so the lead is measured against
+  # their arrival after each trial.
+  set buffer [$input getInst]
+  set best [lindex $candidates 0 0]
   set best_error 1e9
   foreach candidate $candidates {
+    lassign [place_xy [net_driver [lindex $candidate 0]]] x y
+    $buffer setLocation $x $y
     $input connect [lindex $candidate 0]
     estimate_parasitics -placement
     set error [expr {abs([pin_mean $references] - [early_arrival $iterm] - $lead)}]
@@ -180,6 +191,8 @@ proc choose_macro_tap {input iterm branch_net references lead} {
     }
     $input disconnect
   }
+  lassign [place_xy [net_driver $best]] x y
+  $buffer setLocation $x $y
   $input connect $best
 }
 

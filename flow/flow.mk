@@ -7,7 +7,8 @@ FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/interface.tcl constraints/derates.tcl
 FLOW_ENV = FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)'
 FLOW_LIBRARY = flow/setup.tcl flow/scan.tcl
 
-.PHONY: floorplan place flow-report flow-picture flow-check flow-early cts route eco power-sources final gds views handoff ir-map
+.PHONY: floorplan place flow-report flow-picture flow-check flow-early cts route eco power-sources final gds views handoff ir-map \
+  clock-tree-report scan-enable-paths hold-census
 
 .SECONDARY: $(FLOW)/2_place_func.sum $(FLOW)/2_place_shift.sum
 
@@ -116,6 +117,21 @@ power-sources: $(FLOW)/1_floorplan.odb flow/power_sources.tcl
 tree-step: $(FLOW)/2_place.odb
 	@FLOW_STAGE=$${FLOW_STAGE:-2_place} $(FLOW_ENV) $(PNR) flow/tree_step.tcl > $(FLOW)/tree_step.log 2>&1 || { tail -20 $(FLOW)/tree_step.log; exit 1; }
 	@grep "^tree step" $(FLOW)/tree_step.log
+
+# Clock arrivals by branch, register skew apart from the SRAMs, and the path to each gate
+clock-tree-report: $(FLOW)/final.odb $(FLOW)/5_eco.spef scripts/clock_tree.tcl
+	@TREE_STAGE=final TREE_SPEF=$(FLOW)/5_eco.spef $(FLOW_ENV) $(PNR) scripts/clock_tree.tcl > $(FLOW)/clock_tree.log 2>&1 || { tail -20 $(FLOW)/clock_tree.log; exit 1; }
+	@grep "^tree:" $(FLOW)/clock_tree.log
+
+# Worst setup and hold paths from scan_en in shift mode
+scan-enable-paths: $(FLOW)/final.odb $(FLOW)/5_eco.spef scripts/scan_enable_paths.tcl
+	@SCAN_STAGE=final SCAN_SPEF=$(FLOW)/5_eco.spef $(FLOW_ENV) $(PNR) scripts/scan_enable_paths.tcl > $(FLOW)/scan_enable_paths.log 2>&1 || { tail -20 $(FLOW)/scan_enable_paths.log; exit 1; }
+	@grep "^scan_en:" $(FLOW)/scan_enable_paths.log
+
+# Hold buffers by where they sit
+hold-census: $(FLOW)/final.def scripts/hold_buffers.tcl
+	@HOLD_DEF=$(FLOW)/final.def $(OPENROAD) scripts/hold_buffers.tcl > $(FLOW)/hold_buffers.log 2>&1; \
+	  status=$$?; grep "^hold:" $(FLOW)/hold_buffers.log; exit $$status
 
 # Final database, checked and written as DEF for sign-off
 final: $(FLOW)/final.odb
