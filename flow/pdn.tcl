@@ -72,3 +72,49 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# Put the supply pins where the bumps land
+# The grid is fed only at the bumps, so each rail's pins are the M9 straps of
+# that rail under each 16 um pad, clipped to the pad. The thin pins that the
+# grid left at the die edges are removed, since nothing can connect there.
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach rail {VDD VSS} {
+  set net [$block findNet $rail]
+  set bterm [$block findBTerm $rail]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $rail]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType [expr {$rail eq "VDD" ? "POWER" : "GROUND"}]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+}
+set supply_pins 0
+foreach bump $bumps {
+  lassign $bump rail x y
+  set pad_x0 [expr {round(($x - $bump_pad / 2) * $dbu)}]
+  set pad_x1 [expr {round(($x + $bump_pad / 2) * $dbu)}]
+  set pad_y0 [expr {round(($y - $bump_pad / 2) * $dbu)}]
+  set pad_y1 [expr {round(($y + $bump_pad / 2) * $dbu)}]
+  set found 0
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} {
+        continue
+      }
+      if {[$box xMin] < $pad_x0 || [$box xMax] > $pad_x1 || [$box yMax] <= $pad_y0 || [$box yMin] >= $pad_y1} {
+        continue
+      }
+      set bpin [odb::dbBPin_create [$block findBTerm $rail]]
+      odb::dbBox_create $bpin $m9 [$box xMin] [expr {max([$box yMin], $pad_y0)}] [$box xMax] [expr {min([$box yMax], $pad_y1)}]
+      $bpin setPlacementStatus FIRM
+      incr supply_pins
+      set found 1
+    }
+  }
+  if {!$found} {
+    error "pdn: no $rail strap on M9 under the bump at ($x, $y)"
+  }
+}
+puts "pdn: $supply_pins supply pin shapes on M9 under [llength $bumps] bumps"

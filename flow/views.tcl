@@ -77,6 +77,73 @@ if {$step eq "func"} {
   write_verilog -remove_cells $physical $handoff/$design.v
   write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
   puts "views: wrote $handoff/$design.v and $design.lef"
+
+  # Open M9 over the supply pins
+  # The abstract covers each used layer over the whole die, M9 too, which would
+  # hide the supply pins under the bumps. M9 holds only the grid's straps, so its
+  # obstruction becomes those straps with the pin shapes cut out.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set m9 [[ord::get_db_tech] findLayer M9]
+  set pin_boxes {}
+  foreach rail {VDD VSS} {
+    foreach bpin [[$block findBTerm $rail] getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set obstructions {}
+  foreach rail {VDD VSS} {
+    foreach swire [[$block findNet $rail] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m9} {
+          continue
+        }
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        set pieces [list [list [$box yMin] [$box yMax]]]
+        foreach pin $pin_boxes {
+          lassign $pin px0 py0 px1 py1
+          if {$px0 != $x0 || $px1 != $x1} {
+            continue
+          }
+          set cut {}
+          foreach piece $pieces {
+            lassign $piece y0 y1
+            if {$py1 <= $y0 || $py0 >= $y1} {
+              lappend cut $piece
+              continue
+            }
+            if {$py0 > $y0} {
+              lappend cut [list $y0 $py0]
+            }
+            if {$py1 < $y1} {
+              lappend cut [list $py1 $y1]
+            }
+          }
+          set pieces $cut
+        }
+        foreach piece $pieces {
+          lappend obstructions [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($x0) / $dbu}] \
+            [expr {double([lindex $piece 0]) / $dbu}] [expr {double($x1) / $dbu}] [expr {double([lindex $piece 1]) / $dbu}]]
+        }
+      }
+    }
+  }
+  set file [open $handoff/$design.lef]
+  set text [read $file]
+  close $file
+  set die_rect [format "     RECT  0 0 %g %g ;" [expr {double([[$block getDieArea] xMax]) / $dbu}] [expr {double([[$block getDieArea] yMax]) / $dbu}]]
+  set old_m9 "    LAYER M9 ;\n$die_rect\n"
+  if {[string first $old_m9 $text] < 0} {
+    error "views: the abstract has no whole-die M9 obstruction to replace"
+  }
+  set text [string map [list $old_m9 "    LAYER M9 ;\n[join $obstructions "\n"]\n"] $text]
+  set file [open $handoff/$design.lef w]
+  puts -nonewline $file $text
+  close $file
+  puts "views: M9 obstruction of [llength $obstructions] strap pieces around [llength $pin_boxes] supply pin shapes"
 }
 if {$step in {func shift}} {
   exit
