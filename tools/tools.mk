@@ -83,3 +83,69 @@ synth-units:
 	@printf '%s\n' $(RTL_FILES) > $(BUILD)/synth-units/files.txt
 	$(SYNTH) tools/synth.tcl $(BUILD)/synth-units constraints/func.sdc $(BUILD)/synth-units/files.txt units > $(BUILD)/synth-units/synth.log 2>&1 || { tail -20 $(BUILD)/synth-units/synth.log; exit 1; }
 	@awk '/^=== /{unit=$$2} /[0-9]+ +[0-9.]+ cells$$/{print unit, $$1, $$2}' $(BUILD)/synth-units/synth.log | sort -u -k1,1 | sort -k2 -n -r
+
+# Unit testbenches on the simulator
+# A bench passes only with exit status 0 and its own pass line, so that a bench
+# that ends early without an error still fails.
+UNIT_SIM := $(BUILD)/unit-sim
+UNIT_SIM_SEED ?= 1
+UNIT_SIM_BENCHES := walker expand control cache
+UNIT_SIM_FILES_walker = rtl/cmp_walker.sv rtl/cmp_packer.sv tests/unit/walker_tb.sv
+UNIT_SIM_FILES_expand = tests/unit/expand_tb.sv rtl/cmp_unpacker.sv rtl/cmp_dispatch.sv rtl/cmp_lane.sv rtl/cmp_sram_staging.sv rtl/macros/fakeregfile_128x64.v
+UNIT_SIM_FILES_control = tests/unit/control_tb.sv rtl/cmp_clock_mux.sv rtl/cmp_clock_gate.sv rtl/cmp_command.sv rtl/cmp_source.sv rtl/cmp_target.sv $(KIT_CELL_MODELS)
+UNIT_SIM_FILES_cache = rtl/macros/fakeram_256x64.v rtl/macros/fakeram7_256x34.v rtl/cmp_sram_bank.sv rtl/cmp_sram_tag.sv rtl/cmp_cache.sv tests/unit/cache_tb.sv
+UNIT_SIM_PASS_walker := ^walker_tb: PASS
+UNIT_SIM_PASS_expand := ^PASS$$
+UNIT_SIM_PASS_control := ^control_tb: PASS
+UNIT_SIM_PASS_cache := ^cache_tb: PASS
+
+# $(1) bench
+define unit_sim_run
+mkdir -p $(UNIT_SIM)/$(1); \
+printf '%s\n' $(UNIT_SIM_FILES_$(1)) > $(UNIT_SIM)/$(1)/files.f; \
+echo "== unit-sim: $(1)_tb, seed $(UNIT_SIM_SEED), log in $(UNIT_SIM)/$(1)/sim.log"; \
+start=$$(date +%s); \
+if $(SIM) sim --threads 4 --build-threads 4 -f $(UNIT_SIM)/$(1)/files.f --top $(1)_tb --seed $(UNIT_SIM_SEED) +seed=$(UNIT_SIM_SEED) > $(UNIT_SIM)/$(1)/sim.log 2>&1 \
+    && grep -q '$(UNIT_SIM_PASS_$(1))' $(UNIT_SIM)/$(1)/sim.log; then \
+  echo "   pass: $(1)_tb ($$(( $$(date +%s) - start )) s)"; \
+else \
+  echo "   FAIL: $(1)_tb, last lines of $(UNIT_SIM)/$(1)/sim.log:"; \
+  tail -15 $(UNIT_SIM)/$(1)/sim.log | sed 's/^/     /'; \
+  failed="$$failed $(1)_tb"; \
+fi;
+endef
+
+.PHONY: unit-sim
+unit-sim:
+	@failed=""; \
+	$(foreach bench,$(UNIT_SIM_BENCHES),$(call unit_sim_run,$(bench))) \
+	if [ -n "$$failed" ]; then echo "unit-sim: failed:$$failed"; exit 1; fi; \
+	echo "unit-sim: $(words $(UNIT_SIM_BENCHES)) benches pass"
+
+# Top testbench on the simulator, with the runs that design.json lists
+# The clock wrappers instantiate kit cells, which design.json leaves out.
+BENCH_SIM := $(BUILD)/bench-sim
+BENCH_SIM_DESIGN ?= design.json
+
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(BENCH_SIM)
+	@python3 -c 'import json; d = json.load(open("$(BENCH_SIM_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH_SIM)/files.f
+	@printf '%s\n' $(KIT_CELL_MODELS) >> $(BENCH_SIM)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_SIM_DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_SIM)/plusargs.txt
+	@failed=0; run=0; \
+	while read -r args; do \
+	  run=$$((run + 1)); \
+	  log=$(BENCH_SIM)/run$$run.log; \
+	  echo "== bench-sim: run $$run, $$args, log in $$log"; \
+	  if $(SIM) sim --threads 4 --build-threads 4 -f $(BENCH_SIM)/files.f --top cmp_unit_tb --seed 1 $$args > $$log 2>&1 < /dev/null \
+	      && grep -q "^BENCH PASS" $$log; then \
+	    grep "^FIGURE" $$log | sed 's/^/   /'; \
+	    echo "   pass"; \
+	  else \
+	    echo "   FAIL, last lines:"; tail -15 $$log | sed 's/^/     /'; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_SIM)/plusargs.txt; \
+	echo "bench-sim: $$((run - failed)) of $$run runs pass"; \
+	[ $$failed -eq 0 ] && [ $$run -gt 0 ]
