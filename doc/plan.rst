@@ -158,6 +158,14 @@ register (``int_req`` among them) holds a fresh value. The unit gates stop the
 walker and packer during expansion, and the lanes, unpacker and staging logic
 during compression. ``scan_en`` drives the test enable of all gates.
 
+The enable is registered once, so a gate stays open for one cycle after the
+last cycle in which any of its sources, the reset stages included, is active.
+With nothing else pending, the root gate gives at most three clock edges after
+the edge at which the last record is taken (the handshake is registered, and
+the port flops fall one edge after the operation closes) and each unit gate at
+most one after its operation's record, and all stay closed until the next
+command or reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 16 30 44

@@ -102,9 +102,10 @@ module control_tb;
     .gated_clock(clk_free)
   );
 
+  // Open the root gate at the first edge with rst_n low, as the block does
   cmp_clock_gate u_root_gate (
     .clk(clk_root),
-    .enable(gate_enable),
+    .enable(gate_enable || !rst_n),
     .test_enable(1'b0),
     .gated_clock(clk_core)
   );
@@ -672,6 +673,41 @@ module control_tb;
     open_edges <= open_edges + 1;
   end
 
+  // Gates held open through the reset pipeline
+  // rst_n passes two registers on the free branch and one more in each unit,
+  // and the enables register that once again, so every gate must stay enabled
+  // up to and including the third edge at which rst_n is high again.
+  localparam int RESET_OPEN_EDGES = 3;
+  int compress_edges = 0;
+  int expand_edges = 0;
+  int reset_age = 1000;
+
+  always @(posedge clk_compress) begin
+    compress_edges <= compress_edges + 1;
+  end
+
+  always @(posedge clk_expand) begin
+    expand_edges <= expand_edges + 1;
+  end
+
+  always @(posedge clk) begin
+    reset_age <= !rst_n ? 0 : ((reset_age < 1000) ? reset_age + 1 : reset_age);
+  end
+
+  always @(negedge clk) begin
+    if (reset_age <= RESET_OPEN_EDGES) begin
+      if (u_root_gate.enable !== 1'b1) begin
+        fail($sformatf("root gate enable low %0d edges after rst_n rose", reset_age));
+      end
+      if (u_compress_gate.enable !== 1'b1) begin
+        fail($sformatf("compression gate enable low %0d edges after rst_n rose", reset_age));
+      end
+      if (u_expand_gate.enable !== 1'b1) begin
+        fail($sformatf("expansion gate enable low %0d edges after rst_n rose", reset_age));
+      end
+    end
+  end
+
   // Operation start rules
   always @(negedge clk) begin
     if (!gate_enable) begin
@@ -935,6 +971,14 @@ module control_tb;
     report("stopped start");
   endtask
 
+  // Gate closing bounds
+  // The enable register adds one edge after the last source of work falls.
+  // After a record the handshake is registered and the port flops fall one
+  // edge after the operation closes, which gives the root gate two more.
+  localparam int SOURCE_CLOSE_EDGES = 1;
+  localparam int ROOT_CLOSE_EDGES = 3;
+  localparam int UNIT_CLOSE_EDGES = 1;
+
   task automatic test_gate();
     int edges;
     int start;
@@ -951,6 +995,11 @@ module control_tb;
       fail("gate closed while a refill is outstanding");
     end
     cache_idle = 1'b1;
+    edges = core_edges;
+    wait_cycles(20);
+    if (core_edges - edges > SOURCE_CLOSE_EDGES) begin
+      fail($sformatf("root gate gave %0d edges after the last refill ended", core_edges - edges));
+    end
     wait_gate_closed(100);
     edges = core_edges;
     wait_cycles(50);
@@ -967,6 +1016,78 @@ module control_tb;
     end
     wait_records(records_seen + 1, 4000);
     report("gate");
+  endtask
+
+  // Gates closing after the last record
+  task automatic check_gates_close(input bit expand);
+    int base;
+    int root_start;
+    int compress_start;
+    int expand_start;
+    int root_count;
+    int own_count;
+    int other_count;
+    string mode;
+    string other;
+    mode = expand ? "expansion" : "compression";
+    other = expand ? "compression" : "expansion";
+    base = records_seen;
+    wait_gate_closed(2000);
+    compress_start = compress_edges;
+    expand_start = expand_edges;
+    add_operation(expand, 1'b1, 40 + ($urandom % 40), 100, 0);
+    wait_records(base + 1, 4000);
+    other_count = expand ? compress_edges - compress_start : expand_edges - expand_start;
+    if (other_count != 0) begin
+      fail($sformatf("%s gate gave %0d edges outside its own operation", other, other_count));
+    end
+
+    // Count the gated edges after the edge that took the record
+    root_start = core_edges;
+    compress_start = compress_edges;
+    expand_start = expand_edges;
+    wait_cycles(300);
+    root_count = core_edges - root_start;
+    own_count = expand ? expand_edges - expand_start : compress_edges - compress_start;
+    other_count = expand ? compress_edges - compress_start : expand_edges - expand_start;
+    $display("  %s: %0d root and %0d unit gate edges after the record", mode, root_count, own_count);
+    if (root_count > ROOT_CLOSE_EDGES) begin
+      fail($sformatf("root gate gave %0d edges after the last record, at most %0d allowed", root_count,
+                     ROOT_CLOSE_EDGES));
+    end
+    if (own_count > UNIT_CLOSE_EDGES) begin
+      fail($sformatf("%s gate gave %0d edges after its record, at most %0d allowed", mode, own_count,
+                     UNIT_CLOSE_EDGES));
+    end
+    if (other_count != 0) begin
+      fail("a unit gate opened while the unit was idle");
+    end
+    if (u_root_gate.enable || u_compress_gate.enable || u_expand_gate.enable) begin
+      fail("gate enable high after 300 idle cycles");
+    end
+  endtask
+
+  task automatic test_gates_close();
+    $display("test: root and unit gates close after the last record and stay closed");
+    check_gates_close(1'b0);
+    check_gates_close(1'b1);
+    check_gates_close(1'b1);
+    check_gates_close(1'b0);
+    report("gates close");
+  endtask
+
+  task automatic test_idle_reset();
+    $display("test: one-edge reset with every gate closed");
+    wait_gate_closed(2000);
+    if (u_compress_gate.enable || u_expand_gate.enable) begin
+      fail("unit gate enabled while idle");
+    end
+    apply_reset(1);
+    wait_reset_done();
+    add_operation(1'b0, 1'b1, 50, 50, 0);
+    add_operation(1'b1, 1'b1, 50, 50, 0);
+    wait_records(2, 4000);
+    report("idle reset");
   endtask
 
   task automatic test_interrupt_at_start();
@@ -1176,6 +1297,8 @@ module control_tb;
     test_config_behind_operation();
     test_stopped_start();
     test_gate();
+    test_gates_close();
+    test_idle_reset();
     test_interrupt_at_start();
     test_record_waits();
     test_store_after_record();
@@ -1184,11 +1307,10 @@ module control_tb;
     test_reset_port("store");
     test_reset_port("rsp");
     wait_cycles(20);
-    if (errors == 0) begin
-      $display("control_tb: PASS");
-    end else begin
-      $display("control_tb: FAIL (%0d errors)", errors);
+    if (errors != 0) begin
+      $fatal(1, "control_tb: FAIL (%0d errors)", errors);
     end
+    $display("control_tb: PASS");
     $finish;
   end
 
