@@ -745,6 +745,16 @@ takes each response in the cycle in which it arrives. A response with
 ``l2_rsp_error`` high carries no usable data. Its line is not written into
 the cache, and a later lookup of that line sends a new request.
 
+A dictionary error in expansion stops the unit from taking symbols. Once a
+parent entry of a symbol has failed, or a symbol whose first entry fails is
+the next to receive its output position, no further symbol is taken. Lines are
+then requested only for the symbols already in lanes, which are at most
+``LANES - 1`` besides the failing one and lie within seven places of it in
+symbol order. These may go on reading their entries until the operation ends,
+and the failing symbol requests nothing more. When the failing parent entry is
+read from L2, this holds for every request sent after the response that
+carries it.
+
 Order of records and beats
 --------------------------
 

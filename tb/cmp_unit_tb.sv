@@ -135,6 +135,7 @@ module cmp_unit_tb;
     longint line;
     int tag;
     longint due;
+    int log_index;
   } l2_request_t;
   l2_request_t l2_pending[$];
   longint credit_due[$];
@@ -143,6 +144,15 @@ module cmp_unit_tb;
   int l2_requests;
   int l2_most_open;
   int l2_errors_sent;
+
+  // Every line request of the run, with the cycle of its response
+  typedef struct {
+    longint line;
+    longint sent;
+    longint answered;
+  } l2_log_t;
+  l2_log_t l2_log[$];
+  longint last_record_cycle;
 
   // Reset bookkeeping
   longint reset_rise_cycle;
@@ -243,6 +253,8 @@ module cmp_unit_tb;
     l2_requests = 0;
     l2_most_open = 0;
     l2_errors_sent = 0;
+    l2_log.delete();
+    last_record_cycle = 0;
     foreach (tag_busy[i]) tag_busy[i] = 1'b0;
     reset_rise_cycle = 0;
     rst_seen_low = 1'b0;
@@ -401,6 +413,8 @@ module cmp_unit_tb;
     if (op.src_len > 0 && !op.first_taken)
       fail($sformatf("op %0d record before its marked load beat was taken", op.id));
     check_record(op);
+    if (op.expand && sample_rsp_data[63:61] == STATUS_DICT_ERROR) check_error_requests(op);
+    last_record_cycle = cycle;
   endfunction
 
   // Compare a record and the stored bytes with the reference model
@@ -449,6 +463,104 @@ module cmp_unit_tb;
     return "";
   endfunction
 
+  // Line requests after a dictionary error
+  // Once a parent entry has failed the unit takes no further symbol, so every
+  // request sent after the response that carries that entry is for one of the
+  // symbols then in lanes: at most LANES - 1 besides the failing one, and all
+  // within SYMBOL_REACH places of it. The check applies when that line is read
+  // from L2 once in the operation and by no other symbol of it.
+  localparam int SYMBOL_REACH = 7;
+
+  function automatic int symbol_code(cmp_op op, int position);
+    int bits = op.bit_offset + position * op.symbol_size;
+    int code = 0;
+    for (int i = 0; i < op.symbol_size; i++) code[i] = op.src[(bits + i) / 8][(bits + i) % 8];
+    return code;
+  endfunction
+
+  // List the lines that a lane reads for a symbol, up to the entry that fails;
+  // return the place of the failing entry in the list, or -1
+  function automatic int chain_lines(cmp_op op, int code, ref longint lines[$]);
+    int index = code;
+    int expect_length = 0;
+    lines.delete();
+    for (int step = 0; step < 140; step++) begin
+      bit [63:0] entry = memory.entry(op.dict_base, index);
+      int count = int'(entry[63:61]);
+      int start = entry[60] ? int'(entry[46:40]) : 0;
+      lines.push_back(((op.dict_base << 16) + 8 * longint'(index)) >> 5);
+      if (count == 0 || (entry[60] && count > 5) || (entry[60] && int'(entry[59:47]) >= (1 << op.symbol_size))
+          || (step > 0 && start + count != expect_length))
+        return step;
+      if (!entry[60]) return -1;
+      expect_length = start;
+      index = int'(entry[59:47]);
+    end
+    return -1;
+  endfunction
+
+  function automatic void check_error_requests(cmp_op op);
+    int bits = int'(op.record[60:41]) * 8 + int'(op.record[20:18]) - op.bit_offset;
+    int failing = bits / op.symbol_size;
+    int total = (8 * op.src_len - op.bit_offset) / op.symbol_size;
+    longint start = op.accept_cycle > last_record_cycle ? op.accept_cycle : last_record_cycle;
+    longint own[$];
+    longint near[2 * SYMBOL_REACH + 1][$];
+    bit [2 * SYMBOL_REACH:0] readers[$];
+    longint fail_line;
+    longint answered = -1;
+    int fail_step;
+    int requested = 0;
+    int fewest = 2 * SYMBOL_REACH + 1;
+
+    // Find the failing parent entry and its line
+    fail_step = chain_lines(op, symbol_code(op, failing), own);
+    if (fail_step <= 0) return;
+    fail_line = own[fail_step];
+    for (int i = 0; i < fail_step; i++) if (own[i] == fail_line) return;
+    for (int position = 0; position < total; position++) begin
+      longint lines[$];
+      if (position == failing) continue;
+      void'(chain_lines(op, symbol_code(op, position), lines));
+      foreach (lines[i]) if (lines[i] == fail_line) return;
+      if (position >= failing - SYMBOL_REACH && position <= failing + SYMBOL_REACH)
+        near[position - failing + SYMBOL_REACH] = lines;
+    end
+    foreach (l2_log[i]) begin
+      if (l2_log[i].sent > start && l2_log[i].line == fail_line) begin
+        requested++;
+        answered = l2_log[i].answered;
+      end
+    end
+    if (requested != 1 || answered < 0) return;
+
+    // Name the symbols in reach that read each later line
+    foreach (l2_log[i]) begin
+      bit [2 * SYMBOL_REACH:0] mask = '0;
+      if (l2_log[i].sent <= answered) continue;
+      foreach (near[d]) foreach (near[d][j]) if (near[d][j] == l2_log[i].line) mask[d] = 1'b1;
+      if (mask == '0) begin
+        fail($sformatf("op %0d: line 0x%011x requested after the parent error of symbol %0d is read by no symbol within %0d places",
+                       op.id, l2_log[i].line, failing, SYMBOL_REACH));
+        return;
+      end
+      readers.push_back(mask);
+    end
+
+    // Find the fewest symbols that account for every later request
+    for (int set = 0; set < (1 << (2 * SYMBOL_REACH + 1)); set++) begin
+      bit covered = 1'b1;
+      if ($countones(set) >= fewest) continue;
+      foreach (readers[i]) if ((readers[i] & (2 * SYMBOL_REACH + 1)'(set)) == '0) covered = 1'b0;
+      if (covered) fewest = $countones(set);
+    end
+    note($sformatf("op %0d: parent error at symbol %0d, %0d line requests after its entry arrived, from %0d other symbols",
+                   op.id, failing, readers.size(), fewest));
+    if (fewest > LANES - 1)
+      fail($sformatf("op %0d: line requests after the parent error of symbol %0d need %0d other symbols, at most %0d can be in lanes",
+                     op.id, failing, fewest, LANES - 1));
+  endfunction
+
   // L2 side
   function automatic void l2_request();
     l2_request_t request;
@@ -462,6 +574,8 @@ module cmp_unit_tb;
     request.line = longint'(sample_l2_addr);
     request.tag = int'(sample_l2_tag);
     request.due = cycle + rng.range(l2_latency_min, l2_latency_max);
+    request.log_index = l2_log.size();
+    l2_log.push_back('{request.line, cycle, -1});
     l2_pending.push_back(request);
     if (l2_pending.size() > l2_most_open) l2_most_open = l2_pending.size();
     credit_due.push_back(cycle + rng.range(credit_delay_min, credit_delay_max));
@@ -480,6 +594,7 @@ module cmp_unit_tb;
       l2_request_t request = l2_pending[pick];
       bit error = memory.error_line.exists(request.line);
       l2_pending.delete(pick);
+      l2_log[request.log_index].answered = cycle;
       tag_busy[request.tag] = 1'b0;
       l2_rsp_valid <= 1'b1;
       l2_rsp_tag <= 2'(request.tag);
@@ -1918,6 +2033,9 @@ module cmp_unit_tb;
     reset_unit(5);
     pick_codes(codes, d9_codes, 30);
     run_op(stream_op(codes, 9, 0, 1'b1, 0, 0));
+
+    // Line requests after a parent error, last so that the steps above keep their draws
+    review_error_requests();
   endtask
 
   // Dictionary error in a walk while the target holds every earlier symbol
@@ -2004,6 +2122,47 @@ module cmp_unit_tb;
       if (status_of(op) != STATUS_DICT_ERROR)
         fail($sformatf("parent error at symbol %0d ended %s", 8 + trial % 16, status_name(status_of(op))));
     end
+  endtask
+
+  // Line requests after a parent error on a cold cache
+  // Symbol 0 is a chain of 20 entries, each on a line of its own, so it stays
+  // in flight long after symbol 1 fails the span rule on its parent. Symbols 2
+  // and 3 have one parent each, which keeps every lane busy until that parent
+  // arrives, and single-entry symbols follow. No two symbols share a line, so
+  // a symbol taken after the error shows as a request for a line of its own.
+  task automatic review_error_requests();
+    int codes[$];
+    cmp_op op;
+    int latencies[2] = '{40, 90};
+
+    note("review: line requests after a parent error");
+    copy_table(BASE_D9_EXP, BASE_SCRATCH, 9);
+    memory.write_entry(BASE_SCRATCH, 256, {3'd5, 1'b0, 4'd0, 56'h20_6f_6c_6c_65_68});
+    for (int i = 1; i < 20; i++)
+      memory.write_entry(BASE_SCRATCH, 256 + 4 * i, {3'd5, 1'b1, 13'(256 + 4 * (i - 1)), 7'(5 * i), 40'(64'h61_62_63_64_65 + i)});
+    memory.write_entry(BASE_SCRATCH, 400, {3'd3, 1'b1, 13'd408, 7'd6, 40'h78_79_7a});
+    memory.write_entry(BASE_SCRATCH, 408, {3'd5, 1'b0, 4'd0, 56'h70_71_72_73_74});
+    for (int i = 0; i < 2; i++) begin
+      memory.write_entry(BASE_SCRATCH, 416 + 16 * i, {3'd2, 1'b1, 13'(424 + 16 * i), 7'd5, 40'h4b_4c});
+      memory.write_entry(BASE_SCRATCH, 424 + 16 * i, {3'd5, 1'b0, 4'd0, 56'h41_42_43_44_45});
+    end
+    for (int i = 0; i < 10; i++)
+      memory.write_entry(BASE_SCRATCH, 448 + 4 * i, {3'(1 + i % 7), 1'b0, 4'd0, 56'(64'h30_31_32_33_34_35_36 + i)});
+    codes = {332, 400, 416, 432};
+    for (int i = 0; i < 10; i++) codes.push_back(448 + 4 * i);
+    configure(9, BASE_SCRATCH);
+    foreach (latencies[trial]) begin
+      l2_latency_min = latencies[trial];
+      l2_latency_max = latencies[trial];
+      credit_delay_min = 1;
+      credit_delay_max = 1;
+      op = stream_op(codes, 9, BASE_SCRATCH, 1'b0, 0, 0);
+      op.tgt_len = 4000;
+      run_op(op);
+      if (status_of(op) != STATUS_DICT_ERROR)
+        fail($sformatf("parent error behind a long chain ended %s", status_name(status_of(op))));
+    end
+    set_default_channels();
   endtask
 
   // Golden cases of the Python model
