@@ -7,4 +7,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 07_denser_mesh,2026-12-20,08b2572,signoff,100.4,0,10.3,0,0,3766.4,PASS; M8 and M9 rails every 6.25 um and M7 pairs every 5.4 um; SRAM views without placeholder power; IR 1.03% VDD and 1.19% VSS at 29.9 mW
 08_own_checks,2026-12-20,08b2572,signoff,,,,,,,scan 8 chains; no unknown control output; utilization 54.33%; SLVT 3.61%; idle 5.23% of peak
 09_clean_signoff,2026-12-20,c6fd373,signoff,100.4,0,10.3,0,0,3766.4,make signoff from a clean checkout: SIGNOFF PASS and own checks pass; 25 min 11 s
-10_gate_checks,2026-12-20,pending,bench,,,,,,,ten runs pass; mutants 27 of 30 and 17 of 20 with 97 caught; 105 and 108 caught by the control unit testbench only
+10_gate_checks,2026-12-20,e0de2a1,bench,,,,,,,ten runs pass; mutants 27 of 30 and 17 of 20 with 97 caught; 105 and 108 caught by the control unit testbench only
