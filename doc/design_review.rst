@@ -140,8 +140,9 @@ First review
      - The macros are clocked 25 to 30 ps early at FF, and cycle A pays.
      - routed timing at SS and FF in sign-off, and the arrival of each
        macro clock that the clock tree stage reports
-     - Passes, run 07 (hold +10.3 ps at FF), with 2,034 hold buffers
-       (1,273 at the clock tree stage, 759 at routing, 2 in the ECO, run 09)
+     - Passes, run 11 (hold +9.3 ps at FF), with 1,310 hold buffers, 128 of
+       them on SRAM inputs (776 at the clock tree stage, 529 at routing, 5 in
+       the ECO). Run 07 had +10.3 ps with 2,034 buffers
    * - 12
      - Three 42 um macros stacked are 126 um tall, while 54% and 3:2 give a
        core of 124 to 129 um, and the top bump row falls off the die.
@@ -159,7 +160,8 @@ First review
      - Only the ``rst_n`` registers, a ``cmd_valid`` sampler and the gate
        enable are ungated, on a branch balanced to the gated tree.
      - port skew in sign-off at each corner
-     - Passes, run 07 (42.7 ps against 55.5 ps)
+     - Passes, run 11 (8.8 ps against 55.5 ps). Run 07 had 42.7 ps, before
+       the gated branches were balanced
    * - 14
      - The way select in both bank channels puts the hit on 256 mux selects
        up to 130 um away, about 1,090 ps of the cycle.

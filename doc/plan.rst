@@ -180,10 +180,13 @@ command or reset.
      - All functional paths, ports at the budgets below
    * - ``shift``
      - ``scan_clk``, 10 ns
-     - ``test_mode`` 1, ``scan_en`` 1
-     - Scan chains, ports against ``scan_clk``
+     - ``test_mode`` 1
+     - Scan chains, ``scan_en`` to every scan enable and gate test enable,
+       ports against ``scan_clk``
 
-``test_mode`` changes only while both clocks are stopped. Uncertainty is
+In ``shift`` mode ``scan_en`` is a west input with the 400 ps budget, so its
+buffer tree and the capture edge that follows its fall are timed. It is held
+constant only in ``func``. ``test_mode`` changes only while both clocks are stopped. Uncertainty is
 35 ps for setup and 8 ps for hold in both modes. Setup is signed off at SS,
 and hold at SS and FF. The layout itself is built with a third constraint set
 that holds the mux on ``clk`` but leaves ``scan_en`` free, so that hold repair
@@ -197,23 +200,50 @@ The tree is built after placement from LVT buffers (``BUFx4``, ``BUFx6f``,
 priced on M5, where the trunks run, and routed on M4 to M7. Sinks are
 clustered 20 to a buffer within 40 um, and the skew target is 25 ps. The
 clock mux and the four gates are kept as the RTL has them, and no gate is
-cloned.
+cloned. Before the tree is built the four gates are sized up from the RTL's
+``ICGx1`` to ``ICGx4`` in LVT, which has the same function and pins, so that
+each drives the root of its branch with a sharp edge.
 
 The 14 macro clock pins (one for each bank and tag macro, and a read and a
 write clock for each staging macro) are taken off their nets before the tree
 is built, so that the tree does not balance them with the registers. Each
-then gets a ``BUFx4`` LVT buffer of its own just outside the pin, fed from a
-tap of its branch. The tap is chosen so that the macro clock arrives 27 ps
-before the mean arrival of the registers that drive its inputs at the fast
-corner, and the taps are chosen twice, so that the second round sees the load
-of every macro buffer. Setup is then repaired with a 10 ps margin and hold at
-the fast corner with a 5 ps margin.
+then gets a ``BUFx6f`` LVT buffer of its own, fed from a tap of its branch.
+Only the nets of tree buffers serve as taps, never a gate's output, and the
+buffer stands beside its tap and drives the long wire to the macro itself, so
+the balanced tree sees only a short stub. The tap is chosen so that the macro
+clock arrives 27 ps before the mean arrival of the registers that drive its
+inputs at the fast corner, and the taps are chosen twice, so that the second
+round sees the load of every macro buffer. Setup is then repaired with a 10
+ps margin and hold at the fast corner with a 5 ps margin.
 
-The first routed block (run 06) had 4,640 clock pins, 104.6 ps of skew and
-347 ps of latency at SS, and its port registers were clocked within 24.9 ps
-of the mean arrival, against the 55.5 ps allowed. The signed-off block (run
-07) has 103.2 ps of skew, 355 ps of latency at SS and 186 ps at FF, and its
-port registers lie within 42.7 ps of the mean arrival.
+``make clock-tree-report`` gives the arrivals of the routed tree by branch
+and kind of sink, and the skew among the registers alone, apart from the
+macros' early taps. The first signed-off block (run 07) had 116.1 ps of
+register skew and a latest register arrival of 447.0 ps at SS. Its expansion
+gate, an ``ICGx1``, drove the root of its branch and also, over about 80 um,
+the four staging macro buffers, so its output slew was near 280 ps and every
+register behind it came 70 ps after the rest. With the gates sized up and the
+macro taps on tree buffers, the branches arrive together (run 11):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Routed tree, flow extraction
+     - Run 07
+     - Run 11
+   * - Register skew at SS (ps)
+     - 116.1
+     - 16.3
+   * - Register arrival at SS (ps)
+     - 331.0 to 447.0
+     - 285.4 to 301.6
+   * - Register skew at FF (ps)
+     - 41.9
+     - 10.0
+   * - Hold buffers
+     - 2,034
+     - 1,310
 
 Resets
 ------
@@ -376,9 +406,12 @@ which gives an estimated 2 to 7 ps of margin before any buffer. Cycle R gets
 the same time back, and cycle A pays for it. The bank channels still leave room for hold
 buffers on the macro inputs, since their soft blockages keep out only the
 placer's logic. The first routed block (run 06) kept +5.3 ps of hold slack
-at FF in the functional mode, and the signed-off block (run 07) +10.3 ps, with
-2,034 hold buffers (1,273 inserted at the clock tree stage, 759 at routing and
-2 in the ECO, run 09).
+at FF in the functional mode, and the first signed-off block (run 07) +10.3
+ps, with 2,034 hold buffers. With the balanced tree the block keeps +9.3 ps
+with 1,310 hold buffers (776 inserted at the clock tree stage, 529 at routing
+and 5 in the ECO, run 11). ``make hold-census`` sorts them by where they sit:
+318 on port inputs, 305 on scan hops, 128 on SRAM inputs and 559 on other
+internal paths.
 
 Leakage
 ~~~~~~~
@@ -393,8 +426,9 @@ placement use RVT and LVT only. SLVT is allowed only in the timing repair
 after the clock tree and in the repair on routed wires, where it goes on the
 paths that need it. The flow has no leakage recovery step. The project's own
 checks measure the SLVT share of the routed block and its idle power ratio
-(see Verification): 3.61% SLVT and an idle ratio of 5.23% on the signed-off
-block (run 08), where leakage at SS was 0.11 mW (run 07).
+(see Verification): 0% SLVT and an idle ratio of 5.08% on the signed-off
+block (run 11), where leakage at SS was 0.06 mW. The first signed-off block
+had 3.61% SLVT (run 08). With the balanced tree, repair no longer takes any.
 
 Outline
 ~~~~~~~
@@ -637,7 +671,8 @@ above replaced it. A grid-only analysis of it (run 07) gives 1.11% on VDD
 and 1.39% on VSS with each macro at the specification's figure, and sign-off
 now reads copies of the SRAM views without their placeholder power. Sign-off
 of the rebuilt block read 1.03% on VDD (6.5 mV) and 1.19% on VSS (7.5 mV) at
-29.9 mW (run 07).
+29.9 mW (run 07), and the block with the balanced tree 1.02% on VDD (6.4 mV)
+and 1.18% on VSS (7.4 mV) at 29.7 mW (run 11).
 
 Test
 ----
@@ -752,15 +787,23 @@ coverage and mutant results:
      - at least 14 of 20
      - 16
 
-The seven mutants that survive change nothing that can be seen at the ports,
-and run 05 gives the reason for each.
+Run 10 reran the same draw of mutants after two checks were added: 27 of 30
+and 17 of 20 were caught. The testbench now counts the line requests that
+follow a dictionary error, which catches mutant 97 (lanes not halted after a
+failed parent chain). Mutants 105 and 108 keep a clock gate open longer, which
+costs power and changes nothing at the ports. The control unit testbench
+catches both, because it watches each gate's enable at its wrapper, but
+sign-off counts only the top testbench, which may not reach inside the block,
+so they still count as survivors there. Mutants 3, 5, 7 and 90 change nothing
+that can be seen at the ports, and run 10 gives the reason for each.
 
 The cache's miss and refill protocol is model-checked with ``make model``,
 outside CI, as the cache chapter describes. Sign-off runs on the level
 ``cmp_unit`` with the modes ``func`` and ``shift``, configured in
 ``signoff/cmp_unit.toml`` with the specification's limits. CI (``make ci``)
-runs the reference model's self-test, lint, the unit testbenches, the
-testbench with its mutants and the design checks, synthesis, the flow through
+runs the reference model's self-test, lint, the unit testbenches in both
+simulators, the testbench's ten runs in the second simulator, the testbench
+with its mutants and the design checks, synthesis, the flow through
 global placement, the equivalence check of that netlist against the RTL, the
 early sign-off run on the placed block, and the floorplan check with a bad
 input that it must fail. ``make signoff`` rebuilds the block from a clean
@@ -800,10 +843,10 @@ The project's own checks cover what the sign-off command does not measure.
        from gate-level activity of the routed netlist, idle at most 15% of
        peak
 
-On the signed-off layout (run 08) the chains all shift (8 of 8), no control
+On the signed-off layout (run 11) the chains all shift (8 of 8), no control
 output is unknown after reset, utilization at the start of placement is
-54.33%, 3.61% of the cells are SLVT, and idle standard-cell power is 5.23% of
-full load (0.439 mW against 8.393 mW at SS).
+54.33%, no cell is SLVT, and idle standard-cell power is 5.08% of full load
+(0.417 mW against 8.222 mW at SS).
 
 Size
 ----
@@ -854,7 +897,10 @@ replacement.
 The requirements estimated about 50,000 cells. A lane costs about 430 cells,
 so no legal ``LANES`` comes near that figure, and the planned size is
 corrected to about 23,000 cells and 3,100 um2 of standard cells before scan
-replacement. No logic was added or cut to reach a number.
+replacement. No logic was added or cut to reach a number. The
+specification's limits now plan 46,000 cells, twice the corrected figure, and
+sign-off's size check allows up to 1.5 times the planned count. The
+signed-off block has 22,459 synthesized cells (run 11).
 
 ``LANES`` is 4, the largest count that keeps 0.25 symbols per lane and cycle,
 and the count at which the lookup port is fully used. Five lanes are not

@@ -8,7 +8,7 @@ FLOW_ENV = FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC
 FLOW_LIBRARY = flow/setup.tcl flow/scan.tcl
 
 .PHONY: floorplan place flow-report flow-picture flow-check flow-early cts route eco power-sources final gds views handoff ir-map \
-  clock-tree-report scan-enable-paths hold-census
+  clock-tree-report scan-enable-paths hold-census flow-picture-routed
 
 .SECONDARY: $(FLOW)/2_place_func.sum $(FLOW)/2_place_shift.sum
 
@@ -97,6 +97,13 @@ flow-picture: $(FLOW)/placed.png
 $(FLOW)/placed.png: $(FLOW)/2_place.def flow/picture.tcl
 	@echo "== picture"
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
+
+# Picture of the routed block
+flow-picture-routed: $(FLOW)/routed.png
+
+$(FLOW)/routed.png: $(FLOW)/final.def flow/picture.tcl
+	@echo "== picture of the routed block"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(FLOW)/picture_routed.log 2>&1 || { tail -20 $(FLOW)/picture_routed.log; exit 1; }
 
 # Floorplan and scan targets on the placed block
 flow-check: $(FLOW)/1_floorplan.def $(FLOW)/2_place.def
@@ -190,10 +197,12 @@ $(HANDOFF)/cmp_unit.gds: $(FLOW)/cmp_unit.gds
 # Peak-load IR map from the whole sign-off run
 SIGNOFF_OUT ?= $(BUILD)/signoff/cmp_unit
 
-ir-map:
+# The map is drawn from the drop that sign-off computes. make signoff draws it from
+# its own whole run; alone, this target runs the power and IR checks on the layout.
+ir-map: $(FLOW)/cmp_unit.gds $(SIGNOFF_MACRO_VIEWS)
 	@echo "== IR map"
-	@test -f $(SIGNOFF_OUT)/ir/VDD.voltage.csv || { echo "no IR results in $(SIGNOFF_OUT), run make signoff first"; exit 1; }
-	python3 flow/ir_map.py $(SIGNOFF_OUT)/ir $(HANDOFF)
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(BUILD)/signoff-ir
+	python3 flow/ir_map.py $(BUILD)/signoff-ir/ir $(HANDOFF)
 
 # Rebuild to GDS and views, run every sign-off check, then the project's own checks
 # Every step runs even when sign-off fails, so that one run shows all the misses.

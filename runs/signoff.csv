@@ -6,15 +6,15 @@ cmp_unit,bench_idle_start_ns,40923.3
 cmp_unit,bench_peak_end_ns,40544.1
 cmp_unit,bench_peak_start_ns,36296.2
 cmp_unit,bench_walk_cycles_per_step,3
-cmp_unit,cell_area_um2,3766.38
+cmp_unit,cell_area_um2,3744.35
 cmp_unit,core_area_um2,19166.3
 cmp_unit,die_area_um2,20407.3
 cmp_unit,excepted_endpoints,0
-cmp_unit,exceptions,4
-cmp_unit,hold_slack_ns,0.010344
+cmp_unit,exceptions,3
+cmp_unit,hold_slack_ns,0.009349
 cmp_unit,period_ns,1.111
-cmp_unit,power_mw,29.9448
-cmp_unit,setup_slack_ns,0.100359
+cmp_unit,power_mw,29.7437
+cmp_unit,setup_slack_ns,0.086254
 cmp_unit,synth_cells,22459
-cmp_unit,timed_endpoints,21260
-cmp_unit,wire_length_um,223216
+cmp_unit,timed_endpoints,25892
+cmp_unit,wire_length_um,222500
