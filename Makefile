@@ -17,6 +17,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/own_checks.mk
+include scripts/views.mk
 
 # Check the RTL reads cleanly
 lint:
