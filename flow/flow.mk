@@ -170,7 +170,18 @@ VIEW_FILES = $(HANDOFF)/cmp_unit.gds $(HANDOFF)/cmp_unit.lef $(HANDOFF)/cmp_unit
 views: $(VIEW_FILES)
 handoff: views ir-map
 
-$(FLOW)/views.sum: $(FLOW)/final.odb $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl FORCE
+# Parasitics of the routed block, as sign-off extracts them
+VIEW_PARASITICS := $(BUILD)/signoff-parasitics/parasitics
+
+$(FLOW)/parasitics.sum: $(FLOW)/final.def $(FLOW)/cmp_unit.gds $(SIGNOFF_CONFIG) FORCE
+	$(content_stamp)
+
+$(VIEW_PARASITICS)/SS.spef $(VIEW_PARASITICS)/TT.spef $(VIEW_PARASITICS)/FF.spef &: $(FLOW)/parasitics.sum $(SIGNOFF_MACRO_VIEWS)
+	@echo "== sign-off extraction"
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff-parasitics
+
+$(FLOW)/views.sum: $(FLOW)/final.odb $(VIEW_PARASITICS)/SS.spef $(VIEW_PARASITICS)/TT.spef $(VIEW_PARASITICS)/FF.spef \
+  $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl FORCE
 	$(content_stamp)
 
 # Run one session of the views script
@@ -178,7 +189,7 @@ $(FLOW)/views.sum: $(FLOW)/final.odb $(FLOW_CONSTRAINTS) constraints/func.sdc co
 define run_views
 	@echo "== views $(1)"
 	@mkdir -p $(HANDOFF)
-	@VIEW_STEP=$(1) HANDOFF=$(HANDOFF) $(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW)/views_$(1).log 2>&1 || { tail -20 $(FLOW)/views_$(1).log; exit 1; }
+	@VIEW_STEP=$(1) HANDOFF=$(HANDOFF) VIEW_PARASITICS=$(VIEW_PARASITICS) $(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW)/views_$(1).log 2>&1 || { tail -20 $(FLOW)/views_$(1).log; exit 1; }
 endef
 
 $(HANDOFF)/cmp_unit_func.sdc $(HANDOFF)/cmp_unit.v $(HANDOFF)/cmp_unit.lef &: $(FLOW)/views.sum
@@ -213,5 +224,5 @@ signoff: gds views $(SIGNOFF_MACRO_VIEWS)
 	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || touch $(BUILD)/signoff.failed
 	@echo "== IR map"
 	@python3 flow/ir_map.py $(SIGNOFF_OUT)/ir $(HANDOFF) || touch $(BUILD)/signoff.failed
-	$(if $(OWN_CHECKS),@scripts/run_checks.sh $(OWN_CHECKS) || touch $(BUILD)/signoff.failed)
+	@scripts/run_checks.sh $(OWN_CHECKS) views-check || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed || { echo "make signoff: a check failed"; exit 1; }

@@ -43,15 +43,17 @@ foreach name $corners {
 read_db $results/final.odb
 source $platform/setRC.tcl
 
-# Extract the routed wires
-# The kit has one set of extraction rules, so every corner's SPEF holds the same values.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $handoff/${design}_$step.spef
-if {$step in {func shift}} {
-  set spef $results/views_$step.spef
+# Read the sign-off extraction
+# The views take the parasitics that sign-off extracted from the same layout,
+# so that the models time the block as its sign-off did. The router's own
+# extraction put the input constraints up to 7.5 ps off. The kit has one set
+# of extraction rules, so every corner's SPEF holds the same values.
+set parasitics $::env(VIEW_PARASITICS)
+set spef_corner [expr {$step in {func shift} ? "SS" : $step}]
+read_spef $parasitics/$spef_corner.spef
+if {$step ni {func shift}} {
+  file copy -force $parasitics/$step.spef $handoff/${design}_$step.spef
 }
-write_spef $spef
-read_spef $spef
 set ::clock_tree_built 1
 
 # Write the mode's constraints
@@ -61,6 +63,17 @@ if {$step in {func shift}} {
   read_sdc constraints/$step.sdc
   set_propagated_clock [all_clocks]
   write_sdc $handoff/${design}_$step.sdc
+
+  # Let the driving cell resolve at any corner
+  # The writer names the slow library on each set_driving_cell, which stops the
+  # file with an error wherever only another corner's cells are loaded.
+  set file [open $handoff/${design}_$step.sdc]
+  set text [read $file]
+  close $file
+  regsub -all {set_driving_cell -library \S+ } $text {set_driving_cell } text
+  set file [open $handoff/${design}_$step.sdc w]
+  puts -nonewline $file $text
+  close $file
   puts "views: wrote $handoff/${design}_$step.sdc"
 }
 
@@ -149,14 +162,15 @@ if {$step in {func shift}} {
   exit
 }
 
-# Drop the driving cells and the block-wide derates from the view's constraints
-# A driving cell at the clock port is counted into every arc of the model, and
-# the top applies its own derates to the model. The SRAM derates stay, because
-# they stand in for the corners that the macro views lack.
+# Drop the driving cells from the view's constraints
+# A driving cell at the clock port is counted into every arc of the model. The
+# derates stay, so that each arc carries the block's own 5% and the SRAMs' 10%,
+# as its sign-off does. Without them the models read up to 26 ps better than
+# the block's own timing at its ports, and the top must not derate them again.
 set source [open $handoff/${design}_func.sdc]
 set lines {}
 foreach line [split [read $source] "\n"] {
-  if {[regexp {^set_driving_cell} $line] || [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {
+  if {[regexp {^set_driving_cell} $line]} {
     continue
   }
   lappend lines $line
