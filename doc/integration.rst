@@ -1,46 +1,494 @@
 Integration notes
 =================
 
-``cmp_unit`` is a hard block of 174.96 x 116.64 um (run 03) that sits in each
-core beside the core's load and store paths, with its core channels on the
-west edge and its L2 port on the north edge. It is fed by VDD and VSS bumps
-placed over it and runs on the core clock. These notes give what you need to
-place it in the core, connect it and drive it. The interface chapter specifies
-the ports, formats and rules in full, and the plan gives the floorplan and
-budgets.
+``cmp_unit`` is a hard block of 174.96 x 116.64 um that sits in each core
+beside the core's load and store paths, with its core channels on the west
+edge and its L2 port on the north edge. It runs on the core clock and is fed
+only by the VDD and VSS bumps over it. These notes give what you need to
+place it in the core, connect it and drive it. The interface chapter
+specifies the ports, formats and rules in full, and the plan gives the
+floorplan and budgets. Figures name the run in runs/ that gave them. Release
+1.0 is the block of runs 11 to 13.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the routed block into
-``build/handoff/``:
+``build/handoff/``. ``make signoff`` builds the same views and draws the IR
+map from its own sign-off run. ``make views-check`` then reads the views as
+you would, in sessions that know nothing of the block's build (see `Checking
+the views`_).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 26 30 44
 
    * - View
+     - File
      - Contents
    * - GDS
-     - The merged layout of the block. The macros have no layout in the kit
-       and stay empty cells of their own names
+     - ``cmp_unit.gds``
+     - The merged layout. The macros have no layout in the kit and stay
+       empty cells of their own names
    * - LEF abstract
-     - Outline, pins and blockages
+     - ``cmp_unit.lef``
+     - Outline, signal pins on the edges, supply pins under the bumps, and
+       obstructions
    * - Liberty
-     - Timing models of the block at SS, TT and FF
+     - ``cmp_unit_SS.lib``, ``_TT``, ``_FF``
+     - Timing models of the block, one corner each, written without driving
+       cells
    * - Netlist
+     - ``cmp_unit.v``
      - The routed Verilog netlist with scan chains and macros, without taps,
        fill and decaps
    * - SPEF
-     - Extracted parasitics at SS, TT and FF
+     - ``cmp_unit_SS.spef``, ``_TT``, ``_FF``
+     - Parasitics as sign-off extracts them. The kit has one set of
+       extraction rules, so the three hold the same values
    * - SDC
-     - One constraint file for each mode, ``func`` and ``shift``
+     - ``cmp_unit_func.sdc``, ``cmp_unit_shift.sdc``
+     - The constraints of each mode, with port delays counted from the
+       routed tree
    * - Peak-load IR map
+     - ``cmp_unit_ir_VDD.csv``, ``.png``, and the same for VSS
      - Static drop on each rail over the peak window of the workload run, as
-       a table of points and a picture
+       a table of 2 um squares and a picture
 
-Figures that rest on the macro abstracts, which have typical timing only and
-no characterized power, are estimates.
+Outline and pins
+----------------
+
+The block is placed in R0, with its origin at the lower-left corner of the
+die. The core sits 2.16 um inside the die on each side. Signal pins are on M4
+along the west edge and on M5 along the north edge. Signal routing inside the
+block uses M2 to M7, and the power grid takes M1, M2 and M5 to M9, so route
+over the block only above M7 and keep clear of the M8 and M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 10 36
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um from the lower-left corner)
+   * - ``ld_*``
+     - west
+     - M4
+     - y = 4.0 to 38.8
+   * - ``clk``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``, ``cmd_*``, ``rsp_*``, ``int_req``
+     - west
+     - M4
+     - y = 38.9 to 77.7
+   * - ``st_*``
+     - west
+     - M4
+     - y = 77.8 to 113.9
+   * - ``l2_*``
+     - north
+     - M5
+     - x = 91.4 to 125.4
+
+Ports
+-----
+
+Every port is synchronous to ``clk`` in functional use. The budgets are the
+part of the cycle that lies outside the block, counted from the mean clock
+arrival at the block's port registers, and they apply in both modes. The
+minimum delay is the least outside delay that the block assumes: a 0 ps
+minimum means that an input may change right at the mean clock arrival, and
+that an output is taken by a register that holds for 0 ps after it. The
+block pays for that with hold buffers on its inputs (see `Hold`_). Inputs are
+timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 8 12 14 22
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget (ps)
+     - Outside minimum (ps)
+   * - ``clk``
+     - 1
+     - in
+     - west
+     - (clock)
+     -
+     -
+   * - ``scan_clk``
+     - 1
+     - in
+     - west
+     - (clock)
+     -
+     -
+   * - ``rst_n``
+     - 1
+     - in
+     - west
+     - ``clk``
+     - 400
+     - 0
+   * - ``test_mode``
+     - 1
+     - in
+     - west
+     - static
+     - 400
+     - 0
+   * - ``scan_en``
+     - 1
+     - in
+     - west
+     - ``scan_clk``
+     - 400
+     - 0
+   * - ``scan_in``
+     - 8
+     - in
+     - west
+     - ``scan_clk``
+     - 400
+     - 0
+   * - ``scan_out``
+     - 8
+     - out
+     - west
+     - ``scan_clk``
+     - 400
+     - 0
+   * - ``cmd_valid``, ``cmd_data``
+     - 1, 64
+     - in
+     - west
+     - ``clk``
+     - 400
+     - 0
+   * - ``cmd_ready``
+     - 1
+     - out
+     - west
+     - ``clk``
+     - 400
+     - 0
+   * - ``rsp_valid``, ``rsp_data``
+     - 1, 64
+     - out
+     - west
+     - ``clk``
+     - 400
+     - 0
+   * - ``rsp_ready``, ``int_req``
+     - 1, 1
+     - in
+     - west
+     - ``clk``
+     - 400
+     - 0
+   * - ``ld_valid``, ``ld_data``, ``ld_first``
+     - 1, 256, 1
+     - in
+     - west
+     - ``clk``
+     - 400
+     - 0
+   * - ``ld_ready``
+     - 1
+     - out
+     - west
+     - ``clk``
+     - 400
+     - 0
+   * - ``st_valid``, ``st_data``, ``st_strb``
+     - 1, 256, 32
+     - out
+     - west
+     - ``clk``
+     - 400
+     - 0
+   * - ``st_ready``
+     - 1
+     - in
+     - west
+     - ``clk``
+     - 400
+     - 0
+   * - ``l2_req_valid``, ``l2_req_addr[45:5]``, ``l2_req_tag``
+     - 1, 41, 2
+     - out
+     - north
+     - ``clk``
+     - 550
+     - 0
+   * - ``l2_req_credit``, ``l2_rsp_valid``, ``l2_rsp_tag``,
+       ``l2_rsp_data``, ``l2_rsp_error``
+     - 1, 1, 2, 256, 1
+     - in
+     - north
+     - ``clk``
+     - 600
+     - 0
+
+In the ``shift`` mode every port is timed against ``scan_clk`` with the same
+budgets. Inputs go into flops and outputs come from flops, with no path
+through the block from an input to an output.
+
+Port timing of the Liberty views
+--------------------------------
+
+Each Liberty view times the block at one corner from its pins, so that you
+can time the core with ``cmp_unit`` as a single cell. The setup and hold arcs
+of the inputs and the clock-to-output arcs of the outputs count from the
+``clk`` pin, so they include the block's clock insertion delay. The views are
+written from the sign-off extraction, without driving cells, and their setup
+and hold arcs carry the block's own derates (5% on cells and wires, 10% on
+the SRAMs). Their clock-to-output arcs carry none, because the model writer
+leaves derates out of delay arcs. Time the block's instance with the same
+5% cell derate as the rest of the top (``set_timing_derate -cell_delay
+-early 0.95 -late 1.05``), which reaches its delay arcs and leaves its checks
+alone, and give it no check derate.
+
+The handed-over constraints count each budget from the clock at a register
+inside the block (``u_walker.state[2]``), near the mean arrival at the port
+registers, which the top can't reach. To time the views against the block's
+own budgets, move each budget by that register's clock arrival: add the late
+arrival to the maximum input delays and the early arrival to the minimum
+ones, and subtract the same arrivals from the output delays. ``make
+views-check`` does this, with arrivals that it times on the hand-off netlist,
+SPEF and constraints: 290.0 and 244.8 ps at SS, 207.2 and 175.7 ps at TT, and
+160.9 and 137.4 ps at FF (late and early).
+
+The table gives, for each port group, what the views state at the top with a
+``BUFx2_ASAP7_75t_R`` on every input, ``clk`` included, and 5 fF on every
+output, and the slack that they give under the budgets, beside the block's
+own sign-off slack at the same ports in the functional mode (run 11). Setup
+and hold are the worst constraints at the group's input pins, and clock to
+output is the latest time at its output pins at SS and the earliest at FF,
+with the top's derate. A group's slack is that of its worst port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 7 9 9 11 20 20
+
+   * - Corner
+     - Group
+     - Ports
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output (ps)
+     - Setup slack, view / sign-off (ps)
+     - Hold slack, view / sign-off (ps)
+   * - SS
+     - West inputs
+     - 337
+     - 233.2
+     - 182.6
+     -
+     - +157.9 / +158.1
+     - +47.5 / +47.7
+   * - SS
+     - West outputs
+     - 364
+     -
+     -
+     - 545.3
+     - +410.3 / +411.1
+     - +126.1 / +125.9
+   * - SS
+     - L2 inputs
+     - 261
+     - -20.1
+     - 174.8
+     -
+     - +211.7 / +211.5
+     - +53.7 / +53.7
+   * - SS
+     - L2 outputs
+     - 44
+     -
+     -
+     - 540.6
+     - +265.0 / +265.4
+     - +119.0 / +118.8
+   * - FF
+     - West inputs
+     - 337
+     - 100.0
+     - 109.7
+     -
+     - +418.0 / +418.1
+     - +15.5 / +15.8
+   * - FF
+     - West outputs
+     - 364
+     -
+     -
+     - 196.3
+     - +553.8 / +554.1
+     - +55.0 / +54.8
+   * - FF
+     - L2 inputs
+     - 261
+     - -35.8
+     - 106.6
+     -
+     - +354.2 / +354.0
+     - +18.5 / +18.7
+   * - FF
+     - L2 outputs
+     - 44
+     -
+     -
+     - 196.8
+     - +402.3 / +402.7
+     - +55.5 / +55.4
+
+The views agree with the block's sign-off within 0.8 ps at SS and FF, and
+within 0.7 ps at TT. The scan ports count among the west groups. The SDC of
+each mode reads at SS and at FF with no warning.
+
+If you time the block's netlist with its SDC, note that a search that starts
+or passes at one of its input ports (``report_checks -from ld_valid``) can
+run for half an hour or more, because the budgets refer to a register behind
+the clock gates. Whole-design reports such as ``report_worst_slack`` finish in
+under a minute.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads the hand-off views as you would, each part in a
+fresh session that knows nothing of the block's build, and prints one pass or
+FAIL line for each item. It checks that the abstract has a pin on an edge for
+every port of the netlist and a supply pin of the right rail under every
+bump, and none elsewhere. It links the netlist with the kit's cells, reads
+each mode's constraints on it at SS and FF, traces the eight scan chains from
+``scan_in`` to ``scan_out`` against ``scan_chains.txt``, and times the
+Liberty views at the top as described above. A group slack that differs from
+the block's sign-off by more than 5 ps fails at SS and FF, and TT is
+reported only. The comparison needs the sign-off timing of the same layout,
+and the check fails if its cells differ from the netlist's. ``make
+views-check-fails`` shows the check failing on an abstract without one pin
+and with one supply shape off its bump, on constraints with a misspelled
+port, and on a chain list with two flops swapped. ``make signoff`` runs the
+check after the sign-off run. On the release layout it passed all 17 items
+(run 11's sign-off timing).
+
+Hold
+~~~~
+
+The routed block holds 1,310 hold buffers (run 11, ``make hold-census``).
+They sit as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Where
+     - Buffers
+     - Cause
+   * - Port inputs
+     - 318
+     - The 0 ps outside minimum, against registers clocked up to 8.8 ps
+       after the mean arrival, their hold time and 8 ps of uncertainty
+   * - Scan hops
+     - 305
+     - A flop's output straight into the next flop's scan input
+   * - SRAM inputs
+     - 128
+     - The macros' 50 ps hold, where a macro is clocked less than 27 ps
+       ahead of its drivers
+   * - Other internal paths
+     - 559
+     - Short paths between registers at the fast corner
+
+If your side of a port can promise a larger minimum delay than 0 ps, the
+port's hold buffers are margin that you may count on.
+
+Power
+-----
+
+VDD and VSS bumps stand on a 50 um checkerboard from (25, 25), VDD first. A
+bump feeds the block only if its 16 um pad lies wholly on the die, and three
+bumps of each rail do. The block is fed only there: the grid's top layers,
+M8 and M9, run pairs of VDD and VSS straps every 6.25 um, centred on the bump
+rows and columns.
+
+The abstract's supply pins are the M9 straps of each rail that lie under
+each pad, clipped to the 16 um pad, so your bump connection lands on metal
+that is a pin. The abstract's M9 obstruction is the rest of those straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Rail
+     - Bump (x, y um)
+     - Supply pins on M9 (x range, y range in um)
+   * - VDD
+     - (25, 25)
+     - 22.438 to 24.438 and 28.688 to 30.688, y = 17 to 33
+   * - VDD
+     - (125, 25)
+     - 122.438 to 124.438 and 128.688 to 130.688, y = 17 to 33
+   * - VDD
+     - (75, 75)
+     - 72.438 to 74.438 and 78.688 to 80.688, y = 67 to 83
+   * - VSS
+     - (75, 25)
+     - 69.313 to 71.313 and 75.563 to 77.563, y = 17 to 33
+   * - VSS
+     - (25, 75)
+     - 25.563 to 27.563, y = 67 to 83
+   * - VSS
+     - (125, 75)
+     - 119.313 to 121.313 and 125.563 to 127.563, y = 67 to 83
+
+The VSS bump at (25, 75) has one strap under it, because the mesh starts
+with the VDD strap at x = 22.438 um and no VSS strap lies west of it inside
+the pad.
+
+The workload run's peak window (36,296 to 40,544 ns of the ``workload`` run,
+expansion with every lane busy on multi-entry strings) gives the power below,
+at SS, from the run's switching activity on the routed netlist with its
+parasitics. Its idle window (40,923 to 43,126 ns) has the unit idle with
+``clk`` running, so the root gate is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Figure
+     - Value
+     - Source
+   * - Peak, whole block
+     - 29.7 mW
+     - sign-off power check (run 11)
+   * - Peak, macros at the specification's figures
+     - 21.8 mW
+     - sign-off power check (run 11)
+   * - Peak, standard cells
+     - 8.2 mW
+     - own idle power check (run 11)
+   * - Idle, standard cells
+     - 0.42 mW, 5.1% of peak
+     - own idle power check (run 11)
+   * - Static drop at peak, VDD
+     - 1.02%, 6.4 mV
+     - sign-off IR check (run 11)
+   * - Static drop at peak, VSS
+     - 1.18%, 7.4 mV
+     - sign-off IR check (run 11)
+
+The drop is the block's own, from its bump pads to its cells, with ideal
+supplies at the pads. The limit is 2.4% at peak (15.1 mV, 3% at 1.25 times
+peak), so the chip above may add up to 8.7 mV on VDD and 7.7 mV on VSS at the
+bump pads of this block, which draw about 15.7 mA each at peak. The peak-load
+IR map gives the drop over the block.
 
 Clocks
 ------
@@ -64,10 +512,18 @@ Clocks
      - static
      - Selects ``scan_clk`` in the block's clock mux
 
-Keep ``clk`` running. The block stops its tree at the root gate while it is
-idle. ``test_mode`` may change only while both clocks are
-stopped, because the mux has no glitch protection between asynchronous
-clocks. In functional use tie ``test_mode`` and ``scan_en`` low.
+Both clocks enter at the west edge and meet in the block's clock mux. A root
+clock gate follows it, so an idle block stops its whole tree where the clock
+enters, and an always-enabled gate beside it clocks the reset and command
+samplers. Keep ``clk`` running: the block opens its root gate itself when a
+command or a reset arrives. The insertion delay from the ``clk`` pin to the
+registers is 0.27 ns at SS, 0.19 ns at TT and 0.15 ns at FF (mean over the
+port registers, run 11), and the registers lie within 16.4 ps of each other
+at SS. The Liberty views carry this delay in their arcs.
+
+In functional use tie ``test_mode`` and ``scan_en`` low. ``test_mode`` may
+change only while both clocks are stopped, because the mux has no glitch
+protection between asynchronous clocks.
 
 Reset
 -----
@@ -83,14 +539,14 @@ nothing is requested. ``cmd_ready`` rises within 300 cycles after ``rst_n``
 rises.
 
 ``rst_n`` also resets the L2 port's queue for this unit on the core side.
-While ``rst_n`` is low, the L2 side drops the requests of this unit that it
-holds and the responses and credits it still owes, so no response or credit
-from before a reset arrives after it. After ``rst_n`` rises, the L2 side
-grants exactly four credits, as four cycles of ``l2_req_credit``. The block's
-credit count is cleared by ``rst_n`` itself, so the credits may come from the
-first cycle after ``rst_n`` rises, while the block is still clearing its
-tags. The core must likewise drop any source or target beats that it holds
-for the abandoned operation.
+While ``rst_n`` is low, the L2 side must drop the requests of this unit that
+it holds and the responses and credits it still owes, so that no response or
+credit from before a reset arrives after it. After ``rst_n`` rises, the L2
+side grants exactly four credits, as four cycles of ``l2_req_credit``. The
+block's credit count is cleared by ``rst_n`` itself, so the credits may come
+from the first cycle after ``rst_n`` rises, while the block is still clearing
+its tags. The core must likewise drop any source or target beats that it
+holds for the abandoned operation.
 
 Scan
 ----
@@ -108,13 +564,34 @@ Scan
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - Chain k runs from ``scan_in[k]`` to ``scan_out[k]``
    * - ``scan_clk``
-     - Shift clock, 100 MHz
+     - Shift and capture clock, 100 MHz
 
-Each of the 4,628 flops is on one of eight chains of 578 or 579 flops,
-stitched by location. The kit's scan flop has only an inverted output, so each
-chain inverts once at each flop. The netlist holds the chain order, and the
-layout flow also lists it in ``scan_chains.txt``. The block needs no lockup
-latches. Only the functional and shift modes are signed off.
+Each of the 4,628 flops is on one of eight chains, stitched by location.
+Chains 0, 2, 4 and 6 hold 578 flops and chains 1, 3, 5 and 7 hold 579. The
+kit's scan flop has only an inverted output, so each flop inverts what it
+passes on. A bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]`` after as
+many edges as the chain has flops, inverted once for each flop, so it comes
+out true on the even chains and inverted on the odd ones. A bit captured in
+the flop at position p (0 next to ``scan_in``) of a chain of L flops comes
+out inverted L - p times. The netlist holds the chain order, and
+``scan_chains.txt`` in the layout's build folder lists it. The block needs no
+lockup latches, since all flops share one clock in each mode.
+
+To test the block:
+
+#. With both clocks stopped, set ``test_mode`` high.
+#. Set ``scan_en`` high and give 579 edges of ``scan_clk`` to load the
+   chains.
+#. Set ``scan_en`` low and give one capture edge of ``scan_clk``. The clock
+   gates then pass the edge only where their functional enable is high.
+#. Set ``scan_en`` high again and shift the result out, loading the next
+   pattern in the same edges.
+
+``scan_en`` is timed in the ``shift`` mode as a west input against
+``scan_clk``: it may change up to 400 ps after the mean clock arrival of an
+edge and no earlier than that arrival. Its worst path, to the root gate's test
+enable, has 9,094 ps of setup slack at SS, and its worst hold path 39.2 ps at
+FF (run 11). Only the functional and shift modes are signed off.
 
 Rules for the core
 ------------------
@@ -175,69 +652,14 @@ or with ``l2_rsp_error``. It does not hold a response back, since the unit
 has no ready on this port. It returns one credit for each request.
 The unit sends at most four requests at a time and never two for one line.
 
-Port timing
------------
+Estimates
+---------
 
-The budgets count from the mean clock arrival at the port registers, which
-sits within 5% of the period (55 ps) of each port register's clock at each
-corner, the free-running branch included.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 20 16 16 26
-
-   * - Ports
-     - Edge
-     - Input delay
-     - Output delay
-     - Minimum delay
-   * - Core channels, control, scan
-     - west
-     - 400 ps
-     - 400 ps
-     - 0 ps
-   * - L2 port
-     - north
-     - 600 ps
-     - 550 ps
-     - 0 ps
-
-Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF, in
-both modes. Inputs go into flops and outputs come from flops, with no path
-through the block from an input to an output. The west edge carries the load
-beats on its lower third, the store beats on its upper third, and clock,
-reset, command, response, interrupt and scan in the middle, all on M4. The L2
-port pins are on M5 along the north edge over the cache, from 38.8 um to
-172.8 um.
-
-Power
------
-
-The VDD and VSS bumps stand on a 50 um checkerboard from (25, 25), VDD first,
-and a bump counts only if its 16 um pad lies wholly on the block. Three bumps
-of each rail land on it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Bumps (x, y in um from the block's lower-left corner)
-   * - VDD
-     - (25, 25), (125, 25), (75, 75)
-   * - VSS
-     - (75, 25), (25, 75), (125, 75)
-
-Peak power, with every lane busy on multi-entry strings, is about 29.7 mW:
-8.3 mW of standard cells measured on the first routed block (run 06) and
-21.4 mW of macros at the specification's figures. That is about 15.7 mA for
-each bump at 0.63 V. The total is an estimate, since the macros have no
-characterized power.
-
-The static drop on each rail may be 15.1 mV at peak power (3% at 1.25 times
-peak). The block takes 12 mV of it, from its bump pads to its cells, so the
-chip above must keep its drop to each bump pad of this block within 3.0 mV at
-about 15.7 mA per bump. The peak-load IR map shows the block's part.
-
-While idle the block stops its clock tree at the root gate, and its
-standard-cell power falls to at most 15% of its full-load figure, most of it
-leakage.
+The SRAM views are abstracts with typical timing only and no characterized
+power. Sign-off derates their timing by 10% and reads each macro at the
+specification's power (2.0 mW for each ``fakeram_256x64``, 1.2 mW for each
+``fakeram7_256x34`` and 1.5 mW for each ``fakeregfile_128x64``). Every
+timing figure of a path that touches a macro, the power figures and the IR
+drop are therefore estimates. The macros have no layout in the kit, so the
+GDS holds them as empty cells and the deck checks take them as their LEF
+pins.

@@ -1,5 +1,5 @@
 Closure: scan enable timing, balanced tree, supply pins at the bumps
-===================================================================
+====================================================================
 
 The block was rebuilt from the floorplan on with five changes, and the whole
 sign-off run (``signoff run signoff/cmp_unit.toml --record -j 8``) gave
