@@ -808,7 +808,8 @@ global placement, the equivalence check of that netlist against the RTL, the
 early sign-off run on the placed block, and the floorplan check with a bad
 input that it must fail. ``make signoff`` rebuilds the block from a clean
 checkout to GDS and the hand-off views, runs the full sign-off, writes the
-peak-load IR map and then runs the project's own checks.
+peak-load IR map and then runs the project's own checks and the views check
+that the integration notes describe.
 
 The project's own checks cover what the sign-off command does not measure.
 ``make own-checks`` runs them all and writes each figure under its key, and

@@ -9,3 +9,5 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 09_clean_signoff,2026-12-20,c6fd373,signoff,100.4,0,10.3,0,0,3766.4,make signoff from a clean checkout: SIGNOFF PASS and own checks pass; 25 min 11 s
 10_gate_checks,2026-12-20,e0de2a1,bench,,,,,,,ten runs pass; mutants 27 of 30 and 17 of 20 with 97 caught; 105 and 108 caught by the control unit testbench only
 11_closure,2026-12-20,1c5c666,signoff,86.3,0,9.3,0,0,3744.3,PASS with the new limits; scan_en timed in shift; register skew 16.3 ps; 1310 hold buffers; supply pins under the bumps; IR 1.02% VDD and 1.18% VSS
+12_release_signoff,2026-12-20,07da127,signoff,86.3,0,9.3,0,0,3744.3,signoff --release: SIGNOFF PASS with nothing open; record 21 of 21 equal
+13_clean_release,2026-12-20,07da127,signoff,86.3,0,9.3,0,0,3744.3,make signoff from a clean checkout of the release commit: SIGNOFF PASS; own checks and views check pass; 28 min 23 s

@@ -8,9 +8,11 @@ an expansion dictionary through a private two-way cache of 16 KB, and streams th
 block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: about
 23,000 standard cells around 12 SRAM macros, with four expansion lanes.
 
-This is **release 1.0** of the block. Its figures come from the whole sign-off
-run 11, which gave **SIGNOFF PASS** with the specification's current limits; the
-release runs are recorded in [runs/](runs/).
+This is **release 1.0** of the block, at commit 07da127. On that commit
+`signoff run signoff/cmp_unit.toml --release` gave **SIGNOFF PASS** with nothing
+open (run 12), and `make signoff` from a clean checkout gave **SIGNOFF PASS** with
+the project's own checks and the views check passing (run 13). Their figures equal
+those of run 11, which the table below cites.
 
 ![Placed block](doc/images/placed.png)
 
