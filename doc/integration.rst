@@ -61,8 +61,10 @@ Outline and pins
 The block is placed in R0, with its origin at the lower-left corner of the
 die. The core sits 2.16 um inside the die on each side. Signal pins are on M4
 along the west edge and on M5 along the north edge. Signal routing inside the
-block uses M2 to M7, and the power grid takes M1, M2 and M5 to M9, so route
-over the block only above M7 and keep clear of the M8 and M9 straps.
+block uses M2 to M7, and the power grid takes M1, M2 and M5 to M9, with
+straps on M8 and M9 over two thirds of the die. The abstract blocks M1 to M8
+over the whole die and M9 along the straps, so plan no top-level wiring over
+the block. Only the bump connections land on it, on the M9 supply pins.
 
 .. list-table::
    :header-rows: 1
