@@ -46,3 +46,9 @@ The views it built, in ``build/handoff/``:
      - 69,771 and 14,218
    * - ``cmp_unit_ir_VSS.csv``, ``.png``
      - 68,983 and 14,447
+
+``make handoff`` alone, on another fresh clone of the release commit, built
+the same views in 11 min 40 s, running the power and IR checks on their own
+for the IR map. Its abstract, netlist, Liberty views, constraints and IR
+tables are byte for byte those above. The two GDS files differ only in 752
+bytes, the creation dates that the GDS merge writes into each cell's header.
