@@ -14,7 +14,8 @@ it. The cache itself is described in the cache chapter.
 All ports are registered at the boundary. Outputs come from flops, inputs go
 into flops before any logic of consequence, and no path runs combinationally
 from an input to an output. ``LANES`` (default 4, legal 2 to
-4) sets the number of expansion lanes and has no effect on any result.
+4) sets the number of expansion lanes and has no effect on any result other
+than the ``lines`` count of an expansion.
 
 Ports
 -----
@@ -444,8 +445,9 @@ Completion record
      - Compression: the partial target byte, low ``bit_offset`` bits valid
        and the others 0. Expansion: 0
    * - 10:0
-     - 0
-     -
+     - ``lines``
+     - L2 line requests that the operation sent, as given under
+       `Line request count`_. Release 1.0 returns 0 here
 
 .. list-table::
    :header-rows: 1
@@ -488,6 +490,57 @@ PIECE_END, TARGET_FULL and INTERRUPTED leave the operation ready to be
 reissued, as described under `Reissue and pieces`_. After an error the record
 still tells you how far the operation got, and nothing of the failing symbol
 or of any later one has been stored.
+
+Line request count
+------------------
+
+``lines`` counts the cycles in which a request was sent on the L2 port, that
+is, cycles with ``l2_req_valid`` and ``rst_n`` high. The cycles counted are
+those after the later of two edges, the edge at which the previous record was
+transferred and the last edge at which ``rst_n`` was low, and before the first
+cycle in which this record is offered. The count stops at 2,047, and further
+requests leave it there.
+
+The unit sends no request while no operation runs: not while it is idle, in
+reset or in the tag clear, and not from the first cycle in which a record is
+offered until the next operation has started. When the engine ends, the lanes
+drop their waiting lookups, and a lookup that the cache has already taken
+keeps ``cache_idle`` low until its line has been answered, so the record
+waits for it. The next operation starts only after the record has been
+taken. The window above therefore holds exactly the requests of one
+operation. In particular:
+
+* A descriptor held in the command register while an operation runs does not
+  start, so the requests sent meanwhile count for the running operation.
+* An operation that ends BAD_CONFIG sends no request and returns 0. So does an
+  operation that an interrupt stops at its first symbol boundary, and one
+  with a ``src_len`` of 0.
+* A request whose response carries ``l2_rsp_error`` counts. A lookup of that
+  line granted after the refill cycle sends a new request, which counts again.
+  Lookups that joined the failed request, or read the refill register, send
+  none.
+* Requests sent after a dictionary error, for the symbols already in lanes,
+  count.
+* Each piece of a reissued operation is an operation of its own and counts
+  its own requests. With ``keep`` 1, a line that is still cached from an
+  earlier piece hits and is not requested, unless it has been replaced first.
+* The tag clear sends no request. After a clear every line that the operation
+  uses is requested at least once, and a line that is replaced in the cache can
+  be requested again.
+* An operation in which every lookup hits returns 0.
+* An operation abandoned by reset produces no record, and its requests count
+  for no operation.
+
+In an expansion the count also holds the lookups of symbols taken after the
+stop point, which were in lanes when the operation ended. It therefore
+depends on ``LANES`` and on when the load beats and the L2 responses arrive,
+while the other record fields do not. A testbench must count the requests at
+the port in the window above, rather than predict them from a reference
+model.
+
+The count tells software how many lines an operation had to fetch, and so how
+well its dictionary stayed in the cache. It is not a count of lookups or of
+dictionary entries read.
 
 Bit packing
 -----------
