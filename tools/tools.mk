@@ -149,3 +149,17 @@ bench-sim:
 	done < $(BENCH_SIM)/plusargs.txt; \
 	echo "bench-sim: $$((run - failed)) of $$run runs pass"; \
 	[ $$failed -eq 0 ] && [ $$run -gt 0 ]
+
+# Synthesis of the ECO's patched RTL
+$(ECO1)/synth/cmp_unit.v: $(ECO1)/synth/inputs.sum
+	@echo "== synthesis of the patched RTL"
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO1_RTL_FILES) > $(ECO1)/synth/files.txt
+	$(SYNTH) tools/synth.tcl $(ECO1)/synth constraints/func.sdc $(ECO1)/synth/files.txt > $(ECO1)/synth/synth.log 2>&1 || { tail -40 $(ECO1)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(ECO1)/synth/synth.log || true
+
+$(ECO1)/synth/inputs.sum: $(ECO1)/src/patched FORCE
+	@mkdir -p $(@D)
+	@cat $(ECO1_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
