@@ -163,3 +163,26 @@ $(ECO1)/synth/inputs.sum: $(ECO1)/src/patched FORCE
 	@cat $(ECO1_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
+
+# Equivalence of ECO 1: the patched RTL against its synthesized netlist, then
+# that netlist register by register against the ECO's layout netlist
+.PHONY: equiv-eco1 equiv-eco1-rtl equiv-eco1-layout
+
+equiv-eco1: equiv-eco1-rtl equiv-eco1-layout
+
+equiv-eco1-rtl: $(ECO1)/synth/cmp_unit.v
+	@echo "== equivalence: patched RTL against its synthesized netlist"
+	@rm -rf $(EQUIV_ROOT)/eco1-rtl
+	@mkdir -p $(EQUIV_ROOT)/eco1-rtl/in
+	$(SYNTH) ref --top cmp_unit $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox fakeram_256x64 --blackbox fakeram7_256x34 --blackbox fakeregfile_128x64 --remove-port scan_out -o $(EQUIV_ROOT)/eco1-rtl/in/ref.v $(ECO1_RTL_FILES) > $(EQUIV_ROOT)/eco1-rtl/ref.log 2>&1 || { tail -20 $(EQUIV_ROOT)/eco1-rtl/ref.log; exit 1; }
+	$(DROP_SCAN_OUT) $(ECO1)/synth/cmp_unit.v > $(EQUIV_ROOT)/eco1-rtl/in/net.v
+	cp -r $(ECO1)/synth/stages $(EQUIV_ROOT)/eco1-rtl/in/stages
+	$(call equiv_job,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/net.v'$(comma) 'in/ref.v.boxes'],echo "mode: replace"; echo "coarse_cells: true"; echo "golden_x: free"; echo "hints: ['in/stages']";,$(EQUIV_ROOT)/eco1-rtl)
+
+equiv-eco1-layout: $(ECO1)/flow/final.v $(ECO1)/synth/cmp_unit.v
+	@echo "== equivalence: patched synthesized netlist against the ECO's layout netlist"
+	@rm -rf $(EQUIV_ROOT)/eco1-layout
+	@mkdir -p $(EQUIV_ROOT)/eco1-layout/in
+	$(DROP_SCAN_OUT) $(ECO1)/synth/cmp_unit.v > $(EQUIV_ROOT)/eco1-layout/in/synth.v
+	$(DROP_SCAN_OUT) $(ECO1)/flow/final.v > $(EQUIV_ROOT)/eco1-layout/in/layout.v
+	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/eco1-layout)
