@@ -11,7 +11,7 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS = $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4
 
-.PHONY: all synth lint bench bench-ci model model-test unit ci signoff FORCE
+.PHONY: all synth lint bench bench-ci model model-test unit ci signoff signoff-1.0 FORCE
 FORCE:
 
 all: synth
@@ -72,3 +72,12 @@ unit:
 	$(BUILD)/unit/control/Vcontrol_tb
 	@echo "== unit: cache"
 	$(MAKE) -f tests/unit/cache.mk cache-test CACHE_BUILD=$(BUILD)/unit/cache
+
+# Sign off release 1.0 and ECO 1, each with the project's own checks
+# Both run even when the first fails, so that one run shows every miss.
+signoff:
+	@status=0; \
+	make --no-print-directory signoff-1.0 || status=1; \
+	make --no-print-directory signoff-eco1 || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
+	exit $$status

@@ -71,3 +71,84 @@ $(ECO1_FLOW)/cmp_unit.gds: $(ECO1_FLOW)/gds.sum
 eco1: $(ECO1_FLOW)/5_eco.odb
 eco1-final: $(ECO1_FLOW)/final.odb
 eco1-gds: $(ECO1_FLOW)/cmp_unit.gds
+
+# Hand-off views of release 1.1, beside those of 1.0
+ECO1_CONFIG := signoff/cmp_unit_eco1.toml
+ECO1_HANDOFF := $(BUILD)/handoff-1.1
+ECO1_PARASITICS := $(ECO1)/signoff-parasitics/parasitics
+ECO1_SIGNOFF_OUT ?= $(BUILD)/signoff/cmp_unit_eco1
+ECO1_VIEW_FILES = $(ECO1_HANDOFF)/cmp_unit.gds $(ECO1_HANDOFF)/cmp_unit.lef $(ECO1_HANDOFF)/cmp_unit.v \
+  $(ECO1_HANDOFF)/cmp_unit_func.sdc $(ECO1_HANDOFF)/cmp_unit_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO1_HANDOFF)/cmp_unit_$(corner).lib $(ECO1_HANDOFF)/cmp_unit_$(corner).spef)
+
+.PHONY: eco1-views eco1-handoff eco1-ir-map eco1-bench eco1-own-checks eco1-views-check signoff-eco1
+
+eco1-views: $(ECO1_VIEW_FILES)
+eco1-handoff: eco1-views eco1-ir-map
+
+$(ECO1_FLOW)/parasitics.sum: $(ECO1_FLOW)/final.def $(ECO1_FLOW)/cmp_unit.gds $(ECO1_CONFIG) FORCE
+	$(content_stamp)
+
+$(ECO1_PARASITICS)/SS.spef $(ECO1_PARASITICS)/TT.spef $(ECO1_PARASITICS)/FF.spef &: $(ECO1_FLOW)/parasitics.sum $(SIGNOFF_MACRO_VIEWS)
+	@echo "== eco1 sign-off extraction"
+	signoff run $(ECO1_CONFIG) --only parasitics --out $(ECO1)/signoff-parasitics
+
+$(ECO1_FLOW)/views.sum: $(ECO1_FLOW)/final.odb $(ECO1_PARASITICS)/SS.spef $(ECO1_PARASITICS)/TT.spef $(ECO1_PARASITICS)/FF.spef \
+  $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl FORCE
+	$(content_stamp)
+
+# Run one session of the views script on the ECO layout
+# $(1) step: a mode, or a corner alone
+define eco1_views
+	@echo "== eco1 views $(1)"
+	@mkdir -p $(ECO1_HANDOFF)
+	@VIEW_STEP=$(1) HANDOFF=$(ECO1_HANDOFF) VIEW_PARASITICS=$(ECO1_PARASITICS) FLOW_RESULTS=$(ECO1_FLOW) FLOW_SDC=$(FLOW_SDC) \
+	  $(PNR) flow/views.tcl > $(ECO1_FLOW)/views_$(1).log 2>&1 || { tail -20 $(ECO1_FLOW)/views_$(1).log; exit 1; }
+endef
+
+$(ECO1_HANDOFF)/cmp_unit_func.sdc $(ECO1_HANDOFF)/cmp_unit.v $(ECO1_HANDOFF)/cmp_unit.lef &: $(ECO1_FLOW)/views.sum
+	$(call eco1_views,func)
+
+$(ECO1_HANDOFF)/cmp_unit_shift.sdc: $(ECO1_FLOW)/views.sum
+	$(call eco1_views,shift)
+
+$(ECO1_HANDOFF)/cmp_unit_%.lib $(ECO1_HANDOFF)/cmp_unit_%.spef: $(ECO1_FLOW)/views.sum $(ECO1_HANDOFF)/cmp_unit_func.sdc
+	$(call eco1_views,$*)
+
+$(ECO1_HANDOFF)/cmp_unit.gds: $(ECO1_FLOW)/cmp_unit.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Peak-load IR map of the ECO layout; alone, this runs the power and IR checks
+eco1-ir-map: $(ECO1_FLOW)/cmp_unit.gds $(SIGNOFF_MACRO_VIEWS)
+	@echo "== eco1 IR map"
+	signoff run $(ECO1_CONFIG) --only power,ir --out $(ECO1)/signoff-ir
+	python3 flow/ir_map.py $(ECO1)/signoff-ir/ir $(ECO1_HANDOFF)
+
+# The testbench and design checks of the ECO configuration
+eco1-bench: $(ECO1_SRC)/patched
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(ECO1)/signoff-bench
+
+# The project's own checks on the ECO layout
+# The ECO keeps the released floorplan, so utilization at the start of
+# placement is read from it.
+ECO1_OWN_VARS = OWN=$(ECO1)/checks-own OWN_FLOW=$(ECO1_FLOW) OWN_LAYOUT=$(ECO1_FLOW)/final OWN_SPEF=$(ECO1_FLOW)/5_eco.spef \
+  OWN_FLOORPLAN=$(FLOW)/1_floorplan.def OWN_SYNTH=$(ECO1)/synth/cmp_unit.v OWN_RTL='$(ECO1_RTL_FILES)' \
+  OWN_BENCH='$(ECO1_SRC)/tb/cmp_tb_pkg.sv $(ECO1_SRC)/tb/cmp_unit_tb.sv'
+
+eco1-own-checks: $(ECO1_SRC)/patched
+	@make --no-print-directory own-checks $(ECO1_OWN_VARS)
+
+eco1-views-check:
+	@make --no-print-directory views-check VIEWS_HANDOFF=$(ECO1_HANDOFF) VIEWS_SIGNOFF=$(ECO1_SIGNOFF_OUT)/timing \
+	  VIEWS_CHAINS=$(ECO1_FLOW)/scan_chains.txt VIEWS_CHECK=$(ECO1)/views-check
+
+# Rebuild the ECO to GDS and views, run every sign-off check, then the own checks
+signoff-eco1: $(ECO1_FLOW)/cmp_unit.gds eco1-views $(SIGNOFF_MACRO_VIEWS)
+	@rm -f $(ECO1)/signoff.failed
+	@echo "== ECO 1 sign-off"
+	@signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF_OUT) || touch $(ECO1)/signoff.failed
+	@echo "== ECO 1 IR map"
+	@python3 flow/ir_map.py $(ECO1_SIGNOFF_OUT)/ir $(ECO1_HANDOFF) || touch $(ECO1)/signoff.failed
+	@scripts/run_checks.sh eco1-own-checks eco1-views-check || touch $(ECO1)/signoff.failed
+	@test ! -f $(ECO1)/signoff.failed || { echo "make signoff-eco1: a check failed"; exit 1; }

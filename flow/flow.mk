@@ -215,14 +215,14 @@ ir-map: $(FLOW)/cmp_unit.gds $(SIGNOFF_MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(BUILD)/signoff-ir
 	python3 flow/ir_map.py $(BUILD)/signoff-ir/ir $(HANDOFF)
 
-# Rebuild to GDS and views, run every sign-off check, then the project's own checks
+# Rebuild release 1.0 to GDS and views, run every sign-off check, then the project's own checks
 # Every step runs even when sign-off fails, so that one run shows all the misses.
 # No line names $(MAKE), because make -n would then start a whole sign-off run.
-signoff: gds views $(SIGNOFF_MACRO_VIEWS)
+signoff-1.0: gds views $(SIGNOFF_MACRO_VIEWS)
 	@rm -f $(BUILD)/signoff.failed
 	@echo "== sign-off"
 	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || touch $(BUILD)/signoff.failed
 	@echo "== IR map"
 	@python3 flow/ir_map.py $(SIGNOFF_OUT)/ir $(HANDOFF) || touch $(BUILD)/signoff.failed
 	@scripts/run_checks.sh $(OWN_CHECKS) views-check || touch $(BUILD)/signoff.failed
-	@test ! -f $(BUILD)/signoff.failed || { echo "make signoff: a check failed"; exit 1; }
+	@test ! -f $(BUILD)/signoff.failed || { echo "make signoff-1.0: a check failed"; exit 1; }

@@ -15,6 +15,8 @@ OWN_SPEF ?= $(firstword $(wildcard $(OWN_LAYOUT).spef $(OWN_FLOW)/5_eco.spef))
 OWN_CHAINS ?= $(OWN_FLOW)/scan_chains.txt
 OWN_FLOORPLAN ?= $(OWN_FLOW)/1_floorplan.def
 OWN_SYNTH ?= $(BUILD)/synth/cmp_unit.v
+OWN_RTL ?= $(RTL_FILES)
+OWN_BENCH ?= tb/cmp_tb_pkg.sv tb/cmp_unit_tb.sv
 
 OWN_CHECKS = scan-shift xprop utilization slvt-share idle-power
 OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -110,7 +112,7 @@ xprop: $(OWN)/cells/models.f
 	@echo "== reset X-propagation: RTL and $(OWN_SYNTH)"
 	$(call need_inputs,$(OWN_SYNTH))
 	@mkdir -p $(OWN)/xprop
-	@{ cat $(OWN)/cells/rvt.f; printf '%s\n' $(MACRO_MODELS) $(RTL_FILES) tests/own/xprop_tb.sv; } > $(OWN)/xprop/rtl.f
+	@{ cat $(OWN)/cells/rvt.f; printf '%s\n' $(MACRO_MODELS) $(OWN_RTL) tests/own/xprop_tb.sv; } > $(OWN)/xprop/rtl.f
 	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(MACRO_MODELS) $(OWN_SYNTH) tests/own/xprop_tb.sv; } > $(OWN)/xprop/netlist.f
 	$(call xprop_run,rtl,$(OWN)/xprop/rtl.f,own_rtl_sim,,$(OWN)/xprop)
 	$(call xprop_run,netlist,$(OWN)/xprop/netlist.f,own_gate_sim,$(call own_sim_define,GATE_NETLIST),$(OWN)/xprop)
@@ -193,8 +195,8 @@ idle-power-activity: $(OWN)/cells/models.f
 	@echo "== workload activity: $(OWN_NETLIST)"
 	$(call need_inputs,$(OWN_NETLIST))
 	@mkdir -p $(OWN_POWER)
-	@{ cat $(OWN)/cells/rvt.f; printf '%s\n' $(MACRO_MODELS) $(RTL_FILES) tb/cmp_tb_pkg.sv tb/cmp_unit_tb.sv; } > $(OWN_POWER)/rtl.f
-	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(MACRO_MODELS) $(OWN_NETLIST) tb/cmp_tb_pkg.sv tb/cmp_unit_tb.sv; } > $(OWN_POWER)/netlist.f
+	@{ cat $(OWN)/cells/rvt.f; printf '%s\n' $(MACRO_MODELS) $(OWN_RTL) $(OWN_BENCH); } > $(OWN_POWER)/rtl.f
+	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(MACRO_MODELS) $(OWN_NETLIST) $(OWN_BENCH); } > $(OWN_POWER)/netlist.f
 	@echo "power: workload on the RTL for its windows"
 	@$(call own_rtl_sim,$(OWN_POWER)/rtl.f,cmp_unit_tb,+test=workload) > $(OWN_POWER)/rtl.log 2>&1 || { tail -20 $(OWN_POWER)/rtl.log; exit 1; }
 	@scripts/workload_windows.sh $(OWN_POWER)/rtl.log > $(OWN_POWER)/windows.txt
