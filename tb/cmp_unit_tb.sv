@@ -1998,6 +1998,7 @@ module cmp_unit_tb;
     configure(9, BASE_D9_COMP);
     make_text(text, 600, 9, BASE_D9_EXP, d9_codes, d9_long, 5);
     op = text_op(text, 1'b1, 20);
+    fill_target(op, 9, BASE_D9_COMP);
     issue(op);
     make_text(text, 100, 9, BASE_D9_EXP, d9_codes, d9_long, 5);
     next = text_op(text, 1'b1, 300);
@@ -2008,6 +2009,7 @@ module cmp_unit_tb;
     pick_codes(codes, d9_codes, 200);
     op = stream_op(codes, 9, BASE_D9_EXP, 1'b1, 0, 0);
     op.tgt_len = 30;
+    fill_target(op, 9, BASE_D9_EXP);
     issue(op);
     next = stream_op(stream_codes, 9, BASE_D9_EXP, 1'b1, 0, 0);
     issue(next);
@@ -2037,6 +2039,26 @@ module cmp_unit_tb;
     // Line requests after a parent error, last so that the steps above keep their draws
     review_error_requests();
   endtask
+
+  // Shrink the target until the model ends TARGET_FULL with source beats left
+  // A compressible text can fit a short target whole, so the length that the
+  // step asks for is only an upper bound. At least two whole beats must follow
+  // the beat of the stop point, so that beats are still offered after the end.
+  function automatic void fill_target(cmp_op op, int size, longint base);
+    int asked = op.tgt_len;
+    op.symbol_size = size;
+    op.dict_base = base;
+    for (; op.tgt_len > 0; op.tgt_len--) begin
+      cmp_result expected = cmp_reference::run(memory, op, -1);
+      int stop_beat = (op.src_offset + expected.src_done) / 32;
+      if (expected.status == STATUS_TARGET_FULL && stop_beat + 2 < op.beats()) begin
+        note($sformatf("review: %0d-byte target (%0d asked), model ends TARGET_FULL in source beat %0d of %0d",
+                       op.tgt_len, asked, stop_beat, op.beats()));
+        return;
+      end
+    end
+    fail($sformatf("review: no target length fills with source beats left, %0d source bytes", op.src_len));
+  endfunction
 
   // Dictionary error in a walk while the target holds every earlier symbol
   // The store channel is held low from the start, so the walker stops with
