@@ -38,7 +38,7 @@ bench-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci
 
 # Run every check of continuous integration
-CI_CHECKS = model-test lint unit unit-sim bench-sim bench-ci synth place equiv flow-early flow-check flow-check-fails
+CI_CHECKS = model-test lint unit unit-sim bench-sim bench-ci synth place equiv flow-early flow-check flow-check-fails eco1-lint eco1-unit eco1-bench
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 

@@ -59,7 +59,8 @@
       "+test=limits +seed=6",
       "+test=reset +seed=7",
       "+test=review +seed=8",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=lines +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

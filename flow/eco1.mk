@@ -3,7 +3,7 @@
 # and the layout is changed on the 1.0 routed database.
 
 ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch
 
 # Copy the sources and apply the patches
 # The copy is made again only when a source or a patch changes its contents.
@@ -152,3 +152,15 @@ signoff-eco1: $(ECO1_FLOW)/cmp_unit.gds eco1-views $(SIGNOFF_MACRO_VIEWS)
 	@python3 flow/ir_map.py $(ECO1_SIGNOFF_OUT)/ir $(ECO1_HANDOFF) || touch $(ECO1)/signoff.failed
 	@scripts/run_checks.sh eco1-own-checks eco1-views-check || touch $(ECO1)/signoff.failed
 	@test ! -f $(ECO1)/signoff.failed || { echo "make signoff-eco1: a check failed"; exit 1; }
+
+# The control unit testbench on the patched copy, in both simulators
+ECO1_CONTROL_FILES = $(ECO1_SRC)/tests/unit/control_tb.sv $(ECO1_SRC)/rtl/cmp_clock_mux.sv $(ECO1_SRC)/rtl/cmp_clock_gate.sv \
+  $(ECO1_SRC)/rtl/cmp_command.sv $(ECO1_SRC)/rtl/cmp_source.sv $(ECO1_SRC)/rtl/cmp_target.sv $(KIT_CELL_MODELS)
+
+.PHONY: eco1-unit
+eco1-unit: $(ECO1_SRC)/patched
+	@mkdir -p $(ECO1)/unit/control
+	@echo "== unit: control, patched"
+	$(VERILATOR_BENCH) --top-module control_tb -Mdir $(ECO1)/unit/control $(ECO1_CONTROL_FILES)
+	$(ECO1)/unit/control/Vcontrol_tb
+	@make --no-print-directory unit-sim UNIT_SIM=$(ECO1)/unit-sim UNIT_SIM_BENCHES=control UNIT_SIM_FILES_control='$(ECO1_CONTROL_FILES)'
