@@ -186,3 +186,25 @@ equiv-eco1-layout: $(ECO1)/flow/final.v $(ECO1)/synth/cmp_unit.v
 	$(DROP_SCAN_OUT) $(ECO1)/synth/cmp_unit.v > $(EQUIV_ROOT)/eco1-layout/in/synth.v
 	$(DROP_SCAN_OUT) $(ECO1)/flow/final.v > $(EQUIV_ROOT)/eco1-layout/in/layout.v
 	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/eco1-layout)
+
+# The review run over seeds 10 to 29 in both simulators
+REVIEW_SEEDS := $(BUILD)/review-seeds
+REVIEW_SEED_LIST ?= $(shell seq 10 29)
+
+.PHONY: review-seeds
+review-seeds:
+	@mkdir -p $(REVIEW_SEEDS)
+	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(REVIEW_SEEDS)/files.f
+	@printf '%s\n' $(KIT_CELL_MODELS) >> $(REVIEW_SEEDS)/files.f
+	@echo "== review seeds: building the testbench in Verilator"
+	@$(VERILATOR_BENCH) --top-module cmp_unit_tb -Mdir $(REVIEW_SEEDS)/verilator -f $(REVIEW_SEEDS)/files.f > $(REVIEW_SEEDS)/build.log 2>&1 || { tail -20 $(REVIEW_SEEDS)/build.log; exit 1; }
+	@failed=0; \
+	for seed in $(REVIEW_SEED_LIST); do \
+	  $(REVIEW_SEEDS)/verilator/Vcmp_unit_tb +test=review +seed=$$seed +period_ns=1.111 > $(REVIEW_SEEDS)/verilator_$$seed.log 2>&1; \
+	  grep -q "^BENCH PASS" $(REVIEW_SEEDS)/verilator_$$seed.log && first=pass || { first=FAIL; failed=$$((failed + 1)); }; \
+	  $(SIM) sim --threads 4 --build-threads 4 -f $(REVIEW_SEEDS)/files.f --top cmp_unit_tb --seed 1 +test=review +seed=$$seed > $(REVIEW_SEEDS)/simulator_$$seed.log 2>&1 < /dev/null; \
+	  grep -q "^BENCH PASS" $(REVIEW_SEEDS)/simulator_$$seed.log && second=pass || { second=FAIL; failed=$$((failed + 1)); }; \
+	  echo "review seed $$seed: Verilator $$first, simulator $$second"; \
+	done; \
+	echo "review-seeds: $$failed of $$(( 2 * $(words $(REVIEW_SEED_LIST)) )) runs fail"; \
+	[ $$failed -eq 0 ]
