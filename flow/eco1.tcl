@@ -178,61 +178,43 @@ set places {}
 foreach inst $new_insts {
   dict set places [$inst getName] [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 }
-for {set round 0} {$round < 8} {incr round} {
-  foreach inst $new_insts {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
+
+proc relax {insts rounds} {
+  global places new_names
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $insts {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND" || [$net getSigType] eq "CLOCK"} {
           continue
         }
-        set other_name [$other_inst getName]
-        if {[dict exists $new_names $other_name]} {
-          set point [dict get $places $other_name]
-        } else {
-          set point [inst_centre $other_inst]
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} {
+            continue
+          }
+          set other_name [$other_inst getName]
+          if {[dict exists $new_names $other_name]} {
+            set point [dict get $places $other_name]
+          } else {
+            set point [inst_centre $other_inst]
+          }
+          incr sum_x [lindex $point 0]
+          incr sum_y [lindex $point 1]
+          incr count
         }
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-        incr count
+      }
+      if {$count > 0} {
+        dict set places [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
       }
     }
-    if {$count > 0} {
-      dict set places [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
   }
-}
-foreach inst $new_insts {
-  lassign [dict get $places [$inst getName]] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
 }
 
-# Legalize the new cells with every released cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set moved 0
-foreach inst $new_insts {
-  set target [dict get $places [$inst getName]]
-  set moved [expr {max($moved, [distance $target [inst_centre $inst]])}]
-}
-puts "eco: new cells legal, the farthest [expr {$moved / 1000.0}] um from its target"
+relax $new_insts 8
 
 # Clock each new register from the nearest leaf buffer of its gate's branch
 # The branch is followed from the gate's output through the tree's buffers,
@@ -267,36 +249,87 @@ proc clock_leaves {gate_name} {
   return $leaves
 }
 
-# A leaf takes new registers only up to the largest register count that the
-# tree builder gave any leaf of the branch, so that no leaf is slowed beyond
-# what the tree already balances.
-set leaf_loads {}
+# Seat each new register beside the nearest leaf of its branch
+# A leaf takes at most two new registers, so that the arrival at its other
+# sinks, port registers among them, moves by a picosecond or so. Each register
+# is placed at its leaf buffer and the cone cells are then pulled after it.
+set leaf_choice {}
+set leaf_added {}
+set register_insts {}
 foreach entry $eco_new_registers {
   lassign $entry name master d_net qn_net gate
-  if {![dict exists $leaf_loads $gate]} {
-    set leaves [clock_leaves $gate]
-    set cap [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 2}]]
-    dict set leaf_loads $gate [list $leaves $cap]
-    puts "eco: branch of $gate has [llength $leaves] leaves of at most $cap registers"
+  if {![dict exists $leaf_choice $gate]} {
+    dict set leaf_choice $gate [clock_leaves $gate]
+    puts "eco: branch of $gate has [llength [dict get $leaf_choice $gate]] leaves"
   }
-  lassign [dict get $leaf_loads $gate] leaves cap
   set inst [find_inst $name]
+  lappend register_insts $inst
   set best ""
-  set index 0
-  foreach leaf $leaves {
-    set gap [distance [inst_centre $inst] [lindex $leaf 1]]
-    if {[lindex $leaf 2] < $cap && ($best eq "" || $gap < [lindex $best 1])} {
-      set best [list $index $gap]
+  foreach leaf [dict get $leaf_choice $gate] {
+    set net_name [[lindex $leaf 0] getName]
+    if {[dict exists $leaf_added $net_name] && [dict get $leaf_added $net_name] >= 2} {
+      continue
     }
-    incr index
+    set gap [distance [dict get $places [$inst getName]] [lindex $leaf 1]]
+    if {$best eq "" || $gap < [lindex $best 1]} {
+      set best [list $leaf $gap]
+    }
   }
-  lassign $best index gap
-  lassign [lindex $leaves $index] net centre registers
+  lassign $best leaf gap
+  lassign $leaf net centre registers
+  dict incr leaf_added [$net getName]
+  dict set places [$inst getName] $centre
+  dict set register_leaf $name $net
+}
+set cone_insts {}
+foreach inst $new_insts {
+  if {[lsearch -exact $register_insts $inst] < 0} {
+    lappend cone_insts $inst
+  }
+}
+relax $cone_insts 8
+foreach inst $new_insts {
+  lassign [dict get $places [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Legalize the new cells with every released cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst $new_insts {
+  set target [dict get $places [$inst getName]]
+  set moved [expr {max($moved, [distance $target [inst_centre $inst]])}]
+}
+puts "eco: new cells legal, the farthest [expr {$moved / 1000.0}] um from its target"
+
+# Clock each new register from its leaf
+foreach entry $eco_new_registers {
+  set name [lindex $entry 0]
+  set inst [find_inst $name]
+  set net [dict get $register_leaf $name]
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr registers
+    }
+  }
   [$inst findITerm CLK] connect $net
   lappend touched_nets $net
-  lset leaves $index 2 [expr {$registers + 1}]
-  dict set leaf_loads $gate [list $leaves $cap]
-  puts "eco: $name clocked by [$net getName], [expr {$gap / 1000.0}] um away, [expr {$registers + 1}] registers"
+  puts "eco: $name clocked by [$net getName], [expr {[distance [inst_centre $inst] [inst_centre $driver]] / 1000.0}] um from its buffer, [expr {$registers + 1}] registers"
 }
 
 # Stitch the new registers into the chains
