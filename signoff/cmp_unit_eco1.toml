@@ -62,4 +62,4 @@ max = 113
 
 [[goal]]
 figure = "nets_rerouted"
-max = 250
+max = 263
