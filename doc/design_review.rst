@@ -254,3 +254,73 @@ Second review
      - ``limits`` ("compression in pieces"), ``review`` ("source split over
        two pieces"), golden case ``c9_piece`` in ``vectors``
      - Fixed. Passes, run 05
+
+Review of ECO 1
+---------------
+
+The change that puts the line request count in record bits 10:0 was reviewed
+in the same way, against the requirements, the interface chapter, the cache
+chapter and the change itself. The review worked back-to-back operations,
+reset in mid-operation, requests after a dictionary error, an L2 error, an
+interrupt and its reissue, saturation, an operation in which every lookup
+hits, and the tag clear. It found no fault in the counter, and the four rows
+below in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 21
+     - Expansion with four symbols on four lines that all miss, ending
+       TARGET_FULL before the first. With four lanes the three later symbols
+       are in lanes and their requests count, with two lanes only one is.
+       ``lines`` then differs with ``LANES`` and with when the load beats
+       arrive, while the text said that ``LANES`` has no effect on any result.
+     - serious
+     - The interface chapter excepts ``lines`` of an expansion from that
+       sentence, says why, and tells a testbench to count the requests at
+       the port rather than predict them from a model.
+     - The testbench's line-count check in every record of every run, which
+       counts at the L2 port. Only ``LANES`` = 4 is simulated, because the
+       bench may not override parameters
+     - Fixed in the text. Passes, run 14
+   * - 22
+     - The text said that no request is sent after a record is offered, but
+       gave no rule that ensures it. A lookup still in the cache's arbiter
+       when the engine ends would send its request after the record, where
+       it counts for no operation.
+     - serious
+     - The text now gives the rule that holds it: when the engine ends the
+       lanes drop their waiting lookups, and a lookup that the cache has taken
+       keeps ``cache_idle`` low, so the record waits for its answer. The RTL
+       already behaves so (the dispatch unit cancels the lanes as it leaves
+       its running state, at least three cycles before a record can qualify).
+     - The testbench's check that no request is sent from the first cycle
+       of a record's offer until the next operation starts, in every run
+     - Fixed in the text. Passes, run 14
+   * - 23
+     - Piece 1 caches lines A and B of one set, and piece 2 with ``keep`` 1
+       looks up C, which replaces A, and then A again. The text said that
+       lines cached by an earlier piece are not requested again.
+     - serious
+     - The text says that a line still cached from an earlier piece is not
+       requested unless it has been replaced first.
+     - ``lines`` (every lookup a hit, an interrupt and its reissue)
+     - Fixed in the text. Passes, run 14
+   * - 24
+     - After an L2 error, a lookup that joined the failed request or read
+       the refill register sends no new request, against "a later lookup
+       sends a new request". The window's edge cycles were not stated, and
+       the saturation value was given twice.
+     - minor
+     - The text names the lookups that send a new request, gives the window
+       as the cycles after one edge and before the record's first offered
+       cycle, and states the saturation once.
+     - ``lines`` (an L2 error, then that line again)
+     - Fixed in the text. Passes, run 14

@@ -8,7 +8,37 @@ only by the VDD and VSS bumps over it. These notes give what you need to
 place it in the core, connect it and drive it. The interface chapter
 specifies the ports, formats and rules in full, and the plan gives the
 floorplan and budgets. Figures name the run in runs/ that gave them. Release
-1.0 is the block of runs 11 to 13.
+1.0 is the block of runs 11 to 13, and release 1.1 is release 1.0 with ECO 1
+(run 14).
+
+Release 1.1
+-----------
+
+Release 1.1 differs from 1.0 in one field. Bits 10:0 of the completion
+record, always 0 in 1.0, carry ``lines``, the number of L2 line requests that
+the operation sent, saturating at 2,047 (see the interface chapter). Software
+can read it to judge when to set ``keep`` and how to place a dictionary. No
+port, port budget, status code or other field changes.
+
+The change was made on the 1.0 layout, and no 1.0 cell moved. For you this
+means:
+
+* The abstract is the 1.0 abstract, byte for byte, so pins, pin order,
+  outline, supply pins and obstructions are unchanged. Sign-off's frozen
+  check holds ports, pins, pin order, outline and placement to 1.0 (run 14).
+* The port timing of the Liberty views moves by at most 2.2 ps against 1.0
+  (`Port timing of the Liberty views`_ gives both). The handed-over
+  constraints of 1.1 count the budgets from ``u_walker.bits_out[9]``, the
+  register that now lies nearest the mean arrival.
+* The block has 4,639 flops, 11 more. Chains 0 to 6 hold 580 flops and chain
+  7 holds 579, so a bit comes out true on chains 0 to 6 and inverted on
+  chain 7 (see `Scan`_). Test patterns for 1.0 do not fit 1.1.
+* The hold buffers are those of 1.0 (1,310). Peak power is 29.77 mW against
+  29.74 mW, and the static drop is 1.02% on VDD and 1.18% on VSS, as in 1.0
+  (run 14).
+
+``make handoff`` builds the 1.1 views into ``build/handoff-1.1/`` beside the
+1.0 views in ``build/handoff/``.
 
 Hand-off views
 --------------
@@ -351,7 +381,91 @@ with the top's derate. A group's slack is that of its worst port.
      - +55.5 / +55.4
 
 The views agree with the block's sign-off within 0.8 ps at SS and FF, and
-within 0.7 ps at TT. The scan ports count among the west groups. The SDC of
+within 0.7 ps at TT.
+
+The 1.1 views, checked against run 14's sign-off in the same way, give the
+following. Their reference register is ``u_walker.bits_out[9]``, whose clock
+arrives at 290.8 and 245.6 ps at SS, 207.7 and 176.1 ps at TT, and 161.2 and
+137.7 ps at FF (late and early).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 7 9 9 11 20 20
+
+   * - Corner
+     - Group
+     - Ports
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output (ps)
+     - Setup slack, view / sign-off (ps)
+     - Hold slack, view / sign-off (ps)
+   * - SS
+     - West inputs
+     - 337
+     - 233.2
+     - 182.9
+     -
+     - +157.1 / +157.2
+     - +48.0 / +48.1
+   * - SS
+     - West outputs
+     - 364
+     -
+     -
+     - 545.6
+     - +410.8 / +411.6
+     - +125.6 / +125.3
+   * - SS
+     - L2 inputs
+     - 261
+     - -22.2
+     - 175.3
+     -
+     - +213.0 / +212.8
+     - +54.0 / +53.9
+   * - SS
+     - L2 outputs
+     - 44
+     -
+     -
+     - 542.8
+     - +263.7 / +264.1
+     - +118.4 / +118.2
+   * - FF
+     - West inputs
+     - 337
+     - 100.0
+     - 109.8
+     -
+     - +417.7 / +417.8
+     - +15.7 / +16.2
+   * - FF
+     - West outputs
+     - 364
+     -
+     -
+     - 196.4
+     - +553.9 / +554.2
+     - +54.8 / +54.3
+   * - FF
+     - L2 inputs
+     - 261
+     - -37.1
+     - 107.0
+     -
+     - +355.1 / +355.0
+     - +18.4 / +18.8
+   * - FF
+     - L2 outputs
+     - 44
+     -
+     -
+     - 197.1
+     - +401.6 / +401.9
+     - +55.5 / +55.2
+
+The 1.1 views agree with run 14's sign-off within 0.8 ps at every corner. The scan ports count among the west groups. The SDC of
 each mode reads at SS and at FF with no warning.
 
 If you time the block's netlist with its SDC, note that a search that starts
@@ -568,12 +682,15 @@ Scan
    * - ``scan_clk``
      - Shift and capture clock, 100 MHz
 
-Each of the 4,628 flops is on one of eight chains, stitched by location.
-Chains 0, 2, 4 and 6 hold 578 flops and chains 1, 3, 5 and 7 hold 579. The
-kit's scan flop has only an inverted output, so each flop inverts what it
-passes on. A bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]`` after as
-many edges as the chain has flops, inverted once for each flop, so it comes
-out true on the even chains and inverted on the odd ones. A bit captured in
+Each flop is on one of eight chains, stitched by location. In 1.0 the 4,628
+flops make chains 0, 2, 4 and 6 of 578 flops and chains 1, 3, 5 and 7 of 579.
+In 1.1 the 4,639 flops make chains 0 to 6 of 580 flops and chain 7 of 579,
+because the 11 new flops went into chains 0 to 6, each into the hop nearest
+to it. The kit's scan flop has only an inverted output, so each flop inverts
+what it passes on. A bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]``
+after as many edges as the chain has flops, inverted once for each flop, so
+it comes out true on a chain of even length and inverted on one of odd
+length: on the even chains in 1.0, and on every chain but chain 7 in 1.1. A bit captured in
 the flop at position p (0 next to ``scan_in``) of a chain of L flops comes
 out inverted L - p times. The netlist holds the chain order, and
 ``scan_chains.txt`` in the layout's build folder lists it. The block needs no
@@ -582,8 +699,8 @@ lockup latches, since all flops share one clock in each mode.
 To test the block:
 
 #. With both clocks stopped, set ``test_mode`` high.
-#. Set ``scan_en`` high and give 579 edges of ``scan_clk`` to load the
-   chains.
+#. Set ``scan_en`` high and give as many edges of ``scan_clk`` as the
+   longest chain has flops (579 in 1.0, 580 in 1.1) to load the chains.
 #. Set ``scan_en`` low and give one capture edge of ``scan_clk``. The clock
    gates then pass the edge only where their functional enable is high.
 #. Set ``scan_en`` high again and shift the result out, loading the next

@@ -164,3 +164,25 @@ eco1-unit: $(ECO1_SRC)/patched
 	$(VERILATOR_BENCH) --top-module control_tb -Mdir $(ECO1)/unit/control $(ECO1_CONTROL_FILES)
 	$(ECO1)/unit/control/Vcontrol_tb
 	@make --no-print-directory unit-sim UNIT_SIM=$(ECO1)/unit-sim UNIT_SIM_BENCHES=control UNIT_SIM_FILES_control='$(ECO1_CONTROL_FILES)'
+
+# make handoff builds the views of both releases
+handoff: eco1-handoff
+
+# Reports of the ECO layout: scan_en paths and hold buffers by place
+.PHONY: eco1-scan-enable-paths eco1-hold-census
+eco1-scan-enable-paths: $(ECO1_FLOW)/final.odb
+	@SCAN_STAGE=final SCAN_SPEF=$(ECO1_FLOW)/5_eco.spef FLOW_RESULTS=$(ECO1_FLOW) FLOW_SDC=$(FLOW_SDC) $(PNR) scripts/scan_enable_paths.tcl > $(ECO1_FLOW)/scan_enable_paths.log 2>&1 || { tail -20 $(ECO1_FLOW)/scan_enable_paths.log; exit 1; }
+	@grep "^scan_en:" $(ECO1_FLOW)/scan_enable_paths.log
+
+eco1-hold-census: $(ECO1_FLOW)/final.def
+	@HOLD_DEF=$(ECO1_FLOW)/final.def $(OPENROAD) scripts/hold_buffers.tcl > $(ECO1_FLOW)/hold_buffers.log 2>&1; \
+	  status=$$?; grep "^hold:" $(ECO1_FLOW)/hold_buffers.log; exit $$status
+
+# Picture of the ECO's new cells on the released layout
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_FLOW)/eco1.png
+
+$(ECO1_FLOW)/eco1.png: $(ECO1_FLOW)/final.def flow/picture_eco1.py
+	@echo "== eco1 picture"
+	@klayout -zz -r flow/picture_eco1.py -rd def_file=$< -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef -rd png=$@ > $(ECO1_FLOW)/picture.log 2>&1 || { tail -20 $(ECO1_FLOW)/picture.log; exit 1; }
+	@grep "^picture:" $(ECO1_FLOW)/picture.log
