@@ -143,14 +143,14 @@ eco1-views-check:
 	@make --no-print-directory views-check VIEWS_HANDOFF=$(ECO1_HANDOFF) VIEWS_SIGNOFF=$(ECO1_SIGNOFF_OUT)/timing \
 	  VIEWS_CHAINS=$(ECO1_FLOW)/scan_chains.txt VIEWS_CHECK=$(ECO1)/views-check
 
-# Rebuild the ECO to GDS and views, run every sign-off check, then the own checks
+# Rebuild the ECO to GDS and views, run every sign-off check, then the own checks and the two-step equivalence
 signoff-eco1: $(ECO1_FLOW)/cmp_unit.gds eco1-views $(SIGNOFF_MACRO_VIEWS)
 	@rm -f $(ECO1)/signoff.failed
 	@echo "== ECO 1 sign-off"
 	@signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF_OUT) || touch $(ECO1)/signoff.failed
 	@echo "== ECO 1 IR map"
 	@python3 flow/ir_map.py $(ECO1_SIGNOFF_OUT)/ir $(ECO1_HANDOFF) || touch $(ECO1)/signoff.failed
-	@scripts/run_checks.sh eco1-own-checks eco1-views-check || touch $(ECO1)/signoff.failed
+	@scripts/run_checks.sh eco1-own-checks eco1-views-check equiv-eco1 || touch $(ECO1)/signoff.failed
 	@test ! -f $(ECO1)/signoff.failed || { echo "make signoff-eco1: a check failed"; exit 1; }
 
 # The control unit testbench on the patched copy, in both simulators
