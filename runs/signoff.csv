@@ -18,3 +18,22 @@ cmp_unit,setup_slack_ns,0.086254
 cmp_unit,synth_cells,22459
 cmp_unit,timed_endpoints,25892
 cmp_unit,wire_length_um,222500
+cmp_unit_eco1,bench_cycles,38782
+cmp_unit_eco1,bench_expand_symbols_per_lane_cycle,0.25
+cmp_unit_eco1,bench_idle_end_ns,43126.1
+cmp_unit_eco1,bench_idle_start_ns,40923.3
+cmp_unit_eco1,bench_peak_end_ns,40544.1
+cmp_unit_eco1,bench_peak_start_ns,36296.2
+cmp_unit_eco1,bench_walk_cycles_per_step,3
+cmp_unit_eco1,cell_area_um2,3756.13
+cmp_unit_eco1,core_area_um2,19166.3
+cmp_unit_eco1,die_area_um2,20407.3
+cmp_unit_eco1,excepted_endpoints,0
+cmp_unit_eco1,exceptions,3
+cmp_unit_eco1,hold_slack_ns,0.009332
+cmp_unit_eco1,period_ns,1.111
+cmp_unit_eco1,power_mw,29.7653
+cmp_unit_eco1,setup_slack_ns,0.083483
+cmp_unit_eco1,synth_cells,22472
+cmp_unit_eco1,timed_endpoints,25947
+cmp_unit_eco1,wire_length_um,226073
