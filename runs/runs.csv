@@ -13,3 +13,5 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 13_clean_release,2026-12-20,07da127,signoff,86.3,0,9.3,0,0,3744.3,make signoff from a clean checkout of the release commit: SIGNOFF PASS; own checks and views check pass; 28 min 23 s
 14_eco1,2026-12-21,e6f315f,signoff,83.5,0,9.3,0,0,3756.1,ECO 1 on the 1.0 database: 113 cells added, 11 removed, none moved, 261 nets rerouted; 28 passed, goals (rerouted bound 250, now 263) and record (no ECO row yet) failed; own checks and views check pass
 15_eco1_record,2026-12-21,030a14f,signoff,83.5,0,9.3,0,0,3756.1,signoff --record on the ECO configuration: SIGNOFF PASS, 29 passed, 19 figures written for cmp_unit_eco1
+16_eco1_release,2026-12-21,dbc8893,signoff,83.5,0,9.3,0,0,3756.1,signoff --release on the ECO configuration: SIGNOFF PASS with nothing open, 30 passed, record 21 of 21 equal
+17_clean_release,2026-12-21,dbc8893,signoff,83.5,0,9.3,0,0,3756.1,make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed) and ECO 1 (29 passed); own checks views check and equivalence pass; 57 min 19 s

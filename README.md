@@ -8,11 +8,31 @@ an expansion dictionary through a private two-way cache of 16 KB, and streams th
 block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: about
 23,000 standard cells around 12 SRAM macros, with four expansion lanes.
 
-This is **release 1.0** of the block, at commit 07da127. On that commit
+This is **release 1.1** of the block: release 1.0 with ECO 1, which puts `lines`,
+the number of L2 line requests that an operation sent, in bits 10:0 of the
+completion record ([doc/interface.rst](doc/interface.rst), *Line request count*).
+ECO 1 is a scripted stage on the routed database of 1.0 (`flow/eco1.tcl`): its RTL
+and testbench changes are patches in [eco/](eco/) that make applies to a copy, and
+it has its own sign-off configuration, `signoff/cmp_unit_eco1.toml`, with the same
+limits, a `[frozen]` table that holds it to the 1.0 layout, and its own goals. On
+commit dbc8893, `signoff run signoff/cmp_unit_eco1.toml --release` gave
+**SIGNOFF PASS** with nothing open (run 16), after the record was renewed in a run
+of its own (run 15). `make signoff` from a clean checkout of the same commit
+rebuilt and signed off both releases, each with the project's own checks and the
+views check (run 17).
+
+**Release 1.0** is the commit 07da127 (tag v1.0). `rtl/` and the 1.0 flow scripts
+and configuration are unchanged since, so make still rebuilds the 1.0 database,
+and `make signoff` still signs it off (run 17). On 07da127,
 `signoff run signoff/cmp_unit.toml --release` gave **SIGNOFF PASS** with nothing
-open (run 12), and `make signoff` from a clean checkout gave **SIGNOFF PASS** with
-the project's own checks and the views check passing (run 13). Their figures equal
-those of run 11, which the table below cites.
+open (run 12), and `make signoff` from a clean checkout passed (run 13). Only the
+testbench's `review` step changed since, so that it fills its target on every seed.
+
+![ECO 1 on the 1.0 layout](doc/images/eco1.png)
+
+The picture above shows the 1.1 layout: the macros in blue, the cells of 1.0 in
+grey and the 113 cells that ECO 1 added in red. No 1.0 cell moved. It is drawn by
+`make eco1-picture` (`flow/picture_eco1.py`) and reduced to 16 colours.
 
 ![Placed block](doc/images/placed.png)
 
@@ -35,35 +55,55 @@ which is most of the area of each macro.
 ## Targets and results
 
 Every figure below comes from a recorded run in [runs/](runs/). Run 11 is the
-whole sign-off run of the release layout (28 checks passed, 6 not applicable), and
-the project's own checks passed on the same layout.
+whole sign-off run of the 1.0 layout and run 14 that of the 1.1 layout (`make
+signoff-eco1`), and the project's own checks passed on each. Runs 15 to 17 repeat
+run 14's figures.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) |
 |---|---|---|
-| Core clock 900 MHz at SS with OCV, setup | WNS +86.3 ps, TNS 0 (func, SS) | 11 |
-| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | 11 |
-| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | 11 |
-| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | 11 |
-| Port registers near the mean clock arrival (5%, 55.5 ps) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 11 |
-| Modes: functional and scan shift | both timed at SS, TT and FF | 11 |
-| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | 11 |
-| Signals on M1 to M7 | signal wires on M2 to M7 only | 11 |
-| SLVT at most 35% of cells | 0% | 11 |
-| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 11 |
-| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 11 |
-| `walk_cycles_per_step` at most 3.0 | 3.0 | 11 |
-| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 11 |
-| Planned size 46,000 cells (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4, see [doc/plan.rst](doc/plan.rst) | 11 |
-| Coverage 90% of lines and branches | 99.1% and 98.7% | 11 |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 11 |
-| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | 11 |
+| Core clock 900 MHz at SS with OCV, setup | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 |
+| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF |
+| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) |
+| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass |
+| Port registers near the mean clock arrival (5%, 55.5 ps) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps |
+| Modes: functional and scan shift | both timed at SS, TT and FF | both |
+| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan |
+| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 |
+| SLVT at most 35% of cells | 0% | 0% |
+| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW |
+| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) |
+| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 |
+| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 |
+| Planned size 46,000 cells (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4, see [doc/plan.rst](doc/plan.rst) | 22,472 |
+| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same |
+| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) |
 
 The SRAM views are abstracts with typical-only timing and no characterized
 power, so every timing, power and IR figure that rests on them is an estimate;
 sign-off reads the macros at the specification's power (2.0, 1.2 and 1.5 mW).
-The RTL was frozen at commit 51adcc5 and has not changed since.
+The RTL was frozen at commit 51adcc5 and has not changed since; release 1.1's
+RTL is that RTL with `eco/rtl.patch` applied.
 
 ## Closed and open
+
+Closed for release 1.1, each with its run:
+
+- The line request count is specified at the ports, and its review's four cases
+  are fixed in the text ([doc/design_review.rst](doc/design_review.rst), rows 21
+  to 24).
+- The testbench checks `lines` in every record of every run against the requests
+  that it counts at the L2 port, and the `lines` run adds the directed cases; the
+  control unit testbench checks the counter (run 14).
+- ECO 1 is equal to its patched RTL, in sign-off's `equiv` and `rtl` checks and in
+  the two-step proof of `make equiv-eco1` (run 14).
+- The views of 1.1 pass the views check (17 of 17), and the abstract equals the
+  1.0 abstract byte for byte (run 14).
+- The `review` run passes seeds 10 to 29 in both simulators (`make review-seeds`,
+  run 14).
+- The 14 ps by which setup fell between runs 07 and 11 is traced in run 14's
+  record: run 07's repair had resized the path, run 11 needed no repair.
 
 Closed for release 1.0: the first full pass and the RTL freeze, the second review's
 cases ([doc/design_review.rst](doc/design_review.rst)), and the closure review's
@@ -100,9 +140,13 @@ Open points and known weaknesses (nothing is on the pending list):
   chain list.
 - The top testbench's random stream differs between the two simulators (Verilator
   evaluates an unchosen operand of `?:`), so the two agree only in pass and fail
-  and in the rate figures ([tools/README.rst](tools/README.rst)). Seeds 10 and 19
-  of the `review` run fail one step that assumes a short target fills; the ten
-  listed runs pass.
+  and in the rate figures ([tools/README.rst](tools/README.rst)).
+- Sign-off's fixed mutant draw has no mutant in the new counter. Counter faults
+  tried by hand in a scratch copy fail the testbenches; a counter that reset
+  does not clear fails only the control unit testbench, since every operation's
+  start clears it too (run 14).
+- `lines` of an expansion depends on `LANES`, and only `LANES` = 4 is simulated,
+  because the testbench may not override parameters.
 
 ## Using it
 
@@ -114,11 +158,13 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's self-test, lint, unit testbenches in both simulators, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run and the floorplan check |
+| `make ci` | the test command: the model's self-test, lint, unit testbenches in both simulators, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check, and for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result from a clean checkout to GDS and the hand-off views, then the whole sign-off run, the IR map and the project's own checks |
-| `make handoff` | the hand-off views and the IR map into `build/handoff/` |
+| `make signoff` | every result of both releases from a clean checkout to GDS and the hand-off views, then for each the whole sign-off run, the IR map, the project's own checks and the views check (`make signoff-1.0`, `make signoff-eco1`) |
+| `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
+| `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
+| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/` and of 1.1 into `build/handoff-1.1/` |
 | `make views-check` | reads the hand-off views in fresh sessions, as the integration notes describe |
 | `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths |
 | `make model` | the Murphi models of the cache protocol (outside CI, needs the `rumur` package) |
