@@ -29,7 +29,8 @@ Units
    * - Command
      - ``cmp_command``
      - Descriptors, configuration packets, completion records, interrupt
-       stop, input and output byte counters, clock gate enables
+       stop, input and output byte counters, clock gate enables, and from
+       release 1.1 the line request counter
    * - Source buffer
      - ``cmp_source``
      - Load channel, three-beat buffer, byte aligner (8-byte window for the
