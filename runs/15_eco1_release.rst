@@ -57,3 +57,7 @@ CI on a clean clone of dbc8893 with an empty ``HOME`` (``.ci/run``) passed 15
 of 15 checks, the three ECO checks among them, in 22 min 10 s. It shared the
 machine with runs 16 and 17 (a load of up to 28 on 15 cores). The CI of the
 1.0 release, alone on the machine and without the ECO checks, took 9 min 40 s.
+
+CI ran again on a clean clone of 628914e, which changes only the README and
+runs/ after dbc8893, alone on the machine: 15 of 15 checks passed in 12 min
+34 s, the ECO's bench checks in 100 s of it.
