@@ -235,8 +235,8 @@ estimate_parasitics -placement
 # on the port inputs, whose outside hold budget is 0.
 unset_dont_use *_ASAP7_75t_SL
 unset_dont_use HB*xp67_ASAP7_75t_*
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin [flow_setting FLOW_CTS_SETUP_MARGIN 10]
+repair_timing -hold -hold_margin [flow_setting FLOW_CTS_HOLD_MARGIN 5]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 2
+repair_timing -setup -setup_margin [flow_setting FLOW_ECO_SETUP_MARGIN 5]
+repair_timing -hold -hold_margin [flow_setting FLOW_ECO_HOLD_MARGIN 2]
 
 # Let only new and resized cells move
 # Cells that the repair left alone are locked while the legalizer runs, then freed.

@@ -4,7 +4,9 @@ FLOW := $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/cmp_unit.v
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/interface.tcl constraints/derates.tcl
-FLOW_ENV = FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)'
+# Settings of the layout scripts for another release; release 1.0 takes their defaults
+FLOW_SETTINGS ?=
+FLOW_ENV = FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(FLOW_SETTINGS)
 FLOW_LIBRARY = flow/setup.tcl flow/scan.tcl
 
 .PHONY: floorplan place flow-report flow-picture flow-check flow-early cts route eco power-sources final gds views handoff ir-map \
@@ -27,7 +29,7 @@ $(KIT_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/macro_power
 # command change, so a stage is redone for new contents and never for new dates alone.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(PNR) $(PNR_CTS_OPTIONS)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(strip $(PNR) $(PNR_CTS_OPTIONS) $(FLOW_SETTINGS))"; } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 endef

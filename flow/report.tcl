@@ -4,7 +4,7 @@ source flow/setup.tcl
 set stage $::env(FLOW_STAGE)
 set mode $::env(FLOW_MODE)
 load_stage $stage
-read_sdc constraints/$mode.sdc
+read_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
 if {[info exists ::env(FLOW_PROPAGATED)]} {
   set_propagated_clock [all_clocks]
 }

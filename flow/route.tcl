@@ -27,8 +27,8 @@ estimate_parasitics -global_routing
 read_sdc $flow_sdc
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 2
+repair_timing -setup -setup_margin [flow_setting FLOW_ROUTE_SETUP_MARGIN 5]
+repair_timing -hold -hold_margin [flow_setting FLOW_ROUTE_HOLD_MARGIN 2]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

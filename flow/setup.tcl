@@ -43,11 +43,18 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-# Choose the flow constraints
-set flow_sdc constraints/flow.sdc
-if {[info exists ::env(FLOW_SDC)]} {
-  set flow_sdc $::env(FLOW_SDC)
+# Read a setting from the environment, with release 1.0's value as the default
+# A build of another release (the 1.0 GHz grade) passes its settings this way.
+proc flow_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
 }
+
+# Choose the flow constraints, and the functional ones for reports
+set flow_sdc [flow_setting FLOW_SDC constraints/flow.sdc]
+set func_sdc [flow_setting FLOW_FUNC_SDC constraints/func.sdc]
 
 # Load and save stage databases
 proc load_stage {name} {

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 set stage $::env(FLOW_STAGE)
 load_stage $stage
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 if {[info exists ::env(FLOW_PROPAGATED)]} {
   set_propagated_clock [all_clocks]
 }

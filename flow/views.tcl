@@ -60,7 +60,11 @@ set ::clock_tree_built 1
 # The port delays count from the register nearest the mean clock arrival at
 # both sign-off corners, so they are written with both corners loaded.
 if {$step in {func shift}} {
-  read_sdc constraints/$step.sdc
+  if {$step eq "func" && [info exists ::env(FLOW_FUNC_SDC)]} {
+    read_sdc $::env(FLOW_FUNC_SDC)
+  } else {
+    read_sdc constraints/$step.sdc
+  }
   set_propagated_clock [all_clocks]
   write_sdc $handoff/${design}_$step.sdc
 

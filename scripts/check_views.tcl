@@ -312,6 +312,29 @@ proc check_abstract {} {
     append detail ", [llength $crossed] under a bump of the other rail ([lindex $crossed 0])"
   }
   report_item abstract_supply [expr {$bare == 0 && ![llength $stray] && ![llength $crossed]}] $detail
+
+  # Compare the abstract with another release's, where one is named
+  # A grade that fits the same slot in the core must hand over the same
+  # abstract, so the two files must match line for line.
+  if {[info exists ::env(VIEWS_LEF_REFERENCE)] && $::env(VIEWS_LEF_REFERENCE) ne ""} {
+    set reference $::env(VIEWS_LEF_REFERENCE)
+    if {![file exists $reference]} {
+      report_item abstract_same 0 "no reference abstract $reference"
+      return
+    }
+    set ours [split [read_text $handoff/$design.lef] "\n"]
+    set theirs [split [read_text $reference] "\n"]
+    set differ 0
+    set first ""
+    foreach index [lsearch -all -not -exact [lmap a $ours b $theirs { expr {$a eq $b} }] 1] {
+      incr differ
+      if {$first eq ""} {
+        set first "line [expr {$index + 1}]: '[string range [lindex $ours $index] 0 60]' against '[string range [lindex $theirs $index] 0 60]'"
+      }
+    }
+    report_item abstract_same [expr {$differ == 0}] \
+      "[llength $ours] lines against [llength $theirs] in $reference, $differ differ[expr {$first ne "" ? ", first at $first" : ""}]"
+  }
 }
 
 # Item 2, first part: the reference register's clock arrival, timed on the block's views

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 set stage $::env(TREE_STAGE)
 load_stage $stage
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(TREE_SPEF)]} {
   read_spef $::env(TREE_SPEF)

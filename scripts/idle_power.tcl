@@ -33,7 +33,11 @@ foreach macro $macro_masters {
 
 puts "power: reading $layout_def"
 read_def $layout_def
-read_sdc constraints/func.sdc
+if {[info exists ::env(FLOW_FUNC_SDC)]} {
+  read_sdc $::env(FLOW_FUNC_SDC)
+} else {
+  read_sdc constraints/func.sdc
+}
 
 # Use the extracted parasitics where the layout has them
 if {[info exists ::env(POWER_SPEF)] && [file exists $::env(POWER_SPEF)]} {

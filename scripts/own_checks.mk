@@ -17,6 +17,8 @@ OWN_FLOORPLAN ?= $(OWN_FLOW)/1_floorplan.def
 OWN_SYNTH ?= $(BUILD)/synth/cmp_unit.v
 OWN_RTL ?= $(RTL_FILES)
 OWN_BENCH ?= tb/cmp_tb_pkg.sv tb/cmp_unit_tb.sv
+# Arguments of the workload run for the power windows, such as another clock period
+OWN_WORKLOAD_ARGS ?=
 
 OWN_CHECKS = scan-shift xprop utilization slvt-share idle-power
 OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -198,16 +200,16 @@ idle-power-activity: $(OWN)/cells/models.f
 	@{ cat $(OWN)/cells/rvt.f; printf '%s\n' $(MACRO_MODELS) $(OWN_RTL) $(OWN_BENCH); } > $(OWN_POWER)/rtl.f
 	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(MACRO_MODELS) $(OWN_NETLIST) $(OWN_BENCH); } > $(OWN_POWER)/netlist.f
 	@echo "power: workload on the RTL for its windows"
-	@$(call own_rtl_sim,$(OWN_POWER)/rtl.f,cmp_unit_tb,+test=workload) > $(OWN_POWER)/rtl.log 2>&1 || { tail -20 $(OWN_POWER)/rtl.log; exit 1; }
+	@$(call own_rtl_sim,$(OWN_POWER)/rtl.f,cmp_unit_tb,+test=workload $(OWN_WORKLOAD_ARGS)) > $(OWN_POWER)/rtl.log 2>&1 || { tail -20 $(OWN_POWER)/rtl.log; exit 1; }
 	@scripts/workload_windows.sh $(OWN_POWER)/rtl.log > $(OWN_POWER)/windows.txt
 	@echo "power: windows in ps (peak, idle): $$(cat $(OWN_POWER)/windows.txt)"
 	@echo "power: workload on the netlist, peak window"
 	@read peak_start peak_end idle_start idle_end < $(OWN_POWER)/windows.txt; \
-	  $(call own_gate_sim,$(OWN_POWER)/netlist.f,cmp_unit_tb,+test=workload $(call own_sim_window,$(OWN_POWER)/peak_nets.saif,cmp_unit_tb.dut,$$peak_start,$$peak_end)) > $(OWN_POWER)/peak.log 2>&1; \
+	  $(call own_gate_sim,$(OWN_POWER)/netlist.f,cmp_unit_tb,+test=workload $(OWN_WORKLOAD_ARGS) $(call own_sim_window,$(OWN_POWER)/peak_nets.saif,cmp_unit_tb.dut,$$peak_start,$$peak_end)) > $(OWN_POWER)/peak.log 2>&1; \
 	  grep -q "FAIL" $(OWN_POWER)/peak.log && { grep FAIL $(OWN_POWER)/peak.log | head; exit 1; }; true
 	@echo "power: workload on the netlist, idle window to the end"
 	@read peak_start peak_end idle_start idle_end < $(OWN_POWER)/windows.txt; \
-	  $(call own_gate_sim,$(OWN_POWER)/netlist.f,cmp_unit_tb,+test=workload $(call own_sim_window,$(OWN_POWER)/idle_nets.saif,cmp_unit_tb.dut,$$idle_start,)) > $(OWN_POWER)/idle.log 2>&1 || { tail -20 $(OWN_POWER)/idle.log; exit 1; }
+	  $(call own_gate_sim,$(OWN_POWER)/netlist.f,cmp_unit_tb,+test=workload $(OWN_WORKLOAD_ARGS) $(call own_sim_window,$(OWN_POWER)/idle_nets.saif,cmp_unit_tb.dut,$$idle_start,)) > $(OWN_POWER)/idle.log 2>&1 || { tail -20 $(OWN_POWER)/idle.log; exit 1; }
 	@grep -q "^BENCH PASS" $(OWN_POWER)/idle.log || { echo "power: the workload fails on the netlist"; exit 1; }
 	@scripts/workload_windows.sh $(OWN_POWER)/idle.log | cmp -s - $(OWN_POWER)/windows.txt || { echo "power: the netlist's windows differ from the RTL's"; exit 1; }
 	@grep "^(DURATION" $(OWN_POWER)/peak_nets.saif $(OWN_POWER)/idle_nets.saif

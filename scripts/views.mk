@@ -13,6 +13,7 @@ VIEWS_BAD := $(VIEWS_CHECK)/bad
 define views_run
 	@mkdir -p $(3)
 	@{ VIEWS_HANDOFF=$(1) VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) VIEWS_CHAINS=$(2) VIEWS_OUT=$(3) $(if $(4),VIEWS_STEPS='$(4)') \
+	   $(if $(VIEWS_LEF_REFERENCE),VIEWS_LEF_REFERENCE=$(VIEWS_LEF_REFERENCE)) \
 	   $(OPENROAD) scripts/check_views.tcl 2>&1; echo $$? > $(3)/status; } | tee $(3)/check.log
 endef
 
@@ -38,6 +39,7 @@ views-check-fails:
 	$(call views_run,$(VIEWS_BAD)/handoff,$(VIEWS_BAD)/scan_chains.txt,$(VIEWS_BAD)/out,abstract netlist sdc_func_SS)
 	@if [ "$$(cat $(VIEWS_BAD)/out/status)" = 0 ]; then echo "the check passed a bad input"; exit 1; fi
 	@for pattern in 'FAIL  abstract_pins: .*ld_data\[7\]' 'FAIL  abstract_supply: .* 1 shapes under no bump' \
-	    'FAIL  sdc_func_SS: .*cmd_dta\[0\]. not found' 'FAIL  scan_chains: .*chain 5 differs from position 10'; do \
+	    'FAIL  sdc_func_SS: .*cmd_dta\[0\]. not found' 'FAIL  scan_chains: .*chain 5 differs from position 10' \
+	    $(if $(VIEWS_LEF_REFERENCE),'FAIL  abstract_same: .* differ'); do \
 	  grep -q "^views: $$pattern" $(VIEWS_BAD)/out/check.log || { echo "the check failed, but not on the bad input ($$pattern)"; exit 1; }; done
 	@echo "the check failed, as it must"
