@@ -208,3 +208,45 @@ review-seeds:
 	done; \
 	echo "review-seeds: $$failed of $$(( 2 * $(words $(REVIEW_SEED_LIST)) )) runs fail"; \
 	[ $$failed -eq 0 ]
+
+# Synthesis of the 1.0 GHz grade: the patched RTL of release 1.1 against the
+# grade's 1.0 ns constraints, with the same script
+$(GRADE)/synth/cmp_unit.v: $(GRADE)/synth/inputs.sum
+	@echo "== synthesis of the 1.0 GHz grade"
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO1_RTL_FILES) > $(GRADE)/synth/files.txt
+	$(SYNTH) tools/synth.tcl $(GRADE)/synth $(GRADE_FUNC_SDC) $(GRADE)/synth/files.txt > $(GRADE)/synth/synth.log 2>&1 || { tail -40 $(GRADE)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(GRADE)/synth/synth.log || true
+	@grep -E "^ *Chip area|cells$$" $(GRADE)/synth/synth.log | tail -2 || true
+
+$(GRADE)/synth/inputs.sum: $(ECO1)/src/patched FORCE
+	@mkdir -p $(@D)
+	@cat $(ECO1_RTL_FILES) tools/synth.tcl $(GRADE_FUNC_SDC) constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+# Equivalence of the grade: the patched RTL against the grade's synthesized
+# netlist, then that netlist register by register against a layout netlist
+# (the final one, or the placed one in CI)
+GRADE_EQUIV_NETLIST ?= $(GRADE)/flow/final.v
+
+.PHONY: equiv-grade equiv-grade-rtl equiv-grade-layout
+
+equiv-grade: equiv-grade-rtl equiv-grade-layout
+
+equiv-grade-rtl: $(GRADE)/synth/cmp_unit.v
+	@echo "== equivalence: patched RTL against the grade's synthesized netlist"
+	@rm -rf $(EQUIV_ROOT)/grade-rtl
+	@mkdir -p $(EQUIV_ROOT)/grade-rtl/in
+	$(SYNTH) ref --top cmp_unit $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox fakeram_256x64 --blackbox fakeram7_256x34 --blackbox fakeregfile_128x64 --remove-port scan_out -o $(EQUIV_ROOT)/grade-rtl/in/ref.v $(ECO1_RTL_FILES) > $(EQUIV_ROOT)/grade-rtl/ref.log 2>&1 || { tail -20 $(EQUIV_ROOT)/grade-rtl/ref.log; exit 1; }
+	$(DROP_SCAN_OUT) $(GRADE)/synth/cmp_unit.v > $(EQUIV_ROOT)/grade-rtl/in/net.v
+	cp -r $(GRADE)/synth/stages $(EQUIV_ROOT)/grade-rtl/in/stages
+	$(call equiv_job,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/net.v'$(comma) 'in/ref.v.boxes'],echo "mode: replace"; echo "coarse_cells: true"; echo "golden_x: free"; echo "hints: ['in/stages']";,$(EQUIV_ROOT)/grade-rtl)
+
+equiv-grade-layout: $(GRADE_EQUIV_NETLIST) $(GRADE)/synth/cmp_unit.v
+	@echo "== equivalence: the grade's synthesized netlist against $(GRADE_EQUIV_NETLIST)"
+	@rm -rf $(EQUIV_ROOT)/grade-layout
+	@mkdir -p $(EQUIV_ROOT)/grade-layout/in
+	$(DROP_SCAN_OUT) $(GRADE)/synth/cmp_unit.v > $(EQUIV_ROOT)/grade-layout/in/synth.v
+	$(DROP_SCAN_OUT) $(GRADE_EQUIV_NETLIST) > $(EQUIV_ROOT)/grade-layout/in/layout.v
+	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/grade-layout)
