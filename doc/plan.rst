@@ -918,3 +918,247 @@ run (run 07) and the project's own checks (run 08). The outline is fixed with
 it: die 174.96 x 116.64 um, core 170.64 x 112.32 um. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, and its
 commit names that reason.
+
+Speed grade: 1.0 GHz
+--------------------
+
+Release 1.2 is a speed grade of release 1.1: the same function (the RTL with
+ECO 1's patch), closed at a 1.0 ns core clock for a faster bin of the
+processor. It is a new implementation from synthesis to GDS, but it fits the
+same slot in the core: the floorplan script, the outline, the macro places,
+the pins and the power grid are those of 1.0 and 1.1, so its abstract equals
+1.1's. The grade's limits are the specification's, in
+``signoff/cmp_unit_1ghz.limits.toml``: the core clock at 1.0 ns with the same
+uncertainty, the port budgets at the same absolute values (so the share
+inside the block shrinks by 111 ps), IR at the macro power scaled by 1000/900,
+and every other target as for 1.0. It has its own constraints
+(``constraints/func_1ghz.sdc`` and ``constraints/flow_1ghz.sdc``, which differ
+from 1.0's only in the period), its own build folder and its own make targets
+(``make grade-*``, see the README). Shift mode keeps ``constraints/shift.sdc``.
+
+Where the grade starts
+~~~~~~~~~~~~~~~~~~~~~~
+
+At SS a cycle now has 1,000 ps less 35 ps of uncertainty, 965 ps, and about
+5% of derate, 48 ps, which leaves about 917 ps for logic and wire, against
+1,020 ps at 1.111 ns. The starting point is the signed-off 1.1 layout (run
+14) timed at 1.0 ns with sign-off's extraction and derates, with no change
+to it, by ``make grade-start-paths`` (run 18). The table gives the worst
+path of each group in ps. Hold does not depend on the period, so its column is
+the 1.1 figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 14 14 12
+
+   * - Path
+     - Ends
+     - Setup at 1.111 ns
+     - Setup at 1.0 ns
+     - Hold at FF
+   * - Cycle A, request to the macro inputs
+     - ``u_walker.req_index`` to the bank and tag pins
+     - +171.6
+     - +60.6
+     - +64.1
+   * - Cycle R, macro read to the walker
+     - macro outputs to ``u_walker.entry``
+     - +181.7
+     - +70.7
+     - +194.8
+   * - Cycle M, compare to the next request
+     - ``u_walker.entry`` to ``u_walker.req_index``
+     - +87.7
+     - -23.3
+     - +13.4
+   * - Unpacker to source
+     - ``u_unpacker.bit_position`` to ``u_source.src_last``
+     - +83.5
+     - -27.5
+     - +29.9
+   * - West inputs
+     - ``ld_data`` and the command channel
+     - +157.1
+     - +46.1
+     - +15.8
+   * - West outputs
+     -
+     - +390.7
+     - +279.7
+     - +43.1
+   * - L2 inputs
+     -
+     - +213.0
+     - +102.0
+     - +18.6
+   * - L2 outputs
+     -
+     - +243.1
+     - +132.1
+     - +44.0
+
+At 1.0 ns the 1.1 layout fails 17 endpoints by up to 27.5 ps (TNS -249 ps):
+the walker's next request index and state (cycle M) and the source's
+``src_last`` and ``remaining`` behind the unpacker's bit position. Both are
+chains of about 22 cells, mostly LVT, with a full-adder carry chain in each
+(the window compare in cycle M, the bit count in the unpacker), and no wire
+over 20 um. The clock, the macros and the wires are not what binds: cycles A
+and R keep over 60 ps, and the paths that fail are logic depth in LVT and RVT.
+Every port group keeps over 45 ps in the tighter budgets.
+
+Cycle budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each path's slack is the period less the data path (clock to output and
+logic), the clock skew against it (launch arrival less the capture arrival
+after pessimism removal), the setup time and the uncertainty. The figures
+are those of the paths above in the 1.1 layout at SS (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 12 12 26
+
+   * - Cycle
+     - Data path
+     - Skew against
+     - Setup
+     - Slack at 1.0 ns
+     - Source of the time
+   * - A
+     - 756.2
+     - 98.2
+     - 50.0
+     - +60.6
+     - none needed; the macros are clocked early on purpose (hold at FF)
+   * - R
+     - 875.7
+     - -4.9
+     - 23.5
+     - +70.7
+     - none needed
+   * - M
+     - 938.4
+     - 10.3
+     - 39.5
+     - -23.3
+     - SLVT and sizing on the compare and select chain
+   * - Unpacker to source
+     - 924.5
+     - 34.7
+     - 33.3
+     - -27.5
+     - SLVT and sizing on the bit count chain; the 34.7 ps of skew
+
+The target is a sign-off slack of 0 or more on every path, which the flow
+reaches with its repair margins (+10 ps after the tree, +5 ps on routed
+wires). Cycle M needs 23.3 ps and more from its data path, the unpacker path
+27.5 ps from its data path or its skew: the unpacker's bit position register
+is clocked 34.7 ps after the source register that captures the path.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Synthesis at 1.0 ns. The synthesis script and its cell set (RVT and LVT)
+   are unchanged; it maps the patched RTL against the 1.0 ns constraints, so
+   that the carry chains of cycle M and of the unpacker are built for the
+   shorter cycle. This is counted at nothing in the estimate.
+2. SLVT on the paths that need it. A trial on the 1.1 layout, which swapped
+   only the cells of each failing path to their SLVT twins, moved cycle M from
+   -23.3 to +55.0 ps with 20 cells and the unpacker path from -27.5 to
+   +76.7 ps with 23 cells, about 4 ps a cell, and the hold of both paths
+   stayed over 44 ps. As in 1.0, synthesis and placement use RVT and LVT only,
+   and SLVT is freed in the timing repair after the tree and on routed wires,
+   so that only cells on failing paths take it.
+3. Sizing and buffering in the same repairs, which the 1.0 flow already runs.
+4. Placement: timing-driven global placement as in 1.0; the failing paths are
+   local (each inside one unit), so no region or fence is planned.
+5. Clock arrival: kept as in 1.0 (skew bounded to 25 ps, macros 27 ps early
+   at FF). Useful skew is held back as the last lever: cycle M launches and
+   captures in the same walker registers, where a later capture clock would
+   take the time from the next cycle, and the unpacker path's 34.7 ps of
+   skew depends on where the new placement puts the two units' leaves.
+
+Cost
+~~~~
+
+- SLVT share. The paths within 50 ps of failing at 1.0 ns number a few
+  hundred endpoints, most of them in the walker, unpacker and source. With
+  about 20 SLVT cells a failing path and cones that share cells, the estimate
+  is 300 to 1,500 SLVT cells, 1.3 to 6.5% of 23,000, against the
+  specification's 35%.
+- Leakage and idle ratio. At SS an SLVT gate leaks about 39 nW, 33 nW more
+  than LVT; 1,500 SLVT cells add about 0.05 mW to 1.1's 0.065 mW. Switching
+  scales with the clock, so the cells' full-load power rises from 8.24 mW
+  (own check, 1.1) to about 9.2 mW, and idle from 0.418 to about 0.51 mW:
+  an idle ratio near 5.6%, against 15%.
+- Power and IR. The macros take the scaled figures (24.2 mW as sign-off
+  reads them, against 21.8 mW), and the cells about 8.9 mW, so peak power is
+  about 33.1 mW, 11% over 1.1's 29.77 mW. Drop scales with current: about
+  1.13% on VDD and 1.31% on VSS at peak, 1.4 and 1.6% at 1.25 times peak,
+  against 2.4% and 3%. The grid is unchanged.
+- Hold at FF. SLVT goes only on long paths that fail setup, far from any
+  hold limit, and the flops and clock buffers keep their Vt, so the hold
+  paths (port inputs, scan hops, macro inputs) are those of 1.1. The same
+  hold repair (5 ps margin after the tree, 2 ps on routed wires) is expected
+  to leave +5 to +10 ps at FF, as in 1.0 (+9.3 ps).
+- Scan shift. Shift mode keeps its 10 ns clock and constraints. The layout
+  constraints leave ``scan_en`` free, so scan hops are repaired for hold
+  against the 1.0 ns clock, which is stricter than ``scan_clk``. Shift setup
+  is expected near 1.1's +8,972 ps.
+- Outline and channels. Upsizing and SLVT swaps change cell area little
+  (SLVT twins have the same footprint); new repair buffers may add 2 to 5% of
+  cell area, about 75 to 190 um2 over 1.1's 3,756, in a core whose standard
+  cells fill about 30% of the room outside the macros and halos. The
+  utilization at the start of placement is that of the new synthesized
+  netlist on the same core, and must stay within one point of 54%: a
+  synthesis at 1.0 ns that adds more than 1.5% of cell area would break it,
+  so the first run reads it before placement.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - 1.1 (run 14)
+     - Grade, expected
+     - Limit
+   * - Setup at SS, func (ps)
+     - +83.5 at 1.111 ns
+     - 0 to +20
+     - 0
+   * - Hold at FF, func (ps)
+     - +9.3
+     - +5 to +10
+     - 0
+   * - SLVT share
+     - 0%
+     - 1.3 to 6.5%
+     - 35%
+   * - Idle ratio
+     - 5.07%
+     - about 5.6%
+     - 15%
+   * - Peak power (mW)
+     - 29.77
+     - about 33.1
+     -
+   * - IR at peak, VDD / VSS
+     - 1.02 / 1.18%
+     - 1.13 / 1.31%
+     - 2.4%
+   * - Utilization at the start of placement
+     - 54.33%
+     - 54 to 55%
+     - 54% within one point
+   * - Synthesized cells
+     - 22,472
+     - 22,500 to 23,500
+     - 46,000
+
+If the first routed run misses setup, the worst paths are read again, and
+the next levers are, in order: a larger setup margin for the repairs, SLVT
+freed at placement on the walker and unpacker alone, and useful skew on the
+capture registers of the failing cycle. Each run and its reasons go in runs/.
