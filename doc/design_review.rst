@@ -324,3 +324,88 @@ below in the text.
        cycle, and states the saturation once.
      - ``lines`` (an L2 error, then that line again)
      - Fixed in the text. Passes, run 14
+
+Review of the 1.0 GHz grade
+---------------------------
+
+The grade's plan (the plan's section on the speed grade) was reviewed in the
+same way, against the requirements, the plan and the grade's limits alone,
+with delays, leakage and areas read from the kit's Liberty and LEF files. The
+review worked the worst path of each cycle and the unpacker path at SS with
+OCV and uncertainty, the port paths at the tighter budgets, hold at FF after
+the Vt change, the idle ratio with SLVT leakage, IR at the scaled power, the
+scan shift at 100 MHz, and the outline when cells are upsized. The cycle
+slacks, port paths, IR, scan shift, channels and SLVT share worked out. The
+seven rows below were found and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 25
+     - Hold at FF. The plan said that the trial's swap kept hold over 44 ps
+       and that SLVT goes far from any hold limit, while cycle M's registers
+       start at +13.4 ps, an SLVT gate is about 2.3 ps faster at FF, and six
+       swapped gates shared with a short path would miss hold. Nothing was
+       said to keep scan flops out of the Vt swaps.
+     - serious
+     - The plan gives the trial's hold per endpoint, the starting hold of the
+       two groups, the cost per gate, the bar on scan flops in every repair
+       and the order of repairs, with a hold repair after every setup repair.
+     - Sign-off's hold at FF in both modes, ``make grade-hold-census`` and
+       the SLVT flop count of the SLVT share check
+     - Fixed in the plan
+   * - 26
+     - The unpacker path's 34.7 ps of "skew" was offered as a source of
+       time, but 19 to 24 ps of it is derate on unshared clock paths, and at
+       most about 16 ps is a real difference in arrival.
+     - serious
+     - The plan takes the unpacker's time from the data path alone.
+     - The grade's path report (``make grade-paths``)
+     - Fixed in the plan
+   * - 27
+     - The headroom for utilization at the start of placement was given as
+       1.5% of cell area, and the expected 23,500 cells would give 55.14%,
+       outside the target.
+     - serious
+     - The plan gives 128 um2 (3.7%, about 850 cells), a ceiling near 23,300
+       synthesized cells, and what would be done above it.
+     - The own check ``utilization`` on the grade's floorplan
+     - Fixed in the plan
+   * - 28
+     - SLVT leakage was taken at 39 nW a gate, while the gates of these
+       chains add about 60 nW each over LVT at SS, which puts the idle ratio
+       at 5.2 to 6.0%, not 5.6%.
+     - minor
+     - The plan uses the chain gates' leakage.
+     - The own check ``idle-power`` on the grade's layout
+     - Fixed in the plan
+   * - 29
+     - The macro power was given as 24.2 mW against 21.8 mW, while the
+       specification's figures give 23.78 mW against 21.4 mW, and the cells'
+       8.9 mW contradicted the 9.2 mW of the bullet above it.
+     - minor
+     - The plan gives the specification's figures and one figure for the
+       cells.
+     - Sign-off's power and IR checks
+     - Fixed in the plan
+   * - 30
+     - The port register bound at 1.0 ns was not stated, so the plan left
+       1.0's 55 ps standing, while 5% of 1.0 ns is 50 ps.
+     - minor
+     - The plan states 50 ps and lists the spread among the expected figures.
+     - Sign-off's port skew figure
+     - Fixed in the plan
+   * - 31
+     - Scan hops were said to be repaired for hold against the stricter
+       1.0 ns clock, while hold does not depend on the period.
+     - minor
+     - The plan says that scan hops get the same hold repair as in 1.1.
+     - Sign-off's hold in shift mode
+     - Fixed in the plan

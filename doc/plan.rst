@@ -931,7 +931,9 @@ the pins and the power grid are those of 1.0 and 1.1, so its abstract equals
 ``signoff/cmp_unit_1ghz.limits.toml``: the core clock at 1.0 ns with the same
 uncertainty, the port budgets at the same absolute values (so the share
 inside the block shrinks by 111 ps), IR at the macro power scaled by 1000/900,
-and every other target as for 1.0. It has its own constraints
+and every other target as for 1.0. The port registers must be clocked
+within 5% of the period of the mean arrival, which is 50 ps at 1.0 ns
+against 55 ps at 1.111 ns. It has its own constraints
 (``constraints/func_1ghz.sdc`` and ``constraints/flow_1ghz.sdc``, which differ
 from 1.0's only in the period), its own build folder and its own make targets
 (``make grade-*``, see the README). Shift mode keeps ``constraints/shift.sdc``.
@@ -1047,13 +1049,17 @@ are those of the paths above in the 1.1 layout at SS (ps):
      - 34.7
      - 33.3
      - -27.5
-     - SLVT and sizing on the bit count chain; the 34.7 ps of skew
+     - SLVT and sizing on the bit count chain
 
 The target is a sign-off slack of 0 or more on every path, which the flow
 reaches with its repair margins (+10 ps after the tree, +5 ps on routed
-wires). Cycle M needs 23.3 ps and more from its data path, the unpacker path
-27.5 ps from its data path or its skew: the unpacker's bit position register
-is clocked 34.7 ps after the source register that captures the path.
+wires). Cycle M needs 23.3 ps and more from its data path, and the unpacker path
+27.5 ps. The unpacker's 34.7 ps of skew is mostly derate: its registers hang
+on the expansion gate and the source's on the core branch, so about 200 ps of
+each clock path is unshared, and the 5% derate on both adds 19 to 24 ps. At
+most about 16 ps is a real difference in arrival (the register skew is 16.4 ps,
+run 14), which is less than the path needs, so its time must come from the
+data path too.
 
 Where the time comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1065,8 +1071,10 @@ Where the time comes from
 2. SLVT on the paths that need it. A trial on the 1.1 layout, which swapped
    only the cells of each failing path to their SLVT twins, moved cycle M from
    -23.3 to +55.0 ps with 20 cells and the unpacker path from -27.5 to
-   +76.7 ps with 23 cells, about 4 ps a cell, and the hold of both paths
-   stayed over 44 ps. As in 1.0, synthesis and placement use RVT and LVT only,
+   +76.7 ps with 23 cells, about 4 ps a cell. Hold at the two endpoints of
+   those paths (``u_walker.req_index[0]`` and ``u_source.src_last``) was
+   +44.7 and +57.3 ps after the swap, but other endpoints of the same
+   registers start lower (see Hold at FF below). As in 1.0, synthesis and placement use RVT and LVT only,
    and SLVT is freed in the timing repair after the tree and on routed wires,
    so that only cells on failing paths take it.
 3. Sizing and buffering in the same repairs, which the 1.0 flow already runs.
@@ -1086,33 +1094,46 @@ Cost
   about 20 SLVT cells a failing path and cones that share cells, the estimate
   is 300 to 1,500 SLVT cells, 1.3 to 6.5% of 23,000, against the
   specification's 35%.
-- Leakage and idle ratio. At SS an SLVT gate leaks about 39 nW, 33 nW more
-  than LVT; 1,500 SLVT cells add about 0.05 mW to 1.1's 0.065 mW. Switching
-  scales with the clock, so the cells' full-load power rises from 8.24 mW
-  (own check, 1.1) to about 9.2 mW, and idle from 0.418 to about 0.51 mW:
-  an idle ratio near 5.6%, against 15%.
-- Power and IR. The macros take the scaled figures (24.2 mW as sign-off
-  reads them, against 21.8 mW), and the cells about 8.9 mW, so peak power is
-  about 33.1 mW, 11% over 1.1's 29.77 mW. Drop scales with current: about
+- Leakage and idle ratio. At SS the gates of these chains leak about 60 nW
+  more in SLVT than in LVT (from 39 nW for a NAND2x1 to 105 nW for a FAx1),
+  so 300 to 1,500 SLVT cells add 0.02 to 0.1 mW to 1.1's 0.065 mW. Switching
+  scales with the clock, so the cells' full-load power in the own check rises
+  from 8.24 mW (1.1) to about 9.2 mW, and idle from 0.418 to 0.48 to 0.55 mW.
+  The idle ratio is expected at 5.2 to 6.0%, against 15%.
+- Power and IR. The macros take the scaled figures, 23.78 mW against the
+  specification's 21.4 mW at 900 MHz (sign-off read 21.76 mW of macro power
+  for 1.1, run 14), and the cells about 9.2 mW, so peak power is about 33.0
+  to 33.4 mW, 11 to 12% over 1.1's 29.77 mW. Drop scales with current: about
   1.13% on VDD and 1.31% on VSS at peak, 1.4 and 1.6% at 1.25 times peak,
   against 2.4% and 3%. The grid is unchanged.
-- Hold at FF. SLVT goes only on long paths that fail setup, far from any
-  hold limit, and the flops and clock buffers keep their Vt, so the hold
-  paths (port inputs, scan hops, macro inputs) are those of 1.1. The same
-  hold repair (5 ps margin after the tree, 2 ps on routed wires) is expected
-  to leave +5 to +10 ps at FF, as in 1.0 (+9.3 ps).
-- Scan shift. Shift mode keeps its 10 ns clock and constraints. The layout
-  constraints leave ``scan_en`` free, so scan hops are repaired for hold
-  against the 1.0 ns clock, which is stricter than ``scan_clk``. Shift setup
-  is expected near 1.1's +8,972 ps.
+- Hold at FF. An SLVT gate is about 2.3 ps faster than its LVT twin at FF
+  with the early derate, so a short path that shares swapped gates with a
+  long one loses that much a gate. The registers of cycle M start at +13.4 ps
+  of hold at FF and those of the unpacker path at +29.9 ps (1.1 layout), so
+  four or more shared gates can take cycle M's registers below the repair
+  margin. The flops and clock cells keep their Vt: scan flops are barred from
+  every repair (an SLVT ``SDFHx1`` would launch 4.7 ps earlier at FF), and the
+  tree's buffers are LVT and outside repair. Each stage repairs hold after
+  its setup repair, the last one in the ECO stage on routed wires, so a Vt
+  swap is always followed by a hold repair. The expected hold at FF is
+  +5 to +10 ps, as in 1.0 (+9.3 ps), and any hold buffer that the swaps cost
+  shows in ``make grade-hold-census``.
+- Scan shift. Shift mode keeps its 10 ns clock and constraints. Hold does
+  not depend on the period and both clocks share the tree after the mux, so
+  scan hops get the same hold repair as in 1.1. Shift setup is the slowest
+  functional path at 10 ns (1.1's +8,972 ps is the unpacker path), so it is
+  expected near +9,000 ps.
 - Outline and channels. Upsizing and SLVT swaps change cell area little
   (SLVT twins have the same footprint); new repair buffers may add 2 to 5% of
   cell area, about 75 to 190 um2 over 1.1's 3,756, in a core whose standard
   cells fill about 30% of the room outside the macros and halos. The
   utilization at the start of placement is that of the new synthesized
-  netlist on the same core, and must stay within one point of 54%: a
-  synthesis at 1.0 ns that adds more than 1.5% of cell area would break it,
-  so the first run reads it before placement.
+  netlist on the same core, and must stay within one point of 54%. One point
+  is 191.7 um2, so from 1.1's 54.33% the netlist may grow by 128 um2, 3.7% of
+  its cell area or about 850 cells, which puts the ceiling near 23,300
+  synthesized cells. The core can't grow, so a synthesis over that ceiling
+  would be read for its cause (the operators that grew) before any
+  placement, and the synthesis constraints, not the outline, would change.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -1139,23 +1160,27 @@ Expected figures
      - 35%
    * - Idle ratio
      - 5.07%
-     - about 5.6%
+     - 5.2 to 6.0%
      - 15%
    * - Peak power (mW)
      - 29.77
-     - about 33.1
+     - 33.0 to 33.4
      -
    * - IR at peak, VDD / VSS
      - 1.02 / 1.18%
      - 1.13 / 1.31%
      - 2.4%
+   * - Port register clock spread from the mean (ps)
+     - 8.2
+     - under 20
+     - 50
    * - Utilization at the start of placement
      - 54.33%
      - 54 to 55%
      - 54% within one point
    * - Synthesized cells
      - 22,472
-     - 22,500 to 23,500
+     - 22,300 to 23,300
      - 46,000
 
 If the first routed run misses setup, the worst paths are read again, and
