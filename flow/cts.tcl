@@ -234,6 +234,13 @@ estimate_parasitics -placement
 # delay cells (HB*xp67) are freed for hold, where each replaces several buffers
 # on the port inputs, whose outside hold budget is 0.
 unset_dont_use *_ASAP7_75t_SL
+
+# Keep the other bars in SLVT too
+# Freeing every SLVT cell also frees the SLVT scan flops and the barred sizes,
+# and repair then swapped flops to SLVT, which launch 5 ps earlier at FF.
+if {[flow_setting FLOW_CTS_KEEP_BARS 0]} {
+  set_dont_use [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL]
+}
 unset_dont_use HB*xp67_ASAP7_75t_*
 repair_timing -setup -setup_margin [flow_setting FLOW_CTS_SETUP_MARGIN 10]
 repair_timing -hold -hold_margin [flow_setting FLOW_CTS_HOLD_MARGIN 5]

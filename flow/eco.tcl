@@ -35,6 +35,16 @@ repair_design
 repair_timing -setup -setup_margin [flow_setting FLOW_ECO_SETUP_MARGIN 5]
 repair_timing -hold -hold_margin [flow_setting FLOW_ECO_HOLD_MARGIN 2]
 
+# Give spare setup slack back as leakage
+# The repairs before routing size all cells together and leave SLVT on paths
+# that met with room to spare. Cells keep their footprint, so that a Vt swap
+# moves nothing, and hold is repaired again after it.
+set recover [flow_setting FLOW_ECO_RECOVER_POWER 0]
+if {$recover > 0} {
+  repair_timing -recover_power $recover -setup_margin [flow_setting FLOW_ECO_RECOVER_MARGIN 25] -match_cell_footprint
+  repair_timing -hold -hold_margin [flow_setting FLOW_ECO_HOLD_MARGIN 2]
+}
+
 # Let only new and resized cells move
 # Cells that the repair left alone are locked while the legalizer runs, then freed.
 set locked {}

@@ -15,10 +15,18 @@ GRADE_SIGNOFF_OUT ?= $(BUILD)/signoff/cmp_unit_1ghz
 
 # Settings of the layout scripts for the grade, each with its reason
 # FLOW_FUNC_SDC: reports, views and power read the grade's functional constraints.
-GRADE_SETTINGS := FLOW_FUNC_SDC=$(GRADE_FUNC_SDC)
+# FLOW_CTS_KEEP_BARS: the first run (19) swapped 26 scan flops to SLVT, which the
+# plan bars, because freeing SLVT after the tree freed the barred cells too.
+# FLOW_ECO_RECOVER_POWER: run 19 closed at +98.9 ps with 1,280 SLVT cells, most
+# of them on paths that met, so the ECO stage gives the slack over 25 ps back.
+GRADE_SETTINGS := FLOW_FUNC_SDC=$(GRADE_FUNC_SDC) FLOW_CTS_KEEP_BARS=1 FLOW_ECO_RECOVER_POWER=100
 
-GRADE_MAKE = make --no-print-directory FLOW=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE)/synth/cmp_unit.v \
+GRADE_MAKE = make --no-print-directory GRADE_INNER=1 FLOW=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE)/synth/cmp_unit.v \
   FLOW_SDC=$(GRADE_FLOW_SDC) FLOW_SETTINGS='$(GRADE_SETTINGS)'
+
+# Leave the grade's own rules out of the make that runs its stages
+# Their files lie in the folder that the stage rules of that make now name.
+ifndef GRADE_INNER
 
 .PHONY: grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final grade-gds \
   grade-flow-check grade-early grade-tree-step grade-paths grade-start-paths \
@@ -173,3 +181,5 @@ signoff-1.2: grade-gds grade-views eco1-views $(SIGNOFF_MACRO_VIEWS)
 
 # make handoff builds the views of every release
 handoff: grade-handoff
+
+endif
