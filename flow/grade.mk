@@ -17,9 +17,13 @@ GRADE_SIGNOFF_OUT ?= $(BUILD)/signoff/cmp_unit_1ghz
 # FLOW_FUNC_SDC: reports, views and power read the grade's functional constraints.
 # FLOW_CTS_KEEP_BARS: the first run (19) swapped 26 scan flops to SLVT, which the
 # plan bars, because freeing SLVT after the tree freed the barred cells too.
+# FLOW_SCAN_EN_ROOT_BUFFER: in run 21 the scan enable port met its tree's top
+# loads with no buffer (sign-off's port_buffers); in 1.0 a repair buffer happened
+# to stand there.
 # FLOW_ECO_RECOVER_POWER: run 19 closed at +98.9 ps with 1,280 SLVT cells, most
 # of them on paths that met, so the ECO stage gives the slack over 25 ps back.
-GRADE_SETTINGS := FLOW_FUNC_SDC=$(GRADE_FUNC_SDC) FLOW_CTS_KEEP_BARS=1 FLOW_ECO_RECOVER_POWER=100
+GRADE_SETTINGS := FLOW_FUNC_SDC=$(GRADE_FUNC_SDC) FLOW_CTS_KEEP_BARS=1 FLOW_ECO_RECOVER_POWER=100 \
+  FLOW_SCAN_EN_ROOT_BUFFER=1
 
 GRADE_MAKE = make --no-print-directory GRADE_INNER=1 FLOW=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE)/synth/cmp_unit.v \
   FLOW_SDC=$(GRADE_FLOW_SDC) FLOW_SETTINGS='$(GRADE_SETTINGS)'
@@ -62,6 +66,11 @@ grade-flow-check: grade-place
 # Constraints and taps of the placed grade
 grade-early: grade-place $(SIGNOFF_MACRO_VIEWS)
 	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/2_place.def --out $(GRADE)/signoff-early
+
+# Equivalence of the placed grade, for CI
+.PHONY: grade-equiv-placed
+grade-equiv-placed: grade-place
+	@make --no-print-directory equiv-grade GRADE_EQUIV_NETLIST=$(GRADE_FLOW)/2_place.v
 
 # Worst path of each cycle of the tree step, placed or at another stage
 grade-tree-step: grade-place

@@ -17,6 +17,9 @@ unset_dont_touch [get_nets scan_en]
 # Stitch the chains by location and buffer the scan enable
 scan_stitch $results/scan_chains.txt
 scan_enable_tree scan_en 24
+if {[flow_setting FLOW_SCAN_EN_ROOT_BUFFER 0]} {
+  scan_enable_root scan_en
+}
 
 # Buffer the ports and repair slew, load and setup
 # Setup is repaired here with ideal clocks, so that the placed block shows what

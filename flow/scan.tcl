@@ -175,6 +175,27 @@ proc scan_enable_tree {port_name leaf_fanout} {
   puts "scan: scan_en tree of $level levels"
 }
 
+# Put one buffer between the scan enable port and its tree
+# The tree's top loads hang on the port net itself, and the port buffering
+# leaves that net alone, so the port would meet logic directly.
+proc scan_enable_root {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] ${port_name}_root_buffer]
+  set root_net [odb::dbNet_create $block ${port_name}_root]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $root_net
+  lassign [$port getFirstPinLocation] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: $port_name drives [llength [$root_net getITerms]] loads through one buffer"
+}
+
 proc scan_enable_level {loads fanout master level} {
   set block [ord::get_db_block]
   set points {}
