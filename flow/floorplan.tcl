@@ -225,13 +225,59 @@ proc port_names {patterns} {
   }
   return $names
 }
-set third [expr {$die_height / 3.0}]
-set_io_pin_constraint -pin_names [port_names {ld_*}] -region left:0-$third
-set_io_pin_constraint -pin_names [port_names {clk scan_clk rst_n test_mode scan_en scan_in* scan_out* cmd_* rsp_* int_req}] \
-  -region left:$third-[expr {2 * $third}]
-set_io_pin_constraint -pin_names [port_names {st_*}] -region left:[expr {2 * $third}]-$die_height
-set_io_pin_constraint -pin_names [port_names {l2_*}] -region top:$cache_left-[expr {$die_width - $margin}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Copy every signal pin from another release's floorplan
+# The pin placer weighs the netlist's connections, so a new netlist moves pins.
+# A build that must keep a released abstract (the 1.0 GHz grade) copies them.
+proc copy_pins {def_file} {
+  set file [open $def_file]
+  set units 1000.0
+  set inside 0
+  set name ""
+  set copied 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> value]} {
+      set units [expr {double($value)}]
+    } elseif {[regexp {^PINS } $line]} {
+      set inside 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*- (\S+) \+ NET \S+ (.*)$} $line -> pin rest]} {
+      set name [expr {[string match {*SPECIAL*} $rest] ? "" : $pin}]
+    } elseif {$inside && $name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      set size [list [expr {($x1 - $x0) / $units}] [expr {($y1 - $y0) / $units}]]
+      set offset [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    } elseif {$inside && $name ne "" && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N} $line -> x y]} {
+      set location [list [expr {($x + [lindex $offset 0]) / $units}] [expr {($y + [lindex $offset 1]) / $units}]]
+      place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+      incr copied
+      set name ""
+    }
+  }
+  close $file
+  set ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr ports
+    }
+  }
+  if {$copied != $ports} {
+    error "floorplan: $def_file places $copied pins of the $ports signal ports"
+  }
+  puts "floorplan: copied $copied pins from $def_file"
+}
+
+set pin_source [flow_setting FLOW_PIN_SOURCE ""]
+if {$pin_source ne ""} {
+  copy_pins $pin_source
+} else {
+  set third [expr {$die_height / 3.0}]
+  set_io_pin_constraint -pin_names [port_names {ld_*}] -region left:0-$third
+  set_io_pin_constraint -pin_names [port_names {clk scan_clk rst_n test_mode scan_en scan_in* scan_out* cmd_* rsp_* int_req}] \
+    -region left:$third-[expr {2 * $third}]
+  set_io_pin_constraint -pin_names [port_names {st_*}] -region left:[expr {2 * $third}]-$die_height
+  set_io_pin_constraint -pin_names [port_names {l2_*}] -region top:$cache_left-[expr {$die_width - $margin}]
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}
 
 # Build the power grid
 source flow/pdn.tcl

@@ -4,8 +4,10 @@ FLOW := $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/cmp_unit.v
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/interface.tcl constraints/derates.tcl
-# Settings of the layout scripts for another release; release 1.0 takes their defaults
+# Settings of the layout scripts for another release, and files that they read;
+# release 1.0 takes their defaults
 FLOW_SETTINGS ?=
+FLOW_FLOORPLAN_INPUTS ?=
 FLOW_ENV = FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(FLOW_SETTINGS)
 FLOW_LIBRARY = flow/setup.tcl flow/scan.tcl
 
@@ -48,7 +50,7 @@ route: $(FLOW)/4_route.odb
 eco: $(FLOW)/5_eco.odb
 
 # Floorplan, scan flops, taps, pins and power grid
-$(FLOW)/1_floorplan.sum: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/floorplan.tcl flow/pdn.tcl FORCE
+$(FLOW)/1_floorplan.sum: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/floorplan.tcl flow/pdn.tcl $(FLOW_FLOORPLAN_INPUTS) FORCE
 	$(content_stamp)
 
 $(FLOW)/1_floorplan.odb $(FLOW)/1_floorplan.def $(FLOW)/1_floorplan.v &: $(FLOW)/1_floorplan.sum

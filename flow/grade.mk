@@ -12,6 +12,7 @@ GRADE_FLOW_SDC := constraints/flow_1ghz.sdc
 GRADE_HANDOFF := $(BUILD)/handoff-1.2
 GRADE_PARASITICS := $(GRADE)/signoff-parasitics/parasitics
 GRADE_SIGNOFF_OUT ?= $(BUILD)/signoff/cmp_unit_1ghz
+GRADE_PIN_SOURCE := $(BUILD)/flow/1_floorplan.def
 
 # Settings of the layout scripts for the grade, each with its reason
 # FLOW_FUNC_SDC: reports, views and power read the grade's functional constraints.
@@ -20,13 +21,16 @@ GRADE_SIGNOFF_OUT ?= $(BUILD)/signoff/cmp_unit_1ghz
 # FLOW_SCAN_EN_ROOT_BUFFER: in run 21 the scan enable port met its tree's top
 # loads with no buffer (sign-off's port_buffers); in 1.0 a repair buffer happened
 # to stand there.
+# FLOW_PIN_SOURCE: the pins are copied from 1.0's floorplan, which 1.1 kept, so
+# that the grade's abstract equals 1.1's; in run 21 the pin placer, weighing the
+# new netlist, had moved 1,069 lines of the abstract.
 # FLOW_ECO_RECOVER_POWER: run 19 closed at +98.9 ps with 1,280 SLVT cells, most
 # of them on paths that met, so the ECO stage gives the slack over 25 ps back.
 GRADE_SETTINGS := FLOW_FUNC_SDC=$(GRADE_FUNC_SDC) FLOW_CTS_KEEP_BARS=1 FLOW_ECO_RECOVER_POWER=100 \
-  FLOW_SCAN_EN_ROOT_BUFFER=1
+  FLOW_SCAN_EN_ROOT_BUFFER=1 FLOW_PIN_SOURCE=$(GRADE_PIN_SOURCE)
 
 GRADE_MAKE = make --no-print-directory GRADE_INNER=1 FLOW=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE)/synth/cmp_unit.v \
-  FLOW_SDC=$(GRADE_FLOW_SDC) FLOW_SETTINGS='$(GRADE_SETTINGS)'
+  FLOW_SDC=$(GRADE_FLOW_SDC) FLOW_SETTINGS='$(GRADE_SETTINGS)' FLOW_FLOORPLAN_INPUTS=$(GRADE_PIN_SOURCE)
 
 # Leave the grade's own rules out of the make that runs its stages
 # Their files lie in the folder that the stage rules of that make now name.
@@ -39,19 +43,19 @@ ifndef GRADE_INNER
 grade-synth: $(GRADE)/synth/cmp_unit.v
 
 # Each stage of the grade's layout, by the stage rules of 1.0 in the grade's folder
-grade-floorplan: $(GRADE)/synth/cmp_unit.v
+grade-floorplan: $(GRADE)/synth/cmp_unit.v $(GRADE_PIN_SOURCE)
 	@$(GRADE_MAKE) $(GRADE_FLOW)/1_floorplan.odb
-grade-place: $(GRADE)/synth/cmp_unit.v
+grade-place: $(GRADE)/synth/cmp_unit.v $(GRADE_PIN_SOURCE)
 	@$(GRADE_MAKE) $(GRADE_FLOW)/2_place.odb
-grade-cts: $(GRADE)/synth/cmp_unit.v
+grade-cts: $(GRADE)/synth/cmp_unit.v $(GRADE_PIN_SOURCE)
 	@$(GRADE_MAKE) $(GRADE_FLOW)/3_cts.odb
-grade-route: $(GRADE)/synth/cmp_unit.v
+grade-route: $(GRADE)/synth/cmp_unit.v $(GRADE_PIN_SOURCE)
 	@$(GRADE_MAKE) $(GRADE_FLOW)/4_route.odb
-grade-eco: $(GRADE)/synth/cmp_unit.v
+grade-eco: $(GRADE)/synth/cmp_unit.v $(GRADE_PIN_SOURCE)
 	@$(GRADE_MAKE) $(GRADE_FLOW)/5_eco.odb
-grade-final: $(GRADE)/synth/cmp_unit.v
+grade-final: $(GRADE)/synth/cmp_unit.v $(GRADE_PIN_SOURCE)
 	@$(GRADE_MAKE) $(GRADE_FLOW)/final.odb
-grade-gds: $(GRADE)/synth/cmp_unit.v
+grade-gds: $(GRADE)/synth/cmp_unit.v $(GRADE_PIN_SOURCE)
 	@$(GRADE_MAKE) $(GRADE_FLOW)/cmp_unit.gds
 
 $(GRADE_FLOW)/final.odb $(GRADE_FLOW)/final.def $(GRADE_FLOW)/final.v $(GRADE_FLOW)/scan_chains.txt: grade-final
