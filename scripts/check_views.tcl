@@ -315,15 +315,17 @@ proc check_abstract {} {
 
   # Compare the abstract with another release's, where one is named
   # A grade that fits the same slot in the core must hand over the same
-  # abstract, so the two files must match line for line.
+  # abstract, so the two files must match line for line. Obstructions on
+  # implant layers are set aside and named: they follow the threshold flavours
+  # that the block's cells use, and the top can place no cell over the block.
   if {[info exists ::env(VIEWS_LEF_REFERENCE)] && $::env(VIEWS_LEF_REFERENCE) ne ""} {
     set reference $::env(VIEWS_LEF_REFERENCE)
     if {![file exists $reference]} {
       report_item abstract_same 0 "no reference abstract $reference"
       return
     }
-    set ours [split [read_text $handoff/$design.lef] "\n"]
-    set theirs [split [read_text $reference] "\n"]
+    lassign [without_implants [split [read_text $handoff/$design.lef] "\n"]] ours our_implants
+    lassign [without_implants [split [read_text $reference] "\n"]] theirs their_implants
     set differ 0
     set first ""
     foreach index [lsearch -all -not -exact [lmap a $ours b $theirs { expr {$a eq $b} }] 1] {
@@ -333,8 +335,33 @@ proc check_abstract {} {
       }
     }
     report_item abstract_same [expr {$differ == 0}] \
-      "[llength $ours] lines against [llength $theirs] in $reference, $differ differ[expr {$first ne "" ? ", first at $first" : ""}]"
+      "[llength $ours] lines against [llength $theirs] in $reference, $differ differ[expr {$first ne "" ? ", first at $first" : ""}]; implant obstructions set aside: [join $our_implants {, }] against [join $their_implants {, }]"
   }
+}
+
+# Drop the obstructions on implant layers from an abstract's lines
+# Returns the other lines and the implant layers that were obstructed.
+proc without_implants {lines} {
+  set tech [ord::get_db_tech]
+  set kept {}
+  set implants {}
+  set skipping 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER (\S+) ;} $line -> name]} {
+      set layer [$tech findLayer $name]
+      set skipping [expr {$layer ne "NULL" && [$layer getType] eq "IMPLANT"}]
+      if {$skipping} {
+        lappend implants $name
+        continue
+      }
+    } elseif {$skipping && [regexp {^\s*RECT } $line]} {
+      continue
+    } else {
+      set skipping 0
+    }
+    lappend kept $line
+  }
+  list $kept $implants
 }
 
 # Item 2, first part: the reference register's clock arrival, timed on the block's views
