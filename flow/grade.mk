@@ -108,6 +108,14 @@ grade-scan-enable-paths:
 grade-picture:
 	@$(GRADE_MAKE) flow-picture-routed
 
+# Picture of the grade's SLVT cells among the rest
+.PHONY: grade-slvt-picture
+grade-slvt-picture: $(GRADE_FLOW)/final.def
+	@echo "== grade SLVT picture"
+	@klayout -zz -r flow/picture_grade.py -rd def_file=$(GRADE_FLOW)/final.def -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef \
+	  -rd png=$(GRADE_FLOW)/slvt.png > $(GRADE_FLOW)/picture_slvt.log 2>&1 || { tail -20 $(GRADE_FLOW)/picture_slvt.log; exit 1; }
+	@grep "^picture:" $(GRADE_FLOW)/picture_slvt.log
+
 # Hand-off views of release 1.2, beside those of 1.0 and 1.1
 GRADE_VIEW_FILES = $(GRADE_HANDOFF)/cmp_unit.gds $(GRADE_HANDOFF)/cmp_unit.lef $(GRADE_HANDOFF)/cmp_unit.v \
   $(GRADE_HANDOFF)/cmp_unit_func.sdc $(GRADE_HANDOFF)/cmp_unit_shift.sdc \
