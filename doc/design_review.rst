@@ -360,7 +360,8 @@ seven rows below were found and fixed in the plan.
        and the order of repairs, with a hold repair after every setup repair.
      - Sign-off's hold at FF in both modes, ``make grade-hold-census`` and
        the SLVT flop count of the SLVT share check
-     - Fixed in the plan
+     - Fixed in the plan. Run 19 took 26 scan flops into SLVT, as the row
+       foresaw; barred since. Passes, run 22 (+8.9 ps at FF, no SLVT flop)
    * - 26
      - The unpacker path's 34.7 ps of "skew" was offered as a source of
        time, but 19 to 24 ps of it is derate on unshared clock paths, and at
@@ -368,7 +369,7 @@ seven rows below were found and fixed in the plan.
      - serious
      - The plan takes the unpacker's time from the data path alone.
      - The grade's path report (``make grade-paths``)
-     - Fixed in the plan
+     - Fixed in the plan. Passes, run 22 (unpacker path +81.4 ps)
    * - 27
      - The headroom for utilization at the start of placement was given as
        1.5% of cell area, and the expected 23,500 cells would give 55.14%,
@@ -377,7 +378,7 @@ seven rows below were found and fixed in the plan.
      - The plan gives 128 um2 (3.7%, about 850 cells), a ceiling near 23,300
        synthesized cells, and what would be done above it.
      - The own check ``utilization`` on the grade's floorplan
-     - Fixed in the plan
+     - Fixed in the plan. Passes, run 22 (22,348 cells, 54.41%)
    * - 28
      - SLVT leakage was taken at 39 nW a gate, while the gates of these
        chains add about 60 nW each over LVT at SS, which puts the idle ratio
@@ -385,7 +386,7 @@ seven rows below were found and fixed in the plan.
      - minor
      - The plan uses the chain gates' leakage.
      - The own check ``idle-power`` on the grade's layout
-     - Fixed in the plan
+     - Fixed in the plan. Passes, run 22 (4.38%)
    * - 29
      - The macro power was given as 24.2 mW against 21.8 mW, while the
        specification's figures give 23.78 mW against 21.4 mW, and the cells'
@@ -394,18 +395,18 @@ seven rows below were found and fixed in the plan.
      - The plan gives the specification's figures and one figure for the
        cells.
      - Sign-off's power and IR checks
-     - Fixed in the plan
+     - Fixed in the plan. Passes, run 22 (33.10 mW, 1.31%)
    * - 30
      - The port register bound at 1.0 ns was not stated, so the plan left
        1.0's 55 ps standing, while 5% of 1.0 ns is 50 ps.
      - minor
      - The plan states 50 ps and lists the spread among the expected figures.
      - Sign-off's port skew figure
-     - Fixed in the plan
+     - Fixed in the plan. Passes, run 22 (8.4 ps)
    * - 31
      - Scan hops were said to be repaired for hold against the stricter
        1.0 ns clock, while hold does not depend on the period.
      - minor
      - The plan says that scan hops get the same hold repair as in 1.1.
      - Sign-off's hold in shift mode
-     - Fixed in the plan
+     - Fixed in the plan. Passes, run 22 (+8.9 ps at FF)

@@ -8,8 +8,8 @@ only by the VDD and VSS bumps over it. These notes give what you need to
 place it in the core, connect it and drive it. The interface chapter
 specifies the ports, formats and rules in full, and the plan gives the
 floorplan and budgets. Figures name the run in runs/ that gave them. Release
-1.0 is the block of runs 11 to 13, and release 1.1 is release 1.0 with ECO 1
-(run 14).
+1.0 is the block of runs 11 to 13, release 1.1 is release 1.0 with ECO 1
+(run 14), and release 1.2 is the 1.0 GHz grade of 1.1 (run 22).
 
 Release 1.1
 -----------
@@ -39,6 +39,125 @@ means:
 
 ``make handoff`` builds the 1.1 views into ``build/handoff-1.1/`` beside the
 1.0 views in ``build/handoff/``.
+
+Release 1.2: the 1.0 GHz grade
+------------------------------
+
+Release 1.2 is release 1.1's function closed at a 1.0 ns core clock, for a
+faster bin of the processor. Its ports, formats, status codes and record
+fields are those of 1.1, and so are its outline, pins, supply pins and power
+grid, so the core's floorplan takes either grade unchanged. What differs for
+you:
+
+* The clock is 1.0 ns, with the same 35 ps setup and 8 ps hold uncertainty.
+  The port budgets keep their absolute values (west 400 ps in and out, L2
+  600 ps in and 550 ps out), so the part of the cycle inside the block is
+  111 ps shorter. The port registers are clocked within 8.4 ps of the mean
+  arrival at SS, against a limit of 5% of the period, 50 ps (run 22).
+* The abstract equals 1.1's line for line, pins and obstructions on the
+  routing layers included, but for four lines that obstruct the SLVT implant
+  layers, which the grade's SLVT cells use. ``make grade-views-check``
+  compares the two with implant obstructions set aside (run 22).
+* The handed-over constraints of 1.2 (``cmp_unit_func.sdc``) carry the 1.0 ns
+  clock and count the budgets from ``u_source.beats_left[11]``, whose clock
+  arrives at 311.6 and 263.3 ps at SS, 223.0 and 190.0 ps at TT, and 173.4 and
+  148.4 ps at FF (late and early). The shift constraints are those of 1.1.
+* 244 of the 26,478 standard cells (0.92%) are SLVT, on the paths that needed
+  them. Leakage at SS is 0.083 mW in sign-off, against 0.065 mW in 1.1.
+* Peak power is 33.10 mW, of which the macros take 24.19 mW at the
+  specification's figures scaled by 1000/900 (2.222, 1.333 and 1.667 mW). The
+  static drop at peak is 1.13% (7.1 mV) on VDD and 1.31% (8.3 mV) on VSS, so
+  about 1.4% and 1.6% at 1.25 times peak (run 22). Idle standard-cell power
+  is 4.38% of full load (0.401 of 9.160 mW at SS).
+* The block has 4,639 flops, as in 1.1, but stitched anew: chain 0 holds 579
+  flops and chains 1 to 7 hold 580, so a bit comes out inverted on chain 0
+  and true on chains 1 to 7 (see `Scan`_). Test patterns for 1.1 do not fit
+  1.2. The shift clock stays at 100 MHz.
+* Hold at FF keeps +8.9 ps, on a scan hop, with 1,524 hold buffers (577 on
+  port inputs, 232 on scan hops, 67 on SRAM inputs, 648 elsewhere).
+
+``make handoff`` builds the 1.2 views into ``build/handoff-1.2/``, beside
+those of 1.0 and 1.1, and ``make grade-views-check`` reads them as the rest
+of these notes describe. The grade's views, checked against run 22's
+sign-off, give the following port timing. The views agree with the block's
+sign-off within 1.0 ps at SS, 0.5 ps at FF and 0.6 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 7 9 9 11 20 20
+
+   * - Corner
+     - Group
+     - Ports
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output (ps)
+     - Setup slack, view / sign-off (ps)
+     - Hold slack, view / sign-off (ps)
+   * - SS
+     - West inputs
+     - 337
+     - 143.0
+     - 204.5
+     -
+     - +112.0 / +111.4
+     - +44.5 / +43.8
+   * - SS
+     - West outputs
+     - 364
+     -
+     -
+     - 566.1
+     - +300.8 / +301.8
+     - +127.8 / +128.5
+   * - SS
+     - L2 inputs
+     - 261
+     - -30.9
+     - 172.5
+     -
+     - +89.4 / +88.7
+     - +74.7 / +74.0
+   * - SS
+     - L2 outputs
+     - 44
+     -
+     -
+     - 564.8
+     - +152.1 / +153.0
+     - +142.3 / +143.0
+   * - FF
+     - West inputs
+     - 337
+     - 58.3
+     - 119.8
+     -
+     - +334.4 / +334.7
+     - +16.2 / +16.5
+   * - FF
+     - West outputs
+     - 364
+     -
+     -
+     - 211.2
+     - +444.5 / +445.0
+     - +58.6 / +58.3
+   * - FF
+     - L2 inputs
+     - 261
+     - -44.7
+     - 112.6
+     -
+     - +239.3 / +238.8
+     - +23.5 / +23.8
+   * - FF
+     - L2 outputs
+     - 44
+     -
+     -
+     - 221.2
+     - +286.2 / +286.7
+     - +68.6 / +68.4
 
 Hand-off views
 --------------
@@ -617,7 +736,7 @@ Clocks
      - Frequency
      - Source and use
    * - ``clk``
-     - 900 MHz
+     - 900 MHz, 1.0 GHz in release 1.2
      - The core clock, from the core's clock tree. It clocks all
        functional flops and the macros
    * - ``scan_clk``
@@ -635,7 +754,8 @@ samplers. Keep ``clk`` running: the block opens its root gate itself when a
 command or a reset arrives. The insertion delay from the ``clk`` pin to the
 registers is 0.27 ns at SS, 0.19 ns at TT and 0.15 ns at FF (mean over the
 port registers, run 11), and the registers lie within 16.4 ps of each other
-at SS. The Liberty views carry this delay in their arcs.
+at SS. In release 1.2 the insertion delay is 0.29 ns at SS and the registers
+lie within 15.6 ps (run 22). The Liberty views carry this delay in their arcs.
 
 In functional use tie ``test_mode`` and ``scan_en`` low. ``test_mode`` may
 change only while both clocks are stopped, because the mux has no glitch
@@ -686,11 +806,13 @@ Each flop is on one of eight chains, stitched by location. In 1.0 the 4,628
 flops make chains 0, 2, 4 and 6 of 578 flops and chains 1, 3, 5 and 7 of 579.
 In 1.1 the 4,639 flops make chains 0 to 6 of 580 flops and chain 7 of 579,
 because the 11 new flops went into chains 0 to 6, each into the hop nearest
-to it. The kit's scan flop has only an inverted output, so each flop inverts
+to it. In 1.2 the same 4,639 flops are stitched anew into chain 0 of 579
+flops and chains 1 to 7 of 580. The kit's scan flop has only an inverted output, so each flop inverts
 what it passes on. A bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]``
 after as many edges as the chain has flops, inverted once for each flop, so
 it comes out true on a chain of even length and inverted on one of odd
-length: on the even chains in 1.0, and on every chain but chain 7 in 1.1. A bit captured in
+length: on the even chains in 1.0, on every chain but chain 7 in 1.1, and on
+every chain but chain 0 in 1.2. A bit captured in
 the flop at position p (0 next to ``scan_in``) of a chain of L flops comes
 out inverted L - p times. The netlist holds the chain order, and
 ``scan_chains.txt`` in the layout's build folder lists it. The block needs no
@@ -700,7 +822,7 @@ To test the block:
 
 #. With both clocks stopped, set ``test_mode`` high.
 #. Set ``scan_en`` high and give as many edges of ``scan_clk`` as the
-   longest chain has flops (579 in 1.0, 580 in 1.1) to load the chains.
+   longest chain has flops (579 in 1.0, 580 in 1.1 and 1.2) to load the chains.
 #. Set ``scan_en`` low and give one capture edge of ``scan_clk``. The clock
    gates then pass the edge only where their functional enable is high.
 #. Set ``scan_en`` high again and shift the result out, loading the next
@@ -710,7 +832,8 @@ To test the block:
 ``scan_clk``: it may change up to 400 ps after the mean clock arrival of an
 edge and no earlier than that arrival. Its worst path, to the root gate's test
 enable, has 9,094 ps of setup slack at SS, and its worst hold path 39.2 ps at
-FF (run 11). Only the functional and shift modes are signed off.
+FF (run 11), and in 1.2 9,112 ps and 19.8 ps (run 22, the router's
+extraction). Only the functional and shift modes are signed off.
 
 Rules for the core
 ------------------

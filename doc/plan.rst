@@ -1187,3 +1187,18 @@ If the first routed run misses setup, the worst paths are read again, and
 the next levers are, in order: a larger setup margin for the repairs, SLVT
 freed at placement on the walker and unpacker alone, and useful skew on the
 capture registers of the failing cycle. Each run and its reasons go in runs/.
+
+Result
+~~~~~~
+
+The first routed run (run 19) met 1.0 ns by 98.9 ps without any of these
+levers: synthesis at 1.0 ns rebuilt both failing chains, and the repair after
+the tree took SLVT where it helped. It also took 26 scan flops into SLVT,
+against this plan, because freeing SLVT freed the barred cells too. The grade
+now bars them again after the tree, and gives the slack over 25 ps back as
+leakage in the ECO stage, with footprints kept (run 20). The signed-off grade
+(run 22) keeps +32.7 ps of setup and +8.9 ps of hold at FF, with 244 SLVT
+cells (0.92%), an idle ratio of 4.38%, 33.10 mW at peak and 1.13% and 1.31%
+of drop. Cycle M keeps +44.9 ps and the unpacker path +81.4 ps, and the worst
+path is the command unit's stream bit count (+32.4 ps with sign-off's
+extraction). Runs 18 to 22 give the paths at each step.

@@ -15,3 +15,8 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 15_eco1_record,2026-12-21,030a14f,signoff,83.5,0,9.3,0,0,3756.1,signoff --record on the ECO configuration: SIGNOFF PASS, 29 passed, 19 figures written for cmp_unit_eco1
 16_eco1_release,2026-12-21,dbc8893,signoff,83.5,0,9.3,0,0,3756.1,signoff --release on the ECO configuration: SIGNOFF PASS with nothing open, 30 passed, record 21 of 21 equal
 17_clean_release,2026-12-21,dbc8893,signoff,83.5,0,9.3,0,0,3756.1,make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed) and ECO 1 (29 passed); own checks views check and equivalence pass; 57 min 19 s
+18_grade_start,2026-12-21,4d299c0,signoff extraction,-27.5,-249.3,9.3,,,3756.1,the 1.1 layout timed at 1.0 ns: 17 endpoints fail in cycle M and the unpacker-to-source path
+19_grade_first,2026-12-21,4d299c0,route,98.9,0,9.3,0,0,,first grade layout at 1.0 ns; 1280 SLVT cells (4.85%) of which 26 scan flops; slack from sign-off extraction
+20_grade_recover,2026-12-21,3704548,route,32.9,0,9.7,0,0,,scan flops barred from SLVT and spare slack given back in the ECO stage: 375 SLVT cells (1.42%)
+21_grade_signoff,2026-12-21,3704548,signoff,33.1,0,9.7,0,0,3725.0,first whole sign-off of the grade: 27 passed; electrical (scan_en port buffer) and record failed; views check failed abstract_same (pins moved)
+22_grade_signoff,2026-12-21,358a3ce,signoff,32.7,0,8.9,0,0,3727.6,scan_en buffered and pins copied from 1.0: 28 passed and only record failed; own checks pass; views check 18 of 18 once implant obstructions are set aside; 244 SLVT cells (0.92%)
