@@ -611,7 +611,11 @@ views-check-fails`` shows the check failing on an abstract without one pin
 and with one supply shape off its bump, on constraints with a misspelled
 port, and on a chain list with two flops swapped. ``make signoff`` runs the
 check after the sign-off run. On the release layout it passed all 17 items
-(run 11's sign-off timing).
+(run 11's sign-off timing). For release 1.2, ``make grade-views-check`` adds
+an eighteenth item that compares the abstract with 1.1's line for line,
+with obstructions on implant layers set aside and named, and
+``make grade-views-check-fails`` shows it failing on the abstract without one
+pin. The grade passed all 18 items (run 22).
 
 Hold
 ~~~~
