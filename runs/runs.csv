@@ -20,3 +20,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 20_grade_recover,2026-12-21,3704548,route,32.9,0,9.7,0,0,,scan flops barred from SLVT and spare slack given back in the ECO stage: 375 SLVT cells (1.42%)
 21_grade_signoff,2026-12-21,3704548,signoff,33.1,0,9.7,0,0,3725.0,first whole sign-off of the grade: 27 passed; electrical (scan_en port buffer) and record failed; views check failed abstract_same (pins moved)
 22_grade_signoff,2026-12-21,358a3ce,signoff,32.7,0,8.9,0,0,3727.6,scan_en buffered and pins copied from 1.0: 28 passed and only record failed; own checks pass; views check 18 of 18 once implant obstructions are set aside; 244 SLVT cells (0.92%)
+23_grade_record,2026-12-21,358a3ce,signoff,32.7,0,8.9,0,0,3727.6,signoff --record on the grade's configuration: SIGNOFF PASS, 28 passed, 19 figures written for cmp_unit_1ghz

@@ -18,6 +18,25 @@ cmp_unit,setup_slack_ns,0.086254
 cmp_unit,synth_cells,22459
 cmp_unit,timed_endpoints,25892
 cmp_unit,wire_length_um,222500
+cmp_unit_1ghz,bench_cycles,39002
+cmp_unit_1ghz,bench_expand_symbols_per_lane_cycle,0.25
+cmp_unit_1ghz,bench_idle_end_ns,39002.5
+cmp_unit_1ghz,bench_idle_start_ns,36801.5
+cmp_unit_1ghz,bench_peak_end_ns,36460.5
+cmp_unit_1ghz,bench_peak_start_ns,32640.5
+cmp_unit_1ghz,bench_walk_cycles_per_step,3
+cmp_unit_1ghz,cell_area_um2,3727.61
+cmp_unit_1ghz,core_area_um2,19166.3
+cmp_unit_1ghz,die_area_um2,20407.3
+cmp_unit_1ghz,excepted_endpoints,0
+cmp_unit_1ghz,exceptions,3
+cmp_unit_1ghz,hold_slack_ns,0.008922
+cmp_unit_1ghz,period_ns,1
+cmp_unit_1ghz,power_mw,33.0953
+cmp_unit_1ghz,setup_slack_ns,0.032723
+cmp_unit_1ghz,synth_cells,22348
+cmp_unit_1ghz,timed_endpoints,25947
+cmp_unit_1ghz,wire_length_um,220690
 cmp_unit_eco1,bench_cycles,38782
 cmp_unit_eco1,bench_expand_symbols_per_lane_cycle,0.25
 cmp_unit_eco1,bench_idle_end_ns,43126.1
