@@ -25,7 +25,7 @@ Run 16 is the release run on dbc8893::
 
 Nothing was open, and ``signoff/pending`` does not exist. The run took
 22 min 46 s, slower than run 15 because CI and run 17 ran beside it on the
-same 15 cores. Commit dbc8893 is tagged v1.1.
+same 15 cores. Release 1.1 is commit dbc8893.
 
 Run 17 is ``make signoff`` from a clean clone of dbc8893, with ``build/``
 an empty folder of the clone. It rebuilt 1.0 from synthesis to GDS and its
