@@ -21,3 +21,5 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 21_grade_signoff,2026-12-21,3704548,signoff,33.1,0,9.7,0,0,3725.0,first whole sign-off of the grade: 27 passed; electrical (scan_en port buffer) and record failed; views check failed abstract_same (pins moved)
 22_grade_signoff,2026-12-21,358a3ce,signoff,32.7,0,8.9,0,0,3727.6,scan_en buffered and pins copied from 1.0: 28 passed and only record failed; own checks pass; views check 18 of 18 once implant obstructions are set aside; 244 SLVT cells (0.92%)
 23_grade_record,2026-12-21,358a3ce,signoff,32.7,0,8.9,0,0,3727.6,signoff --record on the grade's configuration: SIGNOFF PASS, 28 passed, 19 figures written for cmp_unit_1ghz
+24_grade_release,2026-12-21,2c250f0,signoff,32.7,0,8.9,0,0,3727.6,signoff --release on the grade's configuration: SIGNOFF PASS with nothing open, 29 passed, record 21 of 21 equal
+25_clean_release,2026-12-21,2c250f0,signoff,32.7,0,8.9,0,0,3727.6,make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29) and 1.2 (28); own checks, views checks and equivalence pass; DEFs byte-identical; 83 min 8 s

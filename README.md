@@ -8,86 +8,129 @@ an expansion dictionary through a private two-way cache of 16 KB, and streams th
 block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: about
 23,000 standard cells around 12 SRAM macros, with four expansion lanes.
 
-This is **release 1.1** of the block: release 1.0 with ECO 1, which puts `lines`,
-the number of L2 line requests that an operation sent, in bits 10:0 of the
-completion record ([doc/interface.rst](doc/interface.rst), *Line request count*).
-ECO 1 is a scripted stage on the routed database of 1.0 (`flow/eco1.tcl`): its RTL
-and testbench changes are patches in [eco/](eco/) that make applies to a copy, and
-it has its own sign-off configuration, `signoff/cmp_unit_eco1.toml`, with the same
-limits, a `[frozen]` table that holds it to the 1.0 layout, and its own goals. On
-commit dbc8893, `signoff run signoff/cmp_unit_eco1.toml --release` gave
-**SIGNOFF PASS** with nothing open (run 16), after the record was renewed in a run
-of its own (run 15). `make signoff` from a clean checkout of the same commit
-rebuilt and signed off both releases, each with the project's own checks and the
-views check (run 17).
+This is **release 1.2**, the block's first speed grade: the function of release
+1.1 closed at **1.0 GHz** (a 1.0 ns core clock) for a faster bin of the processor.
+It is a new implementation of 1.1's RTL from synthesis to GDS, with its own
+constraints (`constraints/func_1ghz.sdc`, `flow_1ghz.sdc`), its own build folder
+(`build/1ghz`), its own make targets (`make grade-*`, in `flow/grade.mk`) and its
+own sign-off configuration, `signoff/cmp_unit_1ghz.toml`, with the specification's
+limits for the grade. It fits the same slot in the core as 1.1: the outline, the
+macro places, the pins, the supply pins and the power grid are those of 1.0 and
+1.1, and its abstract equals 1.1's line for line apart from the obstructions on
+the SLVT implant layers. The time for the faster clock came from synthesis at
+1.0 ns and from SLVT cells on the paths that need them (244 cells, 0.92%), chosen
+as the plan's section on the speed grade and runs 18 to 22 describe. On commit
+2c250f0, `signoff run signoff/cmp_unit_1ghz.toml --release` gave **SIGNOFF PASS**
+with nothing open (run 24), after the record was renewed in a run of its own
+(run 23), and `make signoff` from a clean checkout of the same commit rebuilt and
+signed off all three releases (run 25).
 
-**Release 1.0** is the commit 07da127 (tag v1.0). `rtl/` and the 1.0 flow scripts
-and configuration are unchanged since, so make still rebuilds the 1.0 database,
-and `make signoff` still signs it off (run 17). On 07da127,
-`signoff run signoff/cmp_unit.toml --release` gave **SIGNOFF PASS** with nothing
-open (run 12), and `make signoff` from a clean checkout passed (run 13). Of what
-1.0 signs off, only the testbench's `review` step changed since, so that it fills
-its target on every seed. The make target that signs off 1.0 alone is now
-`make signoff-1.0`, and `make signoff` runs it and then `make signoff-eco1`.
+| Release | What it is | Commit | Signed off by |
+|---|---|---|---|
+| 1.0 | the block at 900 MHz | 07da127 | run 12 (`--release`), run 13 (`make signoff` from a clean checkout) |
+| 1.1 | 1.0 with ECO 1, the line request count in record bits 10:0 | dbc8893 | run 16 (`--release`), run 17 (clean `make signoff`) |
+| 1.2 | the 1.0 GHz grade of 1.1 | 2c250f0 | run 24 (`--release`), run 25 (clean `make signoff`) |
 
-![ECO 1 on the 1.0 layout](doc/images/eco1.png)
+Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
+requests that an operation sent, in bits 10:0 of the completion record
+([doc/interface.rst](doc/interface.rst), *Line request count*). ECO 1 is a scripted
+stage on the routed database of 1.0 (`flow/eco1.tcl`): its RTL and testbench
+changes are patches in [eco/](eco/) that make applies to a copy, and it has its own
+sign-off configuration, `signoff/cmp_unit_eco1.toml`, with a `[frozen]` table that
+holds it to the 1.0 layout. Release 1.2 takes its RTL and testbench from the same
+patched copy and changes neither.
 
-The picture above shows the 1.1 layout: the macros in blue, the cells of 1.0 in
-grey and the 113 cells that ECO 1 added in red. No 1.0 cell moved. It is drawn by
-`make eco1-picture` (`flow/picture_eco1.py`) and reduced to 16 colours.
+`rtl/`, the constraints and sign-off configurations of 1.0 and 1.1, and the
+defaults of the layout scripts are as released, so make still rebuilds both
+databases byte for byte, and `make signoff` signs off all three releases (`make signoff-1.0`,
+`make signoff-eco1`, `make signoff-1.2`). The layout scripts that the grade shares
+with 1.0 gained settings whose defaults are 1.0's values (`FLOW_SETTINGS` in
+`flow/flow.mk`); the grade's own settings, each with its reason, are in
+`flow/grade.mk`. Of what 1.0 signs off, only the testbench's `review` step changed
+after 07da127, so that it fills its target on every seed.
 
-[The placed block](doc/images/placed.png) shows the bank columns of the cache flush with the
-south edge, the tags between the bank pairs with the staging memories on them, the
-west edge with the core channels and the north edge with the L2 port. It is
-generated by `make flow-picture` (`flow/picture.tcl`) and reduced to 64 colours;
-[the routed block](doc/images/routed.png) is drawn by the same script
-(`make flow-picture-routed`).
+![SLVT cells of the 1.0 GHz grade](doc/images/grade_slvt.png)
 
-The peak-load IR maps of release 1.0 on [VDD](doc/images/ir_VDD.png) and
-[VSS](doc/images/ir_VSS.png) are generated by `flow/ir_map.py` from the sign-off
+The picture above shows the 1.2 layout: the macros in blue, the RVT and LVT cells
+in grey and the 244 SLVT cells in red, on the walker and command unit at the west,
+the L2 port and lanes along the top and the tag channel between the banks. It is
+drawn by `make grade-slvt-picture` (`flow/picture_grade.py`) and reduced to 16
+colours. [The routed grade](doc/images/routed_1ghz.png) is drawn by
+`make grade-picture`.
+
+[The placed block](doc/images/placed.png) of 1.0 shows the bank columns of the
+cache flush with the south edge, the tags between the bank pairs with the staging
+memories on them, the west edge with the core channels and the north edge with the
+L2 port. It is generated by `make flow-picture` (`flow/picture.tcl`) and reduced to
+64 colours; [the routed block](doc/images/routed.png) is drawn by the same script
+(`make flow-picture-routed`), and [ECO 1's cells](doc/images/eco1.png) by
+`make eco1-picture`.
+
+The peak-load IR maps of release 1.2 on [VDD](doc/images/ir_VDD_1ghz.png) and
+[VSS](doc/images/ir_VSS_1ghz.png), and of release 1.0 on [VDD](doc/images/ir_VDD.png)
+and [VSS](doc/images/ir_VSS.png), are generated by `flow/ir_map.py` from the sign-off
 run's drop (`make handoff`, or `make signoff`) and reduced to 64 colours. Each
 square is the worst drop within 2 um, from blue at none through green and yellow
-to red at 7.4 mV, on one scale for both rails. White squares hold no grid node,
-which is most of the area of each macro. The maps of 1.1 (`make handoff`, in
-`build/handoff-1.1/`) show the same worst drops, 6.4 and 7.4 mV (run 14).
+to red at the rail's worst drop (8.3 mV in 1.2, 7.4 mV in 1.0), on one scale for
+both rails. White squares hold no grid node, which is most of the area of each
+macro. The maps of 1.1 (`build/handoff-1.1/`) show the same worst drops as 1.0.
 
-![Peak-load IR map of VSS](doc/images/ir_VSS.png)
+![Peak-load IR map of VSS, release 1.2](doc/images/ir_VSS_1ghz.png)
 
 ## Targets and results
 
 Every figure below comes from a recorded run in [runs/](runs/). Run 11 is the
-whole sign-off run of the 1.0 layout and run 14 that of the 1.1 layout (`make
-signoff-eco1`), and the project's own checks passed on each. Runs 15 to 17 repeat
-run 14's figures.
+whole sign-off run of the 1.0 layout, run 14 that of the 1.1 layout (`make
+signoff-eco1`) and run 22 that of the 1.2 layout (`make signoff-1.2`), and the
+project's own checks passed on each. Later runs repeat their figures (runs 12 and
+13 for 1.0, 15 to 17 for 1.1, 23 to 25 for 1.2). The grade's targets are the
+1.0 targets at a 1.0 ns clock; where a target's figure differs, the grade's is
+given in its column.
 
-| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) |
-|---|---|---|
-| Core clock 900 MHz at SS with OCV, setup | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 |
-| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF |
-| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) |
-| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass |
-| Port registers near the mean clock arrival (5%, 55.5 ps) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps |
-| Modes: functional and scan shift | both timed at SS, TT and FF | both |
-| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan |
-| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 |
-| SLVT at most 35% of cells | 0% | 0% |
-| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW |
-| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) |
-| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 |
-| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 |
-| Planned size 46,000 cells (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4, see [doc/plan.rst](doc/plan.rst) | 22,472 |
-| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same |
-| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) |
+| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) |
+|---|---|---|---|
+| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns |
+| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF |
+| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) |
+| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns |
+| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps |
+| Modes: functional and scan shift | both timed at SS, TT and FF | both | both |
+| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% |
+| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 |
+| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) |
+| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 |
+| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns |
+| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 |
+| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 |
+| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 |
+| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same |
+| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |
+| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |
 
 The SRAM views are abstracts with typical-only timing and no characterized
 power, so every timing, power and IR figure that rests on them is an estimate;
-sign-off reads the macros at the specification's power (2.0, 1.2 and 1.5 mW).
-The RTL was frozen at commit 51adcc5 and has not changed since; release 1.1's
-RTL is that RTL with `eco/rtl.patch` applied.
+sign-off reads the macros at the specification's power (2.0, 1.2 and 1.5 mW, and
+2.222, 1.333 and 1.667 mW for the grade). The RTL was frozen at commit 51adcc5
+and has not changed since; the RTL of releases 1.1 and 1.2 is that RTL with
+`eco/rtl.patch` applied.
 
 ## Closed and open
+
+Closed for release 1.2, each with its run:
+
+- The grade is planned from the 1.1 layout timed at 1.0 ns (run 18), and the
+  plan's review found seven faults, all fixed in the plan
+  ([doc/design_review.rst](doc/design_review.rst), rows 25 to 31).
+- The first layout met 1.0 ns by far but took 26 scan flops into SLVT; the tree
+  stage now keeps the barred cells out of SLVT, and the ECO stage gives spare
+  slack back as leakage, which took SLVT from 1,280 cells to 244 (runs 19, 20, 22).
+- The scan enable port meets a buffer, and the pins are copied from 1.0's
+  floorplan, so the abstract matches 1.1's (runs 21, 22).
+- The grade is equal to the patched RTL in sign-off's `equiv` and `rtl` checks and
+  in the two-step proof of `make equiv-grade` (run 22), and its views pass the
+  views check, 18 of 18, with the abstract compared to 1.1's (run 22).
 
 Closed for release 1.1, each with its run:
 
@@ -132,6 +175,18 @@ findings, each with its run:
 
 Open points and known weaknesses (nothing is on the pending list):
 
+- The grade's abstract is not byte-identical to 1.1's: it also obstructs the
+  SLVT implant layers (4 lines), because the grade has SLVT cells. The views check
+  sets implant-layer obstructions aside and names them; pins, outline, supply pins
+  and routing-layer obstructions are equal line for line (run 22).
+- Hold at FF keeps only +8.9 ps in the grade, on a scan hop into
+  `u_command.rsp_data[26]` (run 22).
+- The grade's four-state reset check (`xprop`) runs its testbench at the 1.111 ns
+  period of 1.0, since that testbench sets its own clock; it checks values after
+  reset with zero-delay models, so the period does not enter it.
+- The grade's floorplan copies its pins from 1.0's floorplan database, so make
+  builds 1.0's floorplan before the grade's.
+
 - Mutants 105 and 108 (clock gates held open longer) survive the sign-off count,
   which runs only the top testbench; the control unit testbench catches both.
   Mutants 3, 5, 7 and 90 change nothing at the ports (run 10).
@@ -159,15 +214,17 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's self-test, lint, unit testbenches in both simulators, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check, and for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks |
+| `make ci` | the test command: the model's self-test, lint, unit testbenches in both simulators, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; and for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result of both releases from a clean checkout to GDS and the hand-off views, then for each the whole sign-off run, the IR map, the project's own checks and the views check (`make signoff-1.0`, `make signoff-eco1`) |
+| `make signoff` | every result of the three releases from a clean checkout to GDS and the hand-off views, then for each the whole sign-off run, the IR map, the project's own checks and the views check (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`) |
 | `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
 | `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
-| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/` and of 1.1 into `build/handoff-1.1/` |
-| `make views-check` | reads the hand-off views in fresh sessions, as the integration notes describe |
-| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths |
+| `make grade-gds` | the 1.0 GHz grade from the patched RTL: synthesis at 1.0 ns and every layout stage in `build/1ghz` (`make grade-synth`, `grade-place`, `grade-final` stop earlier) |
+| `make equiv-grade`, `make grade-paths` | the grade's two-step equivalence; its worst path by group with sign-off's extraction (`make grade-start-paths` for the 1.1 layout at 1.0 ns) |
+| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/` and of 1.2 into `build/handoff-1.2/` |
+| `make views-check`, `make eco1-views-check`, `make grade-views-check` | read the hand-off views of 1.0, 1.1 and 1.2 in fresh sessions, as the integration notes describe; the grade's check also compares its abstract with 1.1's |
+| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2) |
 | `make model` | the Murphi models of the cache protocol (outside CI, needs the `rumur` package) |
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
