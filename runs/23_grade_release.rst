@@ -59,3 +59,8 @@ of 20 checks, the five grade checks among them, in 21 min 17 s, beside run
 23. The grade's checks took 6 min 27 s of it (bench 110 s, placement 41 s,
 early sign-off run 160 s, floorplan check 12 s, equivalence 24 s).
 
+
+CI ran again on a clean clone of c6cbaed, which changes only the README and
+runs/ after 2c250f0, alone on the machine: 20 of 20 checks passed in 17 min
+44 s, the grade's five checks in 5 min 12 s of it (bench 107 s, placement
+35 s, early sign-off run 147 s, floorplan check 7 s, equivalence 16 s).
