@@ -1202,3 +1202,387 @@ cells (0.92%), an idle ratio of 4.38%, 33.10 mW at peak and 1.13% and 1.31%
 of drop. Cycle M keeps +44.9 ps and the unpacker path +81.4 ps, and the worst
 path is the command unit's stream bit count (+32.4 ps with sign-off's
 extraction). Runs 18 to 22 give the paths at each step.
+
+Spare cells
+-----------
+
+Releases 1.0 to 1.2 carry no spare cells, so any logic fix after tapeout needs
+every mask again. Release 1.3 is release 1.1's function at 900 MHz laid out
+anew with clusters of spare cells, so that a fix found late in chip
+integration or on first silicon can be made in the metal and via layers alone.
+It fits 1.1's slot in the core: the outline, the macro places, the pins
+(copied from 1.0's floorplan, as the grade's are), the supply pins and the
+power grid are those of 1.0 and 1.1. It takes 1.1's synthesized netlist, the
+file that 1.1's own rule makes from the patched RTL at 1.111 ns, and lays it
+out with 1.0's floorplan and stage scripts, in its own build folder
+(``build/spare``) with its own make targets (``make spare-*``) and its own
+sign-off configuration (``signoff/cmp_unit_spare.toml``), which includes the
+specification's limits for 1.0. Every target of 1.0 holds.
+
+Fixes that the spares serve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are sized for the small control fixes that are typically found
+late: a wrong condition in a state machine, a valid or ready that rises one
+cycle early, an enable that misses a case. The block's control logic shows
+what such a fix needs. The command unit's ``cmd_ready`` is a flop fed by a
+four-input AND (``rst_n``, ``port_enable``, ``cmd_valid_seen`` and the
+inverse of ``cmd_held_next``), its clock gate enable is an OR of nine
+sources, the walker and each lane step a three-bit state register, and ECO 1,
+an added 11-bit counter with its record field, took 11 flops, 34 inverters,
+27 AO32, 18 AND4 and AND5, 11 AND2, OR2 and OR3 gates and 8 others (run 14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Class of fix
+     - Example in this block
+     - Spare cells
+   * - Invert or gate a term
+     - Block ``cmd_ready`` while a new condition holds, or invert a state
+       decode in the walker's next state
+     - 1 to 3 gates (INV, NAND2 or NOR2, AND2)
+   * - Add a product term
+     - Add a source to the root gate's enable, or a case to a lane's
+       ``req_valid``
+     - 1 to 4 gates (AOI21, OAI21, AO22, AO32, OR2)
+   * - Add a register bit
+     - Delay a ready by a cycle, or hold an error flag until the record
+     - 1 flop and 1 to 3 gates, its reset through an AND2 or NOR2
+   * - Add a small counter
+     - A two- or three-bit count of beats or retries beside the unit
+     - Up to 3 flops, 3 XOR2, 2 AND2 and 3 reset gates
+   * - Re-drive or delay a net
+     - A long new wire, or a hold fix on a new path
+     - BUF
+
+A fix stays an all-layer change when it widens or adds a datapath (a bit of a
+64 or 256-bit path is dozens of flops), adds a memory port or changes a macro,
+adds a port or a clock gate, needs more than the flops of the clusters within
+reach of the fix, or needs a cell that no cluster holds (SLVT, a larger drive
+on a critical path). ECO 1 itself, 11 flops and 102 gates at the command
+unit, is such a change: the clusters within 30 um of any one command unit
+register hold at most 12 flops and 90 gates (run 26).
+
+Mix
+~~~
+
+Every cluster holds the same cells, all RVT like most of the block's logic.
+A fix can't change a cell's threshold flavour, which is an implant layer, so a
+spare is used as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 60
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Reason
+   * - flop
+     - ``SDFHx1``
+     - 2
+     - A register bit or a two-bit counter. ECO 1's new registers were
+       ``x1`` flops, and every flop of the block is a scan flop
+   * - inv
+     - ``INVx2``
+     - 3
+     - The most frequent cell of ECO 1 (35 of 113), and the kit's flop has
+       only QN. ``x2`` drives a few tens of um of new wire
+   * - buf
+     - ``BUFx2``
+     - 1
+     - A long new wire, or hold delay on a new path
+   * - nand2, nor2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Any function can be built from them when a fix needs a gate that the
+       cluster lacks
+   * - and2, or2
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - Synthesis builds this block's control from AND and OR gates (ECO 1 took
+       11), and a term is added without an extra inverter
+   * - aoi21, oai21
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - Gate or add one term of a next-state equation in one cell
+   * - ao22, ao32
+     - ``AO22x1``, ``AO32x1``
+     - 1 each
+     - A two-way select (the kit has no multiplexer), a hold-or-load
+       register input, and the counter cell that ECO 1 used 27 times
+   * - xor2
+     - ``XOR2x1``
+     - 1
+     - A counter bit, a parity or a comparison
+   * - tie
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - The low tie holds every spare input. The high tie is left unloaded as
+       the constant 1 that a fix may need
+
+A cluster is 19 cells of 2.24 um2: 17 spares and 2 tie cells.
+
+Number and cost
+~~~~~~~~~~~~~~~
+
+The trial placement of the cluster script on 1.1's netlist (run 26) gave 23
+clusters, 437 cells. The plan expects 20 to 26 clusters, 380 to 500 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 23 clusters (run 26)
+     - Basis
+   * - Spare cells, share of the 22,472 synthesized cells
+     - 437, 1.94%
+     - 19 a cluster
+   * - Cell area, share of 1.1's logic cell area
+     - 51.5 um2, about 1.4%
+     - 2.24 um2 a cluster
+   * - Utilization at the start of placement, spares counted
+     - 54.33% + 0.27 = 54.60%
+     - Area over the 19,166 um2 core; the limit is 54% within one point
+   * - Leakage at SS
+     - 0.74 uW
+     - 32 nW a cluster from the kit's Liberty, against 1.1's idle power of
+       about 1.5 mW
+   * - Clock sinks
+     - 46 flops, 1.0% more sinks, about 21 fF of clock pin
+     - On the gated branches, so they stop with their branch
+   * - Idle ratio
+     - 5.07% of 1.1, within 0.1 point
+     - Leakage only while idle
+   * - Peak power
+     - 1.1's 29.77 mW and up to 0.1 mW more
+     - The spare flops' clock pins and their tree
+
+Where they stand
+~~~~~~~~~~~~~~~~
+
+The clusters are placed by ``flow/spares.tcl`` after global placement, in
+three passes:
+
+1. A regular grid with a 25 um pitch from the core's corner (first point at
+   12.5 um). Each point moves to the nearest place within half a pitch where
+   a whole cluster may stand, or is dropped.
+2. One cluster at the centre of each control unit's registers (command,
+   dispatch, each lane, walker, packer, unpacker, cache, source and target),
+   where no cluster stands within half a pitch.
+3. While a register of a control unit is more than 25 um from every cluster,
+   one more cluster at the allowed place nearest to it.
+
+A cluster may not stand within 3 um of a macro (the halo and the macros' pin
+access), within 3 um of the core's edge (the port buffers and the pins), or in
+a bank channel or within 5 um of its ends, where the banks' wires fan out. The
+two bank channels carry the banks' address, data and hold buffers, and a soft
+blockage keeps logic out of them, so spares there would stand in the most
+crowded spot of the block. The tag channel is different. The floorplan leaves
+it open to logic, and it holds the tag compare, way select, parts of the
+walker, dispatch and lanes, at a cell density of 39% in 1.1 against 47% in
+the west and 32% in the north strip. Kept free of spares, about 450 control
+registers there would be up to 77 um from a cluster. Clusters therefore stand
+in the tag channel too, at least 3 um from its macros.
+
+The reach of a register is the Manhattan distance from its cell's centre to
+the nearest cluster, and every cluster holds every kind, so the reach is the
+same for every kind. The plan's figure is at most 30 um for every register of
+every control unit outside the bank channels. Registers that placement puts
+in a bank channel or its mouth are reported apart. In the trial (run 26):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 22 12 24
+
+   * - Unit
+     - Registers
+     - Largest reach (um)
+     - Clusters within 30 um, median and fewest
+     - In a bank channel
+     - Largest reach there (um)
+   * - command
+     - 362
+     - 23.7
+     - 4, 1
+     - 0
+     -
+   * - dispatch
+     - 594
+     - 23.4
+     - 4, 1
+     - 19
+     - 7.5
+   * - lanes 0 to 3
+     - 105 each
+     - 18.7 to 21.8
+     - 3, 2
+     - 0
+     -
+   * - walker
+     - 251
+     - 20.5
+     - 3, 1
+     - 37
+     - 40.3
+   * - packer
+     - 90
+     - 17.1
+     - 4, 3
+     - 0
+     -
+   * - unpacker
+     - 57
+     - 19.4
+     - 4, 2
+     - 0
+     -
+   * - cache
+     - 1,129
+     - 17.4
+     - 3, 1
+     - 0
+     -
+   * - source
+     - 862
+     - 20.2
+     - 3, 2
+     - 3
+     - 46.1
+   * - target
+     - 874
+     - 22.9
+     - 2, 1
+     - 0
+     -
+
+The largest fix at a typical register of a unit can draw on the clusters
+within 30 um of it: 2 to 4 clusters, so 4 to 8 flops and 30 to 60 gates, and
+at the least-served register one cluster, 2 flops and 15 gates. A fix at one
+of the walker's 37 registers in bank channel 1 takes spares up to 40 um away.
+
+Connections in the base layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Pin
+     - Connection
+     - Reason
+   * - Gate inputs, flop ``D``
+     - The cluster's ``TIELOx1``
+     - A defined level with no floating gate. A tie cell, never a rail: a
+       connection to a rail would be made on M1 beside the cell row, while the
+       tie net is routed on M2 and above, where a fix can cut it
+   * - Gate outputs, ``TIEHIx1``
+     - Unconnected
+     - No load and no wire; the fix routes them
+   * - Flop ``CLK``
+     - The clock net of the nearest register, off the always-on branch, before
+       the tree is built
+     - The tree builder balances each spare flop with the registers of its
+       branch, so a fix gets a flop already clocked with its neighbours. A
+       clock can't be added in metal with a known arrival
+   * - Flop ``SE``
+     - ``scan_en``, through its tree
+     - As every flop
+   * - Flop ``SI``, ``QN``
+     - On a scan chain, stitched by location
+     - The spare flops are shifted by every test, so a flop that a fix takes
+       is known to work, and stays on its chain after the fix, which changes
+       only its ``D`` and adds loads to ``QN``
+   * - Reset
+     - None
+     - The kit's scan flop has no reset pin, and the block resets
+       synchronously, so a fix resets its flop through a spare AND2 or NOR2
+       from the unit's reset register
+
+The tie nets have no timing path, and a spare flop's ``D`` starts no hold
+check. Each spare flop adds two chain hops, which are repaired for hold at
+FF like every scan hop, at about two buffers each. The eight chains grow from
+579 or 580 flops to about 585 (4,639 functional and 46 spare flops), so
+1.1's scan patterns don't fit 1.3, as a new layout's would not anyway. The
+tree gets 46 more sinks on the gated branches.
+
+How they are kept
+~~~~~~~~~~~~~~~~~
+
+The spares are created right after global placement, before the chains are
+stitched, legalized once with every cell, and then fixed. No later
+legalization moves them. The gates, the tie cells and the tie nets are
+``dont_touch``, so that the design and timing repairs after placement, after
+the tree and after global routing, and the ECO stage's repairs, neither size,
+buffer nor remove them. The spare flops are not ``dont_touch``, because the
+tree builder stops on a ``dont_touch`` sink. Nothing loads them but the
+chain, so setup repair can only size one on a chain hop, and the spare-cell
+report catches that. The rows are filled after global routing, before
+detailed routing, and again after the ECO stage's changes, so fill stands
+round every cluster and in the one-site gaps inside it, and the base layers
+are complete at tapeout.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix on 1.3 may change the routing layers M2 to M7 and the vias between
+them and down to the cell pins. Every cell, its place and orientation, and
+every fill cell stay, which sign-off's ``[frozen]`` table checks with
+``base_layers`` against 1.3's final database. To use a spare, the fix
+disconnects its input from the tie net and connects it to the new net,
+destroys the wires of every net it touched (the tie net among them) and
+routes them again incrementally. The tie cell's pin and the spare's pin stay
+as drawn. The cut is a wire that is no longer there. Each cluster is about 4
+um by 1.1 um with one site between its cells, and only its tie net is wired,
+so the routing over it is lighter than over the logic round it, and the tag
+channel's clusters keep 3 um from the macros' pins.
+
+Checks and expected figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spare-report-placed`` and ``make spare-report`` run the project's
+spare-cell report on the placed and on the final layout: the spares by kind
+and cluster, their share, the reach of each unit, that every spare input
+reaches a tie cell (a flop's clock, scan enable and chain input aside) and no
+spare output drives a functional load (the chain aside), and that every spare
+stands where placement put it. ``make spare-report-fails`` shows it failing
+on a spare with a floating input and on one that moved. The project's own
+checks run on 1.3 with the spares counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1 (run 14)
+     - 1.3 expected
+   * - Setup at SS, func
+     - +83.5 ps
+     - 0 to +100 ps
+   * - Hold at FF
+     - +9.3 ps
+     - +5 to +12 ps
+   * - Hold buffers
+     - 1,310
+     - 1,300 to 1,500
+   * - Spare cells, clusters
+     - none
+     - 380 to 500, 20 to 26
+   * - Largest reach outside the bank channels
+     - 
+     - at most 30 um
+   * - Utilization at the start of placement, spares counted
+     - 54.33%
+     - 54.5 to 54.7%
+   * - Peak power, idle ratio
+     - 29.77 mW, 5.07%
+     - 29.8 to 29.9 mW, 5.0 to 5.2%
+   * - IR at peak, VDD / VSS
+     - 1.02 / 1.18%
+     - same within 0.05 point
+   * - Chains
+     - 7 of 580, 1 of 579
+     - about 585 each
