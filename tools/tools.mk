@@ -250,3 +250,27 @@ equiv-grade-layout: $(GRADE_EQUIV_NETLIST) $(GRADE)/synth/cmp_unit.v
 	$(DROP_SCAN_OUT) $(GRADE)/synth/cmp_unit.v > $(EQUIV_ROOT)/grade-layout/in/synth.v
 	$(DROP_SCAN_OUT) $(GRADE_EQUIV_NETLIST) > $(EQUIV_ROOT)/grade-layout/in/layout.v
 	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/grade-layout)
+
+# Equivalence of release 1.3: the patched RTL against 1.1's synthesized netlist
+# (1.1's first step, the same file), then that netlist register by register
+# against a layout netlist of 1.3 (the final one, or the placed one in CI). The
+# spare cells have no partner, and the checker's own allowance for unread
+# registers needs plain clocks, which the clock mux is not. The layout copy is
+# compared without them, each spare flop's output held at 0 where the next
+# flop's scan input reads it; a spare that fed the logic would leave a net
+# undriven or changed, and fail the proof.
+SPARE_EQUIV_NETLIST ?= $(SPARE)/flow/final.v
+
+.PHONY: equiv-spare equiv-spare-layout
+
+equiv-spare: equiv-eco1-rtl equiv-spare-layout
+
+equiv-spare-layout: $(SPARE_EQUIV_NETLIST) $(ECO1)/synth/cmp_unit.v scripts/drop_spares.py
+	@echo "== equivalence: 1.1's synthesized netlist against $(SPARE_EQUIV_NETLIST)"
+	@rm -rf $(EQUIV_ROOT)/spare-layout
+	@mkdir -p $(EQUIV_ROOT)/spare-layout/in
+	$(DROP_SCAN_OUT) $(ECO1)/synth/cmp_unit.v > $(EQUIV_ROOT)/spare-layout/in/synth.v
+	$(DROP_SCAN_OUT) $(SPARE_EQUIV_NETLIST) > $(EQUIV_ROOT)/spare-layout/in/layout_spares.v
+	python3 scripts/drop_spares.py $(EQUIV_ROOT)/spare-layout/in/layout_spares.v $(EQUIV_ROOT)/spare-layout/in/layout.v
+	rm $(EQUIV_ROOT)/spare-layout/in/layout_spares.v
+	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/spare-layout)
