@@ -9,6 +9,7 @@ ECO1 := $(BUILD)/eco1
 ECO1_RTL_FILES = $(addprefix $(ECO1)/src/,$(RTL_FILES))
 GRADE := $(BUILD)/1ghz
 GRADE_FUNC_SDC := constraints/func_1ghz.sdc
+SPARE := $(BUILD)/spare
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS = $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4
@@ -22,6 +23,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include flow/eco1.mk
 include flow/grade.mk
+include flow/spare.mk
 include scripts/own_checks.mk
 include scripts/views.mk
 

@@ -8,6 +8,7 @@ FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/interface.tcl constraints/derates.tcl
 # release 1.0 takes their defaults
 FLOW_SETTINGS ?=
 FLOW_FLOORPLAN_INPUTS ?=
+FLOW_PLACE_INPUTS ?=
 FLOW_ENV = FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(FLOW_SETTINGS)
 FLOW_LIBRARY = flow/setup.tcl flow/scan.tcl
 
@@ -57,7 +58,7 @@ $(FLOW)/1_floorplan.odb $(FLOW)/1_floorplan.def $(FLOW)/1_floorplan.v &: $(FLOW)
 	$(call run_layout,flow/floorplan.tcl,$(FLOW)/1_floorplan.log)
 
 # Global placement, scan chains, repair and legalization
-$(FLOW)/2_place.sum: $(FLOW)/1_floorplan.odb $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/place.tcl FORCE
+$(FLOW)/2_place.sum: $(FLOW)/1_floorplan.odb $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/place.tcl $(FLOW_PLACE_INPUTS) FORCE
 	$(content_stamp)
 
 $(FLOW)/2_place.odb $(FLOW)/2_place.def $(FLOW)/2_place.v $(FLOW)/scan_chains.txt &: $(FLOW)/2_place.sum

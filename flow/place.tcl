@@ -14,6 +14,13 @@ set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density 0.65
 unset_dont_touch [get_nets scan_en]
 
+# Add the spare cells (release 1.3), before the chains are stitched so that
+# they take the spare flops by location
+if {[flow_setting FLOW_SPARES 0]} {
+  source flow/spares.tcl
+  spare_insert $results/spare_clusters.txt
+}
+
 # Stitch the chains by location and buffer the scan enable
 scan_stitch $results/scan_chains.txt
 scan_enable_tree scan_en 24
