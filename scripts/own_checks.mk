@@ -19,6 +19,8 @@ OWN_RTL ?= $(RTL_FILES)
 OWN_BENCH ?= tb/cmp_tb_pkg.sv tb/cmp_unit_tb.sv
 # Arguments of the workload run for the power windows, such as another clock period
 OWN_WORKLOAD_ARGS ?=
+# Placed DEF whose spare cells count in the utilization at the start of placement
+OWN_SPARE_DEF ?=
 
 OWN_CHECKS = scan-shift xprop utilization slvt-share idle-power
 OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -138,7 +140,8 @@ xprop-figure-cut:
 # $(1) floorplan DEF, $(2) folder, $(3) figures file
 define utilization_run
 	@mkdir -p $(2)
-	@UTILIZATION_DEF=$(1) UTILIZATION_RESULT=$(2)/result.txt $(OPENROAD) scripts/utilization.tcl > $(2)/utilization.log 2>&1; \
+	@UTILIZATION_DEF=$(1) UTILIZATION_RESULT=$(2)/result.txt $(if $(OWN_SPARE_DEF),UTILIZATION_SPARE_DEF=$(OWN_SPARE_DEF)) \
+	  $(OPENROAD) scripts/utilization.tcl > $(2)/utilization.log 2>&1; \
 	  status=$$?; grep "^utilization:" $(2)/utilization.log || tail -20 $(2)/utilization.log; \
 	  if [ -s $(2)/result.txt ]; then scripts/record_figure.sh $(3) $$(cat $(2)/result.txt); fi; exit $$status
 endef

@@ -40,6 +40,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Count the spare cells of a release that adds them after global placement
+# They stand in the placed DEF only, under names that begin with spare_.
+if {[info exists ::env(UTILIZATION_SPARE_DEF)]} {
+  set spare_def $::env(UTILIZATION_SPARE_DEF)
+  set spare_area 0.0
+  set spares 0
+  set file [open $spare_def]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*- (spare_\S+) (\S+) } $line -> name master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "utilization: $master_name of $name is in no library"
+      }
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      incr spares
+    }
+  }
+  close $file
+  if {$spares == 0} {
+    error "utilization: no spare cells in $spare_def"
+  }
+  puts [format "utilization: %d spare cells of %.1f um2 from %s, counted" $spares $spare_area $spare_def]
+  set cell_area [expr {$cell_area + $spare_area}]
+  incr cells $spares
+}
+
 # Divide by the core, the rows' outline
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]

@@ -1,0 +1,830 @@
+#!/usr/bin/env python3
+"""Spare cell report."""
+
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+import time
+
+REACH_LIMIT = 30.0
+SCAN_IN = re.compile(r"scan_in(\[\d+\])?$")
+SCAN_OUT = re.compile(r"scan_out(\[\d+\])?$")
+NETLIST_CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+VERILOG_WORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+PHYSICAL = ("DECAP", "FILLER", "TAPCELL")
+PASS_THROUGH = ("BUF", "HB")
+START = time.time()
+
+
+class InputError(Exception):
+    pass
+
+
+def say(text):
+    print(f"spares: {text}", flush=True)
+
+
+def need(path):
+    if not os.path.isfile(path):
+        raise InputError(f"missing {path}")
+    return path
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# Read cell sizes and pin directions
+def read_lefs(folder):
+    paths = sorted(glob.glob(os.path.join(folder, "*.lef")))
+    if not paths:
+        raise InputError(f"no LEF files in {folder}")
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) >= 2:
+                    macro = {"size": None, "pins": {}}
+                    macros[words[1]] = macro
+                    pin = None
+                elif macro is None:
+                    continue
+                elif words[0] == "SIZE" and len(words) >= 4 and pin is None:
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and len(words) >= 2:
+                    pin = words[1]
+                    macro["pins"][pin] = {"direction": None, "use": "SIGNAL"}
+                elif pin is not None and words[0] == "DIRECTION" and len(words) >= 2:
+                    macro["pins"][pin]["direction"] = words[1]
+                elif pin is not None and words[0] == "USE" and len(words) >= 2:
+                    macro["pins"][pin]["use"] = words[1]
+                elif words[0] == "END" and len(words) >= 2 and words[1] == pin:
+                    pin = None
+    return macros
+
+
+# Read the recipe, control units and channel mouth
+def read_flow_settings(path):
+    with open(need(path)) as script:
+        text = script.read()
+
+    def value(name):
+        match = re.search(r"^set %s (\S+)" % name, text, re.M)
+        if not match:
+            raise InputError(f"{path} sets no {name}")
+        return match.group(1)
+
+    def body(name):
+        match = re.search(r"^set %s \{(.*?)\n\}" % name, text, re.S | re.M)
+        if not match:
+            raise InputError(f"{path} sets no list {name}")
+        return match.group(1)
+
+    recipe = [(kind, master, int(count)) for kind, master, count in
+              re.findall(r"\{(\w+)\s+(\S+)\s+(\d+)\}", body("spare_recipe"))]
+    units = [(unit, pattern, exclude) for unit, pattern, exclude in
+             re.findall(r"\{(\w+)\s+\{([^}]*)\}(?:\s+\{([^}]*)\})?\}", body("spare_units"))]
+    if not recipe or not units:
+        raise InputError(f"cannot read the recipe or the control units from {path}")
+    return {
+        "recipe": recipe,
+        "tie_low": value("spare_tie_low"),
+        "tie_high": value("spare_tie_high"),
+        "units": units,
+        "channel_mouth": float(value("spare_channel_mouth")),
+    }
+
+
+# Stream the components, pins and nets of a DEF
+def read_def(path, with_nets=True):
+    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}, "soft": []}
+    components = design["components"]
+    pins = design["pins"]
+    nets = design["nets"]
+    declared = {}
+    section = None
+    statement = []
+    net = None
+    connections = None
+    skipping = False
+    number = 0
+    name = None
+
+    def fail(text):
+        raise InputError(f"{path}:{number}: {text}")
+
+    def add_component(words):
+        if len(words) < 4 or words[0] != "-" or words[-1] != ";":
+            fail("cannot read the component")
+        entry = {"master": words[2], "status": "UNPLACED", "x": None, "y": None, "orient": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                if index + 5 >= len(words) or words[index + 1] != "(" or words[index + 4] != ")":
+                    fail("cannot read the placement")
+                entry.update(status=word, x=int(words[index + 2]), y=int(words[index + 3]), orient=words[index + 5])
+        components[unescape(words[1])] = entry
+
+    with open(need(path)) as layout:
+        for number, line in enumerate(layout, 1):
+            if section is None:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    design["units"] = float(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    design["die"] = [int(word) for word in re.findall(r"-?\d+", line)]
+                elif line.startswith("BLOCKAGES "):
+                    section = "BLOCKAGES"
+                elif line.startswith(("COMPONENTS ", "PINS ", "NETS ")):
+                    section = line.split()[0]
+                    declared[section] = int(line.split()[1])
+                    if section == "NETS" and not with_nets:
+                        break
+                elif line.startswith("END DESIGN"):
+                    section = "DONE"
+                    break
+                continue
+            if line.startswith("END " + section):
+                if statement or net is not None:
+                    fail(f"the last statement of {section} is not closed")
+                section = None
+                continue
+
+            if section == "BLOCKAGES":
+                words = line.split()
+                if "PLACEMENT" in words and "SOFT" in words:
+                    numbers = [int(word) for word in words if re.match(r"-?\d+$", word)]
+                    if "RECT" not in words or len(numbers) != 4:
+                        fail("cannot read the soft blockage")
+                    design["soft"].append(numbers)
+            elif section == "COMPONENTS":
+                words = line.split()
+                if words:
+                    statement.extend(words)
+                    if words[-1] == ";":
+                        add_component(statement)
+                        statement = []
+            elif section == "PINS":
+                words = line.split()
+                if words and words[0] == "-":
+                    if len(words) < 2:
+                        fail("cannot read the pin")
+                    name = unescape(words[1])
+                    pins[name] = None
+                if "DIRECTION" in words:
+                    if name is None or words.index("DIRECTION") + 1 >= len(words):
+                        fail("cannot read the pin direction")
+                    pins[name] = words[words.index("DIRECTION") + 1]
+            elif section == "NETS":
+                if skipping:
+                    if line.rstrip().endswith(";"):
+                        skipping = False
+                        net = None
+                    continue
+                words = line.split()
+                index = 0
+                while index < len(words):
+                    word = words[index]
+                    if word == "-" and net is None and index + 1 < len(words):
+                        net = unescape(words[index + 1])
+                        connections = nets[net] = []
+                        index += 2
+                    elif word == "(" and net is not None:
+                        if index + 3 >= len(words) or words[index + 3] != ")":
+                            fail("cannot read the connection")
+                        if words[index + 1] == "PIN":
+                            connections.append((None, unescape(words[index + 2])))
+                        else:
+                            connections.append((unescape(words[index + 1]), words[index + 2]))
+                        index += 4
+                    elif word == "+" and net is not None:
+                        if line.rstrip().endswith(";"):
+                            net = None
+                        else:
+                            skipping = True
+                        break
+                    elif word == ";" and net is not None:
+                        net = None
+                        index += 1
+                    else:
+                        fail(f"unexpected {word!r} in NETS")
+
+    if design["units"] is None or not design["die"] or len(design["die"]) != 4:
+        raise InputError(f"{path}: no UNITS or DIEAREA")
+    wanted = ("COMPONENTS", "PINS", "NETS") if with_nets else ("COMPONENTS",)
+    for name in wanted:
+        if name not in declared:
+            raise InputError(f"{path}: no {name} section")
+    if with_nets and section != "DONE":
+        raise InputError(f"{path}: ends before END DESIGN")
+    for name, table in (("COMPONENTS", components), ("PINS", pins), ("NETS", nets)):
+        if name in wanted and len(table) != declared[name]:
+            raise InputError(f"{path}: {name} declares {declared[name]} but holds {len(table)}")
+    return design
+
+
+def read_chains(path):
+    listed = {}
+    with open(need(path)) as order:
+        for number, line in enumerate(order, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 3 or not words[0].isdigit() or not words[1].isdigit():
+                raise InputError(f"{path}:{number}: cannot read the line")
+            name = unescape(words[2])
+            listed[name] = listed.get(name, 0) + 1
+    return listed
+
+
+# Count the synthesized cells and their area
+def read_netlist(path, macros):
+    cells = 0
+    area = 0.0
+    with open(need(path)) as netlist:
+        for number, line in enumerate(netlist, 1):
+            match = NETLIST_CELL.match(line)
+            if not match or match.group(1) in VERILOG_WORDS:
+                continue
+            master = match.group(1)
+            if master not in macros or macros[master]["size"] is None:
+                raise InputError(f"{path}:{number}: {master} is not in the LEFs")
+            if master.startswith("fake"):
+                continue
+            width, height = macros[master]["size"]
+            cells += 1
+            area += width * height
+    if cells == 0:
+        raise InputError(f"{path}: no cells")
+    return cells, area
+
+
+class Report:
+    def __init__(self):
+        self.findings = []
+        self.notes = []
+        self.lines = []
+
+    def finding(self, check, text):
+        self.findings.append((check, text))
+
+    def write(self, text=""):
+        self.lines.append(text)
+
+    def table(self, header, rows):
+        widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
+        for row in [header] + rows:
+            self.write("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+        self.write()
+
+
+def run(args, report):
+    settings = read_flow_settings(args.recipe)
+    recipe = settings["recipe"]
+    kinds = [kind for kind, master, count in recipe]
+    reach_kinds = kinds + ["tie"]
+    say(f"recipe: {', '.join(f'{count} {kind}' for kind, master, count in recipe)}, tie-low and tie-high")
+
+    # Read the inputs
+    macros = read_lefs(args.lef_dir)
+    say(f"read {len(macros)} masters from {args.lef_dir}")
+    design = read_def(args.def_file)
+    components = design["components"]
+    nets = design["nets"]
+    ports = design["pins"]
+    say(f"read {args.def_file}: {len(components)} components, {len(ports)} pins, {len(nets)} nets "
+        f"({time.time() - START:.1f} s)")
+    if os.path.realpath(args.reference) == os.path.realpath(args.def_file):
+        reference = design
+    else:
+        reference = read_def(args.reference, with_nets=False)
+        say(f"read {args.reference}: {len(reference['components'])} components ({time.time() - START:.1f} s)")
+    chains = read_chains(args.chains)
+    say(f"read {args.chains}: {len(chains)} flops in the chains")
+    units = design["units"]
+
+    # Index the connections by instance
+    pins_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst is None:
+                if pin not in ports:
+                    raise InputError(f"{args.def_file}: net {net} names the unknown pin {pin}")
+                continue
+            if inst not in components:
+                raise InputError(f"{args.def_file}: net {net} names the unknown component {inst}")
+            pins_of.setdefault(inst, {})[pin] = net
+
+    missing_directions = set()
+
+    def master_of(inst):
+        return components[inst]["master"]
+
+    def pin_info(inst, pin):
+        macro = macros.get(master_of(inst))
+        info = macro["pins"].get(pin) if macro else None
+        if info is None or info["direction"] is None:
+            if (master_of(inst), pin) not in missing_directions:
+                missing_directions.add((master_of(inst), pin))
+                report.finding("lef", f"no direction for pin {pin} of {master_of(inst)} ({inst}) in the LEFs")
+            return None
+        return info
+
+    def port_direction(pin):
+        if ports[pin] is None and pin not in missing_directions:
+            missing_directions.add(pin)
+            report.finding("lef", f"no direction for port {pin} in the DEF")
+        return ports[pin]
+
+    def drivers(net):
+        found = []
+        for inst, pin in nets[net]:
+            if inst is None:
+                if port_direction(pin) == "INPUT":
+                    found.append((None, pin))
+            else:
+                info = pin_info(inst, pin)
+                if info and info["direction"] == "OUTPUT":
+                    found.append((inst, pin))
+        return found
+
+    def loads(net):
+        found = []
+        for inst, pin in nets[net]:
+            if inst is None:
+                if port_direction(pin) in ("OUTPUT", "INOUT"):
+                    found.append((None, pin))
+            else:
+                info = pin_info(inst, pin)
+                if info and info["direction"] in ("INPUT", "INOUT"):
+                    found.append((inst, pin))
+        return found
+
+    def label(inst, pin):
+        return f"port {pin}" if inst is None else f"{inst}/{pin}"
+
+    def size(master):
+        macro = macros.get(master)
+        if macro is None or macro["size"] is None:
+            raise InputError(f"no size for {master} in the LEFs")
+        return macro["size"]
+
+    def box(inst):
+        entry = components[inst]
+        if entry["x"] is None:
+            raise InputError(f"{inst} is not placed")
+        width, height = size(entry["master"])
+        if entry["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x = entry["x"] / units
+        y = entry["y"] / units
+        return x, y, x + width, y + height
+
+    def centre(inst):
+        x0, y0, x1, y1 = box(inst)
+        return (x0 + x1) / 2.0, (y0 + y1) / 2.0
+
+    # Find the spares and their clusters
+    kind_pattern = "|".join(re.escape(kind) for kind in kinds)
+    spare_name = re.compile(r"spare_c(\d\d)_(?:(%s)_(\d+)|(tielo|tiehi))$" % kind_pattern)
+    spares = {}
+    clusters = {}
+    for inst in components:
+        if not inst.startswith("spare_"):
+            continue
+        match = spare_name.match(inst)
+        if not match:
+            report.finding("recipe", f"{inst} ({master_of(inst)}) does not follow spare_cNN_<kind>_<i>")
+            continue
+        cluster = "c" + match.group(1)
+        kind = match.group(2) or match.group(4)
+        spares[inst] = {"cluster": cluster, "kind": kind}
+        clusters.setdefault(cluster, []).append(inst)
+    say(f"{len(spares)} spares in {len(clusters)} clusters")
+    if not spares:
+        report.finding("recipe", "the DEF holds no spare cells")
+
+    for cluster, members in sorted(clusters.items()):
+        expected = {f"spare_{cluster}_tielo": settings["tie_low"], f"spare_{cluster}_tiehi": settings["tie_high"]}
+        for kind, master, count in recipe:
+            for index in range(count):
+                expected[f"spare_{cluster}_{kind}_{index}"] = master
+        for name in sorted(set(expected) - set(members)):
+            report.finding("recipe", f"cluster {cluster} lacks {name} ({expected[name]})")
+        for name in sorted(set(members) - set(expected)):
+            report.finding("recipe", f"cluster {cluster} holds {name} ({master_of(name)}) beyond the recipe")
+        for name in sorted(set(members) & set(expected)):
+            if master_of(name) != expected[name]:
+                report.finding("recipe", f"{name} is {master_of(name)}, the recipe gives {expected[name]}")
+
+    def spare_tie_output(inst, pin):
+        return inst in spares and spares[inst]["kind"] in ("tielo", "tiehi") \
+            and pin_info(inst, pin) is not None and pin_info(inst, pin)["direction"] == "OUTPUT"
+
+    # Check that an input hangs on a spare tie cell
+    def check_tied(inst, pin):
+        net = pins_of.get(inst, {}).get(pin)
+        if net is None:
+            report.finding("input", f"{inst}/{pin} is unconnected (floating)")
+            return
+        sources = drivers(net)
+        if len(sources) != 1 or not spare_tie_output(*sources[0]):
+            named = ", ".join(label(*source) for source in sources) or "nothing"
+            report.finding("input", f"{inst}/{pin} is on net {net}, driven by {named}, not by a spare tie cell")
+            return
+        tie = sources[0][0]
+        if spares[tie]["cluster"] != spares[inst]["cluster"]:
+            report.notes.append(f"{inst}/{pin} is tied by {tie} of another cluster")
+
+    def signal_pins(inst, direction):
+        macro = macros.get(master_of(inst))
+        if macro is None:
+            report.finding("lef", f"{master_of(inst)} ({inst}) is not in the LEFs")
+            return []
+        return [pin for pin, info in macro["pins"].items()
+                if info["direction"] == direction and info["use"] not in ("POWER", "GROUND")]
+
+    def is_register(inst):
+        return not inst.startswith("spare_") and master_of(inst).startswith("SDFH")
+
+    # Accept a net that clocks a register, or a clock buffer's net of CLK pins only
+    def clock_net(net):
+        sinks = loads(net)
+        if any(inst is not None and pin == "CLK" and is_register(inst) for inst, pin in sinks):
+            return True
+        sources = drivers(net)
+        return len(sources) == 1 and sources[0][0] is not None \
+            and master_of(sources[0][0]).startswith(("BUF", "ICG")) \
+            and all(inst is not None and pin == "CLK" for inst, pin in sinks)
+
+    # Accept a net that reaches a register's SE, or the scan_en port's net
+    def scan_enable_net(net):
+        return any(inst is None and pin == "scan_en" for inst, pin in nets[net]) \
+            or any(inst is not None and pin == "SE" and is_register(inst) for inst, pin in loads(net))
+
+    def input_of(inst):
+        inputs = signal_pins(inst, "INPUT")
+        return pins_of.get(inst, {}).get(inputs[0]) if len(inputs) == 1 else None
+
+    def output_of(inst):
+        outputs = signal_pins(inst, "OUTPUT")
+        return pins_of.get(inst, {}).get(outputs[0]) if len(outputs) == 1 else None
+
+    # Trace a scan input back through buffers to a QN or a scan_in port
+    def scan_source(net):
+        for _ in range(64):
+            sources = drivers(net)
+            if len(sources) != 1:
+                return False, f"{len(sources)} drivers"
+            inst, pin = sources[0]
+            if inst is None:
+                return bool(SCAN_IN.match(pin)), label(inst, pin)
+            master = master_of(inst)
+            if pin == "QN" and master.startswith(("SDF", "DFF")):
+                return True, label(inst, pin)
+            if not master.startswith(PASS_THROUGH):
+                return False, f"{label(inst, pin)} ({master})"
+            net = input_of(inst)
+            if net is None:
+                return False, f"{label(inst, pin)} with no input"
+        return False, "a loop"
+
+    # Follow a QN through buffers and delay cells to its sinks
+    def chain_sinks(net):
+        sinks = []
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in loads(net):
+                if inst is not None and master_of(inst).startswith(PASS_THROUGH):
+                    following = output_of(inst)
+                    if following is not None:
+                        pending.append(following)
+                    continue
+                sinks.append((inst, pin))
+        return sinks
+
+    def chain_sink(inst, pin):
+        if inst is None:
+            return bool(SCAN_OUT.match(pin))
+        return pin == "SI"
+
+    # Check the connections of each spare
+    flop_clocks = {}
+    for inst in sorted(spares):
+        kind = spares[inst]["kind"]
+        if master_of(inst) not in macros:
+            report.finding("lef", f"{master_of(inst)} ({inst}) is not in the LEFs")
+            continue
+        connected = pins_of.get(inst, {})
+        if kind in ("tielo", "tiehi"):
+            for pin in signal_pins(inst, "OUTPUT"):
+                net = connected.get(pin)
+                if kind == "tielo" and net != f"spare_{spares[inst]['cluster']}_low":
+                    report.finding("tie", f"{inst}/{pin} is on net {net or 'none'}, not spare_{spares[inst]['cluster']}_low")
+                if net is None:
+                    continue
+                for sink, sink_pin in loads(net):
+                    tied = sink in spares and (spares[sink]["kind"] not in ("flop", "tielo", "tiehi") or sink_pin == "D")
+                    if not tied:
+                        report.finding("output", f"{inst}/{pin} drives a functional load {label(sink, sink_pin)}")
+            continue
+
+        if kind == "flop":
+            check_tied(inst, "D")
+            for pin, test, check, what in (("CLK", clock_net, "clock", "a clock net"),
+                                           ("SE", scan_enable_net, "scan_enable", "the scan enable tree")):
+                net = connected.get(pin)
+                if net is None:
+                    report.finding(check, f"{inst}/{pin} is unconnected (floating)")
+                elif not test(net):
+                    report.finding(check, f"{inst}/{pin} is on net {net}, not on {what}")
+                elif pin == "CLK":
+                    flop_clocks[inst] = net
+            net = connected.get("SI")
+            if net is None:
+                report.finding("scan_in", f"{inst}/SI is unconnected (floating)")
+            else:
+                good, source = scan_source(net)
+                if not good:
+                    report.finding("scan_in", f"{inst}/SI is on net {net}, traced to {source}, not to a scan chain")
+            if chains.get(inst, 0) != 1:
+                report.finding("chain", f"{inst} stands {chains.get(inst, 0)} times in {args.chains}")
+            net = connected.get("QN")
+            if net is not None:
+                for sink, sink_pin in chain_sinks(net):
+                    if not chain_sink(sink, sink_pin):
+                        report.finding("output", f"{inst}/QN drives a functional load {label(sink, sink_pin)}")
+            continue
+
+        for pin in signal_pins(inst, "INPUT"):
+            check_tied(inst, pin)
+        for pin in signal_pins(inst, "OUTPUT"):
+            net = connected.get(pin)
+            if net is None:
+                continue
+            for sink, sink_pin in loads(net):
+                report.finding("output", f"{inst}/{pin} drives a functional load {label(sink, sink_pin)}")
+    say(f"checked the connections of {len(spares)} spares")
+
+    # Compare the places with the reference layout
+    reference_spares = {name: entry for name, entry in reference["components"].items() if name.startswith("spare_")}
+    checked_spares = {name: entry for name, entry in components.items() if name.startswith("spare_")}
+    reference_units = reference["units"]
+    for name in sorted(set(reference_spares) - set(checked_spares)):
+        report.finding("place", f"{name} is missing, but stands in the reference")
+    for name in sorted(set(checked_spares) - set(reference_spares)):
+        report.finding("place", f"{name} is new, not in the reference")
+    for name in sorted(set(checked_spares) & set(reference_spares)):
+        was = reference_spares[name]
+        now = checked_spares[name]
+        if now["x"] is None or was["x"] is None:
+            report.finding("place", f"{name} is not placed in both layouts")
+            continue
+        if (now["x"] / units, now["y"] / units) != (was["x"] / reference_units, was["y"] / reference_units):
+            report.finding("place", f"{name} moved from ({was['x'] / reference_units:.3f}, {was['y'] / reference_units:.3f}) "
+                           f"to ({now['x'] / units:.3f}, {now['y'] / units:.3f}) um")
+        if now["orient"] != was["orient"]:
+            report.finding("place", f"{name} re-oriented from {was['orient']} to {now['orient']}")
+        if now["status"] != "FIXED":
+            report.finding("place", f"{name} is {now['status']}, not FIXED")
+    say(f"compared the places of {len(checked_spares)} spares with {args.reference}")
+
+    # Take the channels from the floorplan's soft blockages
+    boxes = [box(inst) for inst, entry in components.items() if entry["master"].startswith("fake")]
+    mouth = settings["channel_mouth"]
+    channels = [(x0 / units, y0 / units - mouth, x1 / units, y1 / units + mouth) for x0, y0, x1, y1 in design["soft"]]
+    say(f"{len(boxes)} macros, {len(channels)} channels")
+
+    # Sort the registers by control unit
+    registers = []
+    outside_units = 0
+    for inst in components:
+        if not is_register(inst):
+            continue
+        unit = None
+        for name, pattern, exclude in settings["units"]:
+            if fnmatch.fnmatchcase(inst, pattern) and not (exclude and fnmatch.fnmatchcase(inst, exclude)):
+                unit = name
+                break
+        if unit is None:
+            outside_units += 1
+            continue
+        # Count a register over a macro as one in a channel, as the layout flow does
+        x, y = centre(inst)
+        in_channel = any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in channels + boxes)
+        registers.append((unit, inst, x, y, in_channel))
+
+    # Measure the reach to each kind of spare
+    places = {kind: [] for kind in reach_kinds}
+    for inst, spare in spares.items():
+        kind = "tie" if spare["kind"] in ("tielo", "tiehi") else spare["kind"]
+        places[kind].append(centre(inst))
+    for kind in reach_kinds:
+        if not places[kind]:
+            report.finding("reach", f"the layout holds no {kind} spare, so no register reaches one")
+    measured = [kind for kind in reach_kinds if places[kind]]
+    stats = {}
+    worst = 0.0
+    worst_channel = 0.0
+    too_far = []
+    for unit, inst, x, y, in_channel in registers:
+        row = stats.setdefault((unit, in_channel), {"count": 0, "max": {}, "sum": {}})
+        row["count"] += 1
+        reach = 0.0
+        far_kind = None
+        for kind in measured:
+            distance = min(abs(x - px) + abs(y - py) for px, py in places[kind])
+            row["max"][kind] = max(row["max"].get(kind, 0.0), distance)
+            row["sum"][kind] = row["sum"].get(kind, 0.0) + distance
+            if distance > reach:
+                reach = distance
+                far_kind = kind
+        if in_channel:
+            worst_channel = max(worst_channel, reach)
+        else:
+            worst = max(worst, reach)
+            if reach > REACH_LIMIT:
+                too_far.append((reach, unit, inst, far_kind))
+    for reach, unit, inst, kind in sorted(too_far, reverse=True):
+        report.finding("reach", f"{inst} ({unit}) is {reach:.1f} um from the nearest {kind} spare, over {REACH_LIMIT:.1f} um")
+    in_channels = sum(1 for register in registers if register[4])
+    say(f"{len(registers)} registers in the control units, {in_channels} of them in channels, "
+        f"{outside_units} outside the units")
+    say(f"reach outside the channels at most {worst:.1f} um (limit {REACH_LIMIT:.1f} um), "
+        f"in the channels at most {worst_channel:.1f} um")
+
+    # Add up the area and the share of the cells
+    logic_cells = 0
+    logic_area = 0.0
+    for inst, entry in components.items():
+        master = entry["master"]
+        if inst.startswith("spare_") or master.startswith(("fake",) + PHYSICAL):
+            continue
+        width, height = size(master)
+        logic_cells += 1
+        logic_area += width * height
+    spare_area = {inst: size(master_of(inst))[0] * size(master_of(inst))[1] for inst in spares}
+    total_area = sum(spare_area.values())
+    synth = None
+    if args.synth_netlist:
+        synth = read_netlist(args.synth_netlist, macros)
+        say(f"read {args.synth_netlist}: {synth[0]} cells, {synth[1]:.1f} um2")
+    elif args.synth_cells:
+        synth = (args.synth_cells, None)
+
+    # Write the report
+    figures = [("spare_cells", len(spares)), ("spare_clusters", len(clusters)), ("spare_area_um2", f"{total_area:.2f}"),
+               ("logic_cells", logic_cells), ("logic_area_um2", f"{logic_area:.2f}"),
+               ("spare_share_cells_pct", f"{100.0 * len(spares) / max(logic_cells, 1):.2f}"),
+               ("spare_share_area_pct", f"{100.0 * total_area / max(logic_area, 1e-9):.2f}")]
+    if synth:
+        figures += [("synth_cells", synth[0]), ("spare_share_synth_cells_pct", f"{100.0 * len(spares) / synth[0]:.2f}")]
+        if synth[1]:
+            figures += [("synth_area_um2", f"{synth[1]:.2f}"),
+                        ("spare_share_synth_area_pct", f"{100.0 * total_area / synth[1]:.2f}")]
+    figures += [("registers", len(registers)), ("registers_in_channels", in_channels),
+                ("spare_reach_max_um", f"{worst:.2f}"), ("spare_reach_channel_max_um", f"{worst_channel:.2f}"),
+                ("spare_reach_limit_um", f"{REACH_LIMIT:.1f}")]
+
+    report.write(f"Spare cells of {args.def_file}")
+    report.write(f"Reference layout {args.reference}, chains {args.chains}")
+    report.write()
+    report.write("Spares by kind")
+    rows = []
+    masters = {kind: master for kind, master, count in recipe}
+    masters.update(tielo=settings["tie_low"], tiehi=settings["tie_high"])
+    for kind in kinds + ["tielo", "tiehi"]:
+        members = [inst for inst in spares if spares[inst]["kind"] == kind]
+        rows.append([kind, masters[kind], len(members), f"{sum(spare_area[inst] for inst in members):.3f}"])
+    rows.append(["total", "", len(spares), f"{total_area:.3f}"])
+    report.table(["kind", "master", "cells", "area_um2"], rows)
+
+    report.write("Spares by cluster (centre of the cells' bounding box)")
+    rows = []
+    for cluster, members in sorted(clusters.items()):
+        cluster_boxes = [box(inst) for inst in members]
+        x = (min(b[0] for b in cluster_boxes) + max(b[2] for b in cluster_boxes)) / 2.0
+        y = (min(b[1] for b in cluster_boxes) + max(b[3] for b in cluster_boxes)) / 2.0
+        clocks = sorted({flop_clocks[inst] for inst in members if inst in flop_clocks})
+        rows.append([cluster, f"{x:.2f}", f"{y:.2f}", len(members), f"{sum(spare_area[inst] for inst in members):.3f}",
+                     ",".join(clocks) or "-"])
+    report.table(["cluster", "x_um", "y_um", "cells", "area_um2", "clock"], rows)
+
+    report.write("Share of the cells (logic: standard cells less fill, decaps, taps and spares)")
+    rows = [["layout logic", logic_cells, f"{100.0 * len(spares) / max(logic_cells, 1):.2f}",
+             f"{logic_area:.1f}", f"{100.0 * total_area / max(logic_area, 1e-9):.2f}"]]
+    if synth:
+        rows.append(["synthesized", synth[0], f"{100.0 * len(spares) / synth[0]:.2f}",
+                     f"{synth[1]:.1f}" if synth[1] else "-",
+                     f"{100.0 * total_area / synth[1]:.2f}" if synth[1] else "-"])
+    report.table(["against", "cells", "spare_cells_pct", "area_um2", "spare_area_pct"], rows)
+
+    report.write(f"Reach in um, register centre to the nearest spare centre of each kind, max/mean "
+                 f"(limit {REACH_LIMIT:.1f} um outside the channels)")
+    rows = []
+    for name, pattern, exclude in settings["units"]:
+        for in_channel in (False, True):
+            row = stats.get((name, in_channel))
+            if row is None:
+                continue
+            if in_channel:
+                cells = [f"{row['max'][kind]:.1f}" if kind in row["max"] else "-" for kind in reach_kinds]
+                rows.append([f"{name} (channel)", row["count"]] + cells)
+            else:
+                cells = [f"{row['max'][kind]:.1f}/{row['sum'][kind] / row['count']:.1f}" if kind in row["max"] else "-"
+                         for kind in reach_kinds]
+                rows.append([name, row["count"]] + cells)
+    report.table(["unit", "registers"] + reach_kinds, rows)
+    if outside_units:
+        report.write(f"{outside_units} registers belong to no control unit and are not measured.")
+        report.write()
+    report.write(f"Channels ({len(channels)}, in um)")
+    for x0, y0, x1, y1 in channels:
+        report.write(f"  x {x0:.2f} to {x1:.2f}, y {y0:.2f} to {y1:.2f}")
+    report.write()
+
+    checks = ["recipe", "input", "clock", "scan_enable", "scan_in", "chain", "output", "tie", "place", "reach", "lef"]
+    counts = {check: 0 for check in checks}
+    for check, text in report.findings:
+        counts[check] = counts.get(check, 0) + 1
+    report.write("Checks")
+    report.table(["check", "findings"], [[check, counts[check]] for check in counts])
+    if report.notes:
+        report.write("Notes")
+        for text in report.notes:
+            report.write(f"  {text}")
+        report.write()
+    return figures, counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare cell report")
+    parser.add_argument("--def", dest="def_file", required=True, help="layout to check")
+    parser.add_argument("--reference", required=True, help="placed layout that fixed the spares")
+    parser.add_argument("--chains", required=True, help="scan chain order")
+    parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--recipe", required=True, help="layout script that holds spare_recipe")
+    parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--synth-netlist", help="synthesized netlist, for the share")
+    parser.add_argument("--synth-cells", type=int, help="synthesized cell count, for the share")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    report = Report()
+    figures = []
+    counts = {}
+    try:
+        figures, counts = run(args, report)
+    except InputError as error:
+        report.finding("input_files", f"cannot run: {error}")
+    except Exception as error:
+        report.finding("input_files", f"cannot run: {type(error).__name__}: {error}")
+
+    shown = {}
+    for check, text in report.findings:
+        shown[check] = shown.get(check, 0) + 1
+        if shown[check] <= 40:
+            say(f"FAIL  {check}: {text}")
+    for check, count in shown.items():
+        if count > 40:
+            say(f"FAIL  {check}: {count - 40} more in report.txt")
+    for check, count in counts.items():
+        if count == 0:
+            say(f"pass  {check}")
+    for text in report.notes[:10]:
+        say(f"note  {text}")
+
+    report.write("Findings")
+    for check, text in report.findings:
+        report.write(f"  FAIL  {check}: {text}")
+    if not report.findings:
+        report.write("  none")
+    with open(os.path.join(args.out, "report.txt"), "w") as out:
+        out.write("\n".join(report.lines) + "\n")
+    figures.append(("findings", len(report.findings)))
+    with open(os.path.join(args.out, "figures.txt"), "w") as out:
+        out.writelines(f"{key} {value}\n" for key, value in figures)
+    for key, value in figures:
+        if key.startswith(("spare_", "registers")):
+            say(f"{key} {value}")
+    say(f"wrote {args.out}/report.txt and figures.txt in {time.time() - START:.1f} s")
+
+    if report.findings:
+        say(f"FAIL ({len(report.findings)} findings)")
+        sys.exit(1)
+    say("PASS")
+
+
+if __name__ == "__main__":
+    main()
