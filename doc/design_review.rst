@@ -410,3 +410,137 @@ seven rows below were found and fixed in the plan.
      - The plan says that scan hops get the same hold repair as in 1.1.
      - Sign-off's hold in shift mode
      - Fixed in the plan. Passes, run 22 (+8.9 ps at FF)
+
+Review of the spare cells
+-------------------------
+
+The plan's section on spare cells was reviewed before the first run of
+release 1.3, against the requirements, the plan and the job, with the trial
+placement of the first cluster script (23 clusters of 19 cells), the kit's LEF
+and Liberty files, and a probe on the placed database. The review worked a fix
+in the command unit's record path, a walker next-state fix that needs a flop,
+a fix in a lane, a spare flop's hold and chain, a tie cell with many loads,
+fill beside a cluster and a spare in a crowded spot, and recomputed the
+counts, areas, shares, leakage, clock load and chain lengths. The counts,
+areas, leakage, clock load, reach table and the keeping of the spares worked
+out, and so did the tie cells (no fanout or capacitance limit, routed on M2
+to M4) and the fill (it carries only M1 obstructions and the rails, and every
+tie pin was reached through it). The twelve rows below were found and fixed
+in the plan and the cluster script before the first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 32
+     - Walker next state with a flop. Both spare flops of a cluster took the
+       clock of the nearest register of any unit, so the flops within 8 to 20
+       um of ``u_walker.state`` were on the expansion branch, stopped while
+       the walker runs, and the nearest compression-branch flop was 64 um
+       away. The command unit's own cluster took the packer's branch.
+     - serious
+     - Three flops a cluster, one on each gated branch (root, compression,
+       expansion). Flop reach is measured on the register's own branch. The
+       always-on branch is listed as an all-layer change.
+     - The spare-cell report's clock and reach items
+     - Fixed in the plan and script. Run 27
+   * - 33
+     - Fill beside a cluster and routing room. The spares were legalized with
+       every other cell, so 17 of 23 clusters held logic cells (34 in one),
+       and the track use over several clusters was higher than round them,
+       against the plan's claim.
+     - serious
+     - Each cluster is laid on legal sites and fixed before the other cells
+       are legalized, with a ring and its rows' free ends kept as hard
+       placement blockages until the route stage fills the rows.
+     - The spare-cell report's footprint item
+     - Fixed in the plan and script. Run 27
+   * - 34
+     - A lane fix is made four times, once in each lane, and the four lanes'
+       state registers shared three clusters, so three of each complex gate
+       against the four or more that the lane example needs.
+     - serious
+     - Four clusters or more within 30 um of every control unit's register
+       centre, and the plan states that a lane fix takes four of each cell.
+     - The spare-cell report's lane item
+     - Fixed in the plan and script. Run 27
+   * - 35
+     - A three-bit counter needs three XOR2, and a cluster held one, so at 62%
+       of the target unit's registers and 34% of the walker's fewer than three
+       stood within 30 um.
+     - serious
+     - Two XOR2 a cluster, and the counter class draws on two or three
+       clusters.
+     - The spare-cell report's counter share
+     - Fixed in the plan and script. Run 27
+   * - 36
+     - The cut in metal. With ``dont_touch`` on a spare gate and its tie net,
+       the database refused to disconnect or connect the gate's input.
+     - serious
+     - The plan's metal-only steps first clear ``dont_touch`` on exactly the
+       spares that a fix takes and on their tie nets.
+     - The metal-only ECO's own steps
+     - Fixed in the plan. Not yet exercised; the next job's ECO does
+   * - 37
+     - The four-state reset check ran on 1.1's synthesized netlist, which has
+       no spare flops, while the plan said the own checks count the spares,
+       and the floorplan check's utilization leaves the spares out unsaid.
+     - serious
+     - For 1.3 the check simulates the final netlist. The plan says which
+       figure leaves the spares out.
+     - The own checks on 1.3
+     - Fixed in the plan and make file. Run 27
+   * - 38
+     - Hold buffers were estimated at two a spare flop hop, 1,300 to 1,500
+       in all, while the trial's 92 spare hops took 7 and its layout 1,234,
+       and a flop added to a chain adds one hop, not two.
+     - serious
+     - The plan gives the measured basis and 1,200 to 1,350.
+     - The hold census
+     - Fixed in the plan. Run 27
+   * - 39
+     - The job asks for no spares in the channels between the macros, and
+       the plan put clusters in the tag channel without naming the departure.
+     - serious
+     - The plan names it and gives its reason (488 control registers there,
+       up to 77 um from a cluster otherwise); the tag channel's clusters keep
+       3 um from the macros and get the same ring.
+     - The spare-cell report's reach and footprint items
+     - Stated in the plan. Run 27
+   * - 40
+     - ECO 1's cell counts added up to 98, not 102, and the inverters were
+       given as 34 and 35, not 36.
+     - minor
+     - The counts from the ECO's cone file.
+     -
+     - Fixed in the plan
+   * - 41
+     - The 3 um core-edge rule was tested on the planned centre, and the
+       legalized cells of two clusters stood 2.70 and 2.97 um from the edge.
+     - minor
+     - Clusters are laid on legal sites and fixed at the tested place.
+     - The spare-cell report's place item
+     - Fixed in the script. Run 27
+   * - 42
+     - The reach table measured to cluster centres, while the report
+       measures to each kind's cells (25.3 um against 23.7 um).
+     - minor
+     - The plan says how its table is measured and that the report gives
+       each kind and branch.
+     - The spare-cell report
+     - Fixed in the plan
+   * - 43
+     - The plan said setup repair could size a spare flop, while every scan
+       flop is barred from repair; it left out that the router also moves
+       neighbouring and clock wires in a metal-only fix; and it did not name
+       the two grade settings that 1.3 takes.
+     - minor
+     - Wording.
+     -
+     - Fixed in the plan
