@@ -44,7 +44,8 @@ bench-ci:
 
 # Run every check of continuous integration
 CI_CHECKS = model-test lint unit unit-sim bench-sim bench-ci synth place equiv flow-early flow-check flow-check-fails eco1-lint eco1-unit eco1-bench \
-  grade-bench grade-place grade-early grade-flow-check grade-equiv-placed
+  grade-bench grade-place grade-early grade-flow-check grade-equiv-placed \
+  spare-place spare-report-placed spare-flow-check spare-early spare-equiv-placed
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 
@@ -79,12 +80,13 @@ unit:
 	@echo "== unit: cache"
 	$(MAKE) -f tests/unit/cache.mk cache-test CACHE_BUILD=$(BUILD)/unit/cache
 
-# Sign off releases 1.0, 1.1 (ECO 1) and 1.2 (the 1.0 GHz grade), each with the project's own checks
+# Sign off releases 1.0, 1.1 (ECO 1), 1.2 (the 1.0 GHz grade) and 1.3 (spare cells), each with the project's own checks
 # Each runs even when one before it fails, so that one run shows every miss.
 signoff:
 	@status=0; \
 	make --no-print-directory signoff-1.0 || status=1; \
 	make --no-print-directory signoff-eco1 || status=1; \
 	make --no-print-directory signoff-1.2 || status=1; \
+	make --no-print-directory signoff-1.3 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status

@@ -39,6 +39,16 @@ if {[check_antennas] > 0} {
   repair_antennas -jumper_only
 }
 
+# Open the spare clusters' rings to the fill (release 1.3)
+# They are the block's only hard placement blockages.
+if {[flow_setting FLOW_SPARES 0]} {
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
 # Fill the rows before detailed routing
 # Decap placed after routing can break the spacing to wires that are already
 # there. Every threshold flavour needs fillers of its own implant.

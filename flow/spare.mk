@@ -141,10 +141,12 @@ spare-bench: $(ECO1_SRC)/patched
 
 # The project's own checks on the layout of release 1.3
 # The spare cells of the placed layout count in the utilization at the start of
-# placement, since they are added after global placement.
+# placement, since they are added after global placement, and the four-state
+# reset check simulates the final netlist, which holds the spare flops.
 SPARE_OWN_VARS = OWN=$(SPARE)/checks-own OWN_FLOW=$(SPARE_FLOW) OWN_LAYOUT=$(SPARE_FLOW)/final OWN_SPEF=$(SPARE_FLOW)/5_eco.spef \
   OWN_FLOORPLAN=$(SPARE_FLOW)/1_floorplan.def OWN_SYNTH=$(SPARE_NETLIST) OWN_RTL='$(ECO1_RTL_FILES)' \
-  OWN_BENCH='$(ECO1_SRC)/tb/cmp_tb_pkg.sv $(ECO1_SRC)/tb/cmp_unit_tb.sv' OWN_SPARE_DEF=$(SPARE_FLOW)/2_place.def
+  OWN_BENCH='$(ECO1_SRC)/tb/cmp_tb_pkg.sv $(ECO1_SRC)/tb/cmp_unit_tb.sv' OWN_SPARE_DEF=$(SPARE_FLOW)/2_place.def \
+  OWN_XPROP_NETLIST=$(SPARE_FLOW)/final.v
 
 spare-own-checks: $(ECO1_SRC)/patched
 	@make --no-print-directory own-checks $(SPARE_OWN_VARS)

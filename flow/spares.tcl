@@ -3,14 +3,15 @@
 # The plan's section "Spare cells" gives the reasons for each choice here. The
 # spares are created after global placement, in clusters that each hold the
 # same cells, on a regular pitch over the standard-cell area and denser where
-# the control units' registers stand, never in the bank channels. They
-# are legalized once and then fixed, so that no later step moves them.
+# the control units' registers stand, never in the bank channels. Each cluster
+# is placed on legal sites and fixed before the other cells are legalized, with
+# a ring kept free of logic round it until the rows are filled.
 
 # The cells of one cluster: kind, master and count
 # RVT, as most of the block's logic; a swap of threshold flavour would change
 # an implant layer, so a metal-only fix takes the spare as it stands.
 set spare_recipe {
-  {flop  SDFHx1_ASAP7_75t_R  2}
+  {flop  SDFHx1_ASAP7_75t_R  3}
   {inv   INVx2_ASAP7_75t_R   3}
   {buf   BUFx2_ASAP7_75t_R   1}
   {nand2 NAND2x1_ASAP7_75t_R 2}
@@ -21,24 +22,39 @@ set spare_recipe {
   {oai21 OAI21x1_ASAP7_75t_R 1}
   {ao22  AO22x1_ASAP7_75t_R  1}
   {ao32  AO32x1_ASAP7_75t_R  1}
-  {xor2  XOR2x1_ASAP7_75t_R  1}
+  {xor2  XOR2x1_ASAP7_75t_R  2}
 }
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 
+# The clock gate whose branch clocks each spare flop, by its index
+# One flop of every cluster on each gated branch, so that a fix finds a flop
+# that runs with the unit it changes.
+set spare_flop_gates {u_root_gate.u_gate u_compress_gate.u_gate u_expand_gate.u_gate}
+
 # Where clusters stand, in um
 # pitch: the regular grid; a point of the grid is at most pitch/2 + pitch/2
 # from the nearest cluster, under the plan's reach of 30 um.
+# unit_clusters: clusters within unit_reach of the centre of each control
+# unit's registers, so that a fix made four times (one in each lane) or a small
+# counter finds its cells. unit_gap: kept between the clusters that pass adds.
 # target: the reach to which clusters are added at the control units.
 # macro_clearance: kept from every macro edge, for the macros' pin access and
 # the halo. channel_mouth: kept past each end of a bank channel, where its wires
 # fan out. core_margin: kept from the core's edge, where the port buffers stand.
+# ring_x, ring_y: kept free of logic round each cluster until the rows are
+# filled, as routing room and pin access for a later fix.
 set spare_pitch 25.0
+set spare_unit_clusters 4
+set spare_unit_reach 30.0
+set spare_unit_gap 10.0
 set spare_target 25.0
 set spare_macro_clearance 3.0
 set spare_channel_mouth 5.0
 set spare_core_margin 3.0
-set spare_max_clusters 60
+set spare_ring_x 0.54
+set spare_ring_y 0.27
+set spare_max_clusters 32
 
 # The control units, by the names of their registers
 # The lanes are four units of their own inside the dispatch module.
@@ -119,8 +135,9 @@ proc spare_allowed {x y half_w half_h keepouts core} {
 }
 
 # The allowed point nearest (x, y), searched on a 0.5 um lattice out to a radius
-proc spare_snap {x y radius half_w half_h keepouts core} {
-  if {[spare_allowed $x $y $half_w $half_h $keepouts $core]} {
+# With a gap, the point also keeps that far from the given centres.
+proc spare_snap {x y radius half_w half_h keepouts core {gap 0.0} {centres {}}} {
+  if {[spare_allowed $x $y $half_w $half_h $keepouts $core] && ($gap == 0.0 || [spare_reach $x $y $centres] >= $gap)} {
     return [list $x $y]
   }
   set best {}
@@ -134,7 +151,7 @@ proc spare_snap {x y radius half_w half_h keepouts core} {
       }
       set px [expr {$x + $i * 0.5}]
       set py [expr {$y + $j * 0.5}]
-      if {[spare_allowed $px $py $half_w $half_h $keepouts $core]} {
+      if {[spare_allowed $px $py $half_w $half_h $keepouts $core] && ($gap == 0.0 || [spare_reach $px $py $centres] >= $gap)} {
         set best [list $px $py]
         set best_d $d
       }
@@ -198,12 +215,12 @@ proc spare_reach {x y centres} {
 
 # Choose the cluster centres
 # First the regular grid, each point moved to the nearest allowed place within
-# half a pitch; then one cluster at the centre of each control unit's
-# registers; then, while a control unit's register outside the channels is
-# further than the target from every cluster, one at the allowed place nearest
-# to the furthest such register.
+# half a pitch; then, for each control unit, clusters near the centre of its
+# registers until enough stand within reach of it; then, while a control
+# unit's register outside the channels is further than the target from every
+# cluster, one at the allowed place nearest to the furthest such register.
 proc spare_centres {half_w half_h} {
-  global spare_pitch spare_target spare_max_clusters spare_units
+  global spare_pitch spare_target spare_max_clusters spare_units spare_unit_clusters spare_unit_reach spare_unit_gap
   set block [ord::get_db_block]
   set core_box [$block getCoreArea]
   set core [list [spare_um [$core_box xMin]] [spare_um [$core_box yMin]] [spare_um [$core_box xMax]] [spare_um [$core_box yMax]]]
@@ -238,8 +255,23 @@ proc spare_centres {half_w half_h} {
     if {$n == 0} {
       continue
     }
-    set point [spare_snap [expr {$sx / $n}] [expr {$sy / $n}] $spare_pitch $half_w $half_h $keepouts $core]
-    if {$point ne "" && [spare_reach {*}$point $centres] > $spare_pitch / 2.0} {
+    set ux [expr {$sx / $n}]
+    set uy [expr {$sy / $n}]
+    while {[llength $centres] < $spare_max_clusters} {
+      set near 0
+      foreach c $centres {
+        if {abs([lindex $c 0] - $ux) + abs([lindex $c 1] - $uy) <= $spare_unit_reach} {
+          incr near
+        }
+      }
+      if {$near >= $spare_unit_clusters} {
+        break
+      }
+      set point [spare_snap $ux $uy $spare_unit_reach $half_w $half_h $keepouts $core $spare_unit_gap $centres]
+      if {$point eq "" || abs([lindex $point 0] - $ux) + abs([lindex $point 1] - $uy) > $spare_unit_reach} {
+        puts [format "spares: %s has %d clusters within %.0f um of its centre, and no place for more" $unit $near $spare_unit_reach]
+        break
+      }
       lappend centres [list {*}$point unit:$unit]
     }
   }
@@ -276,11 +308,30 @@ proc spare_centres {half_w half_h} {
   list $centres $channels $macros
 }
 
-# Create one cluster's cells in two rows about its centre
-proc spare_cluster_cells {index cx cy} {
-  global spare_recipe spare_tie_low spare_tie_high
-  set block [ord::get_db_block]
+# Split a cluster's cells into two rows of about equal width
+# Each cell is followed by one free site. Returns the rows and the wider width.
+proc spare_rows {cells} {
   set db [ord::get_db]
+  set site 0.054
+  set total 0.0
+  foreach cell $cells {
+    set total [expr {$total + [spare_um [[$db findMaster [lindex $cell 1]] getWidth]] + $site}]
+  }
+  set rows {{} {}}
+  set widths {0.0 0.0}
+  set width 0.0
+  foreach cell $cells {
+    set row [expr {$width < $total / 2.0 ? 0 : 1}]
+    set cell_width [expr {[spare_um [[$db findMaster [lindex $cell 1]] getWidth]] + $site}]
+    lset rows $row [concat [lindex $rows $row] [list $cell]]
+    lset widths $row [expr {[lindex $widths $row] + $cell_width}]
+    set width [expr {$width + $cell_width}]
+  }
+  list $rows [expr {max([lindex $widths 0], [lindex $widths 1])}]
+}
+
+proc spare_cluster_list {index} {
+  global spare_recipe spare_tie_low spare_tie_high
   set tag [format c%02d $index]
   set cells {}
   foreach entry $spare_recipe {
@@ -290,123 +341,178 @@ proc spare_cluster_cells {index cx cy} {
     }
   }
   lappend cells [list spare_${tag}_tielo $spare_tie_low] [list spare_${tag}_tiehi $spare_tie_high]
+}
 
-  # Split the cells into two rows of about equal width, one site apart
-  set site 0.054
-  set total 0.0
-  foreach cell $cells {
-    set total [expr {$total + [spare_um [[$db findMaster [lindex $cell 1]] getWidth]] + $site}]
-  }
-  set rows {{} {}}
-  set width 0.0
-  foreach cell $cells {
-    set row [expr {$width < $total / 2.0 ? 0 : 1}]
-    lset rows $row [concat [lindex $rows $row] [list $cell]]
-    set width [expr {$width + [spare_um [[$db findMaster [lindex $cell 1]] getWidth]] + $site}]
-  }
-
-  # Lay each row out from the left, on the placement rows nearest the centre
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set row_height 0.270
-  set core_y [spare_um [[$block getCoreArea] yMin]]
-  set base_row [expr {int(floor(($cy - $core_y) / $row_height))}]
-  set created {}
-  for {set r 0} {$r < 2} {incr r} {
-    set row_cells [lindex $rows $r]
-    set row_width 0.0
-    foreach cell $row_cells {
-      set row_width [expr {$row_width + [spare_um [[$db findMaster [lindex $cell 1]] getWidth]] + $site}]
+# Fixed cells and earlier clusters, as boxes in um
+proc spare_obstacles {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
     }
-    set x [expr {$cx - $row_width / 2.0}]
-    set y [expr {$core_y + ($base_row + $r) * $row_height}]
-    foreach cell $row_cells {
+  }
+  return $boxes
+}
+
+proc spare_overlaps {x0 y0 x1 y1 boxes} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Place one cluster on legal sites about its centre, fixed
+# The two rows nearest the centre are taken, and the cluster slides along them
+# in steps of ten sites, then up or down by two rows at a time, until it clears
+# the taps and the other clusters and still keeps its clearances. Returns the
+# cells and the ring's box in um.
+proc spare_place_cluster {index cx cy keepouts core obstacles} {
+  global spare_ring_x spare_ring_y
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set site 0.054
+  set row_height 0.270
+  lassign [spare_rows [spare_cluster_list $index]] rows width
+  set core_x [spare_um [[$block getCoreArea] xMin]]
+  set core_y [spare_um [[$block getCoreArea] yMin]]
+  set base_row [expr {int(round(($cy - $core_y) / $row_height)) - 1}]
+  set half_w [expr {$width / 2.0 + $spare_ring_x}]
+  set half_h [expr {$row_height + $spare_ring_y}]
+
+  set x0 ""
+  foreach row_step {0 2 -2 4 -4 6 -6 8 -8} {
+    set y0 [expr {$core_y + ($base_row + $row_step) * $row_height}]
+    set y1 [expr {$y0 + 2 * $row_height}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+      set try [expr {$core_x + round(($cx - $width / 2.0 - $core_x) / $site + 10 * $step) * $site}]
+      set centre [expr {$try + $width / 2.0}]
+      if {![spare_allowed $centre [expr {($y0 + $y1) / 2.0}] $half_w $half_h $keepouts $core]} {
+        continue
+      }
+      if {![spare_overlaps [expr {$try - $spare_ring_x}] [expr {$y0 - $spare_ring_y}] [expr {$try + $width + $spare_ring_x}] \
+            [expr {$y1 + $spare_ring_y}] $obstacles]} {
+        set x0 $try
+        break
+      }
+    }
+    if {$x0 ne ""} {
+      break
+    }
+  }
+  if {$x0 eq ""} {
+    error "spares: no free sites for cluster $index at ($cx, $cy)"
+  }
+
+  # Lay each row out from the left, in the row's own orientation
+  set cells {}
+  set ends {}
+  for {set r 0} {$r < 2} {incr r} {
+    set y [expr {$y0 + $r * $row_height}]
+    set orient R0
+    foreach row [$block getRows] {
+      if {abs([spare_um [lindex [$row getOrigin] 1]] - $y) < 0.001} {
+        set orient [$row getOrient]
+        break
+      }
+    }
+    set x $x0
+    foreach cell [lindex $rows $r] {
       lassign $cell name master_name
       set master [$db findMaster $master_name]
       set inst [odb::dbInst_create $block $master $name]
-      set xs [expr {int(round($x / $site)) * int(round($site * $dbu))}]
-      $inst setLocation $xs [expr {int(round($y * $dbu))}]
-      $inst setPlacementStatus PLACED
-      lappend created $inst
+      $inst setOrient $orient
+      $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
+      $inst setPlacementStatus FIRM
+      lappend cells $inst
       set x [expr {$x + [spare_um [$master getWidth]] + $site}]
     }
+    lappend ends [expr {$x - $site}]
   }
-  return $created
+
+  # Keep logic out of the ring and the rows' free ends
+  # A hard blockage may not cover a fixed cell, so the ring is four strips and
+  # each row's free end a strip of its own.
+  set x1 [expr {$x0 + $width + $spare_ring_x}]
+  set strips [list \
+    [list [expr {$x0 - $spare_ring_x}] [expr {$y0 - $spare_ring_y}] $x1 $y0] \
+    [list [expr {$x0 - $spare_ring_x}] $y1 $x1 [expr {$y1 + $spare_ring_y}]] \
+    [list [expr {$x0 - $spare_ring_x}] $y0 $x0 $y1]]
+  for {set r 0} {$r < 2} {incr r} {
+    set y [expr {$y0 + $r * $row_height}]
+    lappend strips [list [lindex $ends $r] $y $x1 [expr {$y + $row_height}]]
+  }
+  foreach strip $strips {
+    lassign $strip sx0 sy0 sx1 sy1
+    odb::dbBlockage_create $block [expr {int(round($sx0 * $dbu))}] [expr {int(round($sy0 * $dbu))}] \
+      [expr {int(round($sx1 * $dbu))}] [expr {int(round($sy1 * $dbu))}]
+  }
+  set ring [list [expr {$x0 - $spare_ring_x}] [expr {$y0 - $spare_ring_y}] $x1 [expr {$y1 + $spare_ring_y}]]
+  list $cells $ring
 }
 
-# The clock net of the nearest functional register, off the always-on branch
-# Before the tree, a register's clock net is its clock gate's output.
-proc spare_clock_net {x y} {
-  set best NULL
-  set best_d 1e9
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set driver_free 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match u_free_gate* [[$iterm getInst] getName]]} {
-        set driver_free 1
-      }
-    }
-    if {$driver_free} {
-      continue
-    }
-    set bbox [$inst getBBox]
-    set d [expr {abs([spare_um [$bbox xMin]] - $x) + abs([spare_um [$bbox yMin]] - $y)}]
-    if {$d < $best_d} {
-      set best $net
-      set best_d $d
-    }
-  }
-  return $best
-}
-
-# Create, connect and legalize every cluster, then fix the spares
+# Create, connect and fix every cluster, then legalize the other cells
 # Every input of a gate and each flop's data input hang on the cluster's tie-low
 # cell; the tie-high cell is left unloaded, as the constant 1 that a fix may
-# need. Gate outputs stay unconnected. Each flop is clocked from the branch of
-# its nearest register and has its scan enable on scan_en; the chains take it
-# when they are stitched by location. Gates and tie cells, and the tie nets,
-# are kept from every repair by dont_touch; the flops are left free of it,
-# because the tree builder stops on a dont_touch sink.
+# need. Gate outputs stay unconnected. Flop k is clocked from the branch of
+# the k-th gate of spare_flop_gates and has its scan enable on scan_en; the
+# chains take the flops when they are stitched by location. Gates and tie
+# cells, and the tie nets, are kept from every repair by dont_touch; the flops
+# are left free of it, because the tree builder stops on a dont_touch sink, and
+# no repair can size them since every scan flop is barred from repair.
 proc spare_insert {clusters_file} {
-  global spare_recipe
+  global spare_flop_gates spare_ring_x spare_ring_y
   set block [ord::get_db_block]
   set db [ord::get_db]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-  # The footprint of a cluster, for the keep-outs
-  set total 0.0
-  foreach entry $spare_recipe {
-    lassign $entry kind master_name count
-    set total [expr {$total + $count * ([spare_um [[$db findMaster $master_name] getWidth]] + 0.054)}]
-  }
-  set half_w [expr {($total / 2.0 + 1.0) / 2.0}]
-  set half_h 0.54
-
+  # The footprint of a cluster with its ring, for the keep-outs
+  lassign [spare_rows [spare_cluster_list 0]] rows width
+  set half_w [expr {$width / 2.0 + $spare_ring_x}]
+  set half_h [expr {0.270 + $spare_ring_y}]
   lassign [spare_centres $half_w $half_h] centres channels macros
+  set core_box [$block getCoreArea]
+  set core [list [spare_um [$core_box xMin]] [spare_um [$core_box yMin]] [spare_um [$core_box xMax]] [spare_um [$core_box yMax]]]
+  lassign [spare_keepouts] keepouts
+
+  # The branches' clock nets, before the tree
+  set clock_nets {}
+  foreach gate $spare_flop_gates {
+    set net [[[$block findInst $gate] findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      error "spares: $gate drives no clock net"
+    }
+    lappend clock_nets $net
+  }
+
   set scan_enable [[$block findBTerm scan_en] getNet]
+  set obstacles [spare_obstacles]
   set out [open $clusters_file w]
-  puts $out "# cluster x_um y_um why clock_net (flow/spares.tcl); the placed positions are in the DEF"
+  puts $out "# cluster x_um y_um why (flow/spares.tcl); the cells' places are in the DEF"
   set index 0
   set spares {}
+  set centres_xy {}
   foreach centre $centres {
     lassign $centre cx cy why
     set tag [format c%02d $index]
-    set cells [spare_cluster_cells $index $cx $cy]
+    lassign [spare_place_cluster $index $cx $cy $keepouts $core $obstacles] cells ring
+    lappend obstacles $ring
+    lassign $ring rx0 ry0 rx1 ry1
+    lappend centres_xy [list [expr {($rx0 + $rx1) / 2.0}] [expr {($ry0 + $ry1) / 2.0}]]
     set tie_net [odb::dbNet_create $block spare_${tag}_low]
-    set clock_net [spare_clock_net $cx $cy]
     foreach inst $cells {
       set master_name [[$inst getMaster] getName]
       if {[string match TIELO* $master_name]} {
         [$inst findITerm L] connect $tie_net
       } elseif {[string match SDFH* $master_name]} {
+        set branch [lindex [split [$inst getName] _] end]
         [$inst findITerm D] connect $tie_net
         [$inst findITerm SE] connect $scan_enable
-        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm CLK] connect [lindex $clock_nets $branch]
       } elseif {![string match TIEHI* $master_name]} {
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} {
@@ -420,25 +526,18 @@ proc spare_insert {clusters_file} {
       lappend spares $inst
     }
     $tie_net setDoNotTouch 1
-    puts $out [format "%s %.2f %.2f %s %s" $tag $cx $cy $why [$clock_net getName]]
+    puts $out [format "%s %.2f %.2f %s" $tag [expr {($rx0 + $rx1) / 2.0}] [expr {($ry0 + $ry1) / 2.0}] $why]
     incr index
   }
   close $out
   global_connect
 
-  # Legalize every cell with the spares among them, then fix the spares
+  # Legalize the other cells round the fixed clusters and their rings
   detailed_placement
-  foreach inst $spares {
-    $inst setPlacementStatus FIRM
-  }
 
   # Measure the reach on the legalized registers
   set channel_registers 0
   set worst 0.0
-  set centres_xy {}
-  foreach c $centres {
-    lappend centres_xy [lrange $c 0 1]
-  }
   foreach r [spare_registers $channels $macros] {
     lassign $r unit name x y in_channel
     if {$in_channel} {

@@ -15,6 +15,8 @@ OWN_SPEF ?= $(firstword $(wildcard $(OWN_LAYOUT).spef $(OWN_FLOW)/5_eco.spef))
 OWN_CHAINS ?= $(OWN_FLOW)/scan_chains.txt
 OWN_FLOORPLAN ?= $(OWN_FLOW)/1_floorplan.def
 OWN_SYNTH ?= $(BUILD)/synth/cmp_unit.v
+# Netlist of the four-state reset check: the synthesized one, or a layout netlist
+OWN_XPROP_NETLIST ?= $(OWN_SYNTH)
 OWN_RTL ?= $(RTL_FILES)
 OWN_BENCH ?= tb/cmp_tb_pkg.sv tb/cmp_unit_tb.sv
 # Arguments of the workload run for the power windows, such as another clock period
@@ -113,11 +115,11 @@ define xprop_figure
 endef
 
 xprop: $(OWN)/cells/models.f
-	@echo "== reset X-propagation: RTL and $(OWN_SYNTH)"
-	$(call need_inputs,$(OWN_SYNTH))
+	@echo "== reset X-propagation: RTL and $(OWN_XPROP_NETLIST)"
+	$(call need_inputs,$(OWN_XPROP_NETLIST))
 	@mkdir -p $(OWN)/xprop
 	@{ cat $(OWN)/cells/rvt.f; printf '%s\n' $(MACRO_MODELS) $(OWN_RTL) tests/own/xprop_tb.sv; } > $(OWN)/xprop/rtl.f
-	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(MACRO_MODELS) $(OWN_SYNTH) tests/own/xprop_tb.sv; } > $(OWN)/xprop/netlist.f
+	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(MACRO_MODELS) $(OWN_XPROP_NETLIST) tests/own/xprop_tb.sv; } > $(OWN)/xprop/netlist.f
 	$(call xprop_run,rtl,$(OWN)/xprop/rtl.f,own_rtl_sim,,$(OWN)/xprop)
 	$(call xprop_run,netlist,$(OWN)/xprop/netlist.f,own_gate_sim,$(call own_sim_define,GATE_NETLIST),$(OWN)/xprop)
 	$(call xprop_figure,$(OWN)/xprop,$(OWN_FIGURES),rtl.log netlist.log)
@@ -125,9 +127,9 @@ xprop: $(OWN)/cells/models.f
 # Feed a netlist in which the cmd_ready register has lost its reset
 xprop-fails: $(OWN)/cells/models.f
 	@echo "== reset X-propagation on a netlist with a reset cut"
-	$(call need_inputs,$(OWN_SYNTH))
+	$(call need_inputs,$(OWN_XPROP_NETLIST))
 	@mkdir -p $(OWN)/xprop-fails
-	@python3 scripts/cut_reset.py $(OWN_SYNTH) 'u_command.cmd_ready$$' $(OWN)/xprop-fails/cut.v
+	@python3 scripts/cut_reset.py $(OWN_XPROP_NETLIST) 'u_command.cmd_ready$$' $(OWN)/xprop-fails/cut.v
 	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(MACRO_MODELS) $(OWN)/xprop-fails/cut.v tests/own/xprop_tb.sv; } > $(OWN)/xprop-fails/netlist.f
 	$(call xprop_run,netlist,$(OWN)/xprop-fails/netlist.f,own_gate_sim,$(call own_sim_define,GATE_NETLIST),$(OWN)/xprop-fails)
 	$(call expect_failure,$(OWN_MAKE) xprop-figure-cut,$(OWN)/xprop-fails/netlist.log,cmd_ready was unknown)

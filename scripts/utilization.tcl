@@ -47,8 +47,14 @@ if {[info exists ::env(UTILIZATION_SPARE_DEF)]} {
   set spare_area 0.0
   set spares 0
   set file [open $spare_def]
+  set in_components 0
   while {[gets $file line] >= 0} {
-    if {[regexp {^\s*- (spare_\S+) (\S+) } $line -> name master_name]} {
+    if {[regexp {^COMPONENTS } $line]} {
+      set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      set in_components 0
+    }
+    if {$in_components && [regexp {^\s*- (spare_\S+) (\S+) } $line -> name master_name]} {
       set master [[ord::get_db] findMaster $master_name]
       if {$master eq "NULL"} {
         error "utilization: $master_name of $name is in no library"
