@@ -7,11 +7,11 @@ ECO1_PATCHES := eco/rtl.patch eco/tb.patch
 
 # Copy the sources and apply the patches
 # The copy is made again only when a source or a patch changes its contents.
+# The stamp's scratch file is named by the shell's process, since several
+# make runs of the releases may check it at once.
 $(ECO1)/src.sum: $(RTL_FILES) $(MACRO_MODELS) rtl/lint.vlt $(wildcard tb/*.sv tests/unit/*.sv tests/unit/*.mk) $(ECO1_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 
 $(ECO1_SRC)/patched: $(ECO1)/src.sum
 	@echo "== ECO 1 sources"

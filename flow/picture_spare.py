@@ -16,14 +16,16 @@ GROUPS = [
 ]
 SPARE = re.compile(r"spare_c(\d\d)_([a-z0-9]+?)(_\d+)?$")
 
-# Read the channel mouth from the layout flow's spare script
-mouth = None
+# Read the channel mouth and the ring from the layout flow's spare script
+settings = {}
 for line in open(globals().get("spares_tcl", "flow/spares.tcl")):
     words = line.split()
-    if words[:2] == ["set", "spare_channel_mouth"]:
-        mouth = float(words[2])
-if mouth is None:
-    raise SystemExit("picture: no spare_channel_mouth in the spare script")
+    if len(words) >= 3 and words[0] == "set" and words[1] in ("spare_channel_mouth", "spare_ring_x", "spare_ring_y"):
+        settings[words[1]] = float(words[2])
+for name in ("spare_channel_mouth", "spare_ring_x", "spare_ring_y"):
+    if name not in settings:
+        raise SystemExit(f"picture: no {name} in the spare script")
+mouth = settings["spare_channel_mouth"]
 
 # Read cell sizes from the kit's LEF files
 sizes = {}
@@ -37,10 +39,12 @@ for path in glob.glob(lef_dir + "/*.lef"):
             sizes[macro] = (float(words[1]), float(words[3]))
 
 # Read the die, the soft blockages and the placed components
+# Only the soft blockages are drawn as channels, because the hard ones are the clusters' rings.
 units = 1000.0
 die = None
 components = []
 soft = []
+hard = 0
 section = None
 for line in open(def_file):
     if line.startswith("UNITS DISTANCE MICRONS"):
@@ -52,8 +56,10 @@ for line in open(def_file):
         section = line.split()[0]
     elif line.startswith("END "):
         section = None
-    elif section == "BLOCKAGES" and "SOFT" in line:
+    elif section == "BLOCKAGES" and "PLACEMENT" in line and "SOFT" in line:
         soft.append([float(n) / units for n in re.findall(r"-?\d+", line)])
+    elif section == "BLOCKAGES" and "PLACEMENT" in line:
+        hard += 1
     elif section == "COMPONENTS" and line.strip().startswith("- "):
         match = re.match(r"\s*- (\S+) (\S+) .*(PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
         if match:
@@ -86,12 +92,12 @@ for name, master, x, y in components:
     top.shapes(layers[kind]).insert(pya.DBox(x, y, x + width, y + height))
     counts[kind] += 1
 for box in clusters.values():
-    top.shapes(layers["cluster"]).insert(box.enlarged(0.6, 0.6))
+    top.shapes(layers["cluster"]).insert(box.enlarged(settings["spare_ring_x"], settings["spare_ring_y"]))
 
 # Add a legend to the right of the die
 legend_x = die[2] + 6.0
 row = 0
-for kind, label in [(group[0], group[1]) for group in GROUPS] + [("cluster", "cluster outline"), ("channel", "channel and mouths"),
+for kind, label in [(group[0], group[1]) for group in GROUPS] + [("cluster", "cluster ring"), ("channel", "channel and mouths"),
                                                                  ("macro", "macro")]:
     y = die[3] - 8.0 - row * 9.0
     top.shapes(layers[kind]).insert(pya.DBox(legend_x, y, legend_x + 5.0, y + 5.0))
@@ -99,7 +105,7 @@ for kind, label in [(group[0], group[1]) for group in GROUPS] + [("cluster", "cl
     row += 1
 spares = sum(counts[group[0]] for group in GROUPS)
 print(f"picture: {counts['macro']} macros, {counts['cell']} other cells, {spares} spares in {len(clusters)} clusters, "
-      f"{len(soft)} channels")
+      f"{len(soft)} channels, {hard} hard placement blockages not drawn")
 print("picture: " + ", ".join(f"{counts[group[0]]} {group[1]}" for group in GROUPS))
 
 # Draw and save

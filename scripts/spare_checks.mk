@@ -34,7 +34,7 @@ spare-report:
 	$(call spare_report_run,$(SPARE_FLOW)/final.def,$(SPARE_FLOW)/2_place.def,$(SPARE)/spare-report)
 	@exit $$(cat $(SPARE)/spare-report/status)
 
-# Break one spare in each of two copies, and look for the finding that names it
+# Break the spares in each of four copies, and look for the finding that names the change
 spare-report-fails:
 	@echo "== spare report on bad copies of $(SPARE_REPORT_BAD_SOURCE)"
 	$(call spare_inputs,$(SPARE_REPORT_BAD_SOURCE) $(SPARE_FLOW)/2_place.def $(SPARE_REPORT_CHAINS) $(SPARE_REPORT_NETLIST))
@@ -42,15 +42,23 @@ spare-report-fails:
 	@mkdir -p $(SPARE_REPORT_BAD)
 	@python3 scripts/spare_report_bad.py untie $(SPARE_REPORT_BAD_SOURCE) $(SPARE_REPORT_BAD)/untied.def $(SPARE_REPORT_BAD)/untied.edit
 	@python3 scripts/spare_report_bad.py move $(SPARE_REPORT_BAD_SOURCE) $(SPARE_REPORT_BAD)/moved.def $(SPARE_REPORT_BAD)/moved.edit
+	@python3 scripts/spare_report_bad.py swapclock $(SPARE_REPORT_BAD_SOURCE) $(SPARE_REPORT_BAD)/swapped.def $(SPARE_REPORT_BAD)/swapped.edit
+	@python3 scripts/spare_report_bad.py crowd $(SPARE_REPORT_BAD_SOURCE) $(SPARE_REPORT_BAD)/crowded.def $(SPARE_REPORT_BAD)/crowded.edit
 	$(call spare_report_run,$(SPARE_REPORT_BAD)/untied.def,$(SPARE_FLOW)/2_place.def,$(SPARE_REPORT_BAD)/untied)
 	$(call spare_report_run,$(SPARE_REPORT_BAD)/moved.def,$(SPARE_FLOW)/2_place.def,$(SPARE_REPORT_BAD)/moved)
-	@for bad in untied moved; do \
+	$(call spare_report_run,$(SPARE_REPORT_BAD)/swapped.def,$(SPARE_FLOW)/2_place.def,$(SPARE_REPORT_BAD)/swapped)
+	$(call spare_report_run,$(SPARE_REPORT_BAD)/crowded.def,$(SPARE_FLOW)/2_place.def,$(SPARE_REPORT_BAD)/crowded)
+	@for bad in untied moved swapped crowded; do \
 	  if [ "$$(cat $(SPARE_REPORT_BAD)/$$bad/status)" = 0 ]; then echo "the report passed the $$bad copy"; exit 1; fi; done
 	@grep -qF "spares: FAIL  input: $$(cat $(SPARE_REPORT_BAD)/untied.edit) is unconnected" $(SPARE_REPORT_BAD)/untied/report.log \
 	  || { echo "the report failed, but not on the untied input $$(cat $(SPARE_REPORT_BAD)/untied.edit)"; exit 1; }
 	@grep -qF "spares: FAIL  place: $$(cat $(SPARE_REPORT_BAD)/moved.edit) moved" $(SPARE_REPORT_BAD)/moved/report.log \
 	  || { echo "the report failed, but not on the moved spare $$(cat $(SPARE_REPORT_BAD)/moved.edit)"; exit 1; }
-	@echo "the report failed on both bad copies, as it must"
+	@grep -qF "spares: FAIL  branch: $$(cat $(SPARE_REPORT_BAD)/swapped.edit) is on the branch of" $(SPARE_REPORT_BAD)/swapped/report.log \
+	  || { echo "the report failed, but not on the spare flop $$(cat $(SPARE_REPORT_BAD)/swapped.edit) on another branch"; exit 1; }
+	@grep -qF "spares: FAIL  cluster: $$(cat $(SPARE_REPORT_BAD)/crowded.edit) (" $(SPARE_REPORT_BAD)/crowded/report.log \
+	  || { echo "the report failed, but not on the logic cell $$(cat $(SPARE_REPORT_BAD)/crowded.edit) inside a cluster"; exit 1; }
+	@echo "the report failed on all four bad copies, as it must"
 
 spare-cells-picture:
 	@echo "== spare picture"

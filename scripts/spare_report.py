@@ -16,11 +16,18 @@ NETLIST_CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 VERILOG_WORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 PHYSICAL = ("DECAP", "FILLER", "TAPCELL")
 PASS_THROUGH = ("BUF", "HB")
+CLOCK_PASS = ("BUF", "INV", "CKINV", "HB")
+XOR_COUNTER = 3
 START = time.time()
 
 
 class InputError(Exception):
     pass
+
+
+def branch_name(gate):
+    match = re.match(r"u_(\w+?)_gate\.u_gate$", gate or "")
+    return match.group(1) if match else str(gate)
 
 
 def say(text):
@@ -71,7 +78,7 @@ def read_lefs(folder):
     return macros
 
 
-# Read the recipe, control units and channel mouth
+# Read the recipe, control units, flop branches, ring and channel mouth
 def read_flow_settings(path):
     with open(need(path)) as script:
         text = script.read()
@@ -94,18 +101,24 @@ def read_flow_settings(path):
              re.findall(r"\{(\w+)\s+\{([^}]*)\}(?:\s+\{([^}]*)\})?\}", body("spare_units"))]
     if not recipe or not units:
         raise InputError(f"cannot read the recipe or the control units from {path}")
+    match = re.search(r"^set spare_flop_gates \{([^}]*)\}", text, re.M)
+    if not match or not match.group(1).split():
+        raise InputError(f"{path} sets no list spare_flop_gates")
     return {
         "recipe": recipe,
         "tie_low": value("spare_tie_low"),
         "tie_high": value("spare_tie_high"),
         "units": units,
         "channel_mouth": float(value("spare_channel_mouth")),
+        "flop_gates": match.group(1).split(),
+        "ring_x": float(value("spare_ring_x")),
+        "ring_y": float(value("spare_ring_y")),
     }
 
 
 # Stream the components, pins and nets of a DEF
 def read_def(path, with_nets=True):
-    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}, "soft": []}
+    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}, "soft": [], "hard": 0}
     components = design["components"]
     pins = design["pins"]
     nets = design["nets"]
@@ -163,6 +176,8 @@ def read_def(path, with_nets=True):
                     if "RECT" not in words or len(numbers) != 4:
                         fail("cannot read the soft blockage")
                     design["soft"].append(numbers)
+                elif "PLACEMENT" in words:
+                    design["hard"] += 1
             elif section == "COMPONENTS":
                 words = line.split()
                 if words:
@@ -390,6 +405,15 @@ def run(args, report):
         x0, y0, x1, y1 = box(inst)
         return (x0 + x1) / 2.0, (y0 + y1) / 2.0
 
+    def dbu_box(inst):
+        entry = components[inst]
+        if entry["x"] is None:
+            raise InputError(f"{inst} is not placed")
+        width, height = size(entry["master"])
+        if entry["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return entry["x"], entry["y"], entry["x"] + int(round(width * units)), entry["y"] + int(round(height * units))
+
     # Find the spares and their clusters
     kind_pattern = "|".join(re.escape(kind) for kind in kinds)
     spare_name = re.compile(r"spare_c(\d\d)_(?:(%s)_(\d+)|(tielo|tiehi))$" % kind_pattern)
@@ -519,6 +543,38 @@ def run(args, report):
             return bool(SCAN_OUT.match(pin))
         return pin == "SI"
 
+    # Trace a clock net back through the tree's buffers and inverters to its clock gate
+    # Returns the gate, or None and what the trace ended on.
+    traced = {}
+
+    def clock_gate(net):
+        start = net
+        if start in traced:
+            return traced[start]
+        result = (None, "a loop")
+        for _ in range(64):
+            sources = drivers(net)
+            if len(sources) != 1:
+                result = (None, f"net {net} with {len(sources)} drivers")
+                break
+            inst, pin = sources[0]
+            if inst is None:
+                result = (None, label(inst, pin))
+                break
+            master = master_of(inst)
+            if master.startswith("ICG"):
+                result = (inst, label(inst, pin))
+                break
+            if not master.startswith(CLOCK_PASS):
+                result = (None, f"{label(inst, pin)} ({master})")
+                break
+            net = input_of(inst)
+            if net is None:
+                result = (None, f"{label(inst, pin)} with no input")
+                break
+        traced[start] = result
+        return result
+
     # Check the connections of each spare
     flop_clocks = {}
     for inst in sorted(spares):
@@ -577,6 +633,43 @@ def run(args, report):
                 report.finding("output", f"{inst}/{pin} drives a functional load {label(sink, sink_pin)}")
     say(f"checked the connections of {len(spares)} spares")
 
+    # Check the clock branch of each spare flop
+    flop_gates = settings["flop_gates"]
+    flop_count = sum(count for kind, master, count in recipe if kind == "flop")
+    if flop_count != len(flop_gates):
+        report.finding("branch", f"the recipe gives {flop_count} flops per cluster, but spare_flop_gates names "
+                       f"{len(flop_gates)} clock gates")
+    for gate in flop_gates:
+        if gate not in components or not master_of(gate).startswith("ICG"):
+            report.finding("branch", f"spare_flop_gates names {gate}, which is no clock gate of the layout")
+    flop_branch = {}
+    for inst in sorted(flop_clocks):
+        index = int(inst.rsplit("_", 1)[1])
+        expected = flop_gates[index] if index < len(flop_gates) else None
+        gate, end = clock_gate(flop_clocks[inst])
+        flop_branch[inst] = gate
+        if gate is None:
+            report.finding("branch", f"{inst}/CLK traces to {end}, not to a clock gate")
+        elif expected is None:
+            report.finding("branch", f"{inst} has no clock gate in spare_flop_gates (it is on the branch of {gate})")
+        elif gate != expected:
+            report.finding("branch", f"{inst} is on the branch of {gate}, not {expected}")
+
+    # Find a register's clock gate
+    def register_gate(inst, unit):
+        net = pins_of.get(inst, {}).get("CLK")
+        if net is None:
+            report.finding("branch", f"{inst} ({unit}) has no clock net, so no spare flop branch serves it")
+            return None
+        gate, end = clock_gate(net)
+        if gate is None:
+            report.finding("branch", f"{inst} ({unit}): CLK traces to {end}, not to a clock gate")
+        return gate
+
+    # Count the spare flops of each branch
+    branch_counts = {gate: sum(1 for found in flop_branch.values() if found == gate) for gate in flop_gates}
+    say("spare flops by branch: " + ", ".join(f"{branch_name(gate)} {branch_counts[gate]}" for gate in flop_gates))
+
     # Compare the places with the reference layout
     reference_spares = {name: entry for name, entry in reference["components"].items() if name.startswith("spare_")}
     checked_spares = {name: entry for name, entry in components.items() if name.startswith("spare_")}
@@ -623,33 +716,53 @@ def run(args, report):
         # Count a register over a macro as one in a channel, as the layout flow does
         x, y = centre(inst)
         in_channel = any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in channels + boxes)
-        registers.append((unit, inst, x, y, in_channel))
+        registers.append((unit, inst, x, y, in_channel, register_gate(inst, unit)))
 
-    # Measure the reach to each kind of spare
+    # Measure the reach to each kind of spare, to a flop on the register's own branch
     places = {kind: [] for kind in reach_kinds}
+    flop_places = {gate: [] for gate in flop_gates}
     for inst, spare in spares.items():
         kind = "tie" if spare["kind"] in ("tielo", "tiehi") else spare["kind"]
         places[kind].append(centre(inst))
+        if kind == "flop" and flop_branch.get(inst) in flop_places:
+            flop_places[flop_branch[inst]].append(centre(inst))
     for kind in reach_kinds:
         if not places[kind]:
             report.finding("reach", f"the layout holds no {kind} spare, so no register reaches one")
+    for gate in flop_gates:
+        if places["flop"] and not flop_places[gate]:
+            report.finding("reach", f"no spare flop is on the branch of {gate}, so no register of it reaches one")
     measured = [kind for kind in reach_kinds if places[kind]]
     stats = {}
+    branch_stats = {}
     worst = 0.0
     worst_channel = 0.0
+    worst_flop = {gate: 0.0 for gate in flop_gates}
     too_far = []
-    for unit, inst, x, y, in_channel in registers:
-        row = stats.setdefault((unit, in_channel), {"count": 0, "max": {}, "sum": {}})
+    for unit, inst, x, y, in_channel, gate in registers:
+        row = stats.setdefault((unit, in_channel), {"count": 0, "max": {}, "sum": {}, "flops": 0})
         row["count"] += 1
+        branch_row = branch_stats.setdefault((unit, gate, in_channel), {"count": 0, "max": None, "sum": 0.0})
+        branch_row["count"] += 1
         reach = 0.0
         far_kind = None
         for kind in measured:
-            distance = min(abs(x - px) + abs(y - py) for px, py in places[kind])
+            if kind == "flop":
+                if not flop_places.get(gate):
+                    continue
+                distance = min(abs(x - px) + abs(y - py) for px, py in flop_places[gate])
+                row["flops"] += 1
+                branch_row["max"] = max(branch_row["max"] or 0.0, distance)
+                branch_row["sum"] += distance
+                if not in_channel:
+                    worst_flop[gate] = max(worst_flop[gate], distance)
+            else:
+                distance = min(abs(x - px) + abs(y - py) for px, py in places[kind])
             row["max"][kind] = max(row["max"].get(kind, 0.0), distance)
             row["sum"][kind] = row["sum"].get(kind, 0.0) + distance
             if distance > reach:
                 reach = distance
-                far_kind = kind
+                far_kind = f"flop ({branch_name(gate)} branch)" if kind == "flop" else kind
         if in_channel:
             worst_channel = max(worst_channel, reach)
         else:
@@ -659,10 +772,98 @@ def run(args, report):
     for reach, unit, inst, kind in sorted(too_far, reverse=True):
         report.finding("reach", f"{inst} ({unit}) is {reach:.1f} um from the nearest {kind} spare, over {REACH_LIMIT:.1f} um")
     in_channels = sum(1 for register in registers if register[4])
+    free_registers = [register for register in registers if register[5] is not None and register[5] not in flop_gates]
     say(f"{len(registers)} registers in the control units, {in_channels} of them in channels, "
         f"{outside_units} outside the units")
     say(f"reach outside the channels at most {worst:.1f} um (limit {REACH_LIMIT:.1f} um), "
         f"in the channels at most {worst_channel:.1f} um")
+    say("flop reach on the own branch outside the channels at most "
+        + ", ".join(f"{worst_flop[gate]:.1f} um ({branch_name(gate)})" if flop_places[gate] else f"none ({branch_name(gate)})"
+                    for gate in flop_gates))
+    for gate in sorted({register[5] for register in free_registers}):
+        members = [register for register in free_registers if register[5] == gate]
+        units_of = sorted({register[0] for register in members})
+        say(f"{len(members)} registers ({', '.join(units_of)}) are on the branch of {gate}, which no spare flop serves")
+
+    # Measure each cluster's box and the logic cells in it and in its ring
+    ring_x = int(round(settings["ring_x"] * units))
+    ring_y = int(round(settings["ring_y"] * units))
+    logic_boxes = [(inst, dbu_box(inst)) for inst, entry in components.items()
+                   if not inst.startswith("spare_") and not entry["master"].startswith(("fake",) + PHYSICAL)]
+    footprints = {}
+    for cluster, members in sorted(clusters.items()):
+        member_boxes = [dbu_box(inst) for inst in members]
+        x0 = min(b[0] for b in member_boxes)
+        y0 = min(b[1] for b in member_boxes)
+        x1 = max(b[2] for b in member_boxes)
+        y1 = max(b[3] for b in member_boxes)
+        inside = [inst for inst, b in logic_boxes if b[0] < x1 and x0 < b[2] and b[1] < y1 and y0 < b[3]]
+        ring = [inst for inst, b in logic_boxes
+                if b[0] < x1 + ring_x and x0 - ring_x < b[2] and b[1] < y1 + ring_y and y0 - ring_y < b[3]]
+        footprints[cluster] = {"box": (x0 / units, y0 / units, x1 / units, y1 / units), "inside": inside, "ring": ring}
+        for inst in inside:
+            report.finding("cluster", f"{inst} ({master_of(inst)}) stands inside cluster {cluster}")
+        say(f"cluster {cluster}: ({x0 / units:.3f}, {y0 / units:.3f}) to ({x1 / units:.3f}, {y1 / units:.3f}) um, "
+            f"{len(inside)} logic cells inside, {len(ring)} in the ring box")
+    in_clusters = sum(len(footprint["inside"]) for footprint in footprints.values())
+    in_rings = sum(len(footprint["ring"]) for footprint in footprints.values())
+    say(f"{in_clusters} logic cells inside the clusters and {in_rings} in the ring boxes, "
+        f"{design['hard']} hard placement blockages")
+
+    # Count the clusters near each unit and the lanes
+    def cluster_centre(cluster):
+        x0, y0, x1, y1 = footprints[cluster]["box"]
+        return (x0 + x1) / 2.0, (y0 + y1) / 2.0
+
+    def centroid(selected):
+        points = [(register[2], register[3]) for register in registers if register[0] in selected and not register[4]]
+        if not points:
+            return None
+        return sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points)
+
+    def clusters_near(point):
+        return [cluster for cluster in sorted(footprints)
+                if abs(cluster_centre(cluster)[0] - point[0]) + abs(cluster_centre(cluster)[1] - point[1]) <= REACH_LIMIT]
+
+    unit_names = [name for name, pattern, exclude in settings["units"]]
+    near_units = {}
+    for name in unit_names:
+        point = centroid({name})
+        if point is not None:
+            near_units[name] = (point, clusters_near(point))
+    say("clusters within {:.0f} um of each unit's centre: ".format(REACH_LIMIT)
+        + ", ".join(f"{name} {len(near[1])}" for name, near in near_units.items()))
+    lanes = [name for name in unit_names if re.match(r"lane\d+$", name)]
+    lane_point = centroid(set(lanes)) if lanes else None
+    lane_clusters = clusters_near(lane_point) if lane_point else []
+    lane_kinds = {kind: sum(1 for cluster in lane_clusters for inst in clusters[cluster] if spares[inst]["kind"] == kind)
+                  for kind in kinds}
+    lane_gates = sorted({register[5] for register in registers if register[0] in lanes and register[5] in flop_gates})
+    for gate in lane_gates:
+        lane_kinds[f"flop ({branch_name(gate)})"] = sum(1 for cluster in lane_clusters for inst in clusters[cluster]
+                                                       if spares[inst]["kind"] == "flop" and flop_branch.get(inst) == gate)
+    if lanes and lane_point is None:
+        report.finding("reach", f"no register of {', '.join(lanes)} stands outside the channels, so the lanes have no centre")
+    elif lanes:
+        say(f"{len(lane_clusters)} clusters within {REACH_LIMIT:.0f} um of the centre of {', '.join(lanes)} "
+            f"({lane_point[0]:.1f}, {lane_point[1]:.1f}): " + ", ".join(f"{count} {kind}" for kind, count in lane_kinds.items()))
+        short = [kind for kind, count in lane_kinds.items() if count < len(lanes)]
+        if short:
+            report.notes.append(f"fewer than {len(lanes)} cells near the lanes' centre of: {', '.join(short)}")
+
+    # Count the registers with a small counter's XOR2 within reach
+    xor_places = places.get("xor2", [])
+    xor_share = {}
+    for name in unit_names:
+        members = [register for register in registers if register[0] == name and not register[4]]
+        if not members:
+            continue
+        served = sum(1 for register in members
+                     if sum(1 for px, py in xor_places if abs(register[2] - px) + abs(register[3] - py) <= REACH_LIMIT)
+                     >= XOR_COUNTER)
+        xor_share[name] = (served, len(members))
+    say(f"registers with {XOR_COUNTER} XOR2 within {REACH_LIMIT:.0f} um: "
+        + ", ".join(f"{name} {100.0 * served / count:.0f}%" for name, (served, count) in xor_share.items()))
 
     # Add up the area and the share of the cells
     logic_cells = 0
@@ -695,7 +896,18 @@ def run(args, report):
                         ("spare_share_synth_area_pct", f"{100.0 * total_area / synth[1]:.2f}")]
     figures += [("registers", len(registers)), ("registers_in_channels", in_channels),
                 ("spare_reach_max_um", f"{worst:.2f}"), ("spare_reach_channel_max_um", f"{worst_channel:.2f}"),
-                ("spare_reach_limit_um", f"{REACH_LIMIT:.1f}")]
+                ("spare_reach_limit_um", f"{REACH_LIMIT:.1f}"),
+                ("spare_flop_reach_max_um", f"{max(worst_flop.values(), default=0.0):.2f}")]
+    figures += [(f"spare_flop_reach_max_um_{branch_name(gate)}", f"{worst_flop[gate]:.2f}" if flop_places[gate] else "none")
+                for gate in flop_gates]
+    figures += [("registers_free_branch", len(free_registers)),
+                ("spare_logic_in_clusters", in_clusters), ("spare_logic_in_rings", in_rings),
+                ("spare_ring_blockages", design["hard"]),
+                ("spare_clusters_near_lanes", len(lane_clusters)),
+                ("spare_lane_kind_min", min(lane_kinds.values(), default=0))]
+    if xor_share:
+        figures.append(("spare_xor_counter_share_min_pct",
+                        f"{min(100.0 * served / count for served, count in xor_share.values()):.1f}"))
 
     report.write(f"Spare cells of {args.def_file}")
     report.write(f"Reference layout {args.reference}, chains {args.chains}")
@@ -710,16 +922,27 @@ def run(args, report):
     rows.append(["total", "", len(spares), f"{total_area:.3f}"])
     report.table(["kind", "master", "cells", "area_um2"], rows)
 
-    report.write("Spares by cluster (centre of the cells' bounding box)")
+    report.write("Spares by cluster (centre of the cells' bounding box, branches of flop 0, 1, ...)")
     rows = []
     for cluster, members in sorted(clusters.items()):
-        cluster_boxes = [box(inst) for inst in members]
-        x = (min(b[0] for b in cluster_boxes) + max(b[2] for b in cluster_boxes)) / 2.0
-        y = (min(b[1] for b in cluster_boxes) + max(b[3] for b in cluster_boxes)) / 2.0
-        clocks = sorted({flop_clocks[inst] for inst in members if inst in flop_clocks})
+        x, y = cluster_centre(cluster)
+        flops = sorted((inst for inst in members if spares[inst]["kind"] == "flop"), key=lambda name: int(name.rsplit("_", 1)[1]))
+        branches = [branch_name(flop_branch[inst]) if flop_branch.get(inst) else "-" for inst in flops]
         rows.append([cluster, f"{x:.2f}", f"{y:.2f}", len(members), f"{sum(spare_area[inst] for inst in members):.3f}",
-                     ",".join(clocks) or "-"])
-    report.table(["cluster", "x_um", "y_um", "cells", "area_um2", "clock"], rows)
+                     ",".join(branches) or "-"])
+    report.table(["cluster", "x_um", "y_um", "cells", "area_um2", "branches"], rows)
+
+    report.write(f"Cluster boxes in um, and logic cells (not fill, decap or tap) overlapping the box and the ring box "
+                 f"(the box grown by {settings['ring_x']:.2f} um in x and {settings['ring_y']:.2f} um in y)")
+    rows = []
+    for cluster, footprint in sorted(footprints.items()):
+        x0, y0, x1, y1 = footprint["box"]
+        rows.append([cluster, f"{x0:.3f}", f"{y0:.3f}", f"{x1:.3f}", f"{y1:.3f}", len(footprint["inside"]),
+                     len(footprint["ring"]), " ".join(footprint["ring"][:4]) + (" ..." if len(footprint["ring"]) > 4 else "")])
+    rows.append(["total", "", "", "", "", in_clusters, in_rings, ""])
+    report.table(["cluster", "x0", "y0", "x1", "y1", "in_box", "in_ring_box", "ring_cells"], rows)
+    report.write(f"The layout holds {design['hard']} hard placement blockages.")
+    report.write()
 
     report.write("Share of the cells (logic: standard cells less fill, decaps, taps and spares)")
     rows = [["layout logic", logic_cells, f"{100.0 * len(spares) / max(logic_cells, 1):.2f}",
@@ -731,7 +954,7 @@ def run(args, report):
     report.table(["against", "cells", "spare_cells_pct", "area_um2", "spare_area_pct"], rows)
 
     report.write(f"Reach in um, register centre to the nearest spare centre of each kind, max/mean "
-                 f"(limit {REACH_LIMIT:.1f} um outside the channels)")
+                 f"(limit {REACH_LIMIT:.1f} um outside the channels, flops on the register's own branch)")
     rows = []
     for name, pattern, exclude in settings["units"]:
         for in_channel in (False, True):
@@ -742,10 +965,43 @@ def run(args, report):
                 cells = [f"{row['max'][kind]:.1f}" if kind in row["max"] else "-" for kind in reach_kinds]
                 rows.append([f"{name} (channel)", row["count"]] + cells)
             else:
-                cells = [f"{row['max'][kind]:.1f}/{row['sum'][kind] / row['count']:.1f}" if kind in row["max"] else "-"
+                counted = {kind: row["flops"] if kind == "flop" else row["count"] for kind in reach_kinds}
+                cells = [f"{row['max'][kind]:.1f}/{row['sum'][kind] / counted[kind]:.1f}" if kind in row["max"] else "-"
                          for kind in reach_kinds]
                 rows.append([name, row["count"]] + cells)
     report.table(["unit", "registers"] + reach_kinds, rows)
+
+    report.write("Flop reach in um by clock branch, register centre to the nearest spare flop on the same branch, max/mean")
+    rows = []
+    for name in unit_names:
+        for (unit, gate, in_channel), row in sorted(branch_stats.items(), key=lambda item: (item[0][2], str(item[0][1]))):
+            if unit != name:
+                continue
+            where = f"{name} (channel)" if in_channel else name
+            if gate not in flop_gates:
+                rows.append([where, branch_name(gate) if gate else "untraced", row["count"], "no spare flop"])
+            else:
+                rows.append([where, branch_name(gate), row["count"], f"{row['max']:.1f}/{row['sum'] / row['count']:.1f}"
+                             if row["max"] is not None else "-"])
+    report.table(["unit", "branch", "registers", "flop"], rows)
+    report.write("Spare flops by branch: " + ", ".join(f"{branch_counts[gate]} on {gate}" for gate in flop_gates) + ".")
+    if free_registers:
+        report.write(f"{len(free_registers)} registers stand on other clock branches, which no spare flop serves: "
+                     + ", ".join(register[1] for register in free_registers[:10]) + ("..." if len(free_registers) > 10 else "."))
+    report.write()
+
+    report.write(f"Clusters within {REACH_LIMIT:.0f} um of each unit's register centre (outside the channels), "
+                 f"and the registers with {XOR_COUNTER} XOR2 within {REACH_LIMIT:.0f} um")
+    rows = []
+    for name, (point, near) in near_units.items():
+        served, count = xor_share.get(name, (0, 0))
+        rows.append([name, f"{point[0]:.1f}", f"{point[1]:.1f}", len(near), " ".join(near),
+                     f"{served}/{count}", f"{100.0 * served / max(count, 1):.1f}"])
+    report.table(["unit", "x_um", "y_um", "clusters", "names", "xor_counter", "xor_counter_pct"], rows)
+    if lane_point:
+        report.write(f"Spares in the {len(lane_clusters)} clusters within {REACH_LIMIT:.0f} um of the centre of "
+                     f"{', '.join(lanes)} ({lane_point[0]:.1f}, {lane_point[1]:.1f}): {' '.join(lane_clusters)}")
+        report.table(["kind", "cells"], [[kind, count] for kind, count in lane_kinds.items()])
     if outside_units:
         report.write(f"{outside_units} registers belong to no control unit and are not measured.")
         report.write()
@@ -754,7 +1010,8 @@ def run(args, report):
         report.write(f"  x {x0:.2f} to {x1:.2f}, y {y0:.2f} to {y1:.2f}")
     report.write()
 
-    checks = ["recipe", "input", "clock", "scan_enable", "scan_in", "chain", "output", "tie", "place", "reach", "lef"]
+    checks = ["recipe", "input", "clock", "branch", "scan_enable", "scan_in", "chain", "output", "tie", "place", "cluster",
+              "reach", "lef"]
     counts = {check: 0 for check in checks}
     for check, text in report.findings:
         counts[check] = counts.get(check, 0) + 1
