@@ -1390,8 +1390,9 @@ three passes:
 2. For each control unit (command, dispatch, each lane, walker, packer,
    unpacker, cache, source and target), clusters at the allowed places nearest
    the centre of its registers, at least 10 um from every other cluster, until
-   four stand within 30 um of that centre. A fix made once in each lane, or a
-   small counter, then finds its cells.
+   four stand within 30 um of that centre or no such place is left. A fix made
+   once in each lane, or a small counter, then finds its cells. The walker's
+   and the unpacker's centres, beside the bank columns, have room for three.
 3. While a register of a control unit is more than 25 um from every cluster,
    one more cluster at the allowed place nearest to it.
 
@@ -1587,8 +1588,9 @@ cluster's footprint and any logic in it, that every spare input reaches a tie
 cell (a flop's clock, scan enable and chain input aside) and each flop's clock
 its own branch, that no spare output drives a functional load (the chain
 aside), and that every spare stands where placement put it. ``make
-spare-report-fails`` shows it failing on a spare with a floating input and on
-one that moved. The project's own checks run on 1.3 with the spares counted:
+spare-report-fails`` shows it failing on a spare with a floating input, on
+one that moved, on two flops whose clocks were swapped between branches, and
+on a logic cell moved into a cluster. The project's own checks run on 1.3 with the spares counted:
 the scan shift runs through the chains with the spare flops, the four-state
 reset check simulates the final netlist with the spare flops, the
 utilization at the start of placement adds the spares of the placed layout,
@@ -1632,3 +1634,17 @@ check's utilization reads the floorplan alone, before the spares exist.
    * - Chains
      - 7 of 580, 1 of 579
      - 591 or 592 each
+
+Result
+~~~~~~
+
+The first layout with the reworked clusters (run 27) passed every sign-off
+check but the record, which had no row yet, and the project's own checks,
+the spare-cell report, the two-step equivalence and the views check. It has
+31 clusters, 651 spares (2.90% of the synthesized cells, 86.3 um2), a reach
+of at most 25.5 um for every kind outside the bank channels and 24.1 um for a
+flop on the register's own branch, and an abstract byte-identical to 1.1's.
+Setup keeps +63.2 ps and hold at FF +9.0 ps. The spare flops cost the tree
+9 ps of skew (25.4 ps). The expected figures held, except the hold buffers
+(1,435 against 1,200 to 1,350) and the walker's and unpacker's clusters
+near their centres (three, not four). Runs 26 and 27 give the details.
