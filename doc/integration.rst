@@ -159,6 +159,129 @@ sign-off within 1.0 ps at SS, 0.5 ps at FF and 0.6 ps at TT.
      - +286.2 / +286.7
      - +68.6 / +68.4
 
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.1's function at 900 MHz, laid out anew with 651
+spare cells, so that a later fix can be made in the metal and via layers
+alone. Nothing changes at the ports: the ports, formats, status codes and
+record fields are those of 1.1, and so are the outline, pins, supply pins and
+power grid. What differs for you:
+
+* The abstract is byte-identical to 1.1's, so the core's floorplan takes 1.1
+  or 1.3 unchanged (``make spare-views-check``, run 27).
+* The handed-over constraints count the budgets from
+  ``u_source.beats_left[2]``, whose clock arrives at 310.1 and 261.9 ps at SS,
+  222.9 and 189.3 ps at TT, and 173.8 and 148.4 ps at FF (late and early).
+  The port registers are clocked within 13.4 ps of the mean arrival at SS,
+  against 55.5 ps allowed (run 27).
+* The spares stand in 31 clusters of 21 cells over the standard-cell area,
+  none in the two bank channels. Each holds three scan flops, one on each
+  gated branch of the tree, and 16 gates and two tie cells, all RVT. They add
+  86.3 um2 of cells, 1.2 uW of leakage at SS and 93 clock sinks. Peak power
+  is 30.09 mW, against 29.77 mW in 1.1, and leakage at SS 0.077 mW against
+  0.065 mW. The static drop at peak is 1.02% (6.4 mV) on VDD and 1.17%
+  (7.4 mV) on VSS, as in 1.1. Idle standard-cell power is 5.41% of full load
+  (0.466 of 8.614 mW at SS).
+* The spare flops are on the scan chains: the block has 4,732 flops (4,639
+  and 93 spares), stitched into chains 0, 2, 4 and 6 of 591 flops and chains
+  1, 3, 5 and 7 of 592 (see `Scan`_). A spare flop's data input is tied low,
+  so it captures 0. Test patterns for 1.1 do not fit 1.3.
+* Hold at FF keeps +9.0 ps, with 1,435 hold buffers (420 on port inputs, 361
+  on scan hops, 6 on SRAM inputs, 648 elsewhere). Clock skew is 25.4 ps and
+  latency 286 ps at SS, against 16.4 and 268 ps in 1.1.
+
+A metal-only fix on 1.3 changes only M2 to M7 and the vias down to the cell
+pins. Every cell, its place and the fill stay, so the masks of the base layers
+are reused. It connects spares in place of their tie cells and cuts wires,
+and it is signed off again as a whole. It delivers a new GDS, netlist,
+parasitics and timing views, with the same abstract, ports and pins. The
+chains keep their order and length, because a spare flop that a fix takes
+stays on its chain. The netlist's instance names stay, and the spare cells
+that the fix used keep their ``spare_`` names, so a fix is seen in the netlist
+by the spares that have left their tie nets.
+
+``make handoff`` builds the 1.3 views into ``build/handoff-1.3/``. Checked
+against run 27's sign-off, they give the following port timing, and agree
+with the block's sign-off within 4.1 ps at FF and 1.2 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 7 9 9 11 20 20
+
+   * - Corner
+     - Group
+     - Ports
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output (ps)
+     - Setup slack, view / sign-off (ps)
+     - Hold slack, view / sign-off (ps)
+   * - SS
+     - West inputs
+     - 337
+     - 208.7
+     - 203.0
+     -
+     - +159.7 / +159.4
+     - +44.0 / +43.6
+   * - SS
+     - West outputs
+     - 364
+     -
+     -
+     - 559.8
+     - +416.0 / +417.2
+     - +124.8 / +125.1
+   * - SS
+     - L2 inputs
+     - 261
+     - -43.3
+     - 191.4
+     -
+     - +212.5 / +211.8
+     - +54.5 / +54.1
+   * - SS
+     - L2 outputs
+     - 44
+     -
+     -
+     - 569.8
+     - +256.0 / +257.0
+     - +117.1 / +117.4
+   * - FF
+     - West inputs
+     - 337
+     - 90.2
+     - 118.9
+     -
+     - +413.7 / +417.8
+     - +18.1 / +17.9
+   * - FF
+     - West outputs
+     - 364
+     -
+     -
+     - 208.7
+     - +555.4 / +555.8
+     - +56.4 / +56.4
+   * - FF
+     - L2 inputs
+     - 261
+     - -50.1
+     - 115.4
+     -
+     - +354.3 / +354.0
+     - +21.1 / +21.0
+   * - FF
+     - L2 outputs
+     - 44
+     -
+     -
+     - 207.7
+     - +399.5 / +400.2
+     - +55.4 / +55.5
+
 Hand-off views
 --------------
 
@@ -811,12 +934,13 @@ flops make chains 0, 2, 4 and 6 of 578 flops and chains 1, 3, 5 and 7 of 579.
 In 1.1 the 4,639 flops make chains 0 to 6 of 580 flops and chain 7 of 579,
 because the 11 new flops went into chains 0 to 6, each into the hop nearest
 to it. In 1.2 the same 4,639 flops are stitched anew into chain 0 of 579
-flops and chains 1 to 7 of 580. The kit's scan flop has only an inverted output, so each flop inverts
+flops and chains 1 to 7 of 580. In 1.3 the 4,639 flops and 93 spare flops
+make chains 0, 2, 4 and 6 of 591 flops and chains 1, 3, 5 and 7 of 592. The kit's scan flop has only an inverted output, so each flop inverts
 what it passes on. A bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]``
 after as many edges as the chain has flops, inverted once for each flop, so
 it comes out true on a chain of even length and inverted on one of odd
-length: on the even chains in 1.0, on every chain but chain 7 in 1.1, and on
-every chain but chain 0 in 1.2. A bit captured in
+length: on the even chains in 1.0, on every chain but chain 7 in 1.1, on
+every chain but chain 0 in 1.2, and on the odd chains in 1.3. A bit captured in
 the flop at position p (0 next to ``scan_in``) of a chain of L flops comes
 out inverted L - p times. The netlist holds the chain order, and
 ``scan_chains.txt`` in the layout's build folder lists it. The block needs no
@@ -826,7 +950,8 @@ To test the block:
 
 #. With both clocks stopped, set ``test_mode`` high.
 #. Set ``scan_en`` high and give as many edges of ``scan_clk`` as the
-   longest chain has flops (579 in 1.0, 580 in 1.1 and 1.2) to load the chains.
+   longest chain has flops (579 in 1.0, 580 in 1.1 and 1.2, 592 in 1.3) to
+   load the chains.
 #. Set ``scan_en`` low and give one capture edge of ``scan_clk``. The clock
    gates then pass the edge only where their functional enable is high.
 #. Set ``scan_en`` high again and shift the result out, loading the next
