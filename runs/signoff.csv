@@ -56,3 +56,22 @@ cmp_unit_eco1,setup_slack_ns,0.083483
 cmp_unit_eco1,synth_cells,22472
 cmp_unit_eco1,timed_endpoints,25947
 cmp_unit_eco1,wire_length_um,226073
+cmp_unit_spare,bench_cycles,38782
+cmp_unit_spare,bench_expand_symbols_per_lane_cycle,0.25
+cmp_unit_spare,bench_idle_end_ns,43126.1
+cmp_unit_spare,bench_idle_start_ns,40923.3
+cmp_unit_spare,bench_peak_end_ns,40544.1
+cmp_unit_spare,bench_peak_start_ns,36296.2
+cmp_unit_spare,bench_walk_cycles_per_step,3
+cmp_unit_spare,cell_area_um2,3851.1
+cmp_unit_spare,core_area_um2,19166.3
+cmp_unit_spare,die_area_um2,20407.3
+cmp_unit_spare,excepted_endpoints,0
+cmp_unit_spare,exceptions,3
+cmp_unit_spare,hold_slack_ns,0.009043
+cmp_unit_spare,period_ns,1.111
+cmp_unit_spare,power_mw,30.0913
+cmp_unit_spare,setup_slack_ns,0.063169
+cmp_unit_spare,synth_cells,22472
+cmp_unit_spare,timed_endpoints,26226
+cmp_unit_spare,wire_length_um,223819
