@@ -1646,5 +1646,7 @@ of at most 25.5 um for every kind outside the bank channels and 24.1 um for a
 flop on the register's own branch, and an abstract byte-identical to 1.1's.
 Setup keeps +63.2 ps and hold at FF +9.0 ps. The spare flops cost the tree
 9 ps of skew (25.4 ps). The expected figures held, except the hold buffers
-(1,435 against 1,200 to 1,350) and the walker's and unpacker's clusters
-near their centres (three, not four). Runs 26 and 27 give the details.
+(1,435 against 1,200 to 1,350), peak power (30.09 mW against 29.7 to 30.0
+mW, the extra hold buffers and clock tree included) and the walker's and
+unpacker's clusters near their centres (three, not four). Runs 26 and 27 give
+the details.

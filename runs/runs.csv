@@ -25,3 +25,6 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 25_clean_release,2026-12-21,2c250f0,signoff,32.7,0,8.9,0,0,3727.6,make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29) and 1.2 (28); own checks, views checks and equivalence pass; DEFs byte-identical; 83 min 8 s
 26_spare_trial,2026-12-21,6e14a96,signoff,61.7,0,9.6,0,0,,first spare clusters (23 of 19 cells): routed with the flow's extraction; sign-off stopped after drc with 20 checks passed; the review then found 12 faults
 27_spare_signoff,2026-12-21,7320ac4,signoff,63.2,0,9.0,0,0,3851.1,reworked clusters (31 of 21 cells; 651 spares, 2.90%): 28 passed and only record failed; own checks, spare report, equivalence and views check 18 of 18 pass
+28_spare_record,2026-12-21,6bf46fc,signoff,63.2,0,9.0,0,0,3851.1,signoff --record on release 1.3's configuration: SIGNOFF PASS, 28 passed, 19 figures written for cmp_unit_spare
+29_spare_release,2026-12-21,740b1df,signoff,63.2,0,9.0,0,0,3851.1,signoff --release on release 1.3's configuration: SIGNOFF PASS with nothing open, 29 passed, record 21 of 21 equal
+30_spare_clean_release,2026-12-21,740b1df,signoff,63.2,0,9.0,0,0,3851.1,make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29), 1.2 (28) and 1.3 (28); own checks, spare report, views checks and equivalence pass; DEFs byte-identical; 115 min 13 s

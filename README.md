@@ -8,28 +8,40 @@ an expansion dictionary through a private two-way cache of 16 KB, and streams th
 block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: about
 23,000 standard cells around 12 SRAM macros, with four expansion lanes.
 
-This is **release 1.2**, the block's first speed grade: the function of release
-1.1 closed at **1.0 GHz** (a 1.0 ns core clock) for a faster bin of the processor.
-It is a new implementation of 1.1's RTL from synthesis to GDS, with its own
-constraints (`constraints/func_1ghz.sdc`, `flow_1ghz.sdc`), its own build folder
-(`build/1ghz`), its own make targets (`make grade-*`, in `flow/grade.mk`) and its
-own sign-off configuration, `signoff/cmp_unit_1ghz.toml`, with the specification's
-limits for the grade. It fits the same slot in the core as 1.1: the outline, the
-macro places, the pins, the supply pins and the power grid are those of 1.0 and
-1.1, and its abstract equals 1.1's line for line apart from the obstructions on
-the SLVT implant layers. The time for the faster clock came from synthesis at
-1.0 ns and from SLVT cells on the paths that need them (244 cells, 0.92%), chosen
-as the plan's section on the speed grade and runs 18 to 22 describe. On commit
-2c250f0, `signoff run signoff/cmp_unit_1ghz.toml --release` gave **SIGNOFF PASS**
-with nothing open (run 24), after the record was renewed in a run of its own
-(run 23), and `make signoff` from a clean checkout of the same commit rebuilt and
-signed off all three releases (run 25).
+This is **release 1.3**: the function of release 1.1 at 900 MHz, laid out anew
+with **651 spare cells** in 31 clusters, so that a fix found late in chip
+integration or on first silicon can be made in the metal and via layers alone.
+Each cluster holds three scan flops, one on each gated branch of the clock
+tree, sixteen gates (inverters, a buffer, NAND, NOR, AND, OR, AOI, OAI, AO and
+XOR) and two tie cells, and every control unit register outside the bank
+channels has a spare of each kind within 25.5 um. The release takes 1.1's
+synthesized netlist and 1.0's floorplan and stage scripts, in its own build
+folder (`build/spare`) with its own make targets (`make spare-*`, in
+`flow/spare.mk`) and its own sign-off configuration,
+`signoff/cmp_unit_spare.toml`, which includes the specification's limits for
+1.0. It fits 1.1's slot in the core: its abstract is byte-identical to 1.1's.
+The plan's section *Spare cells* gives the fixes that the spares serve, their
+mix, places, connections and use, and runs 26 and 27 the layouts. On commit
+740b1df, `signoff run signoff/cmp_unit_spare.toml --release` gave **SIGNOFF
+PASS** with nothing open (run 29), after the record was renewed in a run of its
+own (run 28), and `make signoff` from a clean checkout of the same commit
+rebuilt and signed off all four releases (run 30).
+
+Release 1.2 is the block's first speed grade: the function of release 1.1
+closed at **1.0 GHz** (a 1.0 ns core clock) for a faster bin of the processor,
+with its own constraints (`constraints/func_1ghz.sdc`, `flow_1ghz.sdc`), build
+folder (`build/1ghz`), make targets (`make grade-*`, in `flow/grade.mk`) and
+sign-off configuration (`signoff/cmp_unit_1ghz.toml`). The time for the faster
+clock came from synthesis at 1.0 ns and from SLVT cells on the paths that need
+them (244 cells, 0.92%), as the plan's section on the speed grade and runs 18 to
+25 describe.
 
 | Release | What it is | Commit | Signed off by |
 |---|---|---|---|
 | 1.0 | the block at 900 MHz | 07da127 | run 12 (`--release`), run 13 (`make signoff` from a clean checkout) |
 | 1.1 | 1.0 with ECO 1, the line request count in record bits 10:0 | dbc8893 | run 16 (`--release`), run 17 (clean `make signoff`) |
 | 1.2 | the 1.0 GHz grade of 1.1 | 2c250f0 | run 24 (`--release`), run 25 (clean `make signoff`) |
+| 1.3 | 1.1 laid out anew with spare cells for metal-only fixes | 740b1df | run 29 (`--release`), run 30 (clean `make signoff`) |
 
 Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
 requests that an operation sent, in bits 10:0 of the completion record
@@ -37,17 +49,26 @@ requests that an operation sent, in bits 10:0 of the completion record
 stage on the routed database of 1.0 (`flow/eco1.tcl`): its RTL and testbench
 changes are patches in [eco/](eco/) that make applies to a copy, and it has its own
 sign-off configuration, `signoff/cmp_unit_eco1.toml`, with a `[frozen]` table that
-holds it to the 1.0 layout. Release 1.2 takes its RTL and testbench from the same
-patched copy and changes neither.
+holds it to the 1.0 layout. Releases 1.2 and 1.3 take their RTL and testbench
+from the same patched copy and change neither.
 
 `rtl/`, the constraints and sign-off configurations of 1.0 and 1.1, and the
-defaults of the layout scripts are as released, so make still rebuilds both
-databases byte for byte, and `make signoff` signs off all three releases (`make signoff-1.0`,
-`make signoff-eco1`, `make signoff-1.2`). The layout scripts that the grade shares
-with 1.0 gained settings whose defaults are 1.0's values (`FLOW_SETTINGS` in
-`flow/flow.mk`); the grade's own settings, each with its reason, are in
-`flow/grade.mk`. Of what 1.0 signs off, only the testbench's `review` step changed
+defaults of the layout scripts are as released, so make still rebuilds the
+databases of 1.0, 1.1 and 1.2 byte for byte, and `make signoff` signs off all four
+releases (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make
+signoff-1.3`). The layout scripts that the grade and 1.3 share with 1.0 gained
+settings whose defaults are 1.0's values (`FLOW_SETTINGS` in `flow/flow.mk`); the
+settings of the grade and of 1.3, each with its reason, are in `flow/grade.mk` and
+`flow/spare.mk`. Of what 1.0 signs off, only the testbench's `review` step changed
 after 07da127, so that it fills its target on every seed.
+
+![Spare cells of release 1.3](doc/images/spares.png)
+
+The picture above shows the 1.3 layout: the macros in blue, the other cells in
+grey, the two bank channels with their mouths hatched, and each spare cluster in
+its ring, coloured by kind (flops red, inverters and buffers blue, NAND and NOR
+green, AND and OR orange, AOI, OAI and AO violet, XOR cyan, tie cells brown). It
+is drawn by `make spare-cells-picture` (`flow/picture_spare.py`).
 
 ![SLVT cells of the 1.0 GHz grade](doc/images/grade_slvt.png)
 
@@ -81,33 +102,35 @@ macro. The maps of 1.1 (`build/handoff-1.1/`) show the same worst drops as 1.0.
 
 Every figure below comes from a recorded run in [runs/](runs/). Run 11 is the
 whole sign-off run of the 1.0 layout, run 14 that of the 1.1 layout (`make
-signoff-eco1`) and run 22 that of the 1.2 layout (`make signoff-1.2`), and the
-project's own checks passed on each. Later runs repeat their figures (runs 12 and
-13 for 1.0, 15 to 17 for 1.1, 23 to 25 for 1.2). The grade's targets are the
+signoff-eco1`), run 22 that of the 1.2 layout (`make signoff-1.2`) and run 27
+that of the 1.3 layout, and the project's own checks passed on each. Later runs
+repeat their figures (runs 12 and 13 for 1.0, 15 to 17 for 1.1, 23 to 25 for
+1.2, 28 to 30 for 1.3). The grade's targets are the
 1.0 targets at a 1.0 ns clock; where a target's figure differs, the grade's is
 given in its column.
 
-| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) |
-|---|---|---|---|
-| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns |
-| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF |
-| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) |
-| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns |
-| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps |
-| Modes: functional and scan shift | both timed at SS, TT and FF | both | both |
-| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% |
-| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 |
-| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) |
-| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 |
-| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns |
-| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 |
-| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 |
-| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 |
-| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same |
-| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |
-| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |
+| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) |
+|---|---|---|---|---|
+| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 |
+| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF |
+| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) |
+| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass |
+| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps |
+| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both |
+| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted |
+| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 |
+| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% |
+| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW |
+| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) |
+| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
+| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
+| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells |
+| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same |
+| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |
+| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |
+| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch |
 
 The SRAM views are abstracts with typical-only timing and no characterized
 power, so every timing, power and IR figure that rests on them is an estimate;
@@ -117,6 +140,21 @@ and has not changed since; the RTL of releases 1.1 and 1.2 is that RTL with
 `eco/rtl.patch` applied.
 
 ## Closed and open
+
+Closed for release 1.3, each with its run:
+
+- The spares are planned from the block's own control logic and ECO 1's cells,
+  and the plan's review found twelve faults, all fixed in the plan and the
+  cluster script before run 27 ([doc/design_review.rst](doc/design_review.rst),
+  rows 32 to 43): one flop on each gated branch, two XOR2, clusters fixed with a
+  ring of routing room, four clusters near each unit's centre where there is
+  room, and the tag channel named as a departure from the job.
+- The spare-cell report passes on the placed and the final layout, and fails on
+  an untied input, a moved spare, swapped flop clocks and a cell moved into a
+  cluster (`make spare-report-fails`, run 27).
+- 1.3 is equal to the patched RTL in sign-off's `equiv` and `rtl` checks and in
+  the two-step proof of `make equiv-spare`, and its views pass the views check,
+  18 of 18, with an abstract byte-identical to 1.1's (run 27).
 
 Closed for release 1.2, each with its run:
 
@@ -175,22 +213,41 @@ findings, each with its run:
 
 Open points and known weaknesses (nothing is on the pending list):
 
+- Hold at FF is thin in every release, each time on a scan hop: +9.3 ps in 1.0
+  and 1.1 (in the cache), +8.9 ps in 1.2 (into `u_command.rsp_data[26]`) and
+  +9.0 ps in 1.3 (runs 11, 14, 22 and 27).
+- 1.3 puts spare clusters in the tag channel, which the job asked to keep free
+  of spares; the plan gives the reason (488 control registers stand there). The
+  62 control registers that placement put in the bank channels or their mouths
+  are up to 46.2 um from a spare, over the plan's 30 um, and the four registers
+  on the always-on branch have no spare flop (run 27).
+- The walker's and the unpacker's register centres have three spare clusters
+  within 30 um, not the four that the plan asked for, because no other allowed
+  place is left near them (run 27).
+- 1.3 took 1,435 hold buffers, against the plan's 1,200 to 1,350, and its clock
+  skew is 25.4 ps against 1.1's 16.4 ps, a cost of the spare flops on every
+  gated branch (run 27).
+- Two hold buffers of 1.3's ECO stage stand in spare rings, which the route
+  stage had opened to the fill (run 27).
+- The project's equivalence of 1.3 compares a copy of the layout netlist without
+  the spare cells, since the equivalence checker cannot pair the spare flops
+  ([tools/README.rst](tools/README.rst)); sign-off's own `equiv` and `rtl`
+  checks compare the whole netlist.
+- One macro clock buffer in each release is fed from another macro buffer's net
+  rather than from a tree buffer, as the tap search in `flow/cts.tcl` allows
+  (for example `macro_clock_buffer_0` from `macro_clock_5` in 1.3).
 - The grade's abstract is not byte-identical to 1.1's: it also obstructs the
   SLVT implant layers (4 lines), because the grade has SLVT cells. The views check
   sets implant-layer obstructions aside and names them; pins, outline, supply pins
   and routing-layer obstructions are equal line for line (run 22).
-- Hold at FF keeps only +8.9 ps in the grade, on a scan hop into
-  `u_command.rsp_data[26]` (run 22).
 - The grade's four-state reset check (`xprop`) runs its testbench at the 1.111 ns
   period of 1.0, since that testbench sets its own clock; it checks values after
   reset with zero-delay models, so the period does not enter it.
-- The grade's floorplan copies its pins from 1.0's floorplan database, so make
-  builds 1.0's floorplan before the grade's.
-
+- The floorplans of the grade and of 1.3 copy their pins from 1.0's floorplan
+  database, so make builds 1.0's floorplan first.
 - Mutants 105 and 108 (clock gates held open longer) survive the sign-off count,
   which runs only the top testbench; the control unit testbench catches both.
   Mutants 3, 5, 7 and 90 change nothing at the ports (run 10).
-- Hold at FF keeps only +9.3 ps, on a scan hop in the cache.
 - The scan shift check tests each chain's length and shift, not the order of the
   flops within a chain; the views check compares the netlist's chains with the
   chain list.
@@ -214,17 +271,19 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's self-test, lint, unit testbenches in both simulators, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; and for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist |
+| `make ci` | the test command: the model's self-test, lint, unit testbenches in both simulators, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; and for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result of the three releases from a clean checkout to GDS and the hand-off views, then for each the whole sign-off run, the IR map, the project's own checks and the views check (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`) |
+| `make signoff` | every result of the four releases from a clean checkout to GDS and the hand-off views, then for each the whole sign-off run, the IR map, the project's own checks and the views check, and for 1.3 the spare-cell report (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`) |
 | `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
 | `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
 | `make grade-gds` | the 1.0 GHz grade from the patched RTL: synthesis at 1.0 ns and every layout stage in `build/1ghz` (`make grade-synth`, `grade-place`, `grade-final` stop earlier) |
+| `make spare-gds` | release 1.3 from 1.1's synthesized netlist: every layout stage with the spare clusters in `build/spare` (`make spare-place`, `spare-final` stop earlier) |
+| `make spare-report-placed`, `make spare-report`, `make spare-report-fails`, `make equiv-spare` | the spare-cell report on the placed and on the final layout, the report on its bad copies, and 1.3's two-step equivalence |
 | `make equiv-grade`, `make grade-paths` | the grade's two-step equivalence; its worst path by group with sign-off's extraction (`make grade-start-paths` for the 1.1 layout at 1.0 ns) |
-| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/` and of 1.2 into `build/handoff-1.2/` |
-| `make views-check`, `make eco1-views-check`, `make grade-views-check` | read the hand-off views of 1.0, 1.1 and 1.2 in fresh sessions, as the integration notes describe; the grade's check also compares its abstract with 1.1's |
-| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2) |
+| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/` and of 1.3 into `build/handoff-1.3/` |
+| `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check` | read the hand-off views of 1.0, 1.1, 1.2 and 1.3 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's |
+| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3) |
 | `make model` | the Murphi models of the cache protocol (outside CI, needs the `rumur` package) |
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
