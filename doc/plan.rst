@@ -1232,8 +1232,8 @@ late: a wrong condition in a state machine, a valid or ready that rises one
 cycle early, an enable that misses a case. The block's control logic shows
 what such a fix needs. The command unit's ``cmd_ready`` is a flop fed by a
 four-input AND (``rst_n``, ``port_enable``, ``cmd_valid_seen`` and the
-inverse of ``cmd_held_next``), its clock gate enable is an OR of nine
-sources, and the walker and each lane step a three-bit state register. ECO 1,
+inverse of ``cmd_held_next``), its clock gate enable is an OR of sixteen
+terms, and the walker and each lane step a three-bit state register. ECO 1,
 an added 11-bit counter with its record field, took 11 flops and 102 gates
 (run 14): 36 inverters, 27 AO32, 18 AND4 and AND5, 12 AND2, OR2 and OR3, and 9
 others.
