@@ -61,3 +61,11 @@ floorplan check 6 s, early sign-off run 123 s, equivalence 14 s).
 The synthesized netlist that 1.3 lays out is the file that 1.1's own rule
 writes, ``build/eco1/synth/cmp_unit.v``, read by its path (SHA-256
 ``0fcc2495...``, in the project's checkout).
+
+CI ran again on a clean clone of f13b454, which changes only the README, the
+plan's result and runs/ after 740b1df, alone on the machine: 25 of 25 checks
+passed in 22 min 26 s, the five checks of 1.3 in 3 min 7 s of it (placement
+38 s, spare report 4 s, floorplan check 8 s, early sign-off run 127 s,
+equivalence 10 s). That is 2 min 26 s over the 20 minutes that CI aims at.
+Nothing was left out: the largest parts are the mutant run (364 s) and the
+three early sign-off runs (163, 156 and 127 s).
