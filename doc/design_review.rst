@@ -544,3 +544,85 @@ in the plan and the cluster script before the first run.
      - Wording.
      -
      - Fixed in the plan
+
+Review of ECO 2
+---------------
+
+The plan's section on ECO 2 and the interface chapter's rule for a pulse on
+``int_req`` were reviewed before ECO 2's RTL and testbench patches were
+written, against the requirements, the interface chapter, the plan and the
+RTL with ECO 1's patch. The review applied the planned change to a scratch
+copy of the RTL, kept a second copy of 1.3, and ran the project's testbench
+on both in Verilator with two scratch tests: one puts a one-cycle request at
+a chosen edge or walker, lane or controller state, the other sweeps it over
+every edge of an operation's window with a second descriptor held behind the
+first or issued late; every interrupted operation was reissued to its end
+and compared with an uninterrupted run. It also traced the plan's nets in
+1.3's layout netlist and the cells' functions in the kit's Liberty.
+
+Worked and found as the text said: a pulse in the walker's REQUEST, RESPONSE
+(during a refill) and MATCH states, at a boundary in ROOT, and during the last
+symbol (the reissue with ``src_len`` 0 ends DONE with identical output); in
+expansion with every lane busy and at the edge a symbol is taken; at the
+acceptance edge and at the start edge of an expansion; at every 25th edge of
+a ``keep`` 0 tag clear and at every edge round its end; with BAD_CONFIG; in
+FLUSH, DRAIN and while the record is offered; with a configuration packet
+held; across reset (pending request at reset, pulses while ``rst_n`` is low
+and in the clear); two pulses; status priority in both engines; the sweep
+over every edge (every pulse before the last boundary stops the operation,
+every one after it leaves DONE, where 1.3 stopped 10 of 74 compression and
+52 of 62 expansion operands); and the plan's formula against the RTL change,
+net by net. Timing, a gate-level simulation and the equivalence were not part
+of the review; the runs of release 1.4 cover them.
+
+The three rows below were found and fixed in the plan, the interface chapter
+and the fix's list before the patches were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 44
+     - A descriptor Y waits behind X, and the controller keeps to 1.3's rule:
+       ``int_req`` high until X's record is taken, low from the edge after
+       the take edge T. The planned register kept a request at T for a held
+       descriptor, so Y ended INTERRUPTED with nothing done; 1.3 runs Y to
+       DONE (8 of 8 simulated cases, compression and expansion). The plan
+       and the interface said that a level acts as in 1.3.
+     - serious
+     - ``int_pend' = window & ~record_accept & (op_stop | int_pend)``: a
+       request at a take edge belongs to no operation, and the next window
+       opens at the later of the acceptance edge and T+1, which is 1.3's
+       condition for an uninterrupted operation. In gates the cluster's
+       AOI21 takes the OAI21's place (A1 ``net1127``, A2 the flop's QN, B
+       ``eco2_record_accept``); the other cells and nets stay.
+     - The testbench's level held through T with Y held, and pulses at T and
+       T+1 with Y accepted before, at and after T (``int_pulse``)
+     - Fixed in the plan, the interface chapter and the list
+   * - 45
+     - The interface's reset table said that ``int_req`` is ignored until an
+       operation starts. In 1.4 a pulse in the tag clear of the first
+       operation after reset, after its descriptor was accepted, stops it
+       with no progress.
+     - minor
+     - The table says that a request belongs to no operation until a
+       descriptor is accepted, and that 1.3 and earlier ignore it until an
+       operation starts.
+     - The testbench's pulse in the tag clear of the first operation after
+       reset (``int_pulse``)
+     - Fixed in the interface chapter
+   * - 46
+     - The plan's counts were wrong: the tie net ``spare_c16_low`` loses 11
+       pins, not ten, and a tie cell drives 38 inputs of its cluster, not 41
+       (27 stay on c16's after the fix).
+     - minor
+     - Corrected.
+     - The spare-cell report on 1.4, which checks every listed pin and every
+       unused spare's tie
+     - Fixed in the plan

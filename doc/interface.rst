@@ -135,7 +135,8 @@ Command and response
      - west
      - in
      - 1
-     - Interrupt request, a level
+     - Interrupt request: a level up to release 1.3, a pulse of one cycle or
+       more from release 1.4 (`Interrupt`_)
      - any
 
 Source and target
@@ -840,20 +841,91 @@ when the core may set ``keep``.
 Interrupt
 ---------
 
-``int_req`` is a level that the unit registers at each edge. A request
-stops the operation at the next symbol boundary at which the registered value
-is high. Compression finishes the current symbol and stops. Expansion stops
-taking symbols and lets those already taken finish. You must hold
-``int_req`` high until you have taken the record, since a request withdrawn
-earlier may or may not stop the operation. A request that is high when an
-operation starts stops it at its first symbol boundary with no progress, and
-``int_req`` has no other effect while no operation runs.
+``int_req`` asks the unit to stop the running operation early. The unit
+registers it at each rising edge of ``clk``. A request stops the operation at
+a symbol boundary: compression finishes the current symbol and stops;
+expansion stops taking symbols and lets those already taken finish. The
+record then has status INTERRUPTED, and the operation can be reissued as
+described under `Reissue and pieces`_, with output identical to that of an
+uninterrupted run. A request that is high when an operation starts stops it
+at its first symbol boundary with no progress. No port, record field or
+status code differs between the releases; only how long ``int_req`` must be
+held does.
+
+Releases 1.0 to 1.3: a level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request stops the operation at the next symbol boundary at which the
+registered value is high. You must hold ``int_req`` high until you have taken
+the record, since a request withdrawn earlier may or may not stop the
+operation. ``int_req`` has no other effect while no operation runs.
 
 An operation runs without interruption if ``int_req`` is low from the cycle
 after the previous record was taken, or from the cycle in which its
 descriptor was accepted if that is later, until its record is taken. An
 operation starts no earlier than the second edge after the unit's clock has
 started, so the registered value is always fresh.
+
+Release 1.4: a pulse is enough
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 on, ``int_req`` high at a single edge is a request, and the
+unit keeps it until it has stopped the operation or the operation's record
+has been taken. A level held as the earlier releases ask stops the operation
+exactly as it does in release 1.3.
+
+Below, an edge is a rising edge of ``clk``; the *acceptance* edge of a
+descriptor is the edge at which ``cmd_valid`` and ``cmd_ready`` are both
+high, and the *take* edge of a record is the edge at which ``rsp_valid`` and
+``rsp_ready`` are both high. A request at edge E (``int_req`` high at E)
+belongs to operation X when E lies in X's window:
+
+* The window opens at X's acceptance edge, or at the edge after the take edge
+  of the previous operation's record if that is later (X's descriptor then
+  waits in the command register while the previous operation ends).
+* The window closes just before the take edge of X's own record. A request at
+  a take edge belongs to no operation.
+
+A request that belongs to X stops X no later than the first symbol boundary
+that X reaches after the edge that follows E (the same delay as a level that
+rises at E; expansion stops taking symbols one edge sooner). After X's last symbol boundary a request has nothing left to stop: the
+record shows the status with which X ended, and a later request does not
+carry over to the next operation. A request that belongs to no operation has
+no effect. In particular:
+
+* **Tag clear.** The clear that a ``keep`` 0 descriptor starts lies inside
+  the window: a request during it stops the operation at its first symbol
+  boundary with no progress, as a request at the start does.
+* **BAD_CONFIG.** No engine runs, so a request has no effect and the status
+  is BAD_CONFIG.
+* **The record.** A request in a cycle in which the record is offered, or in
+  any cycle after the last symbol boundary, leaves the record as it is. A
+  request at the take edge has no effect, so a level held as the earlier
+  releases allow, high up to the take edge and low from the edge after it,
+  does not stop a descriptor that waits behind the operation. A
+  configuration packet is no operation: a request while one is applied has
+  no effect.
+* **Held descriptor.** A request during the running operation belongs to it
+  alone, even while the next descriptor waits in the command register: a
+  pulse stops at most one operation.
+* **Reset.** An operation abandoned by reset ends with no record, and its
+  requests end with it. A request at an edge at which ``rst_n`` is low, or in
+  the tag clear that follows reset, belongs to no operation, since no
+  descriptor can be accepted until that clear ends.
+* **Two pulses, or a pulse and then a level,** stop the operation once, at
+  the first boundary after the first of them.
+* **Another end at the same boundary.** In compression, an L2 error, a
+  dictionary error, PIECE_END or TARGET_FULL met in the symbol in progress
+  wins over INTERRUPTED, and INTERRUPTED wins over DONE at the boundary where
+  the source runs out. In expansion, the failure of the oldest symbol taken
+  (L2_ERROR, DICT_ERROR or TARGET_FULL) wins over INTERRUPTED, and
+  INTERRUPTED wins over DONE.
+
+An operation runs without interruption if ``int_req`` is low at every edge
+of its window. A testbench can't see symbol boundaries at the ports, so near
+the end of an operation a request may stop it or find no boundary left; in
+both cases the reissue, if the status asks for one, gives output identical to
+an uninterrupted run.
 
 Reissue and pieces
 ------------------
@@ -915,7 +987,10 @@ idle with its clock stopped. Its effect at each port is as follows.
        reset. Beats of an abandoned operation are not sent or taken after it,
        and the core must drop those it still holds
    * - ``int_req``
-     - Ignored until an operation starts
+     - Belongs to no operation until a descriptor is accepted after the
+       reset; from release 1.4 a request from that edge on counts
+       (`Interrupt`_), up to release 1.3 it is ignored until an operation
+       starts
    * - L2
      - No request is sent during reset or the tag clear. The L2 side drops
        its queue for this unit while ``rst_n`` is low, so no response or

@@ -1529,7 +1529,7 @@ Connections in the base layout
        synchronously, so a fix resets its flop through a spare AND2 or NOR2
        from the unit's reset register
 
-A tie cell drives the 41 inputs of its cluster within about 6 um. Neither
+A tie cell drives the 38 inputs of its cluster within about 6 um. Neither
 Liberty nor the constraints limit fanout, ``TIELOx1`` has no capacitance limit
 or timing arc, and the repairs are kept off the tie nets, so the nets stay as
 built. The tie nets have no timing path, and a spare flop's ``D`` starts no
@@ -1553,6 +1553,17 @@ its ring and never in. The route stage removes the rings just before it
 fills the rows, so fill stands in the rings and in the one-site gaps inside
 each cluster, and the base layers are complete at tapeout. Only the ECO
 stage's legalization may later put a new cell into a ring.
+
+That happened in 1.3: the ECO stage placed two of its hold buffers in spare
+rings, since the rings were already open. A later layout that is built anew
+on all layers would keep the rings until the ECO stage has placed its
+buffers: the route stage would leave the ring blockages in the database, the
+ECO stage would legalize its new cells with them still in force, and the
+blockages would be removed only in the final stage, just before the rows are
+filled and the database written. The fill would then still close every ring,
+so the base layers would be as complete as 1.3's. 1.3 is released and stays
+as it is; its two buffers (``hold4175`` and ``hold4174``) stand in the rings
+of clusters c07 and c28, whose spares they don't touch.
 
 The gates, the tie cells and the tie nets are ``dont_touch``, so that the
 design and timing repairs after placement, after the tree and after global
@@ -1650,3 +1661,246 @@ Setup keeps +63.2 ps and hold at FF +9.0 ps. The spare flops cost the tree
 mW, the extra hold buffers and clock tree included) and the walker's and
 unpacker's clusters near their centres (three, not four). Runs 26 and 27 give
 the details.
+
+ECO 2: a pulse on ``int_req``
+-----------------------------
+
+Up to release 1.3 ``int_req`` is a level: the walker samples the registered
+request only at a symbol boundary, so a pulse in the middle of a symbol is
+lost, and an interrupt controller has to hold the request until it has taken
+the record. ECO 2 makes a single-cycle request enough. It is the first fix
+made on 1.3's spare cells, in the metal and via layers alone, and the result
+is release 1.4: 1.3's base layers with the new wiring.
+
+The change at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface chapter (*Interrupt*, *Release 1.4: a pulse is enough*) gives
+the rule: a request at any edge of an operation's window stops that
+operation no later than its first symbol boundary after the next edge. The
+window opens at the descriptor's acceptance edge, or at the edge after the
+previous record's take edge if that is later, and closes just before the
+take edge of the operation's own record. A request at a take edge belongs to
+no operation, so a controller that keeps to 1.3's rule (the level low from
+the edge after the take edge) sees 1.3's behaviour. A level acts as in 1.3, and nothing else at the ports changes: no port, budget,
+record field or status code.
+
+The gate-level change
+~~~~~~~~~~~~~~~~~~~~~
+
+Both engines read one signal, the command unit's registered request
+``op_stop``: the walker's ``stop_request`` register takes
+``op_stop & op_active``, and the dispatch unit's stop (``stop_now``, the
+``stop_seen`` register and the gate that stops taking symbols) reads
+``op_stop``. The smallest change that gives the rule adds one register in the
+command unit, ``int_pend``, on the root branch (``clk_core``), and gives both
+engines ``op_halt = op_stop | int_pend`` in place of ``op_stop``:
+
+.. code-block:: text
+
+   int_pend' = window & ~record_accept & (op_stop | int_pend)
+   window    = (state != IDLE) | cmd_held
+
+``window`` is high from the cycle after a descriptor is accepted until the
+controller is back in IDLE with nothing held. ``record_accept`` (the record
+taken while the controller is in RECORD) drops every request of the ending
+operation, and a request at the take edge itself, in the cycle after that
+edge.
+In 1.3's final netlist each term is an existing net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Term
+     - Net in 1.3
+     - Driver, place
+   * - ``~op_stop``
+     - ``net1127``
+     - ``rebuffer1127`` (BUFx2), the buffered QN of ``u_command.op_stop``,
+       at (17.06, 81.54)
+   * - ``state != IDLE``
+     - ``_08117_``
+     - ``_26014_`` (INVx1) at (21.92, 76.95)
+   * - ``cmd_held``
+     - ``_08115_``
+     - ``_26012_`` (INVx1) at (21.98, 76.41)
+   * - ``~record_accept``
+     - ``_20828_``
+     - ``_38647_`` (OR3x1) at (24.14, 80.46)
+
+``net1127`` feeds exactly two logic pins, ``_38704_/B`` (the NOR2 that forms
+``stop_request``'s next state) and ``_26491_/B`` (the NAND2 that forms the
+dispatch unit's ``stop_now``), both of which take ``~op_stop``. The fix moves
+both pins to ``~op_halt = ~op_stop & ~int_pend``. With the spare flop storing
+``int_pend`` (its only output is QN, ``~int_pend``), the change in nets is:
+
+.. code-block:: text
+
+   ~op_halt     = AND2(net1127, ~int_pend)              -> _38704_/B, _26491_/B
+   record_acc   = INV(_20828_)
+   pend_hold    = AOI21(A1 = net1127, A2 = ~int_pend, B = record_acc)
+                = (op_stop | int_pend) & ~record_accept
+   int_pend'    = AO22(_08117_, pend_hold, _08115_, pend_hold)
+
+A smaller change was weighed and left: making only the walker's
+``stop_request`` hold itself (an inverter and an AO32 in a walker cluster)
+serves compression after the start, but loses a pulse at the start edge of an
+expansion (the dispatch unit clears ``stop_seen`` at its start) and any pulse
+during the tag clear of a ``keep`` 0 descriptor, which the window above
+includes.
+
+The patched RTL (ECO 2's RTL patch, applied after ECO 1's) writes the same
+thing in the command unit, and the unit connects ``op_halt`` to both
+engines. Resynthesis of the patched RTL gives the netlist that sign-off's
+equivalence compares the layout with; the gate-level change above is proved
+by that equivalence and by the project's two-step one, not taken on trust.
+
+The spares used
+~~~~~~~~~~~~~~~
+
+All five cells come from cluster c16, placed for the command unit at (23.19,
+71.28), 5 to 11 um from the nets above. Its root-branch flop is on the same
+clock tree as ``u_command.op_stop`` (leaf ``clknet_leaf_69__05348_``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Spare
+     - Kind
+     - Pins and their new nets
+   * - ``spare_c16_flop_0``
+     - SDFHx1, root branch
+     - D: ``eco2_pend_next``. QN keeps its net (``spare_c16_flop_0_scan``,
+       now ``~int_pend``), which still feeds the next flop's scan input. CLK,
+       SE and SI stay.
+   * - ``spare_c16_and2_0``
+     - AND2x2
+     - A: ``net1127``; B: ``spare_c16_flop_0_scan``; Y: ``eco2_halt_n``
+   * - ``spare_c16_inv_0``
+     - INVx2
+     - A: ``_20828_``; Y: ``eco2_record_accept``
+   * - ``spare_c16_aoi21_0``
+     - AOI21x1
+     - A1: ``net1127``; A2: ``spare_c16_flop_0_scan``; B:
+       ``eco2_record_accept``; Y: ``eco2_pend_hold``
+   * - ``spare_c16_ao22_0``
+     - AO22x1
+     - A1: ``_08117_``; A2: ``eco2_pend_hold``; B1: ``_08115_``; B2:
+       ``eco2_pend_hold``; Y: ``eco2_pend_next``
+
+The cut: ``_38704_/B`` and ``_26491_/B`` leave ``net1127`` for
+``eco2_halt_n``. Every other spare of c16 stays on the tie net
+``spare_c16_low``, and c16 keeps 16 of its 21 cells (the compression and
+expansion branches' flops, 2 inverters, the buffer, 2 NAND2, 2 NOR2, OR2,
+OAI21, AO32, 2 XOR2 and the two tie cells).
+
+The fix is a list (``eco2/fix.txt``): for each pin its new net, where a pin
+already connected to another net leaves it (the cut). The ECO stage reads
+the list, clears ``dont_touch`` on exactly the spares and tie nets that it
+names, reconnects, and routes the touched nets, so that a later metal-only
+fix is a new list and not a new script.
+
+Wires
+~~~~~
+
+Ten nets change: four new ones (``eco2_halt_n``, ``eco2_record_accept``,
+``eco2_pend_hold``, ``eco2_pend_next``), the four existing ones that gain or
+lose a pin (``net1127``, ``_20828_``, ``_08117_``, ``_08115_``), the flop's
+QN net, and the tie net ``spare_c16_low``, which loses 11 of its 38 pins. Half the
+perimeter of each net's pins, as placed in 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Net
+     - 1.3
+     - 1.4
+     - Note
+   * - ``net1127``
+     - 51.1 um
+     - 15.4 um
+     - the long run to the engines moves to ``eco2_halt_n``
+   * - ``eco2_halt_n``
+     - 
+     - 57.6 um
+     - c16 to the walker's NOR2 (51.9, 88.0) and the dispatch NAND2 (59.0, 90.7)
+   * - ``_20828_``
+     - 1.4 um
+     - 10.8 um
+     - 
+   * - ``_08117_``, ``_08115_``
+     - 0.8, 1.5 um
+     - 6.5, 6.6 um
+     - 
+   * - ``spare_c16_flop_0_scan``
+     - 4.1 um
+     - 4.4 um
+     - 
+   * - the three short new nets
+     - 
+     - under 3 um each
+     - inside c16
+
+The router is held to these ten nets: every other net keeps its wires (see
+*The ECO stage*), so sign-off's ``nets_rerouted`` should read 10, and its
+``[frozen]`` table keeps the grid's M8 and M9 besides the base layers.
+
+Timing expected
+~~~~~~~~~~~~~~~
+
+In 1.3 at SS the worst path through ``net1127`` ends at a lane's state
+register with +262.9 ps (through the dispatch NAND2); at FF the shortest one
+ends at ``stop_request`` with +52.4 ps of hold. The AND2x2 and the move of
+the long run onto its output add about 30 to 50 ps at SS (one gate and the
+same wire length driven by an X2 output): setup through it is expected at
++200 to +240 ps, hold above +60 ps. The new register's next state is three
+gates inside c16 from flops 5 to 11 um away: setup several hundred ps, hold
+at FF expected at +20 to +60 ps, as the nearest register paths of the
+command unit have (+66 ps at ``cmd_held``). No path in the rest of the block
+changes, since no other wire moves; the worst path of 1.3 (+63.2 ps at SS)
+should stay.
+
+If a spare nearby could not serve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+c16 holds every kind the change needs. Without it, cluster c18 (32.10,
+77.22), c06 (14.66, 64.53) or c09 (14.66, 89.64) would serve at 10 to 20 um
+more wire on the five short nets. Without a root-branch flop within reach the
+fix would not be metal-only: a new flop needs a place, and so a new
+placement and every mask, as ECO 1 took. The same holds for a fix that needed
+a register on the free branch (no spare flop stands there) or a wider
+function than the cluster's two-level gates can give.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``flow/eco2.tcl`` (``make eco2``, folder ``build/eco2``) starts from 1.3's
+final database and reads the list. It runs no placement, legalization,
+sizing or buffering. It makes the connections in the database, and routes
+only the touched nets: in a scratch session from 1.3's final DEF every other
+net is made special, its wires kept as special wires and so fixed
+obstacles, the touched nets are routed, and their new wiring is spliced into
+the patched database. Fill, cells and the power grid are untouched. The
+final database, DEF, netlist and GDS are written by 1.3's own final and GDS
+steps.
+
+Checks
+~~~~~~
+
+* Sign-off (``signoff/cmp_unit_eco2.toml``): every check, with a ``[frozen]``
+  table whose start is 1.3's final DEF and which keeps ports, pins, pin
+  order, outline, placement, base layers and clock tree, and the layers M8
+  and M9; no ``except``. Goals: no cell added, removed, resized or moved, and
+  ``nets_rerouted`` at most 10.
+* ``make equiv-eco2``: the patched RTL against its resynthesized netlist, and
+  that netlist against a copy of 1.4's layout netlist without the unused
+  spares and with the used flop named as the RTL names it.
+* The mask list (``make eco2-masks``): 1.3's and 1.4's GDS compared layer by
+  layer; only metal and via layers may differ.
+* The spare-cell report on 1.4: the used spares and their connections against
+  the list, and the spares left by kind and cluster.
+* The project's own checks on 1.4, and the views check with the abstract
+  compared to 1.3's line by line.
