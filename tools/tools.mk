@@ -274,3 +274,48 @@ equiv-spare-layout: $(SPARE_EQUIV_NETLIST) $(ECO1)/synth/cmp_unit.v scripts/drop
 	python3 scripts/drop_spares.py $(EQUIV_ROOT)/spare-layout/in/layout_spares.v $(EQUIV_ROOT)/spare-layout/in/layout.v
 	rm $(EQUIV_ROOT)/spare-layout/in/layout_spares.v
 	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/spare-layout)
+
+# Synthesis of ECO 2's patched RTL, by the same script
+$(ECO2)/synth/cmp_unit.v: $(ECO2)/synth/inputs.sum
+	@echo "== synthesis of ECO 2's RTL"
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO2_RTL_FILES) > $(ECO2)/synth/files.txt
+	$(SYNTH) tools/synth.tcl $(ECO2)/synth constraints/func.sdc $(ECO2)/synth/files.txt > $(ECO2)/synth/synth.log 2>&1 || { tail -40 $(ECO2)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(ECO2)/synth/synth.log || true
+
+$(ECO2)/synth/inputs.sum: $(ECO2)/src/patched FORCE
+	@mkdir -p $(@D)
+	@cat $(ECO2_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+# Equivalence of release 1.4: ECO 2's RTL against its synthesized netlist, then
+# that netlist register by register against a copy of 1.4's layout netlist. The
+# copy leaves out the spares that the fix did not use, as 1.3's does, and gives
+# the used spare flop the name that synthesis gives the register it implements,
+# so that the strict proof pairs them by name.
+ECO2_EQUIV_NETLIST ?= $(ECO2)/flow/final.v
+ECO2_USED_FLOPS := spare_c16_flop_0=u_command.int_pend$$_DFF_P_
+
+.PHONY: equiv-eco2 equiv-eco2-rtl equiv-eco2-layout
+
+equiv-eco2: equiv-eco2-rtl equiv-eco2-layout
+
+equiv-eco2-rtl: $(ECO2)/synth/cmp_unit.v
+	@echo "== equivalence: ECO 2's RTL against its synthesized netlist"
+	@rm -rf $(EQUIV_ROOT)/eco2-rtl
+	@mkdir -p $(EQUIV_ROOT)/eco2-rtl/in
+	$(SYNTH) ref --top cmp_unit $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox fakeram_256x64 --blackbox fakeram7_256x34 --blackbox fakeregfile_128x64 --remove-port scan_out -o $(EQUIV_ROOT)/eco2-rtl/in/ref.v $(ECO2_RTL_FILES) > $(EQUIV_ROOT)/eco2-rtl/ref.log 2>&1 || { tail -20 $(EQUIV_ROOT)/eco2-rtl/ref.log; exit 1; }
+	$(DROP_SCAN_OUT) $(ECO2)/synth/cmp_unit.v > $(EQUIV_ROOT)/eco2-rtl/in/net.v
+	cp -r $(ECO2)/synth/stages $(EQUIV_ROOT)/eco2-rtl/in/stages
+	$(call equiv_job,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/net.v'$(comma) 'in/ref.v.boxes'],echo "mode: replace"; echo "coarse_cells: true"; echo "golden_x: free"; echo "hints: ['in/stages']";,$(EQUIV_ROOT)/eco2-rtl)
+
+equiv-eco2-layout: $(ECO2_EQUIV_NETLIST) $(ECO2)/synth/cmp_unit.v scripts/drop_spares.py eco2/fix.txt
+	@echo "== equivalence: ECO 2's synthesized netlist against $(ECO2_EQUIV_NETLIST)"
+	@rm -rf $(EQUIV_ROOT)/eco2-layout
+	@mkdir -p $(EQUIV_ROOT)/eco2-layout/in
+	$(DROP_SCAN_OUT) $(ECO2)/synth/cmp_unit.v > $(EQUIV_ROOT)/eco2-layout/in/synth.v
+	$(DROP_SCAN_OUT) $(ECO2_EQUIV_NETLIST) > $(EQUIV_ROOT)/eco2-layout/in/layout_spares.v
+	python3 scripts/drop_spares.py $(EQUIV_ROOT)/eco2-layout/in/layout_spares.v $(EQUIV_ROOT)/eco2-layout/in/layout.v --fix eco2/fix.txt --rename '$(ECO2_USED_FLOPS)'
+	rm $(EQUIV_ROOT)/eco2-layout/in/layout_spares.v
+	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/eco2-layout)
