@@ -10,6 +10,7 @@ ECO1_RTL_FILES = $(addprefix $(ECO1)/src/,$(RTL_FILES))
 GRADE := $(BUILD)/1ghz
 GRADE_FUNC_SDC := constraints/func_1ghz.sdc
 SPARE := $(BUILD)/spare
+ECO2 := $(BUILD)/eco2
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS = $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4
@@ -24,6 +25,7 @@ include tools/tools.mk
 include flow/eco1.mk
 include flow/grade.mk
 include flow/spare.mk
+include flow/eco2.mk
 include scripts/own_checks.mk
 include scripts/views.mk
 
@@ -80,7 +82,7 @@ unit:
 	@echo "== unit: cache"
 	$(MAKE) -f tests/unit/cache.mk cache-test CACHE_BUILD=$(BUILD)/unit/cache
 
-# Sign off releases 1.0, 1.1 (ECO 1), 1.2 (the 1.0 GHz grade) and 1.3 (spare cells), each with the project's own checks
+# Sign off releases 1.0, 1.1 (ECO 1), 1.2 (the 1.0 GHz grade), 1.3 (spare cells) and 1.4 (ECO 2), each with the project's own checks
 # Each runs even when one before it fails, so that one run shows every miss.
 signoff:
 	@status=0; \
@@ -88,5 +90,6 @@ signoff:
 	make --no-print-directory signoff-eco1 || status=1; \
 	make --no-print-directory signoff-1.2 || status=1; \
 	make --no-print-directory signoff-1.3 || status=1; \
+	make --no-print-directory signoff-1.4 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
