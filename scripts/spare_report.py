@@ -280,6 +280,27 @@ def read_netlist(path, macros):
     return cells, area
 
 
+# Read a fix's list of connections: INSTANCE PIN NET, "-" for an open pin
+def read_fix(path):
+    listed = []
+    seen = set()
+    with open(need(path)) as fix:
+        for number, line in enumerate(fix, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 3:
+                raise InputError(f"{path}:{number}: cannot read the line, INSTANCE PIN NET expected")
+            inst, pin, net = words
+            if (inst, pin) in seen:
+                raise InputError(f"{path}:{number}: {inst}/{pin} is listed twice")
+            seen.add((inst, pin))
+            listed.append((inst, pin, None if net == "-" else net))
+    if not listed:
+        raise InputError(f"{path} lists no connection")
+    return listed
+
+
 class Report:
     def __init__(self):
         self.findings = []
@@ -431,6 +452,26 @@ def run(args, report):
         spares[inst] = {"cluster": cluster, "kind": kind}
         clusters.setdefault(cluster, []).append(inst)
     say(f"{len(spares)} spares in {len(clusters)} clusters")
+
+    # Check each pin of the fix's list, and take its spares as used
+    fix = None
+    used = {}
+    if args.fix:
+        fix = read_fix(args.fix)
+        for inst, pin, net in fix:
+            if inst not in components:
+                report.finding("fix", f"the list names {inst}, which the layout lacks")
+                continue
+            macro = macros.get(master_of(inst))
+            if macro is None or pin not in macro["pins"]:
+                report.finding("fix", f"the list names {inst}/{pin}, but {master_of(inst)} has no pin {pin}")
+                continue
+            found = pins_of.get(inst, {}).get(pin)
+            if found != net:
+                report.finding("fix", f"{inst}/{pin} is on net {found or 'none'}, the list gives {net or 'none'}")
+            if inst in spares:
+                used.setdefault(inst, {})[pin] = net
+        say(f"read {args.fix}: {len(fix)} pins, {len(used)} spares used: {' '.join(sorted(used))}")
     if not spares:
         report.finding("recipe", "the DEF holds no spare cells")
 
@@ -460,7 +501,13 @@ def run(args, report):
         sources = drivers(net)
         if len(sources) != 1 or not spare_tie_output(*sources[0]):
             named = ", ".join(label(*source) for source in sources) or "nothing"
-            report.finding("input", f"{inst}/{pin} is on net {net}, driven by {named}, not by a spare tie cell")
+            if inst in used:
+                report.finding("fix", f"{inst}/{pin} is on net {net}, driven by {named}, but the list does not name the pin")
+            elif fix is not None:
+                report.finding("used", f"{inst} is used but the list does not name it "
+                               f"({inst}/{pin} is on net {net}, driven by {named})")
+            else:
+                report.finding("input", f"{inst}/{pin} is on net {net}, driven by {named}, not by a spare tie cell")
             return
         tie = sources[0][0]
         if spares[tie]["cluster"] != spares[inst]["cluster"]:
@@ -575,6 +622,13 @@ def run(args, report):
         traced[start] = result
         return result
 
+    def drives(inst, pin, sink, sink_pin):
+        if fix is not None:
+            report.finding("used", f"{inst} is used but the list does not name it "
+                           f"({inst}/{pin} drives {label(sink, sink_pin)})")
+        else:
+            report.finding("output", f"{inst}/{pin} drives a functional load {label(sink, sink_pin)}")
+
     # Check the connections of each spare
     flop_clocks = {}
     for inst in sorted(spares):
@@ -590,14 +644,17 @@ def run(args, report):
                     report.finding("tie", f"{inst}/{pin} is on net {net or 'none'}, not spare_{spares[inst]['cluster']}_low")
                 if net is None:
                     continue
+                if inst in used:
+                    continue
                 for sink, sink_pin in loads(net):
                     tied = sink in spares and (spares[sink]["kind"] not in ("flop", "tielo", "tiehi") or sink_pin == "D")
                     if not tied:
-                        report.finding("output", f"{inst}/{pin} drives a functional load {label(sink, sink_pin)}")
+                        drives(inst, pin, sink, sink_pin)
             continue
 
         if kind == "flop":
-            check_tied(inst, "D")
+            if "D" not in used.get(inst, {}):
+                check_tied(inst, "D")
             for pin, test, check, what in (("CLK", clock_net, "clock", "a clock net"),
                                            ("SE", scan_enable_net, "scan_enable", "the scan enable tree")):
                 net = connected.get(pin)
@@ -617,20 +674,23 @@ def run(args, report):
             if chains.get(inst, 0) != 1:
                 report.finding("chain", f"{inst} stands {chains.get(inst, 0)} times in {args.chains}")
             net = connected.get("QN")
-            if net is not None:
+            if net is not None and inst not in used:
                 for sink, sink_pin in chain_sinks(net):
                     if not chain_sink(sink, sink_pin):
-                        report.finding("output", f"{inst}/QN drives a functional load {label(sink, sink_pin)}")
+                        drives(inst, "QN", sink, sink_pin)
             continue
 
         for pin in signal_pins(inst, "INPUT"):
-            check_tied(inst, pin)
+            if pin not in used.get(inst, {}):
+                check_tied(inst, pin)
+        if inst in used:
+            continue
         for pin in signal_pins(inst, "OUTPUT"):
             net = connected.get(pin)
             if net is None:
                 continue
             for sink, sink_pin in loads(net):
-                report.finding("output", f"{inst}/{pin} drives a functional load {label(sink, sink_pin)}")
+                drives(inst, pin, sink, sink_pin)
     say(f"checked the connections of {len(spares)} spares")
 
     # Check the clock branch of each spare flop
@@ -884,6 +944,22 @@ def run(args, report):
     elif args.synth_cells:
         synth = (args.synth_cells, None)
 
+    # Count the spares left after the fix
+    left_kinds = {}
+    if fix is not None:
+        for kind in kinds + ["tielo", "tiehi"]:
+            members = [inst for inst in spares if spares[inst]["kind"] == kind]
+            left_kinds[kind] = (len(members), sum(1 for inst in members if inst in used))
+        for inst in sorted(used):
+            say(f"used {inst} ({spares[inst]['kind']}): "
+                + " ".join(f"{pin}={net}" for pin, net in sorted(pins_of.get(inst, {}).items())))
+        say(f"{len(spares) - len(used)} spares left of {len(spares)}, by kind: "
+            + ", ".join(f"{total - taken} {kind}" for kind, (total, taken) in left_kinds.items()))
+        short = {cluster: sum(1 for inst in members if inst not in used) for cluster, members in clusters.items()
+                 if any(inst in used for inst in members)}
+        say("left by cluster: " + ", ".join(f"{cluster} {count} of {len(clusters[cluster])}" for cluster, count in sorted(short.items()))
+            + f", the other {len(clusters) - len(short)} clusters whole")
+
     # Write the report
     figures = [("spare_cells", len(spares)), ("spare_clusters", len(clusters)), ("spare_area_um2", f"{total_area:.2f}"),
                ("logic_cells", logic_cells), ("logic_area_um2", f"{logic_area:.2f}"),
@@ -905,6 +981,8 @@ def run(args, report):
                 ("spare_ring_blockages", design["hard"]),
                 ("spare_clusters_near_lanes", len(lane_clusters)),
                 ("spare_lane_kind_min", min(lane_kinds.values(), default=0))]
+    if fix is not None:
+        figures += [("spare_used", len(used)), ("spare_left", len(spares) - len(used))]
     if xor_share:
         figures.append(("spare_xor_counter_share_min_pct",
                         f"{min(100.0 * served / count for served, count in xor_share.values()):.1f}"))
@@ -931,6 +1009,29 @@ def run(args, report):
         rows.append([cluster, f"{x:.2f}", f"{y:.2f}", len(members), f"{sum(spare_area[inst] for inst in members):.3f}",
                      ",".join(branches) or "-"])
     report.table(["cluster", "x_um", "y_um", "cells", "area_um2", "branches"], rows)
+
+    if fix is not None:
+        report.write(f"Pins of the list {args.fix}")
+        rows = [[inst, pin, net or "-", pins_of.get(inst, {}).get(pin) or "-",
+                 "ok" if inst in components and pins_of.get(inst, {}).get(pin) == net else "FAIL"]
+                for inst, pin, net in fix]
+        report.table(["instance", "pin", "listed", "found", "result"], rows)
+
+        report.write("Used spares and the nets of their pins")
+        rows = [[inst, spares[inst]["kind"], master_of(inst),
+                 " ".join(f"{pin}={net}" for pin, net in sorted(pins_of.get(inst, {}).items()))] for inst in sorted(used)]
+        report.table(["spare", "kind", "master", "pins"], rows)
+
+        report.write("Spares left by kind")
+        rows = [[kind, masters[kind], left_kinds[kind][0], left_kinds[kind][1], left_kinds[kind][0] - left_kinds[kind][1]]
+                for kind in kinds + ["tielo", "tiehi"]]
+        rows.append(["total", "", len(spares), len(used), len(spares) - len(used)])
+        report.table(["kind", "master", "cells", "used", "left"], rows)
+
+        report.write("Spares left by cluster")
+        rows = [[cluster, len(members), sum(1 for inst in members if inst in used),
+                 sum(1 for inst in members if inst not in used)] for cluster, members in sorted(clusters.items())]
+        report.table(["cluster", "cells", "used", "left"], rows)
 
     report.write(f"Cluster boxes in um, and logic cells (not fill, decap or tap) overlapping the box and the ring box "
                  f"(the box grown by {settings['ring_x']:.2f} um in x and {settings['ring_y']:.2f} um in y)")
@@ -1012,6 +1113,8 @@ def run(args, report):
 
     checks = ["recipe", "input", "clock", "branch", "scan_enable", "scan_in", "chain", "output", "tie", "place", "cluster",
               "reach", "lef"]
+    if fix is not None:
+        checks += ["fix", "used"]
     counts = {check: 0 for check in checks}
     for check, text in report.findings:
         counts[check] = counts.get(check, 0) + 1
@@ -1035,6 +1138,7 @@ def main():
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--synth-netlist", help="synthesized netlist, for the share")
     parser.add_argument("--synth-cells", type=int, help="synthesized cell count, for the share")
+    parser.add_argument("--fix", help="a fix's list of connections (INSTANCE PIN NET), whose spares are used")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)

@@ -11,6 +11,7 @@ SPARE_GATE = re.compile(r"^(\s*- (spare_c\d\d_(?!flop)[a-z0-9]+_\d+) \S+ .*\( )(
 FLOP_CLOCK = re.compile(r"\( (spare_c\d\d)_flop_([01]) CLK \)")
 SPARE_PLACE = re.compile(r"^\s*- (spare_c\d\d_\w+) \S+ .*\+ FIXED \( (-?\d+) (-?\d+) \) (\S+)")
 LOGIC_CELL = re.compile(r"^(\s*- (\S+) (?!DECAP|FILLER|TAPCELL|fake)\S+ \+ PLACED \( )-?\d+ -?\d+( \) )(\S+)(.*)$")
+NET_HEAD = re.compile(r"^(\s*- )(\S+)(?= |$)")
 
 
 def untie(source, target):
@@ -146,12 +147,114 @@ def crowd(source, target):
     return done
 
 
+def read_list(path):
+    listed = []
+    with open(path) as fix:
+        for line in fix:
+            words = line.split("#", 1)[0].split()
+            if len(words) == 3:
+                listed.append((words[0], words[1], None if words[2] == "-" else words[2]))
+    if not listed:
+        sys.exit(f"spares: {path} lists no connection")
+    return listed
+
+
+# Find where each net's statement starts and ends in NETS
+def net_spans(lines):
+    spans = {}
+    inside = False
+    net = None
+    for index, line in enumerate(lines):
+        if line.startswith("NETS "):
+            inside = True
+        elif line.startswith("END NETS"):
+            break
+        elif inside:
+            head = NET_HEAD.match(line) if net is None else None
+            if head:
+                net = head.group(2)
+                spans[net] = [index, index]
+            if net is not None:
+                spans[net][1] = index
+                if line.rstrip().endswith(";"):
+                    net = None
+    return spans
+
+
+# Move one pin from a net to another, in place
+def reconnect(lines, spans, inst, pin, old, new):
+    text = f"( {inst} {pin} )"
+    first, last = spans[old]
+    for index in range(first, last + 1):
+        if text in lines[index]:
+            lines[index] = lines[index].replace(text + " ", "", 1) if text + " " in lines[index] \
+                else lines[index].replace(text, "", 1)
+            break
+    else:
+        sys.exit(f"spares: net {old} holds no {inst}/{pin}")
+    lines[spans[new][0]] = NET_HEAD.sub(lambda head: f"{head.group(1)}{head.group(2)} {text}", lines[spans[new][0]], 1)
+
+
+def borrow(source, target, listed):
+    """Move an input of an unused spare gate in a cluster that the list does not use onto a functional net."""
+    with open(source) as layout:
+        lines = layout.readlines()
+    spans = net_spans(lines)
+    used = {inst.split("_")[1] for inst, pin, net in listed if inst.startswith("spare_c")}
+    functional = next((net for inst, pin, net in listed if net and not net.startswith("spare_") and net in spans), None)
+    if functional is None:
+        sys.exit(f"spares: no net of the list stands in {source}")
+    found = None
+    for net in sorted(spans):
+        match = re.match(r"spare_(c\d\d)_low$", net)
+        if not match or match.group(1) in used:
+            continue
+        first, last = spans[net]
+        pin = GATE_PIN.search("".join(lines[first:last + 1]))
+        if pin:
+            found = (pin.group(1), pin.group(2), net)
+            break
+    if found is None:
+        sys.exit(f"spares: {source} has no spare gate on a tie net outside the clusters of the list")
+    reconnect(lines, spans, found[0], found[1], found[2], functional)
+    with open(target, "w") as out:
+        out.writelines(lines)
+    print(f"spares: wrote {target} with {found[0]}/{found[1]} moved from {found[2]} to {functional}")
+    return found[0]
+
+
+def revert(source, target, listed):
+    """Move the first listed pin of a spare back onto its cluster's tie net."""
+    with open(source) as layout:
+        lines = layout.readlines()
+    spans = net_spans(lines)
+    entry = next(((inst, pin, net) for inst, pin, net in listed
+                  if inst.startswith("spare_c") and "_flop_" not in inst and net in spans), None)
+    if entry is None:
+        sys.exit(f"spares: the list connects no spare gate pin to a net of {source}")
+    inst, pin, net = entry
+    tie = f"spare_{inst.split('_')[1]}_low"
+    if tie not in spans:
+        sys.exit(f"spares: {source} has no net {tie}")
+    reconnect(lines, spans, inst, pin, net, tie)
+    with open(target, "w") as out:
+        out.writelines(lines)
+    print(f"spares: wrote {target} with {inst}/{pin} moved from {net} back to {tie}")
+    return f"{inst}/{pin}"
+
+
 def main():
     modes = {"untie": untie, "move": move, "swapclock": swap_clock, "crowd": crowd}
-    if len(sys.argv) != 5 or sys.argv[1] not in modes:
-        sys.exit("usage: spare_report_bad.py untie|move|swapclock|crowd SOURCE TARGET EDITED")
-    mode, source, target, edited = sys.argv[1:]
-    name = modes[mode](source, target)
+    fix_modes = {"borrow": borrow, "revert": revert}
+    if len(sys.argv) == 5 and sys.argv[1] in modes:
+        mode, source, target, edited = sys.argv[1:]
+        name = modes[mode](source, target)
+    elif len(sys.argv) == 6 and sys.argv[1] in fix_modes:
+        mode, source, target, edited, fix = sys.argv[1:]
+        name = fix_modes[mode](source, target, read_list(fix))
+    else:
+        sys.exit("usage: spare_report_bad.py untie|move|swapclock|crowd SOURCE TARGET EDITED\n"
+                 "       spare_report_bad.py borrow|revert SOURCE TARGET EDITED LIST")
 
     # Name the edited instance for the make rule
     with open(edited, "w") as out:
