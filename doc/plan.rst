@@ -1821,7 +1821,7 @@ perimeter of each net's pins, as placed in 1.3:
      - Note
    * - ``net1127``
      - 51.1 um
-     - 15.4 um
+     - 14.8 um
      - the long run to the engines moves to ``eco2_halt_n``
    * - ``eco2_halt_n``
      - 
@@ -1833,11 +1833,11 @@ perimeter of each net's pins, as placed in 1.3:
      - 
    * - ``_08117_``, ``_08115_``
      - 0.8, 1.5 um
-     - 6.5, 6.6 um
+     - 7.0, 7.0 um
      - 
    * - ``spare_c16_flop_0_scan``
      - 4.1 um
-     - 4.4 um
+     - 5.6 um
      - 
    * - the three short new nets
      - 

@@ -66,7 +66,7 @@ eco2-bench: $(ECO2_SRC)/patched
 $(ECO2_FLOW)/eco2.sum: $(ECO2_START) $(ECO2_FIX) flow/setup.tcl flow/eco2.tcl FORCE
 	$(content_stamp)
 
-$(ECO2_FLOW)/eco2_connected.def $(ECO2_FLOW)/eco2_nets.txt $(ECO2_FLOW)/eco2_dont_touch.txt &: $(ECO2_FLOW)/eco2.sum
+$(ECO2_FLOW)/eco2_connected.odb $(ECO2_FLOW)/eco2_connected.def $(ECO2_FLOW)/eco2_nets.txt &: $(ECO2_FLOW)/eco2.sum
 	@echo "== eco2 connections"
 	@FLOW_RESULTS=$(ECO2_FLOW) ECO_START=$(ECO2_START) ECO_FIX=$(ECO2_FIX) \
 	  $(PNR) flow/eco2.tcl > $(ECO2_FLOW)/eco2.log 2>&1 || { tail -40 $(ECO2_FLOW)/eco2.log; exit 1; }
@@ -89,13 +89,18 @@ $(ECO2_FLOW)/eco2_spliced.def: $(ECO2_FLOW)/eco2_routed_scratch.def $(ECO2_FLOW)
 	@python3 flow/eco2_def.py splice --connected $(ECO2_FLOW)/eco2_connected.def --routed $(ECO2_FLOW)/eco2_routed_scratch.def \
 	  --nets $(ECO2_FLOW)/eco2_nets.txt --tech-lef $(word 1,$(ECO2_LEFS)) --lef $(ECO2_LEFS) --out $@
 
-# The ECO stage's database, then the final database and GDS by the release's own scripts
-$(ECO2_FLOW)/5_eco.sum: $(ECO2_FLOW)/eco2_spliced.def $(ECO2_FLOW)/eco2_dont_touch.txt flow/setup.tcl flow/eco2_load.tcl FORCE
+# The ECO stage's database: the new wiring drawn into the connected database,
+# whose DEF must then equal the spliced one byte for byte. Then the final
+# database and GDS by the release's own scripts.
+$(ECO2_FLOW)/5_eco.sum: $(ECO2_FLOW)/eco2_connected.odb $(ECO2_FLOW)/eco2_routed_scratch.def $(ECO2_FLOW)/eco2_spliced.def \
+  flow/setup.tcl flow/eco2_load.tcl FORCE
 	$(content_stamp)
 
 $(ECO2_FLOW)/5_eco.odb $(ECO2_FLOW)/5_eco.def $(ECO2_FLOW)/5_eco.v &: $(ECO2_FLOW)/5_eco.sum
 	@echo "== eco2 database"
 	@FLOW_RESULTS=$(ECO2_FLOW) $(PNR) flow/eco2_load.tcl > $(ECO2_FLOW)/eco2_load.log 2>&1 || { tail -40 $(ECO2_FLOW)/eco2_load.log; exit 1; }
+	@grep "^eco2_load:" $(ECO2_FLOW)/eco2_load.log
+	@cmp $(ECO2_FLOW)/5_eco.def $(ECO2_FLOW)/eco2_spliced.def || { echo "eco2: the database's DEF differs from the spliced DEF"; exit 1; }
 
 $(ECO2_FLOW)/final.sum: $(ECO2_FLOW)/5_eco.odb flow/setup.tcl flow/final.tcl FORCE
 	$(content_stamp)

@@ -5,8 +5,9 @@
 # and on the tie nets that their pins leave, makes the connections, and
 # destroys the wires of every net that gained or lost a pin. No cell is
 # created, removed, sized or moved, and nothing is placed or legalized.
-# Writes the connected layout as a DEF (its touched nets without wires) and
-# the names of the touched nets, which flow/eco2_route.tcl routes.
+# Writes the connected layout as a database and a DEF (its touched nets
+# without wires) and the names of the touched nets, which flow/eco2_route.tcl
+# routes.
 
 source flow/setup.tcl
 read_db $::env(ECO_START)
@@ -191,21 +192,6 @@ if {[llength [$block getInsts]] != [dict size $before]} {
   error "eco2: instances were removed"
 }
 puts "eco2: [dict size $before] instances, each with its master, place and orientation"
-
-# Note what stays dont_touch, which a DEF does not carry
-set out [open $results/eco2_dont_touch.txt w]
-puts $out "# Instances and nets that stay dont_touch after ECO 2 (written by flow/eco2.tcl)"
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    puts $out "inst [$inst getName]"
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    puts $out "net [$net getName]"
-  }
-}
-close $out
 
 set out [open $results/eco2_nets.txt w]
 puts $out "# Nets that ECO 2 touched, routed by flow/eco2_route.tcl (written by flow/eco2.tcl)"
