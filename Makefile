@@ -47,7 +47,8 @@ bench-ci:
 # Run every check of continuous integration
 CI_CHECKS = model-test lint unit unit-sim bench-sim bench-ci synth place equiv flow-early flow-check flow-check-fails eco1-lint eco1-unit eco1-bench \
   grade-bench grade-place grade-early grade-flow-check grade-equiv-placed \
-  spare-place spare-report-placed spare-flow-check spare-early spare-equiv-placed
+  spare-place spare-report-placed spare-flow-check spare-early spare-equiv-placed \
+  eco2-lint eco2-unit eco2-bench-sim eco2-bench
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 

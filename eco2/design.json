@@ -60,7 +60,9 @@
       "+test=reset +seed=7",
       "+test=review +seed=8",
       "+test=vectors",
-      "+test=lines +seed=9"
+      "+test=lines +seed=9",
+      "+test=pulse +seed=12",
+      "+test=pulse_mix +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

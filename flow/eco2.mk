@@ -62,6 +62,11 @@ eco2-unit: $(ECO2_SRC)/patched
 eco2-bench: $(ECO2_SRC)/patched
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(ECO2)/signoff-bench
 
+# The top testbench's runs on the simulator
+.PHONY: eco2-bench-sim
+eco2-bench-sim: $(ECO2_SRC)/patched
+	@make --no-print-directory bench-sim BENCH_SIM_DESIGN=eco2/design.json BENCH_SIM=$(ECO2)/bench-sim
+
 # The connections of the fix, on 1.3's final database
 $(ECO2_FLOW)/eco2.sum: $(ECO2_START) $(ECO2_FIX) flow/setup.tcl flow/eco2.tcl FORCE
 	$(content_stamp)
