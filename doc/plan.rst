@@ -1846,7 +1846,8 @@ perimeter of each net's pins, as placed in 1.3:
 
 The router is held to these ten nets: every other net keeps its wires (see
 *The ECO stage*), so sign-off's ``nets_rerouted`` should read 10, and its
-``[frozen]`` table keeps the grid's M8 and M9 besides the base layers.
+``[frozen]`` table keeps the grid's top layers (V7, M8, V8 and M9, which no
+signal wire uses) besides the base layers.
 
 Timing expected
 ~~~~~~~~~~~~~~~
@@ -1879,21 +1880,25 @@ The ECO stage
 
 ``flow/eco2.tcl`` (``make eco2``, folder ``build/eco2``) starts from 1.3's
 final database and reads the list. It runs no placement, legalization,
-sizing or buffering. It makes the connections in the database, and routes
-only the touched nets: in a scratch session from 1.3's final DEF every other
-net is made special, its wires kept as special wires and so fixed
-obstacles, the touched nets are routed, and their new wiring is spliced into
-the patched database. Fill, cells and the power grid are untouched. The
-final database, DEF, netlist and GDS are written by 1.3's own final and GDS
-steps.
+sizing or buffering. It makes the connections in the database and destroys
+the touched nets' wires. The router then works on a scratch DEF of that
+layout in which every other routed net is a special net, its wires and vias
+kept as special wiring and so fixed obstacles (``flow/eco2_def.py``,
+``flow/eco2_route.tcl``), and routes only the touched nets. Their new wiring
+is drawn into the connected database with the wire encoder
+(``flow/eco2_load.tcl``), whose DEF must equal the scratch wiring spliced
+into the connected DEF byte for byte. Every object of 1.3's database keeps its
+order, so the abstract comes out as 1.3's. Fill, cells, the power grid and
+every other net's wires are untouched. 1.3's own final and GDS steps then
+write the final database, DEF, netlist and GDS.
 
 Checks
 ~~~~~~
 
 * Sign-off (``signoff/cmp_unit_eco2.toml``): every check, with a ``[frozen]``
   table whose start is 1.3's final DEF and which keeps ports, pins, pin
-  order, outline, placement, base layers and clock tree, and the layers M8
-  and M9; no ``except``. Goals: no cell added, removed, resized or moved, and
+  order, outline, placement, base layers and clock tree, and the layers V7,
+  M8, V8 and M9; no ``except``. Goals: no cell added, removed, resized or moved, and
   ``nets_rerouted`` at most 10.
 * ``make equiv-eco2``: the patched RTL against its resynthesized netlist, and
   that netlist against a copy of 1.4's layout netlist without the unused
