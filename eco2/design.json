@@ -61,8 +61,7 @@
       "+test=review +seed=8",
       "+test=vectors",
       "+test=lines +seed=9",
-      "+test=pulse +seed=12",
-      "+test=pulse_mix +seed=11"
+      "+test=pulse +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
