@@ -602,9 +602,11 @@ and the fix's list before the patches were written.
        condition for an uninterrupted operation. In gates the cluster's
        AOI21 takes the OAI21's place (A1 ``net1127``, A2 the flop's QN, B
        ``eco2_record_accept``); the other cells and nets stay.
-     - The testbench's level held through T with Y held, and pulses at T and
-       T+1 with Y accepted before, at and after T (``int_pulse``)
-     - Fixed in the plan, the interface chapter and the list
+     - ``pulse`` ("take_edge": pulses at T-1 to T+2 with nothing held, a
+       descriptor held, one accepted at T, T+1 or T+2, and a configuration
+       packet held; "twice": a pulse and then a level), and the control unit
+       testbench's "halt at the take edge"
+     - Fixed in the plan, the interface chapter and the list. Passes, run 31
    * - 45
      - The interface's reset table said that ``int_req`` is ignored until an
        operation starts. In 1.4 a pulse in the tag clear of the first
@@ -614,9 +616,10 @@ and the fix's list before the patches were written.
      - The table says that a request belongs to no operation until a
        descriptor is accepted, and that 1.3 and earlier ignore it until an
        operation starts.
-     - The testbench's pulse in the tag clear of the first operation after
-       reset (``int_pulse``)
-     - Fixed in the interface chapter
+     - ``pulse`` ("reset": pulses before, during and after reset, in the tag
+       clear and at the first acceptance edge), and the control unit
+       testbench's "halt after reset"
+     - Fixed in the interface chapter. Passes, run 31
    * - 46
      - The plan's counts were wrong: the tie net ``spare_c16_low`` loses 11
        pins, not ten, and a tie cell drives 38 inputs of its cluster, not 41
@@ -625,4 +628,4 @@ and the fix's list before the patches were written.
      - Corrected.
      - The spare-cell report on 1.4, which checks every listed pin and every
        unused spare's tie
-     - Fixed in the plan
+     - Fixed in the plan. Passes, run 31

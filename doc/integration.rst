@@ -9,7 +9,9 @@ place it in the core, connect it and drive it. The interface chapter
 specifies the ports, formats and rules in full, and the plan gives the
 floorplan and budgets. Figures name the run in runs/ that gave them. Release
 1.0 is the block of runs 11 to 13, release 1.1 is release 1.0 with ECO 1
-(run 14), and release 1.2 is the 1.0 GHz grade of 1.1 (run 22).
+(run 14), release 1.2 is the 1.0 GHz grade of 1.1 (run 22), release 1.3 is
+1.1 laid out anew with spare cells (run 27), and release 1.4 is 1.3 with ECO
+2, made in the metal and via layers alone (run 31).
 
 Release 1.1
 -----------
@@ -281,6 +283,54 @@ with the block's sign-off within 4.1 ps at FF and 1.2 ps at SS.
      - 207.7
      - +399.5 / +400.2
      - +55.4 / +55.5
+
+Release 1.4: a pulse on ``int_req``
+-----------------------------------
+
+Release 1.4 is release 1.3 with ECO 2, a fix made in the metal and via layers
+alone with five of 1.3's spare cells. It changes one rule at the ports:
+``int_req`` high at a single edge is now a request. The unit keeps it until
+the operation's record is taken, and stops the operation at its next symbol
+boundary, so an interrupt controller may send a pulse instead of holding a
+level until it has taken the record. A level held as before acts as in 1.3.
+A request belongs to the operation whose window holds its edge: from the
+descriptor's acceptance edge, or the edge after the previous record's take
+edge if that is later, up to the edge before its own record's take edge. A
+request at a take edge belongs to no operation. The interface chapter
+(*Interrupt*) gives the rule and its cases; releases up to 1.3 need the level.
+No port, port budget, record field or status code changes.
+
+For you this means:
+
+* The base layers are 1.3's: every cell, its master, place and orientation,
+  and every fill cell, and so are the ports, pins, pin order, outline,
+  supply pins, power grid and clock tree (sign-off's frozen check against
+  1.3's final DEF, run 31). The masks that change are M1 to M6 and V1 to V5
+  (`make eco2-masks`, run 31): the new wires lie on M2 to M6, and M1 and V1
+  change only where a new via lands on a cell pin. M7 to M9, V6 to V8 and
+  every base layer are unchanged.
+* The abstract is 1.3's, byte for byte, so the core's floorplan takes 1.3 or
+  1.4 unchanged (run 31).
+* ``int_req``'s timing in the Liberty views is 1.3's: setup -89.7 ps and
+  hold 172.8 ps at SS, setup -63.9 ps and hold 107.7 ps at FF (rising input;
+  within 0.01 ps of 1.3), with 0.77 fF of pin capacitance at SS. The fix
+  lies behind the register that samples ``int_req``, so the port path did
+  not change.
+* The spares: ECO 2 used ``spare_c16_flop_0`` (a root-branch scan flop, now
+  the request register), ``spare_c16_and2_0``, ``spare_c16_inv_0``,
+  ``spare_c16_aoi21_0`` and ``spare_c16_ao22_0``, all in cluster c16 beside
+  the command unit. 646 spares are left, c16 keeps 16 of its 21 cells, and
+  every other cluster is whole (`make eco2-spare-report`, run 31). The used
+  spares keep their ``spare_`` names in the netlist.
+* Timing, power and drop are 1.3's: setup +63.2 ps at SS, hold +27.9 ps at
+  SS and +9.0 ps at FF, peak power 30.09 mW, static drop at peak 1.02% on VDD
+  and 1.17% on VSS, idle power 5.41% of full load (run 31). The fix's own
+  paths keep at least +211.6 ps of setup at SS and +53.1 ps of hold at FF.
+* The chains are 1.3's: the used flop stays on its chain, in its place, and
+  now captures the request state. Test patterns for 1.3 fit 1.4, but the bit
+  of ``spare_c16_flop_0`` captures another value in a capture cycle.
+
+``make handoff`` builds the 1.4 views into ``build/handoff-1.4/``.
 
 Hand-off views
 --------------

@@ -1854,7 +1854,8 @@ Timing expected
 
 In 1.3 at SS the worst path through ``net1127`` ends at a lane's state
 register with +262.9 ps (through the dispatch NAND2); at FF the shortest one
-ends at ``stop_request`` with +52.4 ps of hold. The AND2x2 and the move of
+ends at ``stop_request`` with +63.0 ps of hold (+52.4 ps through the same
+NOR2 from ``op_active``, which the fix does not touch). The AND2x2 and the move of
 the long run onto its output add about 30 to 50 ps at SS (one gate and the
 same wire length driven by an X2 output): setup through it is expected at
 +200 to +240 ps, hold above +60 ps. The new register's next state is three
@@ -1909,3 +1910,18 @@ Checks
   the list, and the spares left by kind and cluster.
 * The project's own checks on 1.4, and the views check with the abstract
   compared to 1.3's line by line.
+
+Result
+~~~~~~
+
+The first layout of ECO 2 (run 31) passed every sign-off check but the
+record, which had no row for 1.4 yet. Sign-off counts no cell added, removed,
+resized or moved and 10 nets rerouted, the ten that the list touches; the
+frozen check finds ports, pins, pin order, outline, placement, base layers,
+clock tree and V7 to M9 unchanged against 1.3. The masks that differ are M1 to
+M6 and V1 to V5. With sign-off's extraction, setup through ``eco2_halt_n`` is
++211.6 ps at SS and hold +67.3 ps at FF, and the new register has +654.0 ps
+of setup and +53.1 ps of hold, all within the expected ranges; the block's
+worst paths are 1.3's (+63.2 ps of setup at SS, +9.0 ps of hold at FF). The
+new wires add 50.6 um (118.1 um on the ten nets against 67.5 um).
+

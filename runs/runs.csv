@@ -28,3 +28,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 28_spare_record,2026-12-21,6bf46fc,signoff,63.2,0,9.0,0,0,3851.1,signoff --record on release 1.3's configuration: SIGNOFF PASS, 28 passed, 19 figures written for cmp_unit_spare
 29_spare_release,2026-12-21,740b1df,signoff,63.2,0,9.0,0,0,3851.1,signoff --release on release 1.3's configuration: SIGNOFF PASS with nothing open, 29 passed, record 21 of 21 equal
 30_spare_clean_release,2026-12-21,740b1df,signoff,63.2,0,9.0,0,0,3851.1,make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29), 1.2 (28) and 1.3 (28); own checks, spare report, views checks and equivalence pass; DEFs byte-identical; 115 min 13 s
+31_eco2_signoff,2026-12-21,b0cf8f7,signoff,63.2,0,9.0,0,0,3851.1,ECO 2 metal-only on release 1.3: 29 passed and only record failed (no row yet); 0 cells added/removed/resized/moved; 10 nets rerouted; masks M1-M6 and V1-V5; own checks, spare report, mask list, views check 18 of 18 and equivalence pass

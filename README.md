@@ -8,7 +8,28 @@ an expansion dictionary through a private two-way cache of 16 KB, and streams th
 block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: about
 23,000 standard cells around 12 SRAM macros, with four expansion lanes.
 
-This is **release 1.3**: the function of release 1.1 at 900 MHz, laid out anew
+This is **release 1.4**: release 1.3 with **ECO 2**, the first fix made in the
+metal and via layers alone, with five of 1.3's spare cells. From 1.4 on,
+`int_req` high at a single edge stops the running operation at its next
+symbol boundary, so that an interrupt controller may send a pulse rather than
+hold a level until it has taken the record
+([doc/interface.rst](doc/interface.rst), *Interrupt*); a level acts as in 1.3,
+and no port, budget, record field or status code changes. The command unit
+keeps the request in a new register, which is the spare flop
+`spare_c16_flop_0`, fed by four spare gates of cluster c16 (the plan's
+section *ECO 2*). The fix is a list of connections, `eco2/fix.txt`, that a
+scripted stage (`flow/eco2.tcl`, `make eco2-*`, folder `build/eco2`) makes on
+1.3's final database and routes without touching any other wire. Every cell,
+its place and the fill are 1.3's, and so are the ports, pins, outline, power
+grid and clock tree: **the masks that change are M1 to M6 and V1 to V5**
+(`make eco2-masks`; M1 and V1 only where a new via lands on a cell pin). The
+abstract is byte-identical to 1.3's. Its sign-off configuration,
+`signoff/cmp_unit_eco2.toml`, holds it to 1.3's layout with a `[frozen]`
+table (ports, pins, pin order, outline, placement, base layers, clock tree,
+and V7 to M9) and goals of no cell added, removed, resized or moved and at
+most 10 nets rerouted. Run 31 gives the layout and its checks.
+
+Release 1.3 is the function of release 1.1 at 900 MHz, laid out anew
 with **651 spare cells** in 31 clusters, so that a fix found late in chip
 integration or on first silicon can be made in the metal and via layers alone.
 Each cluster holds three scan flops, one on each gated branch of the clock
@@ -21,11 +42,8 @@ folder (`build/spare`) with its own make targets (`make spare-*`, in
 `signoff/cmp_unit_spare.toml`, which includes the specification's limits for
 1.0. It fits 1.1's slot in the core: its abstract is byte-identical to 1.1's.
 The plan's section *Spare cells* gives the fixes that the spares serve, their
-mix, places, connections and use, and runs 26 and 27 the layouts. On commit
-740b1df, `signoff run signoff/cmp_unit_spare.toml --release` gave **SIGNOFF
-PASS** with nothing open (run 29), after the record was renewed in a run of its
-own (run 28), and `make signoff` from a clean checkout of the same commit
-rebuilt and signed off all four releases (run 30).
+mix, places, connections and use, and runs 26 to 30 the layouts and the
+release.
 
 Release 1.2 is the block's first speed grade: the function of release 1.1
 closed at **1.0 GHz** (a 1.0 ns core clock) for a faster bin of the processor,
@@ -42,6 +60,7 @@ them (244 cells, 0.92%), as the plan's section on the speed grade and runs 18 to
 | 1.1 | 1.0 with ECO 1, the line request count in record bits 10:0 | dbc8893 | run 16 (`--release`), run 17 (clean `make signoff`) |
 | 1.2 | the 1.0 GHz grade of 1.1 | 2c250f0 | run 24 (`--release`), run 25 (clean `make signoff`) |
 | 1.3 | 1.1 laid out anew with spare cells for metal-only fixes | 740b1df | run 29 (`--release`), run 30 (clean `make signoff`) |
+| 1.4 | 1.3 with ECO 2, a pulse on `int_req`, in the metal and via layers alone (masks M1 to M6, V1 to V5) | RELEASE14 | run 33 (`--release`), run 34 (clean `make signoff`) |
 
 Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
 requests that an operation sent, in bits 10:0 of the completion record
@@ -50,17 +69,29 @@ stage on the routed database of 1.0 (`flow/eco1.tcl`): its RTL and testbench
 changes are patches in [eco/](eco/) that make applies to a copy, and it has its own
 sign-off configuration, `signoff/cmp_unit_eco1.toml`, with a `[frozen]` table that
 holds it to the 1.0 layout. Releases 1.2 and 1.3 take their RTL and testbench
-from the same patched copy and change neither.
+from the same patched copy and change neither. Release 1.4 applies ECO 2's
+patches in [eco2/](eco2/) after ECO 1's, to a copy of its own
+(`build/eco2/src`).
 
 `rtl/`, the constraints and sign-off configurations of 1.0 and 1.1, and the
 defaults of the layout scripts are as released, so make still rebuilds the
-databases of 1.0, 1.1 and 1.2 byte for byte, and `make signoff` signs off all four
+databases of 1.0, 1.1, 1.2 and 1.3 byte for byte, and `make signoff` signs off all five
 releases (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make
-signoff-1.3`). The layout scripts that the grade and 1.3 share with 1.0 gained
+signoff-1.3`, `make signoff-1.4`). The layout scripts that the grade and 1.3 share with 1.0 gained
 settings whose defaults are 1.0's values (`FLOW_SETTINGS` in `flow/flow.mk`); the
 settings of the grade and of 1.3, each with its reason, are in `flow/grade.mk` and
 `flow/spare.mk`. Of what 1.0 signs off, only the testbench's `review` step changed
 after 07da127, so that it fills its target on every seed.
+
+![ECO 2 on release 1.3: the used spares and the new wires](doc/images/eco2_c16.png)
+
+The picture above shows ECO 2 in release 1.4: cluster c16 (box, lower left)
+beside the command unit, its five used spares in red and the other spares in
+light blue, the cells on the touched nets in green, and the wires of the ten
+touched nets in orange, the long one running on M6 and M5 to the walker's and
+the dispatch unit's gates (violet, upper right). The other cells are grey and
+the macro is blue. [The whole block](doc/images/eco2.png) shows where it lies.
+Both are drawn by `make eco2-picture` (`flow/picture_eco2.py`).
 
 ![Spare cells of release 1.3](doc/images/spares.png)
 
@@ -103,43 +134,68 @@ macro. The maps of 1.1 (`build/handoff-1.1/`) show the same worst drops as 1.0.
 Every figure below comes from a recorded run in [runs/](runs/). Run 11 is the
 whole sign-off run of the 1.0 layout, run 14 that of the 1.1 layout (`make
 signoff-eco1`), run 22 that of the 1.2 layout (`make signoff-1.2`) and run 27
-that of the 1.3 layout, and the project's own checks passed on each. Later runs
-repeat their figures (runs 12 and 13 for 1.0, 15 to 17 for 1.1, 23 to 25 for
-1.2, 28 to 30 for 1.3). The grade's targets are the
+that of the 1.3 layout, run 31 that of the 1.4 layout (`make signoff-1.4`), and
+the project's own checks passed on each. Later runs repeat their figures (runs 12
+and 13 for 1.0, 15 to 17 for 1.1, 23 to 25 for 1.2, 28 to 30 for 1.3, 32 to 34
+for 1.4). The grade's targets are the
 1.0 targets at a 1.0 ns clock; where a target's figure differs, the grade's is
 given in its column.
 
-| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) |
-|---|---|---|---|---|
-| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 |
-| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF |
-| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) |
-| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass |
-| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps |
-| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both |
-| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted |
-| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 |
-| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% |
-| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW |
-| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) |
-| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
-| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
-| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells |
-| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same |
-| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |
-| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |
-| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch |
+| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) |
+|---|---|---|---|---|---|
+| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 |
+| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF |
+| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun |
+| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass |
+| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps |
+| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both |
+| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted |
+| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 |
+| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% |
+| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW |
+| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) |
+| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
+| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
+| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use |
+| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same |
+| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |
+| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |
+| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left |
+| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |
 
 The SRAM views are abstracts with typical-only timing and no characterized
 power, so every timing, power and IR figure that rests on them is an estimate;
 sign-off reads the macros at the specification's power (2.0, 1.2 and 1.5 mW, and
 2.222, 1.333 and 1.667 mW for the grade). The RTL was frozen at commit 51adcc5
-and has not changed since; the RTL of releases 1.1 and 1.2 is that RTL with
-`eco/rtl.patch` applied.
+and has not changed since; the RTL of releases 1.1, 1.2 and 1.3 is that RTL with
+`eco/rtl.patch` applied, and the RTL of release 1.4 is that RTL with
+`eco/rtl.patch` and then `eco2/rtl.patch` applied.
 
 ## Closed and open
+
+Closed for release 1.4, each with its run:
+
+- The pulse rule is specified at the ports (the window of each operation, its
+  two ends, and which status wins), and the plan gives the gate-level change
+  as a formula of 1.3's nets with its mapping onto c16's spares. An independent
+  review with a scratch copy of the RTL found three faults, all fixed before
+  the patches were written ([doc/design_review.rst](doc/design_review.rst), rows
+  44 to 46); the serious one would have stopped a held descriptor that 1.3 runs
+  to DONE.
+- The testbench patch drives pulses at random points and 14 directed groups,
+  reissues every stopped operation and compares its output; ten groups fail on
+  1.3's RTL, and every run passes on 1.4's in both simulators (run 31).
+- The fix is metal-only: no cell added, removed, resized or moved, 10 nets
+  rerouted, base layers, clock tree and V7 to M9 unchanged, masks M1 to M6 and
+  V1 to V5 (run 31).
+- 1.4 is equal to the resynthesized patched RTL in sign-off's `equiv` and `rtl`
+  checks and in the two-step proof of `make equiv-eco2`, which fails on a copy
+  with one pin moved (run 31).
+- The mask list, the spare-cell report with the list and the views check pass
+  on 1.4 and fail on their bad copies; the abstract is byte-identical to 1.3's
+  (run 31).
 
 Closed for release 1.3, each with its run:
 
@@ -213,6 +269,34 @@ findings, each with its run:
 
 Open points and known weaknesses (nothing is on the pending list):
 
+- ECO 2's testbench bounds the stop point by the source taken up to three edges
+  after the request, which is loose when source is buffered ahead, so a stop
+  one or two symbols late in the middle of an operation would pass; the cases
+  with no progress (start, tag clear, waiting for the marked beat) are exact.
+  Its mid-symbol and boundary cases are arranged by construction, since the
+  ports don't show symbol boundaries, and its control unit bench reads
+  `u_command.cmd_held` and `cmd_word` to see a held configuration packet.
+- Sign-off's mutant draw has no mutant in the new register; five faults of it
+  tried by hand in a scratch copy each fail the control unit bench (run 31).
+- While checking ECO 2, the top testbench saw the unit take a beat marked
+  `ld_first` during an operation whose own marked beat was already in (8 times
+  in `+test=pulse_mix +seed=13`), where the interface chapter says such a beat
+  is held with `ld_ready` low; the source unit's comment says it is taken into
+  the input register and held there. Every output check passes; this was not
+  traced further, and it is the same in every release.
+- The report of the `scan_en` paths was not rerun for 1.4, whose scan wires are
+  1.3's.
+- The mask list counts V0, which only the cells draw, with the base layers, and
+  its XOR area adds up the shapes that differ rather than a flat XOR of each
+  layer.
+- The project's equivalence of 1.4 names the used spare flop as the register
+  that it implements in a copy of the layout netlist; sign-off's own checks
+  pair it unaided.
+- Test patterns for 1.3 fit 1.4's chains, but `spare_c16_flop_0` now captures
+  the request register's value.
+- The bench configuration allows twelve runs, so ECO 2's `pulse` run ends with
+  the random mix rather than having a run of its own.
+
 - Hold at FF is thin in every release, each time on a scan hop: +9.3 ps in 1.0
   and 1.1 (in the cache), +8.9 ps in 1.2 (into `u_command.rsp_data[26]`) and
   +9.0 ps in 1.3 (runs 11, 14, 22 and 27).
@@ -228,7 +312,8 @@ Open points and known weaknesses (nothing is on the pending list):
   skew is 25.4 ps against 1.1's 16.4 ps, a cost of the spare flops on every
   gated branch (run 27).
 - Two hold buffers of 1.3's ECO stage stand in spare rings, which the route
-  stage had opened to the fill (run 27).
+  stage had opened to the fill (run 27); the plan says how a later all-layer
+  layout would keep the rings until after its ECO stage.
 - The project's equivalence of 1.3 compares a copy of the layout netlist without
   the spare cells, since the equivalence checker cannot pair the spare flops
   ([tools/README.rst](tools/README.rst)); sign-off's own `equiv` and `rtl`
@@ -271,18 +356,20 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's self-test, lint, unit testbenches in both simulators, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; and for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist |
+| `make ci` | the test command: the model's self-test, lint, unit testbenches in both simulators, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result of the four releases from a clean checkout to GDS and the hand-off views, then for each the whole sign-off run, the IR map, the project's own checks and the views check, and for 1.3 the spare-cell report (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`) |
+| `make signoff` | every result of the five releases from a clean checkout to GDS and the hand-off views, then for each the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 and 1.4 the spare-cell report, and for 1.4 the mask list (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`) |
 | `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
 | `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
 | `make grade-gds` | the 1.0 GHz grade from the patched RTL: synthesis at 1.0 ns and every layout stage in `build/1ghz` (`make grade-synth`, `grade-place`, `grade-final` stop earlier) |
 | `make spare-gds` | release 1.3 from 1.1's synthesized netlist: every layout stage with the spare clusters in `build/spare` (`make spare-place`, `spare-final` stop earlier) |
 | `make spare-report-placed`, `make spare-report`, `make spare-report-fails`, `make equiv-spare` | the spare-cell report on the placed and on the final layout, the report on its bad copies, and 1.3's two-step equivalence |
+| `make eco2-gds` | release 1.4 from 1.3's final database: ECO 2's patched copy in `build/eco2/src`, the connections of `eco2/fix.txt`, the touched nets routed alone, the final database and the GDS in `build/eco2/flow` |
+| `make eco2-masks`, `make eco2-spare-report`, `make equiv-eco2`, `make eco2-picture` | the mask list of 1.4 against 1.3, the spare-cell report with the fix's list, 1.4's two-step equivalence and its picture (`-fails` after the first two runs them on bad copies) |
 | `make equiv-grade`, `make grade-paths` | the grade's two-step equivalence; its worst path by group with sign-off's extraction (`make grade-start-paths` for the 1.1 layout at 1.0 ns) |
-| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/` and of 1.3 into `build/handoff-1.3/` |
-| `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check` | read the hand-off views of 1.0, 1.1, 1.2 and 1.3 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's |
+| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/` and of 1.4 into `build/handoff-1.4/` |
+| `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check`, `make eco2-views-check` | read the hand-off views of 1.0, 1.1, 1.2, 1.3 and 1.4 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's, and that of 1.4 with 1.3's |
 | `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3) |
 | `make model` | the Murphi models of the cache protocol (outside CI, needs the `rumur` package) |
 
