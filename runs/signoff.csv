@@ -56,6 +56,25 @@ cmp_unit_eco1,setup_slack_ns,0.083483
 cmp_unit_eco1,synth_cells,22472
 cmp_unit_eco1,timed_endpoints,25947
 cmp_unit_eco1,wire_length_um,226073
+cmp_unit_eco2,bench_cycles,38782
+cmp_unit_eco2,bench_expand_symbols_per_lane_cycle,0.25
+cmp_unit_eco2,bench_idle_end_ns,43126.1
+cmp_unit_eco2,bench_idle_start_ns,40923.3
+cmp_unit_eco2,bench_peak_end_ns,40544.1
+cmp_unit_eco2,bench_peak_start_ns,36296.2
+cmp_unit_eco2,bench_walk_cycles_per_step,3
+cmp_unit_eco2,cell_area_um2,3851.1
+cmp_unit_eco2,core_area_um2,19166.3
+cmp_unit_eco2,die_area_um2,20407.3
+cmp_unit_eco2,excepted_endpoints,0
+cmp_unit_eco2,exceptions,3
+cmp_unit_eco2,hold_slack_ns,0.009043
+cmp_unit_eco2,period_ns,1.111
+cmp_unit_eco2,power_mw,30.0914
+cmp_unit_eco2,setup_slack_ns,0.063167
+cmp_unit_eco2,synth_cells,22423
+cmp_unit_eco2,timed_endpoints,26228
+cmp_unit_eco2,wire_length_um,223870
 cmp_unit_spare,bench_cycles,38782
 cmp_unit_spare,bench_expand_symbols_per_lane_cycle,0.25
 cmp_unit_spare,bench_idle_end_ns,43126.1
