@@ -16,9 +16,7 @@ $(BUILD)/synth/cmp_unit.v: $(BUILD)/synth/inputs.sum
 
 $(BUILD)/synth/inputs.sum: FORCE
 	@mkdir -p $(@D)
-	@cat $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@cat $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 
 # Equivalence against the RTL
 # The RTL is proved equal to the synthesized netlist with the synthesis stages as hints,
@@ -160,9 +158,7 @@ $(ECO1)/synth/cmp_unit.v: $(ECO1)/synth/inputs.sum
 
 $(ECO1)/synth/inputs.sum: $(ECO1)/src/patched FORCE
 	@mkdir -p $(@D)
-	@cat $(ECO1_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@cat $(ECO1_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 
 # Equivalence of ECO 1: the patched RTL against its synthesized netlist, then
 # that netlist register by register against the ECO's layout netlist
@@ -221,9 +217,7 @@ $(GRADE)/synth/cmp_unit.v: $(GRADE)/synth/inputs.sum
 
 $(GRADE)/synth/inputs.sum: $(ECO1)/src/patched FORCE
 	@mkdir -p $(@D)
-	@cat $(ECO1_RTL_FILES) tools/synth.tcl $(GRADE_FUNC_SDC) constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@cat $(ECO1_RTL_FILES) tools/synth.tcl $(GRADE_FUNC_SDC) constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 
 # Equivalence of the grade: the patched RTL against the grade's synthesized
 # netlist, then that netlist register by register against a layout netlist
@@ -285,9 +279,7 @@ $(ECO2)/synth/cmp_unit.v: $(ECO2)/synth/inputs.sum
 
 $(ECO2)/synth/inputs.sum: $(ECO2)/src/patched FORCE
 	@mkdir -p $(@D)
-	@cat $(ECO2_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@cat $(ECO2_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 
 # Equivalence of release 1.4: ECO 2's RTL against its synthesized netlist, then
 # that netlist register by register against a copy of 1.4's layout netlist. The
