@@ -45,12 +45,23 @@ bench-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-ci
 
 # Run every check of continuous integration
-CI_CHECKS = model-test lint unit unit-sim bench-sim bench-ci synth place equiv flow-early flow-check flow-check-fails eco1-lint eco1-unit eco1-bench \
-  grade-bench grade-place grade-early grade-flow-check grade-equiv-placed \
-  spare-place spare-report-placed spare-flow-check spare-early spare-equiv-placed \
-  eco2-lint eco2-unit eco2-bench-sim eco2-bench
+# The inputs that several lanes read are built first, then four lanes run side
+# by side, each in turn: the top testbench and unit checks, 1.0 and 1.3 from
+# synthesis to placement, the grade, and the two ECOs' patched copies. No two
+# lanes build the same file.
+CI_LANE_TOP = model-test lint unit unit-sim bench-sim bench-ci
+CI_LANE_LAYOUT = synth place equiv flow-early flow-check flow-check-fails \
+  spare-place spare-report-placed spare-flow-check spare-early spare-equiv-placed
+CI_LANE_GRADE = grade-bench grade-place grade-early grade-flow-check grade-equiv-placed
+CI_LANE_ECO = eco1-lint eco1-unit eco1-bench eco2-lint eco2-unit eco2-bench-sim eco2-bench
 ci:
-	scripts/run_checks.sh $(CI_CHECKS)
+	@scripts/run_checks.sh ci-inputs
+	@scripts/run_checks.sh $(CI_LANE_TOP) :: $(CI_LANE_LAYOUT) :: $(CI_LANE_GRADE) :: $(CI_LANE_ECO)
+
+# Inputs shared by CI's lanes: 1.0's synthesis and floorplan, the patched
+# copies of both ECOs and the macros' sign-off views
+.PHONY: ci-inputs
+ci-inputs: $(BUILD)/flow/1_floorplan.def $(ECO1_SRC)/patched $(ECO2_SRC)/patched $(SIGNOFF_MACRO_VIEWS)
 
 # Show that the floorplan check fails on a bad input: the unplaced floorplan, whose
 # flops are not stitched into chains, given as the placed block

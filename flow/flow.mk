@@ -32,9 +32,7 @@ $(KIT_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/macro_power
 # command change, so a stage is redone for new contents and never for new dates alone.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(strip $(PNR) $(PNR_CTS_OPTIONS) $(FLOW_SETTINGS))"; } > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(strip $(PNR) $(PNR_CTS_OPTIONS) $(FLOW_SETTINGS))"; } > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 endef
 
 # Run a layout script and keep its log
