@@ -11,21 +11,24 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 11_closure,2026-12-20,1c5c666,signoff,86.3,0,9.3,0,0,3744.3,PASS with the new limits; scan_en timed in shift; register skew 16.3 ps; 1310 hold buffers; supply pins under the bumps; IR 1.02% VDD and 1.18% VSS
 12_release_signoff,2026-12-20,07da127,signoff,86.3,0,9.3,0,0,3744.3,signoff --release: SIGNOFF PASS with nothing open; record 21 of 21 equal
 13_clean_release,2026-12-20,07da127,signoff,86.3,0,9.3,0,0,3744.3,make signoff from a clean checkout of the release commit: SIGNOFF PASS; own checks and views check pass; 28 min 23 s
-14_eco1,2026-12-21,e6f315f,signoff,83.5,0,9.3,0,0,3756.1,ECO 1 on the 1.0 database: 113 cells added, 11 removed, none moved, 261 nets rerouted; 28 passed, goals (rerouted bound 250, now 263) and record (no ECO row yet) failed; own checks and views check pass
-15_eco1_record,2026-12-21,030a14f,signoff,83.5,0,9.3,0,0,3756.1,signoff --record on the ECO configuration: SIGNOFF PASS, 29 passed, 19 figures written for cmp_unit_eco1
-16_eco1_release,2026-12-21,dbc8893,signoff,83.5,0,9.3,0,0,3756.1,signoff --release on the ECO configuration: SIGNOFF PASS with nothing open, 30 passed, record 21 of 21 equal
+14_eco1,2026-12-21,e6f315f,signoff,83.5,0,9.3,0,0,3756.1,"ECO 1 on the 1.0 database: 113 cells added, 11 removed, none moved, 261 nets rerouted; 28 passed, goals (rerouted bound 250, now 263) and record (no ECO row yet) failed; own checks and views check pass"
+15_eco1_record,2026-12-21,030a14f,signoff,83.5,0,9.3,0,0,3756.1,"signoff --record on the ECO configuration: SIGNOFF PASS, 29 passed, 19 figures written for cmp_unit_eco1"
+16_eco1_release,2026-12-21,dbc8893,signoff,83.5,0,9.3,0,0,3756.1,"signoff --release on the ECO configuration: SIGNOFF PASS with nothing open, 30 passed, record 21 of 21 equal"
 17_clean_release,2026-12-21,dbc8893,signoff,83.5,0,9.3,0,0,3756.1,make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed) and ECO 1 (29 passed); own checks views check and equivalence pass; 57 min 19 s
 18_grade_start,2026-12-21,4d299c0,signoff extraction,-27.5,-249.3,9.3,,,3756.1,the 1.1 layout timed at 1.0 ns: 17 endpoints fail in cycle M and the unpacker-to-source path
 19_grade_first,2026-12-21,4d299c0,route,98.9,0,9.3,0,0,,first grade layout at 1.0 ns; 1280 SLVT cells (4.85%) of which 26 scan flops; slack from sign-off extraction
 20_grade_recover,2026-12-21,3704548,route,32.9,0,9.7,0,0,,scan flops barred from SLVT and spare slack given back in the ECO stage: 375 SLVT cells (1.42%)
 21_grade_signoff,2026-12-21,3704548,signoff,33.1,0,9.7,0,0,3725.0,first whole sign-off of the grade: 27 passed; electrical (scan_en port buffer) and record failed; views check failed abstract_same (pins moved)
 22_grade_signoff,2026-12-21,358a3ce,signoff,32.7,0,8.9,0,0,3727.6,scan_en buffered and pins copied from 1.0: 28 passed and only record failed; own checks pass; views check 18 of 18 once implant obstructions are set aside; 244 SLVT cells (0.92%)
-23_grade_record,2026-12-21,358a3ce,signoff,32.7,0,8.9,0,0,3727.6,signoff --record on the grade's configuration: SIGNOFF PASS, 28 passed, 19 figures written for cmp_unit_1ghz
-24_grade_release,2026-12-21,2c250f0,signoff,32.7,0,8.9,0,0,3727.6,signoff --release on the grade's configuration: SIGNOFF PASS with nothing open, 29 passed, record 21 of 21 equal
-25_clean_release,2026-12-21,2c250f0,signoff,32.7,0,8.9,0,0,3727.6,make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29) and 1.2 (28); own checks, views checks and equivalence pass; DEFs byte-identical; 83 min 8 s
+23_grade_record,2026-12-21,358a3ce,signoff,32.7,0,8.9,0,0,3727.6,"signoff --record on the grade's configuration: SIGNOFF PASS, 28 passed, 19 figures written for cmp_unit_1ghz"
+24_grade_release,2026-12-21,2c250f0,signoff,32.7,0,8.9,0,0,3727.6,"signoff --release on the grade's configuration: SIGNOFF PASS with nothing open, 29 passed, record 21 of 21 equal"
+25_clean_release,2026-12-21,2c250f0,signoff,32.7,0,8.9,0,0,3727.6,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29) and 1.2 (28); own checks, views checks and equivalence pass; DEFs byte-identical; 83 min 8 s"
 26_spare_trial,2026-12-21,6e14a96,signoff,61.7,0,9.6,0,0,,first spare clusters (23 of 19 cells): routed with the flow's extraction; sign-off stopped after drc with 20 checks passed; the review then found 12 faults
-27_spare_signoff,2026-12-21,7320ac4,signoff,63.2,0,9.0,0,0,3851.1,reworked clusters (31 of 21 cells; 651 spares, 2.90%): 28 passed and only record failed; own checks, spare report, equivalence and views check 18 of 18 pass
-28_spare_record,2026-12-21,6bf46fc,signoff,63.2,0,9.0,0,0,3851.1,signoff --record on release 1.3's configuration: SIGNOFF PASS, 28 passed, 19 figures written for cmp_unit_spare
-29_spare_release,2026-12-21,740b1df,signoff,63.2,0,9.0,0,0,3851.1,signoff --release on release 1.3's configuration: SIGNOFF PASS with nothing open, 29 passed, record 21 of 21 equal
-30_spare_clean_release,2026-12-21,740b1df,signoff,63.2,0,9.0,0,0,3851.1,make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29), 1.2 (28) and 1.3 (28); own checks, spare report, views checks and equivalence pass; DEFs byte-identical; 115 min 13 s
-31_eco2_signoff,2026-12-21,b0cf8f7,signoff,63.2,0,9.0,0,0,3851.1,ECO 2 metal-only on release 1.3: 29 passed and only record failed (no row yet); 0 cells added/removed/resized/moved; 10 nets rerouted; masks M1-M6 and V1-V5; own checks, spare report, mask list, views check 18 of 18 and equivalence pass
+27_spare_signoff,2026-12-21,7320ac4,signoff,63.2,0,9.0,0,0,3851.1,"reworked clusters (31 of 21 cells; 651 spares, 2.90%): 28 passed and only record failed; own checks, spare report, equivalence and views check 18 of 18 pass"
+28_spare_record,2026-12-21,6bf46fc,signoff,63.2,0,9.0,0,0,3851.1,"signoff --record on release 1.3's configuration: SIGNOFF PASS, 28 passed, 19 figures written for cmp_unit_spare"
+29_spare_release,2026-12-21,740b1df,signoff,63.2,0,9.0,0,0,3851.1,"signoff --release on release 1.3's configuration: SIGNOFF PASS with nothing open, 29 passed, record 21 of 21 equal"
+30_spare_clean_release,2026-12-21,740b1df,signoff,63.2,0,9.0,0,0,3851.1,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29), 1.2 (28) and 1.3 (28); own checks, spare report, views checks and equivalence pass; DEFs byte-identical; 115 min 13 s"
+31_eco2_signoff,2026-12-21,b0cf8f7,signoff,63.2,0,9.0,0,0,3851.1,"ECO 2 metal-only on release 1.3: 29 passed and only record failed (no row yet); 0 cells added/removed/resized/moved; 10 nets rerouted; masks M1-M6 and V1-V5; own checks, spare report, mask list, views check 18 of 18 and equivalence pass"
+32_eco2_record,2026-12-21,38c51a9,signoff,63.2,0,9.0,0,0,3851.1,"signoff --record on release 1.4's configuration: SIGNOFF PASS, 29 passed, 19 figures written for cmp_unit_eco2"
+33_eco2_release,2026-12-21,423bc0a,signoff,63.2,0,9.0,0,0,3851.1,"signoff --release on release 1.4's configuration after a rebuild on a new machine: SIGNOFF PASS with nothing open, 30 passed, record 21 of 21 equal; 23 min 2 s"
+34_eco2_clean_release,2026-12-21,423bc0a,signoff,63.2,0,9.0,0,0,3851.1,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29), 1.2 (28), 1.3 (28) and 1.4 (29); own checks, spare reports, mask list, views checks and equivalence pass; final DEFs match by MD5; 159 min 15 s"

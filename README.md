@@ -60,7 +60,7 @@ them (244 cells, 0.92%), as the plan's section on the speed grade and runs 18 to
 | 1.1 | 1.0 with ECO 1, the line request count in record bits 10:0 | dbc8893 | run 16 (`--release`), run 17 (clean `make signoff`) |
 | 1.2 | the 1.0 GHz grade of 1.1 | 2c250f0 | run 24 (`--release`), run 25 (clean `make signoff`) |
 | 1.3 | 1.1 laid out anew with spare cells for metal-only fixes | 740b1df | run 29 (`--release`), run 30 (clean `make signoff`) |
-| 1.4 | 1.3 with ECO 2, a pulse on `int_req`, in the metal and via layers alone (masks M1 to M6, V1 to V5) | RELEASE14 | run 33 (`--release`), run 34 (clean `make signoff`) |
+| 1.4 | 1.3 with ECO 2, a pulse on `int_req`, in the metal and via layers alone (masks M1 to M6, V1 to V5) | 423bc0a | run 33 (`--release`), run 34 (clean `make signoff`) |
 
 Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
 requests that an operation sent, in bits 10:0 of the completion record
@@ -196,6 +196,14 @@ Closed for release 1.4, each with its run:
 - The mask list, the spare-cell report with the list and the views check pass
   on 1.4 and fail on their bad copies; the abstract is byte-identical to 1.3's
   (run 31).
+- The record was renewed with 1.4's figures in a run of its own (run 32), and
+  `signoff run signoff/cmp_unit_eco2.toml --release` gave SIGNOFF PASS with
+  nothing open on 423bc0a: 30 passed, record 21 of 21 (run 33).
+- `make signoff` from one clean clone of 423bc0a rebuilt and signed off all
+  five releases, each with its own checks and views check (run 34). The final
+  DEFs of 1.0 to 1.3 match those of runs 11, 14, 22 and 27 by MD5 sum, and
+  1.4's matches run 31's ([runs/32_eco2_release.rst](runs/32_eco2_release.rst)
+  says how, since the earlier DEFs' copies were lost with the old machine).
 
 Closed for release 1.3, each with its run:
 
@@ -296,6 +304,10 @@ Open points and known weaknesses (nothing is on the pending list):
   the request register's value.
 - The bench configuration allows twelve runs, so ECO 2's `pulse` run ends with
   the random mix rather than having a run of its own.
+- Run 34 compared the final DEFs of 1.0 to 1.2 with the first eight digits of
+  the MD5 sums of runs 11, 14 and 22's DEFs, which is all that was kept of them
+  once the old machine's build folder was lost; the whole sums are now written
+  in run 34's record.
 
 - Hold at FF is thin in every release, each time on a scan hop: +9.3 ps in 1.0
   and 1.1 (in the cache), +8.9 ps in 1.2 (into `u_command.rsp_data[26]`) and
