@@ -83,7 +83,7 @@ M2, V1, V2, M3, V3, M4, V4, M5, V5 and M6, the views check 18 of 18, and the
 layout step of the equivalence EQUIVALENT. The lock check was not applicable
 in the clone, which has no locked files beside it; runs 32 and 33 passed it.
 The whole run took 159 min 15 s, beside run 33, two CI runs and, from its
-78th minute, another clean ``make signoff`` of a later commit.
+78th minute, run 35.
 
 The rebuilt final DEFs::
 
@@ -101,6 +101,14 @@ first eight digits of each copy's MD5 sum (296d997f, 4fa678c5, 3dd637c3,
 them. The whole sums above are written here so that a later run can compare
 them in full. 1.3's and 1.4's DEFs are also equal byte for byte to those of
 the working checkout's rebuild before run 33.
+
+Run 35 is ``make signoff`` from a clean clone of 6eb74a6, which changes only
+how CI runs its checks (below), the temporary files of the content stamps and
+the README after 423bc0a, with an empty ``build/`` and ``HOME``. It gave the
+same five SIGNOFF PASS lines as run 34 (28, 29, 28, 28 and 29 passed, each
+record 21 of 21) and the same own checks (6, 3, 3, 5 and 5 passed, 0
+failed), and its five final DEFs equal run 34's byte for byte. It took 147
+min 50 s, beside run 34 for its first 85 minutes.
 
 CI
 --
@@ -129,3 +137,10 @@ count line (counted as a failed check, exit 1).
 On a clean clone of 7fc64cd, beside run 34, CI passed 30 of 30 checks
 (``ci-inputs`` and the 29) in 11 min 49 s; the longest lane was the top
 testbench's (``bench-ci`` 563 s).
+
+Alone on the machine, CI on a clean clone of 0214ed7 (the runs 32 to 34
+record; no build file changed after 6eb74a6) passed 30 of 30 checks in 8 min
+39 s, under the 20 minutes that it aims at. The lanes took 502 s (top
+testbench and units, ``bench-ci`` 408 s of it), 425 s (1.0 and 1.3 to
+placement), 343 s (the grade) and 460 s (the ECOs), after 11 s of
+``ci-inputs``.

@@ -32,3 +32,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 32_eco2_record,2026-12-21,38c51a9,signoff,63.2,0,9.0,0,0,3851.1,"signoff --record on release 1.4's configuration: SIGNOFF PASS, 29 passed, 19 figures written for cmp_unit_eco2"
 33_eco2_release,2026-12-21,423bc0a,signoff,63.2,0,9.0,0,0,3851.1,"signoff --release on release 1.4's configuration after a rebuild on a new machine: SIGNOFF PASS with nothing open, 30 passed, record 21 of 21 equal; 23 min 2 s"
 34_eco2_clean_release,2026-12-21,423bc0a,signoff,63.2,0,9.0,0,0,3851.1,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29), 1.2 (28), 1.3 (28) and 1.4 (29); own checks, spare reports, mask list, views checks and equivalence pass; final DEFs match by MD5; 159 min 15 s"
+35_clean_after_release,2026-12-21,6eb74a6,signoff,63.2,0,9.0,0,0,3851.1,"make signoff from a clean clone after the CI change: SIGNOFF PASS for all five releases (28, 29, 28, 28, 29 passed); own checks pass; final DEFs equal run 34's byte for byte; 147 min 50 s"
