@@ -81,7 +81,7 @@ model-test:
 
 # Run the unit testbenches
 unit:
-	@mkdir -p $(BUILD)/unit/walker $(BUILD)/unit/expand $(BUILD)/unit/control $(BUILD)/unit/cache
+	@mkdir -p $(BUILD)/unit/walker $(BUILD)/unit/expand $(BUILD)/unit/control $(BUILD)/unit/source $(BUILD)/unit/cache
 	@echo "== unit: walker and packer"
 	$(VERILATOR_BENCH) --top-module walker_tb -Mdir $(BUILD)/unit/walker rtl/cmp_walker.sv rtl/cmp_packer.sv tests/unit/walker_tb.sv
 	$(BUILD)/unit/walker/Vwalker_tb +seed=1
@@ -91,8 +91,25 @@ unit:
 	@echo "== unit: control"
 	$(VERILATOR_BENCH) --top-module control_tb -Mdir $(BUILD)/unit/control tests/unit/control_tb.sv rtl/cmp_clock_mux.sv rtl/cmp_clock_gate.sv rtl/cmp_command.sv rtl/cmp_source.sv rtl/cmp_target.sv $(KIT_CELL_MODELS)
 	$(BUILD)/unit/control/Vcontrol_tb
+	@echo "== unit: source"
+	$(VERILATOR_BENCH) --top-module source_tb -Mdir $(BUILD)/unit/source tests/unit/source_tb.sv rtl/cmp_source.sv
+	$(BUILD)/unit/source/Vsource_tb +seed=1
 	@echo "== unit: cache"
 	$(MAKE) -f tests/unit/cache.mk cache-test CACHE_BUILD=$(BUILD)/unit/cache
+
+# Show that the source bench fails on a copy of the source unit that drops the kept marked beat
+.PHONY: unit-source-fails
+unit-source-fails:
+	@mkdir -p $(BUILD)/unit/source-bad
+	@echo "== unit: source bench on a bad input"
+	@sed 's/in_valid <= (in_valid && !drain) || accept;/in_valid <= (in_valid \&\& !drain) || (accept \&\& !(ld_first \&\& first_taken));/' \
+	  rtl/cmp_source.sv > $(BUILD)/unit/source-bad/cmp_source.sv
+	@if cmp -s rtl/cmp_source.sv $(BUILD)/unit/source-bad/cmp_source.sv; then echo "the edit did not apply"; exit 1; fi
+	@$(VERILATOR_BENCH) --top-module source_tb -Mdir $(BUILD)/unit/source-bad tests/unit/source_tb.sv $(BUILD)/unit/source-bad/cmp_source.sv \
+	  > $(BUILD)/unit/source-bad/build.log 2>&1 || { tail -20 $(BUILD)/unit/source-bad/build.log; exit 1; }
+	@$(BUILD)/unit/source-bad/Vsource_tb +seed=1 > $(BUILD)/unit/source-bad/run.log 2>&1; \
+	  status=$$?; grep "^FAIL\|^source_tb: FAIL\|%Fatal" $(BUILD)/unit/source-bad/run.log; \
+	  if [ $$status -ne 0 ] && grep -q "source_tb: FAIL" $(BUILD)/unit/source-bad/run.log; then echo "the bench failed, as it must"; else echo "the bench passed a bad input"; exit 1; fi
 
 # Sign off releases 1.0, 1.1 (ECO 1), 1.2 (the 1.0 GHz grade), 1.3 (spare cells) and 1.4 (ECO 2), each with the project's own checks
 # Each runs even when one before it fails, so that one run shows every miss.

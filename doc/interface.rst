@@ -765,8 +765,9 @@ The unit accepts beats as follows:
   and dropped.
 * After the operation's engine has ended, or once all its beats are in,
   unmarked beats are accepted and dropped.
-* A marked beat that arrives then is held (``ld_ready`` low) until the next
-  operation starts, and becomes that operation's beat 0.
+* A marked beat that arrives then is accepted (the handshake completes) and
+  kept as the next operation's beat 0. ``ld_ready`` is low after it until the
+  next operation starts, and you must not offer the beat again.
 
 You can therefore stop sending an ended operation's beats as soon as you hold
 its record, and start the next operation with its marked beat.
@@ -1066,7 +1067,9 @@ detail of the first five rows.
      - No transfer takes place on any channel at that edge. Both sides must
        act as if nothing was sent
    * - The next operation's marked beat while an operation runs
-     - It is held with ``ld_ready`` low until the next operation starts
+     - It is accepted and kept as the next operation's beat 0, with
+       ``ld_ready`` low after it until the next operation starts. You must
+       not offer it again
    * - An operation that ends before its marked beat arrives
      - The record waits until the marked beat has been accepted. Unmarked
        beats up to the next marked one are dropped

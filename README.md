@@ -286,12 +286,16 @@ Open points and known weaknesses (nothing is on the pending list):
   `u_command.cmd_held` and `cmd_word` to see a held configuration packet.
 - Sign-off's mutant draw has no mutant in the new register; five faults of it
   tried by hand in a scratch copy each fail the control unit bench (run 31).
-- While checking ECO 2, the top testbench saw the unit take a beat marked
-  `ld_first` during an operation whose own marked beat was already in (8 times
-  in `+test=pulse_mix +seed=13`), where the interface chapter says such a beat
-  is held with `ld_ready` low; the source unit's comment says it is taken into
-  the input register and held there. Every output check passes; this was not
-  traced further, and it is the same in every release.
+- A marked load beat that arrives after an operation's beats are in is
+  accepted and kept as the next operation's beat 0, with `ld_ready` low until
+  that operation starts. The interface chapter said until release 2.0's work
+  that such a beat was held, not taken; it now states the rule as every
+  release behaves. A trace of `+test=pulse_mix +seed=13` on 1.4's RTL found
+  163 such beats among 200 marked beats (52 while the engine ran, 30 after it
+  ended, 81 in the edges just after the record was taken), each used exactly
+  once as the next operation's beat 0: no beat is lost or repeated. The source
+  unit bench (`make unit`) checks the handshake, and `make unit-source-fails`
+  sees it fail on a copy that drops the kept beat.
 - The report of the `scan_en` paths was not rerun for 1.4, whose scan wires are
   1.3's.
 - The mask list counts V0, which only the cells draw, with the base layers, and
