@@ -87,14 +87,16 @@ synth-units:
 # that ends early without an error still fails.
 UNIT_SIM := $(BUILD)/unit-sim
 UNIT_SIM_SEED ?= 1
-UNIT_SIM_BENCHES := walker expand control cache
+UNIT_SIM_BENCHES := walker expand control source cache
 UNIT_SIM_FILES_walker = rtl/cmp_walker.sv rtl/cmp_packer.sv tests/unit/walker_tb.sv
 UNIT_SIM_FILES_expand = tests/unit/expand_tb.sv rtl/cmp_unpacker.sv rtl/cmp_dispatch.sv rtl/cmp_lane.sv rtl/cmp_sram_staging.sv rtl/macros/fakeregfile_128x64.v
 UNIT_SIM_FILES_control = tests/unit/control_tb.sv rtl/cmp_clock_mux.sv rtl/cmp_clock_gate.sv rtl/cmp_command.sv rtl/cmp_source.sv rtl/cmp_target.sv $(KIT_CELL_MODELS)
+UNIT_SIM_FILES_source = tests/unit/source_tb.sv rtl/cmp_source.sv
 UNIT_SIM_FILES_cache = rtl/macros/fakeram_256x64.v rtl/macros/fakeram7_256x34.v rtl/cmp_sram_bank.sv rtl/cmp_sram_tag.sv rtl/cmp_cache.sv tests/unit/cache_tb.sv
 UNIT_SIM_PASS_walker := ^walker_tb: PASS
 UNIT_SIM_PASS_expand := ^PASS$$
 UNIT_SIM_PASS_control := ^control_tb: PASS
+UNIT_SIM_PASS_source := ^source_tb: PASS
 UNIT_SIM_PASS_cache := ^cache_tb: PASS
 
 # $(1) bench
