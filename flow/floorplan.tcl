@@ -38,8 +38,9 @@ puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2" $cell_area $
 # The die was sized once, at the RTL freeze, for 54% utilization at the start of
 # placement (the plan gives the derivation). It stays fixed from then on, so that
 # later netlists and ECOs move neither the outline nor the pins under the bumps.
-set die_width 174.96
-set die_height 116.64
+# A derivative in a new slot (release 2.0) sets its own.
+set die_width [flow_setting FLOW_DIE_WIDTH 174.96]
+set die_height [flow_setting FLOW_DIE_HEIGHT 116.64]
 set margin 2.16
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
@@ -77,6 +78,8 @@ lassign [master_size fakeregfile_128x64] staging_width staging_height
 # Channels of 16.416 um leave rows of 14.256 um between the halos, long enough
 # for the tap cell that the kit puts only into rows of 14 um or more.
 set channel 16.416
+set tag_channel [flow_setting FLOW_TAG_CHANNEL $channel]
+set channel [flow_setting FLOW_BANK_CHANNEL $channel]
 set halo 1.08
 
 # Leave a gap between stacked macros
@@ -90,11 +93,11 @@ set core_right [expr {$margin + $core_width}]
 set w1_high_x [expr {$core_right - $bank_width}]
 set w0_high_x [expr {$w1_high_x - $channel - $bank_width}]
 set tag1_x [expr {$w0_high_x - $tag_width}]
-set tag0_x [expr {$tag1_x - $channel - $tag_width}]
+set tag0_x [expr {$tag1_x - $tag_channel - $tag_width}]
 set w1_low_x [expr {$tag0_x - $bank_width}]
 set w0_low_x [expr {$w1_low_x - $channel - $bank_width}]
 set cache_left $w0_low_x
-if {$cache_left - $core_left < 30.0} {
+if {$cache_left - $core_left < [flow_setting FLOW_WEST_LEAST 30.0]} {
   error "floorplan: only [expr {$cache_left - $core_left}] um left west of the cache"
 }
 
@@ -266,9 +269,118 @@ proc copy_pins {def_file} {
   puts "floorplan: copied $copied pins from $def_file"
 }
 
+# Map every signal pin from another release's floorplan onto a new outline
+# Each edge keeps the other release's pin order. West pins keep their share of
+# the die's height and north pins their share of the cache's width, and each
+# pin then takes the nearest track at least two tracks past the one before it.
+proc map_pins {def_file cache_left cache_right} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> - - source_width source_height
+  set source_cache_left $source_width
+  foreach {- x} [regexp -all -inline {fakeram_256x64 \+ [^;]*?\( (-?\d+) -?\d+ \)} $text] {
+    set source_cache_left [expr {min($source_cache_left, $x)}]
+  }
+  set source_cache_right [expr {$source_width - round(2.16 * $units)}]
+  set die [$block getDieArea]
+  set sides [dict create]
+  foreach {- pin body} [regexp -all -inline {\n\s*- (\S+) \+ NET \S+([^;]*);} [lindex [regexp -inline {\nPINS .*?\nEND PINS} $text] 0]] {
+    if {[string match {*SPECIAL*} $body] || ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $body -> layer x0 y0 x1 y1]
+        || ![regexp {\+ PLACED \( (-?\d+) (-?\d+) \) (\S+)} $body -> x y orient]} {
+      continue
+    }
+    set size [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+    set centre_x [expr {$x + ($x0 + $x1) / 2.0}]
+    set centre_y [expr {$y + ($y0 + $y1) / 2.0}]
+    if {$centre_x < $units} {
+      set position [expr {$centre_y / $source_height * [$die yMax]}]
+      set inset [expr {$centre_x / $units}]
+      dict lappend sides west [list $position $pin $layer $size $inset]
+    } elseif {$centre_y > $source_height - $units} {
+      set share [expr {($centre_x - $source_cache_left) / double($source_cache_right - $source_cache_left)}]
+      set position [expr {($cache_left + $share * ($cache_right - $cache_left)) * $dbu}]
+      set inset [expr {($source_height - $centre_y) / $units}]
+      dict lappend sides north [list $position $pin $layer $size $inset]
+    } else {
+      error "floorplan: pin $pin of $def_file is on neither the west nor the north edge"
+    }
+  }
+  set mapped 0
+  dict for {side pins} $sides {
+    set layer [[ord::get_db_tech] findLayer [lindex $pins 0 2]]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$side eq "west" ? [$grid getGridY] : [$grid getGridX]}]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+
+    # Keep each west pin in its third, and the north pins over the cache
+    # A third ends a track short of the next, so that pins stay two tracks apart across it.
+    if {$side eq "west"} {
+      set edge [expr {double([$die yMax])}]
+      set bounds [list [$die yMin] [expr {$edge / 3}] [expr {2 * $edge / 3}] [$die yMax]]
+    } else {
+      set bounds [list [expr {$cache_left * $dbu}] [expr {$cache_right * $dbu}]]
+    }
+    set corner [expr {round(2.0 * $dbu)}]
+    set groups {}
+    foreach entry [lsort -real -index 0 $pins] {
+      set group 0
+      while {$group < [llength $bounds] - 2 && [lindex $entry 0] >= [lindex $bounds [expr {$group + 1}]]} {
+        incr group
+      }
+      dict lappend groups $group $entry
+    }
+
+    # Take the nearest tracks two apart, forwards from the group's lower bound,
+    # then backwards from its upper one
+    dict for {group entries} $groups {
+      set low [expr {[lindex $bounds $group] + ($group == 0 ? $corner : 1)}]
+      set high [expr {[lindex $bounds [expr {$group + 1}]] - ($group == [llength $bounds] - 2 ? $corner : $pitch)}]
+      set indices {}
+      set next 0
+      foreach entry $entries {
+        set position [lindex $entry 0]
+        set index $next
+        while {$index < [llength $tracks] - 1 && ([lindex $tracks $index] < $low
+               || abs([lindex $tracks [expr {$index + 1}]] - $position) < abs([lindex $tracks $index] - $position))} {
+          incr index
+        }
+        lappend indices $index
+        set next [expr {$index + 2}]
+      }
+      set last [llength $tracks]
+      for {set i [expr {[llength $indices] - 1}]} {$i >= 0} {incr i -1} {
+        set index [expr {min([lindex $indices $i], $last - 2)}]
+        while {$index > 0 && [lindex $tracks $index] > $high} {
+          incr index -1
+        }
+        if {$index < 0 || [lindex $tracks $index] < $low} {
+          error "floorplan: the $side edge has too few tracks for its pins between [expr {$low / $dbu}] and [expr {$high / $dbu}] um"
+        }
+        lset indices $i $index
+        set last $index
+      }
+      foreach entry $entries index $indices {
+        lassign $entry position pin layer_name size inset
+        set along [expr {double([lindex $tracks $index]) / $dbu}]
+        set location [expr {$side eq "west" ? [list $inset $along] : [list $along [expr {double([$die yMax]) / $dbu - $inset}]]}]
+        place_pin -pin_name $pin -layer $layer_name -location $location -pin_size $size -placed_status
+        incr mapped
+      }
+    }
+  }
+  puts "floorplan: mapped [dict size $sides] edges, $mapped pins from $def_file"
+}
+
 set pin_source [flow_setting FLOW_PIN_SOURCE ""]
+set pin_map [flow_setting FLOW_PIN_MAP ""]
 if {$pin_source ne ""} {
   copy_pins $pin_source
+} elseif {$pin_map ne ""} {
+  map_pins $pin_map $cache_left [expr {$die_width - $margin}]
 } else {
   set third [expr {$die_height / 3.0}]
   set_io_pin_constraint -pin_names [port_names {ld_*}] -region left:0-$third

@@ -9,6 +9,7 @@ FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/interface.tcl constraints/derates.tcl
 FLOW_SETTINGS ?=
 FLOW_FLOORPLAN_INPUTS ?=
 FLOW_PLACE_INPUTS ?=
+FLOW_ECO_INPUTS ?=
 FLOW_ENV = FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(FLOW_SETTINGS)
 FLOW_LIBRARY = flow/setup.tcl flow/scan.tcl
 
@@ -77,7 +78,7 @@ $(FLOW)/4_route.odb $(FLOW)/4_route.def $(FLOW)/4_route.v &: $(FLOW)/4_route.sum
 	$(call run_layout,flow/route.tcl,$(FLOW)/4_route.log)
 
 # ECO round on the routed database
-$(FLOW)/5_eco.sum: $(FLOW)/4_route.odb $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl FORCE
+$(FLOW)/5_eco.sum: $(FLOW)/4_route.odb $(FLOW_CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl $(FLOW_ECO_INPUTS) FORCE
 	$(content_stamp)
 
 $(FLOW)/5_eco.odb $(FLOW)/5_eco.def $(FLOW)/5_eco.v &: $(FLOW)/5_eco.sum
@@ -94,6 +95,31 @@ $(FLOW)/2_place_%.rpt: $(FLOW)/2_place_%.sum
 	@FLOW_STAGE=2_place FLOW_MODE=$* $(FLOW_ENV) $(PNR) flow/report.tcl > $(FLOW)/2_place_$*.log 2>&1 || { tail -20 $(FLOW)/2_place_$*.log; exit 1; }
 	@grep "^report:" $(FLOW)/2_place_$*.log
 
+# Global route of the placed block, with its overflow and placed timing
+.PHONY: trial-route
+trial-route: $(FLOW)/2_place_route.log
+
+$(FLOW)/2_place_route.sum: $(FLOW)/2_place.odb $(FLOW_CONSTRAINTS) flow/setup.tcl flow/trial_route.tcl FORCE
+	$(content_stamp)
+
+$(FLOW)/2_place_route.log: $(FLOW)/2_place_route.sum
+	$(call run_layout,flow/trial_route.tcl,$@)
+	@grep -A12 "^Final congestion report" $@ | sed -n '1,12p'; grep "^worst slack\|^tns\|^trial_route" $@
+
+# Congestion map of the placed block
+# The open router's global route, with the routing stage's adjustments, fills
+# the map, which only its graphical interface writes out.
+.PHONY: congestion-map
+congestion-map: $(FLOW)/congestion.png
+
+$(FLOW)/congestion.csv: $(FLOW)/2_place.def flow/congestion.tcl
+	@echo "== congestion"
+	@QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$< CONGESTION_CSV=$@ openroad -gui -no_init flow/congestion.tcl > $(FLOW)/congestion.log 2>&1 < /dev/null; \
+	  test -s $@ || { tail -20 $(FLOW)/congestion.log; exit 1; }
+
+$(FLOW)/congestion.png: $(FLOW)/congestion.csv $(FLOW)/2_place.def flow/congestion_map.py
+	@python3 flow/congestion_map.py $(FLOW)/congestion.csv $(FLOW)/2_place.def $@
+
 # Picture of the placed block
 flow-picture: $(FLOW)/placed.png
 
@@ -109,9 +135,11 @@ $(FLOW)/routed.png: $(FLOW)/final.def flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl > $(FLOW)/picture_routed.log 2>&1 || { tail -20 $(FLOW)/picture_routed.log; exit 1; }
 
 # Floorplan and scan targets on the placed block
+# Another slot passes its outline, utilization and least channel in CHECK_SETTINGS.
+CHECK_SETTINGS ?=
 flow-check: $(FLOW)/1_floorplan.def $(FLOW)/2_place.def
 	@echo "== floorplan check"
-	@CHECK_FLOORPLAN_DEF=$(FLOW)/1_floorplan.def CHECK_PLACED_DEF=$(FLOW)/2_place.def $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan.log 2>&1; \
+	@$(CHECK_SETTINGS) CHECK_FLOORPLAN_DEF=$(FLOW)/1_floorplan.def CHECK_PLACED_DEF=$(FLOW)/2_place.def $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan.log 2>&1; \
 	  status=$$?; grep "^check:" $(FLOW)/check_floorplan.log; exit $$status
 
 # Constraints and taps of the placed block
@@ -119,8 +147,9 @@ flow-early: $(FLOW)/2_place.def $(SIGNOFF_MACRO_VIEWS)
 	signoff run signoff/cmp_unit.toml --early $(FLOW)/2_place.def --out $(BUILD)/signoff-early
 
 # Bump feed points for IR sign-off, from the floorplan's grid
+POWER_SOURCES_FILE ?= signoff/cmp_unit.power.toml
 power-sources: $(FLOW)/1_floorplan.odb flow/power_sources.tcl
-	@POWER_SOURCES=signoff/cmp_unit.power.toml $(FLOW_ENV) $(PNR) flow/power_sources.tcl > $(FLOW)/power_sources.log 2>&1 || { tail -20 $(FLOW)/power_sources.log; exit 1; }
+	@POWER_SOURCES=$(POWER_SOURCES_FILE) $(FLOW_ENV) $(PNR) flow/power_sources.tcl > $(FLOW)/power_sources.log 2>&1 || { tail -20 $(FLOW)/power_sources.log; exit 1; }
 	@grep "^power:" $(FLOW)/power_sources.log
 
 # Worst paths of each cycle of the tree step

@@ -16,14 +16,22 @@ proc report_item {name ok detail} {
 }
 
 # Set the targets
-set utilization_target 54.0
+# A derivative slot (release 2.0) sets its own outline, utilization and least
+# channel from the environment.
+proc check_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set utilization_target [check_setting CHECK_UTILIZATION_TARGET 54.0]
 set utilization_tolerance 1.0
 set least_halo 1.0
 set least_row 14.0
 set chain_count 8
 set top_signal_layer 7
-set frozen_width 174.96
-set frozen_height 116.64
+set frozen_width [check_setting CHECK_DIE_WIDTH 174.96]
+set frozen_height [check_setting CHECK_DIE_HEIGHT 116.64]
 set frozen_margin 2.16
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -171,8 +179,8 @@ set channel2 [expr {[lindex $w1_high 0] - [lindex $w0_high 2]}]
 set back_to_back [expr {[near [lindex $w1_low 2] [lindex $tag0 0]] && [near [lindex $tag1 2] [lindex $w0_high 0]]}]
 set east_flush [near [lindex $w1_high 2] $core_x1]
 set tags_south [expr {[near [lindex $tag0 1] $core_y0] && [near [lindex $tag1 1] $core_y0]}]
-set least_channel [expr {$least_row + 2 * $least_halo}]
-set channels_wide [expr {$channel1 >= $least_channel && $tag_channel >= $least_channel && $channel2 >= $least_channel}]
+set least_channel [check_setting CHECK_LEAST_CHANNEL [expr {$least_row + 2 * $least_halo}]]
+set channels_wide [expr {$channel1 >= $least_channel - 0.001 && $tag_channel >= $least_channel - 0.001 && $channel2 >= $least_channel - 0.001}]
 report_item macro_positions [expr {$back_to_back && $east_flush && $tags_south && $channels_wide}] \
   [format "channels %.2f, %.2f, %.2f um, tags between the pairs %s, east column flush %s" \
     $channel1 $tag_channel $channel2 [expr {$back_to_back && $tags_south ? "yes" : "no"}] [expr {$east_flush ? "yes" : "no"}]]

@@ -23,6 +23,8 @@ OWN_BENCH ?= tb/cmp_tb_pkg.sv tb/cmp_unit_tb.sv
 OWN_WORKLOAD_ARGS ?=
 # Placed DEF whose spare cells count in the utilization at the start of placement
 OWN_SPARE_DEF ?=
+# Utilization target of another slot (release 2.0)
+OWN_UTILIZATION_TARGET ?=
 
 OWN_CHECKS = scan-shift xprop utilization slvt-share idle-power
 OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -143,6 +145,7 @@ xprop-figure-cut:
 define utilization_run
 	@mkdir -p $(2)
 	@UTILIZATION_DEF=$(1) UTILIZATION_RESULT=$(2)/result.txt $(if $(OWN_SPARE_DEF),UTILIZATION_SPARE_DEF=$(OWN_SPARE_DEF)) \
+	  $(if $(OWN_UTILIZATION_TARGET),UTILIZATION_TARGET=$(OWN_UTILIZATION_TARGET)) \
 	  $(OPENROAD) scripts/utilization.tcl > $(2)/utilization.log 2>&1; \
 	  status=$$?; grep "^utilization:" $(2)/utilization.log || tail -20 $(2)/utilization.log; \
 	  if [ -s $(2)/result.txt ]; then scripts/record_figure.sh $(3) $$(cat $(2)/result.txt); fi; exit $$status

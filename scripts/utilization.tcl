@@ -4,6 +4,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set floorplan_def $::env(UTILIZATION_DEF)
 set result_file $::env(UTILIZATION_RESULT)
 set target 54.0
+if {[info exists ::env(UTILIZATION_TARGET)]} {
+  set target $::env(UTILIZATION_TARGET)
+}
 set tolerance 1.0
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
