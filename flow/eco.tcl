@@ -58,11 +58,74 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Close the spare rings to the legalizer again (release 2.0)
+# The route stage opened them to the fill, and a new cell legalized there would
+# take a fix's routing room. Each ring is the cluster's box widened by the ring,
+# less the cluster's own cells, since a hard blockage may not cover a fixed cell.
+if {[flow_setting FLOW_ECO_SPARE_RINGS 0]} {
+  source flow/spares.tcl
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set ring_x [expr {round($spare_ring_x * $dbu)}]
+  set ring_y [expr {round($spare_ring_y * $dbu)}]
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(c\d+)_} [$inst getName] -> cluster]} {
+      dict lappend clusters $cluster $inst
+    }
+  }
+  set ring_blockages {}
+  dict for {cluster insts} $clusters {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    set rows [dict create]
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+      dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+    }
+    set x0 [expr {int($x0) - $ring_x}]
+    set x1 [expr {int($x1) + $ring_x}]
+    set y0 [expr {int($y0)}]
+    set y1 [expr {int($y1)}]
+    set strips [list [list $x0 [expr {$y0 - $ring_y}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $ring_y}]]]
+    dict for {row spans} $rows {
+      lassign $row row_y0 row_y1
+      set x $x0
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span cell_x0 cell_x1
+        if {$cell_x0 > $x} {
+          lappend strips [list $x $row_y0 $cell_x0 $row_y1]
+        }
+        set x [expr {max($x, $cell_x1)}]
+      }
+      if {$x < $x1} {
+        lappend strips [list $x $row_y0 $x1 $row_y1]
+      }
+    }
+    foreach strip $strips {
+      lappend ring_blockages [odb::dbBlockage_create $block {*}$strip]
+    }
+  }
+  puts "eco: [llength $ring_blockages] blockages close the rings of [dict size $clusters] spare clusters"
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "eco: $changed cells new or resized"
+
+# Open the rings to the fill
+if {[flow_setting FLOW_ECO_SPARE_RINGS 0]} {
+  foreach blockage $ring_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Reroute what changed
 global_route -end_incremental

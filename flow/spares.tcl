@@ -277,12 +277,13 @@ proc spare_centres {half_w half_h} {
   }
 
   set unreachable {}
+  set channel_reach [flow_setting FLOW_SPARES_CHANNEL_REACH 0]
   while {[llength $centres] < $spare_max_clusters} {
     set worst ""
     set worst_d 0.0
     foreach r $registers {
       lassign $r unit name x y in_channel
-      if {$in_channel || $name in $unreachable} {
+      if {($in_channel && !$channel_reach) || $name in $unreachable} {
         continue
       }
       set d [spare_reach $x $y $centres]
@@ -293,6 +294,23 @@ proc spare_centres {half_w half_h} {
     }
     if {$worst_d <= $spare_target} {
       break
+    }
+
+    # Serve a register in a channel or over a macro from the nearest allowed place
+    # Such a place can stand up to the reach from it, so a cluster is added only
+    # where all of its cells stay within reach; otherwise the register is listed.
+    if {$channel_reach && [lindex $worst 4]} {
+      lassign $worst unit name x y
+      set point [spare_snap $x $y $spare_unit_reach $half_w $half_h $keepouts $core]
+      if {$point eq "" || [spare_reach $x $y [list $point]] > $spare_unit_reach - $half_w
+          || [spare_reach $x $y [list $point]] >= $worst_d} {
+        puts [format "spares: no place within reach of %s at (%.1f, %.1f), in a channel or over a macro, %.1f um from a cluster" \
+          $name $x $y $worst_d]
+        lappend unreachable $name
+      } else {
+        lappend centres [list {*}$point channel:$unit]
+      }
+      continue
     }
     lassign $worst unit name x y
     set point [spare_snap $x $y $spare_pitch $half_w $half_h $keepouts $core]
@@ -330,12 +348,15 @@ proc spare_rows {cells} {
   list $rows [expr {max([lindex $widths 0], [lindex $widths 1])}]
 }
 
-proc spare_cluster_list {index} {
+proc spare_cluster_list {index {extra_flops 0}} {
   global spare_recipe spare_tie_low spare_tie_high
   set tag [format c%02d $index]
   set cells {}
   foreach entry $spare_recipe {
     lassign $entry kind master_name count
+    if {$kind eq "flop"} {
+      incr count $extra_flops
+    }
     for {set i 0} {$i < $count} {incr i} {
       lappend cells [list spare_${tag}_${kind}_$i $master_name]
     }
@@ -370,14 +391,14 @@ proc spare_overlaps {x0 y0 x1 y1 boxes} {
 # in steps of ten sites, then up or down by two rows at a time, until it clears
 # the taps and the other clusters and still keeps its clearances. Returns the
 # cells and the ring's box in um.
-proc spare_place_cluster {index cx cy keepouts core obstacles} {
+proc spare_place_cluster {index cx cy keepouts core obstacles {extra_flops 0}} {
   global spare_ring_x spare_ring_y
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set site 0.054
   set row_height 0.270
-  lassign [spare_rows [spare_cluster_list $index]] rows width
+  lassign [spare_rows [spare_cluster_list $index $extra_flops]] rows width
   set core_x [spare_um [[$block getCoreArea] xMin]]
   set core_y [spare_um [[$block getCoreArea] yMin]]
   set base_row [expr {int(round(($cy - $core_y) / $row_height)) - 1}]
@@ -489,6 +510,46 @@ proc spare_insert {clusters_file} {
     lappend clock_nets $net
   }
 
+  # Give the always-on branch one flop, in the cluster nearest its registers
+  # That flop clocks while the unit idles, so no other cluster takes one. It is
+  # the flop after the recipe's, on the clock net after those of spare_flop_gates.
+  set free_gate [flow_setting FLOW_SPARES_FREE_GATE 0]
+  set free_cluster -1
+  if {$free_gate ne "0"} {
+    set free_net [[[$block findInst $free_gate] findITerm GCLK] getNet]
+    if {$free_net eq "NULL"} {
+      error "spares: $free_gate drives no clock net"
+    }
+    lappend clock_nets $free_net
+    set free_registers {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm [$free_net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set box [$inst getBBox]
+        set sx [expr {$sx + ([spare_um [$box xMin]] + [spare_um [$box xMax]]) / 2.0}]
+        set sy [expr {$sy + ([spare_um [$box yMin]] + [spare_um [$box yMax]]) / 2.0}]
+        lappend free_registers $inst
+      }
+    }
+    if {[llength $free_registers] == 0} {
+      error "spares: $free_gate clocks no register"
+    }
+    set fx [expr {$sx / [llength $free_registers]}]
+    set fy [expr {$sy / [llength $free_registers]}]
+    set best_d 1e9
+    for {set i 0} {$i < [llength $centres]} {incr i} {
+      set d [spare_reach $fx $fy [list [lindex $centres $i]]]
+      if {$d < $best_d} {
+        set free_cluster $i
+        set best_d $d
+      }
+    }
+    puts [format "spares: %d registers on the branch of %s, centre (%.1f, %.1f); cluster c%02d, %.1f um away, takes its flop" \
+      [llength $free_registers] $free_gate $fx $fy $free_cluster $best_d]
+  }
+
   set scan_enable [[$block findBTerm scan_en] getNet]
   set obstacles [spare_obstacles]
   set out [open $clusters_file w]
@@ -499,7 +560,8 @@ proc spare_insert {clusters_file} {
   foreach centre $centres {
     lassign $centre cx cy why
     set tag [format c%02d $index]
-    lassign [spare_place_cluster $index $cx $cy $keepouts $core $obstacles] cells ring
+    set extra_flops [expr {$index == $free_cluster}]
+    lassign [spare_place_cluster $index $cx $cy $keepouts $core $obstacles $extra_flops] cells ring
     lappend obstacles $ring
     lassign $ring rx0 ry0 rx1 ry1
     lappend centres_xy [list [expr {($rx0 + $rx1) / 2.0}] [expr {($ry0 + $ry1) / 2.0}]]
@@ -548,5 +610,41 @@ proc spare_insert {clusters_file} {
   }
   puts [format "spares: %d cells in %d clusters; worst reach %.1f um outside the channels, %d registers in channels" \
     [llength $spares] [llength $centres] $worst $channel_registers]
+
+  # Report the reach in the channels, to the cluster centres
+  if {[flow_setting FLOW_SPARES_CHANNEL_REACH 0]} {
+    global spare_unit_reach
+    set worst_channel 0.0
+    set beyond 0
+    foreach r [spare_registers $channels $macros] {
+      lassign $r unit name x y in_channel
+      if {$in_channel} {
+        set d [spare_reach $x $y $centres_xy]
+        set worst_channel [expr {max($worst_channel, $d)}]
+        if {$d > $spare_unit_reach} {
+          incr beyond
+        }
+      }
+    }
+    puts [format "spares: reach in the channels at most %.1f um, %d registers beyond %.0f um" \
+      $worst_channel $beyond $spare_unit_reach]
+  }
+
+  # Report the always-on flop's reach on the legalized registers
+  if {$free_cluster >= 0} {
+    set flop_name [format spare_c%02d_flop_%d $free_cluster [llength $spare_flop_gates]]
+    set box [[$block findInst $flop_name] getBBox]
+    set flop_xy [list [expr {([spare_um [$box xMin]] + [spare_um [$box xMax]]) / 2.0}] \
+      [expr {([spare_um [$box yMin]] + [spare_um [$box yMax]]) / 2.0}]]
+    set worst_free 0.0
+    foreach inst $free_registers {
+      set box [$inst getBBox]
+      set x [expr {([spare_um [$box xMin]] + [spare_um [$box xMax]]) / 2.0}]
+      set y [expr {([spare_um [$box yMin]] + [spare_um [$box yMax]]) / 2.0}]
+      set worst_free [expr {max($worst_free, [spare_reach $x $y [list $flop_xy]])}]
+    }
+    puts [format "spares: %s on the branch of %s, at most %.1f um from its %d registers" \
+      $flop_name $free_gate $worst_free [llength $free_registers]]
+  }
   return $spares
 }

@@ -113,12 +113,14 @@ def read_flow_settings(path):
         "flop_gates": match.group(1).split(),
         "ring_x": float(value("spare_ring_x")),
         "ring_y": float(value("spare_ring_y")),
+        "macro_clearance": float(value("spare_macro_clearance")),
+        "core_margin": float(value("spare_core_margin")),
     }
 
 
 # Stream the components, pins and nets of a DEF
 def read_def(path, with_nets=True):
-    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}, "soft": [], "hard": 0}
+    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}, "soft": [], "hard": 0, "rows": []}
     components = design["components"]
     pins = design["pins"]
     nets = design["nets"]
@@ -152,6 +154,11 @@ def read_def(path, with_nets=True):
                     design["units"] = float(line.split()[3])
                 elif line.startswith("DIEAREA"):
                     design["die"] = [int(word) for word in re.findall(r"-?\d+", line)]
+                elif line.startswith("ROW "):
+                    words = line.split()
+                    if len(words) < 13 or words[6] != "DO" or words[10] != "STEP":
+                        fail("cannot read the row")
+                    design["rows"].append((int(words[3]), int(words[4]), int(words[7]) * int(words[11])))
                 elif line.startswith("BLOCKAGES "):
                     section = "BLOCKAGES"
                 elif line.startswith(("COMPONENTS ", "PINS ", "NETS ")):
@@ -320,6 +327,111 @@ class Report:
         self.write()
 
 
+# Where the origin of a cluster's box may stand, in um
+# The box with its ring must lie inside the core less its margin and clear every
+# keep-out, so the origin lies in a rectangle less one open rectangle for each
+# keep-out. The nearest such point is a corner, an edge crossing, or the point
+# projected onto an edge.
+class ClusterPlaces:
+    def __init__(self, core, keepouts, width, height, ring_x, ring_y, margin):
+        x0, y0, x1, y1 = core
+        self.bounds = (x0 + margin + ring_x, y0 + margin + ring_y, x1 - margin - ring_x - width, y1 - margin - ring_y - height)
+        self.forbidden = [(kx0 - width - ring_x, ky0 - height - ring_y, kx1 + ring_x, ky1 + ring_y)
+                          for kx0, ky0, kx1, ky1 in keepouts]
+        rects = [self.bounds] + self.forbidden
+        self.horizontal = [(rx0, rx1, y) for rx0, ry0, rx1, ry1 in rects for y in (ry0, ry1)]
+        self.vertical = [(x, ry0, ry1) for rx0, ry0, rx1, ry1 in rects for x in (rx0, rx1)]
+        crossings = [(x, y) for hx0, hx1, y in self.horizontal for x, vy0, vy1 in self.vertical
+                     if hx0 <= x <= hx1 and vy0 <= y <= vy1]
+        self.corners = [point for point in crossings if self.allowed(*point)]
+
+    def allowed(self, x, y):
+        bx0, by0, bx1, by1 = self.bounds
+        if not (bx0 - 1e-9 <= x <= bx1 + 1e-9 and by0 - 1e-9 <= y <= by1 + 1e-9):
+            return False
+        return not any(fx0 + 1e-9 < x < fx1 - 1e-9 and fy0 + 1e-9 < y < fy1 - 1e-9 for fx0, fy0, fx1, fy1 in self.forbidden)
+
+    def nearest(self, x, y):
+        if self.allowed(x, y):
+            return 0.0, (x, y)
+        points = list(self.corners)
+        points += [(min(max(x, hx0), hx1), hy) for hx0, hx1, hy in self.horizontal]
+        points += [(vx, min(max(y, vy0), vy1)) for vx, vy0, vy1 in self.vertical]
+        best = (float("inf"), None)
+        for px, py in points:
+            distance = abs(px - x) + abs(py - y)
+            if distance < best[0] and self.allowed(px, py):
+                best = (distance, (px, py))
+        return best
+
+
+def kind_of(spare_kind):
+    return "tie" if spare_kind in ("tielo", "tiehi") else spare_kind
+
+
+def cell_box(entry, macros, units):
+    width, height = macros[entry["master"]]["size"]
+    if entry["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x = entry["x"] / units
+    y = entry["y"] / units
+    return x, y, x + width, y + height
+
+
+# Core, channels, keep-outs and where each layout of cluster may stand, in um
+# spare_kinds: the kind of each spare cell, by name
+def spare_geometry(design, macros, settings, spare_kinds):
+    units = design["units"]
+    components = design["components"]
+    if not design["rows"]:
+        raise InputError("the DEF has no ROW statements, so no core area")
+    row_ys = sorted({y for x, y, width in design["rows"]})
+    pitch = min((b - a for a, b in zip(row_ys, row_ys[1:])), default=0)
+    core = (min(x for x, y, width in design["rows"]) / units, row_ys[0] / units,
+            max(x + width for x, y, width in design["rows"]) / units, (row_ys[-1] + pitch) / units)
+    mouth = settings["channel_mouth"]
+    clearance = settings["macro_clearance"]
+    channels = [(x0 / units, y0 / units - mouth, x1 / units, y1 / units + mouth) for x0, y0, x1, y1 in design["soft"]]
+    macro_boxes = [(inst, cell_box(entry, macros, units)) for inst, entry in components.items()
+                   if entry["master"].startswith("fake")]
+    keepouts = [(x0 - clearance, y0 - clearance, x1 + clearance, y1 + clearance) for inst, (x0, y0, x1, y1) in macro_boxes]
+    keepouts += channels
+
+    # Group the clusters by layout: box size, and kind and offset of each cell
+    cells = {}
+    for inst, kind in spare_kinds.items():
+        x0, y0, x1, y1 = cell_box(components[inst], macros, units)
+        cells.setdefault(inst.split("_")[1], []).append((kind, (x0 + x1) / 2.0, (y0 + y1) / 2.0, (x0, y0, x1, y1)))
+    layouts = set()
+    for members in cells.values():
+        x0 = min(member[3][0] for member in members)
+        y0 = min(member[3][1] for member in members)
+        x1 = max(member[3][2] for member in members)
+        y1 = max(member[3][3] for member in members)
+        offsets = tuple(sorted((kind, round(x - x0, 4), round(y - y0, 4)) for kind, x, y, cell in members))
+        layouts.add((round(x1 - x0, 4), round(y1 - y0, 4), offsets))
+    places = [(ClusterPlaces(core, keepouts, width, height, settings["ring_x"], settings["ring_y"], settings["core_margin"]),
+               offsets) for width, height, offsets in sorted(layouts)]
+    return {"core": core, "channels": channels, "macros": macro_boxes, "places": places}
+
+
+# The least reach that any place of the clusters could give a point, over the kinds
+# Returns the reach, the kind that sets it and where its nearest cell could stand.
+def least_reach(x, y, kinds, places):
+    worst = (-1.0, None, None)
+    for kind in kinds:
+        best = (float("inf"), None)
+        for allowed, offsets in places:
+            for cell_kind, dx, dy in offsets:
+                if cell_kind == kind:
+                    distance, point = allowed.nearest(x - dx, y - dy)
+                    if distance < best[0]:
+                        best = (distance, (point[0] + dx, point[1] + dy))
+        if best[0] > worst[0]:
+            worst = (best[0], kind, best[1])
+    return worst
+
+
 def run(args, report):
     settings = read_flow_settings(args.recipe)
     recipe = settings["recipe"]
@@ -480,6 +592,9 @@ def run(args, report):
         for kind, master, count in recipe:
             for index in range(count):
                 expected[f"spare_{cluster}_{kind}_{index}"] = master
+        always_on_flop = f"spare_{cluster}_flop_{len(settings['flop_gates'])}"
+        if args.free_gate and always_on_flop in members:
+            expected[always_on_flop] = next(master for kind, master, count in recipe if kind == "flop")
         for name in sorted(set(expected) - set(members)):
             report.finding("recipe", f"cluster {cluster} lacks {name} ({expected[name]})")
         for name in sorted(set(members) - set(expected)):
@@ -702,10 +817,13 @@ def run(args, report):
     for gate in flop_gates:
         if gate not in components or not master_of(gate).startswith("ICG"):
             report.finding("branch", f"spare_flop_gates names {gate}, which is no clock gate of the layout")
+    branch_gates = flop_gates + ([args.free_gate] if args.free_gate else [])
+    if args.free_gate and (args.free_gate not in components or not master_of(args.free_gate).startswith("ICG")):
+        report.finding("free", f"the always-on branch's gate {args.free_gate} is no clock gate of the layout")
     flop_branch = {}
     for inst in sorted(flop_clocks):
         index = int(inst.rsplit("_", 1)[1])
-        expected = flop_gates[index] if index < len(flop_gates) else None
+        expected = branch_gates[index] if index < len(branch_gates) else None
         gate, end = clock_gate(flop_clocks[inst])
         flop_branch[inst] = gate
         if gate is None:
@@ -727,8 +845,8 @@ def run(args, report):
         return gate
 
     # Count the spare flops of each branch
-    branch_counts = {gate: sum(1 for found in flop_branch.values() if found == gate) for gate in flop_gates}
-    say("spare flops by branch: " + ", ".join(f"{branch_name(gate)} {branch_counts[gate]}" for gate in flop_gates))
+    branch_counts = {gate: sum(1 for found in flop_branch.values() if found == gate) for gate in branch_gates}
+    say("spare flops by branch: " + ", ".join(f"{branch_name(gate)} {branch_counts[gate]}" for gate in branch_gates))
 
     # Compare the places with the reference layout
     reference_spares = {name: entry for name, entry in reference["components"].items() if name.startswith("spare_")}
@@ -780,7 +898,7 @@ def run(args, report):
 
     # Measure the reach to each kind of spare, to a flop on the register's own branch
     places = {kind: [] for kind in reach_kinds}
-    flop_places = {gate: [] for gate in flop_gates}
+    flop_places = {gate: [] for gate in branch_gates}
     for inst, spare in spares.items():
         kind = "tie" if spare["kind"] in ("tielo", "tiehi") else spare["kind"]
         places[kind].append(centre(inst))
@@ -797,8 +915,9 @@ def run(args, report):
     branch_stats = {}
     worst = 0.0
     worst_channel = 0.0
-    worst_flop = {gate: 0.0 for gate in flop_gates}
+    worst_flop = {gate: 0.0 for gate in branch_gates}
     too_far = []
+    channel_reach = []
     for unit, inst, x, y, in_channel, gate in registers:
         row = stats.setdefault((unit, in_channel), {"count": 0, "max": {}, "sum": {}, "flops": 0})
         row["count"] += 1
@@ -825,6 +944,7 @@ def run(args, report):
                 far_kind = f"flop ({branch_name(gate)} branch)" if kind == "flop" else kind
         if in_channel:
             worst_channel = max(worst_channel, reach)
+            channel_reach.append((reach, unit, inst, x, y, far_kind))
         else:
             worst = max(worst, reach)
             if reach > REACH_LIMIT:
@@ -832,18 +952,45 @@ def run(args, report):
     for reach, unit, inst, kind in sorted(too_far, reverse=True):
         report.finding("reach", f"{inst} ({unit}) is {reach:.1f} um from the nearest {kind} spare, over {REACH_LIMIT:.1f} um")
     in_channels = sum(1 for register in registers if register[4])
-    free_registers = [register for register in registers if register[5] is not None and register[5] not in flop_gates]
+    served_gates = flop_gates + [gate for gate in branch_gates[len(flop_gates):] if flop_places[gate]]
+    free_registers = [register for register in registers if register[5] is not None and register[5] not in served_gates]
     say(f"{len(registers)} registers in the control units, {in_channels} of them in channels, "
         f"{outside_units} outside the units")
     say(f"reach outside the channels at most {worst:.1f} um (limit {REACH_LIMIT:.1f} um), "
         f"in the channels at most {worst_channel:.1f} um")
     say("flop reach on the own branch outside the channels at most "
         + ", ".join(f"{worst_flop[gate]:.1f} um ({branch_name(gate)})" if flop_places[gate] else f"none ({branch_name(gate)})"
-                    for gate in flop_gates))
+                    for gate in branch_gates))
     for gate in sorted({register[5] for register in free_registers}):
         members = [register for register in free_registers if register[5] == gate]
         units_of = sorted({register[0] for register in members})
         say(f"{len(members)} registers ({', '.join(units_of)}) are on the branch of {gate}, which no spare flop serves")
+
+    # Check the always-on branch's flops against its registers
+    # Such a flop clocks while the unit idles, so each must serve a register of the branch.
+    always_on = []
+    always_on_flops = []
+    always_on_reach = 0.0
+    if args.free_gate:
+        always_on = [register for register in registers if register[5] == args.free_gate]
+        always_on_flops = sorted(inst for inst, gate in flop_branch.items() if gate == args.free_gate)
+        flop_centres = {inst: centre(inst) for inst in always_on_flops}
+        if always_on and not always_on_flops:
+            report.finding("free", f"no spare flop is on the branch of {args.free_gate}, which clocks {len(always_on)} registers")
+        for unit, inst, x, y, in_channel, gate in always_on if always_on_flops else []:
+            distance = min(abs(x - px) + abs(y - py) for px, py in flop_centres.values())
+            always_on_reach = max(always_on_reach, distance)
+            if distance > REACH_LIMIT:
+                report.finding("free", f"{inst} ({unit}) on the branch of {args.free_gate} is {distance:.1f} um from the "
+                               f"nearest spare flop there, over {REACH_LIMIT:.1f} um")
+        for inst, (px, py) in flop_centres.items():
+            distance = min((abs(x - px) + abs(y - py) for unit, name, x, y, in_channel, gate in always_on), default=None)
+            if distance is None or distance > REACH_LIMIT:
+                report.finding("free", f"{inst} is on the branch of {args.free_gate}, which runs at idle, but "
+                               + (f"{distance:.1f} um from its nearest register there, over {REACH_LIMIT:.1f} um"
+                                  if distance is not None else "the branch clocks no register of the units"))
+        say(f"{len(always_on_flops)} spare flops on the always-on branch of {args.free_gate} ({' '.join(always_on_flops)}), "
+            f"at most {always_on_reach:.1f} um from its {len(always_on)} registers")
 
     # Measure each cluster's box and the logic cells in it and in its ring
     ring_x = int(round(settings["ring_x"] * units))
@@ -863,12 +1010,58 @@ def run(args, report):
         footprints[cluster] = {"box": (x0 / units, y0 / units, x1 / units, y1 / units), "inside": inside, "ring": ring}
         for inst in inside:
             report.finding("cluster", f"{inst} ({master_of(inst)}) stands inside cluster {cluster}")
+        if args.clear_rings:
+            for inst in ring:
+                if inst not in inside:
+                    report.finding("ring", f"{inst} ({master_of(inst)}) stands in the ring of cluster {cluster}")
         say(f"cluster {cluster}: ({x0 / units:.3f}, {y0 / units:.3f}) to ({x1 / units:.3f}, {y1 / units:.3f}) um, "
             f"{len(inside)} logic cells inside, {len(ring)} in the ring box")
     in_clusters = sum(len(footprint["inside"]) for footprint in footprints.values())
     in_rings = sum(len(footprint["ring"]) for footprint in footprints.values())
     say(f"{in_clusters} logic cells inside the clusters and {in_rings} in the ring boxes, "
         f"{design['hard']} hard placement blockages")
+
+    # Bound the reach of each register in a channel or over a macro that is beyond the limit
+    # Each kind's cells may stand where the clusters' own layouts allow, so a
+    # register that no such place brings within the limit is listed with the
+    # nearest one, and any other is a finding.
+    beyond = []
+    if args.channel_reach:
+        geometry = spare_geometry(design, macros, settings, {inst: kind_of(spare["kind"]) for inst, spare in spares.items()})
+
+        def register_place(x, y):
+            for index, (x0, y0, x1, y1) in enumerate(design["soft"]):
+                if x0 / units <= x <= x1 / units and y0 / units <= y <= y1 / units:
+                    return f"in bank channel {index + 1}"
+            for index, (x0, y0, x1, y1) in enumerate(geometry["channels"]):
+                if x0 <= x <= x1 and y0 <= y <= y1:
+                    return f"in a mouth of bank channel {index + 1}"
+            for name, (x0, y0, x1, y1) in geometry["macros"]:
+                if x0 <= x <= x1 and y0 <= y <= y1:
+                    return f"over macro {name}"
+            return "in a channel"
+
+        for reach, unit, inst, x, y, kind in sorted(channel_reach, reverse=True):
+            if reach <= REACH_LIMIT:
+                continue
+            where = register_place(x, y)
+            limit, limit_kind, point = least_reach(x, y, measured, geometry["places"])
+            if point is None:
+                reason = "no cluster may stand anywhere in the core"
+            else:
+                reason = (f"no {limit_kind} spare may stand nearer than {limit:.1f} um, at ({point[0]:.1f}, {point[1]:.1f}), "
+                          f"since the bank channels with their {mouth:.1f} um mouths, the macros with their "
+                          f"{settings['macro_clearance']:.1f} um clearance and the core margin cover every nearer place")
+            if limit > REACH_LIMIT:
+                beyond.append((inst, unit, where, x, y, reach, kind, limit, reason))
+                say(f"beyond reach: {inst} ({unit}) {where} at ({x:.1f}, {y:.1f}) is {reach:.1f} um from the nearest {kind} "
+                    f"spare; {reason}")
+            else:
+                report.finding("channel", f"{inst} ({unit}) {where} at ({x:.1f}, {y:.1f}) is {reach:.1f} um from the nearest "
+                               f"{kind} spare, over {REACH_LIMIT:.1f} um, though every kind may stand within {limit:.1f} um")
+        within = sum(1 for reach, *rest in channel_reach if reach <= REACH_LIMIT)
+        say(f"{len(channel_reach)} registers in the channels or over the macros: {within} within {REACH_LIMIT:.0f} um, "
+            f"{len(beyond)} beyond reach of any place where a spare may stand")
 
     # Count the clusters near each unit and the lanes
     def cluster_centre(cluster):
@@ -975,7 +1168,7 @@ def run(args, report):
                 ("spare_reach_limit_um", f"{REACH_LIMIT:.1f}"),
                 ("spare_flop_reach_max_um", f"{max(worst_flop.values(), default=0.0):.2f}")]
     figures += [(f"spare_flop_reach_max_um_{branch_name(gate)}", f"{worst_flop[gate]:.2f}" if flop_places[gate] else "none")
-                for gate in flop_gates]
+                for gate in branch_gates]
     figures += [("registers_free_branch", len(free_registers)),
                 ("spare_logic_in_clusters", in_clusters), ("spare_logic_in_rings", in_rings),
                 ("spare_ring_blockages", design["hard"]),
@@ -986,6 +1179,11 @@ def run(args, report):
     if xor_share:
         figures.append(("spare_xor_counter_share_min_pct",
                         f"{min(100.0 * served / count for served, count in xor_share.values()):.1f}"))
+    if args.free_gate:
+        figures += [("registers_free_gate", len(always_on)), ("spare_free_flops", len(always_on_flops)),
+                    ("spare_free_reach_max_um", f"{always_on_reach:.2f}")]
+    if args.channel_reach:
+        figures += [("registers_in_channels_within_reach", within), ("registers_in_channels_beyond_reach", len(beyond))]
 
     report.write(f"Spare cells of {args.def_file}")
     report.write(f"Reference layout {args.reference}, chains {args.chains}")
@@ -1079,13 +1277,13 @@ def run(args, report):
             if unit != name:
                 continue
             where = f"{name} (channel)" if in_channel else name
-            if gate not in flop_gates:
+            if gate not in branch_gates:
                 rows.append([where, branch_name(gate) if gate else "untraced", row["count"], "no spare flop"])
             else:
                 rows.append([where, branch_name(gate), row["count"], f"{row['max']:.1f}/{row['sum'] / row['count']:.1f}"
                              if row["max"] is not None else "-"])
     report.table(["unit", "branch", "registers", "flop"], rows)
-    report.write("Spare flops by branch: " + ", ".join(f"{branch_counts[gate]} on {gate}" for gate in flop_gates) + ".")
+    report.write("Spare flops by branch: " + ", ".join(f"{branch_counts[gate]} on {gate}" for gate in branch_gates) + ".")
     if free_registers:
         report.write(f"{len(free_registers)} registers stand on other clock branches, which no spare flop serves: "
                      + ", ".join(register[1] for register in free_registers[:10]) + ("..." if len(free_registers) > 10 else "."))
@@ -1110,11 +1308,22 @@ def run(args, report):
     for x0, y0, x1, y1 in channels:
         report.write(f"  x {x0:.2f} to {x1:.2f}, y {y0:.2f} to {y1:.2f}")
     report.write()
+    if args.channel_reach:
+        report.write(f"Registers in the bank channels, their mouths or over the macros that no place where a spare may "
+                     f"stand brings within {REACH_LIMIT:.0f} um (the least possible reach counts every place where a "
+                     f"cluster of this layout, with its ring, clears the channels and their mouths, the macros' "
+                     f"{settings['macro_clearance']:.1f} um clearance and the core margin)")
+        rows = [[inst, unit, where, f"{x:.1f}", f"{y:.1f}", f"{reach:.1f}", kind, f"{limit:.1f}"]
+                for inst, unit, where, x, y, reach, kind, limit, reason in beyond]
+        report.table(["register", "unit", "where", "x_um", "y_um", "reach_um", "farthest_kind", "least_possible_um"],
+                     rows or [["none"] + [""] * 7])
 
     checks = ["recipe", "input", "clock", "branch", "scan_enable", "scan_in", "chain", "output", "tie", "place", "cluster",
               "reach", "lef"]
     if fix is not None:
         checks += ["fix", "used"]
+    checks += (["free"] if args.free_gate else []) + (["channel"] if args.channel_reach else []) \
+        + (["ring"] if args.clear_rings else [])
     counts = {check: 0 for check in checks}
     for check, text in report.findings:
         counts[check] = counts.get(check, 0) + 1
@@ -1139,6 +1348,10 @@ def main():
     parser.add_argument("--synth-netlist", help="synthesized netlist, for the share")
     parser.add_argument("--synth-cells", type=int, help="synthesized cell count, for the share")
     parser.add_argument("--fix", help="a fix's list of connections (INSTANCE PIN NET), whose spares are used")
+    parser.add_argument("--free-gate", help="clock gate of the always-on branch, whose spare flops must serve its registers")
+    parser.add_argument("--channel-reach", action="store_true",
+                        help="make reach beyond the limit in a channel a finding, unless no allowed place is within it")
+    parser.add_argument("--clear-rings", action="store_true", help="make a logic cell in a cluster's ring a finding")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
