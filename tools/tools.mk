@@ -313,3 +313,23 @@ equiv-eco2-layout: $(ECO2_EQUIV_NETLIST) $(ECO2)/synth/cmp_unit.v scripts/drop_s
 	python3 scripts/drop_spares.py $(EQUIV_ROOT)/eco2-layout/in/layout_spares.v $(EQUIV_ROOT)/eco2-layout/in/layout.v --fix eco2/fix.txt --rename '$(ECO2_USED_FLOPS)'
 	rm $(EQUIV_ROOT)/eco2-layout/in/layout_spares.v
 	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/eco2-layout)
+
+# Equivalence of release 2.0: ECO 2's RTL against its synthesized netlist (1.4's
+# first step, the same file), then that netlist register by register against a
+# copy of a 2.0 layout netlist (the final one, or the placed one in CI) without
+# the spares, as for release 1.3
+COMPACT_EQUIV_NETLIST ?= $(COMPACT)/flow/final.v
+
+.PHONY: equiv-compact equiv-compact-layout
+
+equiv-compact: equiv-eco2-rtl equiv-compact-layout
+
+equiv-compact-layout: $(COMPACT_EQUIV_NETLIST) $(ECO2)/synth/cmp_unit.v scripts/drop_spares.py
+	@echo "== equivalence: ECO 2's synthesized netlist against $(COMPACT_EQUIV_NETLIST)"
+	@rm -rf $(EQUIV_ROOT)/compact-layout
+	@mkdir -p $(EQUIV_ROOT)/compact-layout/in
+	$(DROP_SCAN_OUT) $(ECO2)/synth/cmp_unit.v > $(EQUIV_ROOT)/compact-layout/in/synth.v
+	$(DROP_SCAN_OUT) $(COMPACT_EQUIV_NETLIST) > $(EQUIV_ROOT)/compact-layout/in/layout_spares.v
+	python3 scripts/drop_spares.py $(EQUIV_ROOT)/compact-layout/in/layout_spares.v $(EQUIV_ROOT)/compact-layout/in/layout.v
+	rm $(EQUIV_ROOT)/compact-layout/in/layout_spares.v
+	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/compact-layout)
