@@ -34,12 +34,16 @@ COMPACT_PIN_MAP := $(BUILD)/flow/1_floorplan.def
 # FLOW_SPARES_CHANNEL_REACH: a register in a bank channel or its mouths takes a
 # cluster at the nearest allowed place when that brings it within reach; 1.3
 # left 62 such registers up to 46.2 um from a spare.
+# FLOW_SPARES_CHANNEL_CLEAR: the bank channels are hard blockages while the
+# cells are legalized after global placement, so that no register stays where
+# no spare can reach it; in the first layouts (runs 36 and 37) walker registers
+# stood in bank channel 1 up to 36.9 um from a spare (review row 48).
 # FLOW_ECO_SPARE_RINGS: the ECO stage legalizes its cells with the rings closed
 # again, since 1.3's ECO stage put two hold buffers into spare rings.
 COMPACT_FREE_GATE := u_free_gate.u_gate
 COMPACT_SETTINGS := FLOW_DIE_WIDTH=161.19 FLOW_DIE_HEIGHT=107.46 FLOW_BANK_CHANNEL=9.72 FLOW_TAG_CHANNEL=16.416 \
   FLOW_PIN_MAP=$(COMPACT_PIN_MAP) FLOW_SPARES=1 FLOW_SCAN_EN_ROOT_BUFFER=1 FLOW_CTS_KEEP_BARS=1 \
-  FLOW_SPARES_FREE_GATE=$(COMPACT_FREE_GATE) FLOW_SPARES_CHANNEL_REACH=1 FLOW_ECO_SPARE_RINGS=1
+  FLOW_SPARES_FREE_GATE=$(COMPACT_FREE_GATE) FLOW_SPARES_CHANNEL_REACH=1 FLOW_SPARES_CHANNEL_CLEAR=1 FLOW_ECO_SPARE_RINGS=1
 
 # The outer make builds the netlist, since 1.4's rules are left out of the inner one.
 COMPACT_MAKE = make --no-print-directory GRADE_INNER=1 SPARE_INNER=1 -o $(COMPACT_NETLIST) FLOW=$(COMPACT_FLOW) FLOW_NETLIST=$(COMPACT_NETLIST) \

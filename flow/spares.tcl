@@ -595,7 +595,34 @@ proc spare_insert {clusters_file} {
   global_connect
 
   # Legalize the other cells round the fixed clusters and their rings
+  # With FLOW_SPARES_CHANNEL_CLEAR the bank channels' soft blockages are hard
+  # while the cells are legalized, so that no register is left in a channel
+  # out of a spare's reach; they are soft again for the repairs and hold buffers.
+  set channel_clear [flow_setting FLOW_SPARES_CHANNEL_CLEAR 0]
+  set soft_boxes {}
+  if {$channel_clear} {
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend soft_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBlockage_destroy $blockage
+      }
+    }
+    set hard_blockages {}
+    foreach box $soft_boxes {
+      lappend hard_blockages [odb::dbBlockage_create $block {*}$box]
+    }
+  }
   detailed_placement
+  if {$channel_clear} {
+    foreach blockage $hard_blockages {
+      odb::dbBlockage_destroy $blockage
+    }
+    foreach box $soft_boxes {
+      [odb::dbBlockage_create $block {*}$box] setSoft
+    }
+    puts "spares: [llength $soft_boxes] bank channels kept clear while the cells were legalized"
+  }
 
   # Measure the reach on the legalized registers
   set channel_registers 0

@@ -663,18 +663,25 @@ def run(args, report):
         return pins_of.get(inst, {}).get(outputs[0]) if len(outputs) == 1 else None
 
     # Trace a scan input back through buffers to a QN or a scan_in port
+    # Trace a scan input back through buffers, delay cells and pairs of
+    # inverters, which repair may put on a chain, to a flop or a scan input
     def scan_source(net):
+        inverted = False
         for _ in range(64):
             sources = drivers(net)
             if len(sources) != 1:
                 return False, f"{len(sources)} drivers"
             inst, pin = sources[0]
             if inst is None:
-                return bool(SCAN_IN.match(pin)), label(inst, pin)
+                return bool(SCAN_IN.match(pin)) and not inverted, label(inst, pin)
             master = master_of(inst)
             if pin == "QN" and master.startswith(("SDF", "DFF")):
+                if inverted:
+                    return False, f"{label(inst, pin)} through an odd number of inverters"
                 return True, label(inst, pin)
-            if not master.startswith(PASS_THROUGH):
+            if master.startswith("INV"):
+                inverted = not inverted
+            elif not master.startswith(PASS_THROUGH):
                 return False, f"{label(inst, pin)} ({master})"
             net = input_of(inst)
             if net is None:
