@@ -629,3 +629,202 @@ and the fix's list before the patches were written.
      - The spare-cell report on 1.4, which checks every listed pin and every
        unused spare's tie
      - Fixed in the plan. Passes, run 31
+
+Review of the compact derivative
+--------------------------------
+
+The plan's section on the compact derivative was reviewed against the
+requirements, the rest of the plan, 1.x's run records and the trial layouts
+(run 36, and run 37 with the three spare settings), measured on copies of
+their databases. Found as the text said: the outline (161.19 x 107.46 um is
+the largest 3:2 die on whole rows and sites under 17,347 um2, and the
+3,086 um2 split over band, channels, strip and margin); the west edge's
+densest third (290 ``st_*`` pins on 746 tracks, about 350 places at the
+two-track rule, 82% taken, 290 port buffers within 3.5 um of the edge, 289
+port registers at x = 2.3 to 16.1 um, 55.6% of the strip's upper third
+against 56.6% in 1.3, and 11.0 ps of port register spread in run 36's
+sign-off); the clock entry; the straps in the channels and the 96 and 80 bump
+sources; hold at SS and FF (+29.5 and +10.3 ps in run 36); the static drop
+(0.89% on VDD and 1.02% on VSS); and, in run 37, the always-on spare flop
+(``spare_c06_flop_3``, at most 6.5 um from its four registers), the rings
+closed by 676 blockages while the ECO stage legalized its three hold buffers,
+and 568 spares (2.53% of the synthesized cells). Run 36's first pin mapping
+left 11 pins out of their third, and its ECO stage put ``hold4142`` into the
+ring of cluster c03; both were fixed before the review and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 47
+     - The specification's 54% starting utilization cannot hold in the
+       slot. The macros (6,929.8 um2) and the scan-replaced cells (3,391.6
+       um2) need a core of 18,766 um2 even at 55%, the check's upper bound,
+       and a 3:2 die with 2.16 um margins reaches that only at about 173.2 x
+       115.5 um (20,000 um2), 15% over 17,347 um2. The slot gives 63.79% in
+       the floorplan check and 64.81% with the spares (own check, run
+       37). The plan calls the 54% the 1.x slot's, ``flow/compact.mk``
+       sets ``CHECK_UTILIZATION_TARGET`` and ``OWN_UTILIZATION_TARGET`` to
+       64.0, and the plan says that every other 1.x target holds.
+     - serious
+     - The plan states the conflict with this arithmetic and that 2.0 misses
+       the 54% target by construction. The compact checks keep the
+       specification's 54 +- 1, the miss stands in signoff/pending under the
+       utilization key with its figure, and the README's targets table gives
+       2.0's figure as not met, until the owner of the requirements rules on
+       it.
+     - ``make compact-flow-check`` and ``compact-own-checks`` at the 54%
+       target, which fail at 63.79% and 64.81%, and the pending list
+     - The plan states the arithmetic and the miss, and the README lists the
+       54% as not met by 2.0 (64.81%, run 38). The compact checks hold 2.0 to
+       its planned 64 +- 1%, since they show that the floorplan is as
+       planned; sign-off has no utilization check, so the miss can't stand in
+       signoff/pending, whose rows must name a sign-off check. Open: the
+       requirement is not met
+   * - 48
+     - The plan says that a register in bank channel 1 is 22 to 26 um from
+       its nearest allowed cluster place, and that only a register low in
+       channel 2 may stay out of reach. In both trials the registers out of
+       reach are the walker's, legalized into channel 1 from over way 1's
+       bank stack (``u_walker.src_consume[2]`` stood at (66.9, 44.3) after
+       global placement). Allowed centres lie at x <= 31.7 um in the west
+       strip and x >= 97.3 um in the tag channel at that height, 23.5 to 33.2
+       um from the channel. In the layout of run 37 ``src_consume[2]`` at (63.0,
+       44.4) is 31.2 um from the nearest allowed centre and 36.9 um from the
+       farthest kind of cluster c24, added for it, and ``src_consume[0]`` at
+       (60.2, 45.0) 28.5 and 34.3 um. The report counts 2 beyond reach. Run
+       36 had 10 walker registers there, 4 of them 30.2 to 31.6 um from any
+       allowed centre. Channel 2 holds no register below its mouth in either
+       trial. Its 24 are cache registers in the top mouth, 7.3 to 13.2 um
+       from every kind.
+     - serious
+     - Keep control registers out of the bank channels: the channel
+       blockages are hard while the cells are legalized after global
+       placement and soft again before the clock tree, so that the repairs
+       and hold buffers still use the channels. Failing that, the plan names
+       channel 1 east of x = 58.7 um (where the farthest kind of a 6.05 um
+       cluster in the west strip can lie over 30 um away) with its registers and distances, and
+       measures to cluster centres rather than to the clearance edge, which
+       puts channel 2 at 32.2 to 41.9 um, not 29 to 38.
+     - ``make compact-spare-report-placed`` and ``compact-spare-report``,
+       with ``registers_in_channels_beyond_reach`` at 0 or equal to the
+       plan's list
+     - Fixed in the script: ``FLOW_SPARES_CHANNEL_CLEAR`` keeps the channels
+       hard while the cells are legalized. Run 38: no register in a bank
+       channel's body, 52 in the mouths, all within 12.4 um of every kind.
+       The plan's distances are corrected
+   * - 49
+     - The plan calls the 607 nets east of channel 1 (55% of the free M6
+       tracks) the busiest crossing, while its own table counts 671 west of
+       the tag channel. The trial route puts the overflow at the tag
+       channel's west side. In the layout of run 37 14 of the 16 gcell edges
+       over the derated capacity lie at x = 87.8 to 89.5 um, y = 32.5 to 57.0
+       um, where the M6 crossing meets the pin escapes of tag 0 and staging 0
+       that face the tag channel, and none at channel 1 (run 36: 11 there and
+       2 at channel 1). The tightest area is (86.6, 55.9) to (88.9, 58.1) at
+       106% (run 36: 113%). The routed layout carries 631 nets on M6 at x =
+       89.5 um against 602 at x = 66 um. On the map the tag channel between
+       the staging macros averages 87% with 93% of its gcells at 80% or
+       more, the bank channels 61% and 56%.
+     - minor
+     - The plan names the tag channel's west side as the busiest crossing
+       and budgets it with the via stacks of the tag and staging pins that
+       face it. The trial route lists the edges over capacity by region and
+       fails on any over the real capacity.
+     - ``make compact-trial-route`` and ``compact-congestion-map`` on each
+       trial, and the router's violations at the route and ECO stages
+     - Fixed in the plan. The congestion map's figures by region and the
+       router's overflow count cover it; run 38 has 4 edges over the derated
+       capacity and none over the real one
+   * - 50
+     - The plan blames cycle A's loss on the arbiter, which it says stood
+       nearer the middle of the row in 1.3. In run 36 the arbiter's OR4
+       stood at 40% of the row (x = 86.6 um) and 1.3's at 33% (x = 83.3 um).
+       A lost to the address buffer instead. After the AO21 at (111.2, 85.7)
+       the net runs 48 um west to an INVx8 in channel 1's mouth at (63.2,
+       86.3), which drives eight macros centred from x = 46.8 to 150.7 um
+       (110.3 ps of wire). The layout of run 37, with the same netlist, puts that buffer
+       at (115.2, 88.2) and gives A +202.5, R +180.8 and M +115.1 ps at
+       placement against the plan's +173.1, +138.4 and +92.3, its worst A
+       path now at the west end. With propagated clocks at SS, A keeps
+       +118.3 ps in run 36's sign-off and +137.5 ps on the layout of run 37
+       (flow extraction, macro clock 123.5 ps before the launching flop).
+       M falls to +43.6 ps there (``entry[54]`` to ``req_index[6]``, both in
+       the tag channel, captured 47.2 ps early, of which 34.0 ps comes back as
+       reconvergence pessimism) and the block to +34.6 ps. The loop's registers stand in the tag channel
+       (all 62 ``entry`` and 13 ``req_index``), so the west strip's distance
+       does not shorten it.
+     - minor
+     - The plan gives the address buffer's place as A's cause and takes the
+       tree step's figures from the trial that is signed off. The placement
+       keeps the last address buffer near the row's centre, at the tag
+       channel's top (about x = 98 um), which bounds its farthest macro pin
+       at about 44 um in x instead of 79 um. The tree step is also judged on the
+       routed layout with propagated clocks.
+     - ``make compact-tree-step`` on the placed layout and repeated on the
+       routed one with propagated clocks, and sign-off's setup at SS on the
+       macro address pins and the walker's registers
+     - Fixed in the plan. The address buffer's place was not constrained:
+       cycle A keeps +118 ps or more with propagated clocks in every layout,
+       and the routed figures are in the plan's result (run 38)
+   * - 51
+     - The plan puts the farthest peak load from a pad of its own rail at
+       the north-east corner. For VSS it is bank 2 of way 1 at the
+       south-east corner, 61.5 um from the pad of the VSS bump at (125, 75)
+       and 67.7 um from the one at (75, 25). The north-east bank 3 of way 1
+       is 19.0 um from a VSS pad and 50.3 um from a VDD pad. Run 36's
+       sign-off reads 6.41 mV (1.02%) on VSS at that macro, (150.67, 22.94),
+       and 5.60 mV (0.89%) on VDD at ``macro_clock_buffer_0`` (36.9, 66.7) in
+       the west strip, ahead of the north-east bank (5.33 mV). 1.4's worst
+       VSS node was the same macro (7.39 mV, 75.3 um from its pad). The
+       expected 0.9 to 1.2% holds.
+     - minor
+     - The plan names the worst load of each rail with its path (the M9 VSS
+       straps over the bank at x = 145.3 and 151.6 um north to the pad's
+       row, then M8 west to the pad's straps at x = 120.3 and 126.6 um), and
+       the VDD spot at the macro clock buffers on the west strip's edge.
+     - Sign-off's ``ir`` check and ``make compact-ir-map``, which give the
+       worst node of each rail
+     - Fixed in the plan; run 38's sign-off gives each rail's worst node
+   * - 52
+     - The plan follows 1.3's recipe of four clusters within 30 um of each
+       control unit's centre, and places the walker in the west strip. The
+       walker's registers are split, 108 in the west strip and 140 in the
+       tag channel (all of ``entry``, ``req_index``, ``node``, ``state`` and
+       ``steps``), so their centre (64.1, 43.2) lies in bank channel 1, with
+       no allowed place within 30 um. The placement log reads 0 clusters for
+       the walker and 1 for the unpacker, whose centre (59.7, 50.5) falls in
+       the same gap (31 and 26 registers), against 3 and 3 in 1.3. Three
+       walker registers have one cluster within 30 um.
+     - minor
+     - A unit whose registers stand on both sides of the cache gets a
+       centre on each side for the recipe's second pass, and the floorplan
+       text puts the walker's loop in the tag channel.
+     - The placement log's clusters near each unit centre, and ``make
+       compact-spare-report-placed``'s clusters within 30 um of each
+       register
+     - Not changed in the script: every register of both units has each
+       kind within reach (run 38's spare report). The plan says why the
+       centres get fewer clusters
+   * - 53
+     - The plan expects 0 to 1% SLVT and an idle ratio of 5.0 to 6.0%. The
+       own checks on the layout of run 37 read 485 SLVT cells of 26,882 (1.80%)
+       and 6.30% idle (0.536 of 8.510 mW). The route stage's repair resized
+       3,166 cells, 2,480 of them by threshold, and left +34.6 ps (run 36 had
+       no SLVT cell and +62.4 ps at the same point).
+     - minor
+     - The expected figures cover both trials, and the ECO stage gives SLVT
+       back where slack allows (``FLOW_ECO_RECOVER_POWER``, as the grade
+       does), with hold repaired after it.
+     - The own checks ``slvt-share`` and ``idle-power`` on each trial
+     - A layout of run 38's placement with ``FLOW_ECO_RECOVER_POWER`` ended
+       at +30.9 ps of setup in the flow, against +120.8 ps without it, and
+       its ECO stage moved a logic cell into a ring, so it was not kept. Run
+       38's SLVT share and idle ratio are in the plan's result. Both are far inside
+       their limits (35% and 15%)

@@ -1925,3 +1925,479 @@ of setup and +53.1 ps of hold, all within the expected ranges; the block's
 worst paths are 1.3's (+63.2 ps of setup at SS, +9.0 ps of hold at FF). The
 new wires add 50.6 um (118.1 um on the ten nets against 67.5 um).
 
+
+Compact derivative
+------------------
+
+Release 2.0 is release 1.4's function in a slot 15% smaller than the 1.x
+slot, for a core floorplan that has less room for the unit. The RTL is the
+locked RTL with ECO 1's and then ECO 2's patches, synthesized anew at
+1.111 ns with ``LANES`` = 4, so ECO 2's request register is an ordinary
+register. It is the file that 1.4's own rule makes (``build/eco2/synth``),
+used by path. The layout is new: outline, macro places, pins, grid, scan,
+clock tree, spares, routing and fill. It runs 1.0's stage scripts in its own
+build folder (``build/compact``) with its own make targets (``make
+compact-*``), settings (``flow/compact.mk``) and sign-off configuration
+(``signoff/cmp_unit_compact.toml``). The configuration includes the
+specification's compact limits, which are 1.x's limits with a die area of at
+most 17,347 um2. Every other target of 1.x holds, and so do 1.x's
+constraints, but one: the requirements' 54% utilization at the start of
+placement cannot hold in this slot (see below). The block needs a new slot in
+the core: its abstract, pins and supply pins differ from 1.4's.
+
+Outline
+~~~~~~~
+
+The die is 161.19 x 107.46 um (17,321.6 um2), the largest 3:2 rectangle on
+whole rows (0.27 um) and sites (0.054 um) under the limit, with 1.x's 2.16 um
+margin. The core is 156.87 x 103.14 um. Utilization at the start of placement
+is 64% instead of 1.x's 54%, and 2.0 misses the requirements' 54%. The macros
+(6,930 um2) and the scan-replaced cells (3,392 um2) need a core of 18,766 um2
+even at 55%, and a 3:2 die with 2.16 um margins reaches that only at about
+173.2 x 115.5 um (20,000 um2), 15% over the slot's 17,347 um2. The floorplan
+check and the own utilization check hold 2.0 to its planned 64 +- 1%, which
+shows that the floorplan is as planned, not that the requirement is met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item
+     - 1.3 (um2)
+     - 2.0 (um2)
+     - Source
+   * - Twelve macros
+     - 6,930
+     - 6,930
+     - LEF
+   * - Halos and stack gaps inside the core
+     - 763
+     - 765
+     - floorplans
+   * - Standard cells after scan replacement, before repair
+     - 3,391
+     - 3,392
+     - floorplan logs
+   * - Repair and port buffers, ``scan_en`` tree, at placement
+     - 190
+     - 219
+     - placed layouts
+   * - Clock tree
+     - 57
+     - 51
+     - final layouts
+   * - Hold buffers
+     - 111 (1,435)
+     - 94 (1,204)
+     - final layouts
+   * - Spare cells
+     - 86
+     - 70
+     - placed layouts
+   * - Taps
+     - 94
+     - 89
+     - floorplans
+   * - Standard cells at the end, taps included
+     - 3,945
+     - 3,896
+     - final layouts
+   * - Core
+     - 19,166
+     - 16,180
+     -
+   * - Room left for fill, outside macros and halos
+     - 7,529
+     - 4,590
+     -
+
+The 2.0 figures are those of the trial layout (run 36). The 3,061 um2 that
+the limit asks for, and 25 um2 more, come from the cache row and the margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Where
+     - Change
+     - Area (um2)
+   * - Band above the banks
+     - 27.84 um tall over a 133.99 um cache row, now 18.66 um over 120.60 um
+     - 1,480
+   * - Bank channels
+     - 16.42 um wide, now 9.72 um, over the 84.48 um bank columns
+     - 1,131
+   * - West strip
+     - 36.64 x 112.32 um, now 36.27 x 103.14 um
+     - 374
+   * - Margin round the core
+     - the same 2.16 um on a shorter perimeter
+     - 99
+   * - Total
+     - 20,407.3 um2, now 17,321.6 um2
+     - 3,086
+
+Floorplan
+~~~~~~~~~
+
+The data flow decides the arrangement, as in 1.x. Load beats, store beats,
+descriptors and records cross the west edge into the source and target
+buffers, the command unit and the packer and unpacker, which stand in the
+west strip with the walker. The walker's and the lanes' requests meet at the
+arbiter, whose address reaches all ten cache macros in cycle A. In cycle R the
+banks are read, each bank channel selects its bank and the tag channel
+compares the tags and selects the way, and the entry returns to the walker
+and the lanes. The lanes write the staging macros, which stand on the tags.
+The L2 port and the miss registers sit in the band above the banks, whose
+refill line goes down into both bank channels. So the macros keep 1.x's
+places relative to each other: four bank columns of two on the south edge,
+the tags between the two pairs, the staging pair on the tags, and the cache
+row flush with the east edge of the core. Only the widths change.
+
+.. code-block:: text
+
+                          north edge: L2 port pins over the cache
+   +------------------+----------------------------------------------+
+   | st_  target      | lanes, dispatch, L2 port, miss registers     |
+   | pins packer      +----+-+----+---+-------+---+----+-+-----------+
+   | cmd_ command     | w0 | | w1 | s0|       | s1| w0 | | w1 |
+   | rsp_ clock root  | B1 |c| B1 |   |  tag  |   | B3 |c| B3 |
+   | clk  unpacker    |    |h+----+ t0|channel| t1+----+h|    |
+   |                  +----+1| w1 |   |       |   | w0 |2+----+
+   | ld_  source      | w0 | | B0 |   |       |   | B2 | | w1 |
+   | pins walker      | B0 | |    |   |       |   |    | | B2 |
+   +------------------+----+-+----+---+-------+---+----+-+----+
+
+The west strip and the band are sized from what 1.3 placed in them (run 27's
+placed layout, against the trial's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Region
+     - Size (um)
+     - Room (um2)
+     - 1.3 cells placed (um2, share of 1.3's room)
+     - 2.0 cells placed (um2, share, run 36)
+   * - West strip
+     - 36.27 x 103.14
+     - 3,630
+     - 1,896 (47%)
+     - 1,946 (54%)
+   * - Band above the banks
+     - 120.60 x 18.66
+     - 2,139
+     - 1,149 (32%)
+     - 982 (46%)
+   * - Tag channel
+     - 16.42 x 85.56
+     - 1,405
+     - 574 (41%)
+     - 666 (47%)
+   * - Bank channels, each
+     - 9.72 x 85.56
+     - 832
+     - 30, taps and a few buffers
+     - 30
+
+At 1.3's density of 47% the west strip's cells would need 4,030 um2. The
+strip keeps 90% of that, since the bank channels give up their width to it,
+so its cells reach 52 to 55%, where the floorplan check and the placer still
+leave room round the port registers. The band loses a third of its height but
+carries only a third of 1.3's room in cells, and reaches about half. Both stay
+well under the 65% at which the placer's density setting starts to bind.
+
+Channels
+~~~~~~~~
+
+What crosses each channel was counted on 1.3's routed layout (run 27's final
+DEF), by the wires that cross a line along or across it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Crossing
+     - Bank channel 1
+     - Tag channel
+     - Bank channel 2
+   * - Macro pins facing the channel
+     - 556
+     - 148
+     - 556
+   * - Nets along the channel, at half the column height
+     - 92
+     -
+     -
+   * - Nets out of its top end
+     - 80
+     - 432
+     - 2
+   * - Nets over the macros to the west, on M6
+     - 248
+     - 671
+     - 318
+   * - Nets over the macros to the east, on M6
+     - 607
+     - 364
+     -
+
+The bank channels carry the read data to the tag channel, the write data and
+the addresses from the band, and the macros' hold buffers. Nearly all of it
+leaves sideways on M6 over the macros, so the channel itself holds only the
+pin escapes (an M4 stub and a via stack to M6 for each pin) and at most about
+100 nets along it. A 9.72 um channel keeps 202 M5 and 151 M7 tracks, of which
+the straps take 28 and 38, and 270 M3 tracks. That is over three times the
+wires along it after the router's derating, with room for the hold buffers on
+the macro inputs in its 7.56 um rows. M6 is not narrowed: the 40 M6 straps
+over the 84.48 um columns leave about 1,100 of its 1,320 tracks. The busiest
+crossing is the tag channel's west side, where 671 nets arrive over tag 0 and
+staging 0 (61% of those tracks) and meet the via stacks of the tag's and the
+staging macro's pins, which face the tag channel. East of bank channel 1, 607
+nets take 55%. The tag
+channel keeps 16.42 um, since it holds logic (the tag compare, the way select
+and the return to the walker and lanes) and spare clusters, and 432 nets
+leave its top end.
+
+1.x made every channel 16.42 um so that the rows between the halos were long
+enough for the tap inserter. In the compact floorplan the inserter puts a tap
+at each end of every row piece, the short ones in the bank channels too, so
+the floorplan needs no extra tap (the floorplan check counts 1,333 rows, 634
+of them under 14 um, and none without a tap). The channels are soft blocked
+as in 1.x.
+
+The global route of the trial placement (run 36) ends with 16 gcell edges over
+the derated capacity and none over the real one, and uses 20% of M2, 32% of
+M3, 27% of M4, 14% of M5, 29% of M6 and 14% of M7. On the layout of run 37, 14
+of the 16 lie at the tag channel's west side (x = 87.8 to 89.5 um), where the
+tightest spot reads 106%. The congestion map shows the tag channel between
+the staging macros at 87% on average, and the bank channels at 55 to 62%.
+
+Tree step
+~~~~~~~~~
+
+The loop's wires are shorter than in 1.x, because the bank channels are
+narrower and the tag channel is closer to the west strip. The tag channel's
+centre is 38.7 um from each bank channel's centre (42.1 um in 1.x) and 61.4 um
+from the west strip's east edge (68.1 um). Timed at placement with ideal
+clocks (``make compact-tree-step``, against 1.3's placed layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - 1.3 placed (ps)
+     - 2.0 placed, run 36 (ps)
+     - 2.0 placed, run 38 (ps)
+   * - A, request register to the macro inputs
+     - +266.4
+     - +173.1
+     - +166.6
+   * - R, macro read to the walker's entry
+     - +180.0
+     - +138.4
+     - +144.0
+   * - M, entry and window compare to the next request
+     - +107.9
+     - +92.3
+     - +104.5
+
+Cycle A loses most in run 36: its worst path is the walker's request through
+the arbiter to the address of way 1, bank 2, at the east end of the row. The
+arbiter stands at 40% of the row, as in 1.3, but the last address inverter
+(INVx8) was placed 48 um west of it, in bank channel 1's mouth, and drives
+eight macros from there over about 100 um of wire (110 ps). Placement decides
+that buffer's place, and it varies between layouts: cycle A keeps +202.5 ps
+at placement in run 37 and +166.6 ps in run 38. The loop's registers (the walker's ``entry`` and
+``req_index``) stand in the tag channel, so cycle M, which stays inside the
+tag channel, sets the loop's slack once the clock tree is built. Every cycle
+keeps more than 90 ps at placement, so no RTL or floorplan change is needed
+for timing. The Result below gives the routed figures.
+
+Pins
+~~~~
+
+Each edge keeps 1.x's pin order. The pins are mapped from 1.0's floorplan
+(``FLOW_PIN_MAP``): a west pin keeps its share of the die's height, a north
+pin its share of the cache row's width, and each then takes the nearest free
+track at least two tracks past the pin before it, within its third. West pins
+are on M4 and north pins on M5, as in 1.x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 14 14 26
+
+   * - Edge and third
+     - Pins
+     - Count
+     - Tracks
+     - Used
+   * - West, lower
+     - ``ld_*``
+     - 259
+     - 746
+     - 35% (1.x 32%)
+   * - West, middle
+     - clocks, reset, ``cmd_*``, ``rsp_*``, scan, ``int_req``
+     - 154
+     - 746
+     - 21% (1.x 19%)
+   * - West, upper
+     - ``st_*``
+     - 290
+     - 746
+     - 39% (1.x 36%)
+   * - North
+     - ``l2_*``, over x = 85.8 to 116.4 um
+     - 305
+     - 636
+     - 48% (1.x 43%)
+
+Power grid
+~~~~~~~~~~
+
+The bumps stay on the 50 um checkerboard from (25, 25), VDD first. A pad
+(16 um, as in 1.x) counts if it lies wholly on the die: on 161.19 x 107.46 um
+the columns at x = 25, 75 and 125 um and the rows at y = 25 and 75 um count,
+since a pad at x = 175 would end at 183 um and one at y = 125 at 133 um. That
+leaves the same three bumps of each rail as 1.x, VDD at (25, 25), (125, 25)
+and (75, 75) and VSS at (75, 25), (25, 75) and (125, 75). The grid script is
+1.x's, and ``make compact-power-sources`` writes the sources along the M9
+straps under each pad into ``signoff/cmp_unit_compact.power.toml`` (96 VDD
+and 80 VSS points).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Straps in the channel
+     - Bank channel 1 or 2
+     - Tag channel
+     - 1.x bank channel
+   * - M7, 0.544 um
+     - 4 (38 of 151 tracks)
+     - 7 (66 of 256)
+     - 6 (57 of 256)
+   * - M5, 0.12 um
+     - 8 (28 of 202 tracks)
+     - 16 (56 of 341)
+     - 15 (52 of 342)
+   * - M6 across the column
+     - 40
+     - 40
+     - 40
+
+The east edge of the cache, where banks 2 and 3 draw most of the macro
+current, now lies 34 um east of the bump column at x = 125 um (48 um in 1.x).
+On VSS the farthest peak load is bank 2 of way 1 at the south-east corner,
+61.5 um from the pad at (125, 75) (75.3 um in 1.4): its current runs north on
+the M9 VSS straps over the bank (x = 145.3 and 151.6 um), then west on M8 to
+the pad's straps (x = 120.3 and 126.6 um). On VDD the worst node is where the
+macro clock buffers stand at the west strip's east edge. The current is 1.4's
+(about 30.1 mW), over a mesh 8% narrower and 8% lower, so the drop at peak is
+expected at 0.9 to 1.2% on each rail against 1.02% and 1.17% in 1.4.
+
+Clock entry and root gate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` and ``scan_clk`` enter in the middle third of the west edge (``clk``
+at y = 67.3 um), and the clock mux stands at the pin. The root gate and the
+always-on gate stand about 15 um east of it, in the west strip, so that the
+root gate closes the tree near where the clock enters and the idle power stays
+low, as in 1.x. The compression and expansion gates follow 7 um further east.
+
+Spare cells
+~~~~~~~~~~~
+
+The clusters follow 1.3's rules (1 to 3% of the synthesized cells, every
+control register within 30 um of each kind) and their recipe, and 2.0 adds
+three things that 1.3 lists against itself. The walker's registers stand on
+both sides of the cache (108 in the west strip, 140 in the tag channel), so
+their centre falls in bank channel 1, where no cluster may stand, and the
+unpacker's centre beside it. The recipe's clusters near a unit's centre are
+therefore none for the walker and one for the unpacker (three each in 1.3),
+while each of their registers still has every kind within reach.
+
+* A spare flop on the always-on branch. The cluster nearest the registers of
+  ``u_free_gate``'s branch gets a fourth flop on that branch, and only that
+  cluster, since a flop there is clocked at idle.
+* The registers in the bank channels and their mouths. Clusters may not stand
+  in a bank channel, on a macro or within 5 um of a channel's end. At the
+  banks' height the allowed places lie at x <= 31.7 um in the west strip and
+  x >= 97.3 um in the tag channel, 23.5 to 33.2 um from bank channel 1 and
+  32.2 to 41.9 um from bank channel 2, so a register that the placer leaves in
+  the east half of channel 1 or anywhere in channel 2 below its mouth is out
+  of reach (run 37 left two walker registers in channel 1, 34.3 and 36.9 um
+  from the farthest kind). The bank channels are therefore hard blockages
+  while the cells are legalized after global placement
+  (``FLOW_SPARES_CHANNEL_CLEAR``), and soft again for the repairs and the
+  hold buffers. The registers left in the channels' mouths get clusters in
+  the band, as the others do (``FLOW_SPARES_CHANNEL_REACH``).
+* The rings kept clear of the ECO stage's buffers. The ECO stage puts the
+  rings' blockages back while it legalizes its new cells, and removes them
+  before the fill.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - Figure
+     - 1.4 (run 31)
+     - 2.0 expected
+     - Limit
+   * - Die area (um2)
+     - 20,407.3
+     - 17,321.6
+     - 17,347
+   * - Utilization at the start of placement
+     - 54.79%
+     - 64 +- 1%
+     -
+   * - Setup at SS (ps)
+     - +63.2
+     - +30 to +70
+     - 0
+   * - Hold at SS and FF (ps)
+     - +27.9, +9.0
+     - +20 to +30, +5 to +12
+     - 0
+   * - Port register spread at SS (ps)
+     - 13.3
+     - 8 to 20
+     - 55.5
+   * - Hold buffers
+     - 1,435
+     - 1,150 to 1,450
+     -
+   * - Cell area (um2)
+     - 3,851.1
+     - 3,780 to 3,880
+     -
+   * - Peak power (mW)
+     - 30.09
+     - 29.8 to 30.2
+     -
+   * - IR at peak, VDD and VSS
+     - 1.02%, 1.17%
+     - 0.9 to 1.2%
+     - 2.4%
+   * - SLVT share
+     - 0%
+     - 0 to 1%
+     - 35%
+   * - Idle ratio
+     - 5.41%
+     - 5.0 to 6.0%
+     - 15%
+   * - Spare cells, share of synthesized cells
+     - 651, 2.90%
+     - 500 to 650, 2.2 to 2.9%
+     - 1 to 3%
+   * - Coverage and mutants
+     - 99.4%, 98.9%, 27 of 30, 17 of 20
+     - the same bench and RTL, the same
+     -
