@@ -332,6 +332,145 @@ For you this means:
 
 ``make handoff`` builds the 1.4 views into ``build/handoff-1.4/``.
 
+Release 2.0: the compact derivative
+-----------------------------------
+
+Release 2.0 is release 1.4's function in a slot 15% smaller, for a core
+floorplan with less room for the unit. The ports, their budgets, formats,
+status codes and record fields, and the rule for a pulse on ``int_req`` are
+1.4's. The block is laid out anew, so it needs a new slot in the core: the
+outline, pins, supply pins and abstract all differ from 1.x's, and no 1.x view
+can stand in for it.
+
+* The die is 161.19 x 107.46 um (17,321.5 um2, against 20,407.3 um2), placed
+  in R0 with its origin at the lower-left corner, with the core 2.16 um inside
+  it on each side. The abstract blocks M1 to M8 over the whole die and M9
+  along the straps, as in 1.x.
+* Each edge keeps 1.x's pin order, at new positions:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 14 10 36
+
+     * - Pins
+       - Edge
+       - Layer
+       - Span (um from the lower-left corner)
+     * - ``ld_*``
+       - west
+       - M4
+       - y = 3.7 to 35.8
+     * - ``clk``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+         ``scan_in``, ``scan_out``, ``cmd_*``, ``rsp_*``, ``int_req``
+       - west
+       - M4
+       - y = 35.9 to 71.6 (``clk`` at 67.3)
+     * - ``st_*``
+       - west
+       - M4
+       - y = 71.7 to 105.1
+     * - ``l2_*``
+       - north
+       - M5
+       - x = 85.8 to 116.4
+
+* The supply pins are on M9 under the same six bumps as 1.x, since each of
+  their 16 um pads still lies wholly on the die: VDD at (25, 25), (125, 25)
+  and (75, 75), VSS at (75, 25), (25, 75) and (125, 75). Each pin is a 2 um
+  strap piece from 8 um below to 8 um above the bump's centre (two under each
+  pad, one under the VSS pad at (25, 75)). The grid is 1.x's, and the static
+  drop at peak is 1.08% (6.8 mV) on VDD and 1.02% (6.4 mV) on VSS at 29.93 mW
+  (run 38).
+* Idle standard-cell power is 6.87% of full load (0.578 of 8.423 mW at SS),
+  against 5.41% in 1.4, and leakage at SS 0.125 mW, since the repair after
+  the clock tree took 3.61% of the cells into SLVT (0% in 1.4).
+* The spares are new: 568 cells in 27 clusters of 1.3's recipe, and one
+  cluster (c06, beside the command unit) holds a fourth flop,
+  ``spare_c06_flop_3``, on the always-on branch. The block has 4,722 flops
+  (4,640 and 82 spares) in chains of 590 and 591 flops, so test patterns of
+  1.x do not fit.
+* Hold at FF keeps +7.7 ps, with 1,560 hold buffers: 653 on port inputs, 319
+  on scan hops, 19 on SRAM inputs and 569 elsewhere (1.4: 420, 361, 6 and
+  648). Clock skew is 19.1 ps and latency 263 ps at SS (sign-off, run 38).
+
+``make handoff`` builds the 2.0 views into ``build/handoff-2.0/``. Their port
+timing, read by ``make compact-views-check`` against run 38's sign-off, and
+1.4's (which are 1.3's, in the table of release 1.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 12 12 14 19 19
+
+   * - Corner
+     - Group
+     - Setup (ps), 2.0 / 1.4
+     - Hold (ps), 2.0 / 1.4
+     - Clock to output (ps), 2.0 / 1.4
+     - Setup slack, view / sign-off (ps)
+     - Hold slack, view / sign-off (ps)
+   * - SS
+     - West inputs
+     - 266.0 / 208.7
+     - 184.4 / 203.0
+     -
+     - +125.1 / +134.4
+     - +39.4 / +39.6
+   * - SS
+     - West outputs
+     -
+     -
+     - 539.0 / 559.8
+     - +414.1 / +414.7
+     - +128.0 / +127.7
+   * - SS
+     - L2 inputs
+     - -9.1 / -43.3
+     - 167.9 / 191.4
+     -
+     - +201.2 / +201.3
+     - +56.5 / +56.5
+   * - SS
+     - L2 outputs
+     -
+     -
+     - 554.1 / 569.8
+     - +249.0 / +249.2
+     - +118.1 / +117.8
+   * - FF
+     - West inputs
+     - 118.6 / 90.2
+     - 107.5 / 118.9
+     -
+     - +400.3 / +405.0
+     - +15.2 / +15.4
+   * - FF
+     - West outputs
+     -
+     -
+     - 193.5 / 208.7
+     - +554.7 / +554.6
+     - +55.6 / +55.5
+   * - FF
+     - L2 inputs
+     - -29.9 / -50.1
+     - 105.3 / 115.4
+     -
+     - +349.2 / +349.5
+     - +17.7 / +17.7
+   * - FF
+     - L2 outputs
+     -
+     -
+     - 195.1 / 207.7
+     - +388.3 / +388.3
+     - +57.2 / +57.2
+
+The west inputs' setup at SS is set by ``rst_n`` in 2.0, whose path into the
+target buffer's strobe registers is the block's worst. There the SS view reads
+9.3 ps more pessimistic than the block's own sign-off, over the check's 5 ps
+bound, so the views check does not pass on 2.0 (see the README's open
+points). The error is on the safe side for a top that uses the view.
+
 Hand-off views
 --------------
 

@@ -2401,3 +2401,22 @@ Expected figures
      - 99.4%, 98.9%, 27 of 30, 17 of 20
      - the same bench and RTL, the same
      -
+
+Result
+~~~~~~
+
+The trial floorplan (run 36) routed globally with no overflow and kept
++75.6 ps at placement, and its first layout passed every sign-off check but
+the record. The release layout (run 38) adds the spare settings and keeps the
+bank channels clear while the cells are legalized. It passed every sign-off
+check but the record, which had no row yet, with +134.4 ps of setup at SS,
++27.4 ps of hold at SS and +7.7 ps at FF, 1,560 hold buffers, 3,830.7 um2 of
+cells, 29.93 mW at peak and a static drop of 1.08% on VDD and 1.02% on VSS.
+Its 568 spares (2.53%) reach every control register within 26.5 um, the 52
+registers in the channels' mouths within 13.2 um, and the always-on branch
+has its own spare flop. The expected figures held except three: SLVT (3.61%
+against 0 to 1%), the idle ratio (6.87% against 5.0 to 6.0%) and the hold
+buffers (1,560 against 1,150 to 1,450), all far inside their limits, and the
+views check, whose SS view of ``rst_n`` reads 9.3 ps more pessimistic than the
+block (bound 5 ps). The utilization is 64.81%, which misses the requirements'
+54% as stated above. Runs 36 to 38 give the details.
