@@ -74,6 +74,9 @@ equiv-layout: $(EQUIV_NETLIST) $(BUILD)/synth/cmp_unit.v
 # and keep the unit clock gates single
 PNR_CTS_OPTIONS := -max_skew 25 -no_gate_clones
 
+# Timing settings of the layout tool in the hand-off views' sessions
+export PNR_VIEWS_SETUP := tools/views_setup.tcl
+
 # Count cells by unit, with every unit kept apart
 .PHONY: synth-units
 synth-units:
