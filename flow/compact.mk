@@ -152,7 +152,7 @@ $(COMPACT_PARASITICS)/SS.spef $(COMPACT_PARASITICS)/TT.spef $(COMPACT_PARASITICS
 	signoff run $(COMPACT_CONFIG) --only parasitics --out $(COMPACT)/signoff-parasitics
 
 $(COMPACT_FLOW)/views.sum: $(COMPACT_FLOW)/final.odb $(COMPACT_PARASITICS)/SS.spef $(COMPACT_PARASITICS)/TT.spef \
-  $(COMPACT_PARASITICS)/FF.spef $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl FORCE
+  $(COMPACT_PARASITICS)/FF.spef $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl $(PNR_VIEWS_SETUP) FORCE
 	$(content_stamp)
 
 # Run one session of the views script on release 2.0

@@ -94,7 +94,7 @@ $(ECO1_PARASITICS)/SS.spef $(ECO1_PARASITICS)/TT.spef $(ECO1_PARASITICS)/FF.spef
 	signoff run $(ECO1_CONFIG) --only parasitics --out $(ECO1)/signoff-parasitics
 
 $(ECO1_FLOW)/views.sum: $(ECO1_FLOW)/final.odb $(ECO1_PARASITICS)/SS.spef $(ECO1_PARASITICS)/TT.spef $(ECO1_PARASITICS)/FF.spef \
-  $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl FORCE
+  $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl $(PNR_VIEWS_SETUP) FORCE
 	$(content_stamp)
 
 # Run one session of the views script on the ECO layout

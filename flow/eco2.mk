@@ -151,7 +151,7 @@ $(ECO2_PARASITICS)/SS.spef $(ECO2_PARASITICS)/TT.spef $(ECO2_PARASITICS)/FF.spef
 	signoff run $(ECO2_CONFIG) --only parasitics --out $(ECO2)/signoff-parasitics
 
 $(ECO2_FLOW)/views.sum: $(ECO2_FLOW)/final.odb $(ECO2_PARASITICS)/SS.spef $(ECO2_PARASITICS)/TT.spef $(ECO2_PARASITICS)/FF.spef \
-  $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl FORCE
+  $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl $(PNR_VIEWS_SETUP) FORCE
 	$(content_stamp)
 
 # Run one session of the views script on release 1.4

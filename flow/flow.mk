@@ -213,7 +213,7 @@ $(VIEW_PARASITICS)/SS.spef $(VIEW_PARASITICS)/TT.spef $(VIEW_PARASITICS)/FF.spef
 	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff-parasitics
 
 $(FLOW)/views.sum: $(FLOW)/final.odb $(VIEW_PARASITICS)/SS.spef $(VIEW_PARASITICS)/TT.spef $(VIEW_PARASITICS)/FF.spef \
-  $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl FORCE
+  $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl $(PNR_VIEWS_SETUP) FORCE
 	$(content_stamp)
 
 # Run one session of the views script

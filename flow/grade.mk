@@ -134,7 +134,7 @@ $(GRADE_PARASITICS)/SS.spef $(GRADE_PARASITICS)/TT.spef $(GRADE_PARASITICS)/FF.s
 	signoff run $(GRADE_CONFIG) --only parasitics --out $(GRADE)/signoff-parasitics
 
 $(GRADE_FLOW)/views.sum: $(GRADE_FLOW)/final.odb $(GRADE_PARASITICS)/SS.spef $(GRADE_PARASITICS)/TT.spef $(GRADE_PARASITICS)/FF.spef \
-  $(FLOW_CONSTRAINTS) $(GRADE_FUNC_SDC) constraints/shift.sdc flow/views.tcl FORCE
+  $(FLOW_CONSTRAINTS) $(GRADE_FUNC_SDC) constraints/shift.sdc flow/views.tcl $(PNR_VIEWS_SETUP) FORCE
 	$(content_stamp)
 
 # Run one session of the views script on the grade

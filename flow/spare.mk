@@ -104,7 +104,7 @@ $(SPARE_PARASITICS)/SS.spef $(SPARE_PARASITICS)/TT.spef $(SPARE_PARASITICS)/FF.s
 	signoff run $(SPARE_CONFIG) --only parasitics --out $(SPARE)/signoff-parasitics
 
 $(SPARE_FLOW)/views.sum: $(SPARE_FLOW)/final.odb $(SPARE_PARASITICS)/SS.spef $(SPARE_PARASITICS)/TT.spef $(SPARE_PARASITICS)/FF.spef \
-  $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl FORCE
+  $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl $(PNR_VIEWS_SETUP) FORCE
 	$(content_stamp)
 
 # Run one session of the views script on release 1.3

@@ -56,6 +56,12 @@ if {$step ni {func shift}} {
 }
 set ::clock_tree_built 1
 
+# Time the block as sign-off does
+# The layout tool's own timing settings come from its make include (PNR_VIEWS_SETUP).
+if {[info exists ::env(PNR_VIEWS_SETUP)]} {
+  source $::env(PNR_VIEWS_SETUP)
+}
+
 # Write the mode's constraints
 # The port delays count from the register nearest the mean clock arrival at
 # both sign-off corners, so they are written with both corners loaded.
