@@ -394,8 +394,8 @@ can stand in for it.
   648). Clock skew is 19.1 ps and latency 263 ps at SS (sign-off, run 38).
 
 ``make handoff`` builds the 2.0 views into ``build/handoff-2.0/``. Their port
-timing, read by ``make compact-views-check`` against run 38's sign-off, and
-1.4's (which are 1.3's, in the table of release 1.3):
+timing, read by ``make compact-views-check`` against run 38's sign-off (17 of
+17 items pass), and 1.4's (which are 1.3's, in the table of release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -410,11 +410,11 @@ timing, read by ``make compact-views-check`` against run 38's sign-off, and
      - Hold slack, view / sign-off (ps)
    * - SS
      - West inputs
-     - 266.0 / 208.7
-     - 184.4 / 203.0
+     - 256.6 / 208.7
+     - 184.3 / 203.0
      -
-     - +125.1 / +134.4
-     - +39.4 / +39.6
+     - +134.5 / +134.4
+     - +39.5 / +39.6
    * - SS
      - West outputs
      -
@@ -438,11 +438,11 @@ timing, read by ``make compact-views-check`` against run 38's sign-off, and
      - +118.1 / +117.8
    * - FF
      - West inputs
-     - 118.6 / 90.2
-     - 107.5 / 118.9
+     - 114.1 / 90.2
+     - 107.3 / 118.9
      -
-     - +400.3 / +405.0
-     - +15.2 / +15.4
+     - +404.8 / +405.0
+     - +15.3 / +15.4
    * - FF
      - West outputs
      -
@@ -466,10 +466,12 @@ timing, read by ``make compact-views-check`` against run 38's sign-off, and
      - +57.2 / +57.2
 
 The west inputs' setup at SS is set by ``rst_n`` in 2.0, whose path into the
-target buffer's strobe registers is the block's worst. There the SS view reads
-9.3 ps more pessimistic than the block's own sign-off, over the check's 5 ps
-bound, so the views check does not pass on 2.0 (see the README's open
-points). The error is on the safe side for a top that uses the view.
+target buffer's strobe registers is the block's worst. Its path runs through
+a gate with two inputs on one net, which the layout tool by default slows for
+inputs that switch together and sign-off does not. The views are written with
+that setting off, as sign-off times them, and agree with the block's sign-off
+within 0.6 ps in every group at SS and FF. Every release's views are written
+so from release 2.0's work on.
 
 Hand-off views
 --------------

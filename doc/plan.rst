@@ -2416,7 +2416,7 @@ Its 568 spares (2.53%) reach every control register within 26.5 um, the 52
 registers in the channels' mouths within 13.2 um, and the always-on branch
 has its own spare flop. The expected figures held except three: SLVT (3.61%
 against 0 to 1%), the idle ratio (6.87% against 5.0 to 6.0%) and the hold
-buffers (1,560 against 1,150 to 1,450), all far inside their limits, and the
-views check, whose SS view of ``rst_n`` reads 9.3 ps more pessimistic than the
-block (bound 5 ps). The utilization is 64.81%, which misses the requirements'
+buffers (1,560 against 1,150 to 1,450), all far inside their limits. The views
+check passed once the views' sessions timed a gate's tied inputs as sign-off
+does. The utilization is 64.81%, which misses the requirements'
 54% as stated above. Runs 36 to 38 give the details.

@@ -145,8 +145,16 @@ paths keep +9,102.6 ps of setup and +32.1 ps of hold at SS, and +19.0 ps of
 hold at FF (``make compact-scan-enable-paths``); the registers' clocks spread
 over 19.3 ps at SS and 13.5 ps at FF (``make compact-clock-tree-report``).
 
-The views check (``make compact-views-check``) passed 16 of its 17 items and
-failed ``liberty_SS``: the SS view's worst west input setup slack, on
-``rst_n``, reads +125.1 ps against the block's +134.4 ps, 9.3 ps apart
-against a bound of 5 ps (TT 6.4 ps, reported only). The view is pessimistic
-there, so a top that uses it stays safe, but the check's bound is not met.
+The views check (``make compact-views-check``) first passed 16 of its 17
+items and failed ``liberty_SS``: the SS view's worst west input setup slack,
+on ``rst_n``, read +125.1 ps against the block's +134.4 ps, 9.3 ps apart
+against a bound of 5 ps (TT 6.4 ps, reported only). The model writer had
+timed a different endpoint, ``u_target.st_strb[31]``, whose path runs through
+an OA332 with B2 and B3 on one net (``net1095``); the layout tool's delay
+calculation adds 9.2 ps there for inputs that switch together (``report_dcalc``
+reads 69.47 ps of table delay and 9.18 ps for the joint inputs), and sign-off
+does not. The views' sessions now time such inputs one at a time
+(``tools/views_setup.tcl``, commits 69541d0 and f53ad98), the model's rst_n
+setup came down from 266.0 to 256.6 ps, and the check passed 17 of 17, every
+group within 0.6 ps of sign-off at SS and FF. The change rewrites only the
+Liberty views; every release's views are rebuilt with it.
