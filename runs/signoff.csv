@@ -37,6 +37,25 @@ cmp_unit_1ghz,setup_slack_ns,0.032723
 cmp_unit_1ghz,synth_cells,22348
 cmp_unit_1ghz,timed_endpoints,25947
 cmp_unit_1ghz,wire_length_um,220690
+cmp_unit_compact,bench_cycles,38782
+cmp_unit_compact,bench_expand_symbols_per_lane_cycle,0.25
+cmp_unit_compact,bench_idle_end_ns,43126.1
+cmp_unit_compact,bench_idle_start_ns,40923.3
+cmp_unit_compact,bench_peak_end_ns,40544.1
+cmp_unit_compact,bench_peak_start_ns,36296.2
+cmp_unit_compact,bench_walk_cycles_per_step,3
+cmp_unit_compact,cell_area_um2,3830.75
+cmp_unit_compact,core_area_um2,16179.6
+cmp_unit_compact,die_area_um2,17321.5
+cmp_unit_compact,excepted_endpoints,0
+cmp_unit_compact,exceptions,3
+cmp_unit_compact,hold_slack_ns,0.00768
+cmp_unit_compact,period_ns,1.111
+cmp_unit_compact,power_mw,29.9261
+cmp_unit_compact,setup_slack_ns,0.134439
+cmp_unit_compact,synth_cells,22423
+cmp_unit_compact,timed_endpoints,26198
+cmp_unit_compact,wire_length_um,220641
 cmp_unit_eco1,bench_cycles,38782
 cmp_unit_eco1,bench_expand_symbols_per_lane_cycle,0.25
 cmp_unit_eco1,bench_idle_end_ns,43126.1
