@@ -717,7 +717,7 @@ ring of cluster c03; both were fixed before the review and are not listed.
        plan's list
      - Fixed in the script: ``FLOW_SPARES_CHANNEL_CLEAR`` keeps the channels
        hard while the cells are legalized. Run 38: no register in a bank
-       channel's body, 52 in the mouths, all within 12.4 um of every kind.
+       channel's body, 52 in the mouths, all within 13.2 um of every kind.
        The plan's distances are corrected
    * - 49
      - The plan calls the 607 nets east of channel 1 (55% of the free M6
