@@ -37,3 +37,5 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 37_compact_spares,2026-12-21,02a1e5a,signoff,53.7,0,8.4,0,0,3828.6,"2.0 with the spare settings (always-on flop, channel reach, rings closed in the ECO stage): sign-off 28 passed, only record failed; 2 walker registers in bank channel 1 out of a spare's reach"
 38_compact_signoff,2026-12-21,12f3b6b,signoff,134.4,0,7.7,0,0,3830.7,"2.0 with the bank channels clear while legalizing: sign-off 28 passed, only record failed (no row yet); own checks, spare reports, equivalence and floorplan check pass; views check 16 of 17 (liberty_SS: rst_n 9.3 ps over the 5 ps bound), then 17 of 17 with the views timed as sign-off times tied gate inputs (f53ad98)"
 39_compact_record,2026-12-21,303be08,signoff,134.4,0,7.7,0,0,3830.7,"signoff --record on release 2.0's configuration: SIGNOFF PASS, 28 passed, 19 figures written for cmp_unit_compact; 15 min 37 s"
+40_compact_release,2026-12-21,1cccd27,signoff,134.4,0,7.7,0,0,3830.7,"signoff --release on release 2.0's configuration: SIGNOFF PASS with nothing open, 29 passed, record 21 of 21; 18 min 9 s"
+41_compact_clean_release,2026-12-21,1cccd27,signoff,134.4,0,7.7,0,0,3830.7,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29), 1.2 (28), 1.3 (28), 1.4 (29) and 2.0 (28), records 21 of 21; own checks, spare reports, mask list, views checks and equivalence pass; final DEFs of 1.0 to 1.4 match run 32's MD5 sums; 111 min 54 s in three lanes"

@@ -8,7 +8,42 @@ an expansion dictionary through a private two-way cache of 16 KB, and streams th
 block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: about
 23,000 standard cells around 12 SRAM macros, with four expansion lanes.
 
-This is **release 1.4**: release 1.3 with **ECO 2**, the first fix made in the
+This is **release 2.0**, the **compact derivative**: release 1.4's function at
+900 MHz laid out anew in a slot 15% smaller, **161.19 x 107.46 um (17,321.5
+um2, against 20,407.3 um2)**, for a core floorplan that has less room for the
+unit. **2.0 needs a new slot in the core**: its outline, pin positions, supply
+pins and abstract differ from 1.x's, while each edge keeps 1.x's pin order
+and the ports, budgets and rules are 1.4's
+([doc/integration.rst](doc/integration.rst), *Release 2.0*). The RTL is 1.4's
+(both ECOs' patches), synthesized anew at 900 MHz, with 568 new spare cells.
+The floorplan keeps 1.x's arrangement, designed anew from the data flow: the
+bank channels are 9.72 um wide (16.42 um in 1.x), since their wires leave
+sideways over the macros on M6, and the west strip keeps 36.27 um for the core
+channels' units (the plan's section *Compact derivative*). Every target of
+1.x holds but one: the requirements' 54% utilization at the start of
+placement can't hold in a slot of at most 17,347 um2, and 2.0 starts at
+64.81%. The release has its own build folder (`build/compact`), make targets
+(`make compact-*`, in `flow/compact.mk`) and sign-off configuration,
+`signoff/cmp_unit_compact.toml`, which includes the specification's compact
+limits. Runs 36 to 38 give the trial and the layouts; `signoff run
+signoff/cmp_unit_compact.toml --release` passes with nothing open on 1cccd27
+(run 40), and `make signoff` from a clean checkout signs off all six releases
+(run 41).
+
+![Release 2.0 placed](doc/images/placed_2.0.png)
+
+The picture above shows 2.0 placed (`make compact-picture`, reduced to 64
+colours): the west strip with the core channels' units, the band above the
+banks with the lanes and the L2 port (pins in red at the top), the tag
+channel between the staging macros, and the two narrow bank channels
+(hatched). [Its congestion map](doc/images/congestion_2.0.png) (`make
+compact-congestion-map`, `flow/congestion_map.py`) shows each gcell's routing
+use at global route, from blue through green and yellow to red at full, with
+the macros outlined; the power straps show as red lines. The busiest part is
+the tag channel's west side, where the M6 crossing from bank channel 1 meets
+the tag's and staging macro's pins.
+
+Release 1.4 is release 1.3 with **ECO 2**, the first fix made in the
 metal and via layers alone, with five of 1.3's spare cells. From 1.4 on,
 `int_req` high at a single edge stops the running operation at its next
 symbol boundary, so that an interrupt controller may send a pulse rather than
@@ -61,6 +96,7 @@ them (244 cells, 0.92%), as the plan's section on the speed grade and runs 18 to
 | 1.2 | the 1.0 GHz grade of 1.1 | 2c250f0 | run 24 (`--release`), run 25 (clean `make signoff`) |
 | 1.3 | 1.1 laid out anew with spare cells for metal-only fixes | 740b1df | run 29 (`--release`), run 30 (clean `make signoff`) |
 | 1.4 | 1.3 with ECO 2, a pulse on `int_req`, in the metal and via layers alone (masks M1 to M6, V1 to V5) | 423bc0a | run 33 (`--release`), run 34 (clean `make signoff`) |
+| 2.0 | 1.4's function in a new slot 15% smaller, with new spare cells; needs a new slot in the core | 1cccd27 | run 40 (`--release`), run 41 (clean `make signoff`) |
 
 Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
 requests that an operation sent, in bits 10:0 of the completion record
@@ -75,12 +111,12 @@ patches in [eco2/](eco2/) after ECO 1's, to a copy of its own
 
 `rtl/`, the constraints and sign-off configurations of 1.0 and 1.1, and the
 defaults of the layout scripts are as released, so make still rebuilds the
-databases of 1.0, 1.1, 1.2 and 1.3 byte for byte, and `make signoff` signs off all five
+databases of 1.0 to 1.4 byte for byte, and `make signoff` signs off all six
 releases (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make
-signoff-1.3`, `make signoff-1.4`). The layout scripts that the grade and 1.3 share with 1.0 gained
+signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`). The layout scripts that the grade, 1.3 and 2.0 share with 1.0 gained
 settings whose defaults are 1.0's values (`FLOW_SETTINGS` in `flow/flow.mk`); the
-settings of the grade and of 1.3, each with its reason, are in `flow/grade.mk` and
-`flow/spare.mk`. Of what 1.0 signs off, only the testbench's `review` step changed
+settings of the grade, of 1.3 and of 2.0, each with its reason, are in `flow/grade.mk`,
+`flow/spare.mk` and `flow/compact.mk`. Of what 1.0 signs off, only the testbench's `review` step changed
 after 07da127, so that it fills its target on every seed.
 
 ![ECO 2 on release 1.3: the used spares and the new wires](doc/images/eco2_c16.png)
@@ -118,7 +154,8 @@ L2 port. It is generated by `make flow-picture` (`flow/picture.tcl`) and reduced
 (`make flow-picture-routed`), and [ECO 1's cells](doc/images/eco1.png) by
 `make eco1-picture`.
 
-The peak-load IR maps of release 1.2 on [VDD](doc/images/ir_VDD_1ghz.png) and
+The peak-load IR maps of release 2.0 on [VDD](doc/images/ir_VDD_2.0.png) and
+[VSS](doc/images/ir_VSS_2.0.png) (worst 6.8 and 6.4 mV, run 38), of release 1.2 on [VDD](doc/images/ir_VDD_1ghz.png) and
 [VSS](doc/images/ir_VSS_1ghz.png), and of release 1.0 on [VDD](doc/images/ir_VDD.png)
 and [VSS](doc/images/ir_VSS.png), are generated by `flow/ir_map.py` from the sign-off
 run's drop (`make handoff`, or `make signoff`) and reduced to 64 colours. Each
@@ -134,36 +171,37 @@ macro. The maps of 1.1 (`build/handoff-1.1/`) show the same worst drops as 1.0.
 Every figure below comes from a recorded run in [runs/](runs/). Run 11 is the
 whole sign-off run of the 1.0 layout, run 14 that of the 1.1 layout (`make
 signoff-eco1`), run 22 that of the 1.2 layout (`make signoff-1.2`) and run 27
-that of the 1.3 layout, run 31 that of the 1.4 layout (`make signoff-1.4`), and
+that of the 1.3 layout, run 31 that of the 1.4 layout (`make signoff-1.4`), run 38
+that of the 2.0 layout (`make signoff-2.0`), and
 the project's own checks passed on each. Later runs repeat their figures (runs 12
 and 13 for 1.0, 15 to 17 for 1.1, 23 to 25 for 1.2, 28 to 30 for 1.3, 32 to 34
-for 1.4). The grade's targets are the
+for 1.4, 39 to 41 for 2.0). The grade's targets are the
 1.0 targets at a 1.0 ns clock; where a target's figure differs, the grade's is
 given in its column.
 
-| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) |
-|---|---|---|---|---|---|
-| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 |
-| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF |
-| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun |
-| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass |
-| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps |
-| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both |
-| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted |
-| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 |
-| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% |
-| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW |
-| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) |
-| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
-| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
-| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use |
-| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same |
-| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |
-| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |
-| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left |
-| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |
+| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) | Release 2.0, compact (run 38) |
+|---|---|---|---|---|---|---|
+| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 | WNS +134.4 ps, TNS 0 |
+| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.4 ps at SS, +7.7 ps at FF |
+| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun | setup +9,025 ps at SS, hold +7.7 ps at FF; `scan_en` +9,103 ps setup, +32.1 ps hold at SS, +19.0 ps at FF (router's extraction) |
+| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass | pass |
+| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps | 13.0 ps; skew 19.1 ps, latency 263 ps |
+| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both | both |
+| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted | 161.19 x 107.46 um die (17,321.5 um2, at most 17,347); **the 54% is not met: 64.81%** with the spares counted, since the slot can't hold 54% |
+| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 | M2 to M7 |
+| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% | 3.61% |
+| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.08% (6.8 mV) on VDD, 1.02% (6.4 mV) on VSS at 29.9 mW |
+| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) | 6.87% (0.578 of 8.423 mW) |
+| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
+| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
+| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use | 22,423 (1.4's netlist) and 568 spare cells |
+| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% | 99.4% and 98.9% |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same | the same |
+| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |  |
+| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |  |
+| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left | 568 spares (2.53%) in 27 clusters; reach at most 26.5 um, the 52 registers in the channels' mouths within 13.2 um; a spare flop on each branch with registers, the always-on one included; a new slot; views check 17 of 17 |
+| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |  |
 
 The SRAM views are abstracts with typical-only timing and no characterized
 power, so every timing, power and IR figure that rests on them is an estimate;
@@ -174,6 +212,41 @@ and has not changed since; the RTL of releases 1.1, 1.2 and 1.3 is that RTL with
 `eco/rtl.patch` and then `eco2/rtl.patch` applied.
 
 ## Closed and open
+
+Closed for release 2.0, each with its run:
+
+- The plan's section *Compact derivative* sizes the slot, the west strip, the
+  band and the channels from 1.3's placement and routing, and its review found
+  seven faults ([doc/design_review.rst](doc/design_review.rst), rows 47 to 53),
+  fixed in the plan or the flow, or stated as open below.
+- The trial floorplan routed globally with no overflow and kept +75.6 ps at
+  placement, and its first layout passed every sign-off check but the record
+  (run 36). The placed picture and the congestion map above are run 38's.
+- The spares answer what 1.3 listed against itself: a spare flop on the
+  always-on branch, every register in the bank channels' mouths within reach
+  (the channels are kept clear while the cells are legalized), and no cell of
+  the ECO stage in a ring. The spare-cell report checks each and fails on a
+  bad copy of each (runs 37 and 38).
+- 2.0 is equal to 1.4's RTL in sign-off's `equiv` and `rtl` checks and in the
+  two-step proof of `make equiv-compact` (run 38).
+- 2.0's views pass the views check, 17 of 17, once the views' sessions time a
+  gate's inputs on one net one at a time, as sign-off does; before, the SS
+  view of `rst_n` read 9.3 ps more pessimistic than the block (run 38). Every
+  release's Liberty views are now written so.
+- The record was renewed with 2.0's figures in a run of its own (run 39), and
+  `signoff run signoff/cmp_unit_compact.toml --release` gave SIGNOFF PASS with
+  nothing open on 1cccd27: 29 passed, record 21 of 21 (run 40).
+- `make signoff` from one clean clone of 1cccd27 rebuilt and signed off all
+  six releases, each with its own checks and views check (run 41, 111 min 54
+  s). The final DEFs of 1.0 to 1.4 have the whole MD5 sums of run 32's record,
+  and 2.0's equals run 38's ([runs/39_compact_release.rst](runs/39_compact_release.rst)).
+- CI runs 2.0's placement, floorplan check, early sign-off run, placed
+  equivalence and its configuration's lock, design and bench checks, and
+  passes 37 of 37 in 10 min 54 s alone on the machine
+  ([runs/39_compact_release.rst](runs/39_compact_release.rst)).
+- The interface chapter now states at the ports how a marked load beat that
+  arrives after an operation's beats are in is taken, as every release
+  behaves, and the source unit bench checks it (see below).
 
 Closed for release 1.4, each with its run:
 
@@ -277,6 +350,31 @@ findings, each with its run:
 
 Open points and known weaknesses (nothing is on the pending list):
 
+- 2.0 misses the requirements' 54% utilization at the start of placement:
+  the macros and scan-replaced cells need a core of 18,766 um2 even at 55%,
+  about a 20,000 um2 die, and the slot allows 17,347 um2. 2.0 starts at
+  64.81% with the spares counted. Its floorplan and own utilization checks
+  hold it to the plan's 64 +- 1%, which shows that the floorplan is as
+  planned, not that the requirement is met. Sign-off has no utilization
+  check, so the miss cannot stand in signoff/pending.
+- 2.0 came out over three of the plan's expected ranges, all far inside their
+  limits: SLVT 3.61% (expected 0 to 1%, limit 35%), the idle ratio 6.87% (5.0
+  to 6.0%, limit 15%) and 1,560 hold buffers (1,150 to 1,450). Hold at FF is
+  +7.7 ps. Giving the ECO stage's spare slack back as leakage, as the grade
+  does, cost 90 ps of setup and moved a cell into a spare ring, so it was not
+  kept (review row 53).
+- The walker's and the unpacker's registers stand on both sides of 2.0's
+  cache, so their centres fall in bank channel 1, and the recipe's clusters
+  near a unit's centre are none and one (three each in 1.3). Every register
+  of both still has each kind within reach (run 38).
+- In 2.0 the router reports 88 violations among cells, supplies and
+  blockages that it does not count (an M4 spacing first); 1.3 has none.
+  Sign-off's DRC on the GDS passes, and they were not traced further.
+- The congestion map is drawn from the open router's global route of the
+  placed DEF, with the routing stage's adjustments, since the layout tool
+  draws no picture; the overflow figures are the layout tool's. Its figures by
+  region count the gcells under the power straps, which read as full.
+
 - ECO 2's testbench bounds the stop point by the source taken up to three edges
   after the request, which is loose when source is buffered ahead, so a stop
   one or two symbols late in the middle of an operation would pass; the cases
@@ -320,7 +418,8 @@ Open points and known weaknesses (nothing is on the pending list):
   of spares; the plan gives the reason (488 control registers stand there). The
   62 control registers that placement put in the bank channels or their mouths
   are up to 46.2 um from a spare, over the plan's 30 um, and the four registers
-  on the always-on branch have no spare flop (run 27).
+  on the always-on branch have no spare flop (run 27). 2.0's layout answers
+  both, and keeps its rings clear of the ECO stage's buffers (run 38).
 - The walker's and the unpacker's register centres have three spare clusters
   within 30 um, not the four that the plan asked for, because no other allowed
   place is left near them (run 27).
@@ -372,10 +471,10 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0 and 1.3 to placement; the grade; the ECOs), 30 checks: the model's self-test, lint, unit testbenches in both simulators, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks |
+| `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0 and 1.3 to placement; the grade and 2.0; the ECOs), 37 checks: the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result of the five releases from a clean checkout to GDS and the hand-off views, then for each the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 and 1.4 the spare-cell report, and for 1.4 the mask list (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`) |
+| `make signoff` | every result of the six releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in three lanes side by side, for each release, the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3, 1.4 and 2.0 the spare-cell report, and for 1.4 the mask list (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`); each release's log is in `build/checks/` |
 | `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
 | `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
 | `make grade-gds` | the 1.0 GHz grade from the patched RTL: synthesis at 1.0 ns and every layout stage in `build/1ghz` (`make grade-synth`, `grade-place`, `grade-final` stop earlier) |
@@ -383,10 +482,14 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make spare-report-placed`, `make spare-report`, `make spare-report-fails`, `make equiv-spare` | the spare-cell report on the placed and on the final layout, the report on its bad copies, and 1.3's two-step equivalence |
 | `make eco2-gds` | release 1.4 from 1.3's final database: ECO 2's patched copy in `build/eco2/src`, the connections of `eco2/fix.txt`, the touched nets routed alone, the final database and the GDS in `build/eco2/flow` |
 | `make eco2-masks`, `make eco2-spare-report`, `make equiv-eco2`, `make eco2-picture` | the mask list of 1.4 against 1.3, the spare-cell report with the fix's list, 1.4's two-step equivalence and its picture (`-fails` after the first two runs them on bad copies) |
+| `make compact-gds` | release 2.0 from 1.4's synthesized netlist: every layout stage in the compact slot with its spares, in `build/compact` (`make compact-place`, `compact-final` stop earlier) |
+| `make compact-trial-route`, `make compact-congestion-map`, `make compact-tree-step` | 2.0's placement judged: its global route with overflow and timing, the congestion map with its figures by channel, and the tree step's cycles |
+| `make compact-flow-check`, `make compact-spare-report-placed`, `make compact-spare-report`, `make equiv-compact` | 2.0's floorplan check against its own slot, the spare-cell report on the placed and final layouts, and its two-step equivalence (`-fails` after the first and the spare report runs them on bad copies) |
+| `make unit-source-fails` | the source unit bench on a copy of the source unit that drops a kept marked beat, which must fail |
 | `make equiv-grade`, `make grade-paths` | the grade's two-step equivalence; its worst path by group with sign-off's extraction (`make grade-start-paths` for the 1.1 layout at 1.0 ns) |
-| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/` and of 1.4 into `build/handoff-1.4/` |
-| `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check`, `make eco2-views-check` | read the hand-off views of 1.0, 1.1, 1.2, 1.3 and 1.4 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's, and that of 1.4 with 1.3's |
-| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3) |
+| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/`, of 1.4 into `build/handoff-1.4/` and of 2.0 into `build/handoff-2.0/` |
+| `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check`, `make eco2-views-check`, `make compact-views-check` | read the hand-off views of 1.0, 1.1, 1.2, 1.3, 1.4 and 2.0 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's, and that of 1.4 with 1.3's |
+| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3, `compact-` for 2.0) |
 | `make model` | the Murphi models of the cache protocol (outside CI, needs the `rumur` package) |
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
