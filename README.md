@@ -370,6 +370,10 @@ Open points and known weaknesses (nothing is on the pending list):
 - In 2.0 the router reports 88 violations among cells, supplies and
   blockages that it does not count (an M4 spacing first); 1.3 has none.
   Sign-off's DRC on the GDS passes, and they were not traced further.
+- `make signoff` runs three sign-off runs side by side after the inputs,
+  which loaded the machine to about 39 on its 15 cores in run 41; each
+  release then took 36 to 42 minutes. Two lanes would keep the cores busy
+  without oversubscribing them, at some cost in wall time.
 - The congestion map is drawn from the open router's global route of the
   placed DEF, with the routing stage's adjustments, since the layout tool
   draws no picture; the overflow figures are the layout tool's. Its figures by
