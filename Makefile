@@ -30,6 +30,7 @@ include flow/eco2.mk
 include flow/compact.mk
 include scripts/own_checks.mk
 include scripts/views.mk
+include scripts/power_breakdown.mk
 
 # Check the RTL reads cleanly
 lint:
