@@ -75,12 +75,13 @@ proc window_power {name activity_file} {
   set total [lindex $groups 3]
   set macro [lindex $groups 19]
   set cells [expr {($total - $macro) * 1e3}]
-  puts [format "power: %s standard cells %.3f mW, macros %.3f mW" $name $cells [expr {$macro * 1e3}]]
-  return $cells
+  set leakage [expr {([lindex $groups 2] - [lindex $groups 18]) * 1e3}]
+  puts [format "power: %s standard cells %.3f mW, macros %.3f mW, standard-cell leakage %.4f mW" $name $cells [expr {$macro * 1e3}] $leakage]
+  return [list $cells $leakage]
 }
 
-set peak [window_power peak $peak_activity]
-set idle [window_power idle $idle_activity]
+lassign [window_power peak $peak_activity] peak leakage
+lassign [window_power idle $idle_activity] idle
 set ratio [expr {100.0 * $idle / $peak}]
 
 # Record the figures
@@ -88,10 +89,31 @@ set out [open $result_file w]
 puts $out [format "peak_power_mw %.3f" $peak]
 puts $out [format "idle_power_mw %.3f" $idle]
 puts $out [format "idle_ratio_pct %.2f" $ratio]
+puts $out [format "leakage_power_mw %.4f" $leakage]
 close $out
+set failed 0
 puts [format "power: idle over peak %.2f%%, at most %.1f%% allowed" $ratio $ratio_limit]
 if {$ratio > $ratio_limit} {
-  puts "power: FAIL"
+  puts "power: FAIL, idle ratio"
+  set failed 1
+}
+
+# Hold a release to its own idle and leakage limits, where it has them
+if {[info exists ::env(POWER_IDLE_LIMIT_MW)]} {
+  puts [format "power: idle standard cells %.3f mW, at most %s mW allowed" $idle $::env(POWER_IDLE_LIMIT_MW)]
+  if {$idle > $::env(POWER_IDLE_LIMIT_MW)} {
+    puts "power: FAIL, idle power"
+    set failed 1
+  }
+}
+if {[info exists ::env(POWER_LEAKAGE_LIMIT_MW)]} {
+  puts [format "power: standard-cell leakage %.4f mW, at most %s mW allowed" $leakage $::env(POWER_LEAKAGE_LIMIT_MW)]
+  if {$leakage > $::env(POWER_LEAKAGE_LIMIT_MW)} {
+    puts "power: FAIL, leakage"
+    set failed 1
+  }
+}
+if {$failed} {
   exit 1
 }
 puts "power: pass"

@@ -25,6 +25,10 @@ OWN_WORKLOAD_ARGS ?=
 OWN_SPARE_DEF ?=
 # Utilization target of another slot (release 2.0)
 OWN_UTILIZATION_TARGET ?=
+# Idle and leakage limits of the standard cells at SS, and the SLVT cell list (release 2.1)
+OWN_IDLE_LIMIT_MW ?=
+OWN_LEAKAGE_LIMIT_MW ?=
+OWN_SLVT_LIST ?=
 
 OWN_CHECKS = scan-shift xprop utilization slvt-share idle-power
 OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -172,7 +176,7 @@ utilization-run-shrunk:
 # $(1) DEF, $(2) folder, $(3) figures file
 define slvt_run
 	@mkdir -p $(2)
-	@python3 scripts/slvt_share.py $(1) $(2)/result.txt > $(2)/slvt.log 2>&1; \
+	@python3 scripts/slvt_share.py $(1) $(2)/result.txt $(if $(OWN_SLVT_LIST),$(2)/slvt_cells.txt) > $(2)/slvt.log 2>&1; \
 	  status=$$?; cat $(2)/slvt.log; if [ -s $(2)/result.txt ]; then scripts/record_figure.sh $(3) $$(cat $(2)/result.txt); fi; exit $$status
 endef
 
@@ -229,6 +233,7 @@ define power_run
 	@mkdir -p $(3)
 	@echo "power: standard cells at SS, log in $(3)/power.log"
 	@POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SPEF) POWER_PEAK_SAIF=$(1) POWER_IDLE_SAIF=$(2) POWER_SCOPE=cmp_unit_tb/dut \
+	  $(if $(OWN_IDLE_LIMIT_MW),POWER_IDLE_LIMIT_MW=$(OWN_IDLE_LIMIT_MW)) $(if $(OWN_LEAKAGE_LIMIT_MW),POWER_LEAKAGE_LIMIT_MW=$(OWN_LEAKAGE_LIMIT_MW)) \
 	  POWER_RESULT=$(3)/result.txt $(OPENROAD) -threads 4 scripts/idle_power.tcl > $(3)/power.log 2>&1; \
 	  status=$$?; grep "^power:\|^Annotated\|^Total\|^Macro" $(3)/power.log || tail -20 $(3)/power.log; \
 	  if [ -s $(3)/result.txt ]; then while read key value; do scripts/record_figure.sh $(4) $$key $$value; done < $(3)/result.txt; fi; \
@@ -248,3 +253,12 @@ idle-power-fails: $(if $(wildcard $(OWN_POWER)/peak.saif),,idle-power-activity)
 .PHONY: idle-power-run-wrong
 idle-power-run-wrong:
 	$(call power_run,$(OWN_POWER)/peak.saif,$(OWN_POWER)/peak.saif,$(OWN)/power-fails,$(OWN_FAILS_FIGURES))
+ifneq ($(OWN_LEAKAGE_LIMIT_MW),)
+	@echo "== leakage of a layout with half its cells in SLVT"
+	$(call need_inputs,$(OWN)/slvt-fails/many_slvt.def)
+	$(call expect_failure,$(OWN_MAKE) idle-power-run-leaky OWN_DEF=$(OWN)/slvt-fails/many_slvt.def,$(OWN)/power-leaky/power.log,power: FAIL$(comma) leakage)
+endif
+
+.PHONY: idle-power-run-leaky
+idle-power-run-leaky:
+	$(call power_run,$(OWN_POWER)/peak.saif,$(OWN_POWER)/idle.saif,$(OWN)/power-leaky,$(OWN_FAILS_FIGURES))

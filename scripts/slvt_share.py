@@ -10,14 +10,16 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: slvt_share.py DEF RESULT")
-    def_path, result_path = sys.argv[1:]
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: slvt_share.py DEF RESULT [LIST]")
+    def_path, result_path = sys.argv[1:3]
+    list_path = sys.argv[3] if len(sys.argv) == 4 else None
 
     # Count the components by flavour
     # Taps, fill and decaps carry no logic and macros are not standard cells,
     # so all of them stay out of both counts.
     counts = {"R": 0, "L": 0, "SL": 0}
+    slvt_cells = []
     left_out = 0
     inside = False
     with open(def_path) as layout:
@@ -36,6 +38,8 @@ def main():
                 left_out += 1
                 continue
             counts[flavour.group(1)] += 1
+            if flavour.group(1) == "SL":
+                slvt_cells.append((line.split()[1], master))
 
     total = sum(counts.values())
     if total == 0:
@@ -47,6 +51,13 @@ def main():
     print(f"slvt: SLVT share {share:.2f}%, at most {LIMIT:.0f}% allowed")
     with open(result_path, "w") as out:
         out.write(f"slvt_share_pct {share:.2f}\n")
+
+    # List each SLVT cell
+    if list_path:
+        with open(list_path, "w") as out:
+            for name, master in sorted(slvt_cells):
+                out.write(f"{name}\t{master}\n")
+        print(f"slvt: {len(slvt_cells)} SLVT cells listed in {list_path}")
     if share > LIMIT:
         print("slvt: FAIL")
         sys.exit(1)
