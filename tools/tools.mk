@@ -336,3 +336,52 @@ equiv-compact-layout: $(COMPACT_EQUIV_NETLIST) $(ECO2)/synth/cmp_unit.v scripts/
 	python3 scripts/drop_spares.py $(EQUIV_ROOT)/compact-layout/in/layout_spares.v $(EQUIV_ROOT)/compact-layout/in/layout.v
 	rm $(EQUIV_ROOT)/compact-layout/in/layout_spares.v
 	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/compact-layout)
+
+# Synthesis of release 2.1: ECO 2's RTL with the register groups that share an
+# enable gated by synthesis. The stages and the gates' hints go with the netlist.
+$(LP)/synth/cmp_unit.v: $(LP)/synth/inputs.sum
+	@echo "== synthesis of ECO 2's RTL with clock gates"
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO2_RTL_FILES) > $(LP)/synth/files.txt
+	$(SYNTH) tools/synth_gating.tcl $(LP)/synth constraints/func.sdc $(LP)/synth/files.txt > $(LP)/synth/synth.log 2>&1 || { tail -40 $(LP)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(LP)/synth/synth.log || true
+
+$(LP)/synth/inputs.sum: $(ECO2)/src/patched FORCE
+	@mkdir -p $(@D)
+	@cat $(ECO2_RTL_FILES) tools/synth_gating.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
+
+# Setup repair of release 2.1, after the tree and on global routes: only the
+# paths under the margin are changed, a few cells at a time, where by default
+# every cell is sized together once the worst path comes near the margin
+PNR_LP_REPAIR := -few_cells
+
+# Equivalence of release 2.1, in three steps: ECO 2's RTL against its ungated
+# netlist (1.4's first step, the same file), that netlist against the gated one
+# register by register, with each gate read as the enable of its registers,
+# then the gated netlist against a copy of a 2.1 layout netlist without the
+# spares. The direct proof from the RTL to the gated netlist ended undecided
+# three times: the synthesis stages end before the gates are added. The
+# layout's gates take scan_en on their test enable, which the proofs hold at 0.
+LP_EQUIV_NETLIST ?= $(LP)/flow/final.v
+
+.PHONY: equiv-lp equiv-lp-gates equiv-lp-layout
+
+equiv-lp: equiv-eco2-rtl equiv-lp-gates equiv-lp-layout
+
+equiv-lp-gates: $(ECO2)/synth/cmp_unit.v $(LP)/synth/cmp_unit.v
+	@echo "== equivalence: ECO 2's ungated netlist against the gated one"
+	@rm -rf $(EQUIV_ROOT)/lp-gates
+	@mkdir -p $(EQUIV_ROOT)/lp-gates/in
+	$(DROP_SCAN_OUT) $(ECO2)/synth/cmp_unit.v > $(EQUIV_ROOT)/lp-gates/in/ungated.v
+	$(DROP_SCAN_OUT) $(LP)/synth/cmp_unit.v > $(EQUIV_ROOT)/lp-gates/in/gated.v
+	$(call equiv_job,['in/ungated.v'],['in/gated.v'],echo "mode: strict"; echo "clock_gates: as_enables";,$(EQUIV_ROOT)/lp-gates)
+
+equiv-lp-layout: $(LP_EQUIV_NETLIST) $(LP)/synth/cmp_unit.v scripts/drop_spares.py
+	@echo "== equivalence: the gated netlist against $(LP_EQUIV_NETLIST)"
+	@rm -rf $(EQUIV_ROOT)/lp-layout
+	@mkdir -p $(EQUIV_ROOT)/lp-layout/in
+	$(DROP_SCAN_OUT) $(LP)/synth/cmp_unit.v > $(EQUIV_ROOT)/lp-layout/in/synth.v
+	$(DROP_SCAN_OUT) $(LP_EQUIV_NETLIST) > $(EQUIV_ROOT)/lp-layout/in/layout_spares.v
+	python3 scripts/drop_spares.py $(EQUIV_ROOT)/lp-layout/in/layout_spares.v $(EQUIV_ROOT)/lp-layout/in/layout.v
+	rm $(EQUIV_ROOT)/lp-layout/in/layout_spares.v
+	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/lp-layout)
