@@ -31,10 +31,11 @@ puts "cts: [llength $macro_clocks] macro clock pins set aside"
 # Size up the clock gates and keep them and the clock mux as placed
 # Each gate drives the root of its branch, and the RTL's ICGx1 gave the expansion
 # branch an output slew near 280 ps once anything more hung on it. ICGx4 in LVT
-# has the same function and pins, so the gates stay as the RTL has them.
+# has the same function and pins, so the gates stay as the RTL has them. The
+# gates that synthesis adds each serve one register group, and stay as they are.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^u_[a-z]+_gate[.]u_gate$} [$inst getName]]} {
     $inst swapMaster $gate_master
   }
   if {[string match ICG* [[$inst getMaster] getName]] || [string match *clock_mux* [$inst getName]]} {
@@ -44,12 +45,15 @@ foreach inst [$block getInsts] {
 
 # Build the register tree
 # The tool's own options for skew come from its make include (PNR_CTS_OPTIONS).
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# FLOW_CTS_FLAVOUR: the buffers' threshold flavour, LVT unless a release trades
+# latency for leakage (release 2.1 takes RVT, since a stopped tree only leaks).
+set flavour [flow_setting FLOW_CTS_FLAVOUR L]
+set clock_buffers [lmap size {BUFx4 BUFx6f BUFx8 BUFx12f} { string cat $size _ASAP7_75t_ $flavour }]
 set tool_options {}
 if {[info exists ::env(PNR_CTS_OPTIONS)]} {
   set tool_options $::env(PNR_CTS_OPTIONS)
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_$flavour \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 {*}$tool_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -136,7 +140,7 @@ proc pin_mean {pins} {
 
 proc add_macro_buffer {iterm index} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] macro_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$::flavour] macro_clock_buffer_$index]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
@@ -242,7 +246,31 @@ if {[flow_setting FLOW_CTS_KEEP_BARS 0]} {
   set_dont_use [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL]
 }
 unset_dont_use HB*xp67_ASAP7_75t_*
-repair_timing -setup -setup_margin [flow_setting FLOW_CTS_SETUP_MARGIN 10]
+
+# Make the port buffers delay cells
+# FLOW_PORT_BUFFER_CELL: the inputs toggle while the unit idles, and the
+# smallest delay cell draws less on each edge than BUFx2 and adds delay that
+# port-input hold would otherwise take from hold buffers. Setup repair below
+# sizes up any that a port budget cannot afford.
+set port_cell [flow_setting FLOW_PORT_BUFFER_CELL ""]
+if {$port_cell ne ""} {
+  set port_master [[ord::get_db] findMaster $port_cell]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      $inst swapMaster $port_master
+      incr count
+    }
+  }
+  puts "cts: $count port buffers made $port_cell"
+}
+# The layout tool's own options for this repair come from its make include
+# (PNR_CTS_REPAIR_OPTIONS); release 2.1 keeps it to the paths under the margin.
+set repair_options {}
+if {[info exists ::env(PNR_CTS_REPAIR_OPTIONS)]} {
+  set repair_options $::env(PNR_CTS_REPAIR_OPTIONS)
+}
+repair_timing -setup -setup_margin [flow_setting FLOW_CTS_SETUP_MARGIN 10] {*}$repair_options
 repair_timing -hold -hold_margin [flow_setting FLOW_CTS_HOLD_MARGIN 5]
 detailed_placement
 check_placement -verbose

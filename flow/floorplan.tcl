@@ -138,16 +138,26 @@ if {$staging_y + $staging_height > $core_bottom + $core_height} {
 # and a via dropped onto a pin from an M5 track breaks the spacing to the
 # stripes. Each macro moves by less than one track pitch until its pin column
 # starts 0.008 um past a track, which routed clean where other offsets did not.
-proc clear_of_m5_tracks {x width orient direction} {
+#
+# Where the pair stands on the tags, each macro also faces a bank column, whose
+# M4 obstruction spans its whole edge. The register file's M4 supply stripes end
+# 0.048 um inside its edge and need 0.072 um to metal, so a move of under
+# 0.024 um breaks that spacing (release 2.0's odd macro, 0.018 um from its bank).
+# FLOW_STAGING_BANK_GAP steps such a macro one more pitch away from the bank.
+proc clear_of_m5_tracks {x width orient direction {least_gap 0}} {
   set pin_x [expr {round(1000 * ($orient eq "MY" ? $x + $width - 0.024 : $x))}]
   set shift [expr {(20 - $pin_x % 48 + 96) % 48}]
   if {$direction < 0 && $shift > 0} {
     set shift [expr {$shift - 48}]
   }
+  if {abs($shift) < round(1000 * $least_gap)} {
+    set shift [expr {$shift + 48 * $direction}]
+  }
   expr {$x + $shift / 1000.0}
 }
-set staging_x0 [clear_of_m5_tracks $staging_x0 $staging_width MY [lindex $staging_shift 0]]
-set staging_x1 [clear_of_m5_tracks $staging_x1 $staging_width R0 [lindex $staging_shift 1]]
+set bank_gap [expr {$staging_shift eq {1 -1} ? [flow_setting FLOW_STAGING_BANK_GAP 0] : 0}]
+set staging_x0 [clear_of_m5_tracks $staging_x0 $staging_width MY [lindex $staging_shift 0] $bank_gap]
+set staging_x1 [clear_of_m5_tracks $staging_x1 $staging_width R0 [lindex $staging_shift 1] $bank_gap]
 foreach {index x orient} [list {0|even} $staging_x0 MY {1|odd} $staging_x1 R0] {
   set inst [find_macro fakeregfile_128x64 "staging_?($index)"]
   place_macro -macro_name [$inst getName] -location [list $x $staging_y] -orientation $orient -exact
@@ -175,6 +185,9 @@ foreach x [list [expr {$w0_low_x + $bank_width}] [expr {$w0_high_x + $bank_width
 
 # Swap in the scan flops
 scan_replace_flops scan_en
+if {[flow_setting FLOW_SCAN_GATES 0]} {
+  scan_connect_gates scan_en
+}
 
 # Cut rows around the macros and place taps
 set tap_master TAPCELL_ASAP7_75t_R

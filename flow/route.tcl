@@ -27,7 +27,26 @@ estimate_parasitics -global_routing
 read_sdc $flow_sdc
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin [flow_setting FLOW_ROUTE_SETUP_MARGIN 5]
+# The layout tool's own options for this repair come from its make include
+# (PNR_ROUTE_REPAIR_OPTIONS); release 2.1 keeps it to the paths under the margin.
+set repair_options {}
+if {[info exists ::env(PNR_ROUTE_REPAIR_OPTIONS)]} {
+  set repair_options $::env(PNR_ROUTE_REPAIR_OPTIONS)
+}
+repair_timing -setup -setup_margin [flow_setting FLOW_ROUTE_SETUP_MARGIN 5] {*}$repair_options
+
+# Give setup slack above the margin back for power
+# FLOW_ROUTE_RECOVER_POWER is the share of paths with slack to work on; release
+# 2.1 takes the LVT cells that synthesis chose back to RVT where the margin holds.
+# SLVT stays barred while it runs, since it otherwise took 263 cells to SLVT
+# (run 45) and gave back a third of the leakage that it saved.
+set recover [flow_setting FLOW_ROUTE_RECOVER_POWER 0]
+if {$recover > 0} {
+  set_dont_use *_ASAP7_75t_SL
+  repair_timing -recover_power $recover -setup_margin [flow_setting FLOW_ROUTE_RECOVER_MARGIN 35]
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL]
+}
 repair_timing -hold -hold_margin [flow_setting FLOW_ROUTE_HOLD_MARGIN 2]
 detailed_placement
 global_route -end_incremental

@@ -35,6 +35,40 @@ proc scan_replace_flops {enable_port} {
   return $count
 }
 
+# Put the test enable of synthesis's clock gates on scan_en
+# Synthesis ties the test enable of each gate that it adds low. The scan enable
+# tree takes every gate's test enable at placement, so moving them here first
+# lets the tie cell go rather than stay on an empty net.
+proc scan_connect_gates {enable_port} {
+  set block [ord::get_db_block]
+  set enable_net [scan_input_net $enable_port]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $enable_net} {
+      continue
+    }
+    $test_enable disconnect
+    $test_enable connect $enable_net
+    incr count
+
+    # Drop a tie cell that no longer drives anything
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts "scan: $count clock gates take $enable_port"
+  return $count
+}
+
 # Order the flops into balanced chains by location
 # The core is cut into horizontal bands of equal flop count, one per chain.
 # Each chain runs east along the lower half of its band and back west along

@@ -731,6 +731,12 @@ def run(args, report):
                 result = (None, label(inst, pin))
                 break
             master = master_of(inst)
+            if master.startswith("ICG") and args.through_gates and re.search(args.through_gates, inst):
+                net = pins_of.get(inst, {}).get("CLK")
+                if net is None:
+                    result = (None, f"{label(inst, pin)} with no clock input")
+                    break
+                continue
             if master.startswith("ICG"):
                 result = (inst, label(inst, pin))
                 break
@@ -1359,6 +1365,8 @@ def main():
     parser.add_argument("--channel-reach", action="store_true",
                         help="make reach beyond the limit in a channel a finding, unless no allowed place is within it")
     parser.add_argument("--clear-rings", action="store_true", help="make a logic cell in a cluster's ring a finding")
+    parser.add_argument("--through-gates", help="clock gates, by a pattern of their names, that stand inside a branch "
+                        "and whose registers count for the branch of the gate in front of them")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
