@@ -213,7 +213,7 @@ compact-views-check-fails:
 signoff-2.0: compact-gds compact-final compact-views $(SIGNOFF_MACRO_VIEWS) $(COMPACT_NETLIST)
 	@rm -f $(COMPACT)/signoff.failed
 	@echo "== release 2.0 sign-off"
-	@signoff run $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF_OUT) || touch $(COMPACT)/signoff.failed
+	@signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF_OUT) || touch $(COMPACT)/signoff.failed
 	@echo "== release 2.0 IR map"
 	@python3 flow/ir_map.py $(COMPACT_SIGNOFF_OUT)/ir $(COMPACT_HANDOFF) || touch $(COMPACT)/signoff.failed
 	@scripts/run_checks.sh compact-own-checks compact-spare-report-placed compact-spare-report compact-views-check \

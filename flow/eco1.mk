@@ -147,7 +147,7 @@ eco1-views-check:
 signoff-eco1: $(ECO1_FLOW)/cmp_unit.gds eco1-views $(SIGNOFF_MACRO_VIEWS)
 	@rm -f $(ECO1)/signoff.failed
 	@echo "== ECO 1 sign-off"
-	@signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF_OUT) || touch $(ECO1)/signoff.failed
+	@signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) || touch $(ECO1)/signoff.failed
 	@echo "== ECO 1 IR map"
 	@python3 flow/ir_map.py $(ECO1_SIGNOFF_OUT)/ir $(ECO1_HANDOFF) || touch $(ECO1)/signoff.failed
 	@scripts/run_checks.sh eco1-own-checks eco1-views-check equiv-eco1 || touch $(ECO1)/signoff.failed

@@ -209,7 +209,7 @@ eco2-views-check-fails:
 signoff-1.4: eco2-gds eco2-final eco2-views spare-views $(SIGNOFF_MACRO_VIEWS) $(ECO2)/synth/cmp_unit.v
 	@rm -f $(ECO2)/signoff.failed
 	@echo "== release 1.4 sign-off"
-	@signoff run $(ECO2_CONFIG) --out $(ECO2_SIGNOFF_OUT) || touch $(ECO2)/signoff.failed
+	@signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT) || touch $(ECO2)/signoff.failed
 	@echo "== release 1.4 IR map"
 	@python3 flow/ir_map.py $(ECO2_SIGNOFF_OUT)/ir $(ECO2_HANDOFF) || touch $(ECO2)/signoff.failed
 	@scripts/run_checks.sh eco2-own-checks eco2-spare-report eco2-masks eco2-views-check equiv-eco2 || touch $(ECO2)/signoff.failed

@@ -253,7 +253,7 @@ ir-map: $(FLOW)/cmp_unit.gds $(SIGNOFF_MACRO_VIEWS)
 signoff-1.0: gds views $(SIGNOFF_MACRO_VIEWS)
 	@rm -f $(BUILD)/signoff.failed
 	@echo "== sign-off"
-	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || touch $(BUILD)/signoff.failed
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || touch $(BUILD)/signoff.failed
 	@echo "== IR map"
 	@python3 flow/ir_map.py $(SIGNOFF_OUT)/ir $(HANDOFF) || touch $(BUILD)/signoff.failed
 	@scripts/run_checks.sh $(OWN_CHECKS) views-check || touch $(BUILD)/signoff.failed

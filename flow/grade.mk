@@ -194,7 +194,7 @@ grade-views-check-fails:
 signoff-1.2: grade-gds grade-views eco1-views $(SIGNOFF_MACRO_VIEWS)
 	@rm -f $(GRADE)/signoff.failed
 	@echo "== release 1.2 (1.0 GHz grade) sign-off"
-	@signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) || touch $(GRADE)/signoff.failed
+	@signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT) || touch $(GRADE)/signoff.failed
 	@echo "== release 1.2 IR map"
 	@python3 flow/ir_map.py $(GRADE_SIGNOFF_OUT)/ir $(GRADE_HANDOFF) || touch $(GRADE)/signoff.failed
 	@scripts/run_checks.sh grade-own-checks grade-views-check equiv-grade || touch $(GRADE)/signoff.failed

@@ -165,7 +165,7 @@ spare-views-check-fails:
 signoff-1.3: spare-gds spare-views eco1-views $(SIGNOFF_MACRO_VIEWS)
 	@rm -f $(SPARE)/signoff.failed
 	@echo "== release 1.3 sign-off"
-	@signoff run $(SPARE_CONFIG) --out $(SPARE_SIGNOFF_OUT) || touch $(SPARE)/signoff.failed
+	@signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF_OUT) || touch $(SPARE)/signoff.failed
 	@echo "== release 1.3 IR map"
 	@python3 flow/ir_map.py $(SPARE_SIGNOFF_OUT)/ir $(SPARE_HANDOFF) || touch $(SPARE)/signoff.failed
 	@scripts/run_checks.sh spare-own-checks spare-report-placed spare-report spare-views-check equiv-spare || touch $(SPARE)/signoff.failed
