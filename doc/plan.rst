@@ -2420,3 +2420,266 @@ buffers (1,560 against 1,150 to 1,450), all far inside their limits. The views
 check passed once the views' sessions timed a gate's tied inputs as sign-off
 does. The utilization is 64.81%, which misses the requirements'
 54% as stated above. Runs 36 to 38 give the details.
+
+Power recovery
+--------------
+
+Release 2.1 is release 2.0's function in 2.0's slot, with 2.0's pins, supply
+pins, bumps, grid and abstract, so it drops into the same place in the core.
+The specification's goal for it is a peak power of at most 29.1 mW at SS, a
+tenth of 2.0's standard-cell share off 2.0's 29.93 mW. The RTL and testbench
+are 1.4's, patched as for 2.0, and no locked file changes. Synthesis and the
+layout are new: synthesis gates the register groups that the RTL loads under
+an enable, and placement, clock tree, spares, routing and fill are built
+again. It has its own build folder (``build/compact_lp``), make targets
+(``make lp-*``), settings (``flow/compact_lp.mk``) and sign-off configuration
+(``signoff/cmp_unit_compact_lp.toml``). Every setting added for it defaults to
+the behaviour of the other releases, whose layouts stay byte for byte.
+
+Beyond the specification's goal, 2.1 holds itself to the following, in its
+own checks or as goals of its configuration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Target
+     - Value
+     - Checked by
+   * - Idle standard-cell power at SS
+     - at most 0.466 mW (1.4's)
+     - idle-power check
+   * - Standard-cell leakage at SS
+     - at most 0.077 mW (1.4's)
+     - idle-power check
+   * - Setup at SS, kept as margin
+     - at least +30 ps
+     - sign-off goal
+   * - Hold at FF
+     - at least +7.7 ps (2.0's)
+     - sign-off goal
+   * - SLVT
+     - only on paths that need it
+     - SLVT check, with its list
+
+Every other 1.x target, 2.0's spare rules and the IR map hold as for 2.0.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` sums each instance's power at SS in the workload's
+peak and idle windows, with sign-off's extraction, and sorts it into the
+clock tree, the registers, logic by unit, hold buffers by place, port
+buffers, spares and taps (run 42). Register clock pins are the registers'
+internal power with every data pin held still. Logic cells take the unit of
+the nearest register or SRAM that they feed. In release 2.0 (run 38's
+layout) the standard cells draw 8.16 mW at peak and 0.57 mW at idle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Group (mW)
+     - Peak
+     - Idle
+     - Share of peak
+   * - Register clock pins
+     - 3.33
+     - 0.00
+     - 41%
+   * - Clock buffers, wire and the sink pins that they charge
+     - 1.83
+     - 0.03
+     - 22%
+   * - Logic (cache 0.93, dispatch 0.69, target 0.20)
+     - 1.91
+     - 0.12
+     - 23%
+   * - Register data, hold buffers, port buffers, spares
+     - 1.09
+     - 0.42
+     - 13%
+
+The clock network, the tree and the registers' clock pins, draws 5.17 mW,
+63% of the standard cells' power. 2,532 of the 4,640 registers load under an
+enable, through a hold multiplexer (an ``AO32``) in front of a register that
+is clocked on every cycle. Idle power comes from the inputs: the testbench
+drives new data on ``l2_rsp_data`` and ``ld_data`` on every other cycle while
+the unit idles, which the port buffers (0.22 mW) and the port-input hold
+buffers (0.12 mW) pass on. Leakage is 0.123 mW, 0.067 of it in 2.0's SLVT
+cells.
+
+The SLVT cells come from the setup repair on global routes. Before detailed
+routing the layout tool sizes every cell together for slack and area once
+asked for setup, whatever the worst slack: in 2.0 it began at +17.6 ps
+against a 5 ps margin and resized 1,380 cells, 1,170 of them to SLVT, which
+left +134 ps at sign-off. 1.4's layout never reached that repair with SLVT
+freed. In 2.1 both setup repairs, after the tree and on global routes, change
+only the paths under their margin (a tool option, set in its make include),
+so SLVT stays where a path needs it.
+
+Measures
+~~~~~~~~
+
+Each measure was judged at the clock tree or on a full trial layout (runs 43
+to 48), with the breakdown of that stage against 2.0's at the same stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Measure
+     - Peak (mW)
+     - Idle (mW)
+     - Cost
+   * - Register clock gates from synthesis, groups of 8 to 64 bits
+     - -1.72
+     - +0.05
+     - 615 tree buffers against 323, 50 ps more latency, four times the
+       scan-hop hold buffers; 11% fewer synthesized cells
+   * - Setup repair only under the margin
+     - -0.01
+     - -0.06
+     - setup at sign-off about +50 ps rather than 2.0's +134 ps
+   * - RVT tree buffers
+     - 0
+     - -0.03
+     - 55 ps more latency, 400 more hold buffers
+   * - Slack above 35 ps given back, SLVT barred
+     - -0.01
+     - -0.03
+     - LVT leakage 0.057 to 0.025 mW; setup near the margin
+   * - Port buffers as ``HB1xp67`` delay cells
+     - -0.06
+     - -0.06
+     - the port paths about 20 ps slower, within their budgets
+
+Register clock gates
+  Synthesis puts an ``ICGx1`` RVT gate in front of each group of 8 to 64
+  registers that share an enable, with its enable in place of the hold
+  multiplexers: 104 gates for 2,394 registers. Left to itself it put 3 to 6
+  registers behind each of 485 gates (run 43). Sized up to ``ICGx4`` LVT by
+  the tree step, as the RTL's four gates are, those gates leaked 0.022 mW.
+  Left as ``ICGx1``, the tree gave each of them a ``BUFx12f`` root buffer of
+  its own, and the tree drew more than it saved on the groups. With larger
+  groups the tree builds a short tree behind each gate. The RTL's four gates
+  stay ``ICGx4`` LVT, and the added gates stay as synthesized. Every gate's
+  test enable is on ``scan_en``, so each register shifts, and sign-off times
+  ``scan_en`` to every gate in shift mode.
+
+Setup repair only under the margin
+  See above. The repair after the tree keeps its 10 ps margin, and the repair
+  on global routes keeps 35 ps at SS, the block's 30 ps and 5 ps for the
+  detailed wires.
+
+RVT tree buffers
+  A stopped tree only leaks. With the register gates the tree has twice the
+  buffers, and in LVT they leaked 0.052 mW, most of what the tree drew at
+  idle. In RVT they leak 0.021 mW. The tree's latency at SS goes from 340 to
+  400 ps.
+
+Slack given back
+  Synthesis chose LVT for 2,370 logic cells and 424 registers in the gated
+  netlist. Before detailed routing, the setup slack above 35 ps is given back
+  for power, which takes most of them to RVT. SLVT is barred while this runs,
+  since the recovery otherwise took 263 cells to SLVT (run 45).
+
+Port buffers as delay cells
+  The inputs toggle while the unit idles, so each port buffer draws at idle
+  as at peak. The smallest delay cell, ``HB1xp67``, draws about a third less
+  on each edge than ``BUFx2`` and adds delay that port-input hold would
+  otherwise take from hold buffers. Setup repair sizes up any port buffer
+  that a port budget cannot afford.
+
+A measure dropped: the ``ICGx4`` LVT gates of run 43 (0.022 mW of leakage
+for 485 gates, against 0.0004 mW for 104 ``ICGx1`` RVT gates).
+
+Tree depth, latency and port-input hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the register whose clock arrives nearest the
+mean arrival, so the tree's latency itself cancels out of a port register's
+hold. What a port-input path needs is the register's hold time at FF, the
+8 ps of uncertainty, and the amount by which its clock arrives after the
+reference register's. The register gates add a level in front of the gated
+registers, and many port registers are gated (the source buffer's load beat,
+the refill line), so those arrive after the mean. In 2.0 the port inputs took
+653 hold buffers. In 2.1 the delay-cell port buffers give part of the delay,
+and 767 remain (run 48). The RVT tree's extra latency (60 ps) adds nothing
+to them, and the registers' spread at the tree, 88 ps against 2.0's 54 ps
+with derates, is what sets them. The scan hops took 1,538 hold buffers
+against 2.0's 319, because the chains, stitched by place, run between gated
+and ungated registers whose clocks now lie further apart. They draw
+0.026 mW at peak, since each hangs on a register output, and nothing at
+idle.
+
+Equivalence
+~~~~~~~~~~~
+
+The proof from the RTL to the gated netlist ended undecided in three forms,
+since the synthesis stages end before the gates are added. The project's
+proof therefore runs in three steps: the RTL against 2.0's ungated netlist
+(1.4's first step, the same file), that netlist against the gated one
+register by register, with each gate read as the enable of its registers,
+and the gated netlist against the layout's, without the spares. Sign-off's
+``rtl`` and ``equiv`` checks prove the gated netlist on their own.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - Figure
+     - 2.0 (run 38)
+     - 2.1 expected
+     - Limit or target
+   * - Peak power (mW)
+     - 29.93
+     - 27.8 to 28.3
+     - 29.1
+   * - Standard cells at peak, at idle (mW)
+     - 8.16, 0.57
+     - 6.1 to 6.5, 0.37 to 0.43
+     - idle 0.466
+   * - Standard-cell leakage (mW)
+     - 0.123
+     - 0.060 to 0.070
+     - 0.077
+   * - Idle ratio
+     - 6.87%
+     - 6.0 to 7.0%
+     - 15%
+   * - Setup at SS (ps)
+     - +134.4
+     - +40 to +65
+     - +30
+   * - Hold at SS and FF (ps)
+     - +27.4, +7.7
+     - +20 to +30, +7.7 to +10
+     - 0, +7.7
+   * - SLVT cells
+     - 980 (3.61%)
+     - under 20
+     - on needed paths
+   * - Hold buffers
+     - 1,560
+     - 2,600 to 3,000
+     -
+   * - Clock latency, skew at SS (ps)
+     - 263, 19.1
+     - 380 to 420, 15 to 30
+     -
+   * - Port register spread at SS (ps)
+     - 13.0
+     - 10 to 30
+     - 55.5
+   * - IR at peak, VDD and VSS
+     - 1.08%, 1.02%
+     - 0.9 to 1.1%
+     - 2.4%
+   * - Spare cells
+     - 568, 2.53%
+     - 560 to 580, 2.7 to 2.9%
+     - 1 to 3%

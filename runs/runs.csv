@@ -39,3 +39,10 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 39_compact_record,2026-12-21,303be08,signoff,134.4,0,7.7,0,0,3830.7,"signoff --record on release 2.0's configuration: SIGNOFF PASS, 28 passed, 19 figures written for cmp_unit_compact; 15 min 37 s"
 40_compact_release,2026-12-21,1cccd27,signoff,134.4,0,7.7,0,0,3830.7,"signoff --release on release 2.0's configuration: SIGNOFF PASS with nothing open, 29 passed, record 21 of 21; 18 min 9 s"
 41_compact_clean_release,2026-12-21,1cccd27,signoff,134.4,0,7.7,0,0,3830.7,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29), 1.2 (28), 1.3 (28), 1.4 (29) and 2.0 (28), records 21 of 21; own checks, spare reports, mask list, views checks and equivalence pass; final DEFs of 1.0 to 1.4 match run 32's MD5 sums; 111 min 54 s in three lanes"
+42_power_breakdown,2026-12-21,61c9987,breakdown,,,,,,,"power by group at SS in the peak and idle windows: 1.4 8.373 and 0.460 mW, 2.0 8.162 and 0.571 mW in the standard cells (sign-off extraction); the clock network is 63% of 2.0's peak; the breakdown fails on a layout without activity"
+43_lp_tree_trials,2026-12-21,4e51356,cts,60.2,0,6.9,,,,"release 2.1 at the clock tree, placement wires: register gates from synthesis (485 of 3 to 6 bits as ICGx4 LVT: 6.669 mW; as ICGx1 RVT: 6.937 mW; 104 of 8 to 64 bits: 6.318 mW peak, 0.432 idle, 0.092 leakage) against 2.0's 8.033, 0.379 and 0.059 mW; figures are of 43c"
+44_lp_layout,2026-12-21,4e51356,final,59.4,0,8.7,0,0,,"43c to GDS with setup repair on global routes kept to paths under its margin: 6.436 mW peak, 0.502 idle (misses 0.466), leakage 0.094 mW (LVT 0.057); 2,359 hold buffers; flow extraction"
+45_lp_rvt_tree,2026-12-21,4e51356,final,53.0,0,9.0,0,0,,"RVT tree and slack above 35 ps given back: 6.428 mW, 0.411 idle, leakage 0.082 with 263 cells taken to SLVT by the recovery; flow extraction"
+46_lp_recover_no_slvt,2026-12-21,4e51356,final,51.7,0,9.1,0,0,,"SLVT barred in the recovery: leakage 0.079 mW, since the repair after the RVT tree sized all cells together and took 610 to SLVT; flow extraction"
+47_lp_few_cells_cts,2026-12-21,4e51356,final,47.2,0,9.0,0,0,,"repair after the tree kept to paths under its margin: 4 SLVT cells, leakage 0.065 mW, idle 0.463 mW with the port buffers BUFx2 again; flow extraction"
+48_lp_port_buffers,2026-12-21,4e51356,final,48.4,0,9.2,0,0,,"port buffers as HB1xp67: 6.391 mW peak, 0.399 idle, leakage 0.066 mW, 6 SLVT cells, 2,815 hold buffers; flow extraction; went to sign-off as run 49"
