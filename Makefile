@@ -121,13 +121,13 @@ unit-source-fails:
 # Sign off releases 1.0, 1.1 (ECO 1), 1.2 (the 1.0 GHz grade), 1.3 (spare cells),
 # 1.4 (ECO 2), 2.0 (the compact derivative) and 2.1 (its power recovery), each
 # with the project's own checks
-# The layouts and views are built first, in turn, and then two lanes run the
-# sign-off runs side by side, each run on SIGNOFF_JOBS cores, so that the two
+# The layouts and views are built first, in turn, and then three lanes run the
+# sign-off runs side by side, each run on SIGNOFF_JOBS cores, so that the three
 # fit the build machine's 15 cores (nproc). The count is pinned, so that the
 # runs repeat. Releases that share an equivalence folder (1.1 and 1.3, 1.4,
 # 2.0 and 2.1) share a lane. Each runs even when one before it fails, so that
 # one run shows every miss.
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 SIGNOFF_INPUTS = gds views $(ECO1_FLOW)/cmp_unit.gds eco1-views grade-gds grade-views spare-gds spare-views \
   eco2-gds eco2-final eco2-views compact-gds compact-final compact-views lp-gds lp-final lp-views \
   $(SIGNOFF_MACRO_VIEWS) $(ECO2)/synth/cmp_unit.v $(LP_NETLIST)
@@ -138,6 +138,6 @@ signoff-inputs: $(SIGNOFF_INPUTS)
 signoff:
 	@status=0; \
 	scripts/run_checks.sh signoff-inputs || status=1; \
-	scripts/run_checks.sh signoff-1.0 signoff-1.2 signoff-eco1 signoff-1.3 :: signoff-1.4 signoff-2.0 signoff-2.1 || status=1; \
+	scripts/run_checks.sh signoff-1.0 signoff-1.2 :: signoff-eco1 signoff-1.3 :: signoff-1.4 signoff-2.0 signoff-2.1 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status

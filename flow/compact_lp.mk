@@ -35,11 +35,15 @@ LP_SIGNOFF_OUT ?= $(BUILD)/signoff/cmp_unit_compact_lp
 # FLOW_PORT_BUFFER_CELL: the port buffers are HB1xp67 delay cells. The inputs
 # toggle on every other cycle while the unit idles, and in run 46 the BUFx2
 # port buffers drew 0.15 of the standard cells' 0.46 mW at idle.
+# FLOW_ECO_SLVT_BACK: the ECO stage takes each SLVT cell back to LVT where the
+# block keeps 35 ps of setup on extracted wires. Run 48's 6 SLVT cells came
+# from the repair on global routes, and its worst setup stayed +49 ps with all
+# six in LVT (review row 56).
 # FLOW_ROUTE_RECOVER_POWER, FLOW_ROUTE_RECOVER_MARGIN: the slack above that
 # margin goes back for power, which returns most of the LVT cells that
 # synthesis chose to RVT.
 LP_SETTINGS := $(COMPACT_SETTINGS) FLOW_STAGING_BANK_GAP=0.024 FLOW_SCAN_GATES=1 FLOW_CTS_FLAVOUR=R FLOW_PORT_BUFFER_CELL=HB1xp67_ASAP7_75t_R \
-  FLOW_ROUTE_SETUP_MARGIN=35 FLOW_ROUTE_RECOVER_POWER=100 FLOW_ROUTE_RECOVER_MARGIN=35 \
+  FLOW_ROUTE_SETUP_MARGIN=35 FLOW_ROUTE_RECOVER_POWER=100 FLOW_ROUTE_RECOVER_MARGIN=35 FLOW_ECO_SLVT_BACK=35 \
   PNR_CTS_REPAIR_OPTIONS='$(PNR_LP_REPAIR)' PNR_ROUTE_REPAIR_OPTIONS='$(PNR_LP_REPAIR)'
 
 # The outer make builds the netlist

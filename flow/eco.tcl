@@ -45,6 +45,38 @@ if {$recover > 0} {
   repair_timing -hold -hold_margin [flow_setting FLOW_ECO_HOLD_MARGIN 2]
 }
 
+# Take SLVT cells back to LVT where the block keeps its margin
+# FLOW_ECO_SLVT_BACK, a setup margin in ps: the repairs before routing chose
+# SLVT on the global routes' estimate, and on extracted wires a path can keep
+# its margin without it. Each SLVT cell in turn becomes LVT, and goes back to
+# SLVT if the block's worst setup slack falls under the margin. The footprint
+# is the same, so nothing moves.
+set slvt_margin [flow_setting FLOW_ECO_SLVT_BACK ""]
+if {$slvt_margin ne ""} {
+  set back 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base] || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+      continue
+    }
+    set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    if {$lvt eq "NULL"} {
+      lappend kept [$inst getName]
+      continue
+    }
+    $inst swapMaster $lvt
+    if {[worst_slack -max] < $slvt_margin} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      lappend kept [$inst getName]
+    } else {
+      incr back
+    }
+  }
+  puts "eco: $back SLVT cells back to LVT, [llength $kept] kept for the margin of $slvt_margin ps: $kept"
+  report_worst_slack -max
+}
+
 # Let only new and resized cells move
 # Cells that the repair left alone are locked while the legalizer runs, then freed.
 set locked {}
