@@ -59,7 +59,7 @@ CI_LANE_LAYOUT = synth place equiv flow-early flow-check flow-check-fails \
   spare-place spare-report-placed spare-flow-check spare-early spare-equiv-placed
 CI_LANE_GRADE = grade-bench grade-place grade-early grade-flow-check grade-equiv-placed \
   compact-place compact-flow-check compact-flow-check-fails compact-early compact-equiv-placed \
-  lp-place lp-flow-check lp-flow-check-fails lp-early lp-equiv-placed
+  lp-place lp-flow-check lp-flow-check-fails lp-spare-report-placed lp-spare-report-fails lp-early lp-equiv-placed
 CI_LANE_ECO = eco1-lint eco1-unit eco1-bench eco2-lint eco2-unit eco2-bench-sim eco2-bench compact-bench lp-bench
 ci:
 	@scripts/run_checks.sh ci-inputs

@@ -89,17 +89,28 @@ lp-picture: lp-place
 lp-congestion-map: lp-place
 	@$(LP_MAKE) congestion-map
 
-# Floorplan check of the placed release, against the slot's own outline and utilization
+# Floorplan check of the placed release, against the slot's own outline
+# The smaller netlist starts at 63% in 2.0's slot (the plan's section "Power
+# recovery"), and the odd staging macro stands 0.066 um from its bank.
+LP_CHECK_SETTINGS := CHECK_DIE_WIDTH=161.19 CHECK_DIE_HEIGHT=107.46 CHECK_UTILIZATION_TARGET=63.0 CHECK_LEAST_CHANNEL=9.72 \
+  CHECK_BESIDE_TOLERANCE=0.1
 lp-flow-check: lp-place
-	@$(LP_MAKE) flow-check CHECK_SETTINGS='$(COMPACT_CHECK_SETTINGS)'
+	@$(LP_MAKE) flow-check CHECK_SETTINGS='$(LP_CHECK_SETTINGS)'
 
-# Show that the check fails on 1.0's floorplan given as 2.1's
+# Show that the check fails on 1.0's floorplan given as 2.1's, and on a copy of
+# the placed layout with a clock gate's test enable on a spare tie cell
 lp-flow-check-fails: lp-place
-	@echo "== release 2.1 floorplan check on a bad input"
-	@$(COMPACT_CHECK_SETTINGS) CHECK_FLOORPLAN_DEF=$(BUILD)/flow/1_floorplan.def CHECK_PLACED_DEF=$(LP_FLOW)/2_place.def \
+	@echo "== release 2.1 floorplan check on bad inputs"
+	@$(LP_CHECK_SETTINGS) CHECK_FLOORPLAN_DEF=$(BUILD)/flow/1_floorplan.def CHECK_PLACED_DEF=$(LP_FLOW)/2_place.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(LP_FLOW)/check_floorplan_bad.log 2>&1; \
 	  status=$$?; grep "^check: FAIL" $(LP_FLOW)/check_floorplan_bad.log; \
 	  if [ $$status -ne 0 ] && grep -q "^check: FAIL  utilization" $(LP_FLOW)/check_floorplan_bad.log; then \
+	    echo "the check failed, as it must"; else echo "the check passed a bad input"; exit 1; fi
+	@python3 scripts/move_pin_bad.py $(LP_FLOW)/2_place.def 'clockgate$$_1' SE spare_c00_low $(LP_FLOW)/2_place_bad_gate.def
+	@$(LP_CHECK_SETTINGS) CHECK_FLOORPLAN_DEF=$(LP_FLOW)/1_floorplan.def CHECK_PLACED_DEF=$(LP_FLOW)/2_place_bad_gate.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(LP_FLOW)/check_floorplan_bad_gate.log 2>&1; \
+	  status=$$?; grep "^check: FAIL" $(LP_FLOW)/check_floorplan_bad_gate.log; \
+	  if [ $$status -ne 0 ] && grep -q "^check: FAIL  scan_enable" $(LP_FLOW)/check_floorplan_bad_gate.log; then \
 	    echo "the check failed, as it must"; else echo "the check passed a bad input"; exit 1; fi
 
 # Constraints and taps of the placed release
@@ -180,7 +191,7 @@ lp-bench: $(ECO2_SRC)/patched
 LP_OWN_VARS = OWN=$(LP)/checks-own OWN_FLOW=$(LP_FLOW) OWN_LAYOUT=$(LP_FLOW)/final \
   OWN_SPEF=$(LP_FLOW)/5_eco.spef OWN_FLOORPLAN=$(LP_FLOW)/1_floorplan.def OWN_SYNTH=$(LP_NETLIST) \
   OWN_RTL='$(ECO2_RTL_FILES)' OWN_BENCH='$(ECO2_SRC)/tb/cmp_tb_pkg.sv $(ECO2_SRC)/tb/cmp_unit_tb.sv' \
-  OWN_SPARE_DEF=$(LP_FLOW)/2_place.def OWN_XPROP_NETLIST=$(LP_FLOW)/final.v OWN_UTILIZATION_TARGET=64.0 \
+  OWN_SPARE_DEF=$(LP_FLOW)/2_place.def OWN_XPROP_NETLIST=$(LP_FLOW)/final.v OWN_UTILIZATION_TARGET=63.0 \
   OWN_IDLE_LIMIT_MW=0.466 OWN_LEAKAGE_LIMIT_MW=0.077 OWN_SLVT_LIST=1
 
 lp-own-checks: $(ECO2_SRC)/patched
@@ -221,7 +232,9 @@ handoff: lp-handoff
 # RTL's four gates, so their registers count for the branch in front of them:
 # a spare flop on that branch reaches a gated group's clock by one wire to its
 # gate's output, or its enable through a spare gate on its data input.
-LP_REPORT_OPTIONS := $(COMPACT_REPORT_OPTIONS) --through-gates '^clockgate'
+# The smaller netlist leaves the spares near the top of the 1 to 3% range,
+# so the report holds them to it (review row 54).
+LP_REPORT_OPTIONS := $(COMPACT_REPORT_OPTIONS) --through-gates '^clockgate' --share-range 1 3
 
 .PHONY: lp-spare-report-placed lp-spare-report
 
@@ -243,5 +256,21 @@ lp-spare-report:
 	$(call spare_inputs,$(LP_FLOW)/final.def $(LP_FLOW)/2_place.def $(LP_FLOW)/scan_chains.txt $(LP_NETLIST))
 	$(call lp_report_run,$(LP_FLOW)/final.def,$(LP)/spare-report)
 	@exit $$(cat $(LP)/spare-report/status)
+
+# Show that the report fails when the spares pass 3% of the synthesized cells:
+# the copy of the netlist leaves out its first 600 cells
+.PHONY: lp-spare-report-fails
+lp-spare-report-fails:
+	@echo "== spare report with a netlist 600 cells short"
+	$(call spare_inputs,$(LP_FLOW)/2_place.def $(LP_FLOW)/scan_chains.txt $(LP_NETLIST))
+	@mkdir -p $(LP)/spare-report-bad
+	@awk '/_ASAP7_75t_[A-Z]+ / && dropped < 600 { dropped++; skip = 1 } skip { if (/;/) skip = 0; next } { print }' \
+	  $(LP_NETLIST) > $(LP)/spare-report-bad/short.v
+	@{ python3 scripts/spare_report.py --def $(LP_FLOW)/2_place.def --reference $(LP_FLOW)/2_place.def --chains $(LP_FLOW)/scan_chains.txt \
+	   --lef-dir $(SPARE_REPORT_LEF_DIR) --recipe flow/spares.tcl --synth-netlist $(LP)/spare-report-bad/short.v \
+	   $(LP_REPORT_OPTIONS) --out $(LP)/spare-report-bad 2>&1; echo $$? > $(LP)/spare-report-bad/status; } > $(LP)/spare-report-bad/report.log
+	@grep "FAIL  share" $(LP)/spare-report-bad/report.log \
+	  && [ "$$(cat $(LP)/spare-report-bad/status)" != 0 ] && echo "the report failed, as it must" \
+	  || { echo "the report passed a netlist that leaves the spares over 3%"; exit 1; }
 
 endif

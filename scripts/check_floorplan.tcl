@@ -56,8 +56,11 @@ proc near {a b} {
   expr {abs($a - $b) < 0.01}
 }
 
+# A macro stands beside another within the tolerance (release 2.1 moves a
+# staging macro one track pitch from its bank)
+set beside_tolerance [check_setting CHECK_BESIDE_TOLERANCE 0.05]
 proc beside {a b} {
-  expr {abs($a - $b) < 0.05}
+  expr {abs($a - $b) < $::beside_tolerance}
 }
 
 proc stacked_on {upper lower} {

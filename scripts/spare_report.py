@@ -1171,8 +1171,14 @@ def run(args, report):
                ("logic_cells", logic_cells), ("logic_area_um2", f"{logic_area:.2f}"),
                ("spare_share_cells_pct", f"{100.0 * len(spares) / max(logic_cells, 1):.2f}"),
                ("spare_share_area_pct", f"{100.0 * total_area / max(logic_area, 1e-9):.2f}")]
+    if args.share_range and not synth:
+        report.finding("share", "no synthesized cell count to hold the share to")
     if synth:
         figures += [("synth_cells", synth[0]), ("spare_share_synth_cells_pct", f"{100.0 * len(spares) / synth[0]:.2f}")]
+        share = 100.0 * len(spares) / synth[0]
+        if args.share_range and not args.share_range[0] <= share <= args.share_range[1]:
+            report.finding("share", f"{len(spares)} spares are {share:.2f}% of {synth[0]} synthesized cells, "
+                           f"outside {args.share_range[0]:g} to {args.share_range[1]:g}%")
         if synth[1]:
             figures += [("synth_area_um2", f"{synth[1]:.2f}"),
                         ("spare_share_synth_area_pct", f"{100.0 * total_area / synth[1]:.2f}")]
@@ -1365,6 +1371,8 @@ def main():
     parser.add_argument("--channel-reach", action="store_true",
                         help="make reach beyond the limit in a channel a finding, unless no allowed place is within it")
     parser.add_argument("--clear-rings", action="store_true", help="make a logic cell in a cluster's ring a finding")
+    parser.add_argument("--share-range", nargs=2, type=float, metavar=("LEAST", "MOST"),
+                        help="share of the synthesized cells, in percent, that the spares must keep within")
     parser.add_argument("--through-gates", help="clock gates, by a pattern of their names, that stand inside a branch "
                         "and whose registers count for the branch of the gate in front of them")
     args = parser.parse_args()
