@@ -828,3 +828,136 @@ ring of cluster c03; both were fixed before the review and are not listed.
        its ECO stage moved a logic cell into a ring, so it was not kept. Run
        38's SLVT share and idle ratio are in the plan's result. Both are far inside
        their limits (35% and 15%)
+
+Review of the power recovery
+----------------------------
+
+The plan's section on the power recovery was reviewed against the
+requirements, release 2.0's records and the trial layouts (run 48 and its
+sign-off, run 49), with sessions of its own on copies of 2.0's and run 48's
+databases at SS and FF. Found as the text said: every one of 2.0's 979 SLVT
+cells stood on a path with at least +151.9 ps, and the nearest of them
+(``_23307_``, on ``position[0]`` to ``src_last``) keeps +79.5 ps in run 48
+without SLVT, so 2.1 meets +30 ps without any of 2.0's SLVT; sign-off's
+``rtl`` check proves every gate's enable (4,710 of 4,710 next states equal
+to the RTL); no synthesis gate stands on the always-on branch, and
+``spare_c06_flop_3`` is on it, 3.4 um from its four registers; the inputs
+give 74% of the idle power; run 49 reads 28.07 mW at peak, +54.8 ps of setup
+at SS and +8.75 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 54
+     - The spares are 568 of 19,376 synthesized cells, 2.93%, above the
+       plan's 2.7 to 2.9%, and the limit of 3% is 581 spares. One more
+       cluster of 21 (589 spares) would be 3.04%. The spare report prints
+       the share but never fails on it.
+     - medium
+     - The plan states that 2.1 keeps 2.0's 27 clusters, with 13 cells to
+       spare under the limit, and the report holds the share to 1 to 3%
+       (``--share-range``).
+     - ``make lp-spare-report-placed`` and ``lp-spare-report``;
+       ``lp-spare-report-fails`` (a netlist 600 cells short reads 3.03%)
+     - Fixed. Passes, 2.93%, runs 50 and 52
+   * - 55
+     - Read literally, a spare flop on every branch that holds registers
+       asks for one behind each of the 104 synthesis gates, which hold
+       2,394 registers: 672 spares, 3.47%. A spare flop on the root branch
+       clocks whenever the root gate is open, so a fix to a gated register
+       (``u_source.next_data`` behind ``clockgate$_22``) needs more than
+       the flop.
+     - medium
+     - A branch is the tree behind one of the RTL's four gates, as in 2.0.
+       The synthesis gates stand inside those branches, and the spare
+       report counts their registers for the branch in front of them. A fix
+       to a gated register takes a spare flop of its branch with its clock
+       pin moved onto the gate's output, or keeps it on the branch and holds
+       its value through a spare AO22 on the gate's enable net.
+     - ``make lp-spare-report`` (``--through-gates``)
+     - Fixed in the plan. Passes, runs 50 and 52
+   * - 56
+     - Run 48 keeps 6 SLVT cells, all on paths that keep +49 ps or more as
+       LVT: with the six in LVT, the block's worst setup goes from +54.84 to
+       +49.02 ps, and ``clockgate$_60/ENA`` from +109.7 to +70.2 ps. The
+       repair on global routes chose them when that enable read -5.5 ps on
+       the estimate, and the recovery never gives them back. A check that
+       only lists SLVT cells does not show whether they are needed.
+     - medium
+     - The ECO stage takes each SLVT cell back to LVT where the block keeps
+       35 ps on extracted wires (``FLOW_ECO_SLVT_BACK``), one cell at a time.
+     - The ECO stage's log; the own check ``slvt-share`` with its list
+     - Fixed. All six went back, 0 SLVT cells, run 50
+   * - 57
+     - The plan does not name the unit that draws most. ``u_cache`` draws
+       2.55 mW at peak in 2.0 and 2.38 mW in run 48, 37% of the standard
+       cells, and its logic rose from 0.93 to 1.01 mW. 1.51 mW of it is
+       ``arrive_line`` and ``refill_line``, which the RTL loads on every
+       cycle (0.78 mW), and ``refill_line``'s drivers to the banks' write
+       data (0.73 mW). Synthesis cannot gate them, and they draw because
+       the workload drives ``l2_rsp_data`` whether or not it is valid.
+     - low
+     - The plan names the cache's line registers and their drivers as the
+       floor that this release leaves, and says that the peak figure
+       depends on the workload's input data.
+     - ``make lp-power-breakdown``; sign-off's power
+     - Fixed in the plan
+   * - 58
+     - The plan's account of port-input hold is wrong. No port register is
+       gated (``in_data`` keeps its multiplexer, since its enable comes
+       late; ``arrive_line`` has no enable; ``cmd_word`` is on the root
+       branch), and their spread at FF barely moved (11.6 ps against
+       10.6 ps). The latency does count: the input delay is taken from the
+       reference register's early arrival and the capture from the late
+       one, with no common path credited, so the 5% derates on a longer
+       tree widen the gap (32.5 ps for ``in_data[5]`` at FF against 23.2 ps
+       in 2.0). Every port input keeps at least +15.9 ps at FF, and 177 of
+       the 767 port-input hold buffers are the route stage's padding for
+       coupling (0.047 mW at idle). The ``HB1xp67`` port buffer is no slower
+       than ``BUFx2`` at FF, so it gives hold nothing.
+     - medium
+     - The plan's section is rewritten from these figures. Repairing the
+       port inputs without the padding was not tried: the padding is what
+       keeps the block's hold at FF over 2.0's +7.7 ps, and idle power meets
+       its target without it.
+     - Sign-off hold at FF; ``make lp-hold-census``; the idle-power check
+     - Fixed in the plan. Padding left, as stated in the README
+   * - 59
+     - The plan puts the stopped tree's idle power in its RVT buffers'
+       leakage (0.021 mW). They leak 0.0053 mW, and 0.0185 mW is switching
+       in the always-on path, the clock's input buffer, the mux and nine
+       balancing buffers ahead of ``u_free_gate``.
+     - low
+     - The figures are corrected in the plan.
+     - ``make lp-power-breakdown``
+     - Fixed in the plan
+   * - 60
+     - Four of the expected figures miss run 48's: latency at SS 367.9 ps
+       (expected 380 to 420), skew 31.8 ps (15 to 30), the static drop on
+       VDD 0.84% (0.9 to 1.1%) and the spare share 2.93% (2.7 to 2.9%). None
+       is a limit.
+     - low
+     - The table is taken from run 48 and its sign-off.
+     - Run 50's sign-off
+     - Fixed in the plan
+   * - 61
+     - The synthesis netlist has the test enables of all 104 added gates on
+       one tie cell. In the layout all 108 gates trace to ``scan_en``, but
+       the last proof step and sign-off's ``equiv`` hold ``scan_en`` at 0,
+       so they would pass a layout that left one tied. Only the shift
+       simulations cover it, and the plan names neither.
+     - low
+     - The plan names the scan shift simulation and the floorplan check's
+       ``scan_enable`` item, which counts every gate's test enable on
+       ``scan_en``'s tree (4,830 = 4,722 flops and 108 gates); the check
+       now fails on a copy with ``clockgate$_1``'s test enable on a tie cell.
+     - ``make lp-flow-check`` and ``lp-flow-check-fails`` in CI; the own
+       check ``scan-shift``
+     - Fixed. Passes, and fails on the bad copy

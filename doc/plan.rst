@@ -2536,7 +2536,7 @@ to 48), with the breakdown of that stage against 2.0's at the same stage.
      - -1.72
      - +0.05
      - 615 tree buffers against 323, 50 ps more latency, four times the
-       scan-hop hold buffers; 11% fewer synthesized cells
+       scan-hop hold buffers; 13.6% fewer synthesized cells
    * - Setup repair only under the margin
      - -0.01
      - -0.06
@@ -2552,7 +2552,11 @@ to 48), with the breakdown of that stage against 2.0's at the same stage.
    * - Port buffers as ``HB1xp67`` delay cells
      - -0.06
      - -0.06
-     - the port paths about 20 ps slower, within their budgets
+     - the port paths a few ps slower at SS, within their budgets
+   * - SLVT taken back to LVT in the ECO stage where 35 ps holds
+     - 0
+     - -0.001
+     - setup about 6 ps lower
 
 Register clock gates
   Synthesis puts an ``ICGx1`` RVT gate in front of each group of 8 to 64
@@ -2574,9 +2578,11 @@ Setup repair only under the margin
 
 RVT tree buffers
   A stopped tree only leaks. With the register gates the tree has twice the
-  buffers, and in LVT they leaked 0.052 mW, most of what the tree drew at
-  idle. In RVT they leak 0.021 mW. The tree's latency at SS goes from 340 to
-  400 ps.
+  buffers, and in LVT they leaked 0.047 mW at idle. In RVT they leak
+  0.005 mW. The rest of what the clock buffers draw at idle, 0.016 mW, is the
+  always-on path that keeps switching: the clock's input buffer, the mux
+  and nine balancing buffers ahead of ``u_free_gate``. The tree's latency at
+  SS goes from about 340 to 370 ps at sign-off.
 
 Slack given back
   Synthesis chose LVT for 2,370 logic cells and 424 registers in the gated
@@ -2587,9 +2593,16 @@ Slack given back
 Port buffers as delay cells
   The inputs toggle while the unit idles, so each port buffer draws at idle
   as at peak. The smallest delay cell, ``HB1xp67``, draws about a third less
-  on each edge than ``BUFx2`` and adds delay that port-input hold would
-  otherwise take from hold buffers. Setup repair sizes up any port buffer
-  that a port budget cannot afford.
+  on each edge than ``BUFx2``. At FF it is no slower than ``BUFx2``, so it
+  gives port-input hold nothing. Setup repair sizes up any port buffer that
+  a port budget cannot afford.
+
+SLVT back to LVT
+  The repair on global routes chose 6 SLVT cells in run 48, when the enable
+  of ``clockgate$_60`` read -5.5 ps on the routes' estimate. On extracted
+  wires each keeps its path above the margin as LVT, so the ECO stage takes
+  each SLVT cell back to LVT where the block keeps 35 ps of setup, one at a
+  time.
 
 A measure dropped: the ``ICGx4`` LVT gates of run 43 (0.022 mW of leakage
 for 485 gates, against 0.0004 mW for 104 ``ICGx1`` RVT gates).
@@ -2598,20 +2611,49 @@ Tree depth, latency and port-input hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the register whose clock arrives nearest the
-mean arrival, so the tree's latency itself cancels out of a port register's
-hold. What a port-input path needs is the register's hold time at FF, the
-8 ps of uncertainty, and the amount by which its clock arrives after the
-reference register's. The register gates add a level in front of the gated
-registers, and many port registers are gated (the source buffer's load beat,
-the refill line), so those arrive after the mean. In 2.0 the port inputs took
-653 hold buffers. In 2.1 the delay-cell port buffers give part of the delay,
-and 767 remain (run 48). The RVT tree's extra latency (60 ps) adds nothing
-to them, and the registers' spread at the tree, 88 ps against 2.0's 54 ps
-with derates, is what sets them. The scan hops took 1,538 hold buffers
-against 2.0's 319, because the chains, stitched by place, run between gated
-and ungated registers whose clocks now lie further apart. They draw
-0.026 mW at peak, since each hangs on a register output, and nothing at
-idle.
+mean. A port-input path must cover the port register's hold time at FF, the
+8 ps of uncertainty, and the gap between the reference register's early
+clock arrival, from which the input delay counts, and the port register's
+late arrival, which captures. No common path is credited, so the 5% derates
+on the whole tree widen that gap as the tree deepens: for ``in_data[5]`` at
+FF it is 32.5 ps in run 48 against 23.2 ps in 2.0. The latency therefore
+counts, through the derates, where the spread of the port registers barely
+moved (11.6 ps at FF against 10.6 ps). No port register is gated:
+``in_data`` keeps its multiplexer, since its enable comes late,
+``arrive_line`` has no enable, and ``cmd_word`` stands on the root branch.
+
+2.0's port inputs took 653 hold buffers, and run 48's take 767. Every port
+input keeps at least +15.9 ps at FF, and 177 of the 767 buffers are the
+padding that the route stage adds to ends that meet hold narrowly. That
+padding is kept: it is what holds the block's hold at FF above 2.0's
++7.7 ps, and idle power meets its target with it. The 767 draw 0.137 mW at
+idle, a third of it. The scan hops took 1,538 hold buffers against 2.0's
+319, because the chains, stitched by place, run between gated and ungated
+registers whose clocks now lie further apart. They draw 0.026 mW at peak,
+since each hangs on a register output, and nothing at idle.
+
+Where the rest goes
+~~~~~~~~~~~~~~~~~~~
+
+The cache draws most: 2.38 mW at peak in run 48, 37% of the standard
+cells. 1.51 mW of it is ``arrive_line`` and ``refill_line``, which the RTL
+loads on every cycle (0.78 mW), and ``refill_line``'s drivers to the banks'
+write data (0.73 mW). Synthesis cannot gate registers without an enable,
+and they draw because the workload drives ``l2_rsp_data`` on every other
+cycle whether or not it is valid. They are the floor that this release
+leaves, and the peak figure depends on the workload's input data.
+
+Spare cells
+~~~~~~~~~~~
+
+2.1 keeps 2.0's recipe and 27 clusters, 568 spares. With 13.6% fewer
+synthesized cells they are 2.93% of them, 13 cells under the limit of 3%, so
+no cluster can be added, and the spare report holds the share to 1 to 3%. A
+branch is the tree behind one of the RTL's four gates, as in 2.0, and each
+has a spare flop within reach. The synthesis gates stand inside those
+branches. A fix to a gated register takes a spare flop of its branch with
+its clock pin moved onto the gate's output, or keeps it on the branch and
+holds its value through a spare ``AO22`` on the gate's enable.
 
 Equivalence
 ~~~~~~~~~~~
@@ -2622,10 +2664,19 @@ proof therefore runs in three steps: the RTL against 2.0's ungated netlist
 (1.4's first step, the same file), that netlist against the gated one
 register by register, with each gate read as the enable of its registers,
 and the gated netlist against the layout's, without the spares. Sign-off's
-``rtl`` and ``equiv`` checks prove the gated netlist on their own.
+``rtl`` and ``equiv`` checks prove the gated netlist on their own. Every
+proof holds ``scan_en`` at 0, so none shows that a gate's test enable
+reaches ``scan_en``. The scan shift simulation (every register shifts
+through every chain) and the floorplan check's ``scan_enable`` item, which
+counts each gate's test enable on ``scan_en``'s tree, cover that.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
+
+The ranges are those of run 48 and its sign-off (run 49), with the ECO
+stage's SLVT step added. The utilization at the start of placement is
+63 +- 1%: the smaller netlist in 2.0's slot, which misses the requirements'
+54% as 2.0 does.
 
 .. list-table::
    :header-rows: 1
@@ -2637,11 +2688,11 @@ Expected figures
      - Limit or target
    * - Peak power (mW)
      - 29.93
-     - 27.8 to 28.3
+     - 27.9 to 28.2
      - 29.1
    * - Standard cells at peak, at idle (mW)
      - 8.16, 0.57
-     - 6.1 to 6.5, 0.37 to 0.43
+     - 6.2 to 6.4, 0.38 to 0.42
      - idle 0.466
    * - Standard-cell leakage (mW)
      - 0.123
@@ -2649,37 +2700,41 @@ Expected figures
      - 0.077
    * - Idle ratio
      - 6.87%
-     - 6.0 to 7.0%
+     - 6.0 to 6.6%
      - 15%
    * - Setup at SS (ps)
      - +134.4
-     - +40 to +65
+     - +45 to +55
      - +30
    * - Hold at SS and FF (ps)
      - +27.4, +7.7
-     - +20 to +30, +7.7 to +10
+     - +25 to +30, +7.7 to +10
      - 0, +7.7
    * - SLVT cells
      - 980 (3.61%)
-     - under 20
+     - 0 to 6
      - on needed paths
    * - Hold buffers
      - 1,560
-     - 2,600 to 3,000
+     - 2,700 to 2,900
      -
    * - Clock latency, skew at SS (ps)
      - 263, 19.1
-     - 380 to 420, 15 to 30
+     - 360 to 380, 25 to 35
      -
    * - Port register spread at SS (ps)
      - 13.0
-     - 10 to 30
+     - 12 to 20
      - 55.5
    * - IR at peak, VDD and VSS
      - 1.08%, 1.02%
-     - 0.9 to 1.1%
+     - 0.8 to 1.1%
      - 2.4%
    * - Spare cells
      - 568, 2.53%
-     - 560 to 580, 2.7 to 2.9%
+     - 568, 2.93%
      - 1 to 3%
+   * - Utilization at the start of placement
+     - 64.81%
+     - 63 +- 1%
+     -
