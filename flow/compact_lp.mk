@@ -150,8 +150,13 @@ $(LP_PARASITICS)/SS.spef $(LP_PARASITICS)/TT.spef $(LP_PARASITICS)/FF.spef &: $(
 	signoff run $(LP_CONFIG) --only parasitics --out $(LP)/signoff-parasitics
 
 $(LP_FLOW)/views.sum: $(LP_FLOW)/final.odb $(LP_PARASITICS)/SS.spef $(LP_PARASITICS)/TT.spef \
-  $(LP_PARASITICS)/FF.spef $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl $(PNR_VIEWS_SETUP) FORCE
+  $(LP_PARASITICS)/FF.spef $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc flow/views.tcl $(PNR_VIEWS_SETUP) \
+  flow/compact_lp.mk FORCE
 	$(content_stamp)
+
+# The abstract reserves 2.0's implant layers, SLVT among them, so that 2.1
+# drops into 2.0's slot with the same abstract although it has no SLVT cell.
+LP_VIEW_IMPLANTS := LVTN LVTP RVTN RVTP SLVTN SLVTP
 
 # Run one session of the views script on release 2.1
 # $(1) step: a mode, or a corner alone
@@ -159,6 +164,7 @@ define lp_views
 	@echo "== release 2.1 views $(1)"
 	@mkdir -p $(LP_HANDOFF)
 	@VIEW_STEP=$(1) HANDOFF=$(LP_HANDOFF) VIEW_PARASITICS=$(LP_PARASITICS) FLOW_RESULTS=$(LP_FLOW) FLOW_SDC=$(FLOW_SDC) \
+	  VIEW_IMPLANT_LAYERS='$(LP_VIEW_IMPLANTS)' \
 	  $(PNR) flow/views.tcl > $(LP_FLOW)/views_$(1).log 2>&1 || { tail -20 $(LP_FLOW)/views_$(1).log; exit 1; }
 endef
 
@@ -196,6 +202,11 @@ LP_OWN_VARS = OWN=$(LP)/checks-own OWN_FLOW=$(LP_FLOW) OWN_LAYOUT=$(LP_FLOW)/fin
 
 lp-own-checks: $(ECO2_SRC)/patched
 	@make --no-print-directory own-checks $(LP_OWN_VARS)
+
+# Show that each own check fails on its bad input, the idle and leakage limits included
+.PHONY: lp-own-checks-fails
+lp-own-checks-fails: $(ECO2_SRC)/patched
+	@make --no-print-directory own-checks-fails $(LP_OWN_VARS)
 
 # The views check on release 2.1, with its abstract compared to 2.0's
 lp-views-check:

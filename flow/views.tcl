@@ -163,6 +163,36 @@ if {$step eq "func"} {
     error "views: the abstract has no whole-die M9 obstruction to replace"
   }
   set text [string map [list $old_m9 "    LAYER M9 ;\n[join $obstructions "\n"]\n"] $text]
+
+  # Reserve the slot's implant layers
+  # VIEW_IMPLANT_LAYERS: the abstract covers each implant layer that the cells
+  # use. A release that drops into another's slot lists that slot's layers, so
+  # that its abstract keeps them whether or not its own cells use each one
+  # (release 2.1 has no SLVT cell, 2.0's slot reserves SLVT).
+  if {[info exists ::env(VIEW_IMPLANT_LAYERS)]} {
+    set implants {LVTN LVTP RVTN RVTP SLVTN SLVTP}
+    set obs_start [string first "  OBS\n" $text]
+    if {$obs_start < 0} {
+      error "views: the abstract has no obstructions"
+    }
+    set position [expr {$obs_start + 6}]
+    set end $position
+    while {[regexp {^    LAYER (\S+) ;\n     RECT [^\n]*\n} [string range $text $end end] whole layer]} {
+      if {$layer ni $implants} {
+        break
+      }
+      incr end [string length $whole]
+    }
+    set reserved {}
+    foreach layer $::env(VIEW_IMPLANT_LAYERS) {
+      if {$layer ni $implants} {
+        error "views: $layer is no implant layer"
+      }
+      append reserved "    LAYER $layer ;\n$die_rect\n"
+    }
+    set text "[string range $text 0 [expr {$position - 1}]]$reserved[string range $text $end end]"
+    puts "views: implant layers of the slot reserved: $::env(VIEW_IMPLANT_LAYERS)"
+  }
   set file [open $handoff/$design.lef w]
   puts -nonewline $file $text
   close $file
