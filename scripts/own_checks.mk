@@ -249,15 +249,15 @@ idle-power: idle-power-activity
 idle-power-fails: $(if $(wildcard $(OWN_POWER)/peak.saif),,idle-power-activity)
 	@echo "== idle power with the idle window placed over the peak window"
 	$(call expect_failure,$(OWN_MAKE) idle-power-run-wrong,$(OWN)/power-fails/power.log,power: FAIL)
-
-.PHONY: idle-power-run-wrong
-idle-power-run-wrong:
-	$(call power_run,$(OWN_POWER)/peak.saif,$(OWN_POWER)/peak.saif,$(OWN)/power-fails,$(OWN_FAILS_FIGURES))
 ifneq ($(OWN_LEAKAGE_LIMIT_MW),)
 	@echo "== leakage of a layout with half its cells in SLVT"
 	$(call need_inputs,$(OWN)/slvt-fails/many_slvt.def)
 	$(call expect_failure,$(OWN_MAKE) idle-power-run-leaky OWN_DEF=$(OWN)/slvt-fails/many_slvt.def,$(OWN)/power-leaky/power.log,power: FAIL$(comma) leakage)
 endif
+
+.PHONY: idle-power-run-wrong
+idle-power-run-wrong:
+	$(call power_run,$(OWN_POWER)/peak.saif,$(OWN_POWER)/peak.saif,$(OWN)/power-fails,$(OWN_FAILS_FIGURES))
 
 .PHONY: idle-power-run-leaky
 idle-power-run-leaky:
