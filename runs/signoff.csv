@@ -56,6 +56,25 @@ cmp_unit_compact,setup_slack_ns,0.134439
 cmp_unit_compact,synth_cells,22423
 cmp_unit_compact,timed_endpoints,26198
 cmp_unit_compact,wire_length_um,220641
+cmp_unit_compact_lp,bench_cycles,38782
+cmp_unit_compact_lp,bench_expand_symbols_per_lane_cycle,0.25
+cmp_unit_compact_lp,bench_idle_end_ns,43126.1
+cmp_unit_compact_lp,bench_idle_start_ns,40923.3
+cmp_unit_compact_lp,bench_peak_end_ns,40544.1
+cmp_unit_compact_lp,bench_peak_start_ns,36296.2
+cmp_unit_compact_lp,bench_walk_cycles_per_step,3
+cmp_unit_compact_lp,cell_area_um2,3686.57
+cmp_unit_compact_lp,core_area_um2,16179.6
+cmp_unit_compact_lp,die_area_um2,17321.5
+cmp_unit_compact_lp,excepted_endpoints,0
+cmp_unit_compact_lp,exceptions,3
+cmp_unit_compact_lp,hold_slack_ns,0.008751
+cmp_unit_compact_lp,period_ns,1.111
+cmp_unit_compact_lp,power_mw,28.0647
+cmp_unit_compact_lp,setup_slack_ns,0.045825
+cmp_unit_compact_lp,synth_cells,19376
+cmp_unit_compact_lp,timed_endpoints,26510
+cmp_unit_compact_lp,wire_length_um,206631
 cmp_unit_eco1,bench_cycles,38782
 cmp_unit_eco1,bench_expand_symbols_per_lane_cycle,0.25
 cmp_unit_eco1,bench_idle_end_ns,43126.1
