@@ -473,6 +473,141 @@ that setting off, as sign-off times them, and agree with the block's sign-off
 within 0.6 ps in every group at SS and FF. Every release's views are written
 so from release 2.0's work on.
 
+Release 2.1: the power recovery
+-------------------------------
+
+Release 2.1 is release 2.0's function with 1.9 mW less peak power. It drops
+into 2.0's slot in the core unchanged: the outline, pins, supply pins, bumps,
+grid and abstract are 2.0's, and the abstract is byte-identical to 2.0's. It
+reserves the SLVT implant layers, as 2.0's does, although 2.1 has no SLVT
+cell. The ports, budgets, formats, status codes and record fields are 1.4's.
+Synthesis gates 104 groups of 8 to 64 registers that share an enable, and
+the layout is new from placement on.
+
+* Power at SS (sign-off, runs 38 and 50, and the idle-power check):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 50 25 25
+
+     * - Figure
+       - 2.0
+       - 2.1
+     * - Peak power, with the macros' 21.4 mW
+       - 29.93 mW
+       - 28.06 mW
+     * - Standard cells at peak, at idle (the block's own extraction)
+       - 8.423, 0.578 mW
+       - 6.485, 0.400 mW
+     * - Idle ratio
+       - 6.87%
+       - 6.16%
+     * - Leakage
+       - 0.125 mW
+       - 0.066 mW
+     * - Static drop at peak, VDD and VSS
+       - 1.08% (6.8 mV), 1.02% (6.4 mV)
+       - 0.84% (5.3 mV), 1.01% (6.3 mV)
+
+  The IR maps are in ``build/handoff-2.1/``. The worst VSS square is 2.0's,
+  at (150, 22) um over way 1's bank 2. The worst VDD square moved from
+  (106, 76) um, where 2.0's staging clock buffers stood, to (150, 64) um.
+* The clock arrives later: 368 ps at SS against 263 ps, with 31.8 ps of
+  skew against 19.1 ps, since the tree of RVT buffers has a level more in
+  front of each gated group. The reference register of the port budgets
+  clocks at 335.1 to 400.2 ps at SS (early, late) and 177.2 to 209.1 ps at FF.
+  The budgets count from it, as in 2.0, so a top that balanced its tree to
+  2.0's views must take 2.1's Liberty views, whose arcs hold the later
+  clock.
+* The 104 register gates take ``scan_en`` on their test enable, so every
+  register shifts, and ``scan_en`` keeps +9,011.7 ps of setup and +55.0 ps of
+  hold at SS. The 4,722 flops stand in chains of 590 and 591 flops, as in 2.0,
+  but in another order, so test patterns of 2.0 do not fit.
+* The spares are 2.0's recipe in 2.0's 27 clusters, at the same places, with
+  ``spare_c06_flop_3`` on the always-on branch. A fix to a register behind a
+  register gate takes a spare flop of its branch with its clock pin moved to
+  the gate's output, or holds its value through a spare ``AO22`` on the
+  gate's enable.
+* Hold at FF keeps +8.75 ps with 2,815 hold buffers: 767 on port inputs,
+  1,538 on scan hops, 11 on SRAM inputs and 499 elsewhere (2.0: 653, 319, 19
+  and 569).
+
+``make handoff`` builds the 2.1 views into ``build/handoff-2.1/``. Their port
+timing, read by ``make lp-views-check`` against run 50's sign-off (18 of 18
+items pass), and 2.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 12 12 14 19 19
+
+   * - Corner
+     - Group
+     - Setup (ps), 2.1 / 2.0
+     - Hold (ps), 2.1 / 2.0
+     - Clock to output (ps), 2.1 / 2.0
+     - Setup slack, view / sign-off (ps)
+     - Hold slack, view / sign-off (ps)
+   * - SS
+     - West inputs
+     - 152.6 / 256.6
+     - 282.4 / 184.3
+     -
+     - +127.9 / +127.7
+     - +36.7 / +37.0
+   * - SS
+     - West outputs
+     -
+     -
+     - 631.2 / 539.0
+     - +435.7 / +436.4
+     - +119.1 / +118.9
+   * - SS
+     - L2 inputs
+     - -62.7 / -9.1
+     - 252.9 / 167.9
+     -
+     - +142.6 / +142.4
+     - +66.8 / +67.1
+   * - SS
+     - L2 outputs
+     -
+     -
+     - 659.5 / 554.1
+     - +257.5 / +258.2
+     - +137.6 / +137.7
+   * - FF
+     - West inputs
+     - 72.9 / 114.1
+     - 150.5 / 107.3
+     -
+     - +396.7 / +396.4
+     - +15.8 / +15.9
+   * - FF
+     - West outputs
+     -
+     -
+     - 233.4 / 193.5
+     - +562.5 / +563.2
+     - +51.8 / +51.8
+   * - FF
+     - L2 inputs
+     - -52.1 / -29.9
+     - 140.6 / 105.3
+     -
+     - +321.5 / +321.2
+     - +24.6 / +24.7
+   * - FF
+     - L2 outputs
+     -
+     -
+     - 247.0 / 195.1
+     - +398.0 / +398.7
+     - +65.4 / +65.4
+
+The inputs' hold and the outputs' clock to output grow by about the later
+clock, and the inputs' setup shrinks by about as much. The west inputs' worst
+setup is again ``rst_n``'s path into the target buffer's strobe registers.
+
 Hand-off views
 --------------
 

@@ -46,3 +46,5 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 46_lp_recover_no_slvt,2026-12-21,4e51356,final,51.7,0,9.1,0,0,,"SLVT barred in the recovery: leakage 0.079 mW, since the repair after the RVT tree sized all cells together and took 610 to SLVT; flow extraction"
 47_lp_few_cells_cts,2026-12-21,4e51356,final,47.2,0,9.0,0,0,,"repair after the tree kept to paths under its margin: 4 SLVT cells, leakage 0.065 mW, idle 0.463 mW with the port buffers BUFx2 again; flow extraction"
 48_lp_port_buffers,2026-12-21,4e51356,final,48.4,0,9.2,0,0,,"port buffers as HB1xp67: 6.391 mW peak, 0.399 idle, leakage 0.066 mW, 6 SLVT cells, 2,815 hold buffers; flow extraction; went to sign-off as run 49"
+49_lp_trial_signoff,2026-12-21,4e51356,signoff,54.8,0,8.75,0,0,3686.6,"sign-off of run 48's layout: 28 passed, only record failed (no row yet); 28.07 mW against the goal of 29.1; the review found its 6 SLVT cells not needed"
+50_lp_record,2026-12-22,8253a1f,signoff,45.8,0,8.75,0,0,3686.6,"release 2.1's layout (SLVT taken back to LVT in the ECO stage), signoff --record: SIGNOFF PASS, 28 passed, 19 figures for cmp_unit_compact_lp; 28.06 mW, leakage 0.066 mW, idle 0.400 mW (own check), 0 SLVT, 2,815 hold buffers; 25 min 22 s"
