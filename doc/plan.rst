@@ -2738,3 +2738,15 @@ stage's SLVT step added. The utilization at the start of placement is
      - 64.81%
      - 63 +- 1%
      -
+
+Result
+~~~~~~
+
+Release 2.1 (run 50) draws 28.06 mW at peak, against the goal of 29.1 mW
+and 2.0's 29.93 mW: its standard cells draw 6.30 mW, 23% less than 2.0's
+8.18 mW. By its own checks it draws 0.400 mW at idle (at most 0.466) and
+leaks 0.066 mW (at most 0.077), with no SLVT cell. It keeps +45.8 ps of
+setup at SS and +8.75 ps of hold at FF, and its abstract is byte-identical
+to 2.0's. Every figure fell in its expected range. Setup lies at the low
+end, since taking the SLVT cells back cost 9 ps.
+Runs 43 to 48 give the trials, and runs 49 and 50 the sign-off.
