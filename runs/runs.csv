@@ -48,3 +48,5 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 48_lp_port_buffers,2026-12-21,4e51356,final,48.4,0,9.2,0,0,,"port buffers as HB1xp67: 6.391 mW peak, 0.399 idle, leakage 0.066 mW, 6 SLVT cells, 2,815 hold buffers; flow extraction; went to sign-off as run 49"
 49_lp_trial_signoff,2026-12-21,4e51356,signoff,54.8,0,8.75,0,0,3686.6,"sign-off of run 48's layout: 28 passed, only record failed (no row yet); 28.07 mW against the goal of 29.1; the review found its 6 SLVT cells not needed"
 50_lp_record,2026-12-22,8253a1f,signoff,45.8,0,8.75,0,0,3686.6,"release 2.1's layout (SLVT taken back to LVT in the ECO stage), signoff --record: SIGNOFF PASS, 28 passed, 19 figures for cmp_unit_compact_lp; 28.06 mW, leakage 0.066 mW, idle 0.400 mW (own check), 0 SLVT, 2,815 hold buffers; 25 min 22 s"
+51_lp_release,2026-12-22,d7800ee,signoff,45.8,0,8.75,0,0,3686.6,"signoff --release on release 2.1's configuration: SIGNOFF PASS with nothing open, 29 passed, record 21 of 21; 32 min 52 s beside run 52"
+52_lp_clean_release,2026-12-22,d7800ee,signoff,45.8,0,8.75,0,0,3686.6,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29), 1.2 (28), 1.3 (28), 1.4 (29), 2.0 (28) and 2.1 (28), records 21 of 21; own checks, spare reports, mask list, views checks and equivalence pass; final DEFs of 1.0 to 1.4 match run 32's MD5 sums, 2.0's run 38's, 2.1's run 50's; 168 min 36 s in three lanes of 5 cores"

@@ -8,7 +8,38 @@ an expansion dictionary through a private two-way cache of 16 KB, and streams th
 block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: about
 23,000 standard cells around 12 SRAM macros, with four expansion lanes.
 
-This is **release 2.0**, the **compact derivative**: release 1.4's function at
+This is **release 2.1**, the **power recovery** of the compact derivative:
+release 2.0's function, slot, pins and grid, drawing **28.06 mW at peak
+against 2.0's 29.93 mW** (the specification's goal is at most 29.1 mW), with
+the standard cells at 6.30 mW against 8.18 mW. **2.1 drops into 2.0's slot in
+the core unchanged**: its abstract is byte-identical to 2.0's, and the ports,
+budgets and rules are 1.4's ([doc/integration.rst](doc/integration.rst),
+*Release 2.1*). The RTL is 2.0's; synthesis now puts a clock gate in front of
+each of 104 groups of 8 to 64 registers that share an enable (2,394 of the
+4,640 registers), and the layout is new from placement on, with a tree of RVT
+buffers, delay cells as port buffers, setup repairs that change only failing
+paths, and the slack above 35 ps given back for power (the plan's section
+*Power recovery*). By its own checks it draws 0.400 mW at idle (2.0: 0.578)
+and leaks 0.066 mW (2.0: 0.125), with no SLVT cell, and keeps +45.8 ps of
+setup at SS and +8.75 ps of hold at FF. The release has its own build folder
+(`build/compact_lp`), make targets (`make lp-*`, in `flow/compact_lp.mk`) and
+sign-off configuration, `signoff/cmp_unit_compact_lp.toml`, which includes the
+specification's limits for it. Run 42 gives the power breakdown of 1.4 and
+2.0, runs 43 to 48 the trials, and runs 49 and 50 the layout; `signoff run
+signoff/cmp_unit_compact_lp.toml --release` passes with nothing open on
+d7800ee (run 51), and `make signoff` from a clean checkout signs off all
+seven releases (run 52).
+
+![Release 2.1 placed](doc/images/placed_2.1.png)
+
+The picture above shows 2.1 placed (`make lp-picture`, reduced to 64
+colours), in 2.0's floorplan. [Its congestion map](doc/images/congestion_2.1.png)
+(`make lp-congestion-map`) reads the tag channel at 80.7% on average at global
+route, against 81.7% in 2.0: the new placement did not move cells out of it
+(678 against 668 um2 of cells), and the wire is 6.4% shorter because the
+netlist is smaller ([runs/49_lp_signoff.rst](runs/49_lp_signoff.rst)).
+
+Release 2.0 is the **compact derivative**: release 1.4's function at
 900 MHz laid out anew in a slot 15% smaller, **161.19 x 107.46 um (17,321.5
 um2, against 20,407.3 um2)**, for a core floorplan that has less room for the
 unit. **2.0 needs a new slot in the core**: its outline, pin positions, supply
@@ -97,6 +128,7 @@ them (244 cells, 0.92%), as the plan's section on the speed grade and runs 18 to
 | 1.3 | 1.1 laid out anew with spare cells for metal-only fixes | 740b1df | run 29 (`--release`), run 30 (clean `make signoff`) |
 | 1.4 | 1.3 with ECO 2, a pulse on `int_req`, in the metal and via layers alone (masks M1 to M6, V1 to V5) | 423bc0a | run 33 (`--release`), run 34 (clean `make signoff`) |
 | 2.0 | 1.4's function in a new slot 15% smaller, with new spare cells; needs a new slot in the core | 1cccd27 | run 40 (`--release`), run 41 (clean `make signoff`) |
+| 2.1 | 2.0 with its power recovered: register groups gated by synthesis, 28.06 mW at peak; drops into 2.0's slot | d7800ee | run 51 (`--release`), run 52 (clean `make signoff`) |
 
 Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
 requests that an operation sent, in bits 10:0 of the completion record
@@ -111,12 +143,13 @@ patches in [eco2/](eco2/) after ECO 1's, to a copy of its own
 
 `rtl/`, the constraints and sign-off configurations of 1.0 and 1.1, and the
 defaults of the layout scripts are as released, so make still rebuilds the
-databases of 1.0 to 1.4 byte for byte, and `make signoff` signs off all six
+databases of 1.0 to 2.0 byte for byte, and `make signoff` signs off all seven
 releases (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make
-signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`). The layout scripts that the grade, 1.3 and 2.0 share with 1.0 gained
-settings whose defaults are 1.0's values (`FLOW_SETTINGS` in `flow/flow.mk`); the
-settings of the grade, of 1.3 and of 2.0, each with its reason, are in `flow/grade.mk`,
-`flow/spare.mk` and `flow/compact.mk`. Of what 1.0 signs off, only the testbench's `review` step changed
+signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`). The
+layout scripts that the grade, 1.3, 2.0 and 2.1 share with 1.0 gained settings
+whose defaults are 1.0's values (`FLOW_SETTINGS` in `flow/flow.mk`); the
+settings of the grade, of 1.3, of 2.0 and of 2.1, each with its reason, are in
+`flow/grade.mk`, `flow/spare.mk`, `flow/compact.mk` and `flow/compact_lp.mk`. Of what 1.0 signs off, only the testbench's `review` step changed
 after 07da127, so that it fills its target on every seed.
 
 ![ECO 2 on release 1.3: the used spares and the new wires](doc/images/eco2_c16.png)
@@ -154,7 +187,8 @@ L2 port. It is generated by `make flow-picture` (`flow/picture.tcl`) and reduced
 (`make flow-picture-routed`), and [ECO 1's cells](doc/images/eco1.png) by
 `make eco1-picture`.
 
-The peak-load IR maps of release 2.0 on [VDD](doc/images/ir_VDD_2.0.png) and
+The peak-load IR maps of release 2.1 on [VDD](doc/images/ir_VDD_2.1.png) and
+[VSS](doc/images/ir_VSS_2.1.png) (worst 5.3 and 6.3 mV, run 50), of release 2.0 on [VDD](doc/images/ir_VDD_2.0.png) and
 [VSS](doc/images/ir_VSS_2.0.png) (worst 6.8 and 6.4 mV, run 38), of release 1.2 on [VDD](doc/images/ir_VDD_1ghz.png) and
 [VSS](doc/images/ir_VSS_1ghz.png), and of release 1.0 on [VDD](doc/images/ir_VDD.png)
 and [VSS](doc/images/ir_VSS.png), are generated by `flow/ir_map.py` from the sign-off
@@ -172,36 +206,36 @@ Every figure below comes from a recorded run in [runs/](runs/). Run 11 is the
 whole sign-off run of the 1.0 layout, run 14 that of the 1.1 layout (`make
 signoff-eco1`), run 22 that of the 1.2 layout (`make signoff-1.2`) and run 27
 that of the 1.3 layout, run 31 that of the 1.4 layout (`make signoff-1.4`), run 38
-that of the 2.0 layout (`make signoff-2.0`), and
-the project's own checks passed on each. Later runs repeat their figures (runs 12
+that of the 2.0 layout (`make signoff-2.0`), run 50 that of the 2.1 layout
+(`make signoff-2.1`), and the project's own checks passed on each. Later runs repeat their figures (runs 12
 and 13 for 1.0, 15 to 17 for 1.1, 23 to 25 for 1.2, 28 to 30 for 1.3, 32 to 34
-for 1.4, 39 to 41 for 2.0). The grade's targets are the
+for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1). The grade's targets are the
 1.0 targets at a 1.0 ns clock; where a target's figure differs, the grade's is
 given in its column.
 
-| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) | Release 2.0, compact (run 38) |
-|---|---|---|---|---|---|---|
-| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 | WNS +134.4 ps, TNS 0 |
-| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.4 ps at SS, +7.7 ps at FF |
-| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun | setup +9,025 ps at SS, hold +7.7 ps at FF; `scan_en` +9,103 ps setup, +32.1 ps hold at SS, +19.0 ps at FF (router's extraction) |
-| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass | pass |
-| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps | 13.0 ps; skew 19.1 ps, latency 263 ps |
-| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both | both |
-| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted | 161.19 x 107.46 um die (17,321.5 um2, at most 17,347); **the 54% is not met: 64.81%** with the spares counted, since the slot can't hold 54% |
-| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 | M2 to M7 |
-| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% | 3.61% |
-| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.08% (6.8 mV) on VDD, 1.02% (6.4 mV) on VSS at 29.9 mW |
-| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) | 6.87% (0.578 of 8.423 mW) |
-| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
-| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
-| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use | 22,423 (1.4's netlist) and 568 spare cells |
-| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% | 99.4% and 98.9% |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same | the same |
-| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |  |
-| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |  |
-| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left | 568 spares (2.53%) in 27 clusters; reach at most 26.5 um, the 52 registers in the channels' mouths within 13.2 um; a spare flop on each branch with registers, the always-on one included; a new slot; views check 17 of 17 |
-| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |  |
+| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) | Release 2.0, compact (run 38) | Release 2.1, power recovery (run 50) |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 | WNS +134.4 ps, TNS 0 | WNS +45.8 ps, TNS 0 (the release keeps at least +30 ps) |
+| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.4 ps at SS, +7.7 ps at FF | +27.1 ps at SS, +8.75 ps at FF (the release keeps at least +7.7 ps at FF) |
+| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun | setup +9,025 ps at SS, hold +7.7 ps at FF; `scan_en` +9,103 ps setup, +32.1 ps hold at SS, +19.0 ps at FF (router's extraction) | setup +8,935 ps at SS, hold +8.75 ps at FF; `scan_en` +9,012 ps setup, +55.0 ps hold at SS, +27.3 ps at FF (router's extraction), the 104 register gates among its loads |
+| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass | pass | pass |
+| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps | 13.0 ps; skew 19.1 ps, latency 263 ps | 16.8 ps; skew 31.8 ps, latency 368 ps |
+| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both | both | both |
+| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted | 161.19 x 107.46 um die (17,321.5 um2, at most 17,347); **the 54% is not met: 64.81%** with the spares counted, since the slot can't hold 54% | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted |
+| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 | M2 to M7 | M2 to M7 |
+| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% | 3.61% | 0% (no SLVT cell) |
+| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.08% (6.8 mV) on VDD, 1.02% (6.4 mV) on VSS at 29.9 mW | 0.84% (5.3 mV) on VDD, 1.01% (6.3 mV) on VSS at 28.1 mW |
+| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) | 6.87% (0.578 of 8.423 mW) | 6.16% (0.400 of 6.485 mW); at most 0.466 mW and leakage at most 0.077 mW for 2.1: 0.400 and 0.066 mW |
+| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
+| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
+| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use | 22,423 (1.4's netlist) and 568 spare cells | 19,376 (2.0's RTL with 104 register gates from synthesis) and 568 spare cells |
+| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same | the same | the same |
+| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |  |  |
+| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |  |  |
+| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left | 568 spares (2.53%) in 27 clusters; reach at most 26.5 um, the 52 registers in the channels' mouths within 13.2 um; a spare flop on each branch with registers, the always-on one included; a new slot; views check 17 of 17 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.0 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 18 of 18 |
+| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |  |  |
 
 The SRAM views are abstracts with typical-only timing and no characterized
 power, so every timing, power and IR figure that rests on them is an estimate;
@@ -212,6 +246,48 @@ and has not changed since; the RTL of releases 1.1, 1.2 and 1.3 is that RTL with
 `eco/rtl.patch` and then `eco2/rtl.patch` applied.
 
 ## Closed and open
+
+Closed for release 2.1, each with its run:
+
+- A scripted power breakdown (`make power-breakdown`, `scripts/power_breakdown.tcl`)
+  sums each instance's power at SS in the workload's peak and idle windows
+  into the clock tree, the registers' clock pins and data, logic by unit,
+  hold buffers by place, port buffers, spares and taps, with leakage by
+  threshold, and fails on a layout without activity (run 42). In 2.0 the
+  clock network drew 63% of the standard cells' 8.16 mW, and the inputs,
+  which toggle while the unit idles, most of the idle power.
+- The plan's section *Power recovery* chose the measures from it, each with
+  its saving and cost, and traced 2.0's SLVT to the repair before detailed
+  routing, which sized every cell together on paths that met. Its review
+  found eight faults ([doc/design_review.rst](doc/design_review.rst), rows
+  54 to 61), fixed in the plan, the flow or the checks.
+- The measures were judged at the tree and on full trial layouts, and two
+  were dropped (the gates of 3 to 6 registers that synthesis chose alone,
+  sized up or not), runs 43 to 48.
+- 2.1 signs off with 28.06 mW at peak against the goal of 29.1 mW, +45.8 ps
+  of setup kept at SS and +8.75 ps of hold at FF, which are goals of its
+  configuration (run 50). Its own checks hold idle power (0.400 mW) and
+  leakage (0.066 mW) to 1.4's figures and fail on bad inputs; it has no SLVT
+  cell.
+- 2.1 is equal to the RTL in sign-off's `equiv` and `rtl` checks and in the
+  three steps of `make equiv-lp`, whose second step fails on a moved gate
+  enable ([tools/README.rst](tools/README.rst)).
+- The views check passes 18 of 18 with the abstract byte-identical to 2.0's,
+  and the spare report, the floorplan check and both their bad inputs pass
+  and fail as they must (run 50).
+- The record was renewed in a run of its own (run 50), and `signoff run
+  signoff/cmp_unit_compact_lp.toml --release` gave SIGNOFF PASS with nothing
+  open on d7800ee (run 51). `make signoff` from one clean checkout rebuilt and
+  signed off all seven releases (run 52).
+- 2.0's 88 uncounted router findings are traced: the odd staging macro stood
+  0.018 um from its bank, so its M4 supply stripes came 0.066 um from the
+  bank's M4 obstruction, under the 0.072 um rule. The GDS does not carry
+  them, since the macros are empty cells there. The floorplan can now step
+  the macro one track pitch further (`FLOW_STAGING_BANK_GAP`), which 2.1 does
+  and 2.0 keeps off, so 2.0's DEF is byte for byte (runs/49_lp_signoff.rst).
+- `make signoff` now runs three lanes of sign-off runs on 5 cores each, which
+  fit the machine's 15 cores (`nproc`), with the count pinned so that the
+  runs repeat: the load stayed at 13 to 15 (run 52).
 
 Closed for release 2.0, each with its run:
 
@@ -350,6 +426,40 @@ findings, each with its run:
 
 Open points and known weaknesses (nothing is on the pending list):
 
+- 2.1 misses the requirements' 54% utilization at the start of placement, as
+  2.0 does: 63.20% with the spares counted, in 2.0's slot. Its floorplan and
+  own utilization checks hold it to the plan's 63 +- 1%.
+- 2.1's clock arrives later than 2.0's (368 against 263 ps at SS, skew 31.8
+  against 19.1 ps): the register gates add a level and the tree is RVT. A top
+  that balanced its tree to 2.0's views must take 2.1's, whose input hold and
+  clock-to-output times grow by about 100 ps ([doc/integration.rst](doc/integration.rst)).
+- 2.1 has 2,815 hold buffers against 2.0's 1,560: the scan hops took 1,538,
+  since the chains, stitched by place, run between gated and ungated registers
+  whose clocks now lie further apart, and the port inputs 767, 177 of them the
+  route stage's padding for coupling. Repairing the port inputs without the
+  padding was not tried: it is what keeps hold at FF over 2.0's +7.7 ps, and
+  idle power meets its target with it (review row 58). Ordering the chains by
+  clock group was not tried either.
+- 2.1's peak figure depends on the workload's input data: the cache's line
+  registers, which the RTL loads on every cycle, and their drivers draw
+  1.51 mW because the testbench drives `l2_rsp_data` on every other cycle
+  whether or not it is valid (review row 57).
+- eqcheck did not decide the proof from the RTL straight to 2.1's gated
+  netlist (three forms, each undecided after 8 to 15 minutes), so the
+  project's proof runs through 2.0's ungated netlist. Every proof holds
+  `scan_en` at 0; the scan shift check and the floorplan check's
+  `scan_enable` item cover the gates' test enables.
+- `make signoff` takes 2 h 49 min for the seven releases (run 52, against
+  112 min for six in run 41), because 1.4, 2.0 and 2.1 share a lane (138
+  min) for their common first proof folder, while the other two lanes end
+  after 75 minutes. A fourth lane with 2.1's first proof in a folder of its
+  own would shorten it.
+- 2.1's spares are 2.93% of the synthesized cells, 13 cells under the 3%
+  limit, so no cluster can be added without taking one away.
+- A fix to a register behind one of 2.1's register gates needs either a spare
+  flop's clock pin moved to the gate's output or a spare AO22 on the gate's
+  enable; neither was tried.
+
 - 2.0 misses the requirements' 54% utilization at the start of placement:
   the macros and scan-replaced cells need a core of 18,766 um2 even at 55%,
   about a 20,000 um2 die, and the slot allows 17,347 um2. 2.0 starts at
@@ -368,12 +478,13 @@ Open points and known weaknesses (nothing is on the pending list):
   near a unit's centre are none and one (three each in 1.3). Every register
   of both still has each kind within reach (run 38).
 - In 2.0 the router reports 88 violations among cells, supplies and
-  blockages that it does not count (an M4 spacing first); 1.3 has none.
-  Sign-off's DRC on the GDS passes, and they were not traced further.
-- `make signoff` runs three sign-off runs side by side after the inputs,
-  which loaded the machine to about 39 on its 15 cores in run 41; each
-  release then took 36 to 42 minutes. Two lanes would keep the cores busy
-  without oversubscribing them, at some cost in wall time.
+  blockages that it does not count: all are M4 spacing between the odd
+  staging macro's supply stripes and the bank's obstruction beside it, 0.066
+  um apart against the 0.072 um rule, at x = 115.8 um, y = 44.6 to 78.1 um.
+  The GDS does not carry them (the macros are empty cells there), and
+  sign-off's DRC passes; whether the real macros would break the rule rests
+  on their layouts, which the kit lacks. 2.0 keeps them, so that its DEF
+  stays byte for byte; 2.1 has none.
 - The congestion map is drawn from the open router's global route of the
   placed DEF, with the routing stage's adjustments, since the layout tool
   draws no picture; the overflow figures are the layout tool's. Its figures by
@@ -475,10 +586,10 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0 and 1.3 to placement; the grade and 2.0; the ECOs), 37 checks: the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks |
+| `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0 and 1.3 to placement; the grade, 2.0 and 2.1; the ECOs), 45 checks: the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 2.1 its synthesis with the register gates and its placement, the floorplan check on it and on two bad inputs, the spare-cell report on it and on a netlist that leaves the spares over 3%, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result of the six releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in three lanes side by side, for each release, the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3, 1.4 and 2.0 the spare-cell report, and for 1.4 the mask list (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`); each release's log is in `build/checks/` |
+| `make signoff` | every result of the seven releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in three lanes side by side, each sign-off run on 5 cores (`SIGNOFF_JOBS`), for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3, 1.4, 2.0 and 2.1 the spare-cell report, and for 1.4 the mask list (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`); it took 2 h 49 min on the 15 cores of the build machine, 30 min for the inputs and 138 min for the lane of 1.4, 2.0 and 2.1 (run 52); each release's log is in `build/checks/` |
 | `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
 | `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
 | `make grade-gds` | the 1.0 GHz grade from the patched RTL: synthesis at 1.0 ns and every layout stage in `build/1ghz` (`make grade-synth`, `grade-place`, `grade-final` stop earlier) |
@@ -489,11 +600,14 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make compact-gds` | release 2.0 from 1.4's synthesized netlist: every layout stage in the compact slot with its spares, in `build/compact` (`make compact-place`, `compact-final` stop earlier) |
 | `make compact-trial-route`, `make compact-congestion-map`, `make compact-tree-step` | 2.0's placement judged: its global route with overflow and timing, the congestion map with its figures by channel, and the tree step's cycles |
 | `make compact-flow-check`, `make compact-spare-report-placed`, `make compact-spare-report`, `make equiv-compact` | 2.0's floorplan check against its own slot, the spare-cell report on the placed and final layouts, and its two-step equivalence (`-fails` after the first and the spare report runs them on bad copies) |
+| `make lp-gds` | release 2.1 from its synthesis with the register gates (`make lp-synth`): every layout stage in 2.0's slot, in `build/compact_lp` (`make lp-place`, `lp-final` stop earlier) |
+| `make lp-flow-check`, `make lp-spare-report-placed`, `make lp-spare-report`, `make equiv-lp`, `make lp-own-checks` | 2.1's floorplan check, spare-cell report, three-step equivalence and own checks (`-fails` after the first, the spare report and the own checks runs them on bad inputs) |
+| `make power-breakdown`, `make lp-power-breakdown`, `make power-breakdown-fails` | the power by group of 1.4 against 2.0, and of 2.1 against 2.0, at SS in the peak and idle windows; the breakdown on a layout without activity, which must fail |
 | `make unit-source-fails` | the source unit bench on a copy of the source unit that drops a kept marked beat, which must fail |
 | `make equiv-grade`, `make grade-paths` | the grade's two-step equivalence; its worst path by group with sign-off's extraction (`make grade-start-paths` for the 1.1 layout at 1.0 ns) |
-| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/`, of 1.4 into `build/handoff-1.4/` and of 2.0 into `build/handoff-2.0/` |
-| `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check`, `make eco2-views-check`, `make compact-views-check` | read the hand-off views of 1.0, 1.1, 1.2, 1.3, 1.4 and 2.0 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's, and that of 1.4 with 1.3's |
-| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3, `compact-` for 2.0) |
+| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/`, of 1.4 into `build/handoff-1.4/`, of 2.0 into `build/handoff-2.0/` and of 2.1 into `build/handoff-2.1/` |
+| `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check`, `make eco2-views-check`, `make compact-views-check`, `make lp-views-check` | read the hand-off views of 1.0, 1.1, 1.2, 1.3, 1.4, 2.0 and 2.1 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's, that of 1.4 with 1.3's and that of 2.1 with 2.0's |
+| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3, `compact-` for 2.0, `lp-` for 2.1) |
 | `make model` | the Murphi models of the cache protocol (outside CI, needs the `rumur` package) |
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
