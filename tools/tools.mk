@@ -74,6 +74,9 @@ equiv-layout: $(EQUIV_NETLIST) $(BUILD)/synth/cmp_unit.v
 # and keep the unit clock gates single
 PNR_CTS_OPTIONS := -max_skew 25 -no_gate_clones
 
+# Hook of the clock tree step that marks the register gates as leaves (release 2.2)
+PNR_CTS_GATE_HOOK := tools/cts_leaf_gates.tcl
+
 # Timing settings of the layout tool in the hand-off views' sessions
 export PNR_VIEWS_SETUP := tools/views_setup.tcl
 
@@ -385,3 +388,23 @@ equiv-lp-layout: $(LP_EQUIV_NETLIST) $(LP)/synth/cmp_unit.v scripts/drop_spares.
 	python3 scripts/drop_spares.py $(EQUIV_ROOT)/lp-layout/in/layout_spares.v $(EQUIV_ROOT)/lp-layout/in/layout.v
 	rm $(EQUIV_ROOT)/lp-layout/in/layout_spares.v
 	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict";,$(EQUIV_ROOT)/lp-layout)
+
+# Equivalence of release 2.2: 2.1's first two steps, then the gated netlist
+# against a copy of a 2.2 layout netlist without the spares. The layout copies
+# each register gate once per cluster of its registers, so the last step reads
+# every gate, copies included, as the enable of its registers.
+DROPIN_EQUIV_NETLIST ?= $(DROPIN)/flow/final.v
+
+.PHONY: equiv-dropin equiv-dropin-layout
+
+equiv-dropin: equiv-eco2-rtl equiv-lp-gates equiv-dropin-layout
+
+equiv-dropin-layout: $(DROPIN_EQUIV_NETLIST) $(LP)/synth/cmp_unit.v scripts/drop_spares.py
+	@echo "== equivalence: the gated netlist against $(DROPIN_EQUIV_NETLIST)"
+	@rm -rf $(EQUIV_ROOT)/dropin-layout
+	@mkdir -p $(EQUIV_ROOT)/dropin-layout/in
+	$(DROP_SCAN_OUT) $(LP)/synth/cmp_unit.v > $(EQUIV_ROOT)/dropin-layout/in/synth.v
+	$(DROP_SCAN_OUT) $(DROPIN_EQUIV_NETLIST) > $(EQUIV_ROOT)/dropin-layout/in/layout_spares.v
+	python3 scripts/drop_spares.py $(EQUIV_ROOT)/dropin-layout/in/layout_spares.v $(EQUIV_ROOT)/dropin-layout/in/layout.v
+	rm $(EQUIV_ROOT)/dropin-layout/in/layout_spares.v
+	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict"; echo "clock_gates: as_enables";,$(EQUIV_ROOT)/dropin-layout)
