@@ -10,11 +10,12 @@ FLOW_SETTINGS ?=
 FLOW_FLOORPLAN_INPUTS ?=
 FLOW_PLACE_INPUTS ?=
 FLOW_ECO_INPUTS ?=
+FLOW_CTS_INPUTS ?=
 FLOW_ENV = FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(FLOW_SETTINGS)
 FLOW_LIBRARY = flow/setup.tcl flow/scan.tcl
 
 .PHONY: floorplan place flow-report flow-picture flow-check flow-early cts route eco power-sources final gds views handoff ir-map \
-  clock-tree-report scan-enable-paths hold-census flow-picture-routed
+  clock-tree-report scan-enable-paths hold-census hold-census-fails flow-picture-routed
 
 .SECONDARY: $(FLOW)/2_place_func.sum $(FLOW)/2_place_shift.sum
 
@@ -64,7 +65,7 @@ $(FLOW)/2_place.odb $(FLOW)/2_place.def $(FLOW)/2_place.v $(FLOW)/scan_chains.tx
 	$(call run_layout,flow/place.tcl,$(FLOW)/2_place.log)
 
 # Clock tree and timing repair
-$(FLOW)/3_cts.sum: $(FLOW)/2_place.odb $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc $(FLOW_LIBRARY) flow/cts.tcl FORCE
+$(FLOW)/3_cts.sum: $(FLOW)/2_place.odb $(FLOW_CONSTRAINTS) constraints/func.sdc constraints/shift.sdc $(FLOW_LIBRARY) flow/cts.tcl $(FLOW_CTS_INPUTS) FORCE
 	$(content_stamp)
 
 $(FLOW)/3_cts.odb $(FLOW)/3_cts.def $(FLOW)/3_cts.v &: $(FLOW)/3_cts.sum
@@ -168,9 +169,27 @@ scan-enable-paths: $(FLOW)/final.odb $(FLOW)/5_eco.spef scripts/scan_enable_path
 	@grep "^scan_en:" $(FLOW)/scan_enable_paths.log
 
 # Hold buffers by where they sit
+# HOLD_PAIRS=1 adds the scan hops by clock branch pair, and HOLD_LIMIT_TOTAL and
+# HOLD_LIMIT_SCAN fail the census above those buffer counts.
+HOLD_OPTIONS = $(if $(HOLD_PAIRS),HOLD_PAIRS=$(HOLD_PAIRS)) $(if $(HOLD_LIMIT_TOTAL),HOLD_LIMIT_TOTAL=$(HOLD_LIMIT_TOTAL)) \
+  $(if $(HOLD_LIMIT_SCAN),HOLD_LIMIT_SCAN=$(HOLD_LIMIT_SCAN))
+
 hold-census: $(FLOW)/final.def scripts/hold_buffers.tcl
-	@HOLD_DEF=$(FLOW)/final.def $(OPENROAD) scripts/hold_buffers.tcl > $(FLOW)/hold_buffers.log 2>&1; \
+	@HOLD_DEF=$(FLOW)/final.def $(HOLD_OPTIONS) $(OPENROAD) scripts/hold_buffers.tcl > $(FLOW)/hold_buffers.log 2>&1; \
 	  status=$$?; grep "^hold:" $(FLOW)/hold_buffers.log; exit $$status
+
+# Show that the limits fail a layout over them (HOLD_BAD_DEF)
+hold-census-fails:
+	@test -n "$(HOLD_BAD_DEF)" && test -n "$(HOLD_LIMIT_TOTAL)$(HOLD_LIMIT_SCAN)" || \
+	  { echo "hold-census-fails needs HOLD_BAD_DEF and HOLD_LIMIT_TOTAL or HOLD_LIMIT_SCAN"; exit 1; }
+	@mkdir -p $(FLOW)
+	@HOLD_DEF=$(HOLD_BAD_DEF) $(HOLD_OPTIONS) $(OPENROAD) scripts/hold_buffers.tcl > $(FLOW)/hold_buffers_bad.log 2>&1; \
+	  status=$$?; grep "^hold: FAIL" $(FLOW)/hold_buffers_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "^hold: FAIL .* over the limit" $(FLOW)/hold_buffers_bad.log; then \
+	    echo "the check failed, as it must"; \
+	  else \
+	    echo "the check passed a bad input"; exit 1; \
+	  fi
 
 # Final database, checked and written as DEF for sign-off
 final: $(FLOW)/final.odb

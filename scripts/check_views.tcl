@@ -479,19 +479,20 @@ proc top_constraints {sdc_text offsets sdc_path} {
   return $dropped
 }
 
-proc check_liberty {corner} {
+# Link the wrapper on one Liberty view of the block and time its ports
+# Returns a dict: the view's warnings, the clock ports, the ports of each group, and by
+# group and side the worst slack and the stated figure, each with its port. The
+# top-level constraints of the corner must be written first.
+proc view_timing {corner library report_path} {
   global lib_dir handoff design out groups
-  set judged [expr {$corner in {SS FF}}]
-  set item liberty_$corner
 
-  # Read the driver's library and the block's view
+  # Read the driver's library and the view
   suppress_msg 1212
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-  lassign [captured { read_liberty $handoff/${design}_$corner.lib }] error text
+  lassign [captured { read_liberty $library }] error text
   set view_warnings [llength [warning_lines $text]]
   if {$error ne ""} {
-    report_item $item 0 "the view does not read: $error"
-    return
+    error "the view does not read: $error"
   }
   lassign [captured {
     read_verilog $out/${design}_top.v
@@ -499,30 +500,11 @@ proc check_liberty {corner} {
   }] error text
   set link_warnings [warning_lines $text]
   if {$error ne "" || [llength $link_warnings]} {
-    report_item $item 0 "the wrapper does not link on the view: $error [lindex $link_warnings 0]"
-    return
-  }
-
-  # Read the top-level constraints
-  if {![file exists $out/reference_$corner.txt]} {
-    report_item $item 0 "no clock arrival at the reference register, see reference_$corner"
-    return
-  }
-  set offsets {}
-  foreach line [split [read_text $out/reference_$corner.txt] "\n"] {
-    if {[llength $line] == 3} {
-      dict set offsets [lindex $line 0] [lrange $line 1 2]
-    }
-  }
-  set sdc_text [read_text $handoff/${design}_func.sdc]
-  if {[catch {top_constraints $sdc_text $offsets $out/top_func_$corner.sdc} dropped]} {
-    report_item $item 0 "the top-level constraints cannot be written: $dropped"
-    return
+    error "the wrapper does not link on the view: $error [lindex $link_warnings 0]"
   }
   lassign [captured { read_sdc $out/top_func_$corner.sdc }] error text
   if {$error ne "" || [llength [warning_lines $text]]} {
-    report_item $item 0 "the top-level constraints do not read: $error [lindex [warning_lines $text] 0]"
-    return
+    error "the top-level constraints do not read: $error [lindex [warning_lines $text] 0]"
   }
 
   # Sort the ports with a budget into groups
@@ -533,7 +515,8 @@ proc check_liberty {corner} {
     }
   }
   set budgeted {}
-  foreach {match name} [regexp -all -inline -line {^set_(?:input|output)_delay .*\[get_ports \{([^\}]*)\}\]\s*$} $sdc_text] {
+  foreach {match name} [regexp -all -inline -line {^set_(?:input|output)_delay .*\[get_ports \{([^\}]*)\}\]\s*$} \
+                          [read_text $handoff/${design}_func.sdc]] {
     dict set budgeted $name 1
   }
   set members {}
@@ -550,9 +533,12 @@ proc check_liberty {corner} {
   set clock_pin [lindex [[get_pins u_block/clk] vertices] 0]
   set model {}
   set stated {}
-  set report [open $out/liberty_$corner.rpt w]
+  set report [open $report_path w]
   puts $report "port side slack_ps stated_ps"
   foreach group $groups {
+    if {![dict exists $members $group]} {
+      continue
+    }
     set inputs [string match *inputs $group]
     set ports [dict get $members $group]
     foreach side {max min} {
@@ -584,6 +570,37 @@ proc check_liberty {corner} {
     }
   }
   close $report
+  dict create view_warnings $view_warnings clock_ports $clock_ports members $members model $model stated $stated
+}
+
+proc check_liberty {corner} {
+  global handoff design out groups
+  set judged [expr {$corner in {SS FF}}]
+  set item liberty_$corner
+
+  # Write the top-level constraints
+  if {![file exists $out/reference_$corner.txt]} {
+    report_item $item 0 "no clock arrival at the reference register, see reference_$corner"
+    return
+  }
+  set offsets {}
+  foreach line [split [read_text $out/reference_$corner.txt] "\n"] {
+    if {[llength $line] == 3} {
+      dict set offsets [lindex $line 0] [lrange $line 1 2]
+    }
+  }
+  if {[catch {top_constraints [read_text $handoff/${design}_func.sdc] $offsets $out/top_func_$corner.sdc} dropped]} {
+    report_item $item 0 "the top-level constraints cannot be written: $dropped"
+    return
+  }
+
+  # Time the ports on the block's view
+  if {[catch {view_timing $corner $handoff/${design}_$corner.lib $out/liberty_$corner.rpt} timing]} {
+    report_item $item 0 $timing
+    return
+  }
+  dict with timing {}
+  write_text $out/stated_$corner.txt "$stated\n"
 
   # Take the block's own slacks from the sign-off record
   set block {}
@@ -644,6 +661,88 @@ proc check_liberty {corner} {
   } else {
     puts "views: $item reported only: $detail"
   }
+}
+
+# Take one stated figure, empty where it is missing
+proc stated_figure {stated group side} {
+  if {[catch {lindex [dict get $stated $group $side] 0} value] || ![string is double -strict $value]} {
+    return ""
+  }
+  return $value
+}
+
+# Item 2, last part: the port timing against another release's views, where one is named
+# A release that takes another's slot must ask no more of the core's clock tree. Input
+# setup and hold and the late clock to output may each grow by the tolerance at most,
+# and the early clock to output at FF may shrink by it at most. Both views are timed
+# under the same top-level constraints, so that only the views differ.
+proc check_timing_same {corner} {
+  global design out groups
+  set item timing_same_$corner
+  set reference [expr {[info exists ::env(VIEWS_TIMING_REFERENCE)] ? $::env(VIEWS_TIMING_REFERENCE) : ""}]
+  set tolerance [expr {[info exists ::env(VIEWS_TIMING_TOLERANCE)] ? $::env(VIEWS_TIMING_TOLERANCE) : 10}]
+  set library $reference/${design}_$corner.lib
+  if {$reference eq "" || ![file exists $library]} {
+    report_item $item 0 "no reference view [expr {$reference eq "" ? "named" : $library}]"
+    return
+  }
+  if {![string is double -strict $tolerance] || $tolerance < 0} {
+    report_item $item 0 "the tolerance '$tolerance' is no number of ps"
+    return
+  }
+  if {![file exists $out/stated_$corner.txt]} {
+    report_item $item 0 "no port timing of the block's view, see liberty_$corner"
+    return
+  }
+  set ours [read_text $out/stated_$corner.txt]
+
+  # Time the ports on the reference view
+  if {[catch {view_timing $corner $library $out/timing_same_$corner.rpt} timing]} {
+    report_item $item 0 "reference view $library: $timing"
+    return
+  }
+  set theirs [dict get $timing stated]
+
+  # Compare figure by figure
+  set late [expr {$corner eq "FF" ? "min" : "max"}]
+  puts [format "  %-12s %-7s %7s %9s %7s  %s" group figure view reference change bound]
+  set figures {}
+  set outside {}
+  set missing {}
+  foreach group $groups {
+    set checks {setup max 1 hold min 1}
+    if {[string match *outputs $group]} {
+      set checks [list clk-out $late [expr {$corner eq "FF" ? -1 : 1}]]
+    }
+    foreach {label side sign} $checks {
+      set bound [format "%s %+g" [expr {$sign > 0 ? "<=" : ">="}] [expr {$sign * $tolerance}]]
+      set value [stated_figure $ours $group $side]
+      set base [stated_figure $theirs $group $side]
+      if {$value eq "" || $base eq ""} {
+        lappend missing "$group $label"
+        puts [format "  %-12s %-7s %7s %9s %7s  %s" $group $label \
+          [expr {$value eq "" ? "-" : [format %.1f $value]}] [expr {$base eq "" ? "-" : [format %.1f $base]}] - $bound]
+        continue
+      }
+      set change [expr {$value - $base}]
+      lappend figures [format "%s %s %.1f against %.1f (%s)" $group $label $value $base [signed $change]]
+      set mark ""
+      if {$sign * $change > $tolerance} {
+        lappend outside "$group $label [signed $change] ps"
+        set mark " !"
+      }
+      puts [format "  %-12s %-7s %7.1f %9.1f %7s  %s%s" $group $label $value $base [signed $change] $bound $mark]
+    }
+  }
+  puts "  (stated figures in ps, view against $reference; ! outside the bound)"
+  set detail "[llength $outside] of [llength $figures] figures outside $tolerance ps of the reference: [join $figures {, }]"
+  if {[llength $outside]} {
+    append detail "; outside the bounds: [join $outside {, }]"
+  }
+  if {[llength $missing]} {
+    append detail "; missing on one side: [join $missing {, }]"
+  }
+  report_item $item [expr {![llength $outside] && ![llength $missing] && [llength $figures]}] $detail
 }
 
 # Item 3: the handed-over constraints on the block netlist
@@ -892,6 +991,7 @@ switch -regexp -matchvar match -- $step {
   {^abstract$} { check_abstract }
   {^reference_(\w+)$} { check_reference [lindex $match 1] }
   {^liberty_(\w+)$} { check_liberty [lindex $match 1] }
+  {^timing_same_(\w+)$} { check_timing_same [lindex $match 1] }
   {^sdc_(\w+)_(\w+)$} { check_sdc [lindex $match 1] [lindex $match 2] }
   {^netlist$} { check_netlist }
   {^$} {
@@ -900,12 +1000,19 @@ switch -regexp -matchvar match -- $step {
     set chosen [expr {[info exists ::env(VIEWS_STEPS)] ? $::env(VIEWS_STEPS) :
       [concat abstract netlist [lmap corner $corners { format liberty_%s $corner }] \
         sdc_func_SS sdc_func_FF sdc_shift_SS sdc_shift_FF]}]
+    set timing_reference [expr {[info exists ::env(VIEWS_TIMING_REFERENCE)] && $::env(VIEWS_TIMING_REFERENCE) ne ""}]
     set first {}
     set second {}
+    set third {}
     foreach name $chosen {
       if {[regexp {^liberty_(\w+)$} $name -> corner]} {
         set first [linsert $first 0 reference_$corner]
         lappend second $name
+        if {$timing_reference && $corner in {SS FF} && "timing_same_$corner" ni $chosen} {
+          lappend third timing_same_$corner
+        }
+      } elseif {[string match timing_same_* $name]} {
+        lappend third $name
       } else {
         lappend first $name
       }
@@ -918,13 +1025,15 @@ switch -regexp -matchvar match -- $step {
     set jobs $::env(VIEWS_JOBS)
     puts "views: checking $handoff as an integrator, results in $out"
     write_wrapper $out/${design}_top.v
+    file delete {*}[glob -nocomplain $out/stated_*.txt]
     run_steps $first
     run_steps $second
+    run_steps $third
 
     # Sum up
     set passed {}
     set failed {}
-    foreach name [concat $first $second] {
+    foreach name [concat $first $second $third] {
       foreach line [split $output($name) "\n"] {
         if {[regexp {^views: pass  ([^:]+):} $line -> item]} {
           lappend passed $item

@@ -5,8 +5,9 @@ VIEWS_HANDOFF ?= $(BUILD)/handoff
 VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/timing
 VIEWS_CHAINS ?= $(BUILD)/flow/scan_chains.txt
 VIEWS_BAD := $(VIEWS_CHECK)/bad
+VIEWS_TIMING_BAD := $(VIEWS_CHECK)/timing-bad
 
-.PHONY: views-check views-check-fails
+.PHONY: views-check views-check-fails views-timing-fails
 
 # Run the check
 # $(1) hand-off folder, $(2) chain list, $(3) output folder, $(4) steps, all when empty
@@ -14,6 +15,8 @@ define views_run
 	@mkdir -p $(3)
 	@{ VIEWS_HANDOFF=$(1) VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) VIEWS_CHAINS=$(2) VIEWS_OUT=$(3) $(if $(4),VIEWS_STEPS='$(4)') \
 	   $(if $(VIEWS_LEF_REFERENCE),VIEWS_LEF_REFERENCE=$(VIEWS_LEF_REFERENCE)) \
+	   $(if $(VIEWS_TIMING_REFERENCE),VIEWS_TIMING_REFERENCE=$(VIEWS_TIMING_REFERENCE)) \
+	   $(if $(VIEWS_TIMING_TOLERANCE),VIEWS_TIMING_TOLERANCE=$(VIEWS_TIMING_TOLERANCE)) \
 	   $(OPENROAD) scripts/check_views.tcl 2>&1; echo $$? > $(3)/status; } | tee $(3)/check.log
 endef
 
@@ -42,4 +45,14 @@ views-check-fails:
 	    'FAIL  sdc_func_SS: .*cmd_dta\[0\]. not found' 'FAIL  scan_chains: .*chain 5 differs from position 10' \
 	    $(if $(VIEWS_LEF_REFERENCE),'FAIL  abstract_same: .* differ'); do \
 	  grep -q "^views: $$pattern" $(VIEWS_BAD)/out/check.log || { echo "the check failed, but not on the bad input ($$pattern)"; exit 1; }; done
+	@echo "the check failed, as it must"
+
+# Hold a hand-off whose clock arrives later to the port timing of the reference release
+# Only the liberty steps at SS and FF run, with the reference steps they need.
+views-timing-fails:
+	@echo "== views check: port timing of $(VIEWS_HANDOFF) against $(VIEWS_TIMING_REFERENCE)"
+	@test -n "$(VIEWS_TIMING_REFERENCE)" || { echo "name the reference hand-off in VIEWS_TIMING_REFERENCE"; exit 1; }
+	@rm -rf $(VIEWS_TIMING_BAD)
+	$(call views_run,$(VIEWS_HANDOFF),$(VIEWS_CHAINS),$(VIEWS_TIMING_BAD),liberty_SS liberty_FF)
+	@grep -q '^views: FAIL  timing_same_\(SS\|FF\):' $(VIEWS_TIMING_BAD)/check.log || { echo "the check passed a bad input"; exit 1; }
 	@echo "the check failed, as it must"
