@@ -43,6 +43,114 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Make the clock mux a faster cell
+# FLOW_CTS_MUX_CELL (release 2.2): the mux stands in front of every register,
+# so its delay is the whole tree's.
+set mux_cell [flow_setting FLOW_CTS_MUX_CELL ""]
+if {$mux_cell ne ""} {
+  set mux [$block findInst u_clock_mux.u_clock_select]
+  $mux setDoNotTouch 0
+  $mux swapMaster [[ord::get_db] findMaster $mux_cell]
+  $mux setDoNotTouch 1
+}
+
+# Cut a group of clock pins in two along its longer side until each part is
+# small enough for one gate to drive
+proc split_pins {points limit span} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && $width + $height <= $span} {
+    return [list $points]
+  }
+  if {[llength $points] < 2} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_pins [lrange $sorted $half end] $limit $span]
+}
+
+# Copy the register gates so that each copy drives one compact cluster
+# FLOW_CTS_GATE_SPLIT, FLOW_CTS_GATE_SPAN, FLOW_CTS_GATE_CELL (release 2.2):
+# a register gate of synthesis drove up to 64 registers through a subtree of
+# its own, and the tree put the gate itself at the leaves of its branch, two
+# levels deeper than the other registers. Each copy takes the gate's enable
+# and test enable, stands at the centroid of its registers and drives them
+# directly, so that it takes the place of a leaf buffer. The gate cell is
+# chosen by the cluster's size (entries CELL:MOST), so that copies with few
+# registers are not early against those with many.
+set register_gates {}
+set gate_limit [flow_setting FLOW_CTS_GATE_SPLIT 0]
+if {$gate_limit > 0} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set gate_span [expr {[flow_setting FLOW_CTS_GATE_SPAN 40] * $dbu}]
+  set gate_cells [flow_setting FLOW_CTS_GATE_CELL ICGx4_ASAP7_75t_R:64]
+  set gate_master [[ord::get_db] findMaster [lindex [split [lindex $gate_cells end] :] 0]]
+  set gates [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] {^clockgate}]
+  set copies 0
+  foreach name $gates {
+    set gate [$block findInst $name]
+    $gate setDoNotTouch 0
+    $gate swapMaster $gate_master
+    set points {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend points [list $iterm $x $y]
+      }
+    }
+    set index 0
+    foreach cluster [split_pins $points $gate_limit $gate_span] {
+      if {$index == 0} {
+        set inst $gate
+      } else {
+        set inst [odb::dbInst_create $block $gate_master ${name}_copy$index]
+        foreach pin {CLK ENA SE} {
+          [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_copy${index}_clock]
+        $net setSigType CLOCK
+        [$inst findITerm GCLK] connect $net
+        foreach point $cluster {
+          [lindex $point 0] disconnect
+          [lindex $point 0] connect $net
+        }
+        incr copies
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach point $cluster {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      $inst setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+      foreach entry $gate_cells {
+        lassign [split $entry :] cell most
+        if {[llength $cluster] <= $most} {
+          $inst swapMaster [[ord::get_db] findMaster $cell]
+          break
+        }
+      }
+      $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
+      lappend register_gates [$inst getName]
+      incr index
+    }
+  }
+  puts "cts: [llength $gates] register gates made [llength $register_gates] leaf gates with $copies copies"
+}
+
+# Mark the register gates as leaves of the tree (the layout tool's hook)
+if {[llength $register_gates] && [info exists ::env(PNR_CTS_GATE_HOOK)]} {
+  source $::env(PNR_CTS_GATE_HOOK)
+}
+
 # Build the register tree
 # The tool's own options for skew come from its make include (PNR_CTS_OPTIONS).
 # FLOW_CTS_FLAVOUR: the buffers' threshold flavour, LVT unless a release trades
@@ -252,12 +360,20 @@ unset_dont_use HB*xp67_ASAP7_75t_*
 # smallest delay cell draws less on each edge than BUFx2 and adds delay that
 # port-input hold would otherwise take from hold buffers. Setup repair below
 # sizes up any that a port budget cannot afford.
+# FLOW_PORT_BUFFER_KEEP (release 2.2): input ports whose buffers stay BUFx2.
+# Their paths set the west inputs' setup in the views, which the delay cell
+# would put 25 ps above 2.0's.
 set port_cell [flow_setting FLOW_PORT_BUFFER_CELL ""]
+set port_keep [flow_setting FLOW_PORT_BUFFER_KEEP ""]
 if {$port_cell ne ""} {
   set port_master [[ord::get_db] findMaster $port_cell]
   set count 0
   foreach inst [$block getInsts] {
     if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      set ports [lmap bterm [[[$inst findITerm A] getNet] getBTerms] { $bterm getName }]
+      if {[llength $ports] && [lindex $ports 0] in $port_keep} {
+        continue
+      }
       $inst swapMaster $port_master
       incr count
     }

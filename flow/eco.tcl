@@ -24,6 +24,59 @@ read_sdc $flow_sdc
 report_worst_slack -max
 report_worst_slack -min
 
+# Shorten the worst paths of chosen inputs
+# FLOW_ECO_FAST_INPUTS, FLOW_ECO_FAST_INPUT_REACH (release 2.2): the worst
+# path from each of these ports sets its group's setup in the hand-off views.
+# Its reach is its setup slack plus the port's own arrival, which holds the
+# outside budget and the clock offset: the period less the uncertainty and the
+# view's setup. While the reach stays under the target, in ps, the RVT cell on
+# the path with the longest delay becomes LVT. Hold buffers stay as they are,
+# and the hold repair below sees the faster paths.
+set fast_inputs [flow_setting FLOW_ECO_FAST_INPUTS ""]
+if {[llength $fast_inputs]} {
+  set fast_target [flow_setting FLOW_ECO_FAST_INPUT_REACH 0]
+  foreach port $fast_inputs {
+    set swapped {}
+    while 1 {
+      set path_end [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+      set pins [lreverse [[$path_end path] pins]]
+      set port_arrival [get_property [lindex $pins 0] arrival_max_rise]
+      set reach [expr {[$path_end slack] * 1e12 + $port_arrival}]
+      if {$reach >= $fast_target} {
+        break
+      }
+      set slowest ""
+      set slowest_delay 0.0
+      set previous ""
+      foreach pin $pins {
+        set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+        set inst NULL
+        if {[regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name]} {
+          set inst [$block findInst $inst_name]
+        }
+        if {$previous ne "" && $inst ne "NULL" && [get_property $pin direction] eq "output"} {
+          set master [[$inst getMaster] getName]
+          set delay [expr {$arrival - $previous}]
+          if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base] && ![string match hold* [$inst getName]]
+              && ![$inst isDoNotTouch] && [[ord::get_db] findMaster ${base}_ASAP7_75t_L] ne "NULL" && $delay > $slowest_delay} {
+            set slowest $inst
+            set slowest_delay $delay
+          }
+        }
+        set previous $arrival
+      }
+      if {$slowest eq ""} {
+        break
+      }
+      regexp {^(.*)_ASAP7_75t_R$} [[$slowest getMaster] getName] -> base
+      $slowest swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+      lappend swapped [$slowest getName]
+    }
+    puts [format "eco: %s reaches %.1f ps (target %.1f) after %d cells to LVT: %s" $port $reach $fast_target \
+      [llength $swapped] $swapped]
+  }
+}
+
 # Repair with the fillers out
 remove_fillers
 set masters [dict create]

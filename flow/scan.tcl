@@ -84,11 +84,16 @@ proc scan_chain_order {} {
   }
   set flops [lsort -integer -index 2 $flops]
   set total [llength $flops]
+  set by_gate [expr {[flow_setting FLOW_SCAN_ORDER location] eq "gates"}]
   set chains {}
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set first [expr {$chain * $total / $scan_chain_count}]
     set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
     set band [lrange $flops $first $last]
+    if {$by_gate} {
+      lappend chains [scan_band_by_gate $band]
+      continue
+    }
     set half [expr {[llength $band] / 2}]
     set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
     set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
@@ -99,6 +104,75 @@ proc scan_chain_order {} {
     lappend chains $order
   }
   return $chains
+}
+
+# Register gate that synthesis put in front of a flop, if any
+proc scan_register_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]
+        && ![regexp {^u_[a-z]+_gate[.]u_gate$} [$driver getName]]} {
+      return [$driver getName]
+    }
+  }
+  return ""
+}
+
+# Order one band with each register gate's flops in one run
+# FLOW_SCAN_ORDER=gates (release 2.2): a hop between flops behind the same
+# register gate sees no skew, so the band's flops behind one gate are stitched
+# one after the other, ordered by x, and the run goes into the band's walk at
+# its centroid. Flops behind no register gate stay single.
+proc scan_band_by_gate {band} {
+  set runs {}
+  foreach flop $band {
+    lassign $flop inst x y
+    set gate [scan_register_gate $inst]
+    set key [expr {$gate eq "" ? "flop [$inst getName]" : "gate $gate"}]
+    dict lappend runs $key $flop
+  }
+  set items {}
+  dict for {key members} $runs {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      set sum_x [expr {$sum_x + [lindex $flop 1]}]
+      set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set count [llength $members]
+    lappend items [list [lsort -integer -index 1 $members] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+
+  # Split the runs into the lower and upper half of the band by centroid
+  set items [lsort -integer -index 2 $items]
+  set half [expr {[llength $band] / 2}]
+  set taken 0
+  set outward {}
+  set inward {}
+  foreach item $items {
+    if {$taken < $half} {
+      lappend outward $item
+    } else {
+      lappend inward $item
+    }
+    incr taken [llength [lindex $item 0]]
+  }
+  set order {}
+  foreach item [lsort -integer -index 1 $outward] {
+    foreach flop [lindex $item 0] {
+      lappend order [lindex $flop 0]
+    }
+  }
+  foreach item [lsort -integer -decreasing -index 1 $inward] {
+    foreach flop [lreverse [lindex $item 0]] {
+      lappend order [lindex $flop 0]
+    }
+  }
+  return $order
 }
 
 # Free a scan output from the constant that the RTL drives
