@@ -13,6 +13,7 @@ SPARE := $(BUILD)/spare
 ECO2 := $(BUILD)/eco2
 COMPACT := $(BUILD)/compact
 LP := $(BUILD)/compact_lp
+DROPIN := $(BUILD)/compact_dropin
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS = $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4
@@ -30,6 +31,7 @@ include flow/spare.mk
 include flow/eco2.mk
 include flow/compact.mk
 include flow/compact_lp.mk
+include flow/compact_dropin.mk
 include scripts/own_checks.mk
 include scripts/views.mk
 include scripts/power_breakdown.mk
@@ -51,16 +53,18 @@ bench-ci:
 
 # Run every check of continuous integration
 # The inputs that several lanes read are built first, then four lanes run side
-# by side, each in turn: the top testbench and unit checks, 1.0 and 1.3 from
-# synthesis to placement, the grade, 2.0 and 2.1, and the two ECOs' patched
-# copies with 2.0's and 2.1's benches. No two lanes build the same file.
+# by side, each in turn: the top testbench and unit checks, 1.0, 1.3 and 2.2
+# from synthesis to placement, the grade, 2.0 and 2.1, and the two ECOs'
+# patched copies with the benches of 2.0, 2.1 and 2.2. No two lanes build the
+# same file.
 CI_LANE_TOP = model-test lint unit unit-source-fails unit-sim bench-sim bench-ci
 CI_LANE_LAYOUT = synth place equiv flow-early flow-check flow-check-fails \
-  spare-place spare-report-placed spare-flow-check spare-early spare-equiv-placed
+  spare-place spare-report-placed spare-flow-check spare-early spare-equiv-placed \
+  dropin-place dropin-flow-check dropin-flow-check-fails
 CI_LANE_GRADE = grade-bench grade-place grade-early grade-flow-check grade-equiv-placed \
   compact-place compact-flow-check compact-flow-check-fails compact-early compact-equiv-placed \
   lp-place lp-flow-check lp-flow-check-fails lp-spare-report-placed lp-spare-report-fails lp-early lp-equiv-placed
-CI_LANE_ECO = eco1-lint eco1-unit eco1-bench eco2-lint eco2-unit eco2-bench-sim eco2-bench compact-bench lp-bench
+CI_LANE_ECO = eco1-lint eco1-unit eco1-bench eco2-lint eco2-unit eco2-bench-sim eco2-bench compact-bench lp-bench dropin-bench
 ci:
 	@scripts/run_checks.sh ci-inputs
 	@scripts/run_checks.sh $(CI_LANE_TOP) :: $(CI_LANE_LAYOUT) :: $(CI_LANE_GRADE) :: $(CI_LANE_ECO)
@@ -119,18 +123,18 @@ unit-source-fails:
 	  if [ $$status -ne 0 ] && grep -q "source_tb: FAIL" $(BUILD)/unit/source-bad/run.log; then echo "the bench failed, as it must"; else echo "the bench passed a bad input"; exit 1; fi
 
 # Sign off releases 1.0, 1.1 (ECO 1), 1.2 (the 1.0 GHz grade), 1.3 (spare cells),
-# 1.4 (ECO 2), 2.0 (the compact derivative) and 2.1 (its power recovery), each
-# with the project's own checks
-# The layouts and views are built first, in turn, and then three lanes run the
-# sign-off runs side by side, each run on SIGNOFF_JOBS cores, so that the three
+# 1.4 (ECO 2), 2.0 (the compact derivative), 2.1 (its power recovery) and 2.2
+# (2.1 with 2.0's clock timing), each with the project's own checks
+# The layouts and views are built first, in turn, and then four lanes run the
+# sign-off runs side by side, each run on SIGNOFF_JOBS cores, so that the four
 # fit the build machine's 15 cores (nproc). The count is pinned, so that the
-# runs repeat. Releases that share an equivalence folder (1.1 and 1.3, 1.4,
-# 2.0 and 2.1) share a lane. Each runs even when one before it fails, so that
-# one run shows every miss.
-SIGNOFF_JOBS ?= 5
+# runs repeat. Releases that share an equivalence folder (1.1 and 1.3, 1.4 and
+# 2.0) share a lane; 2.1 and 2.2 prove in folders of their own. Each runs even
+# when one before it fails, so that one run shows every miss.
+SIGNOFF_JOBS ?= 3
 SIGNOFF_INPUTS = gds views $(ECO1_FLOW)/cmp_unit.gds eco1-views grade-gds grade-views spare-gds spare-views \
   eco2-gds eco2-final eco2-views compact-gds compact-final compact-views lp-gds lp-final lp-views \
-  $(SIGNOFF_MACRO_VIEWS) $(ECO2)/synth/cmp_unit.v $(LP_NETLIST)
+  dropin-gds dropin-final dropin-views $(SIGNOFF_MACRO_VIEWS) $(ECO2)/synth/cmp_unit.v $(LP_NETLIST)
 
 .PHONY: signoff-inputs
 signoff-inputs: $(SIGNOFF_INPUTS)
@@ -138,6 +142,6 @@ signoff-inputs: $(SIGNOFF_INPUTS)
 signoff:
 	@status=0; \
 	scripts/run_checks.sh signoff-inputs || status=1; \
-	scripts/run_checks.sh signoff-1.0 signoff-1.2 :: signoff-eco1 signoff-1.3 :: signoff-1.4 signoff-2.0 signoff-2.1 || status=1; \
+	scripts/run_checks.sh signoff-1.0 signoff-1.2 :: signoff-eco1 signoff-1.3 :: signoff-1.4 signoff-2.0 :: signoff-2.1 signoff-2.2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status

@@ -225,7 +225,9 @@ lp-power-breakdown: $(ECO2_SRC)/patched $(LP_FLOW)/final.def $(LP_PARASITICS)/SS
 	  --release 2.1 $(LP)/breakdown/peak.tsv $(LP)/breakdown/idle.tsv --out $(LP)/breakdown/table.rst
 
 # Rebuild release 2.1 to GDS and views, run every sign-off check, then the own
-# checks, the spare-cell report, the views check and the two-step equivalence
+# checks, the spare-cell report, the views check and the three-step
+# equivalence, the last in a folder of its own so that 2.1 can take a lane
+# apart from 1.4 and 2.0
 signoff-2.1: lp-gds lp-final lp-views $(SIGNOFF_MACRO_VIEWS) $(LP_NETLIST)
 	@rm -f $(LP)/signoff.failed
 	@echo "== release 2.1 sign-off"
@@ -233,10 +235,14 @@ signoff-2.1: lp-gds lp-final lp-views $(SIGNOFF_MACRO_VIEWS) $(LP_NETLIST)
 	@echo "== release 2.1 IR map"
 	@python3 flow/ir_map.py $(LP_SIGNOFF_OUT)/ir $(LP_HANDOFF) || touch $(LP)/signoff.failed
 	@scripts/run_checks.sh lp-own-checks lp-spare-report-placed lp-spare-report lp-views-check \
-	  equiv-lp || touch $(LP)/signoff.failed
+	  lp-equiv || touch $(LP)/signoff.failed
 	@test ! -f $(LP)/signoff.failed || { echo "make signoff-2.1: a check failed"; exit 1; }
 
 handoff: lp-handoff
+
+.PHONY: lp-equiv
+lp-equiv:
+	@make --no-print-directory equiv-lp EQUIV_ROOT=$(realpath $(BUILD))/equiv-2.1
 
 # Spare cell report of release 2.1, with 2.0's checks
 # The register gates that synthesis adds stand inside the branches of the
