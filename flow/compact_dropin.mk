@@ -109,6 +109,25 @@ dropin-flow-check-fails: dropin-place
 	  if [ $$status -ne 0 ] && grep -q "^check: FAIL  scan_enable" $(DROPIN_FLOW)/check_floorplan_bad_gate.log; then \
 	    echo "the check failed, as it must"; else echo "the check passed a bad input"; exit 1; fi
 
+# Floorplan check on the final layout, whose register gates are copied at the
+# tree: every copy's test enable must be on scan_en's tree as well (review row
+# 68), and the check fails on a copy with clockgate$_1_copy1's test enable on a
+# spare tie cell
+.PHONY: dropin-gate-check dropin-gate-check-fails
+dropin-gate-check:
+	@echo "== release 2.2 floorplan check on the final layout"
+	@$(DROPIN_CHECK_SETTINGS) CHECK_FLOORPLAN_DEF=$(DROPIN_FLOW)/1_floorplan.def CHECK_PLACED_DEF=$(DROPIN_FLOW)/final.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(DROPIN_FLOW)/check_floorplan_final.log 2>&1; \
+	  status=$$?; grep "^check:" $(DROPIN_FLOW)/check_floorplan_final.log; exit $$status
+
+dropin-gate-check-fails:
+	@python3 scripts/move_pin_bad.py $(DROPIN_FLOW)/final.def 'clockgate$$_1_copy1' SE spare_c00_low $(DROPIN_FLOW)/final_bad_gate.def
+	@$(DROPIN_CHECK_SETTINGS) CHECK_FLOORPLAN_DEF=$(DROPIN_FLOW)/1_floorplan.def CHECK_PLACED_DEF=$(DROPIN_FLOW)/final_bad_gate.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(DROPIN_FLOW)/check_floorplan_final_bad.log 2>&1; \
+	  status=$$?; grep "^check: FAIL" $(DROPIN_FLOW)/check_floorplan_final_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "^check: FAIL  scan_enable" $(DROPIN_FLOW)/check_floorplan_final_bad.log; then \
+	    echo "the check failed, as it must"; else echo "the check passed a bad input"; exit 1; fi
+
 # Constraints and taps of the placed release
 dropin-early: dropin-place $(SIGNOFF_MACRO_VIEWS)
 	signoff run $(DROPIN_CONFIG) --early $(DROPIN_FLOW)/2_place.def --out $(DROPIN)/signoff-early
@@ -248,7 +267,7 @@ signoff-2.2: dropin-gds dropin-final dropin-views $(SIGNOFF_MACRO_VIEWS) $(LP_NE
 	@echo "== release 2.2 IR map"
 	@python3 flow/ir_map.py $(DROPIN_SIGNOFF_OUT)/ir $(DROPIN_HANDOFF) || touch $(DROPIN)/signoff.failed
 	@scripts/run_checks.sh dropin-own-checks dropin-spare-report-placed dropin-spare-report dropin-views-check \
-	  dropin-hold-census dropin-equiv || touch $(DROPIN)/signoff.failed
+	  dropin-hold-census dropin-gate-check dropin-equiv || touch $(DROPIN)/signoff.failed
 	@test ! -f $(DROPIN)/signoff.failed || { echo "make signoff-2.2: a check failed"; exit 1; }
 
 handoff: dropin-handoff
