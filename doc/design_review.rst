@@ -961,3 +961,154 @@ at SS and +8.75 ps of hold at FF.
      - ``make lp-flow-check`` and ``lp-flow-check-fails`` in CI; the own
        check ``scan-shift``
      - Fixed. Passes, and fails on the bad copy
+
+Review of the clock-matched release
+-----------------------------------
+
+The plan's section on the clock-matched release was reviewed against the
+requirements, the records of 2.0 (run 38), 2.1 (runs 49 to 51) and the clock
+trace (run 53), the code of the measures, a tree-stage trial (run 54, r2) and
+the first 2.2 layout (r2, signed off in run 55), with sessions of its own at
+SS and FF on sign-off's parasitics. Found as the plan said: the port
+registers spread 8.4 ps at SS and 5.4 ps at FF (limit 55.5 ps); the clocks
+of 2.0's and 2.2's port registers agree within about 2 ps at FF (sign-off's
+FF port mean 148.2 against 146.2 ps); every one of 4,710 scan hops keeps
+positive hold at FF in shift mode, the worst from a gated into an ungated
+register at +10.5 ps (sign-off +9.0 ps); the always-on path draws 12.4 uW,
+as in 2.0 and 2.1; idle power is 0.340 mW and leakage 0.066 mW against
+0.440 and 0.073 mW; the spare report's ``--through-gates '^clockgate'``
+rule takes the copies, and the report passes; sign-off's ``equiv`` check
+proves the copied gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 62
+     - The port timing target is held group by group, the group's worst
+       figure against 2.0's, and single pins move further. On r2, 12 outputs
+       clock out more than 10 ps earlier at FF than in 2.0's views with a
+       5 fF load (``l2_req_addr[45]`` -31.4 ps, ``st_data[29]`` -23.2 ps),
+       and 169 inputs need more than 10 ps more setup at SS (``ld_valid``
+       +95.2 ps). Their clocks agree with 2.0's. Their data paths differ,
+       since placement, port buffers and hold padding are new. A core tree
+       balanced to 2.0's views loses up to 31 ps of hold on those outputs
+       against 2.0's figures.
+     - high
+     - The integration notes and the README say plainly that the groups'
+       figures match 2.0's and that the core must time its paths with 2.2's
+       views, without a change to its tree. A pin-by-pin bound would need
+       layout constraints drawn from 2.0's views, which this release does
+       not have.
+     - Views check ``timing_same_SS`` and ``timing_same_FF`` (groups)
+     - Documented, pin-by-pin matching left open
+   * - 63
+     - The west inputs' setup at SS reads 285.2 ps in r2's views against
+       2.0's 256.6 ps. The plan assumed that only the clock moves the views:
+       the worst paths, from ``rst_n`` and ``ld_valid`` into
+       ``u_source.in_data``, pass a delay-cell port buffer, a buffer tree on
+       the load enable and two hold buffers.
+     - high
+     - ``rst_n`` and ``ld_valid`` keep ``BUFx2`` port buffers
+       (``FLOW_PORT_BUFFER_KEEP``), and the ECO stage takes the worst
+       path's slowest RVT cells to LVT until it meets 2.0's figure
+       (``FLOW_ECO_FAST_INPUTS``): 11 cells on ``rst_n``'s path.
+     - ``make dropin-views-check``, runs 54 and 56
+     - Fixed: 255.8 ps
+   * - 64
+     - The skew goal of 25 ps passes by 0.6 ps on r2 (24.4 ps), and the plan
+       expects 24 to 29 ps. The earliest registers sit behind 2-register
+       copies (``clockgate$_58_copy2`` at 274.3 ps), the latest behind
+       10-register copies in the cache (``clockgate$_8_copy2`` up to
+       299.6 ps), so sizing by load does not balance the copies fully.
+     - medium
+     - Not taken: wider spans (fewer small copies) moved the latency by 19
+       to 21 ps and gave 21.5 and 26.8 ps of skew (run 54, r7), and copies
+       of 8 or 10 moved it by 10 to 23 ps. The release layout keeps r2's
+       tree; its skew is read in run 56.
+     - Sign-off goal ``clock_skew_ns``
+     - Open as a risk; see run 56
+   * - 65
+     - The plan says that sign-off's latency runs 10 to 14 ps under the
+       tree-stage mean. That was measured against the final layout's mean
+       without derates. Against run 54's tree-stage reading it runs 38 to
+       46 ps under, so the plan's rule put 2.2 at 281 to 285 ps. Sign-off's
+       ``clock_latency_ns`` is also the larger of the two modes' means: in
+       r2 the shift mode's 263.0 ps, while the functional mean at the port
+       registers is 260.6 ps.
+     - medium
+     - The plan's calibration is corrected. The goal stays on sign-off's
+       figure, which is how its clock check measures latency; the integration
+       notes give the functional mean beside it.
+     - Sign-off goals ``clock_latency_ns``; run 56
+     - Fixed in the plan
+   * - 66
+     - The clusters are cut by register count and span alone. A group that
+       straddles a bank column, such as ``clockgate$_76``'s, from the west
+       strip across the bank column to bank channel 1's mouth, is cut into
+       copies of 9, 9, 2, 2, 5 and 9 registers. The 2-register copies clock
+       14 to 17 ps before their siblings and give the worst same-gate scan
+       hop (``clockgate$_76_copy2`` to ``copy1``, +9.6 ps at FF). Spare reach
+       stays within its limits (channel registers within 12.96 um).
+     - medium
+     - Not taken, as for row 64: cutting along channels first and merging
+       remnants would change the tree that the latency and port timing rest
+       on, and the settings tried moved the latency by up to 21 ps.
+     - Clock tree report; spare report
+     - Open, listed in the README
+   * - 67
+     - The plan says a scan hop inside a group sees no skew. The chains are
+       stitched at placement, before the copies exist: on r2, 767 of 4,710
+       hops join two copies of one gate, 32 of them with 34 hold buffers.
+       The census counts them as hops between two register gates.
+     - low
+     - The plan says so. Copying the gates before stitching was not tried.
+     - Hold census (232 scan-hop buffers in run 56)
+     - Fixed in the plan
+   * - 68
+     - The floorplan check's ``scan_enable`` item and its bad input run on the
+       placed layout, before the 179 copies exist, and every proof holds
+       ``scan_en`` at 0, so nothing checks the copies' test enables.
+     - low
+     - ``make dropin-gate-check`` runs the floorplan check on the final
+       layout (5,009 test enables: 4,722 flops and 287 gates), and
+       ``dropin-gate-check-fails`` sees it fail with
+       ``clockgate$_1_copy1``'s test enable on a spare tie cell.
+     - ``make signoff-2.2``
+     - Fixed. Passes, and fails on the bad copy
+   * - 69
+     - The copies hang on the gates' enable nets and ``scan_en``'s leaf nets
+       with no design repair at the tree stage: ``clockgate$_61``'s enable
+       (an ``AND3x1`` driving 8 copies) reads 380 ps of slew against 320 ps,
+       and ``scan_en``'s leaves 244 ps. The route stage's repair clears them
+       (223 ps and 60 ps in the final layout), so only the tree stage's
+       timing reads worse.
+     - low
+     - None needed for the release; the tree-stage figures of run 54 are
+       read with this in mind.
+     - Sign-off ``electrical``
+     - Left, passes
+   * - 70
+     - The plan says the LVT tree leaks less than 2.1's RVT tree. Its 267 LVT
+       cells leak 6.5 uW against 3.8 uW for 2.1's 632 RVT cells, and the
+       gates 2.1 against 0.6 uW. The totals pass.
+     - low
+     - The plan is corrected.
+     - Idle-power check (leakage 0.0665 mW)
+     - Fixed in the plan
+   * - 71
+     - The macro taps miss their 27 ps lead: the macros of banks 2 and 3
+       clock 19 to 27 ps after their driving registers, and the layout has
+       84 hold buffers on SRAM inputs (2.0: 19, 2.1: 11). The plan does not
+       mention the taps.
+     - low
+     - Not changed: the hold buffers stay within the count of 1,560, and
+       peak power passes. Listed in the README.
+     - Hold census
+     - Open, listed in the README

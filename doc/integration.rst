@@ -476,11 +476,15 @@ so from release 2.0's work on.
 Release 2.1: the power recovery
 -------------------------------
 
-Release 2.1 is release 2.0's function with 1.9 mW less peak power. It drops
-into 2.0's slot in the core unchanged: the outline, pins, supply pins, bumps,
-grid and abstract are 2.0's, and the abstract is byte-identical to 2.0's. It
-reserves the SLVT implant layers, as 2.0's does, although 2.1 has no SLVT
-cell. The ports, budgets, formats, status codes and record fields are 1.4's.
+Release 2.1 is release 2.0's function with 1.9 mW less peak power. Its
+outline, pins, supply pins, bumps, grid and abstract are 2.0's, and the
+abstract is byte-identical to 2.0's, so it fits 2.0's slot in the core
+floorplan. Its clock does not: it reaches the registers about 105 ps later
+than 2.0's, so a core whose clock tree is balanced to 2.0's views must
+rebalance it to 2.1's views, or take release 2.2, which has 2.1's power with
+2.0's clock timing. It reserves the SLVT implant layers, as 2.0's does,
+although 2.1 has no SLVT cell. The ports, budgets, formats, status codes and
+record fields are 1.4's.
 Synthesis gates 104 groups of 8 to 64 registers that share an enable, and
 the layout is new from placement on.
 
@@ -607,6 +611,10 @@ items pass), and 2.0's:
 The inputs' hold and the outputs' clock to output grow by about the later
 clock, and the inputs' setup shrinks by about as much. The west inputs' worst
 setup is again ``rst_n``'s path into the target buffer's strobe registers.
+The block's own port paths keep wide margins, but some is spent at FF: the
+inputs' worst setup slack falls from +405.0 to +396.4 ps (west) and from
++349.5 to +321.2 ps (L2), and the west outputs' worst hold slack from +55.5
+to +51.8 ps (run 53).
 
 Hand-off views
 --------------

@@ -2750,3 +2750,181 @@ setup at SS and +8.75 ps of hold at FF, and its abstract is byte-identical
 to 2.0's. Every figure fell in its expected range. Setup lies at the low
 end, since taking the SLVT cells back cost 9 ps.
 Runs 43 to 48 give the trials, and runs 49 and 50 the sign-off.
+
+Clock-matched release
+---------------------
+
+Release 2.2 is release 2.1's function and power with release 2.0's clock
+timing, so that the core takes it in 2.0's place without a change to its own
+clock tree. The core's tree is balanced to 2.0's views: the clock reaches the
+port registers 263 ps after ``clk`` at SS, and the views' input hold and
+clock to output follow from that. 2.1's clock arrives 105 ps later. The
+netlist is 2.1's gated one, and the slot, pins, supply pins, bumps, grid and
+macros are 2.0's, so the abstract stays byte-identical to 2.0's. Placement,
+scan order, clock tree, spares, routing and fill are new. The specification's
+limit on peak power is 28.4 mW: 2.1's 28.06 mW and a twentieth of its
+standard cells' 6.30 mW for a faster tree. It has its own build folder
+(``build/compact_dropin``), make targets (``make dropin-*``), settings
+(``flow/compact_dropin.mk``) and sign-off configuration
+(``signoff/cmp_unit_compact_dropin.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Target
+     - Value
+     - Checked by
+   * - Clock latency at SS (sign-off's, at the port registers)
+     - 253 to 273 ps (2.0's 263 +- 10)
+     - sign-off goal
+   * - Clock skew
+     - at most 25 ps
+     - sign-off goal
+   * - Views' input setup and hold, at SS and FF
+     - at most 10 ps above 2.0's
+     - views check, ``timing_same``
+   * - Views' clock to output
+     - at most 10 ps above 2.0's at SS, 10 ps below at FF
+     - views check, ``timing_same``
+   * - Hold buffers, and on scan hops
+     - at most 1,560 and 319 (2.0's)
+     - hold census
+   * - Idle standard-cell power, leakage at SS
+     - at most 0.440 and 0.073 mW
+     - idle-power check
+   * - Setup at SS, hold at FF
+     - at least +30 ps, +7.7 ps
+     - sign-off goals
+
+Every other 1.x target, 2.0's spare rules and the IR map hold as for 2.1.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Run 53 traces the clock to four registers in 2.0's and 2.1's layouts. Below
+the root gate 2.0's registers sit behind 4 LVT buffers. 2.1's ungated
+registers sit behind 7 RVT buffers, and its gated ones behind 5 and an
+``ICGx1``. The tree builder took each register gate as a sink among the
+leaves of its branch and built a subtree behind it, then delayed every other
+register by as much. About 75 ps of the 105 ps is the extra levels and 50 ps
+the RVT buffers, less 10 ps that the root gate gains and 5 ps of derate on
+the deeper tree. The scan hops took 1,538 hold buffers, 877 of them between
+two register gates: the chains, stitched by place, ran through many gates'
+groups, and every change of group is a hop between leaves up to 34 ps apart.
+
+Measures
+~~~~~~~~
+
+Each measure was judged after the clock tree, on placement wires, by the
+mean register arrival, the skew among registers and the hold buffers that
+the tree's repair adds (run 54). On that measure 2.0's tree reads 301.1 ps
+at SS, 141.9 ps at FF and 13.5 ps of skew, with 884 hold buffers, and 2.1's
+414.3 ps, 29.5 ps and 1,653.
+
+Register gates as leaves
+  Each register gate is copied so that every copy drives one cluster of at
+  most 12 of its registers within 40 um (half perimeter), cut in two along
+  the longer side until it fits. A copy takes the gate's enable and test
+  enable, stands at its cluster's centroid and drives the registers
+  directly, and the tree takes the copies as leaves, in the place of leaf
+  buffers. The 104 gates become 283. Expected: the gated path loses its
+  subtree and the ungated registers two balancing levels, about 110 ps.
+LVT tree buffers, as in 2.0
+  With the gates as leaves the tree has about 250 buffers, against 2.0's 323
+  and 2.1's 615. In LVT they still leak more than 2.1's RVT tree (6.5 uW
+  against 3.8 uW, since an LVT ``BUFx4`` leaks 12.0 nW against 1.8 nW), and
+  the copied gates 2.1 uW against 0.6 uW. Fewer hold buffers pay for it.
+  Expected: about 7 ps a level, 30 ps.
+Copies sized by load
+  With one size a copy with 2 registers clocked 20 ps before one with 10.
+  Copies of up to 4, 7, 9 and 12 registers are ``ICGx2`` to ``ICGx5``, in
+  RVT: an LVT gate leaks seven times as much. Expected: 5 ps less skew.
+The LVT clock mux
+  The ``AO22x2`` mux stands in front of every register. In LVT it takes
+  28 ps at SS against 45 to 47 ps in RVT, for 0.01 uW more leakage.
+Scan chains by gate
+  Within each chain's band, the flops behind one register gate are stitched
+  one after the other, and each group enters the band's walk at its
+  centroid. The chains are stitched at placement, before the gates are
+  copied, so a hop inside a group can still join two copies of its gate;
+  most hops join registers behind one copy. Expected: the scan-hop hold
+  buffers fall to 2.0's 319 or fewer.
+
+Measures dropped, with their runs (all in run 54):
+
+* A trunk of buffers that feeds the gates ahead of the registers (runs t3 and
+  t4): the tree built its own levels on the trunk's nets as well, and the
+  latency fell by 12 ps.
+* The gates as leaves without copies (t1, t2): an ``ICGx1`` or ``ICGx2``
+  driving up to 64 registers left slews of 500 to 860 ps. The tree builder's
+  own copying of gates needs its sign-off aim, which changes every step (t5).
+* Copies of up to 16 or 24 registers (t6, t7): 358 to 363 ps with RVT
+  buffers. Up to 8 (r1_split8): the tree grew a level, +16 ps.
+* LVT gates (t9): 309.5 ps, but +7 uW of leakage in the gates alone, which
+  the limit of 0.073 mW cannot take.
+* RVT leaf buffers under an LVT trunk (t12, t13): 47 and 36 ps of skew.
+* Tighter ``-max_skew``, a tree built without timing, the tree builder's
+  repair of standing trees, a pass that sized leaves towards the mean, and
+  leaf clusters of 12, 16 or 24 registers: none brought the skew under
+  22 ps, and some raised the latency.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+Sign-off's latency is the larger of the two modes' mean clock arrivals at
+SS, without derates. It has run 38 to 46 ps under the tree-stage mean of run
+54's reading (2.0: 301.1 against 262.8 ps, 2.1: 414.3 against 367.9 ps), so
+2.0's 263 ps corresponds to about 295 to 301 ps at the tree stage. Its skew
+has run 2 to 6 ps over the tree-stage skew, once routed. The tree of run 54
+(r2) reads 294.9 ps at SS, 141.3 ps at FF and 24.1 ps of skew, with 887 hold
+buffers after the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.0 (run 38)
+     - 2.1 (run 50)
+     - 2.2 expected
+   * - Clock latency at SS (ps)
+     - 263
+     - 368
+     - 255 to 270
+   * - Clock skew (ps)
+     - 19.1
+     - 31.8
+     - 24 to 29
+   * - Peak power (mW)
+     - 29.93
+     - 28.06
+     - 28.0 to 28.4
+   * - Idle standard cells, leakage (mW)
+     - 0.578, 0.125
+     - 0.400, 0.066
+     - 0.39 to 0.43, 0.066 to 0.073
+   * - Hold buffers, on scan hops
+     - 1,560, 319
+     - 2,815, 1,538
+     - 1,300 to 1,560, 150 to 319
+   * - Setup at SS, hold at FF (ps)
+     - +134.4, +7.7
+     - +45.8, +8.75
+     - +35 to +60, +7.7 to +10
+   * - Views' input hold and clock to output
+     - 
+     - about +100 ps on 2.0's
+     - within 10 ps of 2.0's
+
+The skew is the target most at risk: every tree of run 54 that met the
+latency left 23 to 30 ps at the tree stage.
+
+Spare cells and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are 2.1's recipe. A spare flop on a gated branch reaches a gated
+group's clock by one wire to the output of the copy beside it. The proof
+runs in 2.1's three steps, the last with each gate, copies included, read as
+the enable of its registers. Sign-off's ``equiv`` check proves cloned clock
+gates as enables too.
