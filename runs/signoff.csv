@@ -56,6 +56,25 @@ cmp_unit_compact,setup_slack_ns,0.134439
 cmp_unit_compact,synth_cells,22423
 cmp_unit_compact,timed_endpoints,26198
 cmp_unit_compact,wire_length_um,220641
+cmp_unit_compact_dropin,bench_cycles,38782
+cmp_unit_compact_dropin,bench_expand_symbols_per_lane_cycle,0.25
+cmp_unit_compact_dropin,bench_idle_end_ns,43126.1
+cmp_unit_compact_dropin,bench_idle_start_ns,40923.3
+cmp_unit_compact_dropin,bench_peak_end_ns,40544.1
+cmp_unit_compact_dropin,bench_peak_start_ns,36296.2
+cmp_unit_compact_dropin,bench_walk_cycles_per_step,3
+cmp_unit_compact_dropin,cell_area_um2,3591.54
+cmp_unit_compact_dropin,core_area_um2,16179.6
+cmp_unit_compact_dropin,die_area_um2,17321.5
+cmp_unit_compact_dropin,excepted_endpoints,0
+cmp_unit_compact_dropin,exceptions,3
+cmp_unit_compact_dropin,hold_slack_ns,0.008539
+cmp_unit_compact_dropin,period_ns,1.111
+cmp_unit_compact_dropin,power_mw,28.0253
+cmp_unit_compact_dropin,setup_slack_ns,0.047488
+cmp_unit_compact_dropin,synth_cells,19376
+cmp_unit_compact_dropin,timed_endpoints,27047
+cmp_unit_compact_dropin,wire_length_um,207506
 cmp_unit_compact_lp,bench_cycles,38782
 cmp_unit_compact_lp,bench_expand_symbols_per_lane_cycle,0.25
 cmp_unit_compact_lp,bench_idle_end_ns,43126.1
