@@ -97,7 +97,7 @@ compact-congestion-map: compact-place
 	@$(COMPACT_MAKE) congestion-map
 
 .PHONY: compact-flow-check compact-flow-check-fails compact-early compact-equiv-placed compact-tree-step \
-  compact-clock-tree-report compact-hold-census compact-scan-enable-paths compact-picture-routed
+  compact-clock-tree-report compact-clock-trace compact-hold-census compact-scan-enable-paths compact-picture-routed
 
 # Floorplan check of the placed release, against the slot's own outline and utilization
 COMPACT_CHECK_SETTINGS := CHECK_DIE_WIDTH=161.19 CHECK_DIE_HEIGHT=107.46 CHECK_UTILIZATION_TARGET=64.0 CHECK_LEAST_CHANNEL=9.72
@@ -124,6 +124,8 @@ compact-equiv-placed: compact-place
 # Reports of the placed and routed release
 compact-tree-step: compact-place
 	@$(COMPACT_MAKE) tree-step
+compact-clock-trace:
+	@$(COMPACT_MAKE) clock-trace TRACE_PARASITICS=$(COMPACT_PARASITICS)
 compact-clock-tree-report:
 	@$(COMPACT_MAKE) clock-tree-report
 compact-hold-census:

@@ -74,7 +74,7 @@ $(DROPIN_FLOW)/2_place.def $(DROPIN_FLOW)/2_place.v: dropin-place
 $(DROPIN_FLOW)/3_cts.def $(DROPIN_FLOW)/3_cts.v: dropin-cts
 
 .PHONY: dropin-report dropin-trial-route dropin-picture dropin-congestion-map dropin-flow-check dropin-flow-check-fails dropin-early dropin-equiv-placed \
-  dropin-tree-step dropin-clock-tree-report dropin-hold-census dropin-scan-enable-paths dropin-picture-routed
+  dropin-tree-step dropin-clock-tree-report dropin-clock-trace dropin-hold-census dropin-scan-enable-paths dropin-picture-routed
 
 dropin-report: dropin-place
 	@$(DROPIN_MAKE) flow-report
@@ -138,6 +138,8 @@ dropin-equiv-placed: dropin-place
 
 dropin-tree-step: dropin-place
 	@$(DROPIN_MAKE) tree-step
+dropin-clock-trace:
+	@$(DROPIN_MAKE) clock-trace TRACE_PARASITICS=$(DROPIN_PARASITICS)
 dropin-clock-tree-report:
 	@$(DROPIN_MAKE) clock-tree-report
 

@@ -78,7 +78,7 @@ $(LP_FLOW)/2_place.def $(LP_FLOW)/2_place.v: lp-place
 $(LP_FLOW)/3_cts.def $(LP_FLOW)/3_cts.v: lp-cts
 
 .PHONY: lp-report lp-trial-route lp-picture lp-congestion-map lp-flow-check lp-flow-check-fails lp-early lp-equiv-placed \
-  lp-tree-step lp-clock-tree-report lp-hold-census lp-scan-enable-paths lp-picture-routed
+  lp-tree-step lp-clock-tree-report lp-clock-trace lp-hold-census lp-scan-enable-paths lp-picture-routed
 
 lp-report: lp-place
 	@$(LP_MAKE) flow-report
@@ -123,6 +123,8 @@ lp-equiv-placed: lp-place
 
 lp-tree-step: lp-place
 	@$(LP_MAKE) tree-step
+lp-clock-trace:
+	@$(LP_MAKE) clock-trace TRACE_PARASITICS=$(LP_PARASITICS)
 lp-clock-tree-report:
 	@$(LP_MAKE) clock-tree-report
 lp-hold-census:

@@ -15,7 +15,7 @@ FLOW_ENV = FLOW_RESULTS=$(FLOW) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC
 FLOW_LIBRARY = flow/setup.tcl flow/scan.tcl
 
 .PHONY: floorplan place flow-report flow-picture flow-check flow-early cts route eco power-sources final gds views handoff ir-map \
-  clock-tree-report scan-enable-paths hold-census hold-census-fails flow-picture-routed
+  clock-tree-report clock-trace scan-enable-paths hold-census hold-census-fails flow-picture-routed
 
 .SECONDARY: $(FLOW)/2_place_func.sum $(FLOW)/2_place_shift.sum
 
@@ -162,6 +162,15 @@ tree-step: $(FLOW)/2_place.odb
 clock-tree-report: $(FLOW)/final.odb $(FLOW)/5_eco.spef scripts/clock_tree.tcl
 	@TREE_STAGE=final TREE_SPEF=$(FLOW)/5_eco.spef $(FLOW_ENV) $(PNR) scripts/clock_tree.tcl > $(FLOW)/clock_tree.log 2>&1 || { tail -20 $(FLOW)/clock_tree.log; exit 1; }
 	@grep "^tree:" $(FLOW)/clock_tree.log
+
+# Clock path stage by stage to chosen registers, on sign-off's parasitics
+TRACE_SINKS ?= u_command.reset_in$$_DFF_P_ u_cache.arrive_line[18]$$_DFF_P_ u_command.cmd_valid_seen$$_SDFF_PP0_ \
+  u_cache.clear_set[0]$$_DFFE_PP_
+clock-trace: $(FLOW)/final.odb scripts/clock_trace.tcl
+	@test -n "$(TRACE_PARASITICS)" || { echo "clock-trace needs TRACE_PARASITICS, a folder of sign-off's parasitics"; exit 1; }
+	@TRACE_SPEF_SS=$(TRACE_PARASITICS)/SS.spef TRACE_SPEF_FF=$(TRACE_PARASITICS)/FF.spef TRACE_SINKS='$(TRACE_SINKS)' \
+	  $(FLOW_ENV) $(PNR) scripts/clock_trace.tcl > $(FLOW)/clock_trace.log 2>&1 || { tail -20 $(FLOW)/clock_trace.log; exit 1; }
+	@grep "^trace:" $(FLOW)/clock_trace.log
 
 # Worst setup and hold paths from scan_en in shift mode
 scan-enable-paths: $(FLOW)/final.odb $(FLOW)/5_eco.spef scripts/scan_enable_paths.tcl
