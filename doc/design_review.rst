@@ -1003,10 +1003,14 @@ proves the copied gates.
      - high
      - The integration notes and the README say plainly that the groups'
        figures match 2.0's and that the core must time its paths with 2.2's
-       views, without a change to its tree. A pin-by-pin bound would need
-       layout constraints drawn from 2.0's views, which this release does
-       not have.
-     - Views check ``timing_same_SS`` and ``timing_same_FF`` (groups)
+       views, without a change to its tree. ``scripts/pin_timing.py``
+       compares two releases' views pin by pin: on the release layout (run
+       56) 244 inputs need more than 10 ps more setup at SS and 11 outputs
+       clock out more than 10 ps earlier at FF (``l2_req_addr[45]``,
+       -29.7 ps). A pin-by-pin bound would need layout constraints drawn
+       from 2.0's views, which this release does not have.
+     - Views check ``timing_same_SS`` and ``timing_same_FF`` (groups);
+       ``scripts/pin_timing.py`` (pins, reported)
      - Documented, pin-by-pin matching left open
    * - 63
      - The west inputs' setup at SS reads 285.2 ps in r2's views against

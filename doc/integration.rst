@@ -616,6 +616,165 @@ inputs' worst setup slack falls from +405.0 to +396.4 ps (west) and from
 +349.5 to +321.2 ps (L2), and the west outputs' worst hold slack from +55.5
 to +51.8 ps (run 53).
 
+Release 2.2: 2.1's power with 2.0's clock
+-----------------------------------------
+
+Release 2.2 replaces 2.0 in the core with no change to the core's clock
+tree. Its outline, pins, supply pins, bumps, grid and abstract are 2.0's, and
+the abstract is byte-identical to 2.0's. Its clock reaches the port
+registers when 2.0's does, and its views' port timing, group by group, stays
+within 10 ps of 2.0's. The function, ports, budgets, formats, status codes
+and record fields are 1.4's, and the netlist is 2.1's gated one. The layout
+copies each of the 104 register gates once per cluster of at most 12 of its
+registers (283 gates in all), and the tree takes the copies as its leaves.
+
+* Clock at SS (sign-off, runs 38, 50 and 56):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 46 18 18 18
+
+     * - Figure
+       - 2.0
+       - 2.1
+       - 2.2
+     * - Latency (sign-off's figure, the larger of the two modes)
+       - 263 ps
+       - 368 ps
+       - 263.5 ps
+     * - Functional mean at the port registers, SS and FF
+       - 262.8, 146.2 ps
+       - 367.9, 193.3 ps
+       - 261.2, 148.5 ps
+     * - Skew, port register spread
+       - 19.1, 13.0 ps
+       - 31.8, 16.8 ps
+       - 22.8, 12.2 ps
+
+* Power at SS (sign-off and the idle-power check):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 46 18 18 18
+
+     * - Figure
+       - 2.0
+       - 2.1
+       - 2.2
+     * - Peak power, with the macros' 21.4 mW
+       - 29.93 mW
+       - 28.06 mW
+       - 28.03 mW
+     * - Standard cells at idle (the block's own extraction), idle ratio
+       - 0.578 mW, 6.87%
+       - 0.400 mW, 6.16%
+       - 0.366 mW, 5.70%
+     * - Leakage
+       - 0.125 mW
+       - 0.066 mW
+       - 0.067 mW
+     * - Static drop at peak, VDD and VSS
+       - 1.08%, 1.02%
+       - 0.84%, 1.01%
+       - 0.83% (5.3 mV), 1.01% (6.4 mV)
+
+  The IR maps are in ``build/handoff-2.2/``. The worst squares are 2.1's:
+  VDD over way 1's bank 3 and VSS over way 1's bank 2.
+* Hold at FF keeps +8.54 ps with 1,539 hold buffers: 568 on port inputs, 232
+  on scan hops, 84 on SRAM inputs and 655 elsewhere (2.0: 653, 319, 19 and
+  569). The SRAM inputs take more because the macro taps of banks 2 and 3
+  clock after their driving registers.
+* The 4,722 flops stand in chains of 590 and 591, as in 2.0 and 2.1, but in
+  a third order: each band's flops behind one register gate are stitched one
+  after the other. Test patterns of 2.0 or 2.1 do not fit; patterns must be
+  generated from ``build/compact_dropin/flow/scan_chains.txt``.
+* ``rst_n`` and ``ld_valid`` have ``BUFx2`` port buffers, and 11 cells on
+  ``rst_n``'s worst path are LVT, so that the west inputs' setup stays at
+  2.0's. The other port buffers are 2.1's delay cells.
+
+``make handoff`` builds the 2.2 views into ``build/handoff-2.2/``. Their port
+timing, read by ``make dropin-views-check`` against run 56's sign-off (20 of
+20 items pass, ``timing_same_SS`` and ``timing_same_FF`` among them), against
+2.1's and 2.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 19 19 19 19
+
+   * - Corner
+     - Group
+     - Setup (ps), 2.2 / 2.1 / 2.0
+     - Hold (ps), 2.2 / 2.1 / 2.0
+     - Clock to output (ps), 2.2 / 2.1 / 2.0
+     - Bound against 2.0
+   * - SS
+     - West inputs
+     - 255.8 / 152.6 / 256.6
+     - 163.1 / 282.4 / 184.3
+     -
+     - setup, hold at most +10
+   * - SS
+     - West outputs
+     -
+     -
+     - 523.6 / 631.2 / 539.0
+     - at most +10
+   * - SS
+     - L2 inputs
+     - 0.4 / -62.7 / -9.1
+     - 155.6 / 252.9 / 167.9
+     -
+     - setup, hold at most +10
+   * - SS
+     - L2 outputs
+     -
+     -
+     - 547.3 / 659.5 / 554.1
+     - at most +10
+   * - FF
+     - West inputs
+     - 107.8 / 72.9 / 114.1
+     - 106.2 / 150.5 / 107.3
+     -
+     - setup, hold at most +10
+   * - FF
+     - West outputs
+     -
+     -
+     - 194.9 / 233.4 / 193.5
+     - at least -10
+   * - FF
+     - L2 inputs
+     - -28.8 / -52.1 / -29.9
+     - 104.4 / 140.6 / 105.3
+     -
+     - setup, hold at most +10
+   * - FF
+     - L2 outputs
+     -
+     -
+     - 208.9 / 247.0 / 195.1
+     - at least -10
+
+The groups' figures hold to 2.0's, and single pins move further, because the
+placement, the port buffers and the hold padding are new. ``scripts/pin_timing.py``
+compares the views pin by pin (run 56's views against 2.0's, from the views
+checks' reports):
+
+.. code-block:: text
+
+   pin_timing: SS input setup: 244 of 596 pins above the reference's by more than 10 ps, worst l2_rsp_data[251] +52.5 ps
+   pin_timing: SS input hold: 44 of 596 pins above the reference's by more than 10 ps, worst l2_rsp_data[6] +30.6 ps
+   pin_timing: SS clock to output: 66 of 408 pins above the reference's by more than 10 ps, worst l2_req_addr[18] +100.4 ps
+   pin_timing: FF input setup: 52 of 596 pins above the reference's by more than 10 ps, worst ld_valid +29.3 ps
+   pin_timing: FF input hold: 11 of 596 pins above the reference's by more than 10 ps, worst l2_rsp_data[6] +14.5 ps
+   pin_timing: FF clock to output: 11 of 408 pins below the reference's by more than 10 ps, worst l2_req_addr[45] -29.7 ps
+
+Every such pin stays within its group's worst figure, which is 2.0's within
+10 ps. The core keeps its tree, but must time its paths to the block with
+2.2's views, as with any release: a path that a core met on 2.0's figure for
+one pin, such as hold on ``l2_req_addr[45]``, may need its own repair.
+
 Hand-off views
 --------------
 

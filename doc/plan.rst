@@ -2864,7 +2864,7 @@ Measures dropped, with their runs (all in run 54):
 * LVT gates (t9): 309.5 ps, but +7 uW of leakage in the gates alone, which
   the limit of 0.073 mW cannot take.
 * RVT leaf buffers under an LVT trunk (t12, t13): 47 and 36 ps of skew.
-* Tighter ``-max_skew``, a tree built without timing, the tree builder's
+* A tighter skew limit for the tree builder, a tree built without timing, its
   repair of standing trees, a pass that sized leaves towards the mean, and
   leaf clusters of 12, 16 or 24 registers: none brought the skew under
   22 ps, and some raised the latency.

@@ -1,22 +1,16 @@
 Run 53: where 2.1's clock loses 105 ps against 2.0's
 ======================================================
 
-``scripts/clock_trace.tcl`` walks the clock path from ``clk`` to a register
-and gives each stage's delay at SS (late arrival) and FF (early arrival), on
-the final layouts of 2.0 (run 38) and 2.1 (run 50) with sign-off's
-extraction, first with the functional constraints' derates and then without
-them. Four registers were traced in both layouts: the port register whose
+``scripts/clock_trace.tcl`` (``make compact-clock-trace`` and ``make
+lp-clock-trace``) walks the clock path from ``clk`` to a register and gives
+each stage's delay at SS (late arrival) and FF (early arrival), on the final
+layouts of 2.0 (run 38) and 2.1 (run 50) with sign-off's extraction, first
+with the functional constraints' derates and then without them. Four registers were traced in both layouts: the port register whose
 clock sign-off finds last (``u_command.reset_in``), an ungated port register
 on the root branch (``u_cache.arrive_line[18]``), a register on the
 always-on branch (``u_command.cmd_valid_seen``, behind ``u_free_gate``) and a
 register that 2.1 puts behind a register gate (``u_cache.clear_set[0]``,
-behind ``clockgate$_17``)::
-
-   FLOW_RESULTS=build/compact_lp/flow \
-   TRACE_SPEF_SS=build/compact_lp/signoff-parasitics/parasitics/SS.spef \
-   TRACE_SPEF_FF=build/compact_lp/signoff-parasitics/parasitics/FF.spef \
-   TRACE_SINKS='u_command.reset_in$_DFF_P_ u_cache.arrive_line[18]$_DFF_P_ ...' \
-   laypnr -threads 2 -exit scripts/clock_trace.tcl
+behind ``clockgate$_17``).
 
 Stage delays by part of the tree, in ps at SS / FF with the derates. The
 wire column sums the wire into every stage and into the register.

@@ -193,7 +193,7 @@ and 74.9 uW.
      - 79.3, 79.6
      - 63, 87
 
-Tighter ``-max_skew`` (10 and 15 ps) left r1's tree as it was, and the tree
+A tighter skew limit for the tree builder (10 and 15 ps) left r1's tree as it was, and the tree
 builder's repair of a standing tree left its skew at 29.4 ps. The leakage
 column counts every standard cell of the tree-stage netlist by the
 libraries' mean leakage at SS, so it reads higher than sign-off (76.4 uW
