@@ -2928,3 +2928,19 @@ group's clock by one wire to the output of the copy beside it. The proof
 runs in 2.1's three steps, the last with each gate, copies included, read as
 the enable of its registers. Sign-off's ``equiv`` check proves cloned clock
 gates as enables too.
+
+Result
+~~~~~~
+
+Release 2.2 (run 56) reaches its port registers with a latency of 263.5 ps
+at SS (2.0: 263 ps) and 22.8 ps of skew, and its views stay within 10 ps of
+2.0's in every port group at SS and FF. It draws 28.03 mW at peak against
+the limit of 28.4 mW, 0.366 mW at idle and 0.0665 mW of leakage, with no
+SLVT cell and 1,539 hold buffers, 232 of them on scan hops. It keeps
++47.5 ps of setup at SS and +8.54 ps of hold at FF. Every figure fell in its
+expected range but two that came out better: the skew (expected 24 to 29 ps)
+and the idle power (0.39 to 0.43 mW). Two things the plan did not foresee
+needed the first layout to show them: the west inputs' setup in the views,
+which rests on data paths as well as the clock (review row 63), and the hold
+buffers on SRAM inputs, 84 against 2.0's 19 (review row 71). Runs 53 and 54
+give the trace and the trials, runs 55 and 56 the layouts.

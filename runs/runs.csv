@@ -54,3 +54,5 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 54_dropin_trials,2026-12-22,6ce0ccd,cts,,,,,,,"trials of the tree on 2.1's and 2.2's placements: register gates copied by cluster as leaves, LVT tree and mux, copies sized by load (r2: 294.9 ps at SS, 141.3 ps at FF, 24.1 ps skew against 2.0's 301.1, 141.9, 13.5); three attempts at the west inputs' setup in the views (285.2, 275.9, 255.8 ps against 2.0's 256.6)"
 55_dropin_trial_signoff,2026-12-22,6ce0ccd,signoff,46.8,0,8.22,0,0,3579.5,"r2's layout, signoff --record: SIGNOFF PASS, 28 passed, goals 9 of 9 (latency 263.0 ps, skew 24.4 ps, 27.97 mW); views failed west inputs' setup at SS, so the layout changed and the record was renewed in run 56"
 56_dropin_record,2026-12-22,e3e0f77,signoff,47.5,0,8.54,0,0,3591.5,"release 2.2's layout, signoff --record: SIGNOFF PASS, 28 passed, 19 figures for cmp_unit_compact_dropin; 28.03 mW, latency 263.5 ps, skew 22.8 ps, idle 0.366 mW and leakage 0.0665 mW (own check), 0 SLVT, 1,539 hold buffers (232 on scan hops); views check 20 of 20; 26 min"
+57_dropin_release,2026-12-22,7b21932,signoff,47.5,0,8.54,0,0,3591.5,"signoff --release on release 2.2's configuration (code of 8c2274c): SIGNOFF PASS with nothing open, 29 passed, record 21 of 21; 51 min beside run 58; CI alone on 8c2274c: 48 of 48 in 750 s"
+58_dropin_clean_release,2026-12-22,8c2274c,signoff,47.5,0,8.54,0,0,3591.5,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29), 1.2 (28), 1.3 (28), 1.4 (29), 2.0 (28), 2.1 (28) and 2.2 (28), records 21 of 21; own checks, spare reports, mask list, views checks, hold census and equivalence pass; final DEFs of 1.0 to 2.2 match their recorded MD5 sums; 2 h 53 min 36 s in four lanes of 3 cores; load up to 22.6 while run 57 shared the machine, 14.1 after"

@@ -8,12 +8,44 @@ an expansion dictionary through a private two-way cache of 16 KB, and streams th
 block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: about
 23,000 standard cells around 12 SRAM macros, with four expansion lanes.
 
-This is **release 2.1**, the **power recovery** of the compact derivative:
-release 2.0's function, slot, pins and grid, drawing **28.06 mW at peak
-against 2.0's 29.93 mW** (the specification's goal is at most 29.1 mW), with
-the standard cells at 6.30 mW against 8.18 mW. **2.1 drops into 2.0's slot in
-the core unchanged**: its abstract is byte-identical to 2.0's, and the ports,
-budgets and rules are 1.4's ([doc/integration.rst](doc/integration.rst),
+This is **release 2.2**, release 2.1's function and power with **release
+2.0's clock timing**, which **replaces 2.0 in the core without a change to
+the core's clock tree** ([doc/integration.rst](doc/integration.rst),
+*Release 2.2*). It draws **28.03 mW at peak** (the specification's limit is
+28.4 mW; 2.0: 29.93, 2.1: 28.06 mW). Its clock reaches the registers with a
+**latency of 263.5 ps at SS** (2.0: 263 ps, 2.1: 368 ps) and **22.8 ps of
+skew**, and its views' input setup and hold and clock to output stay within
+10 ps of 2.0's in every port group at SS and FF. The outline, pins, supply
+pins, bumps, grid and macros are 2.0's and the abstract is byte-identical to
+2.0's. The netlist is 2.1's gated one; the layout copies each of its 104
+register gates once per cluster of at most 12 registers, as leaves of an LVT
+tree, stitches the scan chains gate by gate, and keeps 2.0's timing on the
+west inputs (the plan's section *Clock-matched release*). By its own checks
+it draws 0.366 mW at idle and leaks 0.0665 mW (at most 0.440 and 0.073 mW),
+with no SLVT cell and 1,539 hold buffers, 232 of them on scan hops (at most
+1,560 and 319, 2.0's counts). It keeps +47.5 ps of setup at SS and +8.54 ps
+of hold at FF. The release has its own build folder (`build/compact_dropin`),
+make targets (`make dropin-*`, in `flow/compact_dropin.mk`) and sign-off
+configuration, `signoff/cmp_unit_compact_dropin.toml`, which includes the
+specification's limits for it and holds the latency to 253 to 273 ps and the
+skew to 25 ps as goals. Run 53 traces 2.0's and 2.1's clocks, run 54 gives
+the trials, and runs 55 and 56 the layouts; `signoff run
+signoff/cmp_unit_compact_dropin.toml --release` passes with nothing open on
+7b21932, whose code is 8c2274c's (run 57), and `make signoff` from a clean checkout signs off all
+eight releases (run 58).
+
+![Release 2.2 placed](doc/images/placed_2.2.png)
+
+The picture above shows 2.2 placed (`make dropin-picture`, reduced to 64
+colours), in 2.0's floorplan; [its congestion map](doc/images/congestion_2.2.png)
+is drawn by `make dropin-congestion-map`.
+
+Release 2.1 is the **power recovery** of the compact derivative: release
+2.0's function, drawing 28.06 mW at peak against 2.0's 29.93 mW, with the
+standard cells at 6.30 mW against 8.18 mW. **Its outline, pins, grid and
+abstract fit 2.0's slot, but its clock does not**: the clock arrives 105 ps
+later than 2.0's, so a core whose tree is balanced to 2.0's views must
+rebalance it to 2.1's, or take 2.2 ([doc/integration.rst](doc/integration.rst),
 *Release 2.1*). The RTL is 2.0's; synthesis now puts a clock gate in front of
 each of 104 groups of 8 to 64 registers that share an enable (2,394 of the
 4,640 registers), and the layout is new from placement on, with a tree of RVT
@@ -128,7 +160,8 @@ them (244 cells, 0.92%), as the plan's section on the speed grade and runs 18 to
 | 1.3 | 1.1 laid out anew with spare cells for metal-only fixes | 740b1df | run 29 (`--release`), run 30 (clean `make signoff`) |
 | 1.4 | 1.3 with ECO 2, a pulse on `int_req`, in the metal and via layers alone (masks M1 to M6, V1 to V5) | 423bc0a | run 33 (`--release`), run 34 (clean `make signoff`) |
 | 2.0 | 1.4's function in a new slot 15% smaller, with new spare cells; needs a new slot in the core | 1cccd27 | run 40 (`--release`), run 41 (clean `make signoff`) |
-| 2.1 | 2.0 with its power recovered: register groups gated by synthesis, 28.06 mW at peak; drops into 2.0's slot | d7800ee | run 51 (`--release`), run 52 (clean `make signoff`) |
+| 2.1 | 2.0 with its power recovered: register groups gated by synthesis, 28.06 mW at peak; fits 2.0's slot, with a clock 105 ps later | d7800ee | run 51 (`--release`), run 52 (clean `make signoff`) |
+| 2.2 | 2.1's power with 2.0's clock latency and port timing; replaces 2.0 in the core without a change to its tree | 8c2274c | run 57 (`--release`), run 58 (clean `make signoff`) |
 
 Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
 requests that an operation sent, in bits 10:0 of the completion record
@@ -143,13 +176,14 @@ patches in [eco2/](eco2/) after ECO 1's, to a copy of its own
 
 `rtl/`, the constraints and sign-off configurations of 1.0 and 1.1, and the
 defaults of the layout scripts are as released, so make still rebuilds the
-databases of 1.0 to 2.0 byte for byte, and `make signoff` signs off all seven
+databases of 1.0 to 2.1 byte for byte, and `make signoff` signs off all eight
 releases (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make
-signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`). The
-layout scripts that the grade, 1.3, 2.0 and 2.1 share with 1.0 gained settings
-whose defaults are 1.0's values (`FLOW_SETTINGS` in `flow/flow.mk`); the
-settings of the grade, of 1.3, of 2.0 and of 2.1, each with its reason, are in
-`flow/grade.mk`, `flow/spare.mk`, `flow/compact.mk` and `flow/compact_lp.mk`. Of what 1.0 signs off, only the testbench's `review` step changed
+signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make
+signoff-2.2`). The layout scripts that the grade, 1.3, 2.0, 2.1 and 2.2 share
+with 1.0 gained settings whose defaults are 1.0's values (`FLOW_SETTINGS` in
+`flow/flow.mk`); the settings of the grade, of 1.3, of 2.0, of 2.1 and of 2.2,
+each with its reason, are in `flow/grade.mk`, `flow/spare.mk`,
+`flow/compact.mk`, `flow/compact_lp.mk` and `flow/compact_dropin.mk`. Of what 1.0 signs off, only the testbench's `review` step changed
 after 07da127, so that it fills its target on every seed.
 
 ![ECO 2 on release 1.3: the used spares and the new wires](doc/images/eco2_c16.png)
@@ -187,7 +221,8 @@ L2 port. It is generated by `make flow-picture` (`flow/picture.tcl`) and reduced
 (`make flow-picture-routed`), and [ECO 1's cells](doc/images/eco1.png) by
 `make eco1-picture`.
 
-The peak-load IR maps of release 2.1 on [VDD](doc/images/ir_VDD_2.1.png) and
+The peak-load IR maps of release 2.2 on [VDD](doc/images/ir_VDD_2.2.png) and
+[VSS](doc/images/ir_VSS_2.2.png) (worst 5.3 and 6.4 mV, run 56), of release 2.1 on [VDD](doc/images/ir_VDD_2.1.png) and
 [VSS](doc/images/ir_VSS_2.1.png) (worst 5.3 and 6.3 mV, run 50), of release 2.0 on [VDD](doc/images/ir_VDD_2.0.png) and
 [VSS](doc/images/ir_VSS_2.0.png) (worst 6.8 and 6.4 mV, run 38), of release 1.2 on [VDD](doc/images/ir_VDD_1ghz.png) and
 [VSS](doc/images/ir_VSS_1ghz.png), and of release 1.0 on [VDD](doc/images/ir_VDD.png)
@@ -207,35 +242,36 @@ whole sign-off run of the 1.0 layout, run 14 that of the 1.1 layout (`make
 signoff-eco1`), run 22 that of the 1.2 layout (`make signoff-1.2`) and run 27
 that of the 1.3 layout, run 31 that of the 1.4 layout (`make signoff-1.4`), run 38
 that of the 2.0 layout (`make signoff-2.0`), run 50 that of the 2.1 layout
-(`make signoff-2.1`), and the project's own checks passed on each. Later runs repeat their figures (runs 12
+(`make signoff-2.1`), run 56 that of the 2.2 layout (`make signoff-2.2`), and the project's own checks passed on each. Later runs repeat their figures (runs 12
 and 13 for 1.0, 15 to 17 for 1.1, 23 to 25 for 1.2, 28 to 30 for 1.3, 32 to 34
-for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1). The grade's targets are the
+for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1, 57 and 58 for 2.2). The grade's targets are the
 1.0 targets at a 1.0 ns clock; where a target's figure differs, the grade's is
 given in its column.
 
-| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) | Release 2.0, compact (run 38) | Release 2.1, power recovery (run 50) |
-|---|---|---|---|---|---|---|---|
-| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 | WNS +134.4 ps, TNS 0 | WNS +45.8 ps, TNS 0 (the release keeps at least +30 ps) |
-| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.4 ps at SS, +7.7 ps at FF | +27.1 ps at SS, +8.75 ps at FF (the release keeps at least +7.7 ps at FF) |
-| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun | setup +9,025 ps at SS, hold +7.7 ps at FF; `scan_en` +9,103 ps setup, +32.1 ps hold at SS, +19.0 ps at FF (router's extraction) | setup +8,935 ps at SS, hold +8.75 ps at FF; `scan_en` +9,012 ps setup, +55.0 ps hold at SS, +27.3 ps at FF (router's extraction), the 104 register gates among its loads |
-| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass | pass | pass |
-| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps | 13.0 ps; skew 19.1 ps, latency 263 ps | 16.8 ps; skew 31.8 ps, latency 368 ps |
-| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both | both | both |
-| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted | 161.19 x 107.46 um die (17,321.5 um2, at most 17,347); **the 54% is not met: 64.81%** with the spares counted, since the slot can't hold 54% | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted |
-| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 | M2 to M7 | M2 to M7 |
-| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% | 3.61% | 0% (no SLVT cell) |
-| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.08% (6.8 mV) on VDD, 1.02% (6.4 mV) on VSS at 29.9 mW | 0.84% (5.3 mV) on VDD, 1.01% (6.3 mV) on VSS at 28.1 mW |
-| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) | 6.87% (0.578 of 8.423 mW) | 6.16% (0.400 of 6.485 mW); at most 0.466 mW and leakage at most 0.077 mW for 2.1: 0.400 and 0.066 mW |
-| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
-| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
-| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use | 22,423 (1.4's netlist) and 568 spare cells | 19,376 (2.0's RTL with 104 register gates from synthesis) and 568 spare cells |
-| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same | the same | the same |
-| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |  |  |
-| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |  |  |
-| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left | 568 spares (2.53%) in 27 clusters; reach at most 26.5 um, the 52 registers in the channels' mouths within 13.2 um; a spare flop on each branch with registers, the always-on one included; a new slot; views check 17 of 17 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.0 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 18 of 18 |
-| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |  |  |
+| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) | Release 2.0, compact (run 38) | Release 2.1, power recovery (run 50) | Release 2.2, clock-matched (run 56) |
+|---|---|---|---|---|---|---|---|---|
+| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 | WNS +134.4 ps, TNS 0 | WNS +45.8 ps, TNS 0 (the release keeps at least +30 ps) | WNS +47.5 ps, TNS 0 (the release keeps at least +30 ps) |
+| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.4 ps at SS, +7.7 ps at FF | +27.1 ps at SS, +8.75 ps at FF (the release keeps at least +7.7 ps at FF) | +25.7 ps at SS, +8.54 ps at FF (the release keeps at least +7.7 ps at FF) |
+| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun | setup +9,025 ps at SS, hold +7.7 ps at FF; `scan_en` +9,103 ps setup, +32.1 ps hold at SS, +19.0 ps at FF (router's extraction) | setup +8,935 ps at SS, hold +8.75 ps at FF; `scan_en` +9,012 ps setup, +55.0 ps hold at SS, +27.3 ps at FF (router's extraction), the 104 register gates among its loads | setup +8,936 ps at SS, hold +8.54 ps at FF; `scan_en` +9,017 ps setup, +46.4 ps hold at SS, +22.4 ps at FF (router's extraction), the 283 register gates and copies among its loads |
+| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass | pass | pass | pass |
+| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps | 13.0 ps; skew 19.1 ps, latency 263 ps | 16.8 ps; skew 31.8 ps, latency 368 ps | 12.2 ps; skew 22.8 ps, latency 263.5 ps (goals: 253 to 273 ps, skew at most 25 ps) |
+| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both | both | both | both |
+| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted | 161.19 x 107.46 um die (17,321.5 um2, at most 17,347); **the 54% is not met: 64.81%** with the spares counted, since the slot can't hold 54% | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted |
+| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 | M2 to M7 | M2 to M7 | M2 to M7 |
+| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% | 3.61% | 0% (no SLVT cell) | 0% (no SLVT cell) |
+| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.08% (6.8 mV) on VDD, 1.02% (6.4 mV) on VSS at 29.9 mW | 0.84% (5.3 mV) on VDD, 1.01% (6.3 mV) on VSS at 28.1 mW | 0.83% (5.3 mV) on VDD, 1.01% (6.4 mV) on VSS at 28.0 mW |
+| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) | 6.87% (0.578 of 8.423 mW) | 6.16% (0.400 of 6.485 mW); at most 0.466 mW and leakage at most 0.077 mW for 2.1: 0.400 and 0.066 mW | 5.70% (0.366 of 6.430 mW); at most 0.440 mW and leakage at most 0.073 mW for 2.2: 0.366 and 0.0665 mW |
+| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
+| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
+| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use | 22,423 (1.4's netlist) and 568 spare cells | 19,376 (2.0's RTL with 104 register gates from synthesis) and 568 spare cells | 19,376 (2.1's netlist; the layout copies its 104 register gates to 283) and 568 spare cells |
+| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same | the same | the same | the same |
+| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |  |  |  |
+| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |  |  |  |
+| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left | 568 spares (2.53%) in 27 clusters; reach at most 26.5 um, the 52 registers in the channels' mouths within 13.2 um; a spare flop on each branch with registers, the always-on one included; a new slot; views check 17 of 17 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.0 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 18 of 18 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.1 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 20 of 20 |
+| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |  |  |  |
+| Release 2.2: clock latency within 10 ps of 2.0's 263 ps, skew at most 25 ps; the views' port timing within 10 ps of 2.0's by group; at most 1,560 hold buffers, 319 on scan hops | | | | | | | | latency 263.5 ps, skew 22.8 ps; every group within bounds at SS and FF (views check `timing_same_SS`, `timing_same_FF`); 1,539 hold buffers, 232 on scan hops |
 
 The SRAM views are abstracts with typical-only timing and no characterized
 power, so every timing, power and IR figure that rests on them is an estimate;
@@ -246,6 +282,47 @@ and has not changed since; the RTL of releases 1.1, 1.2 and 1.3 is that RTL with
 `eco/rtl.patch` and then `eco2/rtl.patch` applied.
 
 ## Closed and open
+
+Closed for release 2.2, each with its run:
+
+- A trace of the clock to four registers in 2.0's and 2.1's layouts, stage
+  by stage at SS and FF with and without the derates, puts 2.1's 105 ps in
+  three more levels and RVT buffers below the root gate, and counts the
+  scan-hop hold buffers by the branches that each hop joins: 877 of 2.1's
+  1,538 sit between two register gates (`scripts/clock_trace.tcl`, the hold
+  census's `HOLD_PAIRS`, run 53).
+- The plan's section *Clock-matched release* chose the measures from it, and
+  its review found ten faults ([doc/design_review.rst](doc/design_review.rst),
+  rows 62 to 71), fixed in the plan, the flow or the checks, or listed below.
+- The measures were judged after the tree (run 54): the register gates copied
+  by cluster as leaves of an LVT tree with an LVT clock mux bring the tree to
+  2.0's latency. Eight others were dropped, each with its figures.
+- The views' west inputs' setup at SS was 28.6 ps above 2.0's on the first
+  layout (run 55). Of three attempts, the kept one gives `rst_n` and
+  `ld_valid` `BUFx2` port buffers and takes 11 cells of `rst_n`'s worst path
+  to LVT in the ECO stage: 255.8 ps against 256.6 ps (run 54).
+- 2.2 signs off with 28.03 mW at peak against the limit of 28.4 mW, a latency
+  of 263.5 ps and a skew of 22.8 ps, +47.5 ps of setup at SS and +8.54 ps of
+  hold at FF, each a goal of its configuration (run 56). Its own checks hold
+  idle power (0.366 mW), leakage (0.0665 mW), hold buffers (1,539, 232 on
+  scan hops) and the views' port timing against 2.0's, and each fails on its
+  bad input; it has no SLVT cell.
+- 2.2 is equal to the RTL in sign-off's `equiv` and `rtl` checks and in the
+  three steps of `make dropin-equiv`, the last with the copied gates read as
+  enables ([tools/README.rst](tools/README.rst)). The floorplan check runs on
+  the final layout too, where it counts the copies' test enables on
+  `scan_en`'s tree (`make dropin-gate-check`).
+- The views check passes 20 of 20 with the abstract byte-identical to 2.0's
+  (run 56). The record was renewed in a run of its own (run 56), and
+  `signoff run signoff/cmp_unit_compact_dropin.toml --release` gave SIGNOFF
+  PASS with nothing open on 7b21932, whose code is 8c2274c's (run 57).
+- 2.1 now proves in a folder of its own, so that `make signoff` runs four
+  lanes: 1.0 and 1.2, 1.1 and 1.3, 1.4 and 2.0, 2.1 and 2.2, each sign-off
+  run on 3 cores. From one clean checkout of 8c2274c it rebuilt and signed
+  off all eight releases in 2 h 54 min, every record 21 of 21, with the final
+  DEFs of 1.0 to 2.1 at their recorded MD5 sums and 2.2's at run 56's (run
+  58). CI passes 48 of 48 in 12 min 30 s timed alone, with 2.2's placement,
+  floorplan check and bench.
 
 Closed for release 2.1, each with its run:
 
@@ -426,34 +503,63 @@ findings, each with its run:
 
 Open points and known weaknesses (nothing is on the pending list):
 
+- Only the port groups' figures are held to 2.0's. Pin by pin, 2.2's views
+  differ from 2.0's by more than 10 ps on many pins, within their group's
+  worst figure: 244 inputs need more setup at SS (worst `l2_rsp_data[251]`,
+  +52.5 ps) and 11 outputs clock out up to 29.7 ps earlier at FF
+  (`l2_req_addr[45]`), by `scripts/pin_timing.py` on run 56's views. The core
+  keeps its tree but must time its paths to the block with 2.2's views
+  (review row 62).
+- 2.2's skew (22.8 ps against the goal of 25 ps, 24.4 ps on the same tree in
+  run 55) is the tree builder's: the earliest registers sit behind copies of
+  two registers, where a gate's group was cut by the 40 um span across a bank
+  column, and the latest behind copies of ten in the cache. Wider spans and
+  other copy sizes moved the latency by 10 to 23 ps (run 54, review rows 64
+  and 66).
+- 2.2's hold buffers are 1,539 against the limit of 1,560; 84 sit on SRAM
+  inputs (2.0: 19), since the macro taps of banks 2 and 3 clock after their
+  driving registers (review row 71). The L2 inputs' setup at SS is 9.5 ps
+  above 2.0's, against a bound of 10 ps.
+- 2.2's chains are stitched at placement, before the gates are copied, so
+  767 hops join two copies of one gate; copying the gates before stitching
+  was not tried (review row 67). 2.2 misses the requirements' 54%
+  utilization as 2.0 and 2.1 do (63.20%).
+- While run 57 shared the machine with `make signoff` (its first 17 minutes
+  of lanes), the load reached 22.6 on 15 cores; `make signoff` alone stayed
+  at or under 14.1 (run 58). Its lanes of two releases took 121 to 139
+  minutes; a fourth core a lane would fit and shorten them.
+- 2.2's own targets for latency and skew are goals of its sign-off
+  configuration, so they are sign-off's checks and were not run on a bad
+  input; the views' port timing, hold buffer, idle power and leakage targets
+  are the project's checks, and each fails on its bad input.
+
 - 2.1 misses the requirements' 54% utilization at the start of placement, as
   2.0 does: 63.20% with the spares counted, in 2.0's slot. Its floorplan and
   own utilization checks hold it to the plan's 63 +- 1%.
 - 2.1's clock arrives later than 2.0's (368 against 263 ps at SS, skew 31.8
-  against 19.1 ps): the register gates add a level and the tree is RVT. A top
-  that balanced its tree to 2.0's views must take 2.1's, whose input hold and
-  clock-to-output times grow by about 100 ps ([doc/integration.rst](doc/integration.rst)).
+  against 19.1 ps): the tree put each register gate at a leaf with a subtree
+  behind it and is RVT (run 53). A top that balanced its tree to 2.0's views
+  must take 2.1's, whose input hold and clock-to-output times grow by about
+  100 ps, or take 2.2 ([doc/integration.rst](doc/integration.rst)). The later
+  clock also spends some port margin at FF: the inputs' worst setup slack
+  falls by 8.6 ps (west) and 28.3 ps (L2), and the west outputs' worst hold
+  slack by 3.7 ps, all with wide margin left.
 - 2.1 has 2,815 hold buffers against 2.0's 1,560: the scan hops took 1,538,
   since the chains, stitched by place, run between gated and ungated registers
   whose clocks now lie further apart, and the port inputs 767, 177 of them the
   route stage's padding for coupling. Repairing the port inputs without the
   padding was not tried: it is what keeps hold at FF over 2.0's +7.7 ps, and
   idle power meets its target with it (review row 58). Ordering the chains by
-  clock group was not tried either.
+  clock group was not tried for 2.1; 2.2 does it.
 - 2.1's peak figure depends on the workload's input data: the cache's line
   registers, which the RTL loads on every cycle, and their drivers draw
   1.51 mW because the testbench drives `l2_rsp_data` on every other cycle
   whether or not it is valid (review row 57).
-- eqcheck did not decide the proof from the RTL straight to 2.1's gated
+- The equivalence checker did not decide the proof from the RTL straight to 2.1's gated
   netlist (three forms, each undecided after 8 to 15 minutes), so the
   project's proof runs through 2.0's ungated netlist. Every proof holds
   `scan_en` at 0; the scan shift check and the floorplan check's
   `scan_enable` item cover the gates' test enables.
-- `make signoff` takes 2 h 49 min for the seven releases (run 52, against
-  112 min for six in run 41), because 1.4, 2.0 and 2.1 share a lane (138
-  min) for their common first proof folder, while the other two lanes end
-  after 75 minutes. A fourth lane with 2.1's first proof in a folder of its
-  own would shorten it.
 - 2.1's spares are 2.93% of the synthesized cells, 13 cells under the 3%
   limit, so no cluster can be added without taking one away.
 - A fix to a register behind one of 2.1's register gates needs either a spare
@@ -589,7 +695,7 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0 and 1.3 to placement; the grade, 2.0 and 2.1; the ECOs), 45 checks: the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 2.1 its synthesis with the register gates and its placement, the floorplan check on it and on two bad inputs, the spare-cell report on it and on a netlist that leaves the spares over 3%, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result of the seven releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in three lanes side by side, each sign-off run on 5 cores (`SIGNOFF_JOBS`), for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3, 1.4, 2.0 and 2.1 the spare-cell report, and for 1.4 the mask list (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`); it took 2 h 49 min on the 15 cores of the build machine, 30 min for the inputs and 138 min for the lane of 1.4, 2.0 and 2.1 (run 52); each release's log is in `build/checks/` |
+| `make signoff` | every result of the eight releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in four lanes side by side, each sign-off run on 3 cores (`SIGNOFF_JOBS`), for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 2.2 the spare-cell report, for 1.4 the mask list, and for 2.2 the hold census and the floorplan check on the final layout (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`); it took 2 h 54 min on the 15 cores of the build machine, 34 min for the inputs and 139 min for the lane of 1.4 and 2.0 (run 58); each release's log is in `build/checks/` |
 | `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
 | `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
 | `make grade-gds` | the 1.0 GHz grade from the patched RTL: synthesis at 1.0 ns and every layout stage in `build/1ghz` (`make grade-synth`, `grade-place`, `grade-final` stop earlier) |
@@ -602,12 +708,17 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make compact-flow-check`, `make compact-spare-report-placed`, `make compact-spare-report`, `make equiv-compact` | 2.0's floorplan check against its own slot, the spare-cell report on the placed and final layouts, and its two-step equivalence (`-fails` after the first and the spare report runs them on bad copies) |
 | `make lp-gds` | release 2.1 from its synthesis with the register gates (`make lp-synth`): every layout stage in 2.0's slot, in `build/compact_lp` (`make lp-place`, `lp-final` stop earlier) |
 | `make lp-flow-check`, `make lp-spare-report-placed`, `make lp-spare-report`, `make equiv-lp`, `make lp-own-checks` | 2.1's floorplan check, spare-cell report, three-step equivalence and own checks (`-fails` after the first, the spare report and the own checks runs them on bad inputs) |
+| `make dropin-gds` | release 2.2 from 2.1's gated netlist: every layout stage in 2.0's slot with the register gates copied at the tree, in `build/compact_dropin` (`make dropin-place`, `dropin-cts`, `dropin-final` stop earlier) |
+| `make dropin-flow-check`, `make dropin-gate-check`, `make dropin-spare-report-placed`, `make dropin-spare-report`, `make dropin-equiv`, `make dropin-own-checks`, `make dropin-hold-census` | 2.2's floorplan check on the placed and on the final layout, spare-cell report, three-step equivalence, own checks and hold census against 2.0's counts (`-fails` after each but the equivalence runs it on a bad input; the census's is 2.1's layout) |
+| `make dropin-views-check`, `make dropin-views-timing-fails` | 2.2's views check with the abstract and the port timing compared to 2.0's; the port timing item on 2.1's views, which must fail |
+| `python3 scripts/pin_timing.py` | two releases' views compared pin by pin, from the views checks' reports |
+| `make compact-clock-trace`, `make lp-clock-trace`, `make dropin-clock-trace` | the clock path from `clk` to chosen registers, stage by stage at SS and FF, with and without the derates (run 53) |
 | `make power-breakdown`, `make lp-power-breakdown`, `make power-breakdown-fails` | the power by group of 1.4 against 2.0, and of 2.1 against 2.0, at SS in the peak and idle windows; the breakdown on a layout without activity, which must fail |
 | `make unit-source-fails` | the source unit bench on a copy of the source unit that drops a kept marked beat, which must fail |
 | `make equiv-grade`, `make grade-paths` | the grade's two-step equivalence; its worst path by group with sign-off's extraction (`make grade-start-paths` for the 1.1 layout at 1.0 ns) |
-| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/`, of 1.4 into `build/handoff-1.4/`, of 2.0 into `build/handoff-2.0/` and of 2.1 into `build/handoff-2.1/` |
-| `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check`, `make eco2-views-check`, `make compact-views-check`, `make lp-views-check` | read the hand-off views of 1.0, 1.1, 1.2, 1.3, 1.4, 2.0 and 2.1 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's, that of 1.4 with 1.3's and that of 2.1 with 2.0's |
-| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3, `compact-` for 2.0, `lp-` for 2.1) |
+| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/`, of 1.4 into `build/handoff-1.4/`, of 2.0 into `build/handoff-2.0/`, of 2.1 into `build/handoff-2.1/` and of 2.2 into `build/handoff-2.2/` |
+| `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check`, `make eco2-views-check`, `make compact-views-check`, `make lp-views-check`, `make dropin-views-check` | read the hand-off views of 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1 and 2.2 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's, that of 1.4 with 1.3's and those of 2.1 and 2.2 with 2.0's |
+| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3, `compact-` for 2.0, `lp-` for 2.1, `dropin-` for 2.2) |
 | `make model` | the Murphi models of the cache protocol (outside CI, needs the `rumur` package) |
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
