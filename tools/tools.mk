@@ -27,6 +27,7 @@ $(BUILD)/synth/inputs.sum: FORCE
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(firstword $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) $(firstword $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))) $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeregfile_128x64,$(KIT_LIB_DIR)/$(macro).lib)
 EQUIV_LIB_LIST = [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
+EQUIV_JOB_LIB_LIST = $(EQUIV_LIB_LIST)
 EQUIV_NETLIST ?= $(BUILD)/flow/2_place.v
 EQUIV_ROOT = $(realpath $(BUILD))/equiv
 DROP_SCAN_OUT = sed -e 's/^\( *\)output \(.*\) scan_out;/\1wire \2 scan_out;/' -e '/module cmp_unit/,/;/s/ scan_out,//'
@@ -37,7 +38,7 @@ define equiv_job
 	   echo "  - $(2)"; \
 	   echo "verilog_design1_top: cmp_unit"; \
 	   echo "verilog_design2_top: cmp_unit"; \
-	   echo "liberty_files: $(EQUIV_LIB_LIST)"; \
+	   echo "liberty_files: $(EQUIV_JOB_LIB_LIST)"; \
 	   echo "clock: [clk, scan_clk]"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {test_mode: 0, scan_en: 0}"; \
@@ -408,3 +409,70 @@ equiv-dropin-layout: $(DROPIN_EQUIV_NETLIST) $(LP)/synth/cmp_unit.v scripts/drop
 	python3 scripts/drop_spares.py $(EQUIV_ROOT)/dropin-layout/in/layout_spares.v $(EQUIV_ROOT)/dropin-layout/in/layout.v
 	rm $(EQUIV_ROOT)/dropin-layout/in/layout_spares.v
 	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict"; echo "clock_gates: as_enables";,$(EQUIV_ROOT)/dropin-layout)
+
+# Synthesis of release 3.0: 2.1's recipe on the RTL with the third patch, with
+# the row macros as boxes
+$(WIDE)/synth/cmp_unit.v: $(WIDE)/synth/inputs.sum
+	@echo "== synthesis of release 3.0's RTL with clock gates"
+	@mkdir -p $(@D)
+	@printf '%s\n' $(WIDE_RTL_FILES) > $(WIDE)/synth/files.txt
+	$(SYNTH) tools/synth_wide.tcl $(WIDE)/synth constraints/func.sdc $(WIDE)/synth/files.txt > $(WIDE)/synth/synth.log 2>&1 || { tail -40 $(WIDE)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(WIDE)/synth/synth.log || true
+
+$(WIDE)/synth/inputs.sum: $(WIDE)/src/patched FORCE
+	@mkdir -p $(@D)
+	@cat $(WIDE_RTL_FILES) tools/synth_wide.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
+
+# Synthesis of release 3.0 without clock gates, for the equivalence's middle step
+$(WIDE)/synth-ungated/cmp_unit.v: $(WIDE)/synth-ungated/inputs.sum
+	@echo "== synthesis of release 3.0's RTL without clock gates"
+	@mkdir -p $(@D)
+	@printf '%s\n' $(WIDE_RTL_FILES) > $(WIDE)/synth-ungated/files.txt
+	$(SYNTH) tools/synth_wide_ungated.tcl $(WIDE)/synth-ungated constraints/func.sdc $(WIDE)/synth-ungated/files.txt > $(WIDE)/synth-ungated/synth.log 2>&1 || { tail -40 $(WIDE)/synth-ungated/synth.log; exit 1; }
+
+$(WIDE)/synth-ungated/inputs.sum: $(WIDE)/src/patched FORCE
+	@mkdir -p $(@D)
+	@cat $(WIDE_RTL_FILES) tools/synth_wide_ungated.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
+
+# Equivalence of release 3.0, in three steps as 2.2's: the RTL with the third
+# patch against its ungated netlist, that netlist against the gated one
+# register by register, with each gate read as the enable of its registers,
+# then the gated netlist against a copy of a layout netlist without the
+# spares, with every gate, copies included, read as an enable. The direct
+# proof from the RTL to the gated netlist, with the gates' hints, ended
+# undecided (run 59).
+WIDE_EQUIV_NETLIST ?= $(WIDE)/flow/final.v
+WIDE_EQUIV_LIBS = $(filter-out $(KIT_LIB_DIR)/fakeram_256x64.lib,$(EQUIV_LIBS)) $(KIT_LIB_DIR)/fakeram7_256x256.lib
+WIDE_EQUIV_LIB_LIST = [$(subst $(eval) ,$(comma) ,$(foreach lib,$(WIDE_EQUIV_LIBS),'$(lib)'))]
+
+.PHONY: equiv-wide equiv-wide-rtl equiv-wide-gates equiv-wide-layout
+equiv-wide-rtl equiv-wide-gates equiv-wide-layout: EQUIV_JOB_LIB_LIST = $(WIDE_EQUIV_LIB_LIST)
+
+equiv-wide: equiv-wide-rtl equiv-wide-gates equiv-wide-layout
+
+equiv-wide-rtl: $(WIDE)/synth-ungated/cmp_unit.v
+	@echo "== equivalence: release 3.0's RTL against its ungated netlist"
+	@rm -rf $(EQUIV_ROOT)/wide-rtl
+	@mkdir -p $(EQUIV_ROOT)/wide-rtl/in
+	$(SYNTH) ref --top cmp_unit $(addprefix --lib ,$(WIDE_EQUIV_LIBS)) --blackbox fakeram7_256x256 --blackbox fakeram7_256x34 --blackbox fakeregfile_128x64 --remove-port scan_out -o $(EQUIV_ROOT)/wide-rtl/in/ref.v $(WIDE_RTL_FILES) > $(EQUIV_ROOT)/wide-rtl/ref.log 2>&1 || { tail -20 $(EQUIV_ROOT)/wide-rtl/ref.log; exit 1; }
+	$(DROP_SCAN_OUT) $(WIDE)/synth-ungated/cmp_unit.v > $(EQUIV_ROOT)/wide-rtl/in/net.v
+	cp -r $(WIDE)/synth-ungated/stages $(EQUIV_ROOT)/wide-rtl/in/stages
+	$(call equiv_job,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/net.v'$(comma) 'in/ref.v.boxes'],echo "mode: replace"; echo "coarse_cells: true"; echo "golden_x: free"; echo "hints: ['in/stages']";,$(EQUIV_ROOT)/wide-rtl)
+
+equiv-wide-gates: $(WIDE)/synth-ungated/cmp_unit.v $(WIDE)/synth/cmp_unit.v
+	@echo "== equivalence: release 3.0's ungated netlist against the gated one"
+	@rm -rf $(EQUIV_ROOT)/wide-gates
+	@mkdir -p $(EQUIV_ROOT)/wide-gates/in
+	$(DROP_SCAN_OUT) $(WIDE)/synth-ungated/cmp_unit.v > $(EQUIV_ROOT)/wide-gates/in/ungated.v
+	$(DROP_SCAN_OUT) $(WIDE)/synth/cmp_unit.v > $(EQUIV_ROOT)/wide-gates/in/gated.v
+	$(call equiv_job,['in/ungated.v'],['in/gated.v'],echo "mode: strict"; echo "clock_gates: as_enables";,$(EQUIV_ROOT)/wide-gates)
+
+equiv-wide-layout: $(WIDE_EQUIV_NETLIST) $(WIDE)/synth/cmp_unit.v scripts/drop_spares.py
+	@echo "== equivalence: release 3.0's gated netlist against $(WIDE_EQUIV_NETLIST)"
+	@rm -rf $(EQUIV_ROOT)/wide-layout
+	@mkdir -p $(EQUIV_ROOT)/wide-layout/in
+	$(DROP_SCAN_OUT) $(WIDE)/synth/cmp_unit.v > $(EQUIV_ROOT)/wide-layout/in/synth.v
+	$(DROP_SCAN_OUT) $(WIDE_EQUIV_NETLIST) > $(EQUIV_ROOT)/wide-layout/in/layout_spares.v
+	python3 scripts/drop_spares.py $(EQUIV_ROOT)/wide-layout/in/layout_spares.v $(EQUIV_ROOT)/wide-layout/in/layout.v
+	rm $(EQUIV_ROOT)/wide-layout/in/layout_spares.v
+	$(call equiv_job,['in/synth.v'],['in/layout.v'],echo "mode: strict"; echo "clock_gates: as_enables";,$(EQUIV_ROOT)/wide-layout)
