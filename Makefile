@@ -14,6 +14,7 @@ ECO2 := $(BUILD)/eco2
 COMPACT := $(BUILD)/compact
 LP := $(BUILD)/compact_lp
 DROPIN := $(BUILD)/compact_dropin
+WIDE := $(BUILD)/wide
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS = $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4
@@ -32,6 +33,8 @@ include flow/eco2.mk
 include flow/compact.mk
 include flow/compact_lp.mk
 include flow/compact_dropin.mk
+include flow/wide.mk
+include scripts/wide_mutants.mk
 include scripts/own_checks.mk
 include scripts/views.mk
 include scripts/power_breakdown.mk

@@ -13,7 +13,7 @@ def read_layout(def_file):
     text = open(def_file).read()
     units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
     die = [int(v) / units for v in re.search(r'DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)', text).groups()]
-    sizes = {'fakeram_256x64': (16.72, 42.0), 'fakeram7_256x34': (8.93, 42.0), 'fakeregfile_128x64': (8.36, 33.6)}
+    sizes = {'fakeram_256x64': (16.72, 42.0), 'fakeram7_256x256': (33.25, 84.0), 'fakeram7_256x34': (8.93, 42.0), 'fakeregfile_128x64': (8.36, 33.6)}
     macros = []
     for name, master, x, y in re.findall(r'- (\S+) (fake\S+) .*?(?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)', text):
         width, height = sizes[master]
@@ -23,6 +23,9 @@ def read_layout(def_file):
 
 def regions(die, macros):
     """Name the strips between and around the macros"""
+    rows = sorted((m[2], m[4], m[5]) for m in macros if m[1] == 'fakeram7_256x256')
+    if rows:
+        return row_regions(die, macros, rows)
     banks = sorted({(m[2], m[4]) for m in macros if m[1] == 'fakeram_256x64'})
     tags = sorted((m[2], m[4]) for m in macros if m[1] == 'fakeram7_256x34')
     bank_top = max(m[5] for m in macros if m[1] == 'fakeram_256x64')
@@ -33,6 +36,19 @@ def regions(die, macros):
         ('bank channel 1', (banks[0][1], core[1], banks[1][0], bank_top)),
         ('tag channel', (tags[0][1], core[1], tags[1][0], bank_top)),
         ('bank channel 2', (banks[2][1], core[1], banks[3][0], bank_top)),
+    ]
+
+
+def row_regions(die, macros, rows):
+    """Name the strips of a floorplan with row macros"""
+    tags = sorted((m[2], m[4]) for m in macros if m[1] == 'fakeram7_256x34')
+    row_top = max(row[2] for row in rows)
+    core = (2.16, 2.16, die[2] - 2.16, die[3] - 2.16)
+    return [
+        ('west strip', (core[0], core[1], tags[0][0], core[3])),
+        ('band over the rows', (rows[0][0], row_top, core[2], core[3])),
+        ('tag channel', (tags[0][1], core[1], tags[1][0], row_top)),
+        ('data channel', (rows[0][1], core[1], rows[1][0], row_top)),
     ]
 
 

@@ -291,8 +291,13 @@ proc choose_macro_tap {input iterm branch_net references lead} {
   set buffer [$input getInst]
   set best [lindex $candidates 0 0]
   set best_error 1e9
+  set at_pin [flow_setting FLOW_CTS_MACRO_BUFFER_AT_PIN 0]
   foreach candidate $candidates {
-    lassign [place_xy [net_driver [lindex $candidate 0]]] x y
+    if {$at_pin} {
+      lassign [pin_side_xy $iterm] x y
+    } else {
+      lassign [place_xy [net_driver [lindex $candidate 0]]] x y
+    }
     $buffer setLocation $x $y
     $input connect [lindex $candidate 0]
     estimate_parasitics -placement
@@ -303,9 +308,30 @@ proc choose_macro_tap {input iterm branch_net references lead} {
     }
     $input disconnect
   }
-  lassign [place_xy [net_driver $best]] x y
+  if {$at_pin} {
+    lassign [pin_side_xy $iterm] x y
+  } else {
+    lassign [place_xy [net_driver $best]] x y
+  }
   $buffer setLocation $x $y
   $input connect $best
+}
+
+# Place a macro buffer just outside the macro's edge, level with its clock pin
+# A row macro's clock pin can lie 50 um from the earliest tap, and a buffer
+# beside the tap then drives that wire at 20 to 35 ps (run 59). Beside the
+# pin the buffer drives a short wire, and the tap's stronger buffer the long one.
+proc pin_side_xy {iterm} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [place_xy $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set step [expr {round(1.5 * $dbu)}]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set x [expr {[$box xMin] - $step}]
+  } else {
+    set x [expr {[$box xMax] + $step}]
+  }
+  list $x [expr {min($y, [$box yMax] - $step)}]
 }
 
 # Choose the taps twice

@@ -70,68 +70,6 @@ proc master_size {master_name} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
-lassign [master_size fakeram_256x64] bank_width bank_height
-lassign [master_size fakeram7_256x34] tag_width tag_height
-lassign [master_size fakeregfile_128x64] staging_width staging_height
-
-# Place the cache from the east edge westwards
-# Channels of 16.416 um leave rows of 14.256 um between the halos, long enough
-# for the tap cell that the kit puts only into rows of 14 um or more.
-set channel 16.416
-set tag_channel [flow_setting FLOW_TAG_CHANNEL $channel]
-set channel [flow_setting FLOW_BANK_CHANNEL $channel]
-set halo 1.08
-
-# Leave a gap between stacked macros
-# Stacked macros stand 0.48 um apart, ten M4 tracks. Their lowest pins lie
-# 0.048 um above the bottom edge, and a wire into one would break the M4
-# spacing to the obstruction of a macro abutting below.
-set stack_gap 0.48
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set w1_high_x [expr {$core_right - $bank_width}]
-set w0_high_x [expr {$w1_high_x - $channel - $bank_width}]
-set tag1_x [expr {$w0_high_x - $tag_width}]
-set tag0_x [expr {$tag1_x - $tag_channel - $tag_width}]
-set w1_low_x [expr {$tag0_x - $bank_width}]
-set w0_low_x [expr {$w1_low_x - $channel - $bank_width}]
-set cache_left $w0_low_x
-if {$cache_left - $core_left < [flow_setting FLOW_WEST_LEAST 30.0]} {
-  error "floorplan: only [expr {$cache_left - $core_left}] um left west of the cache"
-}
-
-# Mirror way 0 banks and tag 0 so that their pins face the channels
-set columns [list 0 $w0_low_x MY 1 $w1_low_x R0 0 $w0_high_x MY 1 $w1_high_x R0]
-foreach {way x orient} $columns {
-  set pair [expr {$x < $tag0_x ? 0 : 2}]
-  foreach bank [list $pair [expr {$pair + 1}]] {
-    set y [expr {$core_bottom + ($bank % 2) * ($bank_height + $stack_gap)}]
-    set inst [find_macro fakeram_256x64 [format {w(ay)?\[?%d\]?.*b(ank)?\[?%d\]?} $way $bank]]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  }
-}
-foreach {way x orient} [list 0 $tag0_x MY 1 $tag1_x R0] {
-  set inst [find_macro fakeram7_256x34 [format {w(ay)?\[?%d\]?} $way]]
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orient
-}
-
-# Stack the staging pair on the bank columns of channel 1, facing each other
-# Both stand flush with the channel's walls, so the channel runs on between them
-# without a notch of short rows. Where the band above the banks is too short,
-# the pair stands on the tags instead, flush with the bank columns on either
-# side, and the tag channel runs on between them.
-set staging_y [expr {$core_bottom + 2 * $bank_height + 2 * $stack_gap}]
-set staging_x0 [expr {$w0_low_x + $bank_width - $staging_width}]
-set staging_x1 $w1_low_x
-set staging_shift {-1 1}
-if {$staging_y + $staging_height > $core_bottom + $core_height} {
-  set staging_y [expr {$core_bottom + $tag_height + $stack_gap}]
-  set staging_x0 $tag0_x
-  set staging_x1 [expr {$w0_high_x - $staging_width}]
-  set staging_shift {1 -1}
-  puts "floorplan: staging macros on the tags, the band above the banks is [format %.1f [expr {$core_height - 2 * $bank_height - $stack_gap}]] um"
-}
 
 # Keep the staging pins off the M5 tracks
 # The register file's pins lie 0.144 um apart between its M4 supply stripes,
@@ -155,32 +93,100 @@ proc clear_of_m5_tracks {x width orient direction {least_gap 0}} {
   }
   expr {$x + $shift / 1000.0}
 }
-set bank_gap [expr {$staging_shift eq {1 -1} ? [flow_setting FLOW_STAGING_BANK_GAP 0] : 0}]
-set staging_x0 [clear_of_m5_tracks $staging_x0 $staging_width MY [lindex $staging_shift 0] $bank_gap]
-set staging_x1 [clear_of_m5_tracks $staging_x1 $staging_width R0 [lindex $staging_shift 1] $bank_gap]
-foreach {index x orient} [list {0|even} $staging_x0 MY {1|odd} $staging_x1 R0] {
-  set inst [find_macro fakeregfile_128x64 "staging_?($index)"]
-  place_macro -macro_name [$inst getName] -location [list $x $staging_y] -orientation $orient -exact
-}
 
-# Add halos and channel blockages
-# The bank channels carry the write data, the address buffers and the hold
-# buffers of their macros. Soft blockages keep the placer's logic out of them,
-# and the legalizer and repairs may still put buffers there. The tag channel is
-# left open for the tag compare and way select.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set halo_dbu [expr {round($halo * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus FIRM
-    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+if {[flow_setting FLOW_CACHE_ROWS 0]} {
+  source flow/floorplan_rows.tcl
+} else {
+  lassign [master_size fakeram_256x64] bank_width bank_height
+  lassign [master_size fakeram7_256x34] tag_width tag_height
+  lassign [master_size fakeregfile_128x64] staging_width staging_height
+
+  # Place the cache from the east edge westwards
+  # Channels of 16.416 um leave rows of 14.256 um between the halos, long enough
+  # for the tap cell that the kit puts only into rows of 14 um or more.
+  set channel 16.416
+  set tag_channel [flow_setting FLOW_TAG_CHANNEL $channel]
+  set channel [flow_setting FLOW_BANK_CHANNEL $channel]
+  set halo 1.08
+
+  # Leave a gap between stacked macros
+  # Stacked macros stand 0.48 um apart, ten M4 tracks. Their lowest pins lie
+  # 0.048 um above the bottom edge, and a wire into one would break the M4
+  # spacing to the obstruction of a macro abutting below.
+  set stack_gap 0.48
+  set core_left $margin
+  set core_bottom $margin
+  set core_right [expr {$margin + $core_width}]
+  set w1_high_x [expr {$core_right - $bank_width}]
+  set w0_high_x [expr {$w1_high_x - $channel - $bank_width}]
+  set tag1_x [expr {$w0_high_x - $tag_width}]
+  set tag0_x [expr {$tag1_x - $tag_channel - $tag_width}]
+  set w1_low_x [expr {$tag0_x - $bank_width}]
+  set w0_low_x [expr {$w1_low_x - $channel - $bank_width}]
+  set cache_left $w0_low_x
+  if {$cache_left - $core_left < [flow_setting FLOW_WEST_LEAST 30.0]} {
+    error "floorplan: only [expr {$cache_left - $core_left}] um left west of the cache"
   }
-}
-set channel_top [expr {$core_bottom + 2 * $bank_height + $stack_gap}]
-foreach x [list [expr {$w0_low_x + $bank_width}] [expr {$w0_high_x + $bank_width}]] {
-  set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($core_bottom * $dbu)}] \
-    [expr {round(($x + $channel) * $dbu)}] [expr {round($channel_top * $dbu)}]]
-  $blockage setSoft
+
+  # Mirror way 0 banks and tag 0 so that their pins face the channels
+  set columns [list 0 $w0_low_x MY 1 $w1_low_x R0 0 $w0_high_x MY 1 $w1_high_x R0]
+  foreach {way x orient} $columns {
+    set pair [expr {$x < $tag0_x ? 0 : 2}]
+    foreach bank [list $pair [expr {$pair + 1}]] {
+      set y [expr {$core_bottom + ($bank % 2) * ($bank_height + $stack_gap)}]
+      set inst [find_macro fakeram_256x64 [format {w(ay)?\[?%d\]?.*b(ank)?\[?%d\]?} $way $bank]]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    }
+  }
+  foreach {way x orient} [list 0 $tag0_x MY 1 $tag1_x R0] {
+    set inst [find_macro fakeram7_256x34 [format {w(ay)?\[?%d\]?} $way]]
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orient
+  }
+
+  # Stack the staging pair on the bank columns of channel 1, facing each other
+  # Both stand flush with the channel's walls, so the channel runs on between them
+  # without a notch of short rows. Where the band above the banks is too short,
+  # the pair stands on the tags instead, flush with the bank columns on either
+  # side, and the tag channel runs on between them.
+  set staging_y [expr {$core_bottom + 2 * $bank_height + 2 * $stack_gap}]
+  set staging_x0 [expr {$w0_low_x + $bank_width - $staging_width}]
+  set staging_x1 $w1_low_x
+  set staging_shift {-1 1}
+  if {$staging_y + $staging_height > $core_bottom + $core_height} {
+    set staging_y [expr {$core_bottom + $tag_height + $stack_gap}]
+    set staging_x0 $tag0_x
+    set staging_x1 [expr {$w0_high_x - $staging_width}]
+    set staging_shift {1 -1}
+    puts "floorplan: staging macros on the tags, the band above the banks is [format %.1f [expr {$core_height - 2 * $bank_height - $stack_gap}]] um"
+  }
+
+  set bank_gap [expr {$staging_shift eq {1 -1} ? [flow_setting FLOW_STAGING_BANK_GAP 0] : 0}]
+  set staging_x0 [clear_of_m5_tracks $staging_x0 $staging_width MY [lindex $staging_shift 0] $bank_gap]
+  set staging_x1 [clear_of_m5_tracks $staging_x1 $staging_width R0 [lindex $staging_shift 1] $bank_gap]
+  foreach {index x orient} [list {0|even} $staging_x0 MY {1|odd} $staging_x1 R0] {
+    set inst [find_macro fakeregfile_128x64 "staging_?($index)"]
+    place_macro -macro_name [$inst getName] -location [list $x $staging_y] -orientation $orient -exact
+  }
+
+  # Add halos and channel blockages
+  # The bank channels carry the write data, the address buffers and the hold
+  # buffers of their macros. Soft blockages keep the placer's logic out of them,
+  # and the legalizer and repairs may still put buffers there. The tag channel is
+  # left open for the tag compare and way select.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set halo_dbu [expr {round($halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus FIRM
+      odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+    }
+  }
+  set channel_top [expr {$core_bottom + 2 * $bank_height + $stack_gap}]
+  foreach x [list [expr {$w0_low_x + $bank_width}] [expr {$w0_high_x + $bank_width}]] {
+    set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+      [expr {round(($x + $channel) * $dbu)}] [expr {round($channel_top * $dbu)}]]
+    $blockage setSoft
+  }
 }
 
 # Swap in the scan flops

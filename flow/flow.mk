@@ -181,7 +181,7 @@ scan-enable-paths: $(FLOW)/final.odb $(FLOW)/5_eco.spef scripts/scan_enable_path
 # HOLD_PAIRS=1 adds the scan hops by clock branch pair, and HOLD_LIMIT_TOTAL and
 # HOLD_LIMIT_SCAN fail the census above those buffer counts.
 HOLD_OPTIONS = $(if $(HOLD_PAIRS),HOLD_PAIRS=$(HOLD_PAIRS)) $(if $(HOLD_LIMIT_TOTAL),HOLD_LIMIT_TOTAL=$(HOLD_LIMIT_TOTAL)) \
-  $(if $(HOLD_LIMIT_SCAN),HOLD_LIMIT_SCAN=$(HOLD_LIMIT_SCAN))
+  $(if $(HOLD_LIMIT_SCAN),HOLD_LIMIT_SCAN=$(HOLD_LIMIT_SCAN)) $(if $(HOLD_LIMIT_SRAM),HOLD_LIMIT_SRAM=$(HOLD_LIMIT_SRAM))
 
 hold-census: $(FLOW)/final.def scripts/hold_buffers.tcl
 	@HOLD_DEF=$(FLOW)/final.def $(HOLD_OPTIONS) $(OPENROAD) scripts/hold_buffers.tcl > $(FLOW)/hold_buffers.log 2>&1; \
@@ -189,8 +189,8 @@ hold-census: $(FLOW)/final.def scripts/hold_buffers.tcl
 
 # Show that the limits fail a layout over them (HOLD_BAD_DEF)
 hold-census-fails:
-	@test -n "$(HOLD_BAD_DEF)" && test -n "$(HOLD_LIMIT_TOTAL)$(HOLD_LIMIT_SCAN)" || \
-	  { echo "hold-census-fails needs HOLD_BAD_DEF and HOLD_LIMIT_TOTAL or HOLD_LIMIT_SCAN"; exit 1; }
+	@test -n "$(HOLD_BAD_DEF)" && test -n "$(HOLD_LIMIT_TOTAL)$(HOLD_LIMIT_SCAN)$(HOLD_LIMIT_SRAM)" || \
+	  { echo "hold-census-fails needs HOLD_BAD_DEF and HOLD_LIMIT_TOTAL, HOLD_LIMIT_SCAN or HOLD_LIMIT_SRAM"; exit 1; }
 	@mkdir -p $(FLOW)
 	@HOLD_DEF=$(HOLD_BAD_DEF) $(HOLD_OPTIONS) $(OPENROAD) scripts/hold_buffers.tcl > $(FLOW)/hold_buffers_bad.log 2>&1; \
 	  status=$$?; grep "^hold: FAIL" $(FLOW)/hold_buffers_bad.log; \
@@ -217,7 +217,7 @@ $(FLOW)/gds.sum: $(FLOW)/final.def flow/gds.py FORCE
 
 $(FLOW)/cmp_unit.gds: $(FLOW)/gds.sum
 	@echo "== gds"
-	@klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/final.def -rd gds_file=$@ > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+	@$(FLOW_ENV) klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/final.def -rd gds_file=$@ > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
 	@grep "^gds: wrote" $(FLOW)/gds.log
 
 # Hand-off views: abstract, netlist, constraints by mode, timing and parasitics by corner

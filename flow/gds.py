@@ -8,6 +8,8 @@ import klayout.db as db
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 macro_masters = ["fakeram_256x64", "fakeram7_256x34", "fakeregfile_128x64"]
+if os.environ.get("FLOW_MACROS"):
+    macro_masters = os.environ["FLOW_MACROS"].split()
 
 
 def fail(message):

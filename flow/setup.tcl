@@ -10,6 +10,9 @@ file mkdir $results
 
 # Read technology, cells and macros
 set macro_masters {fakeram_256x64 fakeram7_256x34 fakeregfile_128x64}
+if {[info exists ::env(FLOW_MACROS)]} {
+  set macro_masters $::env(FLOW_MACROS)
+}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef

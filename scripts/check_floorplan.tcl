@@ -25,7 +25,7 @@ proc check_setting {name default} {
   return $default
 }
 set utilization_target [check_setting CHECK_UTILIZATION_TARGET 54.0]
-set utilization_tolerance 1.0
+set utilization_tolerance [check_setting CHECK_UTILIZATION_TOLERANCE 1.0]
 set least_halo 1.0
 set least_row 14.0
 set chain_count 8
@@ -38,7 +38,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram7_256x34 fakeregfile_128x64} {
+foreach macro {fakeram_256x64 fakeram7_256x256 fakeram7_256x34 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 report_item utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.2f%% of the core at the start of placement (target %.0f +- %.0f)" $utilization $utilization_target $utilization_tolerance]
+  [format "%.2f%% of the core at the start of placement (target %.1f +- %.1f)" $utilization $utilization_target $utilization_tolerance]
 
 # Continue on the placed database
 odb::dbChip_destroy [[ord::get_db] getChip]
@@ -112,97 +112,112 @@ report_item outline [expr {[near $die_x0 0] && [near $die_y0 0] && [near $die_wi
     $die_width $die_height $die_x0 $die_y0 [join [lmap value $core_margins {format %.2f $value}] " "] \
     $frozen_width $frozen_height $frozen_margin]
 
-# Find the macros by name
-set banks {}
-set tags {}
-set stagings {}
+# Check the macros by floorplan
+# A release with row macros has a floorplan of its own.
+set rows 0
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  set name [string map {\\ {}} [$inst getName]]
-  if {$master_name eq "fakeram_256x64" && [regexp {w(?:ay)?\[?(\d)\]?.*b(?:ank)?\[?(\d)\]?} $name -> way bank]} {
-    dict set banks $way$bank $inst
-  } elseif {$master_name eq "fakeram7_256x34" && [regexp {w(?:ay)?\[?(\d)\]?} $name -> way]} {
-    dict set tags $way $inst
-  } elseif {$master_name eq "fakeregfile_128x64" && [regexp {staging_?(\d|even|odd)} $name -> index]} {
-    dict set stagings [string map {even 0 odd 1} $index] $inst
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    incr rows
   }
 }
-report_item macros [expr {[dict size $banks] == 8 && [dict size $tags] == 2 && [dict size $stagings] == 2}] \
-  "[dict size $banks] banks, [dict size $tags] tags, [dict size $stagings] staging macros"
-if {[dict size $banks] != 8 || [dict size $tags] != 2 || [dict size $stagings] != 2} {
-  puts "check: $failures failed"
-  exit 1
-}
+if {$rows} {
+  source scripts/check_floorplan_rows.tcl
+} else {
+  # Find the macros by name
+  set banks {}
+  set tags {}
+  set stagings {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set name [string map {\\ {}} [$inst getName]]
+    if {$master_name eq "fakeram_256x64" && [regexp {w(?:ay)?\[?(\d)\]?.*b(?:ank)?\[?(\d)\]?} $name -> way bank]} {
+      dict set banks $way$bank $inst
+    } elseif {$master_name eq "fakeram7_256x34" && [regexp {w(?:ay)?\[?(\d)\]?} $name -> way]} {
+      dict set tags $way $inst
+    } elseif {$master_name eq "fakeregfile_128x64" && [regexp {staging_?(\d|even|odd)} $name -> index]} {
+      dict set stagings [string map {even 0 odd 1} $index] $inst
+    }
+  }
+  report_item macros [expr {[dict size $banks] == 8 && [dict size $tags] == 2 && [dict size $stagings] == 2}] \
+    "[dict size $banks] banks, [dict size $tags] tags, [dict size $stagings] staging macros"
+  if {[dict size $banks] != 8 || [dict size $tags] != 2 || [dict size $stagings] != 2} {
+    puts "check: $failures failed"
+    exit 1
+  }
 
-# Check orientation
-# Way 0 banks and tag 0 are mirrored, and the staging pins face each other.
-set wrong {}
-dict for {key inst} $banks {
-  set expected [expr {[string index $key 0] == 0 ? "MY" : "R0"}]
-  if {[$inst getOrient] ne $expected} {
-    lappend wrong "[$inst getName] [$inst getOrient]"
+  # Check orientation
+  # Way 0 banks and tag 0 are mirrored, and the staging pins face each other.
+  set wrong {}
+  dict for {key inst} $banks {
+    set expected [expr {[string index $key 0] == 0 ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $expected} {
+      lappend wrong "[$inst getName] [$inst getOrient]"
+    }
   }
-}
-foreach {key expected} {0 MY 1 R0} {
-  if {[[dict get $tags $key] getOrient] ne $expected} {
-    lappend wrong "tag $key [[dict get $tags $key] getOrient]"
+  foreach {key expected} {0 MY 1 R0} {
+    if {[[dict get $tags $key] getOrient] ne $expected} {
+      lappend wrong "tag $key [[dict get $tags $key] getOrient]"
+    }
+    if {[[dict get $stagings $key] getOrient] ne $expected} {
+      lappend wrong "staging $key [[dict get $stagings $key] getOrient]"
+    }
   }
-  if {[[dict get $stagings $key] getOrient] ne $expected} {
-    lappend wrong "staging $key [[dict get $stagings $key] getOrient]"
-  }
-}
-report_item orientation [expr {[llength $wrong] == 0}] \
-  [expr {[llength $wrong] ? [join $wrong ", "] : "way 0 banks and tag 0 MY, staging 0 MY, others R0"}]
+  report_item orientation [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? [join $wrong ", "] : "way 0 banks and tag 0 MY, staging 0 MY, others R0"}]
 
-# Check the bank columns on the south edge
-set wrong {}
-foreach {way low high} {0 0 1 1 0 1 0 2 3 1 2 3} {
-  lassign [macro_box [dict get $banks $way$low]] lx0 ly0 lx1 ly1
-  lassign [macro_box [dict get $banks $way$high]] hx0 hy0 hx1 hy1
-  if {![near $ly0 $core_y0] || ![stacked_on $hy0 $ly1] || ![near $lx0 $hx0]} {
-    lappend wrong "way $way banks $low and $high"
+  # Check the bank columns on the south edge
+  set wrong {}
+  foreach {way low high} {0 0 1 1 0 1 0 2 3 1 2 3} {
+    lassign [macro_box [dict get $banks $way$low]] lx0 ly0 lx1 ly1
+    lassign [macro_box [dict get $banks $way$high]] hx0 hy0 hx1 hy1
+    if {![near $ly0 $core_y0] || ![stacked_on $hy0 $ly1] || ![near $lx0 $hx0]} {
+      lappend wrong "way $way banks $low and $high"
+    }
   }
-}
-report_item bank_columns [expr {[llength $wrong] == 0}] \
-  [expr {[llength $wrong] ? [join $wrong ", "] : "four columns of two on the south edge"}]
+  report_item bank_columns [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? [join $wrong ", "] : "four columns of two on the south edge"}]
 
-# Check the order from west to east
-# Way 0 and way 1 of banks 0 and 1 face each other across channel 1, tag 0 and
-# tag 1 across the tag channel, and way 0 and way 1 of banks 2 and 3 across channel 2.
-set order [list [dict get $banks 00] [dict get $banks 10] [dict get $tags 0] [dict get $tags 1] \
-  [dict get $banks 02] [dict get $banks 12]]
-set edges {}
-foreach inst $order {
-  lappend edges [macro_box $inst]
-}
-lassign $edges w0_low w1_low tag0 tag1 w0_high w1_high
-set channel1 [expr {[lindex $w1_low 0] - [lindex $w0_low 2]}]
-set tag_channel [expr {[lindex $tag1 0] - [lindex $tag0 2]}]
-set channel2 [expr {[lindex $w1_high 0] - [lindex $w0_high 2]}]
-set back_to_back [expr {[near [lindex $w1_low 2] [lindex $tag0 0]] && [near [lindex $tag1 2] [lindex $w0_high 0]]}]
-set east_flush [near [lindex $w1_high 2] $core_x1]
-set tags_south [expr {[near [lindex $tag0 1] $core_y0] && [near [lindex $tag1 1] $core_y0]}]
-set least_channel [check_setting CHECK_LEAST_CHANNEL [expr {$least_row + 2 * $least_halo}]]
-set channels_wide [expr {$channel1 >= $least_channel - 0.001 && $tag_channel >= $least_channel - 0.001 && $channel2 >= $least_channel - 0.001}]
-report_item macro_positions [expr {$back_to_back && $east_flush && $tags_south && $channels_wide}] \
-  [format "channels %.2f, %.2f, %.2f um, tags between the pairs %s, east column flush %s" \
-    $channel1 $tag_channel $channel2 [expr {$back_to_back && $tags_south ? "yes" : "no"}] [expr {$east_flush ? "yes" : "no"}]]
+  # Check the order from west to east
+  # Way 0 and way 1 of banks 0 and 1 face each other across channel 1, tag 0 and
+  # tag 1 across the tag channel, and way 0 and way 1 of banks 2 and 3 across channel 2.
+  set order [list [dict get $banks 00] [dict get $banks 10] [dict get $tags 0] [dict get $tags 1] \
+    [dict get $banks 02] [dict get $banks 12]]
+  set edges {}
+  foreach inst $order {
+    lappend edges [macro_box $inst]
+  }
+  lassign $edges w0_low w1_low tag0 tag1 w0_high w1_high
+  set channel1 [expr {[lindex $w1_low 0] - [lindex $w0_low 2]}]
+  set tag_channel [expr {[lindex $tag1 0] - [lindex $tag0 2]}]
+  set channel2 [expr {[lindex $w1_high 0] - [lindex $w0_high 2]}]
+  set back_to_back [expr {[near [lindex $w1_low 2] [lindex $tag0 0]] && [near [lindex $tag1 2] [lindex $w0_high 0]]}]
+  set east_flush [near [lindex $w1_high 2] $core_x1]
+  set tags_south [expr {[near [lindex $tag0 1] $core_y0] && [near [lindex $tag1 1] $core_y0]}]
+  set least_channel [check_setting CHECK_LEAST_CHANNEL [expr {$least_row + 2 * $least_halo}]]
+  set channels_wide [expr {$channel1 >= $least_channel - 0.001 && $tag_channel >= $least_channel - 0.001 && $channel2 >= $least_channel - 0.001}]
+  report_item macro_positions [expr {$back_to_back && $east_flush && $tags_south && $channels_wide}] \
+    [format "channels %.2f, %.2f, %.2f um, tags between the pairs %s, east column flush %s" \
+      $channel1 $tag_channel $channel2 [expr {$back_to_back && $tags_south ? "yes" : "no"}] [expr {$east_flush ? "yes" : "no"}]]
 
-# Check the staging pair
-# The pair stands on the bank columns of channel 1, or on the tags where the
-# band above the banks is too short, facing each other across a channel.
-lassign [macro_box [dict get $stagings 0]] s0x0 s0y0 s0x1 s0y1
-lassign [macro_box [dict get $stagings 1]] s1x0 s1y0 s1x1 s1y1
-set on_banks [expr {[stacked_on $s0y0 [lindex [macro_box [dict get $banks 01]] 3]]
-  && [stacked_on $s1y0 [lindex [macro_box [dict get $banks 11]] 3]]
-  && [beside $s0x1 [lindex $w0_low 2]] && [beside $s1x0 [lindex $w1_low 0]]}]
-set on_tags [expr {[stacked_on $s0y0 [lindex $tag0 3]] && [stacked_on $s1y0 [lindex $tag1 3]]
-  && [beside $s0x0 [lindex $w1_low 2]] && [beside $s1x1 [lindex $w0_high 0]]}]
-set staging_channel [expr {$s1x0 - $s0x1}]
-report_item staging_position [expr {($on_banks || $on_tags) && $staging_channel >= $least_channel}] \
-  [format "staging at (%.2f, %.2f) and (%.2f, %.2f), %s, %.2f um apart" $s0x0 $s0y0 $s1x0 $s1y0 \
-    [expr {$on_banks ? "on the bank columns" : $on_tags ? "on the tags" : "neither on the bank columns nor on the tags"}] \
-    $staging_channel]
+  # Check the staging pair
+  # The pair stands on the bank columns of channel 1, or on the tags where the
+  # band above the banks is too short, facing each other across a channel.
+  lassign [macro_box [dict get $stagings 0]] s0x0 s0y0 s0x1 s0y1
+  lassign [macro_box [dict get $stagings 1]] s1x0 s1y0 s1x1 s1y1
+  set on_banks [expr {[stacked_on $s0y0 [lindex [macro_box [dict get $banks 01]] 3]]
+    && [stacked_on $s1y0 [lindex [macro_box [dict get $banks 11]] 3]]
+    && [beside $s0x1 [lindex $w0_low 2]] && [beside $s1x0 [lindex $w1_low 0]]}]
+  set on_tags [expr {[stacked_on $s0y0 [lindex $tag0 3]] && [stacked_on $s1y0 [lindex $tag1 3]]
+    && [beside $s0x0 [lindex $w1_low 2]] && [beside $s1x1 [lindex $w0_high 0]]}]
+  set staging_channel [expr {$s1x0 - $s0x1}]
+  report_item staging_position [expr {($on_banks || $on_tags) && $staging_channel >= $least_channel}] \
+    [format "staging at (%.2f, %.2f) and (%.2f, %.2f), %s, %.2f um apart" $s0x0 $s0y0 $s1x0 $s1y0 \
+      [expr {$on_banks ? "on the bank columns" : $on_tags ? "on the tags" : "neither on the bank columns nor on the tags"}] \
+      $staging_channel]
+  set channel_walls [list [lindex $w0_low 2] [lindex $w1_low 0] [lindex $w0_high 2] [lindex $w1_high 0]]
+  set channels_expected 2
+  set cache_west [lindex $w0_low 0]
+}
 
 # Check halos and keep-outs
 set wrong {}
@@ -233,13 +248,13 @@ report_item halos [expr {[llength $wrong] == 0}] \
 set blocked 0
 foreach blockage [$block getBlockages] {
   lassign [box_um [$blockage getBBox]] bx0 by0 bx1 by1
-  foreach {left right} [list [lindex $w0_low 2] [lindex $w1_low 0] [lindex $w0_high 2] [lindex $w1_high 0]] {
+  foreach {left right} $channel_walls {
     if {[$blockage isSoft] && $bx0 >= $left - 0.01 && $bx1 <= $right + 0.01 && $by1 - $by0 > 40.0} {
       incr blocked
     }
   }
 }
-report_item channel_blockages [expr {$blocked >= 2}] "$blocked soft blockages in the bank channels"
+report_item channel_blockages [expr {$blocked >= $channels_expected}] "$blocked soft blockages in the macro channels"
 
 # Check taps in every row piece
 set taps {}
@@ -288,7 +303,7 @@ foreach bterm [$block getBTerms] {
   }
   lassign [pin_place $bterm] layer x y
   if {[string match l2_* $name]} {
-    set ok [expr {[on_edge $y $die_y1] && $x >= [lindex $w0_low 0]}]
+    set ok [expr {[on_edge $y $die_y1] && $x >= $cache_west}]
   } elseif {[string match ld_* $name]} {
     set ok [expr {[on_edge $x $die_x0] && $y <= $third}]
   } elseif {[string match st_* $name]} {

@@ -8,6 +8,9 @@ set signoff_timing $::env(VIEWS_SIGNOFF)
 set chain_file $::env(VIEWS_CHAINS)
 set out $::env(VIEWS_OUT)
 set macro_masters {fakeram_256x64 fakeram7_256x34 fakeregfile_128x64}
+if {[info exists ::env(FLOW_MACROS)]} {
+  set macro_masters $::env(FLOW_MACROS)
+}
 set script_path [file normalize [info script]]
 file mkdir $out
 set failures 0

@@ -16,6 +16,7 @@ proc limit_setting {name} {
 
 set limit_total [limit_setting HOLD_LIMIT_TOTAL]
 set limit_scan [limit_setting HOLD_LIMIT_SCAN]
+set limit_sram [limit_setting HOLD_LIMIT_SRAM]
 set show_pairs [expr {[info exists ::env(HOLD_PAIRS)] && $::env(HOLD_PAIRS) eq "1"}]
 if {![info exists ::env(HOLD_DEF)] || ![file readable $::env(HOLD_DEF)]} {
   puts "hold: FAIL no readable DEF in HOLD_DEF"
@@ -28,7 +29,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram7_256x34 fakeregfile_128x64} {
+foreach macro {fakeram_256x64 fakeram7_256x256 fakeram7_256x34 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 if {[catch {read_def $::env(HOLD_DEF)} message]} {
@@ -326,6 +327,18 @@ if {$limit_scan ne ""} {
     set failed 1
   } else {
     puts "hold: PASS scan hops $scan_count within the limit $limit_scan"
+  }
+}
+if {$limit_sram ne ""} {
+  set sram_count [expr {[dict exists $classes "SRAM input"] ? [dict get $classes "SRAM input"] : 0}]
+  if {$census_error || $counted != $total} {
+    puts "hold: FAIL SRAM inputs undetermined"
+    set failed 1
+  } elseif {$sram_count > $limit_sram} {
+    puts "hold: FAIL SRAM inputs $sram_count over the limit $limit_sram"
+    set failed 1
+  } else {
+    puts "hold: PASS SRAM inputs $sram_count within the limit $limit_sram"
   }
 }
 if {$failed} {

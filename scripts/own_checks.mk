@@ -23,8 +23,12 @@ OWN_BENCH ?= tb/cmp_tb_pkg.sv tb/cmp_unit_tb.sv
 OWN_WORKLOAD_ARGS ?=
 # Placed DEF whose spare cells count in the utilization at the start of placement
 OWN_SPARE_DEF ?=
-# Utilization target of another slot (release 2.0)
+# Utilization target of another slot (release 2.0), and a tighter tolerance (release 3.0)
 OWN_UTILIZATION_TARGET ?=
+OWN_UTILIZATION_TOLERANCE ?=
+# Macro models and masters of another macro set (release 3.0)
+OWN_MACRO_MODELS ?= $(MACRO_MODELS)
+OWN_MACROS ?=
 # Idle and leakage limits of the standard cells at SS, and the SLVT cell list (release 2.1)
 OWN_IDLE_LIMIT_MW ?=
 OWN_LEAKAGE_LIMIT_MW ?=
@@ -81,7 +85,7 @@ $(OWN)/cells/models.f: scripts/cell_models.sh
 define scan_shift_run
 	@mkdir -p $(3)
 	@python3 scripts/scan_chains.py lengths $(1) $(2) $(3)/lengths.txt
-	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(MACRO_MODELS) $(2) tests/own/scan_shift_tb.sv; } > $(3)/files.f
+	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(OWN_MACRO_MODELS) $(2) tests/own/scan_shift_tb.sv; } > $(3)/files.f
 	@echo "scan: shifting through every chain, log in $(3)/shift.log"
 	@$(call own_gate_sim,$(3)/files.f,scan_shift_tb,$$(cat $(3)/lengths.txt)) > $(3)/shift.log 2>&1 || true
 	@grep "^scan: chain" $(3)/shift.log || tail -20 $(3)/shift.log
@@ -124,8 +128,8 @@ xprop: $(OWN)/cells/models.f
 	@echo "== reset X-propagation: RTL and $(OWN_XPROP_NETLIST)"
 	$(call need_inputs,$(OWN_XPROP_NETLIST))
 	@mkdir -p $(OWN)/xprop
-	@{ cat $(OWN)/cells/rvt.f; printf '%s\n' $(MACRO_MODELS) $(OWN_RTL) tests/own/xprop_tb.sv; } > $(OWN)/xprop/rtl.f
-	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(MACRO_MODELS) $(OWN_XPROP_NETLIST) tests/own/xprop_tb.sv; } > $(OWN)/xprop/netlist.f
+	@{ cat $(OWN)/cells/rvt.f; printf '%s\n' $(OWN_MACRO_MODELS) $(OWN_RTL) tests/own/xprop_tb.sv; } > $(OWN)/xprop/rtl.f
+	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(OWN_MACRO_MODELS) $(OWN_XPROP_NETLIST) tests/own/xprop_tb.sv; } > $(OWN)/xprop/netlist.f
 	$(call xprop_run,rtl,$(OWN)/xprop/rtl.f,own_rtl_sim,,$(OWN)/xprop)
 	$(call xprop_run,netlist,$(OWN)/xprop/netlist.f,own_gate_sim,$(call own_sim_define,GATE_NETLIST),$(OWN)/xprop)
 	$(call xprop_figure,$(OWN)/xprop,$(OWN_FIGURES),rtl.log netlist.log)
@@ -136,7 +140,7 @@ xprop-fails: $(OWN)/cells/models.f
 	$(call need_inputs,$(OWN_XPROP_NETLIST))
 	@mkdir -p $(OWN)/xprop-fails
 	@python3 scripts/cut_reset.py $(OWN_XPROP_NETLIST) 'u_command.cmd_ready$$' $(OWN)/xprop-fails/cut.v
-	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(MACRO_MODELS) $(OWN)/xprop-fails/cut.v tests/own/xprop_tb.sv; } > $(OWN)/xprop-fails/netlist.f
+	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(OWN_MACRO_MODELS) $(OWN)/xprop-fails/cut.v tests/own/xprop_tb.sv; } > $(OWN)/xprop-fails/netlist.f
 	$(call xprop_run,netlist,$(OWN)/xprop-fails/netlist.f,own_gate_sim,$(call own_sim_define,GATE_NETLIST),$(OWN)/xprop-fails)
 	$(call expect_failure,$(OWN_MAKE) xprop-figure-cut,$(OWN)/xprop-fails/netlist.log,cmd_ready was unknown)
 
@@ -149,7 +153,7 @@ xprop-figure-cut:
 define utilization_run
 	@mkdir -p $(2)
 	@UTILIZATION_DEF=$(1) UTILIZATION_RESULT=$(2)/result.txt $(if $(OWN_SPARE_DEF),UTILIZATION_SPARE_DEF=$(OWN_SPARE_DEF)) \
-	  $(if $(OWN_UTILIZATION_TARGET),UTILIZATION_TARGET=$(OWN_UTILIZATION_TARGET)) \
+	  $(if $(OWN_UTILIZATION_TARGET),UTILIZATION_TARGET=$(OWN_UTILIZATION_TARGET)) $(if $(OWN_UTILIZATION_TOLERANCE),UTILIZATION_TOLERANCE=$(OWN_UTILIZATION_TOLERANCE)) \
 	  $(OPENROAD) scripts/utilization.tcl > $(2)/utilization.log 2>&1; \
 	  status=$$?; grep "^utilization:" $(2)/utilization.log || tail -20 $(2)/utilization.log; \
 	  if [ -s $(2)/result.txt ]; then scripts/record_figure.sh $(3) $$(cat $(2)/result.txt); fi; exit $$status
@@ -209,8 +213,8 @@ idle-power-activity: $(OWN)/cells/models.f
 	@echo "== workload activity: $(OWN_NETLIST)"
 	$(call need_inputs,$(OWN_NETLIST))
 	@mkdir -p $(OWN_POWER)
-	@{ cat $(OWN)/cells/rvt.f; printf '%s\n' $(MACRO_MODELS) $(OWN_RTL) $(OWN_BENCH); } > $(OWN_POWER)/rtl.f
-	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(MACRO_MODELS) $(OWN_NETLIST) $(OWN_BENCH); } > $(OWN_POWER)/netlist.f
+	@{ cat $(OWN)/cells/rvt.f; printf '%s\n' $(OWN_MACRO_MODELS) $(OWN_RTL) $(OWN_BENCH); } > $(OWN_POWER)/rtl.f
+	@{ cat $(OWN)/cells/models.f; printf '%s\n' $(OWN_MACRO_MODELS) $(OWN_NETLIST) $(OWN_BENCH); } > $(OWN_POWER)/netlist.f
 	@echo "power: workload on the RTL for its windows"
 	@$(call own_rtl_sim,$(OWN_POWER)/rtl.f,cmp_unit_tb,+test=workload $(OWN_WORKLOAD_ARGS)) > $(OWN_POWER)/rtl.log 2>&1 || { tail -20 $(OWN_POWER)/rtl.log; exit 1; }
 	@scripts/workload_windows.sh $(OWN_POWER)/rtl.log > $(OWN_POWER)/windows.txt
@@ -234,7 +238,7 @@ define power_run
 	@echo "power: standard cells at SS, log in $(3)/power.log"
 	@POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SPEF) POWER_PEAK_SAIF=$(1) POWER_IDLE_SAIF=$(2) POWER_SCOPE=cmp_unit_tb/dut \
 	  $(if $(OWN_IDLE_LIMIT_MW),POWER_IDLE_LIMIT_MW=$(OWN_IDLE_LIMIT_MW)) $(if $(OWN_LEAKAGE_LIMIT_MW),POWER_LEAKAGE_LIMIT_MW=$(OWN_LEAKAGE_LIMIT_MW)) \
-	  POWER_RESULT=$(3)/result.txt $(OPENROAD) -threads 4 scripts/idle_power.tcl > $(3)/power.log 2>&1; \
+	  $(if $(OWN_MACROS),FLOW_MACROS='$(OWN_MACROS)') POWER_RESULT=$(3)/result.txt $(OPENROAD) -threads 4 scripts/idle_power.tcl > $(3)/power.log 2>&1; \
 	  status=$$?; grep "^power:\|^Annotated\|^Total\|^Macro" $(3)/power.log || tail -20 $(3)/power.log; \
 	  if [ -s $(3)/result.txt ]; then while read key value; do scripts/record_figure.sh $(4) $$key $$value; done < $(3)/result.txt; fi; \
 	  exit $$status

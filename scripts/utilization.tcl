@@ -8,12 +8,15 @@ if {[info exists ::env(UTILIZATION_TARGET)]} {
   set target $::env(UTILIZATION_TARGET)
 }
 set tolerance 1.0
+if {[info exists ::env(UTILIZATION_TOLERANCE)]} {
+  set tolerance $::env(UTILIZATION_TOLERANCE)
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram7_256x34 fakeregfile_128x64} {
+foreach macro {fakeram_256x64 fakeram7_256x256 fakeram7_256x34 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 puts "utilization: reading $floorplan_def"
