@@ -57,26 +57,29 @@ bench-ci:
 # Run every check of continuous integration
 # The inputs that several lanes read are built first, then four lanes run side
 # by side, each in turn: the top testbench and unit checks with 2.2's bench,
-# 1.0, 1.3 and 2.2 from synthesis to placement with 2.0's bench, the grade,
-# 2.0 and 2.1, and the two ECOs' patched copies with 2.1's bench. The benches
+# 1.0, 1.3, 2.2 and 3.0 from synthesis to placement with 2.0's bench and 3.0's
+# mutants, the grade, 2.0 and 2.1 with 3.0's bench, and the two ECOs' patched
+# copies with 2.1's bench. The benches
 # of the patched copies are spread over the lanes so that they end together.
 # No two lanes build the same file.
 CI_LANE_TOP = model-test lint unit unit-source-fails unit-sim bench-sim bench-ci dropin-bench
 CI_LANE_LAYOUT = synth place equiv flow-early flow-check flow-check-fails \
   spare-place spare-report-placed spare-flow-check spare-early spare-equiv-placed \
-  dropin-place dropin-flow-check dropin-flow-check-fails compact-bench
+  dropin-place dropin-flow-check dropin-flow-check-fails compact-bench \
+  wide-lint wide-place wide-flow-check wide-flow-check-fails wide-mutants wide-mutants-fails
 CI_LANE_GRADE = grade-bench grade-place grade-early grade-flow-check grade-equiv-placed \
   compact-place compact-flow-check compact-flow-check-fails compact-early compact-equiv-placed \
-  lp-place lp-flow-check lp-flow-check-fails lp-spare-report-placed lp-spare-report-fails lp-early lp-equiv-placed
+  lp-place lp-flow-check lp-flow-check-fails lp-spare-report-placed lp-spare-report-fails lp-early lp-equiv-placed \
+  wide-bench
 CI_LANE_ECO = eco1-lint eco1-unit eco1-bench eco2-lint eco2-unit eco2-bench-sim eco2-bench lp-bench
 ci:
 	@scripts/run_checks.sh ci-inputs
 	@scripts/run_checks.sh $(CI_LANE_TOP) :: $(CI_LANE_LAYOUT) :: $(CI_LANE_GRADE) :: $(CI_LANE_ECO)
 
 # Inputs shared by CI's lanes: 1.0's synthesis and floorplan, the patched
-# copies of both ECOs and the macros' sign-off views
+# copies of both ECOs and of release 3.0, and the macros' sign-off views
 .PHONY: ci-inputs
-ci-inputs: $(BUILD)/flow/1_floorplan.def $(ECO1_SRC)/patched $(ECO2_SRC)/patched $(SIGNOFF_MACRO_VIEWS)
+ci-inputs: $(BUILD)/flow/1_floorplan.def $(ECO1_SRC)/patched $(ECO2_SRC)/patched $(WIDE_SRC)/patched $(SIGNOFF_MACRO_VIEWS) $(WIDE_MACRO_VIEWS)
 
 # Show that the floorplan check fails on a bad input: the unplaced floorplan, whose
 # flops are not stitched into chains, given as the placed block
