@@ -2944,3 +2944,306 @@ needed the first layout to show them: the west inputs' setup in the views,
 which rests on data paths as well as the clock (review row 63), and the hold
 buffers on SRAM inputs, 84 against 2.0's 19 (review row 71). Runs 53 and 54
 give the trace and the trials, runs 55 and 56 the layouts.
+
+Wide-row derivative
+-------------------
+
+Release 3.0 is release 2.2's function, ports, budgets, clocks, modes and
+power recovery for a core whose memory set offers the kit's 256x256
+single-port macro (``fakeram7_256x256``, 33.25 x 84 um) in place of the
+256x64. The dictionary data stands in two such row macros, one for each way,
+and each row holds one whole 32-byte line. The tags (two ``fakeram7_256x34``)
+and the staging buffers (two ``fakeregfile_128x64``) are unchanged. The
+outline is new and is sized to the requirements' 54% starting utilization,
+which 2.0 to 2.2 miss by construction of their slot. The RTL is 2.2's with a
+third patch (``wide/rtl.patch``), and the build has its own folder
+(``build/wide``), make targets (``make wide-*``), settings (``flow/wide.mk``)
+and sign-off configuration (``signoff/cmp_unit_wide.toml``). The
+specification's limit on peak power is 28.7 mW: 2.2's 28.03 mW and a tenth
+of its standard cells' 6.27 mW for the longer wires of a larger outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Target
+     - Value
+     - Checked by
+   * - Outline
+     - 3:2, at most 20,408 um2, 54% to 55% at the start of placement
+     - sign-off goal ``die_area_um2``, floorplan and utilization checks
+   * - Setup at SS, hold at FF, clock skew
+     - at least +30 ps, +7.7 ps, at most 25 ps
+     - sign-off goals
+   * - Hold buffers: in all, on scan hops, on SRAM inputs
+     - at most 1,560, 319 and 84
+     - hold census
+   * - Idle standard-cell power, leakage at SS
+     - at most 0.440 and 0.073 mW
+     - idle-power check
+   * - Port register spread
+     - within 5% of the period of the mean arrival
+     - sign-off's clock report
+   * - Spares
+     - 1 to 3% of the cells, every control register within 30 um of each
+       kind, a spare flop on each branch
+     - spare report
+
+Every other 1.x target and the IR maps hold as for 2.2.
+
+Cache datapath
+~~~~~~~~~~~~~~
+
+A lookup still reads both ways of one set in cycle R, as it read all eight
+banks before. Each way's row returns all four 64-bit entries of the line, and
+a 4:1 word select by the index's low bits (address bits [4:3]) takes the
+entry that the bank select took before. The way select after the tag compare
+is unchanged. The row's bit order is fixed in ``cmp_sram_row``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Macro column
+     - Holds
+   * - ``4 * i + e``, for ``i`` 0 to 63 and ``e`` 0 to 3
+     - bit ``i`` of entry ``e`` of the line (entry ``e`` is
+       ``refill_line[64 * e +: 64]``)
+   * - ``rd_out[4 * i + 3 : 4 * i]``
+     - the four inputs of the word select for bit ``i``, on four adjacent
+       pins 0.58 um apart
+   * - ``wd_in[4 * i + e]``
+     - ``refill_line[64 * e + i]``
+
+The macros' pins lie on one edge at a pitch of 0.144 um, ``rd_out`` on the
+lower 36.8 um and ``wd_in`` on the next 36.8 um. With the entries
+interleaved, a word select reaches across 0.58 um of the edge, where four
+blocks of 64 columns would spread its inputs 9.2 um apart, and bit ``i`` of
+every entry of both ways stands at one height on the two macros' facing
+edges.
+
+A refill writes the whole row of one way and its tag in one cycle, in which no
+lookup is granted, so the other way's row macro stays off in that cycle. Its
+output keeps the last row read, which no lookup uses, since the next lookup
+is granted no earlier than the cycle after. The rules of the refill cycle (a
+lookup of the same line in the cycle before, the waiter broadcast, errors)
+are the architecture's and do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Pin of way ``w``'s row
+     - Driven by
+   * - ``ce_in``
+     - ``grant || row_write[w]``, with ``row_write[w]`` the refill's write
+       of way ``w`` (``refill_valid && !refill_error`` and the refill's way)
+   * - ``we_in``
+     - ``row_write[w]``
+   * - ``addr_in``
+     - the set shared with the tags: the clear counter, the refill's set or
+       the granted index's set
+   * - ``wd_in``
+     - ``refill_line`` in the column order above, the same for both ways
+
+The tags keep 2.2's enable (``grant``, the refill's write or the clear). With
+the clock running and no lookup or refill, both rows' ``ce_in`` stay low.
+
+The arrival line register (``arrive_line``, 256 bits) loads ``l2_rsp_data``
+only with a valid response, so that synthesis gates it. In 2.1 it loaded on
+every cycle, and run 42 put 1.51 mW of 2.1's peak into it and
+``refill_line`` from the testbench's data while ``l2_rsp_valid`` is low.
+``refill_line`` loads from ``arrive_line`` on every cycle and follows it,
+so it toggles only after a response too. ``arrive_tag`` and
+``arrive_error`` keep loading on every cycle, since a stale value is never
+used without ``arrive_valid``.
+
+Cycle R
+~~~~~~~
+
+Cycle R carries the SRAM read, the tag compare, the word select and the way
+select into the requesters' entry registers, as before. The table splits the
+worst path of the cycle at placement, with ideal clocks, at SS with OCV and
+35 ps of uncertainty, from the tree step report (``make wide-tree-step``, and
+``make dropin-tree-step`` on 2.2's placement). In both the path starts at
+tag 1's read. In 3.0 the select stands nearer the row macros and further from
+the walker, so its output wire is longer and the way hit's fan-out shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part (ps at SS)
+     - 2.2 (run 59)
+     - 3.0 (run 60)
+   * - SRAM clock to ``rd_out`` (tag)
+     - 239.8
+     - 239.8
+   * - Tag compare to ``way_hit``
+     - 187.3
+     - 180.1
+   * - ``way_hit`` fan-out to the selects
+     - 228.9
+     - 196.7
+   * - Word and way select into the entry register
+     - 228.1
+     - 301.3
+   * - Setup slack
+     - +158.9
+     - +112.8
+
+Cycle R keeps 112.8 ps, 46 ps less than 2.2's, and is not the worst path of
+either release at placement: the worst setup there is +72.1 ps in 3.0 and
++56.3 ps in 2.2, whose layout then signed off at +47.5 ps. Cycle R is therefore not expected to limit setup at sign-off, and
+no change to the RTL or the floorplan was made for it.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows from the 54% starting utilization. The synthesized
+netlist holds 19,669 cells, 4,640 of them registers. At the start of
+placement, counted as the utilization check counts (cells with scan flops,
+taps, tie cells and the spares), the cells take 3,330 um2 and the six macros
+6,897.9 um2. At 54.5% the core needs 18,766 um2. Rows are 0.27 um and sites
+0.054 um, and the core margin is 2.16 um on each side, so 411 rows of 3,122
+sites give a core of 168.588 x 110.97 um (18,708 um2) and a die of 172.908 x
+115.29 um (19,935 um2, 97.7% of the 1.x slot, width to height 1.4998). The
+start then lies at 54.6%.
+
+The cache stands on the south edge from the east edge westwards:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Macro
+     - x (um)
+     - Orientation
+     - Pins face
+   * - Way 1's row macro
+     - 137.50
+     - R0
+     - west, into the data channel
+   * - Data channel
+     - 118.06 to 137.50
+     -
+     - 19.44 um
+   * - Way 0's row macro
+     - 84.81
+     - MY
+     - east, into the data channel
+   * - Tag 1, staging odd on it
+     - 75.88
+     - R0
+     - west, into the tag channel
+   * - Tag channel
+     - 59.46 to 75.88
+     -
+     - 16.42 um
+   * - Tag 0, staging even on it
+     - 50.53
+     - MY
+     - east, into the tag channel
+
+The two row macros face each other, so that the word and way selects of bit
+``i`` sit between pins at one height, and tag 1 stands back to back with way
+0's row macro. The staging pair stands on the tags, facing each other across
+the tag channel, as in 2.0; the odd one keeps one M5 track pitch clear of way
+0's obstruction. West of the cache, 48.4 um of rows hold the requesters,
+walker, lanes and command logic, and a band of 24.8 um runs over the row
+macros under the L2 port. The pins keep 1.x's order on each edge (core
+channels west, L2 port north over the cache), mapped from 1.0's floorplan
+onto the new edges.
+
+The data channel faces 1,024 data pins on 73.5 um of height and 20 control
+and clock pins, twice the pin density of each of 2.2's bank channels (512
+data pins on 84 um in 9.72 um). It is a soft blockage, as the bank channels
+were: it holds the pins' escapes, the hold buffers on the macros' inputs and
+its taps, and the selects' wires leave it over the macros. On M4 every pin
+track of one side meets the same track of the other, so the escapes turn onto
+M5 within the channel, and 19.44 um gives each side about 65 M5 tracks for its
+256 pins of each group. Over way 0 the crossings run on M6 between the supply
+straps (0.288 um wide, 4.32 um pitch, about 22 of every 27 tracks free) and on
+M4 is blocked there. With the channel open, the placer left it almost empty
+anyway, and the spare grid put six clusters into it, 32 in all (3.4% of the
+cells) and still left a control register 33.2 um from a spare (run 59); the
+blockage keeps the clusters out. 2.2's routed crossings were not rebuilt in
+this work; the reference is the global route of each placement, by region.
+
+The straps are the 1.x grid: M1 and M2 rails, M5 every 2.16 um, M6 every
+4.32 um, M7 every 5.4 um and an M8 and M9 mesh of pairs on the bumps' lines.
+The bumps are the requirements' checkerboard at 50 um from 25 um in: on this
+die, VDD at (25, 25), (75, 75) and (125, 25), and VSS at (25, 75), (75, 25)
+and (125, 75). The bumps at x = 125 stand over the data channel and the row
+macros' inner halves.
+
+IR drop
+~~~~~~~
+
+Each row macro draws 8.0 mW, 11.4 mA at 0.7 V, at one site, where 2.2 drew
+the same current from four banks. The M8 and M9 mesh carries it sideways from
+the bumps at x = 125 (VDD at y = 25, VSS at y = 75) to way 1's east edge,
+45.8 um away, and to way 0's west edge, 40.2 um away. The worst drop is
+expected at way 1's east edge, furthest from a bump of each rail, at 0.9 to
+1.4% of the supply at peak, against 2.2's 0.83% and 1.01%. Static drop scales
+with the current, so at 1.25 times peak it is 1.1 to 1.75%, within the
+specification's 2.4%. The IR maps of the layout give the figure at each
+macro.
+
+Clock
+~~~~~
+
+The tree is 2.2's recipe: the register gates copied by cluster as the tree's
+leaves, an LVT tree and clock mux, and scan chains stitched by gate. The
+macros' clock pins are set aside while the tree is built, and each is then
+hung on a tap of its branch through a buffer of its own, 27 ps before the
+registers that drive it, since at FF a scan flop's clock to output of about
+40 ps falls short of the SRAMs' 50 ps hold. The row macros' clock pins lie at
+the top of the data channel, 30 to 50 um from the earliest taps of their
+branch (about 105 ps at FF against the registers' mean of 140 ps). With the
+buffer beside the tap, as in 2.2, the long wire made them 2.8 ps early and
+11.1 ps late (run 59). The buffer therefore stands at the macro's clock pin
+(``FLOW_CTS_MACRO_BUFFER_AT_PIN``), the tap's stronger buffer drives the long
+wire, and the rows come 24.1 and 23.7 ps early, the tags 29.9 and 26.4 ps
+(run 59). In the release layout they come 21.3 and 20.9 ps early, the tags
+32.3 and 31.8 ps, and hold repair put no buffer on an SRAM input (run 60).
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 2.2 (run 56)
+     - 3.0 expected
+   * - Die area (um2), start utilization
+     - 17,322, 63.20%
+     - 19,935, 54.5 to 55%
+   * - Setup at SS, hold at FF (ps)
+     - +47.5, +8.54
+     - +35 to +60, +7.7 to +10
+   * - Clock latency at SS (ps), skew (ps)
+     - 263.5, 22.8
+     - 250 to 280, 17 to 25
+   * - Peak power (mW)
+     - 28.03
+     - 26.8 to 28.2
+   * - Idle standard cells, leakage (mW)
+     - 0.366, 0.0665
+     - 0.30 to 0.40, 0.060 to 0.072
+   * - Hold buffers: in all, scan hops, SRAM inputs
+     - 1,539, 232, 84
+     - 1,100 to 1,500, 150 to 300, 0 to 40
+   * - IR drop at peak, VDD and VSS
+     - 0.83%, 1.01%
+     - 0.9 to 1.4%
+   * - Spares, share of the cells
+     - 568, 2.5%
+     - 589, 3.0%
+
+Peak power falls with the arrival register's enable and rises a little with
+the wires of the larger outline. The spares sit at the top of their range,
+since the smaller netlist in a larger outline needs as many clusters for the
+reach; one more cluster would pass 3%.
