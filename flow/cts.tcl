@@ -257,6 +257,19 @@ proc add_macro_buffer {iterm index} {
   $buffer findITerm A
 }
 
+proc add_feed_buffer {input iterm index} {
+  set block [ord::get_db_block]
+  lassign [pin_side_xy $iterm] x y
+  [$input getInst] setLocation $x $y
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::flavour] macro_clock_feed_$index]
+  $feed setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clock_feed_$index]
+  $net setSigType CLOCK
+  [$feed findITerm Y] connect $net
+  $input connect $net
+  $feed findITerm A
+}
+
 proc choose_macro_tap {input iterm branch_net references lead} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [place_xy $iterm] pin_x pin_y
@@ -291,7 +304,7 @@ proc choose_macro_tap {input iterm branch_net references lead} {
   set buffer [$input getInst]
   set best [lindex $candidates 0 0]
   set best_error 1e9
-  set at_pin [flow_setting FLOW_CTS_MACRO_BUFFER_AT_PIN 0]
+  set at_pin [expr {[flow_setting FLOW_CTS_MACRO_BUFFER_AT_PIN 0] == 1}]
   foreach candidate $candidates {
     if {$at_pin} {
       lassign [pin_side_xy $iterm] x y
@@ -318,9 +331,11 @@ proc choose_macro_tap {input iterm branch_net references lead} {
 }
 
 # Place a macro buffer just outside the macro's edge, level with its clock pin
-# A row macro's clock pin can lie 50 um from the earliest tap, and a buffer
-# beside the tap then drives that wire at 20 to 35 ps (run 59). Beside the
-# pin the buffer drives a short wire, and the tap's stronger buffer the long one.
+# A row macro's clock pin can lie 50 um from the earliest tap, and its 25 fF
+# at the end of that wire cost 20 to 35 ps with the buffer beside the tap (run
+# 59). Beside the pin the buffer drives a short wire. With setting 1 the tap's
+# own buffer drives the long wire, which slowed the tap's other registers by
+# up to 18 ps (run 60); with setting 2 a feed buffer beside the tap drives it.
 proc pin_side_xy {iterm} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [place_xy $iterm] x y
@@ -345,6 +360,10 @@ foreach entry $macro_clocks {
     set references [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock"]
   }
   set input [add_macro_buffer $iterm $index]
+  if {[flow_setting FLOW_CTS_MACRO_BUFFER_AT_PIN 0] == 2
+      && [[[$iterm getInst] getMaster] getName] in [flow_setting FLOW_CTS_MACRO_AT_PIN_MASTERS [list [[[$iterm getInst] getMaster] getName]]]} {
+    set input [add_feed_buffer $input $iterm $index]
+  }
   choose_macro_tap $input $iterm $net $references $macro_lead
   lappend macro_buffers [list $input $iterm $net $references]
   incr index
@@ -366,6 +385,14 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Trim the clock leaves towards the mean register arrival (release 3.0)
+# Hold repair below then sees the trimmed tree, so that scan hops between
+# branches take fewer hold buffers (flow/skew_trim.tcl).
+if {[flow_setting FLOW_CTS_SKEW_TRIM 0]} {
+  source flow/skew_trim.tcl
+  trim_clock_leaves
+}
 
 # Repair setup, then hold at the fast corner
 # SLVT is freed here so that repair takes it on the paths that need it. The

@@ -83,6 +83,16 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# Trim the clock leaves towards the mean register arrival
+# FLOW_ECO_SKEW_TRIM (release 3.0): on extracted wires, the clock leaves are
+# sized towards the mean register arrival (flow/skew_trim.tcl), since repair
+# and routing left 5 to 9 ps more skew than the tree had (runs 60 and 61).
+if {[flow_setting FLOW_ECO_SKEW_TRIM 0]} {
+  source flow/skew_trim.tcl
+  trim_clock_leaves
+}
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [flow_setting FLOW_ECO_SETUP_MARGIN 5]

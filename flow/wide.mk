@@ -65,20 +65,31 @@ wide-bench-sim: $(WIDE_SRC)/patched
 # 54% to 55% utilization at the start of placement (the plan gives the sum).
 # FLOW_DATA_CHANNEL: the data channel between the row macros holds their 1,024
 # data pins' escapes and their hold buffers, and the taps.
-# FLOW_CTS_MACRO_BUFFER_AT_PIN: each macro's clock buffer stands at its clock
-# pin, since the row macros' pins lie 30 to 50 um from the earliest tap of their
+# FLOW_CTS_MACRO_BUFFER_AT_PIN, FLOW_CTS_MACRO_AT_PIN_MASTERS: each row
+# macro's clock buffer stands at its clock pin, fed by a buffer beside its
+# tap. The row macros' pins lie 30 to 50 um from the earliest taps of their
 # branch, and a buffer beside the tap clocked them 3 ps early and 11 ps late
-# against the 27 ps lead that hold on their inputs asks for (run 59).
+# against the 27 ps lead that hold on their inputs asks for (run 59). With the
+# buffer at the pin and no feed buffer, the long wire on the tap's net made
+# the registers' skew 31.7 ps at sign-off (run 60). The tags and staging
+# macros keep 2.2's buffer beside the tap: a feed buffer on every macro's tap
+# put 3.6 ps more skew into the tree (run 61).
+# FLOW_CTS_SKEW_TRIM, FLOW_ECO_SKEW_TRIM: the tree stage, before its hold
+# repair, and the ECO stage, on extracted wires, size the clock leaves in front
+# of the earliest and latest flops towards the mean, since repair and routing
+# left the flops' skew at 26.7 ps at sign-off against the tree's 17.3 ps, and
+# the scan hops with 326 hold buffers against 319 (run 61).
 WIDE_FLOW := $(WIDE)/flow
 WIDE_DIE := FLOW_DIE_WIDTH=172.908 FLOW_DIE_HEIGHT=115.29
 WIDE_SETTINGS := $(filter-out FLOW_DIE_WIDTH=% FLOW_DIE_HEIGHT=% FLOW_BANK_CHANNEL=% FLOW_STAGING_BANK_GAP=% \
   FLOW_ECO_FAST_INPUTS=% FLOW_ECO_FAST_INPUT_REACH=% FLOW_PORT_BUFFER_KEEP=% ld_valid',$(DROPIN_SETTINGS)) \
-  FLOW_CACHE_ROWS=1 FLOW_MACROS='$(WIDE_MACROS)' $(WIDE_DIE) FLOW_DATA_CHANNEL=19.44 FLOW_CTS_MACRO_BUFFER_AT_PIN=1
+  FLOW_CACHE_ROWS=1 FLOW_MACROS='$(WIDE_MACROS)' $(WIDE_DIE) FLOW_DATA_CHANNEL=19.44 FLOW_CTS_MACRO_BUFFER_AT_PIN=2 \
+  FLOW_CTS_MACRO_AT_PIN_MASTERS=fakeram7_256x256 FLOW_CTS_SKEW_TRIM=1 FLOW_ECO_SKEW_TRIM=1
 
 # The outer make builds the netlist
 WIDE_MAKE = make --no-print-directory GRADE_INNER=1 SPARE_INNER=1 -o $(WIDE_NETLIST) FLOW=$(WIDE_FLOW) FLOW_NETLIST=$(WIDE_NETLIST) \
   FLOW_SETTINGS="$(WIDE_SETTINGS)" FLOW_FLOORPLAN_INPUTS="$(COMPACT_PIN_MAP) flow/floorplan_rows.tcl" FLOW_PLACE_INPUTS=flow/spares.tcl \
-  FLOW_CTS_INPUTS=$(PNR_CTS_GATE_HOOK) FLOW_ECO_INPUTS=flow/spares.tcl
+  FLOW_CTS_INPUTS="$(PNR_CTS_GATE_HOOK) flow/skew_trim.tcl" FLOW_ECO_INPUTS="flow/spares.tcl flow/skew_trim.tcl"
 
 .PHONY: wide-floorplan wide-place wide-cts wide-route wide-eco wide-final wide-gds
 
