@@ -3050,11 +3050,17 @@ The tags keep 2.2's enable (``grant``, the refill's write or the clear). With
 the clock running and no lookup or refill, both rows' ``ce_in`` stay low.
 
 The arrival line register (``arrive_line``, 256 bits) loads ``l2_rsp_data``
-only with a valid response, so that synthesis gates it. In 2.1 it loaded on
-every cycle, and run 42 put 1.51 mW of 2.1's peak into it and
-``refill_line`` from the testbench's data while ``l2_rsp_valid`` is low.
-``refill_line`` loads from ``arrive_line`` on every cycle and follows it,
-so it toggles only after a response too. ``arrive_tag`` and
+only with a valid response. In 2.1 it loaded on every cycle, and run 48 put
+1.51 mW of 2.1's peak into it and ``refill_line`` from the testbench's data
+while ``l2_rsp_valid`` is low. Synthesis does not gate ``arrive_line``'s
+clock: its enable is the port ``l2_rsp_valid``, which the budget lets arrive
+600 ps into the cycle, and synthesis gates no enable that is late or comes
+from a port. Its flops keep a hold multiplexer, so their data stops
+toggling but their clock pins do not (0.221 mW at peak in run 60).
+``refill_line`` therefore loads only when ``arrive_valid`` is set. That
+enable comes from a register, so synthesis gates its 256 flops (108 gates for
+2,651 bits, against 104 for 2,395), and the line is read only while
+``refill_valid`` is set, in the cycle after. ``arrive_tag`` and
 ``arrive_error`` keep loading on every cycle, since a stale value is never
 used without ``arrive_valid``.
 
@@ -3150,21 +3156,25 @@ The two row macros face each other, so that the word and way selects of bit
 0's row macro. The staging pair stands on the tags, facing each other across
 the tag channel, as in 2.0; the odd one keeps one M5 track pitch clear of way
 0's obstruction. West of the cache, 48.4 um of rows hold the requesters,
-walker, lanes and command logic, and a band of 24.8 um runs over the row
+walker, lanes and command logic, and a band of 26.97 um runs over the row
 macros under the L2 port. The pins keep 1.x's order on each edge (core
 channels west, L2 port north over the cache), mapped from 1.0's floorplan
 onto the new edges.
 
-The data channel faces 1,024 data pins on 73.5 um of height and 20 control
+The data channel faces 1,024 data pins on 73.5 um of height and 22 control
 and clock pins, twice the pin density of each of 2.2's bank channels (512
 data pins on 84 um in 9.72 um). It is a soft blockage, as the bank channels
 were: it holds the pins' escapes, the hold buffers on the macros' inputs and
-its taps, and the selects' wires leave it over the macros. On M4 every pin
-track of one side meets the same track of the other, so the escapes turn onto
-M5 within the channel, and 19.44 um gives each side about 65 M5 tracks for its
-256 pins of each group. Over way 0 the crossings run on M6 between the supply
-straps (0.288 um wide, 4.32 um pitch, about 22 of every 27 tracks free) and on
-M4 is blocked there. With the channel open, the placer left it almost empty
+its taps. The word and way selects do not stand in it: the placer puts them
+beside the tag compare in the tag channel and in the band (in run 60, 336 of
+way 0's 426 read-data loads and 233 of way 1's 393 stand in the tag
+channel), so every read net leaves the channel over way 0 on M6, 512 of them
+at its pin edge in the global route. On M4 every pin track of one side meets
+the same track of the other, so the escapes turn onto M5 within the channel,
+and 19.44 um gives each side about 65 M5 tracks for its 256 pins of each
+group. Over way 0 the crossings run on M6 between the supply straps: each
+4.32 um holds 67.5 tracks and a VDD and a VSS strap, and about 56 tracks are
+free, some 1,070 over the macro's height; M4 is blocked there. With the channel open, the placer left it almost empty
 anyway, and the spare grid put six clusters into it, 32 in all (3.4% of the
 cells) and still left a control register 33.2 um from a spare (run 59); the
 blockage keeps the clusters out. 2.2's routed crossings were not rebuilt in
@@ -3174,21 +3184,23 @@ The straps are the 1.x grid: M1 and M2 rails, M5 every 2.16 um, M6 every
 4.32 um, M7 every 5.4 um and an M8 and M9 mesh of pairs on the bumps' lines.
 The bumps are the requirements' checkerboard at 50 um from 25 um in: on this
 die, VDD at (25, 25), (75, 75) and (125, 25), and VSS at (25, 75), (75, 25)
-and (125, 75). The bumps at x = 125 stand over the data channel and the row
-macros' inner halves.
+and (125, 75). The pads at x = 125 span 117 to 133 um: they cover the data
+channel's west part and 1.06 um of way 0, and no part of way 1.
 
 IR drop
 ~~~~~~~
 
-Each row macro draws 8.0 mW, 11.4 mA at 0.7 V, at one site, where 2.2 drew
-the same current from four banks. The M8 and M9 mesh carries it sideways from
-the bumps at x = 125 (VDD at y = 25, VSS at y = 75) to way 1's east edge,
-45.8 um away, and to way 0's west edge, 40.2 um away. The worst drop is
-expected at way 1's east edge, furthest from a bump of each rail, at 0.9 to
-1.4% of the supply at peak, against 2.2's 0.83% and 1.01%. Static drop scales
-with the current, so at 1.25 times peak it is 1.1 to 1.75%, within the
-specification's 2.4%. The IR maps of the layout give the figure at each
-macro.
+Each row macro draws 8.0 mW at one site, 12.7 mA at SS's 0.63 V (15.9 mA at
+1.25 times peak), where 2.2 drew the same current from four banks. The M8 and
+M9 mesh carries it sideways from the bumps at x = 125 (VDD at y = 25, VSS at
+y = 75) to way 1's east edge, 45.8 um away; way 0's west edge lies 9.8 um
+from the bumps at x = 75. The worst drop is expected at way 1's row, furthest
+from a bump of each rail, at 0.9 to 1.4% of the supply at peak, against
+2.2's 0.83% and 1.01% and the specification's 2.4%. Static drop scales with
+the current, so at 1.25 times peak it is 1.1 to 1.75%, against 3%. Run 60's
+sign-off put way 1's row at 1.13% on VDD and 1.20% on VSS at peak (1.41% and
+1.50% at 1.25 times peak) and way 0's row at 0.78% and 0.83%. The IR maps of
+the release layout give the figure at each macro.
 
 Clock
 ~~~~~
@@ -3239,11 +3251,11 @@ Expected figures
    * - IR drop at peak, VDD and VSS
      - 0.83%, 1.01%
      - 0.9 to 1.4%
-   * - Spares, share of the cells
-     - 568, 2.5%
-     - 589, 3.0%
+   * - Spares, share of the synthesized cells
+     - 568, 2.93%
+     - 589, 2.99%
 
-Peak power falls with the arrival register's enable and rises a little with
+Peak power falls with the line registers' enables and rises a little with
 the wires of the larger outline. The spares sit at the top of their range,
 since the smaller netlist in a larger outline needs as many clusters for the
 reach; one more cluster would pass 3%.

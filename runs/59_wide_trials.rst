@@ -6,9 +6,10 @@ testbench, a trial floorplan and placement, the clock tree step and the first
 two steps of the equivalence, and read each result before the layout went on.
 
 Synthesis with 2.1's gating settings (``make wide-synth``) gave 19,669 cells,
-4,640 of them registers (2.1: 19,376 and 4,640), with 104 register gates;
-the gated ``arrive_line`` adds its gates and the word select replaces the
-bank selects::
+4,640 of them registers (2.1: 19,376 and 4,640), with 104 register gates,
+as 2.1's. Synthesis did not gate ``arrive_line``, whose enable is the port
+``l2_rsp_valid`` ("886 with a late or untimed enable"); its flops keep a hold
+multiplexer (review row 72)::
 
    Note: [FLOW-040] 19669 cells, 4640 of them registers, area 9614.3; the clock of 1111 ps is met with 5 ps to spare
 
