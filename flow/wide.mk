@@ -135,6 +135,20 @@ wide-scan-enable-paths:
 wide-picture-routed:
 	@$(WIDE_MAKE) flow-picture-routed
 
+# Static IR drop of the grid on the placed block, before the clock tree
+# Sign-off's IR check needs routed nets, so this reads the placed DEF with the
+# specification's macro figures and 6.3 mW of standard cells spread by area,
+# fed at the bumps' M9 pins, at SS's 0.63 V. Sign-off's check read about a
+# tenth more than this on the same final layout (run 59).
+.PHONY: wide-placed-ir
+wide-placed-ir: wide-place $(WIDE_MACRO_VIEWS)
+	@echo "== release 3.0 static IR of the placed block"
+	@mkdir -p $(WIDE)/placed_ir
+	@QT_QPA_PLATFORM=offscreen PLACED_IR_DEF=$(WIDE_FLOW)/2_place.def PLACED_IR_OUT=$(WIDE)/placed_ir PLACED_IR_SUPPLY=0.63 \
+	  openroad -gui -no_init -exit -threads 4 flow/placed_ir.tcl < /dev/null > $(WIDE)/placed_ir/placed_ir.log 2>&1 \
+	  || { tail -20 $(WIDE)/placed_ir/placed_ir.log; exit 1; }
+	@grep "^placed_ir:" $(WIDE)/placed_ir/placed_ir.log
+
 # Bump feed points of the new outline, from its floorplan's grid
 WIDE_POWER := signoff/cmp_unit_wide.power.toml
 wide-power-sources: wide-floorplan
