@@ -738,7 +738,9 @@ proc check_timing_same {corner} {
     }
   }
   puts "  (stated figures in ps, view against $reference; ! outside the bound)"
-  set detail "[llength $outside] of [llength $figures] figures outside $tolerance ps of the reference: [join $figures {, }]"
+  set output_bound [expr {$corner eq "FF" ? "no more than $tolerance ps earlier" : "no more than $tolerance ps later"}]
+  set detail "[llength $outside] of [llength $figures] figures past their one-sided bounds (input setup and hold no more than\
+    $tolerance ps later than the reference's, clock to output $output_bound): [join $figures {, }]"
   if {[llength $outside]} {
     append detail "; outside the bounds: [join $outside {, }]"
   }
