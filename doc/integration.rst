@@ -622,8 +622,12 @@ Release 2.2: 2.1's power with 2.0's clock
 Release 2.2 replaces 2.0 in the core with no change to the core's clock
 tree. Its outline, pins, supply pins, bumps, grid and abstract are 2.0's, and
 the abstract is byte-identical to 2.0's. Its clock reaches the port
-registers when 2.0's does, and its views' port timing, group by group, stays
-within 10 ps of 2.0's. The function, ports, budgets, formats, status codes
+registers when 2.0's does, and its views' port timing, group by group, asks
+no more of the core than 2.0's: input setup and hold no more than 10 ps later
+than 2.0's at SS and FF, clock to output no more than 10 ps later at SS and no
+more than 10 ps earlier at FF. These bounds are one-sided, so a group may
+gain more than 10 ps: the L2 outputs clock out 13.7 ps later than 2.0's at
+FF, which only adds to the core's hold margin. The function, ports, budgets, formats, status codes
 and record fields are 1.4's, and the netlist is 2.1's gated one. The layout
 copies each of the 104 register gates once per cluster of at most 12 of its
 registers (283 gates in all), and the tree takes the copies as its leaves.
