@@ -130,18 +130,21 @@ unit-source-fails:
 	  if [ $$status -ne 0 ] && grep -q "source_tb: FAIL" $(BUILD)/unit/source-bad/run.log; then echo "the bench failed, as it must"; else echo "the bench passed a bad input"; exit 1; fi
 
 # Sign off releases 1.0, 1.1 (ECO 1), 1.2 (the 1.0 GHz grade), 1.3 (spare cells),
-# 1.4 (ECO 2), 2.0 (the compact derivative), 2.1 (its power recovery) and 2.2
-# (2.1 with 2.0's clock timing), each with the project's own checks
-# The layouts and views are built first, in turn, and then four lanes run the
-# sign-off runs side by side, each run on SIGNOFF_JOBS cores, so that the four
-# fit the build machine's 15 cores (nproc). The count is pinned, so that the
+# 1.4 (ECO 2), 2.0 (the compact derivative), 2.1 (its power recovery), 2.2
+# (2.1 with 2.0's clock timing) and 3.0 (the wide-row derivative), each with the
+# project's own checks
+# The layouts and views are built first, in turn, and then five lanes run the
+# sign-off runs side by side, four lanes of two releases on SIGNOFF_JOBS cores
+# each and 3.0 alone on two, so that they fit the build machine's 15 cores
+# (nproc) with the own checks beside them. The counts are pinned, so that the
 # runs repeat. Releases that share an equivalence folder (1.1 and 1.3, 1.4 and
-# 2.0) share a lane; 2.1 and 2.2 prove in folders of their own. Each runs even
-# when one before it fails, so that one run shows every miss.
+# 2.0) share a lane; 2.1, 2.2 and 3.0 prove in folders of their own. Each runs
+# even when one before it fails, so that one run shows every miss.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_INPUTS = gds views $(ECO1_FLOW)/cmp_unit.gds eco1-views grade-gds grade-views spare-gds spare-views \
   eco2-gds eco2-final eco2-views compact-gds compact-final compact-views lp-gds lp-final lp-views \
-  dropin-gds dropin-final dropin-views $(SIGNOFF_MACRO_VIEWS) $(ECO2)/synth/cmp_unit.v $(LP_NETLIST)
+  dropin-gds dropin-final dropin-views wide-gds wide-final wide-views $(SIGNOFF_MACRO_VIEWS) $(WIDE_MACRO_VIEWS) \
+  $(ECO2)/synth/cmp_unit.v $(LP_NETLIST) $(WIDE_NETLIST) $(WIDE)/synth-ungated/cmp_unit.v
 
 .PHONY: signoff-inputs
 signoff-inputs: $(SIGNOFF_INPUTS)
@@ -149,6 +152,7 @@ signoff-inputs: $(SIGNOFF_INPUTS)
 signoff:
 	@status=0; \
 	scripts/run_checks.sh signoff-inputs || status=1; \
-	scripts/run_checks.sh signoff-1.0 signoff-1.2 :: signoff-eco1 signoff-1.3 :: signoff-1.4 signoff-2.0 :: signoff-2.1 signoff-2.2 || status=1; \
+	scripts/run_checks.sh signoff-1.0 signoff-1.2 :: signoff-eco1 signoff-1.3 :: signoff-1.4 signoff-2.0 :: signoff-2.1 signoff-2.2 \
+	  :: signoff-3.0 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
