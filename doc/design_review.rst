@@ -1116,3 +1116,140 @@ proves the copied gates.
        peak power passes. Listed in the README.
      - Hold census
      - Open, listed in the README
+
+Review of the wide-row derivative
+---------------------------------
+
+The plan's section on the wide-row derivative was reviewed against the
+requirements, the architecture's sections on the cache and the tree step,
+release 2.2's records and the patched RTL, with sessions of its own on run
+59's trial placement and clock tree and on run 60's release layout at SS and
+FF on the flow's parasitics, and with the power and IR figures of run 60's
+sign-off. Found as the plan said: every path from a row macro into the
+walker's entry keeps at least +439 ps on run 59's placement with the SRAMs'
+10% derate and +509.6 ps on run 60's layout, and cycle R's worst path starts
+at tag 1. A lookup granted in the cycle before a refill of its line reads both
+rows at the edge that opens the refill cycle, misses the tag that is not yet
+written and takes the line from ``refill_line`` through the bypass. The other
+way's row is off in the refill cycle, and its output is never used, because no
+lookup is in cycle R in the cycle after. On run 60's layout at FF the rows
+clock at 119.5 and 119.6 ps against ``refill_line``'s 142.3 to 147.4 ps, the
+worst hold on a row input is +32.1 ps (``wd_in[75]`` from
+``refill_line[210]``), and no hold buffer stands on an SRAM input. With the
+enable, a response in the first cycle after reset, two responses back to back
+and an error response behave as in 2.2, and the scan shift check passes all
+eight chains. With no lookup or refill both rows' ``ce_in`` are low, and every
+macro's clock buffer hangs below the root gate, so the macros' clocks stop
+with it. Sign-off's IR puts the worst drop at way 1's row, 1.13% on VDD and
+1.20% on VSS at peak, which is 1.41% and 1.50% at 1.25 times peak. The start
+of placement lies at 54.61%. The SRAM derate that run 59 missed on the row
+macros is recorded in run 59 and is not listed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 72
+     - The plan says that ``arrive_line`` loads only with a valid response
+       so that synthesis gates it. Synthesis does not gate it. In the
+       netlist of runs 59 and 60 all 256 bits are flops on the root gate's
+       clock, each behind an ``AO32x1`` hold multiplexer (``_26844_`` for
+       bit 0), and synthesis keeps 104 gates for 2,395 bits as for 2.1
+       ("886 with a late or untimed enable"). The enable is
+       ``l2_rsp_valid``, which arrives 600 ps into the cycle. At peak
+       (run 60's sign-off) the 256 flops still draw 0.221 mW and
+       ``refill_line``'s 0.222 mW, all of it in their clock pins. Run 59's
+       record says that the enable adds gates.
+     - low
+     - The plan says that the enable is a hold multiplexer, because a gate
+       cannot take its enable from a port input with 600 ps of input delay,
+       and counts the two registers' 0.44 mW in the peak figure.
+       ``refill_line`` can load only when ``arrive_valid`` is set. That
+       enable comes from a register, so synthesis can gate its 256 flops,
+       and the line is read only while ``refill_valid`` is set, in the
+       cycle after.
+     - Synthesis register record (``registers.tsv``); sign-off's power by
+       instance
+     - Fixed: ``refill_line`` loads with ``arrive_valid`` (108 gates for
+       2,651 bits), the plan says why ``arrive_line`` keeps its multiplexer;
+       the arrival enable's mutants stay killed (``make wide-mutants``)
+   * - 73
+     - The plan puts the word and way selects of bit ``i`` between the
+       rows' pins at one height, and it explains cycle R's loss by a select
+       near the rows. The data channel is a soft blockage, and no select
+       stands in it. In run 60's placement 336 of way 0's 426 read-data
+       loads stand in the tag channel (median x 74.1 um) and 90 in the band,
+       and of way 1's 393, 233 stand in the tag channel, 155 in the band
+       and 5 in the channel. The read nets cross way 0 on M6 (512 nets at
+       its pin edge in the global route), where the die's tightest area
+       (98.0 to 100.3 um, 105%) and its one overflowed gcell edge (117.42
+       um, capacity 3, usage 4) lie. Cycle R's worst path (+112.8 ps) has
+       its way select at (73.5, 17.6) um. It runs to the walker's entry
+       multiplexer at (118.1, 87.8) um, beside ``refill_line`` and the
+       lanes' entry registers, and back to ``u_walker.entry[24]`` at
+       (73.8, 77.8) um, which is about 165 um of wire and 137 ps in its
+       last two cells.
+     - low
+     - The plan says that the selects stand beside the tag compare and the
+       response multiplexers beside ``refill_line``. It counts the read
+       nets' M6 crossing over way 0 against the about 1,070 free tracks
+       there, and it names the detour as cycle R's loss against 2.2. Run 60
+       routed with no violation, so the floorplan stays.
+     - Tree step report; global route and congestion map by region
+       (``make wide-trial-route``, ``wide-congestion-map``); sign-off
+       ``routing``
+     - Fixed in the plan
+   * - 74
+     - The IR paragraph's arithmetic is wrong. The drop is taken at SS,
+       0.63 V, where a row draws 12.7 mA at peak and 15.9 mA at 1.25 times
+       peak, not 11.4 mA at 0.7 V. Its 1.1 to 1.75% at 1.25 times peak is
+       held against 2.4%, which is the limit at peak. At 1.25 times peak
+       the limit is 3%. The pads at x = 125 um span 117 to 133 um. They
+       cover the channel's west part and 1.06 um of way 0 and no part of
+       way 1, and way 0's west edge lies 9.8 um from the bumps at
+       x = 75 um. Run 60's sign-off gives way 1's row 1.13% and 1.20% at
+       peak and way 0's row 0.78% and 0.83%, so only the text is wrong.
+     - low
+     - The paragraph is recomputed at 0.63 V. It compares the figure at
+       peak with 2.4% (or 1.25 times it with 3%), places the bumps as they
+       stand and gives run 60's figure at each macro.
+     - Sign-off ``ir``; ``make wide-ir-map``, ``make wide-placed-ir``
+     - Fixed in the plan
+   * - 75
+     - Five figures miss their sources. Each row macro has 11 control and
+       clock pins (``clk``, ``ce_in``, ``we_in``, ``addr_in[7:0]``), so the
+       data channel faces 22, not 20. The band over the rows is 26.97 um
+       (113.13 less 86.16), not 24.8 um. Each 4.32 um of M6 holds 67.5
+       tracks and a VDD and a VSS strap, with about 56 tracks free, not 22
+       of 27 (the ratio holds). Release 2.2 has 568 spares of 19,376
+       synthesized cells, 2.93% (run 56), not 2.5%, and 3.0's 589 of
+       19,669 are 2.99%. The 1.51 mW of 2.1's peak in the line registers
+       is run 48's. Run 42 measured 1.4 and 2.0.
+     - low
+     - The figures are corrected in the plan.
+     - The macro's LEF and the floorplan log; the spare report (share)
+     - Fixed in the plan
+   * - 76
+     - Found by sign-off, not by the review: run 60's first release layout
+       met every check but the skew goal, 31.7 ps against 25 ps. The plan
+       put each row macro's clock buffer at its pin, and the tap's own buffer
+       then drove both 30 to 50 um wires, which slowed every flop below that
+       tap. With a feed buffer beside the tap the skew still read 26.7 ps,
+       and the scan hops took 326 hold buffers against 319, from spare flops
+       and walker flops on the compress branch clocked early and the source
+       unit's and the free branch's flops clocked late.
+     - medium
+     - A feed buffer beside the tap drives the long wire for the row macros
+       only, and the tree stage, before its hold repair, and the ECO stage
+       size the clock cell in front of the earliest or latest flops one
+       flavour or size at a time (``flow/skew_trim.tcl``). The plan's clock
+       section says so.
+     - Sign-off goal ``clock_skew_ns``; hold census
+     - Fixed. 19.3 ps of skew by the clock report and 317 scan-hop buffers in
+       run 61

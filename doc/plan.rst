@@ -3217,8 +3217,25 @@ buffer beside the tap, as in 2.2, the long wire made them 2.8 ps early and
 11.1 ps late (run 59). The buffer therefore stands at the macro's clock pin
 (``FLOW_CTS_MACRO_BUFFER_AT_PIN``), the tap's stronger buffer drives the long
 wire, and the rows come 24.1 and 23.7 ps early, the tags 29.9 and 26.4 ps
-(run 59). In the release layout they come 21.3 and 20.9 ps early, the tags
-32.3 and 31.8 ps, and hold repair put no buffer on an SRAM input (run 60).
+(run 59). The first release layout (run 60) showed the cost: with the long
+wires on the tap's net, every flop below that tap clocked later, and the
+flops' skew read 31.7 ps at sign-off against the goal of 25 ps. A feed buffer
+beside the tap now drives the long wire, for the row macros only, since a
+feed buffer on every macro's tap added 3.6 ps of skew at the tree step. The
+tags and staging macros keep 2.2's buffer beside the tap.
+
+Even so, the flops' skew read 26.7 ps at sign-off, and the scan hops took 326
+hold buffers against 319: spare and walker flops on the compress branch
+clocked early, and the source unit's and the free branch's flops late. The
+tree step, before its hold repair, and the ECO stage, on extracted wires,
+therefore trim the clock leaves (``flow/skew_trim.tcl``): the clock buffer or
+register gate in front of the earliest flops goes one step slower, or the
+one in front of the latest one step faster, a step being the next threshold
+flavour or size, and a step stays where the skew at SS does not grow and its
+sum with the skew at FF does not either. The RTL's four gates keep their
+size. In run 61 the tree step sized 17 leaves (22.2 to 16.2 ps on placement
+wires) and the ECO stage 7 (24.2 to 19.3 ps on extracted wires), and hold
+repair put 317 buffers on scan hops and none on an SRAM input.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
