@@ -263,7 +263,7 @@ proc add_feed_buffer {input iterm index} {
   [$input getInst] setLocation $x $y
   set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::flavour] macro_clock_feed_$index]
   $feed setPlacementStatus PLACED
-  set net [odb::dbNet_create $block macro_clock_feed_$index]
+  set net [odb::dbNet_create $block macro_clock_feed_net_$index]
   $net setSigType CLOCK
   [$feed findITerm Y] connect $net
   $input connect $net

@@ -217,11 +217,18 @@ WIDE_HOLD_LIMITS := HOLD_LIMIT_TOTAL=1560 HOLD_LIMIT_SCAN=319 HOLD_LIMIT_SRAM=84
 wide-hold-census:
 	@$(WIDE_MAKE) hold-census HOLD_PAIRS=1 $(WIDE_HOLD_LIMITS)
 
-# Show that the census fails on a layout over the limits
+# Show that the census fails on layouts over the limits: 2.1's, with 2,815
+# hold buffers and 1,538 on scan hops, and 3.0's tree step with 2.2's macro
+# taps, beside the tap and with no trim, whose late row macros took 106 hold
+# buffers on SRAM inputs (run 61)
 WIDE_HOLD_BAD_DEF ?= $(LP_FLOW)/final.def
+WIDE_TAPS_FLOW := $(WIDE)/flow_taps
 .PHONY: wide-hold-census-fails
 wide-hold-census-fails:
 	@$(WIDE_MAKE) hold-census-fails HOLD_BAD_DEF=$(WIDE_HOLD_BAD_DEF) $(WIDE_HOLD_LIMITS)
+	@$(WIDE_MAKE) FLOW=$(WIDE_TAPS_FLOW) FLOW_SETTINGS="$(filter-out FLOW_CTS_MACRO_BUFFER_AT_PIN=% FLOW_CTS_SKEW_TRIM=%,$(WIDE_SETTINGS))" \
+	  $(WIDE_TAPS_FLOW)/3_cts.odb > /dev/null
+	@$(WIDE_MAKE) FLOW=$(WIDE_TAPS_FLOW) hold-census-fails HOLD_BAD_DEF=$(WIDE_TAPS_FLOW)/3_cts.def HOLD_LIMIT_SRAM=84
 
 # Hand-off views of release 3.0
 WIDE_VIEW_FILES = $(WIDE_HANDOFF)/cmp_unit.gds $(WIDE_HANDOFF)/cmp_unit.lef $(WIDE_HANDOFF)/cmp_unit.v \
