@@ -151,3 +151,22 @@ cmp_unit_spare,setup_slack_ns,0.063169
 cmp_unit_spare,synth_cells,22472
 cmp_unit_spare,timed_endpoints,26226
 cmp_unit_spare,wire_length_um,223819
+cmp_unit_wide,bench_cycles,38782
+cmp_unit_wide,bench_expand_symbols_per_lane_cycle,0.25
+cmp_unit_wide,bench_idle_end_ns,43126.1
+cmp_unit_wide,bench_idle_start_ns,40923.3
+cmp_unit_wide,bench_peak_end_ns,40544.1
+cmp_unit_wide,bench_peak_start_ns,36296.2
+cmp_unit_wide,bench_walk_cycles_per_step,3
+cmp_unit_wide,cell_area_um2,3630.32
+cmp_unit_wide,core_area_um2,18708.2
+cmp_unit_wide,die_area_um2,19934.6
+cmp_unit_wide,excepted_endpoints,0
+cmp_unit_wide,exceptions,3
+cmp_unit_wide,hold_slack_ns,0.009239
+cmp_unit_wide,period_ns,1.111
+cmp_unit_wide,power_mw,26.5009
+cmp_unit_wide,setup_slack_ns,0.066563
+cmp_unit_wide,synth_cells,19673
+cmp_unit_wide,timed_endpoints,27023
+cmp_unit_wide,wire_length_um,202932
