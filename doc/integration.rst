@@ -779,6 +779,232 @@ Every such pin stays within its group's worst figure, which is 2.0's within
 2.2's views, as with any release: a path that a core met on 2.0's figure for
 one pin, such as hold on ``l2_req_addr[45]``, may need its own repair.
 
+Release 3.0: the wide-row derivative
+------------------------------------
+
+Release 3.0 is release 2.2's function for a core whose memory set offers the
+kit's 256x256 single-port macro: the dictionary data stands in two
+``fakeram7_256x256`` row macros, one for each way, with a whole line in each
+row. The ports, their budgets, formats, status codes and record fields, the
+clocks and the modes are 2.2's. The outline is new and sized to the
+requirements' 54% starting utilization, so 3.0 needs a new slot in the core:
+its outline, pins, supply pins and abstract differ from 1.x's and 2.x's, and
+no earlier view can stand in for it.
+
+* The die is 172.908 x 115.29 um (19,934.6 um2; 1.x: 174.96 x 116.64 um,
+  20,407.3 um2; 2.x: 161.19 x 107.46 um, 17,321.5 um2), placed in R0 with its
+  origin at the lower-left corner, with the core 2.16 um inside it on each
+  side. The abstract blocks M1 to M8 over the whole die and M9 along the
+  straps, as in 1.x and 2.x.
+* Each edge keeps 1.x's pin order, at new positions:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 10 8 16 16 16
+
+     * - Pins
+       - Edge
+       - Layer
+       - 1.x (um)
+       - 2.x (um)
+       - 3.0 (um)
+     * - ``ld_*``
+       - west
+       - M4
+       - y = 4.0 to 38.8
+       - y = 3.7 to 35.8
+       - y = 4.0 to 38.4
+     * - ``clk``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+         ``scan_in``, ``scan_out``, ``cmd_*``, ``rsp_*``, ``int_req``
+       - west
+       - M4
+       - y = 38.9 to 77.7
+       - y = 35.9 to 71.6 (``clk`` at 67.3)
+       - y = 38.5 to 76.8 (``clk`` at 72.2)
+     * - ``st_*``
+       - west
+       - M4
+       - y = 77.8 to 113.9
+       - y = 71.7 to 105.1
+       - y = 76.9 to 112.6
+     * - ``l2_*``
+       - north
+       - M5
+       - x = 91.4 to 125.4
+       - x = 85.8 to 116.4
+       - x = 97.7 to 128.3
+
+* The supply pins are on M9 under the same six bumps as 1.x and 2.x: VDD at
+  (25, 25), (125, 25) and (75, 75), VSS at (75, 25), (25, 75) and (125, 75).
+  The grid is 1.x's.
+* The block has 4,725 flops (4,640 and 85 spares) in 8 chains of 590 and 591
+  flops, so test patterns of earlier releases do not fit.
+
+Clock, power and IR at SS (sign-off, runs 56 and 61; idle and leakage by the
+project's idle-power check):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 2.2
+     - 3.0
+   * - Clock latency (the larger mode's mean arrival), skew among flops
+     - 263.5 ps, 22.8 ps
+     - 274.3 ps, 23.8 ps
+   * - Port registers' spread about the mean arrival
+     - 12.2 ps
+     - 15.7 ps
+   * - Peak power, macros in it
+     - 28.03 mW, 21.76 mW
+     - 26.50 mW, 21.73 mW
+   * - Idle standard-cell power, leakage
+     - 0.366 mW, 0.0665 mW
+     - 0.230 mW, 0.0679 mW
+   * - Static IR drop at peak, VDD and VSS
+     - 0.83%, 1.01%
+     - 1.12% (7.06 mV), 1.19% (7.52 mV)
+
+The worst drop on both rails lies at way 1's row macro, 46 um east of the
+nearest bumps: at 1.25 times peak it is 1.40% and 1.49%, against the
+specification's 3%. The IR maps are ``cmp_unit_ir_VDD.png`` and
+``cmp_unit_ir_VSS.png`` in ``build/handoff-3.0/``
+(`VDD <images/ir_VDD_3.0.png>`_, `VSS <images/ir_VSS_3.0.png>`_; 2.2's:
+`VDD <images/ir_VDD_2.2.png>`_, `VSS <images/ir_VSS_2.2.png>`_).
+
+Hold buffers by place (hold census, runs 56 and 61):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Place
+     - 2.2
+     - 3.0
+     - Limit
+   * - Port inputs
+     - 568
+     - 113
+     -
+   * - Scan hops
+     - 232
+     - 317
+     - 319
+   * - SRAM inputs
+     - 84
+     - 0
+     - 84
+   * - Elsewhere
+     - 655
+     - 1,085
+     -
+   * - All
+     - 1,539
+     - 1,515
+     - 1,560
+
+``make handoff`` builds the 3.0 views into ``build/handoff-3.0/``. Their port
+timing, read by ``make wide-views-check`` against run 61's sign-off (17 of 17
+items pass), against 2.2's (the stated setup, hold and clock to output of the
+worst pin in each group, in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 19 19 19 19
+
+   * - Corner
+     - Group
+     - Setup, 3.0 / 2.2
+     - Hold, 3.0 / 2.2
+     - Clock to output, 3.0 / 2.2
+     - Slack in the view, setup / hold
+   * - SS
+     - West inputs
+     - 244.2 / 255.8
+     - 180.6 / 163.1
+     -
+     - +141.1 / +48.8
+   * - SS
+     - West outputs
+     -
+     -
+     - 541.1 / 523.6
+     - +421.1 / +121.5
+   * - SS
+     - L2 inputs
+     - 89.3 / 0.4
+     - 155.3 / 155.6
+     -
+     - +92.4 / +74.5
+   * - SS
+     - L2 outputs
+     -
+     -
+     - 619.9 / 547.3
+     - +192.4 / +168.8
+   * - FF
+     - West inputs
+     - 112.4 / 107.8
+     - 114.8 / 106.2
+     -
+     - +400.3 / +12.7
+   * - FF
+     - West outputs
+     -
+     -
+     - 198.7 / 194.9
+     - +554.0 / +54.8
+   * - FF
+     - L2 inputs
+     - 28.5 / -28.8
+     - 105.3 / 104.4
+     -
+     - +282.1 / +22.1
+   * - FF
+     - L2 outputs
+     -
+     -
+     - 224.4 / 208.9
+     - +368.9 / +80.5
+
+The L2 inputs' worst setup at SS is 89 ps later than 2.2's, and it is
+``l2_rsp_valid``'s: that pin now selects the hold multiplexers of
+``arrive_line``'s 256 flops, through a buffer tree, besides the arrival
+register's valid bit. It keeps +92.4 ps of slack in the view against the
+specification's 600 ps budget. The L2 outputs clock out up to 73 ps later at
+SS than 2.2's, from registers further from the port. The core's paths to
+the block must be timed to these views.
+
+Memory test
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_cache.g_way[0].u_row.u_macro``, ``u_cache.g_way[1].u_row.u_macro``
+     - ``fakeram7_256x256``
+     - way 0 and way 1 of the dictionary data; row = set (index bits 9:2);
+       column ``4 * i + e`` = bit ``i`` of entry ``e`` (entry ``e`` is byte
+       ``8 * e`` of the line)
+   * - ``u_cache.g_way[0].u_tag.u_macro``, ``u_cache.g_way[1].u_tag.u_macro``
+     - ``fakeram7_256x34``
+     - tags as in 2.2: bit 33 valid, bits 32:0 the line address bits 45:13
+   * - ``u_dispatch.u_staging_even.u_macro``, ``u_dispatch.u_staging_odd.u_macro``
+     - ``fakeregfile_128x64``
+     - the expansion staging buffers, as in 2.2
+
+A memory test that writes a pattern by row and column must interleave it so:
+a word written as entry ``e`` of a line lands in columns ``e``, ``4 + e``,
+``8 + e`` and so on, and a stuck column ``c`` shows as bit ``c / 4`` of entry
+``c mod 4``. Each row macro's ``ce_in`` is high only with a lookup or with
+that way's own refill, so the other way's row keeps its output through a
+refill.
+
 Hand-off views
 --------------
 

@@ -303,11 +303,11 @@ wide-own-checks-fails: $(WIDE_SRC)/patched
 # reference is compared
 
 wide-views-check:
-	@make --no-print-directory views-check VIEWS_HANDOFF=$(WIDE_HANDOFF) VIEWS_SIGNOFF=$(WIDE_SIGNOFF_OUT)/timing \
+	@FLOW_MACROS='$(WIDE_MACROS)' make --no-print-directory views-check VIEWS_HANDOFF=$(WIDE_HANDOFF) VIEWS_SIGNOFF=$(WIDE_SIGNOFF_OUT)/timing \
 	  VIEWS_CHAINS=$(WIDE_FLOW)/scan_chains.txt VIEWS_CHECK=$(WIDE)/views-check
 
 wide-views-check-fails:
-	@make --no-print-directory views-check-fails VIEWS_HANDOFF=$(WIDE_HANDOFF) VIEWS_SIGNOFF=$(WIDE_SIGNOFF_OUT)/timing \
+	@FLOW_MACROS='$(WIDE_MACROS)' make --no-print-directory views-check-fails VIEWS_HANDOFF=$(WIDE_HANDOFF) VIEWS_SIGNOFF=$(WIDE_SIGNOFF_OUT)/timing \
 	  VIEWS_CHAINS=$(WIDE_FLOW)/scan_chains.txt VIEWS_CHECK=$(WIDE)/views-check
 
 # Rebuild release 3.0 to GDS and views, run every sign-off check, then the own

@@ -56,3 +56,6 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 56_dropin_record,2026-12-22,e3e0f77,signoff,47.5,0,8.54,0,0,3591.5,"release 2.2's layout, signoff --record: SIGNOFF PASS, 28 passed, 19 figures for cmp_unit_compact_dropin; 28.03 mW, latency 263.5 ps, skew 22.8 ps, idle 0.366 mW and leakage 0.0665 mW (own check), 0 SLVT, 1,539 hold buffers (232 on scan hops); views check 20 of 20; 26 min"
 57_dropin_release,2026-12-22,7b21932,signoff,47.5,0,8.54,0,0,3591.5,"signoff --release on release 2.2's configuration (code of 8c2274c): SIGNOFF PASS with nothing open, 29 passed, record 21 of 21; 51 min beside run 58; CI alone on 8c2274c: 48 of 48 in 750 s"
 58_dropin_clean_release,2026-12-22,8c2274c,signoff,47.5,0,8.54,0,0,3591.5,"make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 passed), 1.1 (29), 1.2 (28), 1.3 (28), 1.4 (29), 2.0 (28), 2.1 (28) and 2.2 (28), records 21 of 21; own checks, spare reports, mask list, views checks, hold census and equivalence pass; final DEFs of 1.0 to 2.2 match their recorded MD5 sums; 2 h 53 min 36 s in four lanes of 3 cores; load up to 22.6 while run 57 shared the machine, 14.1 after"
+59_wide_trials,2026-12-22,4c57ae0,trial,72.1,0,,1,,,"release 3.0's trial: synthesis 19,669 cells; bench passes unchanged (walk 3.0, expand 0.25), cmp_cache fully covered, own mutants 8 of 8 killed; placement with the data channel open (6 spare clusters in it, 32 in all, 3.42%) and blocked (28, 2.99%); cycle R +112.8 ps at placement against 2.2's +158.9; macro clock buffers at the pins (rows 24 ps early, 3 ps and -11 ps with 2.2's taps); placed grid's IR 1.02% and 1.07% at 0.63 V"
+60_wide_layout,2026-12-22,a90ab51,signoff,56.8,0,8.89,0,0,3600.4,"release 3.0's first layouts: sign-off found the SRAM derates naming the bank macro (fixed, every release's final DEF unchanged), then 27 passed and the skew goal failed (31.7 ps against 25) with the rows' buffers fed straight from the tap; 26.73 mW"
+61_wide_record,2026-12-22,99dd446,signoff,66.6,0,9.24,0,0,3630.3,"release 3.0's layout (feed buffers for the rows, clock leaf trim at the tree step and the ECO stage), signoff --record: SIGNOFF PASS, 28 passed, 19 figures for cmp_unit_wide; 26.50 mW, skew 23.8 ps, latency 274.3 ps, IR 1.12% and 1.19%, idle 0.230 mW and leakage 0.0679 mW (own check), 0 SLVT, 1,515 hold buffers (317 on scan hops, 0 on SRAM inputs); views check 17 of 17; final DEF md5 053a16c5"

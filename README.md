@@ -6,9 +6,51 @@ operand in over a 256-bit load channel, walks a compression dictionary tree or r
 an expansion dictionary through a private two-way cache of 16 KB, and streams the
 9- to 13-bit symbols or the expanded bytes out over a 256-bit store channel. The
 block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: about
-23,000 standard cells around 12 SRAM macros, with four expansion lanes.
+23,000 standard cells around 12 SRAM macros (6 in release 3.0), with four expansion lanes.
 
-This is **release 2.2**, release 2.1's function and power with **release
+This is **release 3.0**, the **wide-row derivative**: release 2.2's function
+for a core whose memory set offers the kit's 256x256 single-port macro. The
+dictionary data stands in **two `fakeram7_256x256` row macros**, one for each
+way with a whole 32-byte line in each row, in place of eight 256x64 banks,
+and the block sits in **a new slot sized to the requirements' 54% starting
+utilization: 172.908 x 115.29 um (19,935 um2), 54.61% at the start of
+placement**, so it needs a new slot in the core
+([doc/integration.rst](doc/integration.rst), *Release 3.0*). The row's four
+entries are interleaved bit by bit, so that each bit's 4:1 word select reads
+four adjacent pins, and each way's row is enabled only by a lookup or its
+own refill; `refill_line` loads only with an arrival, so that synthesis
+gates it (the plan's section *Wide-row derivative*). It draws **26.50 mW at
+peak** (the specification's limit is 28.7 mW; 2.2: 28.03 mW), keeps **+66.6
+ps of setup at SS and +9.24 ps of hold at FF**, and its clock reaches the
+flops with a latency of 274.3 ps and **23.8 ps of skew** at SS. The static
+drop at peak is 1.12% on VDD and 1.19% on VSS, at way 1's row macro. By its
+own checks it draws 0.230 mW at idle and leaks 0.0679 mW (at most 0.440 and
+0.073 mW), with no SLVT cell and **1,515 hold buffers: 317 on scan hops and
+none on SRAM inputs** (at most 1,560, 319 and 84). The row macros' clock
+buffers stand at their pins with feed buffers beside their taps, and the
+tree step and the ECO stage trim the clock leaves in front of the earliest
+and latest flops (`flow/skew_trim.tcl`). The release has its own RTL patch
+([wide/](wide/)), build folder (`build/wide`), make targets (`make wide-*`,
+in `flow/wide.mk`) and sign-off configuration, `signoff/cmp_unit_wide.toml`,
+which includes the specification's limits for it and holds setup at SS to
++30 ps, hold at FF to +7.7 ps and skew to 25 ps as goals. Run 59 gives the
+trial, runs 60 and 61 the layouts, run 61 the record; `signoff run
+signoff/cmp_unit_wide.toml --release` passes with nothing open (run 62), and
+`make signoff` from a clean checkout signs off all nine releases (run 63).
+
+![Release 3.0 placed](doc/images/placed_3.0.png)
+
+The picture above shows 3.0 placed (`make wide-picture`, reduced to 64
+colours): the core channels' units in the west strip, the tags and the
+staging pair on them facing each other across the tag channel, the two row
+macros facing each other across the data channel at the east edge, kept
+clear as a soft blockage, and the L2 port (pins in red at the top) over the
+band north of the rows. [Its congestion map](doc/images/congestion_3.0.png)
+(`make wide-congestion-map`) reads the data channel at 58.5% on average at
+global route and the band over the rows at 58.6%; the busiest gcells lie
+over way 0's row macro, where every read net crosses it on M6.
+
+Release 2.2 is release 2.1's function and power with **release
 2.0's clock timing**, which **replaces 2.0 in the core without a change to
 the core's clock tree** ([doc/integration.rst](doc/integration.rst),
 *Release 2.2*). It draws **28.03 mW at peak** (the specification's limit is
@@ -164,6 +206,7 @@ them (244 cells, 0.92%), as the plan's section on the speed grade and runs 18 to
 | 2.0 | 1.4's function in a new slot 15% smaller, with new spare cells; needs a new slot in the core | 1cccd27 | run 40 (`--release`), run 41 (clean `make signoff`) |
 | 2.1 | 2.0 with its power recovered: register groups gated by synthesis, 28.06 mW at peak; fits 2.0's slot, with a clock 105 ps later | d7800ee | run 51 (`--release`), run 52 (clean `make signoff`) |
 | 2.2 | 2.1's power with 2.0's clock latency and port timing; replaces 2.0 in the core without a change to its tree | 8c2274c | run 57 (`--release`), run 58 (clean `make signoff`) |
+| 3.0 | 2.2's function with the dictionary data in two 256x256 row macros, in a new slot at 54% starting utilization; needs a new slot in the core | COMMIT30 | run 62 (`--release`), run 63 (clean `make signoff`) |
 
 Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
 requests that an operation sent, in bits 10:0 of the completion record
@@ -178,14 +221,18 @@ patches in [eco2/](eco2/) after ECO 1's, to a copy of its own
 
 `rtl/`, the constraints and sign-off configurations of 1.0 and 1.1, and the
 defaults of the layout scripts are as released, so make still rebuilds the
-databases of 1.0 to 2.1 byte for byte, and `make signoff` signs off all eight
+databases of 1.0 to 2.2 byte for byte, and `make signoff` signs off all nine
 releases (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make
 signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make
-signoff-2.2`). The layout scripts that the grade, 1.3, 2.0, 2.1 and 2.2 share
-with 1.0 gained settings whose defaults are 1.0's values (`FLOW_SETTINGS` in
-`flow/flow.mk`); the settings of the grade, of 1.3, of 2.0, of 2.1 and of 2.2,
-each with its reason, are in `flow/grade.mk`, `flow/spare.mk`,
-`flow/compact.mk`, `flow/compact_lp.mk` and `flow/compact_dropin.mk`. Of what 1.0 signs off, only the testbench's `review` step changed
+signoff-2.2`, `make signoff-3.0`). The layout scripts that the grade, 1.3, 2.0,
+2.1, 2.2 and 3.0 share with 1.0 gained settings whose defaults are 1.0's values
+(`FLOW_SETTINGS` in `flow/flow.mk`); the settings of the grade, of 1.3, of 2.0,
+of 2.1, of 2.2 and of 3.0, each with its reason, are in `flow/grade.mk`,
+`flow/spare.mk`, `flow/compact.mk`, `flow/compact_lp.mk`,
+`flow/compact_dropin.mk` and `flow/wide.mk`. The SRAM derates in
+`constraints/derates.tcl` now take the macros by pattern, for 3.0's row
+macros; the final DEFs of 1.0 to 2.2 rebuild at their recorded MD5 sums with
+it. Of what 1.0 signs off, only the testbench's `review` step changed
 after 07da127, so that it fills its target on every seed.
 
 ![ECO 2 on release 1.3: the used spares and the new wires](doc/images/eco2_c16.png)
@@ -223,7 +270,9 @@ L2 port. It is generated by `make flow-picture` (`flow/picture.tcl`) and reduced
 (`make flow-picture-routed`), and [ECO 1's cells](doc/images/eco1.png) by
 `make eco1-picture`.
 
-The peak-load IR maps of release 2.2 on [VDD](doc/images/ir_VDD_2.2.png) and
+The peak-load IR maps of release 3.0 on [VDD](doc/images/ir_VDD_3.0.png) and
+[VSS](doc/images/ir_VSS_3.0.png) (worst 7.1 and 7.5 mV, at way 1's row macro, run 61),
+of release 2.2 on [VDD](doc/images/ir_VDD_2.2.png) and
 [VSS](doc/images/ir_VSS_2.2.png) (worst 5.3 and 6.4 mV, run 56), of release 2.1 on [VDD](doc/images/ir_VDD_2.1.png) and
 [VSS](doc/images/ir_VSS_2.1.png) (worst 5.3 and 6.3 mV, run 50), of release 2.0 on [VDD](doc/images/ir_VDD_2.0.png) and
 [VSS](doc/images/ir_VSS_2.0.png) (worst 6.8 and 6.4 mV, run 38), of release 1.2 on [VDD](doc/images/ir_VDD_1ghz.png) and
@@ -244,36 +293,37 @@ whole sign-off run of the 1.0 layout, run 14 that of the 1.1 layout (`make
 signoff-eco1`), run 22 that of the 1.2 layout (`make signoff-1.2`) and run 27
 that of the 1.3 layout, run 31 that of the 1.4 layout (`make signoff-1.4`), run 38
 that of the 2.0 layout (`make signoff-2.0`), run 50 that of the 2.1 layout
-(`make signoff-2.1`), run 56 that of the 2.2 layout (`make signoff-2.2`), and the project's own checks passed on each. Later runs repeat their figures (runs 12
+(`make signoff-2.1`), run 56 that of the 2.2 layout (`make signoff-2.2`), run 61 that of the 3.0 layout (`make signoff-3.0`), and the project's own checks passed on each. Later runs repeat their figures (runs 12
 and 13 for 1.0, 15 to 17 for 1.1, 23 to 25 for 1.2, 28 to 30 for 1.3, 32 to 34
-for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1, 57 and 58 for 2.2). The grade's targets are the
+for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1, 57 and 58 for 2.2, 62 and 63 for 3.0). The grade's targets are the
 1.0 targets at a 1.0 ns clock; where a target's figure differs, the grade's is
 given in its column.
 
-| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) | Release 2.0, compact (run 38) | Release 2.1, power recovery (run 50) | Release 2.2, clock-matched (run 56) |
-|---|---|---|---|---|---|---|---|---|
-| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 | WNS +134.4 ps, TNS 0 | WNS +45.8 ps, TNS 0 (the release keeps at least +30 ps) | WNS +47.5 ps, TNS 0 (the release keeps at least +30 ps) |
-| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.4 ps at SS, +7.7 ps at FF | +27.1 ps at SS, +8.75 ps at FF (the release keeps at least +7.7 ps at FF) | +25.7 ps at SS, +8.54 ps at FF (the release keeps at least +7.7 ps at FF) |
-| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun | setup +9,025 ps at SS, hold +7.7 ps at FF; `scan_en` +9,103 ps setup, +32.1 ps hold at SS, +19.0 ps at FF (router's extraction) | setup +8,935 ps at SS, hold +8.75 ps at FF; `scan_en` +9,012 ps setup, +55.0 ps hold at SS, +27.3 ps at FF (router's extraction), the 104 register gates among its loads | setup +8,936 ps at SS, hold +8.54 ps at FF; `scan_en` +9,017 ps setup, +46.4 ps hold at SS, +22.4 ps at FF (router's extraction), the 283 register gates and copies among its loads |
-| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass | pass | pass | pass |
-| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps | 13.0 ps; skew 19.1 ps, latency 263 ps | 16.8 ps; skew 31.8 ps, latency 368 ps | 12.2 ps; skew 22.8 ps, latency 263.5 ps (goals: 253 to 273 ps, skew at most 25 ps) |
-| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both | both | both | both |
-| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted | 161.19 x 107.46 um die (17,321.5 um2, at most 17,347); **the 54% is not met: 64.81%** with the spares counted, since the slot can't hold 54% | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted |
-| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 | M2 to M7 | M2 to M7 | M2 to M7 |
-| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% | 3.61% | 0% (no SLVT cell) | 0% (no SLVT cell) |
-| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.08% (6.8 mV) on VDD, 1.02% (6.4 mV) on VSS at 29.9 mW | 0.84% (5.3 mV) on VDD, 1.01% (6.3 mV) on VSS at 28.1 mW | 0.83% (5.3 mV) on VDD, 1.01% (6.4 mV) on VSS at 28.0 mW |
-| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) | 6.87% (0.578 of 8.423 mW) | 6.16% (0.400 of 6.485 mW); at most 0.466 mW and leakage at most 0.077 mW for 2.1: 0.400 and 0.066 mW | 5.70% (0.366 of 6.430 mW); at most 0.440 mW and leakage at most 0.073 mW for 2.2: 0.366 and 0.0665 mW |
-| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
-| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
-| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use | 22,423 (1.4's netlist) and 568 spare cells | 19,376 (2.0's RTL with 104 register gates from synthesis) and 568 spare cells | 19,376 (2.1's netlist; the layout copies its 104 register gates to 283) and 568 spare cells |
-| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same | the same | the same | the same |
-| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |  |  |  |
-| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |  |  |  |
-| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left | 568 spares (2.53%) in 27 clusters; reach at most 26.5 um, the 52 registers in the channels' mouths within 13.2 um; a spare flop on each branch with registers, the always-on one included; a new slot; views check 17 of 17 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.0 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 18 of 18 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.1 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 20 of 20 |
-| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |  |  |  |
-| Release 2.2: clock latency within 10 ps of 2.0's 263 ps, skew at most 25 ps; the views' port timing by group no more than 10 ps later than 2.0's (clock to output at FF no more than 10 ps earlier); at most 1,560 hold buffers, 319 on scan hops | | | | | | | | latency 263.5 ps, skew 22.8 ps; every group within bounds at SS and FF (views check `timing_same_SS`, `timing_same_FF`); 1,539 hold buffers, 232 on scan hops |
+| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) | Release 2.0, compact (run 38) | Release 2.1, power recovery (run 50) | Release 2.2, clock-matched (run 56) | Release 3.0, wide rows (run 61) |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 | WNS +134.4 ps, TNS 0 | WNS +45.8 ps, TNS 0 (the release keeps at least +30 ps) | WNS +47.5 ps, TNS 0 (the release keeps at least +30 ps) | WNS +66.6 ps, TNS 0 (the release keeps at least +30 ps) |
+| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.4 ps at SS, +7.7 ps at FF | +27.1 ps at SS, +8.75 ps at FF (the release keeps at least +7.7 ps at FF) | +25.7 ps at SS, +8.54 ps at FF (the release keeps at least +7.7 ps at FF) | +28.1 ps at SS, +9.24 ps at FF (the release keeps at least +7.7 ps at FF) |
+| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun | setup +9,025 ps at SS, hold +7.7 ps at FF; `scan_en` +9,103 ps setup, +32.1 ps hold at SS, +19.0 ps at FF (router's extraction) | setup +8,935 ps at SS, hold +8.75 ps at FF; `scan_en` +9,012 ps setup, +55.0 ps hold at SS, +27.3 ps at FF (router's extraction), the 104 register gates among its loads | setup +8,936 ps at SS, hold +8.54 ps at FF; `scan_en` +9,017 ps setup, +46.4 ps hold at SS, +22.4 ps at FF (router's extraction), the 283 register gates and copies among its loads | setup +8,956 ps at SS, hold +9.24 ps at FF; `scan_en` +9,056 ps setup, +82.0 ps hold at SS, +35.4 ps at FF |
+| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass | pass | pass | pass | pass |
+| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps | 13.0 ps; skew 19.1 ps, latency 263 ps | 16.8 ps; skew 31.8 ps, latency 368 ps | 12.2 ps; skew 22.8 ps, latency 263.5 ps (goals: 253 to 273 ps, skew at most 25 ps) | 15.7 ps; skew 23.8 ps (at most 25 ps, the release's goal), latency 274.3 ps |
+| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both | both | both | both | both |
+| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted | 161.19 x 107.46 um die (17,321.5 um2, at most 17,347); **the 54% is not met: 64.81%** with the spares counted, since the slot can't hold 54% | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 172.908 x 115.29 um die (19,935 um2, width to height 1.4998), 54.61% with the spares counted (held to 54% to 55%) |
+| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% | 3.61% | 0% (no SLVT cell) | 0% (no SLVT cell) | 0% (no SLVT cell) |
+| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.08% (6.8 mV) on VDD, 1.02% (6.4 mV) on VSS at 29.9 mW | 0.84% (5.3 mV) on VDD, 1.01% (6.3 mV) on VSS at 28.1 mW | 0.83% (5.3 mV) on VDD, 1.01% (6.4 mV) on VSS at 28.0 mW | 1.12% (7.1 mV) on VDD, 1.19% (7.5 mV) on VSS at 26.5 mW, at way 1's row macro; 1.40% and 1.49% at 1.25 times peak |
+| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) | 6.87% (0.578 of 8.423 mW) | 6.16% (0.400 of 6.485 mW); at most 0.466 mW and leakage at most 0.077 mW for 2.1: 0.400 and 0.066 mW | 5.70% (0.366 of 6.430 mW); at most 0.440 mW and leakage at most 0.073 mW for 2.2: 0.366 and 0.0665 mW | 4.68% (0.230 of 4.910 mW); at most 0.440 mW and leakage at most 0.073 mW for 3.0: 0.230 and 0.0679 mW |
+| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
+| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
+| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use | 22,423 (1.4's netlist) and 568 spare cells | 19,376 (2.0's RTL with 104 register gates from synthesis) and 568 spare cells | 19,376 (2.1's netlist; the layout copies its 104 register gates to 283) and 568 spare cells | 19,673 (the RTL with the third patch, 108 register gates from synthesis; the layout copies them) and 589 spare cells |
+| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9%; `cmp_cache` 100% of its lines and branches (run 59) |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 17 of 20; the project's 8 mutants of the word select, row write, bit order and arrival enable all killed (`make wide-mutants`) |
+| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same | the same | the same | the same | the same |
+| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |  |  |  |  |
+| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |  |  |  |  |
+| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left | 568 spares (2.53%) in 27 clusters; reach at most 26.5 um, the 52 registers in the channels' mouths within 13.2 um; a spare flop on each branch with registers, the always-on one included; a new slot; views check 17 of 17 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.0 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 18 of 18 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.1 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 20 of 20 | 589 spares (2.99% of the synthesized cells) in 28 clusters; reach at most 25.7 um |
+| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |  |  |  |  |
+| Release 2.2: clock latency within 10 ps of 2.0's 263 ps, skew at most 25 ps; the views' port timing by group no more than 10 ps later than 2.0's (clock to output at FF no more than 10 ps earlier); at most 1,560 hold buffers, 319 on scan hops | | | | | | | | latency 263.5 ps, skew 22.8 ps; every group within bounds at SS and FF (views check `timing_same_SS`, `timing_same_FF`); 1,539 hold buffers, 232 on scan hops |  |
+| Release 3.0: 3:2 outline at 54% to 55% within 20,408 um2; at most 1,560 hold buffers, 319 on scan hops, 84 on SRAM inputs; peak power at most 28.7 mW | | | | | | | | | 19,935 um2 at 54.61%; 1,515 hold buffers, 317 on scan hops, none on SRAM inputs; 26.50 mW |
 
 The SRAM views are abstracts with typical-only timing and no characterized
 power, so every timing, power and IR figure that rests on them is an estimate;
@@ -284,6 +334,34 @@ and has not changed since; the RTL of releases 1.1, 1.2 and 1.3 is that RTL with
 `eco/rtl.patch` and then `eco2/rtl.patch` applied.
 
 ## Closed and open
+
+Closed for release 3.0, each with its run:
+
+- The third RTL patch ([wide/rtl.patch](wide/rtl.patch)) holds the row
+  macros, their model with the kit's pin names, the word select and the
+  enables. The locked testbench passes all 12 runs unchanged, at 3.0 walk
+  cycles per step and 0.25 symbols per lane cycle, and covers every line and
+  branch of `cmp_cache`; the project's mutant check kills all 8 of its
+  mutants (`make wide-mutants`, in CI), and fails on a comment edit (run 59).
+- The plan's section *Wide-row derivative* derives the outline, the macro
+  places and channels, the bit order, IR and the clock taps, and its review
+  found four faults in the plan's text ([doc/design_review.rst](doc/design_review.rst),
+  rows 72 to 75), fixed in the plan or the RTL: synthesis does not gate
+  `arrive_line`, whose enable is a port, so `refill_line` now loads only with
+  an arrival and is gated.
+- The trial read cycle R at +112.8 ps at placement (2.2: +158.9 ps), the global
+  route with an overflow of 1 and the placed grid's static drop at 1.02% and
+  1.07% (`make wide-placed-ir`); no change to the RTL or floorplan was needed
+  (runs 59 and 61).
+- The row macros' clock buffers stand at their pins, fed by buffers beside
+  their taps, so that the rows clock 21 to 28 ps before the registers that
+  drive them and no hold buffer sits on an SRAM input (run 59). The clock leaf
+  trim took the skew from 26.7 to 23.8 ps at sign-off and the scan hops' hold
+  buffers from 326 to 317 (run 61, review row 76).
+- Sign-off passes with the record renewed in a run of its own (run 61) and
+  with `--release` (run 62); every own check passes and fails on its bad
+  input, the views check passes 17 of 17, and the three-step equivalence
+  proves each step (runs 61 and 62).
 
 Closed for release 2.2, each with its run:
 
@@ -505,6 +583,31 @@ findings, each with its run:
 
 Open points and known weaknesses (nothing is on the pending list):
 
+- 3.0's scan hops take 317 hold buffers against the limit of 319, and its
+  skew is 23.8 ps against 25 ps: both rest on the clock leaf trim, which sizes
+  only the cell in front of the extreme flops, one step each, and was tuned on
+  this one layout (run 61). The earliest flops were spare flops on the
+  compress branch.
+- `arrive_line`'s 256 flops keep a hold multiplexer and a running clock: its
+  enable is the port `l2_rsp_valid`, which the budget lets arrive 600 ps into
+  the cycle, and synthesis gates no enable from a port. They drew 0.221 mW at
+  peak in run 60. A clock gate instantiated in the RTL with `scan_en` as its
+  test enable was not tried (review row 72). The multiplexers also make
+  `l2_rsp_valid` the L2 inputs' worst setup at SS, 89 ps later than 2.2's.
+- The word and way selects stand beside the tag compare, not between the row
+  macros' pins: every read net crosses way 0's row macro on M6, and the
+  block's tightest global-route area lies there (105%, routed clean).
+  Placing the selects in the data channel was tried only with the channel
+  open (run 59), where the placer left it almost empty.
+- Sign-off's mutant check leaves two survivors in the changed code (run 59):
+  `lookup_miss` stuck at 1 in `arrive_join`, and one read bit of way 0's row
+  (bit 15 of entry 2) stuck at 0, which the locked testbench does not see; no
+  better test of either was added.
+- 3.0's spares are 2.99% of the synthesized cells, 1 cell under the 3% limit.
+  The own IR reading of the placed grid (`flow/placed_ir.tcl`) reads about a
+  tenth under sign-off's on the same layout; it stands only for the trial,
+  before routing.
+
 - Only the port groups' figures are held to 2.0's. Pin by pin, 2.2's views
   differ from 2.0's by more than 10 ps on many pins, within their group's
   worst figure: 244 inputs need more setup at SS (worst `l2_rsp_data[251]`,
@@ -712,15 +815,19 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make lp-flow-check`, `make lp-spare-report-placed`, `make lp-spare-report`, `make equiv-lp`, `make lp-own-checks` | 2.1's floorplan check, spare-cell report, three-step equivalence and own checks (`-fails` after the first, the spare report and the own checks runs them on bad inputs) |
 | `make dropin-gds` | release 2.2 from 2.1's gated netlist: every layout stage in 2.0's slot with the register gates copied at the tree, in `build/compact_dropin` (`make dropin-place`, `dropin-cts`, `dropin-final` stop earlier) |
 | `make dropin-flow-check`, `make dropin-gate-check`, `make dropin-spare-report-placed`, `make dropin-spare-report`, `make dropin-equiv`, `make dropin-own-checks`, `make dropin-hold-census` | 2.2's floorplan check on the placed and on the final layout, spare-cell report, three-step equivalence, own checks and hold census against 2.0's counts (`-fails` after each but the equivalence runs it on a bad input; the census's is 2.1's layout) |
+| `make wide-gds` | release 3.0 from its own RTL patch (`make wide-sources`, `wide-synth`): every layout stage in its own outline with the row macros, in `build/wide` (`make wide-place`, `wide-cts`, `wide-final` stop earlier) |
+| `make wide-bench`, `make wide-lint`, `make wide-mutants` | 3.0's lock, design and bench checks, the lint of its RTL, and the project's mutants of the word select, row write, bit order and arrival enable (`wide-mutants-fails` runs a comment edit, which must fail) |
+| `make wide-tree-step`, `make wide-trial-route`, `make wide-congestion-map`, `make wide-placed-ir` | 3.0's placement judged: the tree step's cycles, the global route, the congestion map by region and the placed grid's static IR |
+| `make wide-flow-check`, `make wide-gate-check`, `make wide-spare-report-placed`, `make wide-spare-report`, `make wide-equiv`, `make wide-own-checks`, `make wide-hold-census`, `make wide-views-check` | 3.0's floorplan check on the placed and the final layout, spare-cell report, three-step equivalence, own checks, hold census with the SRAM-input limit and views check (`-fails` after each but the equivalence and the views check runs it on a bad input) |
 | `make dropin-views-check`, `make dropin-views-timing-fails` | 2.2's views check with the abstract and the port timing compared to 2.0's; the port timing item on 2.1's views, which must fail |
 | `python3 scripts/pin_timing.py` | two releases' views compared pin by pin, from the views checks' reports |
 | `make compact-clock-trace`, `make lp-clock-trace`, `make dropin-clock-trace` | the clock path from `clk` to chosen registers, stage by stage at SS and FF, with and without the derates (run 53) |
 | `make power-breakdown`, `make lp-power-breakdown`, `make power-breakdown-fails` | the power by group of 1.4 against 2.0, and of 2.1 against 2.0, at SS in the peak and idle windows; the breakdown on a layout without activity, which must fail |
 | `make unit-source-fails` | the source unit bench on a copy of the source unit that drops a kept marked beat, which must fail |
 | `make equiv-grade`, `make grade-paths` | the grade's two-step equivalence; its worst path by group with sign-off's extraction (`make grade-start-paths` for the 1.1 layout at 1.0 ns) |
-| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/`, of 1.4 into `build/handoff-1.4/`, of 2.0 into `build/handoff-2.0/`, of 2.1 into `build/handoff-2.1/` and of 2.2 into `build/handoff-2.2/` |
+| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/`, of 1.4 into `build/handoff-1.4/`, of 2.0 into `build/handoff-2.0/`, of 2.1 into `build/handoff-2.1/`, of 2.2 into `build/handoff-2.2/` and of 3.0 into `build/handoff-3.0/` |
 | `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check`, `make eco2-views-check`, `make compact-views-check`, `make lp-views-check`, `make dropin-views-check` | read the hand-off views of 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1 and 2.2 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's, that of 1.4 with 1.3's and those of 2.1 and 2.2 with 2.0's |
-| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3, `compact-` for 2.0, `lp-` for 2.1, `dropin-` for 2.2) |
+| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3, `compact-` for 2.0, `lp-` for 2.1, `dropin-` for 2.2, `wide-` for 3.0) |
 | `make model` | the Murphi models of the cache protocol (outside CI, needs the `rumur` package) |
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
