@@ -3276,3 +3276,19 @@ Peak power falls with the line registers' enables and rises a little with
 the wires of the larger outline. The spares sit at the top of their range,
 since the smaller netlist in a larger outline needs as many clusters for the
 reach; one more cluster would pass 3%.
+
+Result
+~~~~~~
+
+Release 3.0 signed off in run 61 with 28 checks passed and every goal met:
+26.50 mW at peak, +66.6 ps of setup at SS and +9.24 ps of hold at FF, a
+clock latency of 274.3 ps and 23.8 ps of skew, 1.12% and 1.19% of static
+drop, 54.61% at the start of placement, and 1,515 hold buffers, 317 of them
+on scan hops and none on SRAM inputs. Peak power, setup and idle power came
+out better than expected (26.8 to 28.2 mW, +35 to +60 ps, 0.30 to 0.40 mW),
+and the scan hops' hold buffers at the top of their range. Three things the
+plan did not foresee needed a layout to show them: the SRAM derates named
+the bank macro (run 60), synthesis does not gate an enable that comes from a
+port (review row 72), and the macros' clock buffers at their pins cost skew
+until a feed buffer and the leaf trim were added (review row 76). Run 59
+gives the trial, runs 60 and 61 the layouts.
