@@ -62,7 +62,7 @@ bench-ci:
 # copies with 2.1's bench. The benches
 # of the patched copies are spread over the lanes so that they end together.
 # No two lanes build the same file.
-CI_LANE_TOP = model-test lint unit unit-source-fails unit-sim bench-sim bench-ci dropin-bench
+CI_LANE_TOP = model-test lint unit unit-source-fails unit-sim bench-sim bench-ci dropin-bench wide-unit-cache wide-unit-cache-fails
 CI_LANE_LAYOUT = synth place equiv flow-early flow-check flow-check-fails \
   spare-place spare-report-placed spare-flow-check spare-early spare-equiv-placed \
   dropin-place dropin-flow-check dropin-flow-check-fails compact-bench \

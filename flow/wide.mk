@@ -55,6 +55,36 @@ wide-bench: $(WIDE_SRC)/patched
 wide-bench-sim: $(WIDE_SRC)/patched
 	@make --no-print-directory bench-sim BENCH_SIM_DESIGN=wide/design.json BENCH_SIM=$(WIDE)/bench-sim
 
+# The cache unit testbench on release 3.0's cache
+# The bench drives only the cache's ports, so it runs unchanged on the row
+# macros. It kills sign-off's survivor in the row macros, a read bit of way 0
+# stuck at 0, which the top testbench misses (run 59): the bad copy of the
+# macro model drops column 62 of every read.
+WIDE_CACHE_SOURCES = $(WIDE_SRC)/rtl/macros/fakeram7_256x34.v $(WIDE_SRC)/rtl/cmp_sram_row.sv $(WIDE_SRC)/rtl/cmp_sram_tag.sv \
+  $(WIDE_SRC)/rtl/cmp_cache.sv tests/unit/cache_tb.sv
+
+.PHONY: wide-unit-cache wide-unit-cache-fails
+wide-unit-cache: $(WIDE_SRC)/patched
+	@mkdir -p $(WIDE)/unit-cache
+	@echo "== unit: cache with the row macros"
+	@$(VERILATOR_BENCH) --top-module cache_tb -Mdir $(WIDE)/unit-cache $(WIDE_SRC)/rtl/macros/fakeram7_256x256.v $(WIDE_CACHE_SOURCES) \
+	  > $(WIDE)/unit-cache/build.log 2>&1 || { tail -20 $(WIDE)/unit-cache/build.log; exit 1; }
+	@$(WIDE)/unit-cache/Vcache_tb +seed=1 > $(WIDE)/unit-cache/run.log 2>&1; status=$$?; grep "^cache_tb:" $(WIDE)/unit-cache/run.log | tail -2; \
+	  [ $$status -eq 0 ] && grep -q "^cache_tb: PASS" $(WIDE)/unit-cache/run.log
+
+wide-unit-cache-fails: $(WIDE_SRC)/patched
+	@mkdir -p $(WIDE)/unit-cache-bad
+	@echo "== unit: cache with a row macro that drops column 62 of every read"
+	@sed 's/      rd_out <= mem\[addr_in\];/      rd_out <= mem[addr_in] \& ~(256'"'"'d1 << 62);/' $(WIDE_SRC)/rtl/macros/fakeram7_256x256.v \
+	  > $(WIDE)/unit-cache-bad/fakeram7_256x256.v
+	@if cmp -s $(WIDE_SRC)/rtl/macros/fakeram7_256x256.v $(WIDE)/unit-cache-bad/fakeram7_256x256.v; then echo "the edit did not apply"; exit 1; fi
+	@$(VERILATOR_BENCH) --top-module cache_tb -Mdir $(WIDE)/unit-cache-bad $(WIDE)/unit-cache-bad/fakeram7_256x256.v $(WIDE_CACHE_SOURCES) \
+	  > $(WIDE)/unit-cache-bad/build.log 2>&1 || { tail -20 $(WIDE)/unit-cache-bad/build.log; exit 1; }
+	@$(WIDE)/unit-cache-bad/Vcache_tb +seed=1 > $(WIDE)/unit-cache-bad/run.log 2>&1; \
+	  status=$$?; grep "%Error\|FAIL\|mismatch" $(WIDE)/unit-cache-bad/run.log | head -3; \
+	  if [ $$status -ne 0 ] && ! grep -q "^cache_tb: PASS" $(WIDE)/unit-cache-bad/run.log; then echo "the bench failed, as it must"; \
+	  else echo "the bench passed a bad input"; exit 1; fi
+
 # Settings of the layout scripts for release 3.0, each with its reason
 # DROPIN_SETTINGS: release 2.2's recipe (gated netlist, register gates copied
 # by cluster as the tree's leaves, LVT tree and mux, chains by gate, spares,

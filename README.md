@@ -599,10 +599,15 @@ Open points and known weaknesses (nothing is on the pending list):
   block's tightest global-route area lies there (105%, routed clean).
   Placing the selects in the data channel was tried only with the channel
   open (run 59), where the placer left it almost empty.
-- Sign-off's mutant check leaves two survivors in the changed code (run 59):
-  `lookup_miss` stuck at 1 in `arrive_join`, and one read bit of way 0's row
-  (bit 15 of entry 2) stuck at 0, which the locked testbench does not see; no
-  better test of either was added.
+- Sign-off's mutant check leaves two survivors in the changed code (run 59),
+  which the locked testbench does not see. One read bit of way 0's row (bit
+  15 of entry 2) stuck at 0 is killed by the cache unit testbench, which now
+  runs on 3.0's cache in CI (`make wide-unit-cache`, and
+  `wide-unit-cache-fails` with that bit dropped). `lookup_miss` stuck at 1 in
+  `arrive_join` changes no reachable behaviour: `line_match` holds only for a
+  line with a miss outstanding, whose tag is not yet written, so such a lookup
+  always misses. Sign-off's proof, which starts from zeros, leaves it
+  undecided.
 - 3.0's spares are 2.99% of the synthesized cells, 1 cell under the 3% limit.
   The own IR reading of the placed grid (`flow/placed_ir.tcl`) reads about a
   tenth under sign-off's on the same layout; it stands only for the trial,
