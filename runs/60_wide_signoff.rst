@@ -137,3 +137,17 @@ with 2.2's macro taps (106 buffers on SRAM inputs).
 
 The scan hops' 317 hold buffers leave 2 under the limit, the thinnest margin
 of the release.
+
+Run 62: the release bars
+------------------------
+
+``signoff run signoff/cmp_unit_wide.toml --release`` on run 61's layout, its
+record committed (972788e), passed with nothing open, the record's 21 items
+within their bounds (18 min on 8 cores)::
+
+   PASS  mutants      2 of 2 items passed, 1070 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cmp_unit_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are run 61's.

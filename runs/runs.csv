@@ -59,3 +59,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 59_wide_trials,2026-12-22,4c57ae0,trial,72.1,0,,1,,,"release 3.0's trial: synthesis 19,669 cells; bench passes unchanged (walk 3.0, expand 0.25), cmp_cache fully covered, own mutants 8 of 8 killed; placement with the data channel open (6 spare clusters in it, 32 in all, 3.42%) and blocked (28, 2.99%); cycle R +112.8 ps at placement against 2.2's +158.9; macro clock buffers at the pins (rows 24 ps early, 3 ps and -11 ps with 2.2's taps); placed grid's IR 1.02% and 1.07% at 0.63 V"
 60_wide_layout,2026-12-22,a90ab51,signoff,56.8,0,8.89,0,0,3600.4,"release 3.0's first layouts: sign-off found the SRAM derates naming the bank macro (fixed, every release's final DEF unchanged), then 27 passed and the skew goal failed (31.7 ps against 25) with the rows' buffers fed straight from the tap; 26.73 mW"
 61_wide_record,2026-12-22,99dd446,signoff,66.6,0,9.24,0,0,3630.3,"release 3.0's layout (feed buffers for the rows, clock leaf trim at the tree step and the ECO stage), signoff --record: SIGNOFF PASS, 28 passed, 19 figures for cmp_unit_wide; 26.50 mW, skew 23.8 ps, latency 274.3 ps, IR 1.12% and 1.19%, idle 0.230 mW and leakage 0.0679 mW (own check), 0 SLVT, 1,515 hold buffers (317 on scan hops, 0 on SRAM inputs); views check 17 of 17; final DEF md5 053a16c5"
+62_wide_release,2026-12-22,972788e,signoff,66.6,0,9.24,0,0,3630.3,"signoff --release on release 3.0's configuration (layout of run 61, record of 972788e): SIGNOFF PASS with nothing open, 29 passed, record 21 of 21; 18 min on 8 cores"
