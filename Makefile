@@ -135,7 +135,7 @@ unit-source-fails:
 # project's own checks
 # The layouts and views are built first, in turn, and then five lanes run the
 # sign-off runs side by side, four lanes of two releases on SIGNOFF_JOBS cores
-# each and 3.0 alone on two, so that they fit the build machine's 15 cores
+# each and 3.0 alone on one, so that they fit the build machine's 15 cores
 # (nproc) with the own checks beside them. The counts are pinned, so that the
 # runs repeat. Releases that share an equivalence folder (1.1 and 1.3, 1.4 and
 # 2.0) share a lane; 2.1, 2.2 and 3.0 prove in folders of their own. Each runs

@@ -343,7 +343,7 @@ wide-views-check-fails:
 # Rebuild release 3.0 to GDS and views, run every sign-off check, then the own
 # checks, the spare-cell report, the views check, the hold census, the final
 # floorplan check and the three-step equivalence, in a folder of its own
-signoff-3.0: SIGNOFF_JOBS = 2
+signoff-3.0: SIGNOFF_JOBS = 1
 signoff-3.0: wide-gds wide-final wide-views $(WIDE_MACRO_VIEWS) $(WIDE_NETLIST)
 	@rm -f $(WIDE)/signoff.failed
 	@echo "== release 3.0 sign-off"
