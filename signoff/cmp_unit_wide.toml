@@ -26,6 +26,13 @@ min = 0.0077
 figure = "clock_skew_ns"
 max = 0.025
 
+# The outline is frozen at 172.908 x 115.29 um (19,934.6 um2), sized to the
+# requirements' 54% at the start of placement, so that a later netlist or ECO
+# moves neither the slot nor the pins under the bumps
+[[goal]]
+figure = "die_area_um2"
+max = 19935.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
