@@ -1,4 +1,4 @@
-Runs 60 to 62: release 3.0's layouts and sign-off
+Runs 60 to 63: release 3.0's layouts and sign-off
 ==================================================
 
 Each layout ran from the floorplan to GDS in about a minute
@@ -151,3 +151,15 @@ within their bounds (18 min on 8 cores)::
    SIGNOFF PASS cmp_unit_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its figures are run 61's.
+
+Run 63: the release bars with the outline goal
+----------------------------------------------
+
+The configuration then took a goal that holds the die to its frozen outline
+(``die_area_um2`` at most 19,935 um2; 19,934.6 um2 in run 61), as 2.0 to 2.2
+hold theirs. ``--release`` ran again on the same layout and record (3e7adfa,
+17 min on 8 cores)::
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cmp_unit_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -35,8 +35,9 @@ in `flow/wide.mk`) and sign-off configuration, `signoff/cmp_unit_wide.toml`,
 which includes the specification's limits for it and holds setup at SS to
 +30 ps, hold at FF to +7.7 ps and skew to 25 ps as goals. Run 59 gives the
 trial, runs 60 and 61 the layouts, run 61 the record; `signoff run
-signoff/cmp_unit_wide.toml --release` passes with nothing open (run 62), and
-`make signoff` from a clean checkout signs off all nine releases (run 63).
+signoff/cmp_unit_wide.toml --release` passes with nothing open on 3e7adfa
+(run 63), and `make signoff` from a clean checkout signs off all nine
+releases (run 64).
 
 ![Release 3.0 placed](doc/images/placed_3.0.png)
 
@@ -206,7 +207,7 @@ them (244 cells, 0.92%), as the plan's section on the speed grade and runs 18 to
 | 2.0 | 1.4's function in a new slot 15% smaller, with new spare cells; needs a new slot in the core | 1cccd27 | run 40 (`--release`), run 41 (clean `make signoff`) |
 | 2.1 | 2.0 with its power recovered: register groups gated by synthesis, 28.06 mW at peak; fits 2.0's slot, with a clock 105 ps later | d7800ee | run 51 (`--release`), run 52 (clean `make signoff`) |
 | 2.2 | 2.1's power with 2.0's clock latency and port timing; replaces 2.0 in the core without a change to its tree | 8c2274c | run 57 (`--release`), run 58 (clean `make signoff`) |
-| 3.0 | 2.2's function with the dictionary data in two 256x256 row macros, in a new slot at 54% starting utilization; needs a new slot in the core | COMMIT30 | run 62 (`--release`), run 63 (clean `make signoff`) |
+| 3.0 | 2.2's function with the dictionary data in two 256x256 row macros, in a new slot at 54% starting utilization; needs a new slot in the core | 3e7adfa | run 63 (`--release`), run 64 (clean `make signoff`) |
 
 Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
 requests that an operation sent, in bits 10:0 of the completion record
@@ -295,7 +296,7 @@ that of the 1.3 layout, run 31 that of the 1.4 layout (`make signoff-1.4`), run 
 that of the 2.0 layout (`make signoff-2.0`), run 50 that of the 2.1 layout
 (`make signoff-2.1`), run 56 that of the 2.2 layout (`make signoff-2.2`), run 61 that of the 3.0 layout (`make signoff-3.0`), and the project's own checks passed on each. Later runs repeat their figures (runs 12
 and 13 for 1.0, 15 to 17 for 1.1, 23 to 25 for 1.2, 28 to 30 for 1.3, 32 to 34
-for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1, 57 and 58 for 2.2, 62 and 63 for 3.0). The grade's targets are the
+for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1, 57 and 58 for 2.2, 62 to 64 for 3.0). The grade's targets are the
 1.0 targets at a 1.0 ns clock; where a target's figure differs, the grade's is
 given in its column.
 
@@ -359,9 +360,10 @@ Closed for release 3.0, each with its run:
   trim took the skew from 26.7 to 23.8 ps at sign-off and the scan hops' hold
   buffers from 326 to 317 (run 61, review row 76).
 - Sign-off passes with the record renewed in a run of its own (run 61) and
-  with `--release` (run 62); every own check passes and fails on its bad
-  input, the views check passes 17 of 17, and the three-step equivalence
-  proves each step (runs 61 and 62).
+  with `--release` (runs 62 and 63, the second with the goal that holds the
+  die to its outline); every own check passes and fails on its bad input,
+  the views check passes 17 of 17, and the three-step equivalence proves each
+  step (run 61).
 
 Closed for release 2.2, each with its run:
 
