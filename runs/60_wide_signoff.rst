@@ -1,4 +1,4 @@
-Runs 60 to 63: release 3.0's layouts and sign-off
+Runs 60 to 64: release 3.0's layouts and sign-off
 ==================================================
 
 Each layout ran from the floorplan to GDS in about a minute
@@ -163,3 +163,38 @@ hold theirs. ``--release`` ran again on the same layout and record (3e7adfa,
    PASS  goals        8 of 8 items passed, 0 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS cmp_unit_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 64: every release from a clean checkout
+-------------------------------------------
+
+``make signoff`` from a clean clone of 3e7adfa, alone on the machine, rebuilt
+and signed off all nine releases in 1 h 57 min 31 s: 1,128 s for the inputs,
+then five lanes. The lanes of two releases took 63 to 79 minutes; 3.0's lane,
+on one core, took 99 minutes. Every sign-off run gave SIGNOFF PASS. The own
+checks, spare reports, mask list, views checks, hold censuses, floorplan
+checks on the final layouts and equivalence proofs passed too::
+
+   SIGNOFF PASS cmp_unit_compact_dropin: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cmp_unit_wide: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The final DEFs match their recorded sums::
+
+   296d997f73387e94365481be73ba3a22  build/flow/final.def            (1.0)
+   4fa678c5da554fc5dc5cc0b2ceca6054  build/eco1/flow/final.def       (1.1)
+   3dd637c3b9f0d4b1d57b2f5c9b2c20dd  build/1ghz/flow/final.def       (1.2)
+   477f8ce0c4727faed2c3121e91672e64  build/spare/flow/final.def      (1.3)
+   01ea5e58e43469669152421b77309211  build/eco2/flow/final.def       (1.4)
+   229ca4bfad2021a57279379537b0299b  build/compact/flow/final.def    (2.0)
+   e5a6a1968bba783c86a6aeab8b76bd0e  build/compact_lp/flow/final.def (2.1)
+   56f103dde3d1436f4f73c17990d05c99  build/compact_dropin/flow/final.def (2.2)
+   053a16c5729f8970d1306923ba830008  build/wide/flow/final.def      (3.0, run 61's)
+
+2.2's views check now says what it bounds::
+
+   views: pass  timing_same_FF: 0 of 6 figures past their one-sided bounds (input setup and hold no more than 10 ps later than the reference's, clock to output no more than 10 ps earlier): ...
+
+The load, read every 30 s, exceeded the 15 cores three times. It peaked at
+18.1 for about 90 s when the five lanes started together (18:19 to 18:20).
+It was 15.0 to 15.5 for under two minutes at 18:49 and 18:58. The rest of
+the time it stayed at or under 14.5. Four lanes alone reached 14.1 in run
+58. Staggering the lanes' starts was not tried.

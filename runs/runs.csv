@@ -61,3 +61,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 61_wide_record,2026-12-22,99dd446,signoff,66.6,0,9.24,0,0,3630.3,"release 3.0's layout (feed buffers for the rows, clock leaf trim at the tree step and the ECO stage), signoff --record: SIGNOFF PASS, 28 passed, 19 figures for cmp_unit_wide; 26.50 mW, skew 23.8 ps, latency 274.3 ps, IR 1.12% and 1.19%, idle 0.230 mW and leakage 0.0679 mW (own check), 0 SLVT, 1,515 hold buffers (317 on scan hops, 0 on SRAM inputs); views check 17 of 17; final DEF md5 053a16c5"
 62_wide_release,2026-12-22,972788e,signoff,66.6,0,9.24,0,0,3630.3,"signoff --release on release 3.0's configuration (layout of run 61, record of 972788e): SIGNOFF PASS with nothing open, 29 passed, record 21 of 21; 18 min on 8 cores"
 63_wide_release_outline,2026-12-22,3e7adfa,signoff,66.6,0,9.24,0,0,3630.3,"signoff --release on release 3.0's configuration with the goal that holds the die to its outline (19,935 um2): SIGNOFF PASS with nothing open, 29 passed, goals 8 of 8, record 21 of 21; 17 min on 8 cores"
+64_wide_clean_release,2026-12-22,3e7adfa,signoff,66.6,0,9.24,0,0,3630.3,"make signoff from a clean clone: SIGNOFF PASS for all nine releases (1.0 to 2.2 and 3.0), own checks, spare reports, mask list, views checks, hold censuses and equivalence pass; every final DEF at its recorded MD5 sum; 1 h 57 min 31 s in five lanes; load above 15 for about 90 s at the lanes' start (peak 18.1) and twice briefly at 15.0 to 15.5"

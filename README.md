@@ -610,6 +610,10 @@ Open points and known weaknesses (nothing is on the pending list):
   line with a miss outstanding, whose tag is not yet written, so such a lookup
   always misses. Sign-off's proof, which starts from zeros, leaves it
   undecided.
+- `make signoff`'s load went above the 15 cores in run 64. It peaked at
+  18.1 for about 90 s when the five lanes started together, and reached 15.0
+  to 15.5 twice for under two minutes. Four lanes alone stayed at 14.1 in
+  run 58. Staggering the lanes' starts was not tried.
 - 3.0's spares are 2.99% of the synthesized cells, 1 cell under the 3% limit.
   The own IR reading of the placed grid (`flow/placed_ir.tcl`) reads about a
   tenth under sign-off's on the same layout; it stands only for the trial,
@@ -807,7 +811,7 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0, 1.3, 2.2 and 3.0 to placement; the grade, 2.0 and 2.1; the ECOs), 57 checks, which passed in 9 min 28 s timed alone on c174daf: the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 2.1 its synthesis with the register gates and its placement, the floorplan check on it and on two bad inputs, the spare-cell report on it and on a netlist that leaves the spares over 3%, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 3.0 the lint of its RTL, its synthesis and placement, the floorplan check on it and on a bad input, its mutants and a comment edit that they must fail on, the cache unit testbench on its cache and on a macro model that drops a read bit, and its configuration's lock, design and bench checks |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result of the eight releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in four lanes side by side, each sign-off run on 3 cores (`SIGNOFF_JOBS`), for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 2.2 the spare-cell report, for 1.4 the mask list, and for 2.2 the hold census and the floorplan check on the final layout (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`); it took 2 h 54 min on the 15 cores of the build machine, 34 min for the inputs and 139 min for the lane of 1.4 and 2.0 (run 58); each release's log is in `build/checks/` |
+| `make signoff` | every result of the nine releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in five lanes side by side, four of two releases with each sign-off run on 3 cores (`SIGNOFF_JOBS`) and 3.0 alone on one, for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 3.0 the spare-cell report, for 1.4 the mask list, and for 2.2 and 3.0 the hold census and the floorplan check on the final layout (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`, `make signoff-3.0`); it took 1 h 57 min on the 15 cores of the build machine, 19 min for the inputs and 99 min for 3.0's lane (run 64); each release's log is in `build/checks/` |
 | `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
 | `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
 | `make grade-gds` | the 1.0 GHz grade from the patched RTL: synthesis at 1.0 ns and every layout stage in `build/1ghz` (`make grade-synth`, `grade-place`, `grade-final` stop earlier) |
