@@ -870,8 +870,8 @@ The worst drop on both rails lies at way 1's row macro, 46 um east of the
 nearest bumps: at 1.25 times peak it is 1.40% and 1.49%, against the
 specification's 3%. The IR maps are ``cmp_unit_ir_VDD.png`` and
 ``cmp_unit_ir_VSS.png`` in ``build/handoff-3.0/``
-(`VDD <images/ir_VDD_3.0.png>`_, `VSS <images/ir_VSS_3.0.png>`_; 2.2's:
-`VDD <images/ir_VDD_2.2.png>`_, `VSS <images/ir_VSS_2.2.png>`_).
+(`VDD <images/ir_VDD_3.0.png>`__, `VSS <images/ir_VSS_3.0.png>`__; 2.2's:
+`VDD <images/ir_VDD_2.2.png>`__, `VSS <images/ir_VSS_2.2.png>`__).
 
 Hold buffers by place (hold census, runs 56 and 61):
 
