@@ -1700,17 +1700,16 @@ must:
   may come in the same cycle,
 * hold valid high and the data stable on ``cmd`` and ``ld`` until the
   transfer,
-* stop sending an ended operation's beats once it holds the record, since the
-  unit drops the rest up to the next marked beat,
 * hold ``int_req`` high until it has taken the record of the interrupted
   operation, and lower it in the cycle after if the next operation is to run,
 * make a dictionary that it has written visible at the L2 before it issues the
   descriptor, because the unit's reads are not coherent with the core's
   stores,
 * place each dictionary at a 64 KB aligned address (``dict_base`` holds
-  address bits [45:16]),
-* give a ``tgt_len`` of at least 1 whenever it carries a nonzero
-  ``bit_offset`` in compression.
+  address bits [45:16]).
+
+The core may stop sending an ended operation's beats once it holds the
+record, since the unit drops the rest up to the next marked beat.
 
 Setting keep
 ~~~~~~~~~~~~

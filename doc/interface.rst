@@ -481,8 +481,9 @@ Completion record
    * - 6
      - BAD_CONFIG
      - ``symbol_size`` is outside 9 to 13. Nothing is consumed or written,
-       ``src_done`` and ``tgt_done`` are 0 and the descriptor's
-       ``bit_offset`` and ``partial`` are returned
+       ``src_done`` and ``tgt_done`` are 0, the descriptor's
+       ``bit_offset`` is returned, and ``partial`` as the record field
+       gives it
    * - 7
      - reserved
      - Never returned
@@ -533,7 +534,8 @@ operation. In particular:
   for no operation.
 
 In an expansion the count also holds the lookups of symbols taken after the
-stop point, which were in lanes when the operation ended. It therefore
+stop point, which were in lanes when the operation ended and lie within seven
+places after it. It therefore
 depends on ``LANES`` and on when the load beats and the L2 responses arrive,
 while the other record fields do not. A testbench must count the requests at
 the port in the window above, rather than predict them from a reference
@@ -564,7 +566,8 @@ Dictionary
 Entry i of the table, for i from 0 to 2\ :sup:`symbol_size` - 1, is the
 64-bit little-endian word at byte address ``{dict_base, 16'b0} + 8*i``. The
 value of a symbol is the index of its entry. An index of
-2\ :sup:`symbol_size` or more that the unit follows is a DICT_ERROR. The line
+2\ :sup:`symbol_size` or more that the unit follows is a DICT_ERROR, and its
+line is never requested. The line
 that holds entry i is requested at address ``{dict_base, i[12:2]}`` on
 ``l2_req_addr``.
 
@@ -730,6 +733,7 @@ this order:
 
 #. If the registered ``int_req`` is high, it stops taking symbols. The
    operation ends INTERRUPTED once the symbols already taken have finished.
+   A symbol is taken when a lane receives it.
 #. If ``b0 + (n+1)*symbol_size`` exceeds ``8*src_len``, it ends DONE.
 
 Otherwise it takes the next ``symbol_size`` bits as the symbol s and reads
@@ -737,7 +741,9 @@ entry s. If ``tgt_done`` plus the string length exceeds ``tgt_len``, the
 operation ends TARGET_FULL before this symbol. Otherwise the string is
 written at the next target position, following the parents, and ``tgt_done``
 grows by its length. An L2 error or a malformed first entry ends the
-operation before the target check, since the length is then unknown. The
+operation before the target check, since the length is then unknown. A first
+entry is malformed when its count is not legal or, if it is preceded, its
+parent index is 2\ :sup:`symbol_size` or more. The
 ``more`` bit has no effect in expansion, because
 leftover bits are returned in ``bit_offset``.
 
@@ -889,8 +895,10 @@ belongs to operation X when E lies in X's window:
 
 A request that belongs to X stops X no later than the first symbol boundary
 that X reaches after the edge that follows E (the same delay as a level that
-rises at E; expansion stops taking symbols one edge sooner). After X's last symbol boundary a request has nothing left to stop: the
-record shows the status with which X ended, and a later request does not
+rises at E; expansion stops taking symbols one edge sooner). A request at
+the edge at which X's window opens stops X at its first symbol boundary with
+no progress. After X's last symbol boundary a request has nothing left to
+stop: the record shows the status with which X ended, and a later request does not
 carry over to the next operation. A request that belongs to no operation has
 no effect. In particular:
 
@@ -948,9 +956,10 @@ set ends PIECE_END before any symbol that might continue past the piece, and
 never flushes the partial byte. The symbols then come out as they would from an
 unsplit operand. Issue the rest of the operand from ``src_done`` on, as for
 any reissue. The longest string that the step limit allows is 1 + 254
-x 5 = 1,271 bytes, and a piece with ``more`` set that is longer than that
-always makes progress. An expansion piece ends DONE with the leftover bits in
-``bit_offset``, and the next piece starts from the byte that holds them.
+x 5 = 1,271 bytes. A child listed in the last entry read reaches at most four
+bytes further, so a piece with ``more`` set that is longer than 1,275 bytes
+never ends PIECE_END before its first symbol. An expansion piece ends DONE
+with the leftover bits in ``bit_offset``, and the next piece starts from the byte that holds them.
 
 Reset
 -----
