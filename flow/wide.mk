@@ -8,11 +8,13 @@
 
 ifndef GRADE_INNER
 
+WIDE_RELEASE := 3.0
 WIDE_SRC := $(WIDE)/src
 WIDE_PATCHES := $(ECO2_PATCHES) wide/rtl.patch
 WIDE_CONFIG := signoff/cmp_unit_wide.toml
+WIDE_DESIGN := wide/design.json
 WIDE_NETLIST := $(WIDE)/synth/cmp_unit.v
-WIDE_HANDOFF := $(BUILD)/handoff-3.0
+WIDE_HANDOFF := $(BUILD)/handoff-$(WIDE_RELEASE)
 WIDE_PARASITICS := $(WIDE)/signoff-parasitics/parasitics
 WIDE_SIGNOFF_OUT ?= $(BUILD)/signoff/cmp_unit_wide
 WIDE_MACROS := fakeram7_256x256 fakeram7_256x34 fakeregfile_128x64
@@ -27,7 +29,7 @@ $(WIDE)/src.sum: $(RTL_FILES) $(MACRO_MODELS) rtl/lint.vlt $(wildcard tb/*.sv te
 	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 
 $(WIDE_SRC)/patched: $(WIDE)/src.sum
-	@echo "== release 3.0 sources"
+	@echo "== release $(WIDE_RELEASE) sources"
 	@rm -rf $(WIDE_SRC)
 	@mkdir -p $(WIDE_SRC)/tests
 	@cp -r rtl tb $(WIDE_SRC)/
@@ -38,13 +40,14 @@ $(WIDE_SRC)/patched: $(WIDE)/src.sum
 	done
 	@touch $@
 
-.PHONY: wide-sources wide-lint wide-synth wide-bench wide-bench-sim
+.PHONY: wide-sources wide-lint wide-synth wide-synth-ungated wide-bench wide-bench-sim
 wide-sources: $(WIDE_SRC)/patched
 wide-synth: $(WIDE_NETLIST)
+wide-synth-ungated: $(WIDE)/synth-ungated/cmp_unit.v
 
 # Check that the patched RTL reads cleanly
 wide-lint: $(WIDE_SRC)/patched
-	@echo "== lint of release 3.0's RTL"
+	@echo "== lint of release $(WIDE_RELEASE)'s RTL"
 	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module cmp_unit rtl/lint.vlt $(WIDE_MACRO_MODELS) $(WIDE_RTL_FILES) $(KIT_CELL_MODELS)
 
 # The testbench and design checks of the release's configuration
@@ -53,7 +56,7 @@ wide-bench: $(WIDE_SRC)/patched
 
 # The top testbench's runs on the simulator
 wide-bench-sim: $(WIDE_SRC)/patched
-	@make --no-print-directory bench-sim BENCH_SIM_DESIGN=wide/design.json BENCH_SIM=$(WIDE)/bench-sim
+	@make --no-print-directory bench-sim BENCH_SIM_DESIGN=$(WIDE_DESIGN) BENCH_SIM=$(WIDE)/bench-sim
 
 # The cache unit testbench on release 3.0's cache
 # The bench drives only the cache's ports, so it runs unchanged on the row
@@ -172,7 +175,7 @@ wide-picture-routed:
 # tenth more than this on the same final layout (run 59).
 .PHONY: wide-placed-ir
 wide-placed-ir: wide-place $(WIDE_MACRO_VIEWS)
-	@echo "== release 3.0 static IR of the placed block"
+	@echo "== release $(WIDE_RELEASE) static IR of the placed block"
 	@mkdir -p $(WIDE)/placed_ir
 	@QT_QPA_PLATFORM=offscreen PLACED_IR_DEF=$(WIDE_FLOW)/2_place.def PLACED_IR_OUT=$(WIDE)/placed_ir PLACED_IR_SUPPLY=0.63 \
 	  openroad -gui -no_init -exit -threads 4 flow/placed_ir.tcl < /dev/null > $(WIDE)/placed_ir/placed_ir.log 2>&1 \
@@ -197,7 +200,7 @@ wide-flow-check: wide-place
 # off, about 70% full (1.0's floorplan, at 53.8%, would pass), and on a copy of
 # the placed layout with a clock gate's test enable on a spare tie cell
 wide-flow-check-fails: wide-place
-	@echo "== release 3.0 floorplan check on bad inputs"
+	@echo "== release $(WIDE_RELEASE) floorplan check on bad inputs"
 	@python3 scripts/shrink_core.py $(WIDE_FLOW)/1_floorplan.def 0.771 $(WIDE_FLOW)/1_floorplan_shrunk.def
 	@$(WIDE_CHECK_SETTINGS) CHECK_FLOORPLAN_DEF=$(WIDE_FLOW)/1_floorplan_shrunk.def CHECK_PLACED_DEF=$(WIDE_FLOW)/2_place.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(WIDE_FLOW)/check_floorplan_bad.log 2>&1; \
@@ -216,7 +219,7 @@ wide-flow-check-fails: wide-place
 # check fails on a copy with clockgate$_1_copy1's test enable on a spare tie cell
 .PHONY: wide-gate-check wide-gate-check-fails
 wide-gate-check:
-	@echo "== release 3.0 floorplan check on the final layout"
+	@echo "== release $(WIDE_RELEASE) floorplan check on the final layout"
 	@$(WIDE_CHECK_SETTINGS) CHECK_FLOORPLAN_DEF=$(WIDE_FLOW)/1_floorplan.def CHECK_PLACED_DEF=$(WIDE_FLOW)/final.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(WIDE_FLOW)/check_floorplan_final.log 2>&1; \
 	  status=$$?; grep "^check:" $(WIDE_FLOW)/check_floorplan_final.log; exit $$status
@@ -274,7 +277,7 @@ $(WIDE_FLOW)/parasitics.sum: $(WIDE_FLOW)/final.def $(WIDE_FLOW)/cmp_unit.gds $(
 	$(content_stamp)
 
 $(WIDE_PARASITICS)/SS.spef $(WIDE_PARASITICS)/TT.spef $(WIDE_PARASITICS)/FF.spef &: $(WIDE_FLOW)/parasitics.sum $(WIDE_MACRO_VIEWS)
-	@echo "== release 3.0 sign-off extraction"
+	@echo "== release $(WIDE_RELEASE) sign-off extraction"
 	signoff run $(WIDE_CONFIG) --only parasitics --out $(WIDE)/signoff-parasitics
 
 $(WIDE_FLOW)/views.sum: $(WIDE_FLOW)/final.odb $(WIDE_PARASITICS)/SS.spef $(WIDE_PARASITICS)/TT.spef \
@@ -285,7 +288,7 @@ $(WIDE_FLOW)/views.sum: $(WIDE_FLOW)/final.odb $(WIDE_PARASITICS)/SS.spef $(WIDE
 # Run one session of the views script on release 3.0
 # $(1) step: a mode, or a corner alone
 define wide_views
-	@echo "== release 3.0 views $(1)"
+	@echo "== release $(WIDE_RELEASE) views $(1)"
 	@mkdir -p $(WIDE_HANDOFF)
 	@VIEW_STEP=$(1) HANDOFF=$(WIDE_HANDOFF) VIEW_PARASITICS=$(WIDE_PARASITICS) FLOW_RESULTS=$(WIDE_FLOW) FLOW_SDC=$(FLOW_SDC) \
 	  FLOW_MACROS='$(WIDE_MACROS)' \
@@ -307,7 +310,7 @@ $(WIDE_HANDOFF)/cmp_unit.gds: $(WIDE_FLOW)/cmp_unit.gds
 
 # Peak-load IR map of release 3.0; alone, this runs the power and IR checks
 wide-ir-map: $(WIDE_FLOW)/cmp_unit.gds $(WIDE_MACRO_VIEWS)
-	@echo "== release 3.0 IR map"
+	@echo "== release $(WIDE_RELEASE) IR map"
 	signoff run $(WIDE_CONFIG) --only power,ir --out $(WIDE)/signoff-ir
 	python3 flow/ir_map.py $(WIDE)/signoff-ir/ir $(WIDE_HANDOFF)
 
@@ -334,31 +337,31 @@ wide-own-checks-fails: $(WIDE_SRC)/patched
 
 wide-views-check:
 	@FLOW_MACROS='$(WIDE_MACROS)' make --no-print-directory views-check VIEWS_HANDOFF=$(WIDE_HANDOFF) VIEWS_SIGNOFF=$(WIDE_SIGNOFF_OUT)/timing \
-	  VIEWS_CHAINS=$(WIDE_FLOW)/scan_chains.txt VIEWS_CHECK=$(WIDE)/views-check
+	  VIEWS_CHAINS=$(WIDE_FLOW)/scan_chains.txt VIEWS_CHECK=$(WIDE)/views-check $(WIDE_VIEWS_REFERENCES)
 
 wide-views-check-fails:
 	@FLOW_MACROS='$(WIDE_MACROS)' make --no-print-directory views-check-fails VIEWS_HANDOFF=$(WIDE_HANDOFF) VIEWS_SIGNOFF=$(WIDE_SIGNOFF_OUT)/timing \
-	  VIEWS_CHAINS=$(WIDE_FLOW)/scan_chains.txt VIEWS_CHECK=$(WIDE)/views-check
+	  VIEWS_CHAINS=$(WIDE_FLOW)/scan_chains.txt VIEWS_CHECK=$(WIDE)/views-check $(WIDE_VIEWS_REFERENCES)
 
 # Rebuild release 3.0 to GDS and views, run every sign-off check, then the own
 # checks, the spare-cell report, the views check, the hold census, the final
 # floorplan check and the three-step equivalence, in a folder of its own
-signoff-3.0: SIGNOFF_JOBS = 1
+signoff-3.0: SIGNOFF_JOBS = 2
 signoff-3.0: wide-gds wide-final wide-views $(WIDE_MACRO_VIEWS) $(WIDE_NETLIST)
 	@rm -f $(WIDE)/signoff.failed
-	@echo "== release 3.0 sign-off"
+	@echo "== release $(WIDE_RELEASE) sign-off"
 	@signoff run $(WIDE_CONFIG) -j $(SIGNOFF_JOBS) --out $(WIDE_SIGNOFF_OUT) || touch $(WIDE)/signoff.failed
-	@echo "== release 3.0 IR map"
+	@echo "== release $(WIDE_RELEASE) IR map"
 	@python3 flow/ir_map.py $(WIDE_SIGNOFF_OUT)/ir $(WIDE_HANDOFF) || touch $(WIDE)/signoff.failed
 	@scripts/run_checks.sh wide-own-checks wide-spare-report-placed wide-spare-report wide-views-check \
 	  wide-hold-census wide-gate-check wide-equiv || touch $(WIDE)/signoff.failed
-	@test ! -f $(WIDE)/signoff.failed || { echo "make signoff-3.0: a check failed"; exit 1; }
+	@test ! -f $(WIDE)/signoff.failed || { echo "make signoff-$(WIDE_RELEASE): a check failed"; exit 1; }
 
 handoff: wide-handoff
 
 .PHONY: wide-equiv
 wide-equiv:
-	@make --no-print-directory equiv-wide EQUIV_ROOT=$(realpath $(BUILD))/equiv-3.0
+	@make --no-print-directory equiv-wide EQUIV_ROOT=$(realpath $(BUILD))/equiv-$(WIDE_RELEASE)
 
 # Spare cell report of release 3.0, with 2.0's checks
 # The register gates that synthesis adds stand inside the branches of the
