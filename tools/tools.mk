@@ -413,7 +413,7 @@ equiv-dropin-layout: $(DROPIN_EQUIV_NETLIST) $(LP)/synth/cmp_unit.v scripts/drop
 # Synthesis of release 3.0: 2.1's recipe on the RTL with the third patch, with
 # the row macros as boxes
 $(WIDE)/synth/cmp_unit.v: $(WIDE)/synth/inputs.sum
-	@echo "== synthesis of release 3.0's RTL with clock gates"
+	@echo "== synthesis of release $(WIDE_RELEASE)'s RTL with clock gates"
 	@mkdir -p $(@D)
 	@printf '%s\n' $(WIDE_RTL_FILES) > $(WIDE)/synth/files.txt
 	$(SYNTH) tools/synth_wide.tcl $(WIDE)/synth constraints/func.sdc $(WIDE)/synth/files.txt > $(WIDE)/synth/synth.log 2>&1 || { tail -40 $(WIDE)/synth/synth.log; exit 1; }
@@ -425,7 +425,7 @@ $(WIDE)/synth/inputs.sum: $(WIDE)/src/patched FORCE
 
 # Synthesis of release 3.0 without clock gates, for the equivalence's middle step
 $(WIDE)/synth-ungated/cmp_unit.v: $(WIDE)/synth-ungated/inputs.sum
-	@echo "== synthesis of release 3.0's RTL without clock gates"
+	@echo "== synthesis of release $(WIDE_RELEASE)'s RTL without clock gates"
 	@mkdir -p $(@D)
 	@printf '%s\n' $(WIDE_RTL_FILES) > $(WIDE)/synth-ungated/files.txt
 	$(SYNTH) tools/synth_wide_ungated.tcl $(WIDE)/synth-ungated constraints/func.sdc $(WIDE)/synth-ungated/files.txt > $(WIDE)/synth-ungated/synth.log 2>&1 || { tail -40 $(WIDE)/synth-ungated/synth.log; exit 1; }
@@ -451,7 +451,7 @@ equiv-wide-rtl equiv-wide-gates equiv-wide-layout: EQUIV_JOB_LIB_LIST = $(WIDE_E
 equiv-wide: equiv-wide-rtl equiv-wide-gates equiv-wide-layout
 
 equiv-wide-rtl: $(WIDE)/synth-ungated/cmp_unit.v
-	@echo "== equivalence: release 3.0's RTL against its ungated netlist"
+	@echo "== equivalence: release $(WIDE_RELEASE)'s RTL against its ungated netlist"
 	@rm -rf $(EQUIV_ROOT)/wide-rtl
 	@mkdir -p $(EQUIV_ROOT)/wide-rtl/in
 	$(SYNTH) ref --top cmp_unit $(addprefix --lib ,$(WIDE_EQUIV_LIBS)) --blackbox fakeram7_256x256 --blackbox fakeram7_256x34 --blackbox fakeregfile_128x64 --remove-port scan_out -o $(EQUIV_ROOT)/wide-rtl/in/ref.v $(WIDE_RTL_FILES) > $(EQUIV_ROOT)/wide-rtl/ref.log 2>&1 || { tail -20 $(EQUIV_ROOT)/wide-rtl/ref.log; exit 1; }
@@ -460,7 +460,7 @@ equiv-wide-rtl: $(WIDE)/synth-ungated/cmp_unit.v
 	$(call equiv_job,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/net.v'$(comma) 'in/ref.v.boxes'],echo "mode: replace"; echo "coarse_cells: true"; echo "golden_x: free"; echo "hints: ['in/stages']";,$(EQUIV_ROOT)/wide-rtl)
 
 equiv-wide-gates: $(WIDE)/synth-ungated/cmp_unit.v $(WIDE)/synth/cmp_unit.v
-	@echo "== equivalence: release 3.0's ungated netlist against the gated one"
+	@echo "== equivalence: release $(WIDE_RELEASE)'s ungated netlist against the gated one"
 	@rm -rf $(EQUIV_ROOT)/wide-gates
 	@mkdir -p $(EQUIV_ROOT)/wide-gates/in
 	$(DROP_SCAN_OUT) $(WIDE)/synth-ungated/cmp_unit.v > $(EQUIV_ROOT)/wide-gates/in/ungated.v
@@ -468,7 +468,7 @@ equiv-wide-gates: $(WIDE)/synth-ungated/cmp_unit.v $(WIDE)/synth/cmp_unit.v
 	$(call equiv_job,['in/ungated.v'],['in/gated.v'],echo "mode: strict"; echo "clock_gates: as_enables";,$(EQUIV_ROOT)/wide-gates)
 
 equiv-wide-layout: $(WIDE_EQUIV_NETLIST) $(WIDE)/synth/cmp_unit.v scripts/drop_spares.py
-	@echo "== equivalence: release 3.0's gated netlist against $(WIDE_EQUIV_NETLIST)"
+	@echo "== equivalence: release $(WIDE_RELEASE)'s gated netlist against $(WIDE_EQUIV_NETLIST)"
 	@rm -rf $(EQUIV_ROOT)/wide-layout
 	@mkdir -p $(EQUIV_ROOT)/wide-layout/in
 	$(DROP_SCAN_OUT) $(WIDE)/synth/cmp_unit.v > $(EQUIV_ROOT)/wide-layout/in/synth.v
