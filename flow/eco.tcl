@@ -102,9 +102,20 @@ repair_timing -hold -hold_margin [flow_setting FLOW_ECO_HOLD_MARGIN 2]
 # The repairs before routing size all cells together and leave SLVT on paths
 # that met with room to spare. Cells keep their footprint, so that a Vt swap
 # moves nothing, and hold is repaired again after it.
+# FLOW_ECO_RECOVER_BAR_SLVT keeps SLVT barred while it runs, as the route
+# stage does, since the recovery otherwise took 46 cells of release 3.1 to
+# SLVT while it took others back (run 65).
 set recover [flow_setting FLOW_ECO_RECOVER_POWER 0]
 if {$recover > 0} {
+  set bar_slvt [flow_setting FLOW_ECO_RECOVER_BAR_SLVT 0]
+  if {$bar_slvt} {
+    set_dont_use *_ASAP7_75t_SL
+  }
   repair_timing -recover_power $recover -setup_margin [flow_setting FLOW_ECO_RECOVER_MARGIN 25] -match_cell_footprint
+  if {$bar_slvt} {
+    unset_dont_use *_ASAP7_75t_SL
+    set_dont_use [lsearch -all -inline -not $dont_use_cells *_ASAP7_75t_SL]
+  }
   repair_timing -hold -hold_margin [flow_setting FLOW_ECO_HOLD_MARGIN 2]
 }
 

@@ -13,12 +13,22 @@ MEND_PATCHES := $(ECO2_PATCHES) wide/rtl.patch mend/rtl.patch mend/tb.patch
 MEND_CONFIG := signoff/cmp_unit_mend.toml
 MEND_SIGNOFF_OUT ?= $(BUILD)/signoff/cmp_unit_mend
 
+# Settings of 3.1 beyond 3.0's, each with its reason
+# FLOW_ECO_RECOVER_POWER, FLOW_ECO_RECOVER_MARGIN: the repair at placement took
+# 2,411 cells to LVT against 3.0's 1,496, so the first layout leaked 0.0736 mW
+# against the limit of 0.073 mW with +59 ps of setup (run 65). The ECO stage
+# takes LVT cells back to RVT, footprint for footprint, where the block keeps
+# 35 ps of setup on extracted wires, 5 ps above the release's goal.
+# FLOW_ECO_RECOVER_BAR_SLVT: with SLVT allowed, the recovery took 46 cells to
+# it, and 19 stayed after the ECO stage took SLVT back (run 65).
+MEND_SETTINGS := FLOW_ECO_RECOVER_POWER=100 FLOW_ECO_RECOVER_MARGIN=35 FLOW_ECO_RECOVER_BAR_SLVT=1
+
 # 3.0's rules with 3.1's folder, patches and configuration
 # The views check compares the abstract with 3.0's, which 3.1's must equal so
 # that it fits 3.0's slot. The port timing is not held to 3.0's: a new
 # placement moves it by up to 24 ps in a group (run 65).
 MEND_MAKE = make --no-print-directory WIDE=$(MEND) WIDE_RELEASE=3.1 WIDE_PATCHES='$(MEND_PATCHES)' \
-  WIDE_CONFIG=$(MEND_CONFIG) WIDE_DESIGN=mend/design.json WIDE_SIGNOFF_OUT=$(MEND_SIGNOFF_OUT) \
+  WIDE_CONFIG=$(MEND_CONFIG) WIDE_DESIGN=mend/design.json WIDE_SIGNOFF_OUT=$(MEND_SIGNOFF_OUT) WIDE_EXTRA_SETTINGS='$(MEND_SETTINGS)' \
   WIDE_VIEWS_REFERENCES='VIEWS_LEF_REFERENCE=$(WIDE_HANDOFF)/cmp_unit.lef'
 
 MEND_STEPS := sources lint synth synth-ungated bench bench-sim unit-cache floorplan place cts route eco final gds report trial-route picture \
