@@ -132,6 +132,25 @@ cmp_unit_eco2,setup_slack_ns,0.063167
 cmp_unit_eco2,synth_cells,22423
 cmp_unit_eco2,timed_endpoints,26228
 cmp_unit_eco2,wire_length_um,223870
+cmp_unit_mend,bench_cycles,38782
+cmp_unit_mend,bench_expand_symbols_per_lane_cycle,0.25
+cmp_unit_mend,bench_idle_end_ns,43126.1
+cmp_unit_mend,bench_idle_start_ns,40923.3
+cmp_unit_mend,bench_peak_end_ns,40544.1
+cmp_unit_mend,bench_peak_start_ns,36296.2
+cmp_unit_mend,bench_walk_cycles_per_step,3
+cmp_unit_mend,cell_area_um2,3644.9
+cmp_unit_mend,core_area_um2,18708.2
+cmp_unit_mend,die_area_um2,19934.6
+cmp_unit_mend,excepted_endpoints,0
+cmp_unit_mend,exceptions,3
+cmp_unit_mend,hold_slack_ns,0.008612
+cmp_unit_mend,period_ns,1.111
+cmp_unit_mend,power_mw,26.6826
+cmp_unit_mend,setup_slack_ns,0.050616
+cmp_unit_mend,synth_cells,19643
+cmp_unit_mend,timed_endpoints,27026
+cmp_unit_mend,wire_length_um,201609
 cmp_unit_spare,bench_cycles,38782
 cmp_unit_spare,bench_expand_symbols_per_lane_cycle,0.25
 cmp_unit_spare,bench_idle_end_ns,43126.1
