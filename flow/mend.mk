@@ -46,6 +46,8 @@ $(addprefix mend-,$(MEND_STEPS)): mend-%:
 signoff-3.1:
 	@$(MEND_MAKE) signoff-3.0
 
+handoff: mend-handoff
+
 # The mends' tests on 3.0's RTL, where each must fail
 # The top testbench with 3.1's patch runs its reset and limits runs on the
 # simulator against 3.0's RTL. The reset run must miss the fourth request
