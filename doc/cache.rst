@@ -149,7 +149,8 @@ that the lookup ahead joins or allocates at the end of that cycle is forwarded
 to it. Only registers that are valid at the start of the cycle count, so a
 register freed by a refill is reused at the earliest in the next cycle.
 Registers with ``sent`` clear are sent to the L2 lowest-numbered first, one per
-cycle, while a credit is held. The L2 request tag is the register number.
+cycle, while a credit is held and the cache's reset register is low. The L2
+request tag is the register number.
 
 Refill cycle
 ------------
@@ -208,7 +209,8 @@ L2 port
 The credits come as pulses of ``l2_req_credit`` from the first cycle with
 ``rst_n`` high. The unit holds them in a 3-bit count that only ``rst_n``
 resets, so credits that return while the unit reset is still asserted are
-counted.
+counted. A miss register that a lookup allocated in the reset pipeline is
+cleared without being sent, and no credit is spent on it.
 
 ``rst_n`` also resets the L2 side's queue for this unit, so no response or
 credit from before a reset arrives after it.

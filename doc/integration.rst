@@ -1005,6 +1005,129 @@ a word written as entry ``e`` of a line lands in columns ``e``, ``4 + e``,
 that way's own refill, so the other way's row keeps its output through a
 refill.
 
+Release 3.1: two mends
+----------------------
+
+Release 3.1 is release 3.0 with two faults mended. Both lie in RTL that
+every release from 1.0 to 3.0 shares, and the section below gives what a core
+must do with those releases. The ports, their budgets, formats, status codes
+and record fields, the clocks and the modes are 3.0's, and each rule of the
+interface chapter now holds as written.
+
+3.1 fits 3.0's slot. Its outline, pins, supply pins, bumps, grid and macros
+are 3.0's, and its abstract is byte-identical to 3.0's (``make
+mend-views-check``, 18 of 18 items, run 66). It was laid out anew, so its
+clock tree, hold buffers and port timing are its own, and the core must time
+its paths to the block with 3.1's views. Against 3.0's views, the worst pin of
+each group moves as follows (stated setup, hold and clock to output, in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 25 25 24
+
+   * - Corner
+     - Group
+     - Setup, 3.1 / 3.0
+     - Hold, 3.1 / 3.0
+     - Clock to output, 3.1 / 3.0
+   * - SS
+     - West inputs
+     - 309.3 / 244.2
+     - 173.0 / 180.6
+     -
+   * - SS
+     - West outputs
+     -
+     -
+     - 541.8 / 541.1
+   * - SS
+     - L2 inputs
+     - 121.9 / 89.3
+     - 161.3 / 155.3
+     -
+   * - SS
+     - L2 outputs
+     -
+     -
+     - 614.4 / 619.9
+   * - FF
+     - West inputs
+     - 146.5 / 112.4
+     - 113.2 / 114.8
+     -
+   * - FF
+     - West outputs
+     -
+     -
+     - 199.6 / 198.7
+   * - FF
+     - L2 inputs
+     - 46.6 / 28.5
+     - 106.0 / 105.3
+     -
+   * - FF
+     - L2 outputs
+     -
+     -
+     - 223.5 / 224.4
+
+The inputs need their data up to 65 ps earlier than 3.0's. About 22 ps of
+it came with the new placement (run 65), and the rest because the ECO stage
+gave setup slack above 35 ps back as leakage on every path, the input paths
+among them. Every group keeps its slack against the specification's
+budgets: at SS +73.3 ps of setup and +58.6 ps of hold on the west inputs, and
++59.4 and +70.2 ps on the L2 inputs. The clock reaches the registers with a
+latency of 275.1 ps at SS (3.0: 274.3 ps) and 22.5 ps of skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 3.0 (run 61)
+     - 3.1 (run 66)
+   * - Power at peak (limit 28.7 mW)
+     - 26.50 mW
+     - 26.68 mW
+   * - Idle standard cells, leakage at SS (at most 0.440, 0.073 mW)
+     - 0.230, 0.0679 mW
+     - 0.229, 0.0688 mW
+   * - Static drop at peak, VDD / VSS
+     - 1.12 / 1.19%
+     - 1.12 / 1.19%
+   * - Hold buffers: all, on scan hops, on SRAM inputs
+     - 1,515, 317, 0
+     - 1,473, 293, 0
+   * - Synthesized cells, spares
+     - 19,673, 589
+     - 19,643, 589
+
+The memory map and the row's bit order for memory test are 3.0's.
+
+Faults of releases 1.0 to 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Fault
+     - Effect
+     - What the core must do
+   * - A one-edge reset while the lanes look up
+     - If ``rst_n`` is low for a single edge while misses are being
+       allocated, one of the four L2 credits is lost until the next reset.
+       The unit then keeps at most three requests outstanding, and its root
+       clock gate stays open while it idles, so the idle power is not met
+     - Hold ``rst_n`` low for at least two edges
+   * - A flush into a full target
+     - A compression with ``more`` clear that carries a partial byte into a
+       target with no room for it (a ``tgt_len`` of 0) writes the padded
+       byte at ``tgt_offset`` and ends DONE with ``tgt_done`` 1, rather than
+       TARGET_FULL with the byte kept
+     - Give a ``tgt_len`` of at least 1 whenever a compression carries a
+       nonzero ``bit_offset``
+
 Hand-off views
 --------------
 
@@ -1615,7 +1738,8 @@ Reset
 -----
 
 ``rst_n`` is active low and synchronous to ``clk``, and is timed like any
-other west input. Hold it low for at least one edge. ``rst_n`` opens the
+other west input. Hold it low for at least one edge, or two with releases 1.0
+to 3.0 (`Faults of releases 1.0 to 3.0`_). ``rst_n`` opens the
 block's root clock gate at the first edge at which it is low, so a reset
 reaches the block even while it is idle with its tree stopped. A reset stops
 all transfers at once, abandons the running operation and any held command

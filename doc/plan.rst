@@ -261,7 +261,9 @@ port ready and valid flops, ``l2_req_tag`` and ``st_strb`` take ``rst_n``
 directly and clear at that edge, so no port accepts a transfer while the
 logic behind it is in reset. The L2 credit count is cleared by ``rst_n``
 alone and counts from the first edge with ``rst_n`` high, because the L2 side
-may return its credits before the unit's reset pipeline has ended. The tags
+may return its credits before the unit's reset pipeline has ended. The cache
+spends a credit only on a request that leaves, so it sends nothing while its
+own reset register is high, as ``l2_req_valid`` does not rise then. The tags
 are then cleared in 256 cycles, during which all readies stay low and nothing
 is requested. The interface chapter gives the effect at each port.
 
@@ -3292,3 +3294,87 @@ the bank macro (run 60), synthesis does not gate an enable that comes from a
 port (review row 72), and the macros' clock buffers at their pins cost skew
 until a feed buffer and the leaf trim were added (review row 76). Run 59
 gives the trial, runs 60 and 61 the layouts.
+
+Mends of release 3.1
+--------------------
+
+Release 3.1 is release 3.0 with two faults mended in RTL that every release
+shares. The mends are a fourth patch (``mend/rtl.patch``), applied after
+3.0's, and the testbench patch ``mend/tb.patch`` adds a test of each. The
+function, ports, budgets, clocks and modes are otherwise 3.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Unit
+     - Fault in 1.0 to 3.0
+     - Mend
+   * - Cache
+     - ``send`` takes a credit while the cache's reset register is high,
+       where ``l2_req_valid`` stays low. With ``rst_n`` low for one edge, a
+       miss register allocated in the three edges before the reset reaches
+       the cache spends the first credit returned, so the count settles at
+       three until the next reset and ``credits_away`` holds the root clock
+       gate open
+     - ``send`` is qualified with ``!reset_q``, as ``l2_req_valid`` is
+   * - Walker
+     - The FINISH state flushes the partial byte of a DONE with ``more``
+       clear without the target-room check, so a carried partial byte and a
+       ``tgt_len`` of 0 write one byte past the target and end DONE
+     - The flush needs ``bits_out mod 8 = 0`` or ``bits_out / 8 <
+       tgt_len``. Otherwise the status becomes TARGET_FULL and the partial
+       byte stays in the record
+
+A review of every unit's reset pipeline found no other count, handshake or
+state that a one-edge reset leaves inconsistent: every unit's own reset acts
+at the same edge, three edges after the low one, and every port handshake
+takes ``rst_n`` directly. The credit count was the only state that ``rst_n``
+alone resets and that the units change in between. Of the target writes, only
+the flush lacked the room check: the walker checks each symbol, and the
+dispatch unit checks each string before its lane writes. The flush can lack
+room only with a ``tgt_len`` of 0, a nonzero ``bit_offset`` and no symbol
+written, so no other result changes.
+
+The tests go into two of the top testbench's runs, since its configuration
+allows no more. The ``reset`` run puts ``rst_n`` low for one edge at 169
+offsets into an expansion whose every symbol misses, every edge of the first
+requests and of the first response and credit rounds among them, and after
+each reset checks that an expansion over eight lines sends four requests
+with the responses held back. The ``limits`` run checks the flush without
+room for ``bit_offset`` 1 to 7, and the cases beside it that must not change.
+The root gate and the credit count are read inside the RTL only when the
+testbench is compiled with ``CMP_TB_PROBES``, since sign-off also runs it on
+netlists whose names are flattened.
+
+Layout
+~~~~~~
+
+The flush check adds a 21-bit compare, and synthesis puts the ``send`` term
+into the enable of ``l2_req_addr``'s register gate, which 3.0's layout copies
+into several leaves. A metal-only fix can't build the compare from a
+cluster's 16 spare gates, and an all-layer ECO would have to rework a gate
+enable and its copies. 3.1 is therefore laid out anew by 3.0's recipe and
+settings, in 3.0's outline with 3.0's floorplan, pins and grid, so that its
+abstract equals 3.0's and it fits 3.0's slot. A new placement moves the
+clock tree, the port timing and the hold buffers, so each of 3.0's targets
+and goals is checked again rather than carried over.
+
+The targets, goals and limits are 3.0's, and so are the settings but one:
+the ECO stage gives setup slack above 35 ps back as leakage, footprint for
+footprint and with SLVT barred (``flow/mend.mk``), because the first layout
+leaked 0.0736 mW against the limit of 0.073 mW. The repair at placement, which
+sizes every cell together, had taken 2,411 cells to LVT against 3.0's 1,496.
+
+Result
+~~~~~~
+
+Release 3.1 signed off in run 66 with 28 checks passed and every goal met:
+26.68 mW at peak, +50.6 ps of setup at SS and +8.61 ps of hold at FF, a
+clock latency of 275.1 ps and 22.5 ps of skew, 1.12% and 1.19% of static
+drop, 54.71% at the start of placement, 0.229 mW at idle and 0.0688 mW of
+leakage with no SLVT cell, and 1,473 hold buffers, 293 of them on scan hops
+and none on SRAM inputs. Its abstract equals 3.0's. The recovery cost port
+timing: the inputs' stated setup at SS grew by up to 65 ps against 3.0's,
+within the budgets (integration notes, *Release 3.1*). Runs 65 and 66 give the
+layouts.

@@ -6,9 +6,46 @@ operand in over a 256-bit load channel, walks a compression dictionary tree or r
 an expansion dictionary through a private two-way cache of 16 KB, and streams the
 9- to 13-bit symbols or the expanded bytes out over a 256-bit store channel. The
 block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: about
-23,000 standard cells around 12 SRAM macros (6 in release 3.0), with four expansion lanes.
+23,000 standard cells around 12 SRAM macros (6 in releases 3.0 and 3.1), with four expansion lanes.
 
-This is **release 3.0**, the **wide-row derivative**: release 2.2's function
+This is **release 3.1**: release 3.0 with **two faults mended** that every
+release from 1.0 to 3.0 carries. A reset with `rst_n` low for a single edge,
+while misses were being allocated, could spend one of the four L2 credits on
+a request that never left, so the unit kept at most three requests in flight
+and held its root clock gate open until the next reset; the cache now sends,
+and spends a credit, only while its own reset register is low. A compression
+that carried a partial byte into a target with no room for it wrote the
+padded byte past the target; the flush now needs room, or the operation ends
+TARGET_FULL with the byte kept. The mends are a fourth RTL patch, and a
+testbench patch adds a test of each to the top testbench's `reset` and
+`limits` runs ([mend/](mend/)); both tests fail on 3.0's RTL (`make
+mend-tests-fails`, `make mend-probes-fails`). **3.1 fits 3.0's slot**: it was
+laid out anew by 3.0's recipe in 3.0's outline, floorplan and pins, and its
+abstract is byte-identical to 3.0's, but its clock tree and port timing are
+its own, so the core must time its paths to the block with 3.1's views
+([doc/integration.rst](doc/integration.rst), *Release 3.1*, which also gives
+what a core must do with releases 1.0 to 3.0). It draws **26.68 mW at peak**
+(limit 28.7 mW), keeps **+50.6 ps of setup at SS and +8.61 ps of hold at
+FF**, and its clock reaches the flops with a latency of 275.1 ps and 22.5 ps
+of skew; the static drop at peak is 1.12% on VDD and 1.19% on VSS. By its own
+checks it draws 0.229 mW at idle and leaks 0.0688 mW, with no SLVT cell and
+1,473 hold buffers, 293 on scan hops and none on SRAM inputs. The first
+layout leaked 0.0736 mW, over the limit of 0.073 mW, so the ECO stage gives
+setup slack above 35 ps back as leakage with SLVT barred (the plan's section
+*Mends of release 3.1*). The release has its own build folder (`build/mend`),
+make targets (`make mend-*`, in `flow/mend.mk`, which runs 3.0's rules) and
+sign-off configuration, `signoff/cmp_unit_mend.toml`, with 3.0's goals and
+the specification's limits for 3.0. Runs 65 and 66 give the layouts, run 66
+the record; `signoff run signoff/cmp_unit_mend.toml --release` passes with
+nothing open on b586eb2 (run 67), and `make signoff` from a clean checkout
+signs off all ten releases (run 68).
+
+![Release 3.1 placed](doc/images/placed_3.1.png)
+
+The picture above shows 3.1 placed (`make mend-picture`, reduced to 64
+colours), in 3.0's floorplan.
+
+Release 3.0 is the **wide-row derivative**: release 2.2's function
 for a core whose memory set offers the kit's 256x256 single-port macro. The
 dictionary data stands in **two `fakeram7_256x256` row macros**, one for each
 way with a whole 32-byte line in each row, in place of eight 256x64 banks,
@@ -36,8 +73,8 @@ which includes the specification's limits for it and holds setup at SS to
 +30 ps, hold at FF to +7.7 ps and skew to 25 ps as goals. Run 59 gives the
 trial, runs 60 and 61 the layouts, run 61 the record; `signoff run
 signoff/cmp_unit_wide.toml --release` passes with nothing open on 3e7adfa
-(run 63), and `make signoff` from a clean checkout signs off all nine
-releases (run 64).
+(run 63), and `make signoff` from a clean checkout signed off all nine
+releases of the time (run 64).
 
 ![Release 3.0 placed](doc/images/placed_3.0.png)
 
@@ -208,6 +245,7 @@ them (244 cells, 0.92%), as the plan's section on the speed grade and runs 18 to
 | 2.1 | 2.0 with its power recovered: register groups gated by synthesis, 28.06 mW at peak; fits 2.0's slot, with a clock 105 ps later | d7800ee | run 51 (`--release`), run 52 (clean `make signoff`) |
 | 2.2 | 2.1's power with 2.0's clock latency and port timing; replaces 2.0 in the core without a change to its tree | 8c2274c | run 57 (`--release`), run 58 (clean `make signoff`) |
 | 3.0 | 2.2's function with the dictionary data in two 256x256 row macros, in a new slot at 54% starting utilization; needs a new slot in the core | 3e7adfa | run 63 (`--release`), run 64 (clean `make signoff`) |
+| 3.1 | 3.0 with two mends: a one-edge reset spends no L2 credit, and a compression flush needs room for its byte; fits 3.0's slot, with port timing of its own | b586eb2 | run 67 (`--release`), run 68 (clean `make signoff`) |
 
 Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
 requests that an operation sent, in bits 10:0 of the completion record
@@ -222,10 +260,11 @@ patches in [eco2/](eco2/) after ECO 1's, to a copy of its own
 
 `rtl/`, the constraints and sign-off configurations of 1.0 and 1.1, and the
 defaults of the layout scripts are as released, so make still rebuilds the
-databases of 1.0 to 2.2 byte for byte, and `make signoff` signs off all nine
+databases of 1.0 to 3.0 byte for byte, and `make signoff` signs off all ten
 releases (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make
 signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make
-signoff-2.2`, `make signoff-3.0`). The layout scripts that the grade, 1.3, 2.0,
+signoff-2.2`, `make signoff-3.0`, `make signoff-3.1`). Release 3.1's settings
+beyond 3.0's, with their reasons, are in `flow/mend.mk`. The layout scripts that the grade, 1.3, 2.0,
 2.1, 2.2 and 3.0 share with 1.0 gained settings whose defaults are 1.0's values
 (`FLOW_SETTINGS` in `flow/flow.mk`); the settings of the grade, of 1.3, of 2.0,
 of 2.1, of 2.2 and of 3.0, each with its reason, are in `flow/grade.mk`,
@@ -271,7 +310,9 @@ L2 port. It is generated by `make flow-picture` (`flow/picture.tcl`) and reduced
 (`make flow-picture-routed`), and [ECO 1's cells](doc/images/eco1.png) by
 `make eco1-picture`.
 
-The peak-load IR maps of release 3.0 on [VDD](doc/images/ir_VDD_3.0.png) and
+The peak-load IR maps of release 3.1 on [VDD](doc/images/ir_VDD_3.1.png) and
+[VSS](doc/images/ir_VSS_3.1.png) (worst 7.1 and 7.5 mV, at way 1's row macro, run 66),
+of release 3.0 on [VDD](doc/images/ir_VDD_3.0.png) and
 [VSS](doc/images/ir_VSS_3.0.png) (worst 7.1 and 7.5 mV, at way 1's row macro, run 61),
 of release 2.2 on [VDD](doc/images/ir_VDD_2.2.png) and
 [VSS](doc/images/ir_VSS_2.2.png) (worst 5.3 and 6.4 mV, run 56), of release 2.1 on [VDD](doc/images/ir_VDD_2.1.png) and
@@ -294,47 +335,77 @@ whole sign-off run of the 1.0 layout, run 14 that of the 1.1 layout (`make
 signoff-eco1`), run 22 that of the 1.2 layout (`make signoff-1.2`) and run 27
 that of the 1.3 layout, run 31 that of the 1.4 layout (`make signoff-1.4`), run 38
 that of the 2.0 layout (`make signoff-2.0`), run 50 that of the 2.1 layout
-(`make signoff-2.1`), run 56 that of the 2.2 layout (`make signoff-2.2`), run 61 that of the 3.0 layout (`make signoff-3.0`), and the project's own checks passed on each. Later runs repeat their figures (runs 12
+(`make signoff-2.1`), run 56 that of the 2.2 layout (`make signoff-2.2`), run 61 that of the 3.0 layout (`make signoff-3.0`), run 66 that of the 3.1 layout (`make signoff-3.1`), and the project's own checks passed on each. Later runs repeat their figures (runs 12
 and 13 for 1.0, 15 to 17 for 1.1, 23 to 25 for 1.2, 28 to 30 for 1.3, 32 to 34
-for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1, 57 and 58 for 2.2, 62 to 64 for 3.0). The grade's targets are the
+for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1, 57 and 58 for 2.2, 62 to 64 for 3.0, 67 and 68 for 3.1). The grade's targets are the
 1.0 targets at a 1.0 ns clock; where a target's figure differs, the grade's is
 given in its column.
 
-| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) | Release 2.0, compact (run 38) | Release 2.1, power recovery (run 50) | Release 2.2, clock-matched (run 56) | Release 3.0, wide rows (run 61) |
-|---|---|---|---|---|---|---|---|---|---|
-| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 | WNS +134.4 ps, TNS 0 | WNS +45.8 ps, TNS 0 (the release keeps at least +30 ps) | WNS +47.5 ps, TNS 0 (the release keeps at least +30 ps) | WNS +66.6 ps, TNS 0 (the release keeps at least +30 ps) |
-| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.4 ps at SS, +7.7 ps at FF | +27.1 ps at SS, +8.75 ps at FF (the release keeps at least +7.7 ps at FF) | +25.7 ps at SS, +8.54 ps at FF (the release keeps at least +7.7 ps at FF) | +28.1 ps at SS, +9.24 ps at FF (the release keeps at least +7.7 ps at FF) |
-| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun | setup +9,025 ps at SS, hold +7.7 ps at FF; `scan_en` +9,103 ps setup, +32.1 ps hold at SS, +19.0 ps at FF (router's extraction) | setup +8,935 ps at SS, hold +8.75 ps at FF; `scan_en` +9,012 ps setup, +55.0 ps hold at SS, +27.3 ps at FF (router's extraction), the 104 register gates among its loads | setup +8,936 ps at SS, hold +8.54 ps at FF; `scan_en` +9,017 ps setup, +46.4 ps hold at SS, +22.4 ps at FF (router's extraction), the 283 register gates and copies among its loads | setup +8,956 ps at SS, hold +9.24 ps at FF; `scan_en` +9,056 ps setup, +82.0 ps hold at SS, +35.4 ps at FF |
-| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass | pass | pass | pass | pass |
-| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps | 13.0 ps; skew 19.1 ps, latency 263 ps | 16.8 ps; skew 31.8 ps, latency 368 ps | 12.2 ps; skew 22.8 ps, latency 263.5 ps (goals: 253 to 273 ps, skew at most 25 ps) | 15.7 ps; skew 23.8 ps (at most 25 ps, the release's goal), latency 274.3 ps |
-| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both | both | both | both | both |
-| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted | 161.19 x 107.46 um die (17,321.5 um2, at most 17,347); **the 54% is not met: 64.81%** with the spares counted, since the slot can't hold 54% | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 172.908 x 115.29 um die (19,935 um2, width to height 1.4998), 54.61% with the spares counted (held to 54% to 55%) |
-| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% | 3.61% | 0% (no SLVT cell) | 0% (no SLVT cell) | 0% (no SLVT cell) |
-| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.08% (6.8 mV) on VDD, 1.02% (6.4 mV) on VSS at 29.9 mW | 0.84% (5.3 mV) on VDD, 1.01% (6.3 mV) on VSS at 28.1 mW | 0.83% (5.3 mV) on VDD, 1.01% (6.4 mV) on VSS at 28.0 mW | 1.12% (7.1 mV) on VDD, 1.19% (7.5 mV) on VSS at 26.5 mW, at way 1's row macro; 1.40% and 1.49% at 1.25 times peak |
-| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) | 6.87% (0.578 of 8.423 mW) | 6.16% (0.400 of 6.485 mW); at most 0.466 mW and leakage at most 0.077 mW for 2.1: 0.400 and 0.066 mW | 5.70% (0.366 of 6.430 mW); at most 0.440 mW and leakage at most 0.073 mW for 2.2: 0.366 and 0.0665 mW | 4.68% (0.230 of 4.910 mW); at most 0.440 mW and leakage at most 0.073 mW for 3.0: 0.230 and 0.0679 mW |
-| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
-| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
-| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use | 22,423 (1.4's netlist) and 568 spare cells | 19,376 (2.0's RTL with 104 register gates from synthesis) and 568 spare cells | 19,376 (2.1's netlist; the layout copies its 104 register gates to 283) and 568 spare cells | 19,673 (the RTL with the third patch, 108 register gates from synthesis; the layout copies them) and 589 spare cells |
-| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9%; `cmp_cache` 100% of its lines and branches (run 59) |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 17 of 20; the project's 8 mutants of the word select, row write, bit order and arrival enable all killed (`make wide-mutants`) |
-| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same | the same | the same | the same | the same |
-| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |  |  |  |  |
-| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |  |  |  |  |
-| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left | 568 spares (2.53%) in 27 clusters; reach at most 26.5 um, the 52 registers in the channels' mouths within 13.2 um; a spare flop on each branch with registers, the always-on one included; a new slot; views check 17 of 17 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.0 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 18 of 18 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.1 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 20 of 20 | 589 spares (2.99% of the synthesized cells) in 28 clusters; reach at most 25.7 um |
-| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |  |  |  |  |
-| Release 2.2: clock latency within 10 ps of 2.0's 263 ps, skew at most 25 ps; the views' port timing by group no more than 10 ps later than 2.0's (clock to output at FF no more than 10 ps earlier); at most 1,560 hold buffers, 319 on scan hops | | | | | | | | latency 263.5 ps, skew 22.8 ps; every group within bounds at SS and FF (views check `timing_same_SS`, `timing_same_FF`); 1,539 hold buffers, 232 on scan hops |  |
-| Release 3.0: 3:2 outline at 54% to 55% within 20,408 um2; at most 1,560 hold buffers, 319 on scan hops, 84 on SRAM inputs; peak power at most 28.7 mW | | | | | | | | | 19,935 um2 at 54.61%; 1,515 hold buffers, 317 on scan hops, none on SRAM inputs; 26.50 mW |
+| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) | Release 2.0, compact (run 38) | Release 2.1, power recovery (run 50) | Release 2.2, clock-matched (run 56) | Release 3.0, wide rows (run 61) | Release 3.1, mends (run 66) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 | WNS +134.4 ps, TNS 0 | WNS +45.8 ps, TNS 0 (the release keeps at least +30 ps) | WNS +47.5 ps, TNS 0 (the release keeps at least +30 ps) | WNS +66.6 ps, TNS 0 (the release keeps at least +30 ps) | WNS +50.6 ps, TNS 0 (the release keeps at least +30 ps) |
+| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.4 ps at SS, +7.7 ps at FF | +27.1 ps at SS, +8.75 ps at FF (the release keeps at least +7.7 ps at FF) | +25.7 ps at SS, +8.54 ps at FF (the release keeps at least +7.7 ps at FF) | +28.1 ps at SS, +9.24 ps at FF (the release keeps at least +7.7 ps at FF) | +28.3 ps at SS, +8.61 ps at FF (the release keeps at least +7.7 ps at FF) |
+| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun | setup +9,025 ps at SS, hold +7.7 ps at FF; `scan_en` +9,103 ps setup, +32.1 ps hold at SS, +19.0 ps at FF (router's extraction) | setup +8,935 ps at SS, hold +8.75 ps at FF; `scan_en` +9,012 ps setup, +55.0 ps hold at SS, +27.3 ps at FF (router's extraction), the 104 register gates among its loads | setup +8,936 ps at SS, hold +8.54 ps at FF; `scan_en` +9,017 ps setup, +46.4 ps hold at SS, +22.4 ps at FF (router's extraction), the 283 register gates and copies among its loads | setup +8,956 ps at SS, hold +9.24 ps at FF; `scan_en` +9,056 ps setup, +82.0 ps hold at SS, +35.4 ps at FF | setup +8,940 ps at SS, hold +8.61 ps at FF; `scan_en` +8,987 ps setup, +52.3 ps hold at SS, +27.2 ps at FF |
+| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass | pass | pass | pass | pass | pass |
+| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps | 13.0 ps; skew 19.1 ps, latency 263 ps | 16.8 ps; skew 31.8 ps, latency 368 ps | 12.2 ps; skew 22.8 ps, latency 263.5 ps (goals: 253 to 273 ps, skew at most 25 ps) | 15.7 ps; skew 23.8 ps (at most 25 ps, the release's goal), latency 274.3 ps | 13.0 ps; skew 22.5 ps (at most 25 ps, the release's goal), latency 275.1 ps |
+| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both | both | both | both | both | both |
+| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted | 161.19 x 107.46 um die (17,321.5 um2, at most 17,347); **the 54% is not met: 64.81%** with the spares counted, since the slot can't hold 54% | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 172.908 x 115.29 um die (19,935 um2, width to height 1.4998), 54.61% with the spares counted (held to 54% to 55%) | 3.0's outline, floorplan, pins, bumps and grid, abstract byte-identical to 3.0's; 54.71% with the spares counted |
+| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% | 3.61% | 0% (no SLVT cell) | 0% (no SLVT cell) | 0% (no SLVT cell) | 0% (no SLVT cell) |
+| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.08% (6.8 mV) on VDD, 1.02% (6.4 mV) on VSS at 29.9 mW | 0.84% (5.3 mV) on VDD, 1.01% (6.3 mV) on VSS at 28.1 mW | 0.83% (5.3 mV) on VDD, 1.01% (6.4 mV) on VSS at 28.0 mW | 1.12% (7.1 mV) on VDD, 1.19% (7.5 mV) on VSS at 26.5 mW, at way 1's row macro; 1.40% and 1.49% at 1.25 times peak | 1.12% (7.1 mV) on VDD, 1.19% (7.5 mV) on VSS at 26.7 mW, at way 1's row macro |
+| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) | 6.87% (0.578 of 8.423 mW) | 6.16% (0.400 of 6.485 mW); at most 0.466 mW and leakage at most 0.077 mW for 2.1: 0.400 and 0.066 mW | 5.70% (0.366 of 6.430 mW); at most 0.440 mW and leakage at most 0.073 mW for 2.2: 0.366 and 0.0665 mW | 4.68% (0.230 of 4.910 mW); at most 0.440 mW and leakage at most 0.073 mW for 3.0: 0.230 and 0.0679 mW | 4.49% (0.229 of 5.099 mW); at most 0.440 mW and leakage at most 0.073 mW for 3.1: 0.229 and 0.0688 mW |
+| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
+| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
+| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use | 22,423 (1.4's netlist) and 568 spare cells | 19,376 (2.0's RTL with 104 register gates from synthesis) and 568 spare cells | 19,376 (2.1's netlist; the layout copies its 104 register gates to 283) and 568 spare cells | 19,673 (the RTL with the third patch, 108 register gates from synthesis; the layout copies them) and 589 spare cells | 19,643 (the RTL with the fourth patch) and 589 spare cells |
+| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9%; `cmp_cache` 100% of its lines and branches (run 59) | 99.4% and 98.9% |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 17 of 20; the project's 8 mutants of the word select, row write, bit order and arrival enable all killed (`make wide-mutants`) | 26 of 30, 17 of 20; 3.0's seven survivors |
+| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same | the same | the same | the same | the same | the same |
+| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |  |  |  |  | |
+| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |  |  |  |  | |
+| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left | 568 spares (2.53%) in 27 clusters; reach at most 26.5 um, the 52 registers in the channels' mouths within 13.2 um; a spare flop on each branch with registers, the always-on one included; a new slot; views check 17 of 17 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.0 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 18 of 18 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.1 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 20 of 20 | 589 spares (2.99% of the synthesized cells) in 28 clusters; reach at most 25.7 um | |
+| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |  |  |  |  | |
+| Release 2.2: clock latency within 10 ps of 2.0's 263 ps, skew at most 25 ps; the views' port timing by group no more than 10 ps later than 2.0's (clock to output at FF no more than 10 ps earlier); at most 1,560 hold buffers, 319 on scan hops | | | | | | | | latency 263.5 ps, skew 22.8 ps; every group within bounds at SS and FF (views check `timing_same_SS`, `timing_same_FF`); 1,539 hold buffers, 232 on scan hops |  | |
+| Release 3.0: 3:2 outline at 54% to 55% within 20,408 um2; at most 1,560 hold buffers, 319 on scan hops, 84 on SRAM inputs; peak power at most 28.7 mW | | | | | | | | | 19,935 um2 at 54.61%; 1,515 hold buffers, 317 on scan hops, none on SRAM inputs; 26.50 mW | 3.0's outline at 54.71%; 1,473 hold buffers, 293 on scan hops, none on SRAM inputs; 26.68 mW |
 
 The SRAM views are abstracts with typical-only timing and no characterized
 power, so every timing, power and IR figure that rests on them is an estimate;
 sign-off reads the macros at the specification's power (2.0, 1.2 and 1.5 mW, and
 2.222, 1.333 and 1.667 mW for the grade). The RTL was frozen at commit 51adcc5
 and has not changed since; the RTL of releases 1.1, 1.2 and 1.3 is that RTL with
-`eco/rtl.patch` applied, and the RTL of release 1.4 is that RTL with
-`eco/rtl.patch` and then `eco2/rtl.patch` applied.
+`eco/rtl.patch` applied, the RTL of release 1.4 is that RTL with
+`eco/rtl.patch` and then `eco2/rtl.patch` applied, that of 2.0 to 2.2 is
+1.4's, that of 3.0 adds `wide/rtl.patch`, and that of 3.1 adds
+`mend/rtl.patch` after it.
 
 ## Closed and open
+
+Closed for release 3.1, each with its run:
+
+- Both faults were reproduced at the ports on 3.0's RTL, and each is mended
+  at its cause in `mend/rtl.patch`: the cache's `send` is qualified with its
+  reset register, and the walker's flush with the target's room. A review of
+  every unit's reset pipeline and of every target write found no third place
+  with either cause (runs/65_mend_signoff.rst).
+- The top testbench's `reset` run sweeps a one-edge reset over 169 offsets of
+  a miss-bound expansion and checks four requests in flight after each, and
+  its `limits` run checks the flush without room for `bit_offset` 1 to 7 and
+  the cases beside it. Both runs fail on 3.0's RTL and pass on 3.1's (`make
+  mend-tests-fails`, in CI). With the RTL probes the reset run also checks
+  that the idle unit's root gate closes and that the unit counts four credits
+  (`make mend-probes`, and `mend-probes-fails` on a copy that holds
+  `credits_away` high, both in CI).
+- 3.1 is laid out anew in 3.0's outline and floorplan, and its abstract is
+  byte-identical to 3.0's (views check 18 of 18, run 66). The first layout
+  missed the leakage limit (0.0736 mW, run 65); the ECO stage's recovery,
+  with SLVT barred, brought it to 0.0688 mW with +50.6 ps of setup kept.
+- Every sign-off goal and own check of 3.0 passes on 3.1 (run 66), with the
+  three-step equivalence, the spare reports, the hold census and the
+  floorplan check on the placed and final layouts. The record was renewed in
+  a run of its own (run 66), and `signoff run signoff/cmp_unit_mend.toml
+  --release` gave SIGNOFF PASS with nothing open on b586eb2 (run 67).
+- The interface chapter's rules now hold as written, and the integration
+  notes give what a core must do with releases 1.0 to 3.0, which keep both
+  faults (*Faults of releases 1.0 to 3.0*).
 
 Closed for release 3.0, each with its run:
 
@@ -585,6 +656,30 @@ findings, each with its run:
 
 Open points and known weaknesses (nothing is on the pending list):
 
+- Releases 1.0 to 3.0 keep both faults. A core that uses them must hold
+  `rst_n` low for at least two edges and give a `tgt_len` of at least 1
+  whenever a compression carries a nonzero `bit_offset`.
+- 3.1's port timing is not 3.0's: its views state up to 65 ps more setup on
+  the west inputs at SS and 33 ps more on the L2 inputs, since the new
+  placement and the ECO stage's leakage recovery slowed the input paths.
+  Every group keeps its slack against the budgets (+73.3 ps on the west
+  inputs), but a core timed to 3.0's views must be timed again.
+- 3.1's spares are 2.9985% of its 19,643 synthesized cells, against the
+  limit of 3%: synthesis gave 30 cells fewer than 3.0's. Its leakage of
+  0.0688 mW rests on the recovery, which the first layout needed.
+- Sign-off's mutant check leaves 3.0's seven survivors on 3.1. Mutant 106,
+  which holds the root gate open, is caught by the reset run with the RTL
+  probes, which sign-off's bench can't compile (runs/65_mend_signoff.rst).
+- The reset run sweeps every offset up to 63 edges, 120 to 159 and 240 to
+  279, and only every 97th edge after that, to keep its time near the pulse
+  run's. The root gate and credit probes run only on the RTL, outside
+  sign-off's bench, since its netlist runs flatten the names.
+- The command unit's interrupt register is not reset; a request during a
+  reset stays pending through the tag clear and is dropped only by the idle
+  cycle after it, one edge before the earliest acceptance. The walker unit
+  testbench's model does not know the flush rule, and the cache protocol
+  models do not model a one-edge reset.
+
 - 3.0's scan hops take 317 hold buffers against the limit of 319, and its
   skew is 23.8 ps against 25 ps: both rest on the clock leaf trim, which sizes
   only the cell in front of the extreme flops, one step each, and was tuned on
@@ -808,10 +903,10 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0, 1.3, 2.2 and 3.0 to placement; the grade, 2.0 and 2.1; the ECOs), 57 checks, which passed in 9 min 28 s timed alone on c174daf: the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 2.1 its synthesis with the register gates and its placement, the floorplan check on it and on two bad inputs, the spare-cell report on it and on a netlist that leaves the spares over 3%, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 3.0 the lint of its RTL, its synthesis and placement, the floorplan check on it and on a bad input, its mutants and a comment edit that they must fail on, the cache unit testbench on its cache and on a macro model that drops a read bit, and its configuration's lock, design and bench checks |
+| `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0, 1.3, 2.2 and 3.0 to placement; the grade, 2.0, 2.1 and 3.1; the ECOs and 3.1's tests), CICOUNT checks, which passed in CITIME timed alone on CICOMMIT: the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 2.1 its synthesis with the register gates and its placement, the floorplan check on it and on two bad inputs, the spare-cell report on it and on a netlist that leaves the spares over 3%, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 3.0 the lint of its RTL, its synthesis and placement, the floorplan check on it and on a bad input, its mutants and a comment edit that they must fail on, the cache unit testbench on its cache and on a macro model that drops a read bit, and its configuration's lock, design and bench checks; and for 3.1 the lint of its RTL, its placement and the floorplan check on it, its configuration's lock, design and bench checks, its tests on 3.0's RTL, where both must fail, and its reset run with the RTL probes on its RTL and on a copy that holds `credits_away` high, where it must fail |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result of the nine releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in five lanes side by side, four of two releases with each sign-off run on 3 cores (`SIGNOFF_JOBS`) and 3.0 alone on one, for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 3.0 the spare-cell report, for 1.4 the mask list, and for 2.2 and 3.0 the hold census and the floorplan check on the final layout (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`, `make signoff-3.0`); it took 1 h 57 min on the 15 cores of the build machine, 19 min for the inputs and 99 min for 3.0's lane (run 64); each release's log is in `build/checks/` |
+| `make signoff` | every result of the ten releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in five lanes side by side, four of two releases with each sign-off run on 3 cores (`SIGNOFF_JOBS`) and 3.0 and 3.1 in turn on two, for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 3.1 the spare-cell report, for 1.4 the mask list, and for 2.2 to 3.1 the hold census and the floorplan check on the final layout (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`, `make signoff-3.0`, `make signoff-3.1`); SIGNOFFTIME (run 68); each release's log is in `build/checks/` |
 | `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
 | `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
 | `make grade-gds` | the 1.0 GHz grade from the patched RTL: synthesis at 1.0 ns and every layout stage in `build/1ghz` (`make grade-synth`, `grade-place`, `grade-final` stop earlier) |
@@ -826,6 +921,8 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make lp-flow-check`, `make lp-spare-report-placed`, `make lp-spare-report`, `make equiv-lp`, `make lp-own-checks` | 2.1's floorplan check, spare-cell report, three-step equivalence and own checks (`-fails` after the first, the spare report and the own checks runs them on bad inputs) |
 | `make dropin-gds` | release 2.2 from 2.1's gated netlist: every layout stage in 2.0's slot with the register gates copied at the tree, in `build/compact_dropin` (`make dropin-place`, `dropin-cts`, `dropin-final` stop earlier) |
 | `make dropin-flow-check`, `make dropin-gate-check`, `make dropin-spare-report-placed`, `make dropin-spare-report`, `make dropin-equiv`, `make dropin-own-checks`, `make dropin-hold-census` | 2.2's floorplan check on the placed and on the final layout, spare-cell report, three-step equivalence, own checks and hold census against 2.0's counts (`-fails` after each but the equivalence runs it on a bad input; the census's is 2.1's layout) |
+| `make mend-gds` | release 3.1 by 3.0's rules with the fourth patch (`make mend-sources`, `mend-synth`): every layout stage in 3.0's outline and floorplan, in `build/mend`; each of 3.0's `wide-` targets runs for 3.1 as `mend-` (`flow/mend.mk` lists them) |
+| `make mend-tests-fails`, `make mend-probes`, `make mend-probes-fails` | 3.1's reset and limits runs on 3.0's RTL, where both must fail; the reset run with the RTL probes of the root gate and the credit count on 3.1's RTL, and on a copy that holds `credits_away` high, where it must fail |
 | `make wide-gds` | release 3.0 from its own RTL patch (`make wide-sources`, `wide-synth`): every layout stage in its own outline with the row macros, in `build/wide` (`make wide-place`, `wide-cts`, `wide-final` stop earlier) |
 | `make wide-bench`, `make wide-lint`, `make wide-mutants` | 3.0's lock, design and bench checks, the lint of its RTL, and the project's mutants of the word select, row write, bit order and arrival enable (`wide-mutants-fails` runs a comment edit, which must fail) |
 | `make wide-tree-step`, `make wide-trial-route`, `make wide-congestion-map`, `make wide-placed-ir` | 3.0's placement judged: the tree step's cycles, the global route, the congestion map by region and the placed grid's static IR |
@@ -836,9 +933,9 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make power-breakdown`, `make lp-power-breakdown`, `make power-breakdown-fails` | the power by group of 1.4 against 2.0, and of 2.1 against 2.0, at SS in the peak and idle windows; the breakdown on a layout without activity, which must fail |
 | `make unit-source-fails` | the source unit bench on a copy of the source unit that drops a kept marked beat, which must fail |
 | `make equiv-grade`, `make grade-paths` | the grade's two-step equivalence; its worst path by group with sign-off's extraction (`make grade-start-paths` for the 1.1 layout at 1.0 ns) |
-| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/`, of 1.4 into `build/handoff-1.4/`, of 2.0 into `build/handoff-2.0/`, of 2.1 into `build/handoff-2.1/`, of 2.2 into `build/handoff-2.2/` and of 3.0 into `build/handoff-3.0/` |
+| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/`, of 1.4 into `build/handoff-1.4/`, of 2.0 into `build/handoff-2.0/`, of 2.1 into `build/handoff-2.1/`, of 2.2 into `build/handoff-2.2/`, of 3.0 into `build/handoff-3.0/` and of 3.1 into `build/handoff-3.1/` |
 | `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check`, `make eco2-views-check`, `make compact-views-check`, `make lp-views-check`, `make dropin-views-check` | read the hand-off views of 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1 and 2.2 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's, that of 1.4 with 1.3's and those of 2.1 and 2.2 with 2.0's |
-| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3, `compact-` for 2.0, `lp-` for 2.1, `dropin-` for 2.2, `wide-` for 3.0) |
+| `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3, `compact-` for 2.0, `lp-` for 2.1, `dropin-` for 2.2, `wide-` for 3.0, `mend-` for 3.1) |
 | `make model` | the Murphi models of the cache protocol (outside CI, needs the `rumur` package) |
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
