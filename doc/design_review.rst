@@ -1253,3 +1253,66 @@ macros is recorded in run 59 and is not listed again.
      - Sign-off goal ``clock_skew_ns``; hold census
      - Fixed. 19.3 ps of skew by the clock report and 317 scan-hop buffers in
        run 61
+
+Review of the mends of release 3.1
+----------------------------------
+
+The mends were reviewed against the interface chapter and the RTL of every
+unit, edge by edge through the reset pipeline after a one-edge reset and
+through every place that writes a target byte, with a scratch testbench on
+the RTL before and after the mend. Found as the patch says: every unit's own
+reset acts at the same edge, three edges after the low one, every port
+handshake takes ``rst_n`` directly, and the credit count was the only state
+that ``rst_n`` alone clears and that the units change in between. The flush
+can lack room only with a ``tgt_len`` of 0, a nonzero ``bit_offset`` and no
+symbol written, and the command unit reads ``walk_status`` only with
+``walk_done``, at the edge at which FINISH writes both. Resets of two or more
+low edges behave as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 77
+     - The command unit's interrupt register is not reset. A request at an
+       edge of the reset pipeline stays pending through the tag clear and is
+       dropped by the first idle cycle after it, which comes one edge before
+       the earliest acceptance, so no operation sees it. The margin is that
+       one edge.
+     - low
+     - None in 3.1, which adds no other change.
+     - No test aims at it
+     - Open, in the README's open points
+   * - 78
+     - The walker unit testbench's model flushes into a full target as
+       releases 1.0 to 3.0 do. It never drives that case, so it passes on
+       3.1's walker.
+     - low
+     - None; the top testbench's ``limits`` run checks the case.
+     - The ``limits`` run
+     - Open, in the README's open points
+   * - 79
+     - Found by sign-off's mutant check, not by the review: with the flush
+       cases after the ``limits`` run's zero-length group, the run's later
+       operations drew other random values, and mutant 99 (a walker compare
+       stuck in ``child_maybe``), which 3.0's run catches, survived.
+     - medium
+     - The cases run at the end of the ``limits`` run, whose earlier
+       stimulus is then 3.0's.
+     - Sign-off ``mutants``
+     - Fixed: 3.0's seven survivors, 17 of 20 in control logic (runs 66, 67)
+   * - 80
+     - Found by the idle-power check, not by the review: the first layout
+       leaked 0.0736 mW against the limit of 0.073 mW, with 2,249 LVT cells
+       against 3.0's 1,713.
+     - medium
+     - The ECO stage gives setup slack above 35 ps back as leakage, with
+       SLVT barred (``flow/mend.mk``).
+     - Idle-power check
+     - Fixed: 0.0688 mW (run 66)

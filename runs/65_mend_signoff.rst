@@ -157,3 +157,8 @@ SIGNOFF PASS with nothing open (15 min on 8 cores)::
 
 An earlier ``--release`` run on 8dc5509, with the flush cases in the middle
 of the limits run, had passed the same way.
+
+CI passed 64 of 64 checks in 15 min 58 s on a clean clone of b586eb2 with an
+empty HOME, alone on the machine. The top lane was the longest (945 s), since
+it ends with 3.1's two reset runs with the RTL probes, each built anew by
+Verilator in about three minutes.

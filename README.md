@@ -903,7 +903,7 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0, 1.3, 2.2 and 3.0 to placement; the grade, 2.0, 2.1 and 3.1; the ECOs and 3.1's tests), CICOUNT checks, which passed in CITIME timed alone on CICOMMIT: the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 2.1 its synthesis with the register gates and its placement, the floorplan check on it and on two bad inputs, the spare-cell report on it and on a netlist that leaves the spares over 3%, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 3.0 the lint of its RTL, its synthesis and placement, the floorplan check on it and on a bad input, its mutants and a comment edit that they must fail on, the cache unit testbench on its cache and on a macro model that drops a read bit, and its configuration's lock, design and bench checks; and for 3.1 the lint of its RTL, its placement and the floorplan check on it, its configuration's lock, design and bench checks, its tests on 3.0's RTL, where both must fail, and its reset run with the RTL probes on its RTL and on a copy that holds `credits_away` high, where it must fail |
+| `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0, 1.3, 2.2 and 3.0 to placement; the grade, 2.0, 2.1 and 3.1; the ECOs and 3.1's tests), 64 checks, which passed in 15 min 58 s timed alone on b586eb2 (a clean clone with an empty HOME; 3.1's RTL probes end the top lane, which took 945 s): the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 2.1 its synthesis with the register gates and its placement, the floorplan check on it and on two bad inputs, the spare-cell report on it and on a netlist that leaves the spares over 3%, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 3.0 the lint of its RTL, its synthesis and placement, the floorplan check on it and on a bad input, its mutants and a comment edit that they must fail on, the cache unit testbench on its cache and on a macro model that drops a read bit, and its configuration's lock, design and bench checks; and for 3.1 the lint of its RTL, its placement and the floorplan check on it, its configuration's lock, design and bench checks, its tests on 3.0's RTL, where both must fail, and its reset run with the RTL probes on its RTL and on a copy that holds `credits_away` high, where it must fail |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
 | `make signoff` | every result of the ten releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in five lanes side by side, four of two releases with each sign-off run on 3 cores (`SIGNOFF_JOBS`) and 3.0 and 3.1 in turn on two, for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 3.1 the spare-cell report, for 1.4 the mask list, and for 2.2 to 3.1 the hold census and the floorplan check on the final layout (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`, `make signoff-3.0`, `make signoff-3.1`); SIGNOFFTIME (run 68); each release's log is in `build/checks/` |
