@@ -9,14 +9,15 @@ block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: abou
 23,000 standard cells around 12 SRAM macros (6 in releases 3.0 and 3.1), with four expansion lanes.
 
 This is **release 3.1**: release 3.0 with **two faults mended** that every
-release from 1.0 to 3.0 carries. A reset with `rst_n` low for a single edge,
-while misses were being allocated, could spend one of the four L2 credits on
-a request that never left, so the unit kept at most three requests in flight
-and held its root clock gate open until the next reset; the cache now sends,
-and spends a credit, only while its own reset register is low. A compression
-that carried a partial byte into a target with no room for it wrote the
-padded byte past the target; the flush now needs room, or the operation ends
-TARGET_FULL with the byte kept. The mends are a fourth RTL patch, and a
+release from 1.0 to 3.0 carries. In those releases a reset with `rst_n` low
+for a single edge, while misses are being allocated, can spend one of the
+four L2 credits on a request that never leaves, so the unit keeps at most
+three requests in flight and holds its root clock gate open until the next
+reset; in 3.1 the cache sends, and spends a credit, only while its own reset
+register is low. In those releases a compression that carries a partial byte
+into a target with no room for it writes the padded byte past the target; in
+3.1 the flush needs room, or the operation ends TARGET_FULL with the byte
+kept. The mends are a fourth RTL patch, and a
 testbench patch adds a test of each to the top testbench's `reset` and
 `limits` runs ([mend/](mend/)); both tests fail on 3.0's RTL (`make
 mend-tests-fails`, `make mend-probes-fails`). **3.1 fits 3.0's slot**: it was
@@ -29,10 +30,9 @@ what a core must do with releases 1.0 to 3.0). It draws **26.68 mW at peak**
 FF**, and its clock reaches the flops with a latency of 275.1 ps and 22.5 ps
 of skew; the static drop at peak is 1.12% on VDD and 1.19% on VSS. By its own
 checks it draws 0.229 mW at idle and leaks 0.0688 mW, with no SLVT cell and
-1,473 hold buffers, 293 on scan hops and none on SRAM inputs. The first
-layout leaked 0.0736 mW, over the limit of 0.073 mW, so the ECO stage gives
-setup slack above 35 ps back as leakage with SLVT barred (the plan's section
-*Mends of release 3.1*). The release has its own build folder (`build/mend`),
+1,473 hold buffers, 293 on scan hops and none on SRAM inputs. Beyond 3.0's
+recipe, the ECO stage gives setup slack above 35 ps back as leakage with
+SLVT barred (the plan's section *Mends of release 3.1*). The release has its own build folder (`build/mend`),
 make targets (`make mend-*`, in `flow/mend.mk`, which runs 3.0's rules) and
 sign-off configuration, `signoff/cmp_unit_mend.toml`, with 3.0's goals and
 the specification's limits for 3.0. Runs 65 and 66 give the layouts, run 66
