@@ -162,3 +162,19 @@ CI passed 64 of 64 checks in 15 min 58 s on a clean clone of b586eb2 with an
 empty HOME, alone on the machine. The top lane was the longest (945 s), since
 it ends with 3.1's two reset runs with the RTL probes, each built anew by
 Verilator in about three minutes.
+
+Run 68: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff`` from a clean clone of c95b3d6 (release 3.1's code is
+b586eb2's), with an empty HOME and alone on the machine, rebuilt and signed
+off all ten releases in 2 h 24 min 54 s (22 min 39 s for the inputs). Every sign-off
+run gave SIGNOFF PASS, and every own check, spare report, mask list, views
+check, hold census, floorplan check and equivalence passed. Every final DEF
+matched its recorded MD5 sum: 1.0 296d997f, 1.1 4fa678c5, 1.2 3dd637c3, 1.3
+477f8ce0, 1.4 01ea5e58, 2.0 229ca4bf, 2.1 e5a6a196, 2.2 56f103dd, 3.0
+053a16c5 and 3.1 5c5b5aca (run 66's). The lane of 3.0 and 3.1 was the
+longest (122 min). The load passed 15 cores for about three minutes when the
+five lanes started, peaking at 20.0, and once more at 15.1 to 15.9 for about
+a minute and a half; otherwise it stayed at or under 15. Staggering the
+lanes' starts was not tried.

@@ -65,3 +65,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 65_mend_first,2026-12-23,93a197d,signoff,59.3,0,8.57,0,0,3658.5,"release 3.1's first layout (3.0's recipe and outline, the mended RTL, 19,643 synthesized cells), signoff --record: SIGNOFF PASS, 28 passed; own idle-power check failed on leakage 0.0736 mW (limit 0.073): 2,249 LVT cells against 3.0's 1,713; views check: abstract byte-identical to 3.0's; the tests fail on 3.0's RTL"
 66_mend_record,2026-12-23,56431f2,signoff,50.6,0,8.61,0,0,3644.9,"release 3.1's layout with the ECO stage's leakage recovery (margin 35 ps, SLVT barred), signoff --record: SIGNOFF PASS, 28 passed, 19 figures for cmp_unit_mend; 26.68 mW, skew 22.5 ps, latency 275.1 ps, IR 1.12% and 1.19%, idle 0.229 mW and leakage 0.0688 mW (own check), 0 SLVT, 1,473 hold buffers (293 on scan hops, 0 on SRAM inputs); views check 18 of 18 with the abstract byte-identical to 3.0's; final DEF md5 5c5b5aca"
 67_mend_release,2026-12-23,b586eb2,signoff,50.6,0,8.61,0,0,3644.9,"signoff --release on release 3.1's configuration (layout of run 66, the flush cases at the end of the limits run): SIGNOFF PASS with nothing open, 29 passed, goals 8 of 8, record 21 of 21; 15 min on 8 cores; sign-off's mutants leave 3.0's seven survivors (26 of 30, 17 of 20)"
+68_mend_clean_release,2026-12-23,c95b3d6,signoff,50.6,0,8.61,0,0,3644.9,"make signoff from a clean clone: SIGNOFF PASS for all ten releases (1.0 to 2.2, 3.0 and 3.1), own checks, spare reports, mask list, views checks, hold censuses, floorplan checks and equivalence pass; every final DEF at its recorded MD5 sum (3.1 5c5b5aca); 2 h 24 min 54 s; load peak 20.0 at the lanes' start"

@@ -403,6 +403,9 @@ Closed for release 3.1, each with its run:
   floorplan check on the placed and final layouts. The record was renewed in
   a run of its own (run 66), and `signoff run signoff/cmp_unit_mend.toml
   --release` gave SIGNOFF PASS with nothing open on b586eb2 (run 67).
+- `make signoff` from one clean clone of c95b3d6 rebuilt and signed off all
+  ten releases in 2 h 24 min 54 s, every final DEF at its recorded MD5 sum and
+  3.1's at run 66's (run 68). CI passes 64 of 64 in 15 min 58 s timed alone.
 - The interface chapter's rules now hold as written, and the integration
   notes give what a core must do with releases 1.0 to 3.0, which keep both
   faults (*Faults of releases 1.0 to 3.0*).
@@ -705,7 +708,11 @@ Open points and known weaknesses (nothing is on the pending list):
   line with a miss outstanding, whose tag is not yet written, so such a lookup
   always misses. Sign-off's proof, which starts from zeros, leaves it
   undecided.
-- `make signoff`'s load went above the 15 cores in run 64. It peaked at
+- `make signoff`'s load went above the 15 cores again in run 68: to 20.0
+  for about three minutes when the lanes started, with 3.0's and 3.1's
+  sign-off runs on two cores each, and to 15.9 once later. Staggering the
+  lanes' starts was not tried. `make signoff`'s load went above the 15 cores
+  in run 64. It peaked at
   18.1 for about 90 s when the five lanes started together, and reached 15.0
   to 15.5 twice for under two minutes. Four lanes alone stayed at 14.1 in
   run 58. Staggering the lanes' starts was not tried.
@@ -906,7 +913,7 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0, 1.3, 2.2 and 3.0 to placement; the grade, 2.0, 2.1 and 3.1; the ECOs and 3.1's tests), 64 checks, which passed in 15 min 58 s timed alone on b586eb2 (a clean clone with an empty HOME; 3.1's RTL probes end the top lane, which took 945 s): the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 2.1 its synthesis with the register gates and its placement, the floorplan check on it and on two bad inputs, the spare-cell report on it and on a netlist that leaves the spares over 3%, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 3.0 the lint of its RTL, its synthesis and placement, the floorplan check on it and on a bad input, its mutants and a comment edit that they must fail on, the cache unit testbench on its cache and on a macro model that drops a read bit, and its configuration's lock, design and bench checks; and for 3.1 the lint of its RTL, its placement and the floorplan check on it, its configuration's lock, design and bench checks, its tests on 3.0's RTL, where both must fail, and its reset run with the RTL probes on its RTL and on a copy that holds `credits_away` high, where it must fail |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result of the ten releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in five lanes side by side, four of two releases with each sign-off run on 3 cores (`SIGNOFF_JOBS`) and 3.0 and 3.1 in turn on two, for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 3.1 the spare-cell report, for 1.4 the mask list, and for 2.2 to 3.1 the hold census and the floorplan check on the final layout (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`, `make signoff-3.0`, `make signoff-3.1`); SIGNOFFTIME (run 68); each release's log is in `build/checks/` |
+| `make signoff` | every result of the ten releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in five lanes side by side, four of two releases with each sign-off run on 3 cores (`SIGNOFF_JOBS`) and 3.0 and 3.1 in turn on two, for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 3.1 the spare-cell report, for 1.4 the mask list, and for 2.2 to 3.1 the hold census and the floorplan check on the final layout (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`, `make signoff-3.0`, `make signoff-3.1`); it took 2 h 24 min 54 s on the 15 cores of the build machine, 22 min 39 s for the inputs and 122 min for the lane of 3.0 and 3.1 (run 68); each release's log is in `build/checks/` |
 | `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
 | `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
 | `make grade-gds` | the 1.0 GHz grade from the patched RTL: synthesis at 1.0 ns and every layout stage in `build/1ghz` (`make grade-synth`, `grade-place`, `grade-final` stop earlier) |
