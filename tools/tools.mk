@@ -354,6 +354,17 @@ $(LP)/synth/inputs.sum: $(ECO2)/src/patched FORCE
 	@mkdir -p $(@D)
 	@cat $(ECO2_RTL_FILES) tools/synth_gating.tcl constraints/func.sdc constraints/interface.tcl constraints/derates.tcl | sha256sum > $@.$$$$.new; cmp -s $@.$$$$.new $@ || mv $@.$$$$.new $@; rm -f $@.$$$$.new
 
+# Release 2.3's ECO logic (mend/eco23.sv), synthesized as a module of its own
+# from the RVT cells at the slow corner; the ECO stage places its cells
+$(MEND23)/eco/logic.sum: mend/eco23.sv tools/synth_eco23.tcl FORCE
+	$(content_stamp)
+
+$(MEND23)/eco/logic/cmp_mend23_eco.v: $(MEND23)/eco/logic.sum
+	@echo "== synthesis of release 2.3's ECO logic"
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth_eco23.tcl $(@D) mend/eco23.sv > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(@D)/synth.log || true
+
 # Setup repair of release 2.1, after the tree and on global routes: only the
 # paths under the margin are changed, a few cells at a time, where by default
 # every cell is sized together once the worst path comes near the margin
