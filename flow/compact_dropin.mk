@@ -12,6 +12,9 @@ DROPIN_CONFIG := signoff/cmp_unit_compact_dropin.toml
 DROPIN_HANDOFF := $(BUILD)/handoff-2.2
 DROPIN_PARASITICS := $(DROPIN)/signoff-parasitics/parasitics
 DROPIN_SIGNOFF_OUT ?= $(BUILD)/signoff/cmp_unit_compact_dropin
+# The release named in the messages and the proofs' folder: 2.2, or 2.3, whose
+# proofs flow/mend23.mk runs by these rules
+DROPIN_RELEASE ?= 2.2
 
 # Settings of the layout scripts for release 2.2, each with its reason
 # LP_SETTINGS: release 2.1's, but for the tree's threshold.
@@ -96,7 +99,7 @@ dropin-flow-check: dropin-place
 # Show that the check fails on 1.0's floorplan given as 2.2's, and on a copy of
 # the placed layout with a clock gate's test enable on a spare tie cell
 dropin-flow-check-fails: dropin-place
-	@echo "== release 2.2 floorplan check on bad inputs"
+	@echo "== release $(DROPIN_RELEASE) floorplan check on bad inputs"
 	@$(DROPIN_CHECK_SETTINGS) CHECK_FLOORPLAN_DEF=$(BUILD)/flow/1_floorplan.def CHECK_PLACED_DEF=$(DROPIN_FLOW)/2_place.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(DROPIN_FLOW)/check_floorplan_bad.log 2>&1; \
 	  status=$$?; grep "^check: FAIL" $(DROPIN_FLOW)/check_floorplan_bad.log; \
@@ -115,7 +118,7 @@ dropin-flow-check-fails: dropin-place
 # spare tie cell
 .PHONY: dropin-gate-check dropin-gate-check-fails
 dropin-gate-check:
-	@echo "== release 2.2 floorplan check on the final layout"
+	@echo "== release $(DROPIN_RELEASE) floorplan check on the final layout"
 	@$(DROPIN_CHECK_SETTINGS) CHECK_FLOORPLAN_DEF=$(DROPIN_FLOW)/1_floorplan.def CHECK_PLACED_DEF=$(DROPIN_FLOW)/final.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(DROPIN_FLOW)/check_floorplan_final.log 2>&1; \
 	  status=$$?; grep "^check:" $(DROPIN_FLOW)/check_floorplan_final.log; exit $$status
@@ -171,7 +174,7 @@ $(DROPIN_FLOW)/parasitics.sum: $(DROPIN_FLOW)/final.def $(DROPIN_FLOW)/cmp_unit.
 	$(content_stamp)
 
 $(DROPIN_PARASITICS)/SS.spef $(DROPIN_PARASITICS)/TT.spef $(DROPIN_PARASITICS)/FF.spef &: $(DROPIN_FLOW)/parasitics.sum $(SIGNOFF_MACRO_VIEWS)
-	@echo "== release 2.2 sign-off extraction"
+	@echo "== release $(DROPIN_RELEASE) sign-off extraction"
 	signoff run $(DROPIN_CONFIG) --only parasitics --out $(DROPIN)/signoff-parasitics
 
 $(DROPIN_FLOW)/views.sum: $(DROPIN_FLOW)/final.odb $(DROPIN_PARASITICS)/SS.spef $(DROPIN_PARASITICS)/TT.spef \
@@ -183,7 +186,7 @@ $(DROPIN_FLOW)/views.sum: $(DROPIN_FLOW)/final.odb $(DROPIN_PARASITICS)/SS.spef 
 # Run one session of the views script on release 2.2
 # $(1) step: a mode, or a corner alone
 define dropin_views
-	@echo "== release 2.2 views $(1)"
+	@echo "== release $(DROPIN_RELEASE) views $(1)"
 	@mkdir -p $(DROPIN_HANDOFF)
 	@VIEW_STEP=$(1) HANDOFF=$(DROPIN_HANDOFF) VIEW_PARASITICS=$(DROPIN_PARASITICS) FLOW_RESULTS=$(DROPIN_FLOW) FLOW_SDC=$(FLOW_SDC) \
 	  VIEW_IMPLANT_LAYERS='$(LP_VIEW_IMPLANTS)' \
@@ -205,7 +208,7 @@ $(DROPIN_HANDOFF)/cmp_unit.gds: $(DROPIN_FLOW)/cmp_unit.gds
 
 # Peak-load IR map of release 2.2; alone, this runs the power and IR checks
 dropin-ir-map: $(DROPIN_FLOW)/cmp_unit.gds $(SIGNOFF_MACRO_VIEWS)
-	@echo "== release 2.2 IR map"
+	@echo "== release $(DROPIN_RELEASE) IR map"
 	signoff run $(DROPIN_CONFIG) --only power,ir --out $(DROPIN)/signoff-ir
 	python3 flow/ir_map.py $(DROPIN)/signoff-ir/ir $(DROPIN_HANDOFF)
 
@@ -253,10 +256,10 @@ dropin-views-timing-fails:
 
 # Power breakdown of release 2.2, and the table against 2.0
 dropin-power-breakdown: $(ECO2_SRC)/patched $(DROPIN_FLOW)/final.def $(DROPIN_PARASITICS)/SS.spef
-	@echo "== power breakdown of release 2.2"
+	@echo "== power breakdown of release $(DROPIN_RELEASE)"
 	$(call breakdown_release,$(DROPIN_OWN_VARS),$(DROPIN_FLOW)/final.def,$(DROPIN_PARASITICS)/SS.spef,$(DROPIN)/checks-own,$(DROPIN)/breakdown)
 	python3 scripts/power_breakdown.py --release 2.0 $(COMPACT)/breakdown/peak.tsv $(COMPACT)/breakdown/idle.tsv \
-	  --release 2.2 $(DROPIN)/breakdown/peak.tsv $(DROPIN)/breakdown/idle.tsv --out $(DROPIN)/breakdown/table.rst
+	  --release $(DROPIN_RELEASE) $(DROPIN)/breakdown/peak.tsv $(DROPIN)/breakdown/idle.tsv --out $(DROPIN)/breakdown/table.rst
 
 # Rebuild release 2.2 to GDS and views, run every sign-off check, then the own
 # checks, the spare-cell report, the views check, the hold census and the
@@ -264,19 +267,19 @@ dropin-power-breakdown: $(ECO2_SRC)/patched $(DROPIN_FLOW)/final.def $(DROPIN_PA
 # a lane apart from 1.4, 2.0 and 2.1
 signoff-2.2: dropin-gds dropin-final dropin-views $(SIGNOFF_MACRO_VIEWS) $(LP_NETLIST)
 	@rm -f $(DROPIN)/signoff.failed
-	@echo "== release 2.2 sign-off"
+	@echo "== release $(DROPIN_RELEASE) sign-off"
 	@signoff run $(DROPIN_CONFIG) -j $(SIGNOFF_JOBS) --out $(DROPIN_SIGNOFF_OUT) || touch $(DROPIN)/signoff.failed
-	@echo "== release 2.2 IR map"
+	@echo "== release $(DROPIN_RELEASE) IR map"
 	@python3 flow/ir_map.py $(DROPIN_SIGNOFF_OUT)/ir $(DROPIN_HANDOFF) || touch $(DROPIN)/signoff.failed
 	@scripts/run_checks.sh dropin-own-checks dropin-spare-report-placed dropin-spare-report dropin-views-check \
 	  dropin-hold-census dropin-gate-check dropin-equiv || touch $(DROPIN)/signoff.failed
-	@test ! -f $(DROPIN)/signoff.failed || { echo "make signoff-2.2: a check failed"; exit 1; }
+	@test ! -f $(DROPIN)/signoff.failed || { echo "make signoff-$(DROPIN_RELEASE): a check failed"; exit 1; }
 
 handoff: dropin-handoff
 
 .PHONY: dropin-equiv
 dropin-equiv:
-	@make --no-print-directory equiv-dropin EQUIV_ROOT=$(realpath $(BUILD))/equiv-2.2
+	@make --no-print-directory equiv-dropin EQUIV_ROOT=$(realpath $(BUILD))/equiv-$(DROPIN_RELEASE)
 
 # Spare cell report of release 2.2, with 2.0's checks
 # The register gates that synthesis adds stand inside the branches of the

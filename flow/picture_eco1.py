@@ -1,12 +1,16 @@
-# ECO 1 picture
-# Usage: klayout -zz -r flow/picture_eco1.py -rd def_file=DEF -rd lef_dir=DIR -rd png=PNG
+# ECO picture, of ECO 1 and of release 2.3's ECO
+# Usage: klayout -zz -r flow/picture_eco1.py -rd def_file=DEF -rd lef_dir=DIR -rd png=PNG [-rd new_prefix=PREFIX]
 # Draws the macros, the released cells and the ECO's new cells from the final
-# DEF, so that the new cells stand out. Fill and taps are left out.
+# DEF, so that the new cells stand out. Fill and taps are left out. The new
+# cells are those whose names start with PREFIX (ECO 1's by default).
 
 import glob
 import re
 
 import pya
+
+if "new_prefix" not in globals():
+    new_prefix = None
 
 # Read cell sizes from the kit's LEF files
 sizes = {}
@@ -52,7 +56,8 @@ for name, master, x, y in components:
     width, height = sizes[master]
     if master.startswith("fake"):
         kind = "macro"
-    elif name.startswith("eco1_cell") or "line_count" in name:
+    elif (new_prefix and name.startswith(new_prefix) and "_fill_" not in name) or \
+            (not new_prefix and (name.startswith("eco1_cell") or "line_count" in name)):
         kind = "new"
     else:
         kind = "cell"

@@ -151,6 +151,25 @@ cmp_unit_mend,setup_slack_ns,0.050616
 cmp_unit_mend,synth_cells,19643
 cmp_unit_mend,timed_endpoints,27026
 cmp_unit_mend,wire_length_um,201609
+cmp_unit_mend23,bench_cycles,38782
+cmp_unit_mend23,bench_expand_symbols_per_lane_cycle,0.25
+cmp_unit_mend23,bench_idle_end_ns,43126.1
+cmp_unit_mend23,bench_idle_start_ns,40923.3
+cmp_unit_mend23,bench_peak_end_ns,40544.1
+cmp_unit_mend23,bench_peak_start_ns,36296.2
+cmp_unit_mend23,bench_walk_cycles_per_step,3
+cmp_unit_mend23,cell_area_um2,3595.6
+cmp_unit_mend23,core_area_um2,16179.6
+cmp_unit_mend23,die_area_um2,17321.5
+cmp_unit_mend23,excepted_endpoints,0
+cmp_unit_mend23,exceptions,3
+cmp_unit_mend23,hold_slack_ns,0.008539
+cmp_unit_mend23,period_ns,1.111
+cmp_unit_mend23,power_mw,28.0258
+cmp_unit_mend23,setup_slack_ns,0.047491
+cmp_unit_mend23,synth_cells,19394
+cmp_unit_mend23,timed_endpoints,27047
+cmp_unit_mend23,wire_length_um,207878
 cmp_unit_spare,bench_cycles,38782
 cmp_unit_spare,bench_expand_symbols_per_lane_cycle,0.25
 cmp_unit_spare,bench_idle_end_ns,43126.1
