@@ -175,7 +175,7 @@ mend23-views-check-2.0:
 
 # The spare-cell report on the final layout, against 2.2's placed layout, with
 # 2.2's options: the ECO takes no spare
-mend23-spare-report:
+mend23-spare-report: $(MEND23_ECO)/final.def $(MEND23_ECO)/scan_chains.txt mend23-lp-synth
 	@echo "== spare report on $(MEND23_ECO)/final.def against $(DROPIN_FLOW)/2_place.def"
 	$(call spare_inputs,$(MEND23_ECO)/final.def $(DROPIN_FLOW)/2_place.def $(MEND23_ECO)/scan_chains.txt $(MEND23_NETLIST))
 	@mkdir -p $(MEND23)/spare-report
@@ -216,10 +216,10 @@ endef
 
 .PHONY: mend23-equiv-fails
 mend23-equiv-fails: $(DROPIN_FLOW)/final.v $(MEND23_ECO)/final.v
+	@rm -rf $(BUILD)/equiv-2.3-bad && mkdir -p $(BUILD)/equiv-2.3-bad
 	@echo "== equivalence of 2.3's gated netlist against 2.2's layout"
 	$(call mend23_equiv_bad,$(realpath $(DROPIN_FLOW))/final.v,$(realpath $(BUILD))/equiv-2.3-bad/2.2)
 	@echo "== equivalence of 2.3's gated netlist against 2.3's layout without the flush mend"
-	@mkdir -p $(BUILD)/equiv-2.3-bad
 	@sed -e 's/\.A3(mend23_flush_go)/.A3(_16599_)/' -e 's/\.D(mend23_status1_new)/.D(_09212_)/' $(MEND23_ECO)/final.v \
 	  > $(BUILD)/equiv-2.3-bad/no_flush_mend.v
 	@test "$$(diff $(MEND23_ECO)/final.v $(BUILD)/equiv-2.3-bad/no_flush_mend.v | grep -c '^>')" = 2 || { echo "the edit did not apply"; exit 1; }
