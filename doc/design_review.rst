@@ -1316,3 +1316,52 @@ low edges behave as before.
        SLVT barred (``flow/mend.mk``).
      - Idle-power check
      - Fixed: 0.0688 mW (run 66)
+
+Review of release 2.3's ECO
+---------------------------
+
+The ECO's connections were read against 2.2's layout netlist before the
+stage was written: every load of 2.2's ``send`` and of its inverse, and each
+register that reads them, with what the cache's reset register does to it.
+The three-step proof settles the function; the rows below are what the
+review and the checks found besides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 81
+     - Found by the views check, the hold census and the spare report, not
+       by the review: 2.3 laid out anew by 2.2's recipe clocked the L2
+       outputs out 49.3 ps later than 2.0's at SS (bound 10 ps), took 329
+       hold buffers on scan hops (limit 319) and set 589 spares, 3.04% of
+       the cells (run 69).
+     - high
+     - 2.3 is an ECO on 2.2's final layout, which keeps 2.2's placement,
+       tree, chains and spares.
+     - ``mend23-views-check-2.0``, ``mend23-hold-census``,
+       ``mend23-spare-report``
+     - Fixed: 2.2's figures (run 70)
+   * - 82
+     - ``mend/eco23.txt`` names 2.2's synthesized cells (``_30721_``,
+       ``_31218_`` and others), which hold only for 2.2's database as make
+       rebuilds it.
+     - low
+     - None; the ECO stage stops on a name that it does not find, and the
+       proofs fail on a wrong connection.
+     - ``mend23-equiv``; 2.2's final DEF at its recorded MD5 sum
+     - Open, in the README's open points
+   * - 83
+     - The ECO logic is synthesized for area, with no clock, and no repair
+       runs on its paths after placement.
+     - low
+     - None; its paths keep +61.7 ps of setup and +67.7 ps of hold or more,
+       and the block's worst is 2.2's.
+     - Sign-off ``slack``
+     - Open, in the README's open points

@@ -1010,7 +1010,8 @@ Release 3.1: two mends
 
 Release 3.1 is release 3.0 with two faults mended. Both lie in RTL that
 every release from 1.0 to 3.0 shares, and the section below gives what a core
-must do with those releases. The ports, their budgets, formats, status codes
+must do with the releases that keep them. Release 2.3 has the same mends in
+2.2's slot (`Release 2.3: 2.2 with the mends`_). The ports, their budgets, formats, status codes
 and record fields, the clocks and the modes are 3.0's, and each rule of the
 interface chapter now holds as written.
 
@@ -1104,8 +1105,8 @@ latency of 275.1 ps at SS (3.0: 274.3 ps) and 22.5 ps of skew.
 
 The memory map and the row's bit order for memory test are 3.0's.
 
-Faults of releases 1.0 to 3.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Faults of releases 1.0 to 2.2 and 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -1127,6 +1128,70 @@ Faults of releases 1.0 to 3.0
        TARGET_FULL with the byte kept
      - Give a ``tgt_len`` of at least 1 whenever a compression carries a
        nonzero ``bit_offset``
+
+Release 2.3: 2.2 with the mends
+-------------------------------
+
+Release 2.3 is release 2.2 with 3.1's two mends, and **replaces 2.2 in the
+core with nothing else changed**. The mends were made as an ECO on 2.2's
+final layout: 46 cells were added, and no 2.2 cell moved or changed. For
+you this means:
+
+* The function is 2.2's with the interface chapter's reset and flush rules
+  holding as written: a reset with ``rst_n`` low for one edge restores all
+  four L2 credits, and a flush without room for its byte ends TARGET_FULL
+  with the byte kept. No port, budget, format, status code or record field
+  changes.
+* The abstract is 2.2's, byte for byte (and so 2.0's), so the outline, pins,
+  pin order, supply pins and obstructions are unchanged (``make
+  mend23-views-check``, 20 of 20 items, run 70). Sign-off's frozen check
+  holds the ports, pins, pin order, outline, placement and clock tree to
+  2.2's final layout.
+* The clock tree is 2.2's: the latency is 263.5 ps at SS with 22.8 ps of
+  skew, and the port registers' spread is 12.2 ps. The views' port timing
+  equals 2.2's in every group at SS and FF within 0.1 ps, so it keeps 2.2's
+  bounds against 2.0's views as well (``make mend23-views-check-2.0``, 20 of
+  20). Pin by pin the Liberty values differ from 2.2's by at most 1.2 ps.
+* The handed-over constraints count the budgets from
+  ``u_command.result_src_done[13]``, whose clock arrives at 285.9 and 236.4 ps
+  at SS, 206.6 and 172.2 ps at TT and 161.6 and 135.5 ps at FF (late and
+  early); 2.2's count from ``u_unpacker.fifo_code[0][12]``. The views script
+  takes the register nearest the mean arrival, and the reroute moved the
+  arrivals by fractions of a picosecond. The budgets' values are 2.2's.
+* The scan chains are 2.2's, flop for flop (``build/mend23/eco/scan_chains.txt``
+  is a copy of 2.2's), so 2.2's test patterns fit 2.3. The ECO adds no flop.
+* The spares are 2.2's 568, none used, in 2.2's 27 clusters (2.93% of the
+  19,394 cells that 2.3's RTL synthesizes to), and the hold buffers are 2.2's
+  1,539, 232 of them on scan hops.
+* Power and drop are 2.2's: 28.03 mW at peak, 0.366 mW at idle and 0.0665 mW
+  of leakage by the project's checks, and a static drop of 0.83% (5.3 mV) on
+  VDD and 1.01% (6.4 mV) on VSS at peak. Setup keeps +47.5 ps at SS and hold
+  +8.54 ps at FF (run 70).
+
+Where the ECO's cells stand and what they drive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Unit
+     - New cells
+     - Pins moved onto them
+   * - Cache
+     - 2, north of the banks beside the credit count: ``send`` AND
+       ``!reset_q``, and its inverse
+     - the enable of ``l2_req_addr``'s register gate and of its three
+       copies, and the three adder inputs of the credit count that read
+       ``send`` or its inverse
+   * - Walker
+     - 44, in the west strip beside the walker: the room compare of
+       ``bits_out`` against ``op_tgt_len``, the flush term and the
+       TARGET_FULL term
+     - the flush term of ``pack_flush``'s next value, and ``walk_status[1]``'s
+       data input
+
+``make handoff`` builds the 2.3 views into ``build/handoff-2.3/``, with the IR
+maps (`VDD <images/ir_VDD_2.3.png>`__, `VSS <images/ir_VSS_2.3.png>`__).
 
 Hand-off views
 --------------
@@ -1739,7 +1804,7 @@ Reset
 
 ``rst_n`` is active low and synchronous to ``clk``, and is timed like any
 other west input. Hold it low for at least one edge, or two with releases 1.0
-to 3.0 (`Faults of releases 1.0 to 3.0`_). ``rst_n`` opens the
+to 2.2 and 3.0 (`Faults of releases 1.0 to 2.2 and 3.0`_). ``rst_n`` opens the
 block's root clock gate at the first edge at which it is low, so a reset
 reaches the block even while it is idle with its tree stopped. A reset stops
 all transfers at once, abandons the running operation and any held command

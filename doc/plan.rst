@@ -3295,20 +3295,22 @@ port (review row 72), and the macros' clock buffers at their pins cost skew
 until a feed buffer and the leaf trim were added (review row 76). Run 59
 gives the trial, runs 60 and 61 the layouts.
 
-Mends of release 3.1
---------------------
+Mends of releases 2.3 and 3.1
+-----------------------------
 
-Release 3.1 is release 3.0 with two faults mended in RTL that every release
-shares. The mends are a fourth patch (``mend/rtl.patch``), applied after
-3.0's, and the testbench patch ``mend/tb.patch`` adds a test of each. The
-function, ports, budgets, clocks and modes are otherwise 3.0's.
+Releases 3.1 and 2.3 mend two faults in RTL that releases 1.0 to 2.2 and 3.0
+share. The mends are one patch, ``mend/rtl.patch``: 3.1 applies it after
+3.0's three, and 2.3 after ECO 2's two (the cache and the walker are the same
+RTL in both lines). The testbench patch ``mend/tb.patch`` adds a test of
+each to both lines' testbenches. The function, ports, budgets, clocks and
+modes are otherwise 3.0's in 3.1 and 2.2's in 2.3.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - Unit
-     - Fault in 1.0 to 3.0
+     - Fault in 1.0 to 2.2 and 3.0
      - Mend
    * - Cache
      - ``send`` takes a credit while the cache's reset register is high,
@@ -3347,14 +3349,15 @@ The root gate and the credit count are read inside the RTL only when the
 testbench is compiled with ``CMP_TB_PROBES``, since sign-off also runs it on
 netlists whose names are flattened.
 
-Layout
-~~~~~~
+Layout of 3.1
+~~~~~~~~~~~~~
 
 The flush check adds a 21-bit compare, and synthesis puts the ``send`` term
 into the enable of ``l2_req_addr``'s register gate, which 3.0's layout copies
 into several leaves. A metal-only fix can't build the compare from a
-cluster's 16 spare gates, and an all-layer ECO would have to rework a gate
-enable and its copies. 3.1 is therefore laid out anew by 3.0's recipe and
+cluster's 16 spare gates. For 3.1, a new slot that no core had yet taken, an
+all-layer ECO that reworks the gate enable and its copies was not tried.
+3.1 is laid out anew by 3.0's recipe and
 settings, in 3.0's outline with 3.0's floorplan, pins and grid, so that its
 abstract equals 3.0's and it fits 3.0's slot. A new placement moves the
 clock tree, the port timing and the hold buffers, so each of 3.0's targets
@@ -3366,8 +3369,8 @@ footprint and with SLVT barred (``flow/mend.mk``), because the first layout
 leaked 0.0736 mW against the limit of 0.073 mW. The repair at placement, which
 sizes every cell together, had taken 2,411 cells to LVT against 3.0's 1,496.
 
-Result
-~~~~~~
+Result of 3.1
+~~~~~~~~~~~~~
 
 Release 3.1 signed off in run 66 with 28 checks passed and every goal met:
 26.68 mW at peak, +50.6 ps of setup at SS and +8.61 ps of hold at FF, a
@@ -3378,3 +3381,58 @@ and none on SRAM inputs. Its abstract equals 3.0's. The recovery cost port
 timing: the inputs' stated setup at SS grew by up to 65 ps against 3.0's,
 within the budgets (integration notes, *Release 3.1*). Runs 65 and 66 give the
 layouts.
+
+Layout of 2.3: an ECO on 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+2.2 is the release that the core takes, so 2.3 keeps 2.2's layout and adds
+the mends to it as an all-layer ECO. A first try laid 2.3 out anew by 2.2's
+recipe and settings (run 69). It met timing, but the new placement missed
+three of 2.2's own goals: 22 of the 41 ``l2_req_addr`` registers stood about
+70 um south of the L2 port (2.2: 45 um at most), pulled towards the miss
+registers, so the L2
+outputs clocked out 49.3 ps later than 2.0's at SS against 2.2's bound of
+10 ps; the scan hops took 329 hold buffers against 2.0's 319; and the spare
+recipe set a 28th cluster, 589 spares or 3.04% of the cells. Each would need
+a setting of its own, and every other figure of 2.2 would move with the new
+placement. The ECO keeps them all.
+
+The ECO changes no register and adds none, so it works on register inputs
+only, and the nets that it reads and the pins that it moves are named in
+``mend/eco23.txt``:
+
+* ``send`` is 2.2's enable of ``clockgate$_1``, the register gate in front
+  of ``l2_req_addr``, which its three copies share. An AND with the cache's
+  ``reset_q`` (its flop's inverted output) gives the mended ``send``, which
+  drives the enable of the gate and its copies. The credit count's next
+  value is a chain of three full adders, whose inputs take ``send`` or its
+  inverse at three pins: those move to the mended ``send`` and its inverse.
+  ``miss_sent``, ``l2_req_tag`` and ``l2_req_valid`` also read ``send``, but
+  the cache's reset register clears each of them, so they keep 2.2's nets.
+* The walker's ``pack_flush`` takes, in FINISH, a term that is
+  ``walk_status == DONE && !op_more`` out of reset. That term now passes an
+  AND with the room compare. ``walk_status[1]``'s next value gets an OR of
+  FINISH (``pack_end``'s next value), that term and no room: TARGET_FULL is
+  2, and in that case the other two bits stay 0. The compare reads the
+  ``bits_out`` flops and the command unit's ``op_tgt_len`` flops.
+
+The logic is ``mend/eco23.sv``, synthesized alone from the RVT cells into 46
+cells (``tools/synth_eco23.tcl``). The ECO stage (``flow/mend23_eco.tcl``)
+takes the fill out, creates the cells, wires them, pulls each to the centre
+of what it connects and legalizes them with every 2.2 cell locked and each
+spare cluster's ring blocked; it then puts the fill back around them and
+routes the nets that gained or lost a pin. The cells came within 2 um of
+their targets, and the router left no violation. The proofs run from the
+patched RTL through its two netlists to the ECO's netlist, and fail on 2.2's
+netlist and on 2.3's with the walker's pins put back.
+
+Result of 2.3
+~~~~~~~~~~~~~
+
+Release 2.3 signed off in run 70 with 29 checks passed, the frozen check
+among them, and every goal met: 46 cells added, none moved, removed or
+resized, 105 nets rerouted. Its setup (+47.5 ps at SS), hold (+8.54 ps at
+FF), power (28.03 mW), latency (263.5 ps), skew (22.8 ps), drop, idle power,
+leakage, hold buffers, spares, abstract and port timing by group are 2.2's.
+The new paths keep +61.7 ps of setup and +67.7 ps of hold or more in the ECO
+stage's report.

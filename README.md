@@ -8,31 +8,74 @@ an expansion dictionary through a private two-way cache of 16 KB, and streams th
 block is built flat in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with 5% OCV: about
 23,000 standard cells around 12 SRAM macros (6 in releases 3.0 and 3.1), with four expansion lanes.
 
-This is **release 3.1**: release 3.0 with **two faults mended** that every
-release from 1.0 to 3.0 carries. In those releases a reset with `rst_n` low
+The current releases are **2.3** and **3.1**, one for each memory set: 2.3
+for a core that takes the requirements' eight 256x64 data banks, in 2.2's
+slot, and 3.1 for one whose memory set offers the 256x256 row macro, in 3.0's
+slot. Both are their line's last release with **two faults mended** that
+releases 1.0 to 2.2 and 3.0 carry. In those releases a reset with `rst_n` low
 for a single edge, while misses are being allocated, can spend one of the
 four L2 credits on a request that never leaves, so the unit keeps at most
 three requests in flight and holds its root clock gate open until the next
-reset; in 3.1 the cache sends, and spends a credit, only while its own reset
-register is low. In those releases a compression that carries a partial byte
-into a target with no room for it writes the padded byte past the target; in
-3.1 the flush needs room, or the operation ends TARGET_FULL with the byte
-kept. The mends are a fourth RTL patch, and a
-testbench patch adds a test of each to the top testbench's `reset` and
-`limits` runs ([mend/](mend/)); both tests fail on 3.0's RTL (`make
-mend-tests-fails`, `make mend-probes-fails`). **3.1 fits 3.0's slot**: it was
+reset; in 2.3 and 3.1 the cache sends, and spends a credit, only while its
+own reset register is low. In those releases a compression that carries a
+partial byte into a target with no room for it writes the padded byte past
+the target; in 2.3 and 3.1 the flush needs room, or the operation ends
+TARGET_FULL with the byte kept. The mends are one RTL patch, and a testbench
+patch adds a test of each to the top testbench's `reset` and `limits` runs
+([mend/](mend/)).
+
+**Release 2.3** is release 2.2 with the mends, made as an **ECO on 2.2's
+final layout**, so that it **replaces 2.2 in the core with nothing else
+changed**: 46 cells are added and no 2.2 cell moves, so the outline, pins,
+abstract (byte-identical), clock tree, scan chains, spares, hold buffers and
+port timing are 2.2's ([doc/integration.rst](doc/integration.rst), *Release
+2.3*). The RTL is 2.2's with `mend/rtl.patch` after ECO 2's patches. The ECO
+logic is `mend/eco23.sv`, synthesized as a module of its own, and
+`mend/eco23.txt` says where its ports meet the 2.2 layout: the mended `send`
+drives the credit count's three adder inputs and the enable of
+`l2_req_addr`'s register gate and its three copies, and the flush's room
+compare drives `pack_flush` and `walk_status[1]`. A scripted stage
+(`flow/mend23_eco.tcl`, `make mend23-*` in `flow/mend23.mk`, folder
+`build/mend23`) places the cells with every 2.2 cell locked and clear of the
+spares' rings, and routes the 105 nets whose pins changed (the plan's
+section *Mends of releases 2.3 and 3.1*). The proofs run from the patched RTL
+through its two netlists to the layout, and fail on 2.2's layout and on 2.3's
+without the flush mend (`make mend23-equiv`, `mend23-equiv-fails`); the
+tests fail on 2.2's RTL (`make mend23-tests-fails`, `make
+mend23-probes-fails`). It draws **28.03 mW at peak** (limit 28.4 mW), keeps
+**+47.5 ps of setup at SS and +8.54 ps of hold at FF**, and its clock
+reaches the flops with 2.2's latency of 263.5 ps and 22.8 ps of skew; by its
+own checks it draws 0.366 mW at idle and leaks 0.0665 mW, with 1,539 hold
+buffers, 232 on scan hops. Its sign-off configuration,
+`signoff/cmp_unit_mend23.toml`, holds it to 2.2's final layout with a
+`[frozen]` table (ports, pins, pin order, outline, placement, clock tree),
+goals of 46 cells added, none moved, removed or resized and at most 105 nets
+rerouted, and 2.2's goals. Run 70 gives the layout and the record;
+`signoff run signoff/cmp_unit_mend23.toml --release` passes on dda9504
+(run 71). A first try laid 2.3 out anew by 2.2's recipe (run 69)
+and missed three of 2.2's goals.
+
+![Release 2.3: the ECO's cells on release 2.2](doc/images/eco_2.3.png)
+
+The picture above shows 2.3: the 46 new cells in red, 44 of them beside the
+walker in the west strip and two north of the banks beside the cache's
+credit count, on 2.2's cells in grey and the macros in blue (`make
+mend23-picture`, `flow/picture_eco1.py`, reduced to 64 colours).
+
+**Release 3.1** is release 3.0 with the mends; both tests fail on 3.0's RTL
+(`make mend-tests-fails`, `make mend-probes-fails`). **3.1 fits 3.0's slot**: it was
 laid out anew by 3.0's recipe in 3.0's outline, floorplan and pins, and its
 abstract is byte-identical to 3.0's, but its clock tree and port timing are
 its own, so the core must time its paths to the block with 3.1's views
 ([doc/integration.rst](doc/integration.rst), *Release 3.1*, which also gives
-what a core must do with releases 1.0 to 3.0). It draws **26.68 mW at peak**
+what a core must do with releases 1.0 to 2.2 and 3.0). It draws **26.68 mW at peak**
 (limit 28.7 mW), keeps **+50.6 ps of setup at SS and +8.61 ps of hold at
 FF**, and its clock reaches the flops with a latency of 275.1 ps and 22.5 ps
 of skew; the static drop at peak is 1.12% on VDD and 1.19% on VSS. By its own
 checks it draws 0.229 mW at idle and leaks 0.0688 mW, with no SLVT cell and
 1,473 hold buffers, 293 on scan hops and none on SRAM inputs. Beyond 3.0's
 recipe, the ECO stage gives setup slack above 35 ps back as leakage with
-SLVT barred (the plan's section *Mends of release 3.1*). The release has its own build folder (`build/mend`),
+SLVT barred (the plan's section *Mends of releases 2.3 and 3.1*). The release has its own build folder (`build/mend`),
 make targets (`make mend-*`, in `flow/mend.mk`, which runs 3.0's rules) and
 sign-off configuration, `signoff/cmp_unit_mend.toml`, with 3.0's goals and
 the specification's limits for 3.0. Runs 65 and 66 give the layouts, run 66
@@ -246,6 +289,7 @@ them (244 cells, 0.92%), as the plan's section on the speed grade and runs 18 to
 | 2.2 | 2.1's power with 2.0's clock latency and port timing; replaces 2.0 in the core without a change to its tree | 8c2274c | run 57 (`--release`), run 58 (clean `make signoff`) |
 | 3.0 | 2.2's function with the dictionary data in two 256x256 row macros, in a new slot at 54% starting utilization; needs a new slot in the core | 3e7adfa | run 63 (`--release`), run 64 (clean `make signoff`) |
 | 3.1 | 3.0 with two mends: a one-edge reset spends no L2 credit, and a compression flush needs room for its byte; fits 3.0's slot, with port timing of its own | b586eb2 | run 67 (`--release`), run 68 (clean `make signoff`) |
+| 2.3 | 2.2 with the same two mends, as an ECO of 46 cells on 2.2's final layout; replaces 2.2 in the core with the same abstract, clock tree, scan chains and port timing | dda9504 | run 71 (`--release`) |
 
 Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
 requests that an operation sent, in bits 10:0 of the completion record
@@ -260,11 +304,16 @@ patches in [eco2/](eco2/) after ECO 1's, to a copy of its own
 
 `rtl/`, the constraints and sign-off configurations of 1.0 and 1.1, and the
 defaults of the layout scripts are as released, so make still rebuilds the
-databases of 1.0 to 3.0 byte for byte, and `make signoff` signs off all ten
-releases (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make
-signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make
-signoff-2.2`, `make signoff-3.0`, `make signoff-3.1`). Release 3.1's settings
-beyond 3.0's, with their reasons, are in `flow/mend.mk`. The layout scripts that the grade, 1.3, 2.0,
+databases of 1.0 to 3.0 byte for byte, and `make signoff` signs off all
+eleven releases (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`,
+`make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make
+signoff-2.1`, `make signoff-2.2`, `make signoff-2.3`, `make signoff-3.0`,
+`make signoff-3.1`). Release 3.1's settings beyond 3.0's, with their reasons,
+are in `flow/mend.mk`; release 2.3's ECO stage starts from 2.2's final
+database, which make rebuilds first. `flow/compact_dropin.mk` names the
+release in its messages and the proofs' folder (`DROPIN_RELEASE`), so that
+2.3 runs 2.2's proofs in a folder of its own, and `flow/picture_eco1.py`
+takes the new cells' name prefix. The layout scripts that the grade, 1.3, 2.0,
 2.1, 2.2 and 3.0 share with 1.0 gained settings whose defaults are 1.0's values
 (`FLOW_SETTINGS` in `flow/flow.mk`); the settings of the grade, of 1.3, of 2.0,
 of 2.1, of 2.2 and of 3.0, each with its reason, are in `flow/grade.mk`,
@@ -310,7 +359,9 @@ L2 port. It is generated by `make flow-picture` (`flow/picture.tcl`) and reduced
 (`make flow-picture-routed`), and [ECO 1's cells](doc/images/eco1.png) by
 `make eco1-picture`.
 
-The peak-load IR maps of release 3.1 on [VDD](doc/images/ir_VDD_3.1.png) and
+The peak-load IR maps of release 2.3 on [VDD](doc/images/ir_VDD_2.3.png) and
+[VSS](doc/images/ir_VSS_2.3.png) (worst 5.3 and 6.4 mV, 2.2's, run 70),
+of release 3.1 on [VDD](doc/images/ir_VDD_3.1.png) and
 [VSS](doc/images/ir_VSS_3.1.png) (worst 7.1 and 7.5 mV, at way 1's row macro, run 66),
 of release 3.0 on [VDD](doc/images/ir_VDD_3.0.png) and
 [VSS](doc/images/ir_VSS_3.0.png) (worst 7.1 and 7.5 mV, at way 1's row macro, run 61),
@@ -335,37 +386,38 @@ whole sign-off run of the 1.0 layout, run 14 that of the 1.1 layout (`make
 signoff-eco1`), run 22 that of the 1.2 layout (`make signoff-1.2`) and run 27
 that of the 1.3 layout, run 31 that of the 1.4 layout (`make signoff-1.4`), run 38
 that of the 2.0 layout (`make signoff-2.0`), run 50 that of the 2.1 layout
-(`make signoff-2.1`), run 56 that of the 2.2 layout (`make signoff-2.2`), run 61 that of the 3.0 layout (`make signoff-3.0`), run 66 that of the 3.1 layout (`make signoff-3.1`), and the project's own checks passed on each. Later runs repeat their figures (runs 12
+(`make signoff-2.1`), run 56 that of the 2.2 layout (`make signoff-2.2`), run 61 that of the 3.0 layout (`make signoff-3.0`), run 66 that of the 3.1 layout (`make signoff-3.1`), run 70 that of the 2.3 layout (`make signoff-2.3`), and the project's own checks passed on each. Later runs repeat their figures (runs 12
 and 13 for 1.0, 15 to 17 for 1.1, 23 to 25 for 1.2, 28 to 30 for 1.3, 32 to 34
-for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1, 57 and 58 for 2.2, 62 to 64 for 3.0, 67 and 68 for 3.1). The grade's targets are the
+for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1, 57 and 58 for 2.2, 62 to 64 for 3.0, 67 and 68 for 3.1, 71 for 2.3). The grade's targets are the
 1.0 targets at a 1.0 ns clock; where a target's figure differs, the grade's is
 given in its column.
 
-| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) | Release 2.0, compact (run 38) | Release 2.1, power recovery (run 50) | Release 2.2, clock-matched (run 56) | Release 3.0, wide rows (run 61) | Release 3.1, mends (run 66) |
-|---|---|---|---|---|---|---|---|---|---|---|
-| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 | WNS +134.4 ps, TNS 0 | WNS +45.8 ps, TNS 0 (the release keeps at least +30 ps) | WNS +47.5 ps, TNS 0 (the release keeps at least +30 ps) | WNS +66.6 ps, TNS 0 (the release keeps at least +30 ps) | WNS +50.6 ps, TNS 0 (the release keeps at least +30 ps) |
-| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.4 ps at SS, +7.7 ps at FF | +27.1 ps at SS, +8.75 ps at FF (the release keeps at least +7.7 ps at FF) | +25.7 ps at SS, +8.54 ps at FF (the release keeps at least +7.7 ps at FF) | +28.1 ps at SS, +9.24 ps at FF (the release keeps at least +7.7 ps at FF) | +28.3 ps at SS, +8.61 ps at FF (the release keeps at least +7.7 ps at FF) |
-| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun | setup +9,025 ps at SS, hold +7.7 ps at FF; `scan_en` +9,103 ps setup, +32.1 ps hold at SS, +19.0 ps at FF (router's extraction) | setup +8,935 ps at SS, hold +8.75 ps at FF; `scan_en` +9,012 ps setup, +55.0 ps hold at SS, +27.3 ps at FF (router's extraction), the 104 register gates among its loads | setup +8,936 ps at SS, hold +8.54 ps at FF; `scan_en` +9,017 ps setup, +46.4 ps hold at SS, +22.4 ps at FF (router's extraction), the 283 register gates and copies among its loads | setup +8,956 ps at SS, hold +9.24 ps at FF; `scan_en` +9,056 ps setup, +82.0 ps hold at SS, +35.4 ps at FF | setup +8,940 ps at SS, hold +8.61 ps at FF; `scan_en` +8,987 ps setup, +52.3 ps hold at SS, +27.2 ps at FF |
-| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass | pass | pass | pass | pass | pass |
-| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps | 13.0 ps; skew 19.1 ps, latency 263 ps | 16.8 ps; skew 31.8 ps, latency 368 ps | 12.2 ps; skew 22.8 ps, latency 263.5 ps (goals: 253 to 273 ps, skew at most 25 ps) | 15.7 ps; skew 23.8 ps (at most 25 ps, the release's goal), latency 274.3 ps | 13.0 ps; skew 22.5 ps (at most 25 ps, the release's goal), latency 275.1 ps |
-| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both | both | both | both | both | both |
-| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted | 161.19 x 107.46 um die (17,321.5 um2, at most 17,347); **the 54% is not met: 64.81%** with the spares counted, since the slot can't hold 54% | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 172.908 x 115.29 um die (19,935 um2, width to height 1.4998), 54.61% with the spares counted (held to 54% to 55%) | 3.0's outline, floorplan, pins, bumps and grid, abstract byte-identical to 3.0's; 54.71% with the spares counted |
-| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% | 3.61% | 0% (no SLVT cell) | 0% (no SLVT cell) | 0% (no SLVT cell) | 0% (no SLVT cell) |
-| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.08% (6.8 mV) on VDD, 1.02% (6.4 mV) on VSS at 29.9 mW | 0.84% (5.3 mV) on VDD, 1.01% (6.3 mV) on VSS at 28.1 mW | 0.83% (5.3 mV) on VDD, 1.01% (6.4 mV) on VSS at 28.0 mW | 1.12% (7.1 mV) on VDD, 1.19% (7.5 mV) on VSS at 26.5 mW, at way 1's row macro; 1.40% and 1.49% at 1.25 times peak | 1.12% (7.1 mV) on VDD, 1.19% (7.5 mV) on VSS at 26.7 mW, at way 1's row macro |
-| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) | 6.87% (0.578 of 8.423 mW) | 6.16% (0.400 of 6.485 mW); at most 0.466 mW and leakage at most 0.077 mW for 2.1: 0.400 and 0.066 mW | 5.70% (0.366 of 6.430 mW); at most 0.440 mW and leakage at most 0.073 mW for 2.2: 0.366 and 0.0665 mW | 4.68% (0.230 of 4.910 mW); at most 0.440 mW and leakage at most 0.073 mW for 3.0: 0.230 and 0.0679 mW | 4.49% (0.229 of 5.099 mW); at most 0.440 mW and leakage at most 0.073 mW for 3.1: 0.229 and 0.0688 mW |
-| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
-| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
-| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use | 22,423 (1.4's netlist) and 568 spare cells | 19,376 (2.0's RTL with 104 register gates from synthesis) and 568 spare cells | 19,376 (2.1's netlist; the layout copies its 104 register gates to 283) and 568 spare cells | 19,673 (the RTL with the third patch, 108 register gates from synthesis; the layout copies them) and 589 spare cells | 19,643 (the RTL with the fourth patch) and 589 spare cells |
-| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9%; `cmp_cache` 100% of its lines and branches (run 59) | 99.4% and 98.9% |
-| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 17 of 20; the project's 8 mutants of the word select, row write, bit order and arrival enable all killed (`make wide-mutants`) | 26 of 30, 17 of 20; 3.0's seven survivors |
-| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same | the same | the same | the same | the same | the same |
-| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |  |  |  |  | |
-| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |  |  |  |  | |
-| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left | 568 spares (2.53%) in 27 clusters; reach at most 26.5 um, the 52 registers in the channels' mouths within 13.2 um; a spare flop on each branch with registers, the always-on one included; a new slot; views check 17 of 17 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.0 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 18 of 18 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.1 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 20 of 20 | 589 spares (2.99% of the synthesized cells) in 28 clusters; reach at most 25.7 um | |
-| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |  |  |  |  | |
-| Release 2.2: clock latency within 10 ps of 2.0's 263 ps, skew at most 25 ps; the views' port timing by group no more than 10 ps later than 2.0's (clock to output at FF no more than 10 ps earlier); at most 1,560 hold buffers, 319 on scan hops | | | | | | | | latency 263.5 ps, skew 22.8 ps; every group within bounds at SS and FF (views check `timing_same_SS`, `timing_same_FF`); 1,539 hold buffers, 232 on scan hops |  | |
-| Release 3.0: 3:2 outline at 54% to 55% within 20,408 um2; at most 1,560 hold buffers, 319 on scan hops, 84 on SRAM inputs; peak power at most 28.7 mW | | | | | | | | | 19,935 um2 at 54.61%; 1,515 hold buffers, 317 on scan hops, none on SRAM inputs; 26.50 mW | 3.0's outline at 54.71%; 1,473 hold buffers, 293 on scan hops, none on SRAM inputs; 26.68 mW |
+| Target (specification) | Release 1.0 (run 11) | Release 1.1 (run 14) | Release 1.2, 1.0 GHz grade (run 22) | Release 1.3, spare cells (run 27) | Release 1.4, ECO 2 (run 31) | Release 2.0, compact (run 38) | Release 2.1, power recovery (run 50) | Release 2.2, clock-matched (run 56) | Release 3.0, wide rows (run 61) | Release 3.1, mends (run 66) | Release 2.3, mends by ECO (run 70) |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock at SS with OCV, setup (900 MHz; 1.0 GHz for the grade) | WNS +86.3 ps, TNS 0 (func, SS) | WNS +83.5 ps, TNS 0 | WNS +32.7 ps, TNS 0 at 1.0 ns | WNS +63.2 ps, TNS 0 | WNS +63.2 ps, TNS 0 | WNS +134.4 ps, TNS 0 | WNS +45.8 ps, TNS 0 (the release keeps at least +30 ps) | WNS +47.5 ps, TNS 0 (the release keeps at least +30 ps) | WNS +66.6 ps, TNS 0 (the release keeps at least +30 ps) | WNS +50.6 ps, TNS 0 (the release keeps at least +30 ps) | WNS +47.5 ps, TNS 0 (the release keeps at least +30 ps) |
+| Hold at SS and FF | +30.5 ps at SS, +9.3 ps at FF, both modes, TNS 0 | +30.5 ps at SS, +9.3 ps at FF | +27.8 ps at SS, +8.9 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.9 ps at SS, +9.0 ps at FF | +27.4 ps at SS, +7.7 ps at FF | +27.1 ps at SS, +8.75 ps at FF (the release keeps at least +7.7 ps at FF) | +25.7 ps at SS, +8.54 ps at FF (the release keeps at least +7.7 ps at FF) | +28.1 ps at SS, +9.24 ps at FF (the release keeps at least +7.7 ps at FF) | +28.3 ps at SS, +8.61 ps at FF (the release keeps at least +7.7 ps at FF) | +25.7 ps at SS, +8.54 ps at FF (the release keeps at least +7.7 ps at FF) |
+| Scan shift clock 100 MHz | setup +8,975 ps at SS, hold +9.3 ps at FF; `scan_en` timed, worst +9,094 ps setup, +39.2 ps hold | setup +8,972 ps at SS, hold +9.3 ps at FF; `scan_en` +9,087 ps setup, +39.6 ps hold (router's extraction) | setup +9,033 ps at SS, hold +8.9 ps at FF; `scan_en` +9,112 ps setup, +19.8 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en` +9,045 ps setup, +51.7 ps hold (router's extraction) | setup +8,952 ps at SS, hold +9.0 ps at FF; `scan_en`'s wires are 1.3's, its report was not rerun | setup +9,025 ps at SS, hold +7.7 ps at FF; `scan_en` +9,103 ps setup, +32.1 ps hold at SS, +19.0 ps at FF (router's extraction) | setup +8,935 ps at SS, hold +8.75 ps at FF; `scan_en` +9,012 ps setup, +55.0 ps hold at SS, +27.3 ps at FF (router's extraction), the 104 register gates among its loads | setup +8,936 ps at SS, hold +8.54 ps at FF; `scan_en` +9,017 ps setup, +46.4 ps hold at SS, +22.4 ps at FF (router's extraction), the 283 register gates and copies among its loads | setup +8,956 ps at SS, hold +9.24 ps at FF; `scan_en` +9,056 ps setup, +82.0 ps hold at SS, +35.4 ps at FF | setup +8,940 ps at SS, hold +8.61 ps at FF; `scan_en` +8,987 ps setup, +52.3 ps hold at SS, +27.2 ps at FF | setup +8,936 ps at SS, hold +8.54 ps at FF; `scan_en`'s nets are 2.2's, its report was not rerun |
+| Uncertainty 35 ps setup, 8 ps hold; port budgets, drivers, loads, derates | sign-off `sdc` and `constrained` checks pass | pass | pass, with the same absolute budgets at 1.0 ns | pass | pass | pass | pass | pass | pass | pass | pass |
+| Port registers near the mean clock arrival (5% of the period: 55.5 ps, 50 ps for the grade) | 8.8 ps at SS; clock skew 16.4 ps, latency 267 ps at SS | 8.1 ps; skew 16.4 ps, latency 268 ps | 8.4 ps; skew 15.6 ps, latency 294 ps | 13.4 ps; skew 25.4 ps, latency 286 ps | 13.3 ps; skew 25.1 ps, latency 286 ps | 13.0 ps; skew 19.1 ps, latency 263 ps | 16.8 ps; skew 31.8 ps, latency 368 ps | 12.2 ps; skew 22.8 ps, latency 263.5 ps (goals: 253 to 273 ps, skew at most 25 ps) | 15.7 ps; skew 23.8 ps (at most 25 ps, the release's goal), latency 274.3 ps | 13.0 ps; skew 22.5 ps (at most 25 ps, the release's goal), latency 275.1 ps | 12.2 ps; skew 22.8 ps, latency 263.5 ps (goals: 253 to 273 ps, skew at most 25 ps) |
+| Modes: functional and scan shift | both timed at SS, TT and FF | both | both | both | both | both | both | both | both | both | both |
+| Rectangle 3:2 at 54% starting utilization; die area at most 20,408 um2 | 174.96 x 116.64 um die (20,407.3 um2), 54.33% | the same outline and floorplan | the same outline, macros, pins and grid; 54.41% | the same outline, macros, pins and grid; 54.79% with the spares counted | 1.3's outline, cells and fill; 54.79% with the spares counted | 161.19 x 107.46 um die (17,321.5 um2, at most 17,347); **the 54% is not met: 64.81%** with the spares counted, since the slot can't hold 54% | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 2.0's outline, pins, bumps and grid, abstract byte-identical to 2.0's; **the 54% is not met: 63.20%** with the spares counted | 172.908 x 115.29 um die (19,935 um2, width to height 1.4998), 54.61% with the spares counted (held to 54% to 55%) | 3.0's outline, floorplan, pins, bumps and grid, abstract byte-identical to 3.0's; 54.71% with the spares counted | 2.2's outline, pins, bumps and grid, abstract byte-identical to 2.2's; **the 54% is not met: 63.20%** with the spares counted, 2.2's floorplan |
+| Signals on M1 to M7 | signal wires on M2 to M7 only | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the fix's wires on M2 to M6 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the ECO's wires on M2 to M7 |
+| SLVT at most 35% of cells | 0% | 0% | 0.92% (244 cells) | 0% | 0% | 3.61% | 0% (no SLVT cell) | 0% (no SLVT cell) | 0% (no SLVT cell) | 0% (no SLVT cell) | 0% (no SLVT cell) |
+| Static IR drop at most 3% at 1.25 times peak (2.4% at peak) | 1.02% (6.4 mV) on VDD, 1.18% (7.4 mV) on VSS at 29.7 mW | 1.02% and 1.18% at 29.8 mW | 1.13% (7.1 mV) and 1.31% (8.3 mV) at 33.1 mW, with the macro power scaled by 1000/900 | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.02% (6.4 mV) and 1.17% (7.4 mV) at 30.1 mW | 1.08% (6.8 mV) on VDD, 1.02% (6.4 mV) on VSS at 29.9 mW | 0.84% (5.3 mV) on VDD, 1.01% (6.3 mV) on VSS at 28.1 mW | 0.83% (5.3 mV) on VDD, 1.01% (6.4 mV) on VSS at 28.0 mW | 1.12% (7.1 mV) on VDD, 1.19% (7.5 mV) on VSS at 26.5 mW, at way 1's row macro; 1.40% and 1.49% at 1.25 times peak | 1.12% (7.1 mV) on VDD, 1.19% (7.5 mV) on VSS at 26.7 mW, at way 1's row macro | 0.83% (5.3 mV) on VDD, 1.01% (6.4 mV) on VSS at 28.0 mW, as 2.2 |
+| Idle standard-cell power at most 15% of full load | 5.08% (0.417 of 8.222 mW) | 5.07% (0.418 of 8.244 mW) | 4.38% (0.401 of 9.160 mW) at 1.0 ns | 5.41% (0.466 of 8.614 mW) | 5.41% (0.466 of 8.614 mW) | 6.87% (0.578 of 8.423 mW) | 6.16% (0.400 of 6.485 mW); at most 0.466 mW and leakage at most 0.077 mW for 2.1: 0.400 and 0.066 mW | 5.70% (0.366 of 6.430 mW); at most 0.440 mW and leakage at most 0.073 mW for 2.2: 0.366 and 0.0665 mW | 4.68% (0.230 of 4.910 mW); at most 0.440 mW and leakage at most 0.073 mW for 3.0: 0.230 and 0.0679 mW | 4.49% (0.229 of 5.099 mW); at most 0.440 mW and leakage at most 0.073 mW for 3.1: 0.229 and 0.0688 mW | 5.70% (0.366 of 6.430 mW); at most 0.440 mW and leakage at most 0.073 mW for 2.3: 0.366 and 0.0665 mW |
+| `walk_cycles_per_step` at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 |
+| `expand_symbols_per_lane_cycle` at least 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 | 0.25 |
+| Size: the planned size is about 23,000 cells ([doc/plan.rst](doc/plan.rst), *Size*); 46,000 is the ceiling that the specification's limits set, twice that figure (the requirements' estimate of about 50,000 was corrected) | 22,459 synthesized cells with `LANES` = 4 | 22,472 | 22,348 | 22,472 (1.1's netlist) and 651 spare cells | 22,423 (ECO 2's RTL resynthesized); the layout keeps 1.3's cells, 5 spares now in use | 22,423 (1.4's netlist) and 568 spare cells | 19,376 (2.0's RTL with 104 register gates from synthesis) and 568 spare cells | 19,376 (2.1's netlist; the layout copies its 104 register gates to 283) and 568 spare cells | 19,673 (the RTL with the third patch, 108 register gates from synthesis; the layout copies them) and 589 spare cells | 19,643 (the RTL with the fourth patch) and 589 spare cells | 19,394 (2.2's RTL with the mends, synthesized with the register gates for the proofs); the layout is 2.2's with 46 cells added, and 568 spare cells (2.93%) |
+| Coverage 90% of lines and branches | 99.1% and 98.7% | 99.1% and 98.7% | 99.1% and 98.7%, bench at 1.0 ns | 99.1% and 98.7% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9% | 99.4% and 98.9%; `cmp_cache` 100% of its lines and branches (run 59) | 99.4% and 98.9% | 99.4% and 98.9% |
+| Mutants: 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 26 of 30, 17 of 20; the project's 8 mutants of the word select, row write, bit order and arrival enable all killed (`make wide-mutants`) | 26 of 30, 17 of 20; 3.0's seven survivors | 27 of 30, 17 of 20 |
+| Routing, DRC, LVS | 0 router violations, no deck marker beyond the stock blocks' rules, LVS clean | the same | the same | the same | the same | the same | the same | the same | the same | the same | the same |
+| ECO 1: no 1.0 cell moved; cells added and nets rerouted within what the patch needs | | 0 moved, 113 added (at most 113), 11 removed, 0 resized, 261 nets rerouted (at most 263) | |  |  |  |  |  |  | | |
+| Grade: same slot as 1.1 | | | abstract equal to 1.1's apart from the SLVT implant obstructions; views check 18 of 18 |  |  |  |  |  |  | | |
+| Release 1.3: same slot as 1.1; spare cells 1 to 3% of the cells, every control register within 30 um of each kind | | | | abstract byte-identical to 1.1's, views check 18 of 18; 651 spares (2.90% of the synthesized cells) in 31 clusters; reach at most 25.5 um, 24.1 um to a flop on the register's own branch | abstract byte-identical to 1.3's, views check 18 of 18; 5 spares used, 646 left | 568 spares (2.53%) in 27 clusters; reach at most 26.5 um, the 52 registers in the channels' mouths within 13.2 um; a spare flop on each branch with registers, the always-on one included; a new slot; views check 17 of 17 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.0 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 18 of 18 | 568 spares (2.93%, held to 1 to 3%) in 2.0's 27 clusters; reach at most 25.8 um, the 45 registers in the channels within 13.1 um; a spare flop on each branch, the always-on one included; 2.0's slot; views check 20 of 20 | 589 spares (2.99% of the synthesized cells) in 28 clusters; reach at most 25.7 um | | |
+| ECO 2, metal-only: no cell added, removed, resized or moved; only the fix's nets rerouted; only metal and via masks | | | | | 0 added, 0 removed, 0 resized, 0 moved; 10 nets rerouted (at most 10); frozen ports, pins, placement, base layers, clock tree and V7 to M9 unchanged; masks M1 to M6 and V1 to V5 |  |  |  |  | | |
+| Release 2.2: clock latency within 10 ps of 2.0's 263 ps, skew at most 25 ps; the views' port timing by group no more than 10 ps later than 2.0's (clock to output at FF no more than 10 ps earlier); at most 1,560 hold buffers, 319 on scan hops | | | | | | | | latency 263.5 ps, skew 22.8 ps; every group within bounds at SS and FF (views check `timing_same_SS`, `timing_same_FF`); 1,539 hold buffers, 232 on scan hops |  | | latency 263.5 ps, skew 22.8 ps; every group within bounds at SS and FF against 2.0's, and equal to 2.2's within 0.1 ps (views checks against both, 20 of 20 each); 1,539 hold buffers, 232 on scan hops |
+| Release 3.0: 3:2 outline at 54% to 55% within 20,408 um2; at most 1,560 hold buffers, 319 on scan hops, 84 on SRAM inputs; peak power at most 28.7 mW | | | | | | | | | 19,935 um2 at 54.61%; 1,515 hold buffers, 317 on scan hops, none on SRAM inputs; 26.50 mW | 3.0's outline at 54.71%; 1,473 hold buffers, 293 on scan hops, none on SRAM inputs; 26.68 mW | |
+| Release 2.3, ECO on 2.2's final layout: no 2.2 cell moved, removed or resized; cells added and nets rerouted within what the mends need; 2.2's clock tree, pins and outline |  |  |  |  |  |  |  |  |  |  | 46 added (at most 46), 0 removed, 0 resized, 0 moved; 105 nets rerouted (at most 105); sign-off's `frozen` check against 2.2's final DEF passes |
 
 The SRAM views are abstracts with typical-only timing and no characterized
 power, so every timing, power and IR figure that rests on them is an estimate;
@@ -374,10 +426,50 @@ sign-off reads the macros at the specification's power (2.0, 1.2 and 1.5 mW, and
 and has not changed since; the RTL of releases 1.1, 1.2 and 1.3 is that RTL with
 `eco/rtl.patch` applied, the RTL of release 1.4 is that RTL with
 `eco/rtl.patch` and then `eco2/rtl.patch` applied, that of 2.0 to 2.2 is
-1.4's, that of 3.0 adds `wide/rtl.patch`, and that of 3.1 adds
-`mend/rtl.patch` after it.
+1.4's, that of 3.0 adds `wide/rtl.patch`, that of 3.1 adds
+`mend/rtl.patch` after it, and that of 2.3 is 1.4's with `mend/rtl.patch`
+after ECO 2's patches.
 
 ## Closed and open
+
+Closed for release 2.3, each with its run:
+
+- Both faults were reproduced at the ports on 2.2's RTL with 3.1's tests,
+  which fail there and pass on 2.3's RTL (`make mend23-tests-fails`, `make
+  mend23-bench`, `make mend23-probes` and `mend23-probes-fails`, all in CI).
+  `mend/rtl.patch` applies to that line's RTL after ECO 2's patches, and the
+  review of 3.1's mends covers it: the cache and the walker are the same
+  RTL in both lines.
+- 2.3 is an ECO on 2.2's final database (`flow/mend23_eco.tcl`): the 46
+  cells of `mend/eco23.sv`, wired as `mend/eco23.txt` says. No 2.2 cell
+  moved, none was removed or resized, and 105 nets were rerouted (sign-off's
+  `frozen` check against 2.2's final DEF, run 70). The clock tree, scan
+  chains, spares and hold buffers are 2.2's, the abstract is byte-identical
+  to 2.2's, and the views' port timing equals 2.2's by group within 0.1 ps
+  at SS and FF (both views checks, 20 of 20 each).
+- The proofs run from the patched RTL through its ungated and gated
+  netlists to the ECO's layout netlist and end EQUIVALENT; the last step
+  ends NOT-EQUIVALENT on 2.2's layout netlist (44 points, `l2_req_addr` and
+  the credit count) and on 2.3's with the walker's two pins put back (the 2
+  points `pack_flush` and `walk_status[1]`) (`make mend23-equiv`,
+  `mend23-equiv-fails`, in CI). Sign-off's own `equiv` and `rtl` checks pass.
+- Every sign-off goal and own check of 2.2 passes on 2.3 (run 70), with the
+  spare report, the hold census and the floorplan check on the final layout.
+  `signoff run signoff/cmp_unit_mend23.toml --release` gave SIGNOFF PASS
+  on a clean clone of dda9504, 29 passed with goals 14 of 14 and the record
+  21 of 21 (run 71). Its lock check was not applicable there, since the
+  clone had no copy of the specification's lock beside it; the lock passes
+  from the working checkout (run 70, and `--only lock` on dda9504's
+  configuration). CI passes 75 of 75 in 16 min 15 s
+  on dda9504, with that run beside it; on 5e12dbd it failed 2 of 75 checks
+  (the spare report ran before the netlist that it reads was built, and the
+  proofs' bad-input check wrote into a folder that it had not made), which
+  dda9504 mends.
+- A first try laid 2.3 out anew by 2.2's recipe (run 69): the L2 outputs
+  clocked out 49.3 ps later than 2.0's at SS, against 2.2's bound of 10 ps,
+  the scan hops took 329 hold buffers against 2.0's 319, and the 589 spares
+  came to 3.04% of the cells. The ECO keeps 2.2's figures instead; the try's
+  rules were not kept.
 
 Closed for release 3.1, each with its run:
 
@@ -405,10 +497,10 @@ Closed for release 3.1, each with its run:
   --release` gave SIGNOFF PASS with nothing open on b586eb2 (run 67).
 - `make signoff` from one clean clone of c95b3d6 rebuilt and signed off all
   ten releases in 2 h 24 min 54 s, every final DEF at its recorded MD5 sum and
-  3.1's at run 66's (run 68). CI passes 64 of 64 in 15 min 58 s timed alone.
-- The interface chapter's rules now hold as written, and the integration
-  notes give what a core must do with releases 1.0 to 3.0, which keep both
-  faults (*Faults of releases 1.0 to 3.0*).
+  3.1's at run 66's (run 68).
+- The interface chapter's rules hold as written for 2.3 and 3.1, and the
+  integration notes give what a core must do with releases 1.0 to 2.2 and
+  3.0, which keep both faults (*Faults of releases 1.0 to 2.2 and 3.0*).
 
 Closed for release 3.0, each with its run:
 
@@ -659,9 +751,22 @@ findings, each with its run:
 
 Open points and known weaknesses (nothing is on the pending list):
 
-- Releases 1.0 to 3.0 keep both faults. A core that uses them must hold
-  `rst_n` low for at least two edges and give a `tgt_len` of at least 1
+- Releases 1.0 to 2.2 and 3.0 keep both faults. A core that uses them must
+  hold `rst_n` low for at least two edges and give a `tgt_len` of at least 1
   whenever a compression carries a nonzero `bit_offset`.
+- 2.3's ECO logic is synthesized for area, with no clock: its paths keep
+  +61.7 ps of setup or more in the ECO stage's report and the block's worst
+  stays 2.2's, but no setup or hold repair ran on them. Its cells are RVT
+  and sized by synthesis. The handed-over constraints of 2.3 count the
+  budgets from `u_command.result_src_done[13]`, where 2.2's count from
+  `u_unpacker.fifo_code[0][12]`: the views script picks the register
+  nearest the mean arrival anew, and the reroute moved the arrivals by
+  fractions of a picosecond. Pin by pin the Liberty values differ from 2.2's
+  by at most 1.2 ps at SS and 0.8 ps at TT (`l2_req_addr[24]`); the FF view
+  has six lines fewer than 2.2's and was compared by group only.
+- 2.3's ECO connects to the names of 2.2's synthesized cells
+  (`mend/eco23.txt`), so it holds only for 2.2's database as make rebuilds
+  it at its recorded MD5 sum; the ECO stage stops on a name it does not find.
 - 3.1's port timing is not 3.0's: its views state up to 65 ps more setup on
   the west inputs at SS and 33 ps more on the L2 inputs, since the new
   placement and the ECO stage's leakage recovery slowed the input paths.
@@ -910,10 +1015,10 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0, 1.3, 2.2 and 3.0 to placement; the grade, 2.0, 2.1 and 3.1; the ECOs and 3.1's tests), 64 checks, which passed in 15 min 58 s timed alone on b586eb2 (a clean clone with an empty HOME; 3.1's RTL probes end the top lane, which took 945 s): the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 2.1 its synthesis with the register gates and its placement, the floorplan check on it and on two bad inputs, the spare-cell report on it and on a netlist that leaves the spares over 3%, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 3.0 the lint of its RTL, its synthesis and placement, the floorplan check on it and on a bad input, its mutants and a comment edit that they must fail on, the cache unit testbench on its cache and on a macro model that drops a read bit, and its configuration's lock, design and bench checks; and for 3.1 the lint of its RTL, its placement and the floorplan check on it, its configuration's lock, design and bench checks, its tests on 3.0's RTL, where both must fail, and its reset run with the RTL probes on its RTL and on a copy that holds `credits_away` high, where it must fail |
+| `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0, 1.3, 2.2 and 3.0 to placement and 2.3's ECO; the grade, 2.0, 2.1 and 3.1; the ECOs and the tests of 3.1 and 2.3), 75 checks, which passed in 16 min 15 s on dda9504 (a clean clone with an empty HOME, with 2.3's sign-off run on 4 cores beside it for 15 of those minutes; the last lane, which ends with 2.3's tests and probes, took 968 s): the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 2.1 its synthesis with the register gates and its placement, the floorplan check on it and on two bad inputs, the spare-cell report on it and on a netlist that leaves the spares over 3%, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 3.0 the lint of its RTL, its synthesis and placement, the floorplan check on it and on a bad input, its mutants and a comment edit that they must fail on, the cache unit testbench on its cache and on a macro model that drops a read bit, and its configuration's lock, design and bench checks; and for 3.1 the lint of its RTL, its placement and the floorplan check on it, its configuration's lock, design and bench checks, its tests on 3.0's RTL, where both must fail, and its reset run with the RTL probes on its RTL and on a copy that holds `credits_away` high, where it must fail; and for 2.3 its ECO on 2.2's final layout, the floorplan check, spare report and hold census on it, its three-step equivalence and the last step on two bad netlists, the lint of its RTL, its tests on 2.2's RTL, where both must fail, its configuration's lock, design and bench checks, and its reset run with the RTL probes on its RTL and on the bad copy |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result of the ten releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in five lanes side by side, four of two releases with each sign-off run on 3 cores (`SIGNOFF_JOBS`) and 3.0 and 3.1 in turn on two, for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 3.1 the spare-cell report, for 1.4 the mask list, and for 2.2 to 3.1 the hold census and the floorplan check on the final layout (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`, `make signoff-3.0`, `make signoff-3.1`); it took 2 h 24 min 54 s on the 15 cores of the build machine, 22 min 39 s for the inputs and 122 min for the lane of 3.0 and 3.1 (run 68); each release's log is in `build/checks/` |
+| `make signoff` | every result of the eleven releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in five lanes side by side, four of two or three releases (2.1, 2.2 and 2.3 share one) with each sign-off run on 3 cores (`SIGNOFF_JOBS`) and 3.0 and 3.1 in turn on two, for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 3.1 the spare-cell report, for 1.4 the mask list, for 2.2 to 3.1 the hold census and the floorplan check on the final layout, and for 2.3 a second views check against 2.0's views (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`, `make signoff-2.3`, `make signoff-3.0`, `make signoff-3.1`); with ten releases it took 2 h 24 min 54 s on the 15 cores of the build machine, 22 min 39 s for the inputs and 122 min for the lane of 3.0 and 3.1 (run 68); with 2.3 it has not been run from a clean checkout; each release's log is in `build/checks/` |
 | `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
 | `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
 | `make grade-gds` | the 1.0 GHz grade from the patched RTL: synthesis at 1.0 ns and every layout stage in `build/1ghz` (`make grade-synth`, `grade-place`, `grade-final` stop earlier) |
@@ -930,6 +1035,11 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make dropin-flow-check`, `make dropin-gate-check`, `make dropin-spare-report-placed`, `make dropin-spare-report`, `make dropin-equiv`, `make dropin-own-checks`, `make dropin-hold-census` | 2.2's floorplan check on the placed and on the final layout, spare-cell report, three-step equivalence, own checks and hold census against 2.0's counts (`-fails` after each but the equivalence runs it on a bad input; the census's is 2.1's layout) |
 | `make mend-gds` | release 3.1 by 3.0's rules with the fourth patch (`make mend-sources`, `mend-synth`): every layout stage in 3.0's outline and floorplan, in `build/mend`; each of 3.0's `wide-` targets runs for 3.1 as `mend-` (`flow/mend.mk` lists them) |
 | `make mend-tests-fails`, `make mend-probes`, `make mend-probes-fails` | 3.1's reset and limits runs on 3.0's RTL, where both must fail; the reset run with the RTL probes of the root gate and the credit count on 3.1's RTL, and on a copy that holds `credits_away` high, where it must fail |
+| `make mend23-gds` | release 2.3 from 2.2's final database (`make dropin-final` first): the patched copy in `build/mend23/patched/src` (`make mend23-sources`), the ECO logic's synthesis, the ECO stage (`make mend23-eco`), the final database and the GDS in `build/mend23/eco` (`make mend23-final` stops earlier) |
+| `make mend23-synth`, `make mend23-lp-synth` | the patched RTL of 2.3 synthesized without and with the register gates, by ECO 2's and 2.1's rules, for the proofs and the checks |
+| `make mend23-equiv`, `make mend23-equiv-fails` | 2.3's three-step equivalence in `build/equiv-2.3`, and its last step on 2.2's layout netlist and on 2.3's without the flush mend, where both must end not equivalent |
+| `make mend23-views`, `make mend23-views-check`, `make mend23-views-check-2.0`, `make mend23-own-checks`, `make mend23-spare-report`, `make mend23-hold-census`, `make mend23-gate-check`, `make mend23-picture` | 2.3's hand-off views, the views check against 2.2's views and against 2.0's, the own checks, the spare-cell report against 2.2's placed layout, the hold census, the floorplan check on the final layout and the picture of the ECO's cells |
+| `make mend23-tests-fails`, `make mend23-probes`, `make mend23-probes-fails`, `make mend23-bench`, `make mend23-lint` | 2.3's reset and limits runs on 2.2's RTL, where both must fail; the reset run with the RTL probes on 2.3's RTL, and on a copy that holds `credits_away` high, where it must fail; the configuration's lock, design and bench checks; the lint of the patched RTL |
 | `make wide-gds` | release 3.0 from its own RTL patch (`make wide-sources`, `wide-synth`): every layout stage in its own outline with the row macros, in `build/wide` (`make wide-place`, `wide-cts`, `wide-final` stop earlier) |
 | `make wide-bench`, `make wide-lint`, `make wide-mutants` | 3.0's lock, design and bench checks, the lint of its RTL, and the project's mutants of the word select, row write, bit order and arrival enable (`wide-mutants-fails` runs a comment edit, which must fail) |
 | `make wide-tree-step`, `make wide-trial-route`, `make wide-congestion-map`, `make wide-placed-ir` | 3.0's placement judged: the tree step's cycles, the global route, the congestion map by region and the placed grid's static IR |
@@ -940,7 +1050,7 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make power-breakdown`, `make lp-power-breakdown`, `make power-breakdown-fails` | the power by group of 1.4 against 2.0, and of 2.1 against 2.0, at SS in the peak and idle windows; the breakdown on a layout without activity, which must fail |
 | `make unit-source-fails` | the source unit bench on a copy of the source unit that drops a kept marked beat, which must fail |
 | `make equiv-grade`, `make grade-paths` | the grade's two-step equivalence; its worst path by group with sign-off's extraction (`make grade-start-paths` for the 1.1 layout at 1.0 ns) |
-| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/`, of 1.4 into `build/handoff-1.4/`, of 2.0 into `build/handoff-2.0/`, of 2.1 into `build/handoff-2.1/`, of 2.2 into `build/handoff-2.2/`, of 3.0 into `build/handoff-3.0/` and of 3.1 into `build/handoff-3.1/` |
+| `make handoff` | the hand-off views and IR maps of 1.0 into `build/handoff/`, of 1.1 into `build/handoff-1.1/`, of 1.2 into `build/handoff-1.2/`, of 1.3 into `build/handoff-1.3/`, of 1.4 into `build/handoff-1.4/`, of 2.0 into `build/handoff-2.0/`, of 2.1 into `build/handoff-2.1/`, of 2.2 into `build/handoff-2.2/`, of 3.0 into `build/handoff-3.0/`, of 3.1 into `build/handoff-3.1/` and of 2.3 into `build/handoff-2.3/` |
 | `make views-check`, `make eco1-views-check`, `make grade-views-check`, `make spare-views-check`, `make eco2-views-check`, `make compact-views-check`, `make lp-views-check`, `make dropin-views-check` | read the hand-off views of 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 2.1 and 2.2 in fresh sessions, as the integration notes describe; the checks of 1.2 and 1.3 also compare their abstracts with 1.1's, that of 1.4 with 1.3's and those of 2.1 and 2.2 with 2.0's |
 | `make clock-tree-report`, `make hold-census`, `make scan-enable-paths` | the tree by branch, the hold buffers by place, the `scan_en` paths (with `grade-` in front for 1.2, `spare-` for 1.3, `compact-` for 2.0, `lp-` for 2.1, `dropin-` for 2.2, `wide-` for 3.0, `mend-` for 3.1) |
 | `make model` | the Murphi models of the cache protocol (outside CI, needs the `rumur` package) |
