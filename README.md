@@ -28,8 +28,9 @@ patch adds a test of each to the top testbench's `reset` and `limits` runs
 final layout**, so that it **replaces 2.2 in the core with nothing else
 changed**: 46 cells are added and no 2.2 cell moves, so the outline, pins,
 abstract (byte-identical), clock tree, scan chains, spares, hold buffers and
-port timing are 2.2's ([doc/integration.rst](doc/integration.rst), *Release
-2.3*). The RTL is 2.2's with `mend/rtl.patch` after ECO 2's patches. The ECO
+port timing by group are 2.2's; only the handed-over constraints count the
+same budgets from another reference register
+([doc/integration.rst](doc/integration.rst), *Release 2.3*). The RTL is 2.2's with `mend/rtl.patch` after ECO 2's patches. The ECO
 logic is `mend/eco23.sv`, synthesized as a module of its own, and
 `mend/eco23.txt` says where its ports meet the 2.2 layout: the mended `send`
 drives the credit count's three adder inputs and the enable of
@@ -41,7 +42,8 @@ spares' rings, and routes the 105 nets whose pins changed (the plan's
 section *Mends of releases 2.3 and 3.1*). The proofs run from the patched RTL
 through its two netlists to the layout, and fail on 2.2's layout and on 2.3's
 without the flush mend (`make mend23-equiv`, `mend23-equiv-fails`); the
-tests fail on 2.2's RTL (`make mend23-tests-fails`, `make
+tests fail on 2.2's RTL (`make mend23-tests-fails`), and the reset run with
+the RTL probes on a copy that holds `credits_away` high (`make
 mend23-probes-fails`). It draws **28.03 mW at peak** (limit 28.4 mW), keeps
 **+47.5 ps of setup at SS and +8.54 ps of hold at FF**, and its clock
 reaches the flops with 2.2's latency of 263.5 ps and 22.8 ps of skew; by its
@@ -63,7 +65,8 @@ credit count, on 2.2's cells in grey and the macros in blue (`make
 mend23-picture`, `flow/picture_eco1.py`, reduced to 64 colours).
 
 **Release 3.1** is release 3.0 with the mends; both tests fail on 3.0's RTL
-(`make mend-tests-fails`, `make mend-probes-fails`). **3.1 fits 3.0's slot**: it was
+(`make mend-tests-fails`), and the probes on a bad copy (`make
+mend-probes-fails`). **3.1 fits 3.0's slot**: it was
 laid out anew by 3.0's recipe in 3.0's outline, floorplan and pins, and its
 abstract is byte-identical to 3.0's, but its clock tree and port timing are
 its own, so the core must time its paths to the block with 3.1's views
