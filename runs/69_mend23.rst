@@ -188,3 +188,20 @@ applicable there. Run 70, from the working checkout, passed it, and so does
 configuration::
 
    PASS  lock         2 of 2 items passed, 0 s
+
+``LANES`` 2, by hand
+--------------------
+
+The top testbench's ``reset`` and ``limits`` runs were built in Verilator
+with ``LANES`` 2 in the RTL's default and in the testbench package, on 2.3's
+RTL and on 2.2's, in a scratch folder (not a make target)::
+
+   2.3 limits: BENCH PASS
+   2.2 limits: [12969] FAIL op 31 stores target byte 0 beyond tgt_len 0
+   2.3 reset:  [18361] FAIL only 2 of four miss registers in use under a long L2 latency
+   2.2 reset:  [18361] FAIL only 2 of four miss registers in use under a long L2 latency
+
+The flush test tells the two RTLs apart with two lanes as with four. The
+reset run stops on both at an earlier check of its own, which needs four
+requesters to fill the four miss registers, so the one-edge reset case was
+not run with two lanes.

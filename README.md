@@ -767,6 +767,11 @@ Open points and known weaknesses (nothing is on the pending list):
   fractions of a picosecond. Pin by pin the Liberty values differ from 2.2's
   by at most 1.2 ps at SS and 0.8 ps at TT (`l2_req_addr[24]`); the FF view
   has six lines fewer than 2.2's and was compared by group only.
+- The testbench runs with `LANES` 4. Built by hand with `LANES` 2, the
+  `limits` run passes on 2.3's RTL and fails on 2.2's, but the `reset` run
+  stops on both at an earlier check that needs four requesters to fill the
+  four miss registers, so the one-edge reset case was not run with two
+  lanes (runs/69_mend23.rst).
 - 2.3's ECO connects to the names of 2.2's synthesized cells
   (`mend/eco23.txt`), so it holds only for 2.2's database as make rebuilds
   it at its recorded MD5 sum; the ECO stage stops on a name it does not find.
