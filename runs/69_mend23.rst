@@ -205,3 +205,18 @@ The flush test tells the two RTLs apart with two lanes as with four. The
 reset run stops on both at an earlier check of its own, which needs four
 requesters to fill the four miss registers, so the one-edge reset case was
 not run with two lanes.
+
+Run 72: make signoff from a clean clone
+---------------------------------------
+
+``make signoff`` from a clean clone of dda9504 with an empty HOME, alone on
+the machine, rebuilt and signed off all eleven releases in 2 h 8 min 54 s
+(19 min 37 s for the inputs). Every sign-off run gave SIGNOFF PASS (lock not
+applicable in the clone), and every own check, spare report, mask list,
+views check, hold census, floorplan check and equivalence passed. Every final
+DEF matched its recorded MD5 sum: 1.0 296d997f, 1.1 4fa678c5, 1.2 3dd637c3,
+1.3 477f8ce0, 1.4 01ea5e58, 2.0 229ca4bf, 2.1 e5a6a196, 2.2 56f103dd, 2.3
+694f8b3e, 3.0 053a16c5 and 3.1 5c5b5aca. The lane of 2.1, 2.2 and 2.3 took
+109 min (2.3's sign-off 2,264 s); 3.0 and 3.1 took 106 min. The load passed
+15 cores for about three minutes when the lanes started (peak 18.5) and
+stayed at or under 15 after that.

@@ -69,3 +69,4 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 69_mend23_new_layout,2026-12-23,18e85dd,layout,62.3,0,9.40,0,0,,"release 2.3's first try, not kept: 2.2's make rules on the patched RTL (19,394 synthesized cells), a new layout in 2.0's slot (the layout tool's slacks); three of 2.2's goals failed: L2 outputs' clock to output +49.3 ps against 2.0's at SS (bound 10), 329 hold buffers on scan hops (limit 319), 589 spares at 3.04%; its sign-off run was stopped and its rules were not committed"
 70_mend23_eco,2026-12-23,5e12dbd,signoff,47.5,0,8.54,0,0,3595.6,"release 2.3, an ECO of 46 cells on 2.2's final layout, signoff --record: SIGNOFF PASS, 29 passed, frozen against 2.2's final DEF (46 added, 0 moved, removed or resized, 105 nets rerouted), 19 figures for cmp_unit_mend23; 28.03 mW, latency 263.5 ps, skew 22.8 ps, IR 5.3 and 6.4 mV, idle 0.366 mW, leakage 0.0665 mW, 1,539 hold buffers (232 on scan hops), 568 spares; three-step equivalence EQUIVALENT, NOT-EQUIVALENT on 2.2's layout and on 2.3's without the flush mend; views checks 20 of 20 against 2.2's and 2.0's views"
 71_mend23_release,2026-12-23,dda9504,signoff,47.5,0,8.54,0,0,3595.6,"signoff --release -j 4 on release 2.3's configuration from a clean clone of dda9504: SIGNOFF PASS, 29 passed, goals 14 of 14, record 21 of 21, frozen 6 of 6; lock not applicable in the clone (no specification lock beside it), passed from the working checkout; final DEF md5 694f8b3e; CI 75 of 75 in 16 min 15 s on the same commit"
+72_mend23_clean_release,2026-12-23,dda9504,signoff,47.5,0,8.54,0,0,3595.6,"make signoff from a clean clone: SIGNOFF PASS for all eleven releases (1.0 to 2.3, 3.0 and 3.1), own checks, spare reports, mask list, views checks, hold censuses, floorplan checks and equivalence pass; every final DEF at its recorded MD5 sum (2.3 694f8b3e); 2 h 8 min 54 s; load peak 18.5 at the lanes' start"

@@ -292,7 +292,7 @@ them (244 cells, 0.92%), as the plan's section on the speed grade and runs 18 to
 | 2.2 | 2.1's power with 2.0's clock latency and port timing; replaces 2.0 in the core without a change to its tree | 8c2274c | run 57 (`--release`), run 58 (clean `make signoff`) |
 | 3.0 | 2.2's function with the dictionary data in two 256x256 row macros, in a new slot at 54% starting utilization; needs a new slot in the core | 3e7adfa | run 63 (`--release`), run 64 (clean `make signoff`) |
 | 3.1 | 3.0 with two mends: a one-edge reset spends no L2 credit, and a compression flush needs room for its byte; fits 3.0's slot, with port timing of its own | b586eb2 | run 67 (`--release`), run 68 (clean `make signoff`) |
-| 2.3 | 2.2 with the same two mends, as an ECO of 46 cells on 2.2's final layout; replaces 2.2 in the core with the same abstract, clock tree, scan chains and port timing | dda9504 | run 71 (`--release`) |
+| 2.3 | 2.2 with the same two mends, as an ECO of 46 cells on 2.2's final layout; replaces 2.2 in the core with the same abstract, clock tree, scan chains and port timing | dda9504 | run 71 (`--release`), run 72 (clean `make signoff`) |
 
 Release 1.1 is release 1.0 with ECO 1, which puts `lines`, the number of L2 line
 requests that an operation sent, in bits 10:0 of the completion record
@@ -391,7 +391,7 @@ that of the 1.3 layout, run 31 that of the 1.4 layout (`make signoff-1.4`), run 
 that of the 2.0 layout (`make signoff-2.0`), run 50 that of the 2.1 layout
 (`make signoff-2.1`), run 56 that of the 2.2 layout (`make signoff-2.2`), run 61 that of the 3.0 layout (`make signoff-3.0`), run 66 that of the 3.1 layout (`make signoff-3.1`), run 70 that of the 2.3 layout (`make signoff-2.3`), and the project's own checks passed on each. Later runs repeat their figures (runs 12
 and 13 for 1.0, 15 to 17 for 1.1, 23 to 25 for 1.2, 28 to 30 for 1.3, 32 to 34
-for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1, 57 and 58 for 2.2, 62 to 64 for 3.0, 67 and 68 for 3.1, 71 for 2.3). The grade's targets are the
+for 1.4, 39 to 41 for 2.0, 51 and 52 for 2.1, 57 and 58 for 2.2, 62 to 64 for 3.0, 67 and 68 for 3.1, 71 and 72 for 2.3). The grade's targets are the
 1.0 targets at a 1.0 ns clock; where a target's figure differs, the grade's is
 given in its column.
 
@@ -464,7 +464,10 @@ Closed for release 2.3, each with its run:
   clone had no copy of the specification's lock beside it; the lock passes
   from the working checkout (run 70, and `--only lock` on dda9504's
   configuration). CI passes 75 of 75 in 16 min 15 s
-  on dda9504, with that run beside it; on 5e12dbd it failed 2 of 75 checks
+  on dda9504, with that run beside it. `make signoff` from a clean clone
+  of dda9504 signed off all eleven releases in 2 h 8 min 54 s, every final
+  DEF at its recorded MD5 sum and 2.3's at run 70's (run 72; its load peaked
+  at 18.5 for about three minutes when the lanes started). On 5e12dbd it failed 2 of 75 checks
   (the spare report ran before the netlist that it reads was built, and the
   proofs' bad-input check wrote into a folder that it had not made), which
   dda9504 mends.
@@ -1026,7 +1029,7 @@ each runs, with ASAP7 from the OpenROAD flow scripts' platform folder (`$FLOW_HO
 | `make ci` | the test command, as `ci-inputs` (the files that several checks read) and then four lanes side by side (top testbench and units; 1.0, 1.3, 2.2 and 3.0 to placement and 2.3's ECO; the grade, 2.0, 2.1 and 3.1; the ECOs and the tests of 3.1 and 2.3), 75 checks, which passed in 16 min 15 s on dda9504 (a clean clone with an empty HOME, with 2.3's sign-off run on 4 cores beside it for 15 of those minutes; the last lane, which ends with 2.3's tests and probes, took 968 s): the model's self-test, lint, unit testbenches in both simulators and the source bench on its bad copy, the testbench in the second simulator and with its mutants, synthesis, placement, equivalence, the early sign-off run, the floorplan check; for ECO 1 the lint of the patched RTL, its control unit testbench and the ECO configuration's lock, design and bench checks; for the grade its configuration's lock, design and bench checks, its synthesis and placement, the early sign-off run and the floorplan check on the placed grade, and its equivalence up to the placed netlist; for 1.3 its placement with the spares, the spare-cell report and the floorplan check on it, the early sign-off run and its equivalence up to the placed netlist; and for 1.4 ECO 2's patches, the lint of its RTL, its control unit testbench in both simulators, its top testbench in the second simulator and its configuration's lock, design and bench checks; and for 2.0 its placement with the spares, the floorplan check on it and on a bad input, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 2.1 its synthesis with the register gates and its placement, the floorplan check on it and on two bad inputs, the spare-cell report on it and on a netlist that leaves the spares over 3%, the early sign-off run, its equivalence up to the placed netlist and its configuration's lock, design and bench checks; and for 3.0 the lint of its RTL, its synthesis and placement, the floorplan check on it and on a bad input, its mutants and a comment edit that they must fail on, the cache unit testbench on its cache and on a macro model that drops a read bit, and its configuration's lock, design and bench checks; and for 3.1 the lint of its RTL, its placement and the floorplan check on it, its configuration's lock, design and bench checks, its tests on 3.0's RTL, where both must fail, and its reset run with the RTL probes on its RTL and on a copy that holds `credits_away` high, where it must fail; and for 2.3 its ECO on 2.2's final layout, the floorplan check, spare report and hold census on it, its three-step equivalence and the last step on two bad netlists, the lint of its RTL, its tests on 2.2's RTL, where both must fail, its configuration's lock, design and bench checks, and its reset run with the RTL probes on its RTL and on the bad copy |
 | `make bench` | the testbench's ten runs under the sign-off command |
 | `make synth`, `make place`, `make eco` | synthesis and the layout stages, each from the last database whose inputs changed |
-| `make signoff` | every result of the eleven releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in five lanes side by side, four of two or three releases (2.1, 2.2 and 2.3 share one) with each sign-off run on 3 cores (`SIGNOFF_JOBS`) and 3.0 and 3.1 in turn on two, for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 3.1 the spare-cell report, for 1.4 the mask list, for 2.2 to 3.1 the hold census and the floorplan check on the final layout, and for 2.3 a second views check against 2.0's views (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`, `make signoff-2.3`, `make signoff-3.0`, `make signoff-3.1`); with ten releases it took 2 h 24 min 54 s on the 15 cores of the build machine, 22 min 39 s for the inputs and 122 min for the lane of 3.0 and 3.1 (run 68); with 2.3 it has not been run from a clean checkout; each release's log is in `build/checks/` |
+| `make signoff` | every result of the eleven releases from a clean checkout to GDS and the hand-off views (`make signoff-inputs`), then in five lanes side by side, four of two or three releases (2.1, 2.2 and 2.3 share one) with each sign-off run on 3 cores (`SIGNOFF_JOBS`) and 3.0 and 3.1 in turn on two, for each release the whole sign-off run, the IR map, the project's own checks and the views check, for 1.3 to 3.1 the spare-cell report, for 1.4 the mask list, for 2.2 to 3.1 the hold census and the floorplan check on the final layout, and for 2.3 a second views check against 2.0's views (`make signoff-1.0`, `make signoff-eco1`, `make signoff-1.2`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-2.0`, `make signoff-2.1`, `make signoff-2.2`, `make signoff-2.3`, `make signoff-3.0`, `make signoff-3.1`); with ten releases it took 2 h 24 min 54 s on the 15 cores of the build machine, 22 min 39 s for the inputs and 122 min for the lane of 3.0 and 3.1 (run 68), and with eleven 2 h 8 min 54 s, 19 min 37 s for the inputs and 109 min for the lane of 2.1, 2.2 and 2.3 (run 72); each release's log is in `build/checks/` |
 | `make eco1-gds` | ECO 1 from the 1.0 database: the patched copy in `build/eco1/src`, its synthesis, the ECO stage, the final database and the GDS |
 | `make equiv-eco1` | the patched RTL against its synthesized netlist, and that against the ECO's layout netlist |
 | `make grade-gds` | the 1.0 GHz grade from the patched RTL: synthesis at 1.0 ns and every layout stage in `build/1ghz` (`make grade-synth`, `grade-place`, `grade-final` stop earlier) |
